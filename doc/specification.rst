@@ -1,0 +1,564 @@
+sangay-rdoq specification
+=========================
+
+sangay-rdoq performs the rate-distortion-optimized quantization (RDOQ) of VVC transform units (TUs) for a host encoder. The host sends TUs and per-slice rate tables over a 12-pair LVDS link, six RDOQ lanes choose the levels, and the results return in input order over a matching link. The C++ model in ``model/`` implements this document and is the reference for every output bit. Where this document and the model disagree, that is a defect in one of them and is recorded in the known issues until fixed.
+
+We refer to ITU-T H.266 (VVC) by clause for the residual coding syntax that the rate estimates follow. Only the parts restated here are normative for this design.
+
+Link
+----
+
+Physical layer
+~~~~~~~~~~~~~~
+
+Each direction has 12 data pairs and a forwarded clock pair at 600 Mb/s DDR on a 300 MHz edge clock. The 4:1 gearing gives a 150 MHz word clock and a 48-bit link word per word clock.
+
+- Pair ``i`` (0 to 11) carries bits ``[4i+3:4i]`` of the word. Bit ``4i`` is the first bit on the wire.
+- Frames and payloads are built from 16-bit slots. Slot ``j`` of a payload lies in payload word ``j / 3`` at bits ``[16(j mod 3)+15 : 16(j mod 3)]``, so the first slot of a word is in its low bits.
+- CRCs are computed over 48-bit words or 16-bit slots taken most significant bit first.
+
+Training
+~~~~~~~~
+
+The training pattern repeats every 8 words. Word ``k`` of the period carries the nibble ``T[k]`` on every pair, with ``T = {5, 9, A, 4, 6, D, 4, 7}`` (hexadecimal). The 32-bit sequence seen on one pair has 32 distinct rotations, with at least 14 bits between any two, so a receiver finds the bit slip, the nibble phase and the word index from any 32 consecutive bits. A training word never carries the frame sync value in bits ``[47:32]``.
+
+The receiver of either direction aligns as follows.
+
+1. It sweeps every pair's input delay across its range and records, per tap setting, whether 32 consecutive words match the pattern at some rotation. It then sets each pair to the middle of its widest passing window.
+2. It finds each pair's bit rotation (0 to 3) and word index (0 to 7) and delays each pair by whole nibbles so that all pairs show the same word index together. Skew of up to three words between pairs is absorbed.
+3. It reports alignment and waits for the first valid frame header.
+
+On the host-to-board link, the board's receiver runs this procedure after its own reset and after any loss of alignment or of the link clock, while STATUS reports it as not aligned. The host sends the training pattern from the moment STATUS reports the receiver not aligned until STATUS reports it aligned, and at least 2,048 words in all.
+
+On the board-to-host link, the board sends the training pattern after every reset of its transmit domain and after every LINKCTL frame with the training request set. It sends at least 2,048 training words and then continues until a LINKCTL frame with the return-aligned flag arrives. Results are held in the reorder memory meanwhile.
+
+Host frames
+~~~~~~~~~~~
+
+Every host frame starts with three header words. A payload of ``length`` words may follow.
+
+.. list-table:: Header word H0
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 47:32
+     - sync
+     - ``16'h5A3C``
+   * - 31:28
+     - type
+     - 1 TU, 2 TABLE, 3 IDLE, 4 LINKCTL, others reserved
+   * - 27:16
+     - length
+     - payload words
+   * - 15:0
+     - seq
+     - sequence number (TU and TABLE), host's next sequence number (IDLE), zero (LINKCTL)
+
+.. list-table:: Header words H1 and H2 of a TU frame
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+     - Range
+   * - H1
+     - 47:40
+     - tag, the table tag whose rates the TU uses
+     - 0 to 255
+   * - H1
+     - 39:37
+     - log2 width ``log2W``
+     - 2 to 6
+   * - H1
+     - 36:34
+     - log2 height ``log2H``
+     - 2 to 6
+   * - H1
+     - 33:31
+     - log2 coded width ``log2Cw``
+     - 2 to 5
+   * - H1
+     - 30:28
+     - log2 coded height ``log2Ch``
+     - 2 to 5
+   * - H1
+     - 27:26
+     - component (0 Y, 1 Cb, 2 Cr)
+     - 0 to 2
+   * - H1
+     - 25:20
+     - QP
+     - 0 to 63
+   * - H1
+     - 19:4
+     - qscale, the quantizer scale
+     - 0 to 65535
+   * - H1
+     - 3:0
+     - reserved
+     - 0
+   * - H2
+     - 47:24
+     - lambda
+     - 0 to 2\ :sup:`24`-1
+   * - H2
+     - 23:16
+     - reserved
+     - 0
+   * - H2
+     - 15:0
+     - header CRC
+     -
+
+The coded width and height are the standard's ``log2ZoTbWidth`` and ``log2ZoTbHeight`` (H.266 clause 7.3.11.11). So ``log2Cw`` equals ``min(log2W, 5)``, except that it is 4 for a luma TU with subblock transform (SBT) where ``log2W`` is 5 and ``log2H`` is below 6. The same rule holds for the height. An explicit-MTS TU is sent with its full coded region, zeros included. The board checks these rules and returns any TU that breaks them, or has a field outside its range, as aborted with status ``ABORT_HEADER``.
+
+A TU payload carries ``N = Cw * Ch`` coefficients, where ``Cw = 1 << log2Cw`` and ``Ch = 1 << log2Ch``. They are signed 16-bit values in raster order of the coded region (slot ``y * Cw + x``). Two slots follow with the payload CRC, low half first, and zero slots fill the last word, so ``length = ceil((N + 2) / 3)``. A 64-wide TU therefore sends only its coded 32-wide region.
+
+A TABLE frame has ``H1[47:40]`` the tag, ``H1[39]`` the bank (0 or 1) and zeros elsewhere in H1 and in ``H2[47:16]``. Its payload is the 332 rate slots of the table layout below, then the CRC, and its length is 112.
+
+An IDLE frame has length 0 and carries the host's next sequence number, so that a gap is seen without further traffic. A LINKCTL frame has length 0. ``H1[47]`` requests return-link training and ``H1[46]`` reports that the host's receiver is aligned. Neither frame has a payload CRC. Between frames the host sends IDLE frames or all-zero words.
+
+The header CRC is CRC-16 with polynomial ``0x1021``, initial value ``0xFFFF``, no reflection and no final inversion, over ``H0``, ``H1`` and ``H2[47:16]`` (128 bits). The payload CRC is CRC-32 with polynomial ``0x04C11DB7``, initial value ``0xFFFFFFFF``, no reflection and no final inversion, over the data slots only (coefficients or rates). These are given as test vectors in ``tests/cases/crc``.
+
+The receiver takes a word as the start of a frame when bits ``[47:32]`` hold the sync value and the header CRC is good. A header whose CRC fails is dropped, and the receiver hunts word by word for the next good header. A header with a good CRC but a length above 344, or a length that does not match its type and sizes, is treated as a failed header.
+
+Sequence numbers and gaps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+TU and TABLE frames carry consecutive 16-bit sequence numbers that wrap modulo 65,536. Every number that the host uses is answered by exactly one RESULT record, in order. The board keeps the next expected number ``E``, which is 0 after a core reset.
+
+- A frame with sequence number ``S = E`` is admitted and ``E`` becomes ``S + 1``.
+- If the gap ``g = (S - E) mod 65536`` is 1 to 512, the board returns ``g`` records with status ``ABORT_LINK`` for ``E`` to ``S - 1``, then admits ``S``.
+- If the gap is larger, the header is taken as a link fault. The frame is dropped and the receiver retrains.
+- An IDLE frame applies the same rule with its next number, without admitting anything.
+
+The host never reuses a sequence number after a fault. After retraining it continues with its next unused number. The numbers that were lost return as aborted, and a TU that is sent again gets a new number. So after a fault at any point, host and board agree on ``E`` as soon as the next TU, TABLE or IDLE header arrives.
+
+Credits
+~~~~~~~
+
+The host keeps its own record of what each frame in flight costs and never has more than ``W = 12,288`` credit units or 512 frames in flight. A TU costs ``N + 16`` units and a TABLE costs 348. A frame is in flight from its first word until STATUS reports a retired sequence number at or past its own. Credits never depend on the board having seen a frame, so a frame lost on the link is freed by the aborted record that the gap rule returns for it.
+
+One unit is one 16-bit slot. The fixed charge of 16 covers the three header words that the TU store keeps with each frame and the padding of its last word, so the TU store (4,096 words of 48 bits) and the reorder memory (12,288 slots) each hold the whole window. The window size is derived under Rates and latency.
+
+Board frames
+~~~~~~~~~~~~
+
+The board sends RESULT frames and fill words, with STATUS words in fixed slots. A fill word is all zeros.
+
+.. list-table:: RESULT header
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - R0
+     - 47:32
+     - sync ``16'h5A3C``
+   * - R0
+     - 31:30
+     - type, ``2'b10``
+   * - R0
+     - 29:26
+     - status
+   * - R0
+     - 25:24
+     - ``log2Cw - 2``
+   * - R0
+     - 23:22
+     - ``log2Ch - 2``
+   * - R0
+     - 21:17
+     - last position x
+   * - R0
+     - 16
+     - reserved, 0
+   * - R0
+     - 15:0
+     - seq
+   * - R1
+     - 47:43
+     - last position y
+   * - R1
+     - 42:32
+     - bins, the context-coded bins spent
+   * - R1
+     - 31:30
+     - reserved, 0
+   * - R1
+     - 29:0
+     - bits, in units of 1/4096 bit
+   * - R2
+     - 47:0
+     - distortion
+
+.. list-table:: Result status
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Meaning
+   * - 0
+     - OK
+     - levels follow
+   * - 1
+     - OK_EMPTY
+     - no coefficient quantizes to a nonzero level; no levels follow
+   * - 2
+     - ABORT_LINK
+     - payload CRC error, alignment or clock lost during the payload, or a sequence gap
+   * - 3
+     - ABORT_TABLE
+     - no valid bank holds the TU's tag
+   * - 4
+     - ABORT_LANE
+     - the lane was reset while it held the TU
+   * - 5
+     - ABORT_HEADER
+     - a header field is out of range or breaks the coded-size rule
+   * - 6
+     - TABLE_OK
+     - a TABLE frame was loaded into its bank
+   * - 7
+     - TABLE_FAIL
+     - a TABLE frame failed its payload CRC, and its bank is left invalid
+
+For status OK the payload holds the ``N`` signed levels in raster order of the coded region, then the coded-subblock flags, then the CRC in two slots (low half first), then zero slots to fill the word. The flags take no slot when the coded region is one subblock, and ``ceil(S / 16)`` slots otherwise, where ``S = N / 16``. Flag ``b`` of flag slot ``s`` belongs to subblock ``16s + b`` in raster order of the subblock grid. For every other status the payload holds only the CRC, in one word, and the fields of R0 to R2 other than sync, type, status and seq are zero. The CRC is the CRC-32 above, over R0, R1 and R2 as 48-bit words followed by the data slots.
+
+STATUS
+~~~~~~
+
+After the return link leaves training, its words are counted in periods of 128. Words 0 and 1 of every period are STATUS words S0 and S1, and RESULT frames and fill words use the other 126. A RESULT frame continues across the STATUS slots. At 150 M words/s a STATUS pair goes out every 0.853 us. STATUS has its own CRC, so a RESULT can never be taken for STATUS or the reverse.
+
+.. list-table:: STATUS words
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - S0
+     - 47:32
+     - retired, the newest sequence number whose RESULT frame has been sent in full (``16'hFFFF`` after a core reset)
+   * - S0
+     - 31:16
+     - fault point, the last sequence number admitted whole before the latest receive fault
+   * - S0
+     - 15:8
+     - bank 0 tag
+   * - S0
+     - 7:0
+     - bank 1 tag
+   * - S1
+     - 47:46
+     - bank 0 state
+   * - S1
+     - 45:44
+     - bank 1 state
+   * - S1
+     - 43
+     - receive aligned
+   * - S1
+     - 42
+     - receive clock present
+   * - S1
+     - 41:32
+     - retrain count, modulo 1,024
+   * - S1
+     - 31:16
+     - ``E``, the next expected sequence number
+   * - S1
+     - 15:0
+     - CRC-16 as for host headers, over S0 and ``S1[47:16]``
+
+Bank states are 0 empty, 1 loading, 2 valid and named by at least one admitted TU that has not finished its scan, and 3 valid and not named.
+
+Rate tables
+-----------
+
+A table set holds the rates, in units of 1/4096 bit, of bins 0 and 1 for every context that the lane uses. Each rate is a 16-bit unsigned value. The contexts follow the residual coding of H.266 clauses 9.3.4.2.4 to 9.3.4.2.9, with only the quantizer state 0 contexts because dependent quantization is not used. The table has 166 contexts, and context ``i`` occupies slot ``2i`` (bin 0) and slot ``2i + 1`` (bin 1) of the TABLE payload.
+
+.. list-table:: Table layout
+   :header-rows: 1
+
+   * - Contexts
+     - Syntax element
+     - Count
+   * - 0 to 11
+     - ``sig_coeff_flag``, luma
+     - 12
+   * - 12 to 19
+     - ``sig_coeff_flag``, chroma
+     - 8
+   * - 20 to 51
+     - ``abs_level_gtx_flag[0]`` (gt1), luma 20 to 40 and chroma 41 to 51
+     - 32
+   * - 52 to 83
+     - ``par_level_flag``, same split
+     - 32
+   * - 84 to 115
+     - ``abs_level_gtx_flag[1]`` (gt3), same split
+     - 32
+   * - 116 to 138
+     - ``last_sig_coeff_x_prefix``, luma 116 to 135 and chroma 136 to 138
+     - 23
+   * - 139 to 161
+     - ``last_sig_coeff_y_prefix``, luma 139 to 158 and chroma 159 to 161
+     - 23
+   * - 162 to 165
+     - ``sb_coded_flag``, luma 162 and 163, chroma 164 and 165
+     - 4
+
+There are two banks, each labelled with the tag that it holds. A TABLE frame names its bank. The loader checks the payload CRC, waits until no dispatched TU that names the bank is still scanning, writes the set into that bank of every lane's copy, and then marks the bank valid with the new tag. A failed CRC leaves the bank empty. A TU is dispatched with the bank whose valid tag equals its own. If neither bank holds the tag when the TU reaches the dispatcher, the TU returns ``ABORT_TABLE``. Rates never change during a TU.
+
+The host reuses a bank only when the retired sequence number has reached the last TU that it sent naming the bank's tag. Then no TU in flight can name the bank, and the loader's wait is never taken. The wait protects against a host that breaks the rule, at the cost of holding later frames behind the TABLE.
+
+RDOQ
+----
+
+This section defines every output for one TU with status OK or OK_EMPTY. All arithmetic is on integers without overflow at the stated widths, and the implementation may use any order of operations that gives the same values.
+
+Scan
+~~~~
+
+The coded region is divided into 4x4 subblocks, a ``Cw/4`` by ``Ch/4`` grid. Subblocks are ordered by the up-right diagonal scan of that grid and positions within a subblock by the up-right diagonal scan of a 4x4 block (H.266 clause 6.5.3). Scan position ``n = 16i + k`` is position ``k`` of subblock ``i``. The lane processes positions from ``N - 1`` down to 0. Coordinates ``(x, y)`` are those of the coded region, and ``d = x + y``.
+
+Quantizer
+~~~~~~~~~
+
+For a coefficient ``c``:
+
+- ``a = |c|`` (0 to 32,768) and ``s = a * qscale`` (32 bits, unsigned).
+- ``qbits = 19 + floor(QP / 6) - ((log2W + log2H) >> 1)``, which lies in 13 to 29.
+- The rounded level is ``q = min((s + 2^(qbits-1)) >> qbits, 32767)``.
+- For a level ``L``, the scaled error is ``e(L) = clamp((s - L * 2^qbits) >> (qbits - 8), -(2^19 - 1), 2^19 - 1)``, where ``>>`` is an arithmetic shift of the signed difference. The distortion is ``D(L) = e(L)^2``, below 2\ :sup:`38`.
+
+The initial last position ``L0`` is the highest scan position with ``q != 0``. If there is none, the TU returns OK_EMPTY with distortion ``sum D(0)`` over the region and every other field zero.
+
+Candidates
+~~~~~~~~~~
+
+- At ``n = L0`` the candidates are ``q``, and ``q - 1`` if ``q >= 2``. Level 0 is never offered at ``L0``.
+- Below ``L0``, a position with ``q = 0`` has the single candidate 0, with ``q = 1`` the candidates 1 and 0, with ``q = 2`` the candidates 2, 1 and 0, and with ``q >= 3`` the candidates ``q`` and ``q - 1``.
+- Positions above ``L0`` take level 0 and no cost.
+
+The candidate with the smallest cost ``J = 256 * D(L) + lambda * r(L)`` is chosen. On a tie the smaller level wins. ``J`` fits in 48 bits.
+
+Template
+~~~~~~~~
+
+For position ``(x, y)`` the template is the set of positions ``(x+1, y)``, ``(x+2, y)``, ``(x, y+1)``, ``(x, y+2)`` and ``(x+1, y+1)`` that lie inside the coded region. Each holds the level already decided for it, which is 0 above ``L0`` and in a subblock that has been zeroed. Then:
+
+- ``sumAbs1`` is the sum over the template of ``min(L, 4 + (L & 1))``, the standard's ``AbsLevelPass1``.
+- ``numSig`` is the number of nonzero levels in the template.
+- ``sumAbs`` is the sum of the levels in the template.
+
+Contexts and Rice parameters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These follow H.266 clauses 9.3.4.2.8 and 9.3.4.2.9 for quantizer state 0, and clause 9.3.3.2 for the Rice parameter.
+
+- Significance context: ``min((sumAbs1 + 1) >> 1, 3)`` plus 8 if ``d < 2`` or 4 if ``d < 5`` for luma, or plus 12, and 4 more if ``d < 2``, for chroma.
+- Level context offset ``g``: 0 at ``n = L0``. Elsewhere, ``1 + min(sumAbs1 - numSig, 4)`` plus 15 if ``d = 0``, 10 if ``d < 3`` or 5 if ``d < 10`` for luma, and plus 5 if ``d = 0`` for chroma. Chroma adds 21 to ``g``. The gt1 context is ``20 + g``, the parity context ``52 + g`` and the gt3 context ``84 + g``.
+- ``RICE = {0,0,0,0,0,0,0, 1,1,1,1,1,1,1, 2,2,2,2,2,2,2,2,2,2,2,2,2,2, 3,3,3,3}``.
+- ``kRem = RICE[clamp(sumAbs - 20, 0, 31)]`` for the remainder in regular mode, and ``kByp = RICE[min(sumAbs, 31)]`` for bypass mode.
+
+Remainder length
+~~~~~~~~~~~~~~~~
+
+``BITS(v, k)`` is the number of bypass bins that code the value ``v`` with Rice parameter ``k``, following the ``abs_remainder`` binarization of H.266 clause 9.3.3.11 with a prefix cut-off of 5, a dynamic range of 15 bits and a longest prefix extension of 12.
+
+- If ``v < 5 << k``, then ``BITS = (v >> k) + 1 + k``.
+- Otherwise let ``u = (v >> k) - 5``. If ``u >= 4095``, then ``BITS = 32``. Otherwise let ``p`` be the smallest integer with ``u <= (2 << p) - 2``, and ``BITS = 2p + 6 + k``.
+
+Budget and modes
+~~~~~~~~~~~~~~~~
+
+The budget of context-coded bins is ``B0 = (7 * N) >> 2``, 28/16 of a bin per coefficient of the coded region, as ``remCcbs`` in H.266 clause 7.3.11.11. A 32x16 SBT luma TU (coded 16x16) allows 448 bins. The remaining budget ``rem`` starts at ``B0`` at ``L0``. A position is costed in regular mode if ``rem >= 4`` when it is reached, and in bypass mode otherwise.
+
+The significance flag is inferred, and costs neither rate nor bin, at ``n = L0``. It is also inferred at position ``k = 0`` of a middle subblock (neither subblock 0 nor the subblock of ``L0``) when every level already chosen in that subblock is 0. In that case candidate 0 has ``r = 0`` in either mode, because choosing it leaves the subblock uncoded.
+
+Rates
+~~~~~
+
+With ``T[i][b]`` the table rate and ``sig``, ``gt1``, ``par``, ``gt3`` the contexts above, a level ``L`` costs in regular mode
+
+``r = sigrate + (L > 0 ? 4096 + T[gt1][L > 1] : 0) + (L > 1 ? T[par][L & 1] + T[gt3][L > 3] : 0) + (L > 3 ? 4096 * BITS((L - 4) >> 1, kRem) : 0)``
+
+where ``sigrate`` is 0 if the flag is inferred and ``T[sig][L > 0]`` otherwise. The 4096 for ``L > 0`` is the sign bin. Such a level spends ``(inferred ? 0 : 1) + (L > 0 ? 1 : 0) + (L > 1 ? 2 : 0)`` bins from ``rem``.
+
+In bypass mode a level costs ``r = 4096 * BITS(V, kByp) + (L > 0 ? 4096 : 0)`` and spends no bins, where ``V`` is the standard's ``dec_abs_level``: ``V = 2^kByp`` for ``L = 0``, ``L - 1`` for ``0 < L <= 2^kByp``, and ``L`` otherwise.
+
+Subblock decision
+~~~~~~~~~~~~~~~~~
+
+After position ``k = 0`` of a middle subblock the lane decides its coded-subblock flag. The context is 162 (luma) or 164 (chroma), plus ``min(f_right + f_below, 1)`` where ``f`` is the flag of the subblock to the right and below. A subblock outside the grid, or above the subblock of ``L0`` in scan order, has flag 0. Subblock 0 and the subblock of ``L0`` have flag 1 and are never zeroed.
+
+- If every level in the subblock is 0, the flag is 0.
+- Otherwise ``Jc = sum J + lambda * T[ctx][1]`` over the chosen levels, and ``Jz = sum 256 * D(0) + lambda * T[ctx][0]``. If ``Jz <= Jc`` the subblock is zeroed and its flag is 0. Otherwise its flag is 1.
+
+A subblock with flag 0 returns its bins, so ``rem`` goes back to its value at the subblock's first position. Its levels are 0 for every later template.
+
+The scan has run out of budget if any position of a subblock that keeps flag 1 (including subblock 0 and the subblock of ``L0``) was costed in bypass mode.
+
+Last position
+~~~~~~~~~~~~~
+
+If the scan never ran out of budget, the final last position ``P`` is chosen by cost. Otherwise ``P = L0``, because moving it would change which positions the coder codes in regular mode.
+
+The candidates for ``P`` are ``L0`` and every lower position ``p`` with a nonzero level whose higher positions up to ``L0`` all have levels of 0 or 1. For a candidate ``p`` the levels above ``p`` are set to 0, and
+
+``Z(p) = 256 * D(p) + lambda * R(p)``
+
+where ``D(p)`` and ``R(p)`` are the distortion and bits defined under Outputs for that truncation. The candidate with the smallest ``Z`` is chosen, and on a tie the higher position wins. ``Z`` fits in 64 bits.
+
+Outputs
+~~~~~~~
+
+- Levels are ``sign(c) * L`` for the final levels, with the levels above ``P`` set to 0.
+- The last position is ``P``.
+- The coded-subblock flags are 1 for subblock 0 and the subblock of ``P``, 0 for subblocks above ``P`` in scan order, and for a middle subblock 1 exactly if it holds a nonzero level.
+- Distortion is the sum of ``D(L)`` over every position of the coded region for its final level.
+- Bits is the rate that the scan costed for the final levels: ``LR(P)``, plus ``T[ctx][flag]`` of every middle subblock below the subblock of ``P`` in scan order, plus ``r`` of every position at or below ``P`` in a subblock with flag 1, less ``T[sig][1]`` at ``P`` when ``P != L0`` and its flag was not inferred. Each ``r`` and subblock context is the one that the scan used.
+- Bins is the number of context-coded bins that the residual coder spends on the final levels, recounted from the levels alone as below.
+
+``LR(P)`` is the rate of the last position (H.266 clauses 7.4.11.11 and 9.3.4.2.4). For the x coordinate, the prefix ``pre(x)`` is ``{0,1,2,3,4,4,5,5,6,6,6,6,7,7,7,7,8,8,8,8,8,8,8,8,9,9,9,9,9,9,9,9}[x]``, the suffix has ``(pre >> 1) - 1`` bypass bins when ``pre > 3``, and the prefix is coded truncated unary with ``cMax = 2 * log2Cw - 1``. So ``LRX = sum over j < pre of T[cx(j)][1]``, plus ``T[cx(pre)][0]`` if ``pre < cMax``, plus 4096 per suffix bin. The context is ``cx(j) = 116 + 3(log2W - 2) + ((log2W - 1) >> 2) + (j >> ((log2W + 1) >> 2))`` for luma and ``136 + (j >> clamp((1 << log2W) >> 3, 0, 2))`` for chroma. The y coordinate uses 139 and 159, ``log2H`` and ``log2Ch`` in the same way, and ``LR = LRX + LRY``.
+
+Bin recount
+~~~~~~~~~~~
+
+The recount follows H.266 clause 7.3.11.11. With ``rem = B0``, the subblocks from that of ``P`` down to 0 are visited, and in each the positions from ``P`` (in its subblock) or 15 down to 0. When ``rem < 4`` at a position, that position and all later ones are bypass coded and spend nothing. Otherwise a position in a subblock with flag 1 spends one bin for its significance flag unless it is ``P``, or it is position 0 of a middle subblock whose other positions are all 0. A level of 1 or more spends one more bin and a level of 2 or more two more. ``bins = B0 - rem``, which never exceeds ``B0``.
+
+Because the last position moves only when the budget never ran out, and a zeroed subblock returns its bins, the recount spends bins at exactly the positions that the scan costed in regular mode. The testbench checks the recount on every result independently of the model.
+
+Lane schedule
+~~~~~~~~~~~~~
+
+The results above do not depend on timing. A lane processes one position per lane clock. It may insert at most three idle clocks (bubbles) per subblock, at the positions where the previous position or the subblock just decided feeds the next template, and at most eight clocks at each change of TU. With these limits the stated mix needs at most 480.7 M lane clocks/s of the 540 M/s that six lanes give (Rates and latency).
+
+Errors and aborts
+-----------------
+
+A TU or TABLE whose header passed returns exactly one record in its input position.
+
+- A payload CRC error, a loss of alignment or of the link clock during the payload, or a sequence gap gives ``ABORT_LINK``.
+- A lane reset while the lane holds the TU gives ``ABORT_LANE``.
+- A missing table gives ``ABORT_TABLE``, and an invalid header ``ABORT_HEADER``.
+
+A frame that is cut short by a receive fault after its header passed is committed to the TU store as an aborted header, so that the record keeps its place. If the header itself was not committed, the gap rule returns the record instead.
+
+The receiver declares alignment lost after four failed headers with no good header between them, after 2,048 words of hunting without a good header, or after 64 consecutive training words outside training. The control domain declares the link clock lost when the receive activity toggle has not changed for 1 us, and holds the receive domain in reset until the toggle has run for 10 us.
+
+Resets
+------
+
+Each clock domain has its own reset, synchronized to its clock, and a soft reset in the register map. No port accepts a transfer while the logic behind it is in reset. Every crossing clears both ends through a reset handshake, and the side that owns the data marks what was in flight as aborted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain reset alone
+     - Effect
+   * - rx_clk
+     - Receiver, framing and the write side of the TU store restart. Frames not yet committed are discarded, and the receiver retrains. ``E``, tables and everything committed are kept.
+   * - core_clk
+     - TU store read side, dispatcher, loader, reorder memory and packer restart. Every admitted frame is lost and ``E`` returns to 0, both banks become empty and retired returns to ``16'hFFFF``. The host must treat this as a restart.
+   * - lane_clk
+     - Every lane stops. The core returns each TU that it had assigned to a lane as ``ABORT_LANE``. A bank write in progress leaves that bank empty. Other bank contents are kept.
+   * - tx_clk
+     - The transmitter restarts with the training pattern. The packer resends from the first RESULT frame that had not been sent in full, so no record is lost or repeated.
+   * - ctl_clk
+     - SPI, registers and counters restart. Soft reset outputs stay released while the control domain is in reset.
+
+Retrain and resume
+------------------
+
+A lost link clock or lost alignment is followed by retraining, and traffic must resume within 100 us of the fault, without a host reset or a table reload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - Detection (four bad headers, or 1 us of missing clock)
+     - 1.0 us
+   * - STATUS reports not aligned (one STATUS period)
+     - 0.9 us
+   * - Host switches to training (assumed figure)
+     - 10.0 us
+   * - Clock stable wait after a clock loss
+     - 10.0 us
+   * - Delay sweep, 32 settings of 64 words
+     - 13.7 us
+   * - Bit and word alignment, 256 words
+     - 1.7 us
+   * - STATUS reports aligned
+     - 0.9 us
+   * - Host resumes frames (assumed figure)
+     - 10.0 us
+   * - Total
+     - 48.2 us
+
+Traffic resumes with the host's next unused sequence number. The sequence numbers lost in the outage return as aborted by the gap rule, and the TU that the fault cut short returns aborted in its own position.
+
+Rates and latency
+-----------------
+
+TU-size mix
+~~~~~~~~~~~
+
+The rate target is measured on this mix, fixed before any rate was measured. Shares are of coefficients.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Coded region
+     - Share
+   * - 32x32 (including 64-wide TUs)
+     - 30%
+   * - 32x16 and 16x32
+     - 8%
+   * - 16x16
+     - 22%
+   * - 16x8 and 8x16
+     - 8%
+   * - 8x8
+     - 16%
+   * - 8x4 and 4x8
+     - 6%
+   * - 4x4
+     - 10%
+
+Luma and chroma are in 2:1 proportion and QPs span 22 to 37. The average TU has 79.6 coefficients, and at 373.248 M coefficients/s (2160p30 4:2:0) 4.69 M TUs/s arrive.
+
+Link rates
+~~~~~~~~~~
+
+Each link carries 150 M words/s. A TU takes ``3 + ceil((N + 2) / 3)`` words to the board, so the mix needs 0.381 words per coefficient, or 142.3 M words/s (94.8%). A RESULT takes ``3 + ceil((N + F + 2) / 3)`` words back, where ``F`` is the number of flag slots, so the mix needs 0.385 words per coefficient, or 143.7 M words/s. STATUS takes 2 of every 128 words, which leaves 147.7 M words/s, so the return link runs at 97.3%. Tables add 112 words per slice and are negligible.
+
+With only 4x4 TUs, a TU takes 9 words in and 9 words back, so either link limits the rate to 150 x 126/128 / 9 x 16 = 262 M coefficients/s.
+
+Lane rate
+~~~~~~~~~
+
+Six lanes at 90 MHz give 540 M positions/s. The target needs 69.1% busy lanes, counting bubbles and TU changes as lost time. At the bubble limit a TU of ``N`` positions takes ``N + 3N/16 + 8`` lane clocks, so the mix needs ``373.2 x (1 + 3/16) + 4.69 x 8 = 480.7`` M lane clocks/s, 89% of the lanes. The bubble rate that the RTL reaches is measured on the mix and reported in the run records.
+
+For every TU size the lanes at the bubble limit need fewer lane clocks than the link gives them. A TU of ``N`` coefficients occupies ``3 + ceil((N + 2) / 3)`` link words, and six lanes supply 3.6 lane clocks per link word. A 32x32 needs 1,224 lane clocks for 345 words (3.55 per word) and a 4x4 needs 27 for 9 words (3.0 per word).
+
+Credit window
+~~~~~~~~~~~~~
+
+A 32x32 TU holds its credits for about 20 us: arrival 2.3, commit 0.3, scan 12.5, copy 1.7, transmit 2.4 and STATUS 1.0. At the target that is 7,500 coefficient units and 1,500 units of fixed charge in flight, so ``W = 12,288`` leaves 36% for the mix's variance. The limit of 512 frames covers all-4x4 traffic at 262 M/s, which holds about 200 frames in flight.
+
+Latency bound
+~~~~~~~~~~~~~
+
+Each result must leave within 40 us of its TU's last coefficient.
+
+- For every TU size the lanes at the bubble limit need less time than the link takes to deliver the TU (Lane rate above). Dispatch is in order to the first free lane, so the work ahead of a TU never exceeds what the six lanes finish in one longest scan, and a TU waits for a lane at most 12.5 us.
+- Commit into the TU store takes 0.3 us, the scan 12.5 us and the copy into the reorder memory 1.7 us.
+- The packer sends in input order. Every older result was admitted earlier and, by the argument above, finished its scan no later than this one can start. The return link moves at least 147.7 M words/s against at most 146 M words/s of results over any window of the credit size, so the queue ahead of a result is at most one longest RESULT, 2.4 us.
+- No admitted TU waits for a table, because the host loads only a bank that no TU in flight names.
+
+The sum is 0.3 + 12.5 + 12.5 + 1.7 + 2.4 = 29.4 us, under the 40 us bound. The testbench measures the worst case on adversarial sequences and the run records report it.
