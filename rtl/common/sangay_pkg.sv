@@ -46,6 +46,7 @@ package sangay_pkg;
   typedef struct packed {
     logic [8:0]  slot;
     logic        empty;         // OK_EMPTY
+    logic        ran_out;       // the scan ran out of budget (counter only)
     logic [4:0]  last_x;
     logic [4:0]  last_y;
     logic [10:0] ctx_bins;
