@@ -112,7 +112,7 @@ Every host frame starts with three header words. A payload of ``length`` words m
      - header CRC
      -
 
-The coded width and height are the standard's ``log2ZoTbWidth`` and ``log2ZoTbHeight`` (H.266 clause 7.3.11.11). So ``log2Cw`` equals ``min(log2W, 5)``, except that it is 4 for a luma TU with subblock transform (SBT) where ``log2W`` is 5 and ``log2H`` is below 6. The same rule holds for the height. An explicit-MTS TU is sent with its full coded region, zeros included. The board checks these rules and returns any TU that breaks them, or has a field outside its range, as aborted with status ``ABORT_HEADER``.
+The coded width and height are the standard's ``log2ZoTbWidth`` and ``log2ZoTbHeight`` (H.266 clause 7.3.11.11). So ``log2Cw`` equals ``min(log2W, 5)``, except that it is 4 for a luma TU with subblock transform (SBT) where ``log2W`` is 5 and ``log2H`` is below 6. The same rule holds for the height. One SBT flag covers both dimensions, so a 32x32 luma TU is coded 32x32 or 16x16, never 32x16. An explicit-MTS TU is sent with its full coded region, zeros included. The board checks these rules and returns any TU that breaks them, has a field outside its range or has a reserved bit set, as aborted with status ``ABORT_HEADER``. Reserved bits of TABLE, IDLE and LINKCTL frames and the padding slots are ignored.
 
 A TU payload carries ``N = Cw * Ch`` coefficients, where ``Cw = 1 << log2Cw`` and ``Ch = 1 << log2Ch``. They are signed 16-bit values in raster order of the coded region (slot ``y * Cw + x``). Two slots follow with the payload CRC, low half first, and zero slots fill the last word, so ``length = ceil((N + 2) / 3)``. A 64-wide TU therefore sends only its coded 32-wide region.
 
@@ -223,9 +223,9 @@ The board sends RESULT frames and fill words, with STATUS words in fixed slots. 
      - a TABLE frame was loaded into its bank
    * - 7
      - TABLE_FAIL
-     - a TABLE frame failed its payload CRC, and its bank is left invalid
+     - a TABLE frame failed its payload CRC or was cut by a receive fault, and its bank is left empty
 
-For status OK the payload holds the ``N`` signed levels in raster order of the coded region, then the coded-subblock flags, then the CRC in two slots (low half first), then zero slots to fill the word. The flags take no slot when the coded region is one subblock, and ``ceil(S / 16)`` slots otherwise, where ``S = N / 16``. Flag ``b`` of flag slot ``s`` belongs to subblock ``16s + b`` in raster order of the subblock grid. For every other status the payload holds only the CRC, in one word, and the fields of R0 to R2 other than sync, type, status and seq are zero. The CRC is the CRC-32 above, over R0, R1 and R2 as 48-bit words followed by the data slots.
+For status OK the payload holds the ``N`` signed levels in raster order of the coded region, then the coded-subblock flags, then the CRC in two slots (low half first), then zero slots to fill the word. The flags take no slot when the coded region is one subblock, and ``ceil(S / 16)`` slots otherwise, where ``S = N / 16``. Flag ``b`` of flag slot ``s`` belongs to subblock ``16s + b`` in raster order of the subblock grid. For OK_EMPTY, R2 carries the distortion. For every other status the payload holds only the CRC, in one word, and the fields of R0 to R2 other than sync, type, status and seq (and the distortion of OK_EMPTY) are zero. The CRC is the CRC-32 above, over R0, R1 and R2 as 48-bit words followed by the data slots.
 
 STATUS
 ~~~~~~
@@ -310,7 +310,7 @@ A table set holds the rates, in units of 1/4096 bit, of bins 0 and 1 for every c
      - ``sb_coded_flag``, luma 162 and 163, chroma 164 and 165
      - 4
 
-There are two banks, each labelled with the tag that it holds. A TABLE frame names its bank. The loader checks the payload CRC, waits until no dispatched TU that names the bank is still scanning, writes the set into that bank of every lane's copy, and then marks the bank valid with the new tag. A failed CRC leaves the bank empty. A TU is dispatched with the bank whose valid tag equals its own. If neither bank holds the tag when the TU reaches the dispatcher, the TU returns ``ABORT_TABLE``. Rates never change during a TU.
+There are two banks, each labelled with the tag that it holds. A TABLE frame names its bank. The loader checks the payload CRC, waits until no dispatched TU that names the bank is still scanning, writes the set into that bank of every lane's copy, and then marks the bank valid with the new tag. A TABLE whose payload failed its CRC or was cut by a receive fault returns TABLE_FAIL and leaves its bank empty. A TU is dispatched with the bank whose valid tag equals its own, and with bank 0 if both hold it. If neither bank holds the tag when the TU reaches the dispatcher, the TU returns ``ABORT_TABLE``. Rates never change during a TU.
 
 The host reuses a bank only when the retired sequence number has reached the last TU that it sent naming the bank's tag. Then no TU in flight can name the bank, and the loader's wait is never taken. The wait protects against a host that breaks the rule, at the cost of holding later frames behind the TABLE.
 
@@ -330,7 +330,7 @@ Quantizer
 For a coefficient ``c``:
 
 - ``a = |c|`` (0 to 32,768) and ``s = a * qscale`` (32 bits, unsigned).
-- ``qbits = 19 + floor(QP / 6) - ((log2W + log2H) >> 1)``, which lies in 13 to 29.
+- ``qbits = 19 + floor(QP / 6) - ((log2W + log2H) >> 1)``, which lies in 13 to 27.
 - The rounded level is ``q = min((s + 2^(qbits-1)) >> qbits, 32767)``.
 - For a level ``L``, the scaled error is ``e(L) = clamp((s - L * 2^qbits) >> (qbits - 8), -(2^19 - 1), 2^19 - 1)``, where ``>>`` is an arithmetic shift of the signed difference. The distortion is ``D(L) = e(L)^2``, below 2\ :sup:`38`.
 
@@ -407,7 +407,7 @@ Last position
 
 If the scan never ran out of budget, the final last position ``P`` is chosen by cost. Otherwise ``P = L0``, because moving it would change which positions the coder codes in regular mode.
 
-The candidates for ``P`` are ``L0`` and every lower position ``p`` with a nonzero level whose higher positions up to ``L0`` all have levels of 0 or 1. For a candidate ``p`` the levels above ``p`` are set to 0, and
+The candidates for ``P`` are ``L0`` and every lower position ``p`` with a nonzero level such that every position above ``p``, up to and including ``L0``, has a level of 0 or 1. For a candidate ``p`` the levels above ``p`` are set to 0, and
 
 ``Z(p) = 256 * D(p) + lambda * R(p)``
 
@@ -442,9 +442,10 @@ Errors and aborts
 
 A TU or TABLE whose header passed returns exactly one record in its input position.
 
-- A payload CRC error, a loss of alignment or of the link clock during the payload, or a sequence gap gives ``ABORT_LINK``.
+- A payload CRC error, a loss of alignment or of the link clock during the payload, or a sequence gap gives ``ABORT_LINK`` (``TABLE_FAIL`` for a TABLE).
 - A lane reset while the lane holds the TU gives ``ABORT_LANE``.
 - A missing table gives ``ABORT_TABLE``, and an invalid header ``ABORT_HEADER``.
+- Where more than one applies, ``ABORT_LINK`` comes before ``ABORT_HEADER``, which comes before ``ABORT_TABLE``.
 
 A frame that is cut short by a receive fault after its header passed is committed to the TU store as an aborted header, so that the record keeps its place. If the header itself was not committed, the gap rule returns the record instead.
 
