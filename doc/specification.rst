@@ -141,7 +141,7 @@ Credits
 
 The host keeps its own record of what each frame in flight costs and never has more than ``W = 12,288`` credit units or 512 frames in flight. A TU costs ``N + 16`` units and a TABLE costs 348. A frame is in flight from its first word until STATUS reports a retired sequence number at or past its own. Credits never depend on the board having seen a frame, so a frame lost on the link is freed by the aborted record that the gap rule returns for it.
 
-One unit is one 16-bit slot. The fixed charge of 16 covers the three header words that the TU store keeps with each frame and the padding of its last word, so the TU store (4,096 words of 48 bits) and the reorder memory (12,288 slots) each hold the whole window. The window size is derived under Rates and latency.
+Because the smallest frame costs 32 units, the unit limit allows at most 384 frames, so the frame limit never binds for a host that keeps the unit limit. It bounds the reorder records and the gap rule all the same. One unit is one 16-bit slot. The fixed charge of 16 covers the three header words that the TU store keeps with each frame and the padding of its last word, so the TU store (4,096 words of 48 bits) and the reorder memory (12,288 slots) each hold the whole window. The window size is derived under Rates and latency.
 
 Board frames
 ~~~~~~~~~~~~
