@@ -30,7 +30,7 @@ The receiver of either direction aligns as follows.
 
 On the host-to-board link, the board's receiver runs this procedure after its own reset and after any loss of alignment or of the link clock, while STATUS reports it as not aligned. The host sends the training pattern from the moment STATUS reports the receiver not aligned until STATUS reports it aligned, and at least 2,048 words in all.
 
-On the board-to-host link, the board sends the training pattern after every reset of its transmit domain and after every LINKCTL frame with the training request set. It sends at least 2,048 training words and then continues until a LINKCTL frame with the return-aligned flag arrives. Results are held in the reorder memory meanwhile.
+On the board-to-host link, the board sends the training pattern after every reset of its transmit domain and after every LINKCTL frame with the training request set. It sends at least 2,048 training words and then continues until a LINKCTL frame with the return-aligned flag arrives after the 2,048th training word. A LINKCTL frame that arrives earlier is ignored. Results are held in the reorder memory meanwhile. The host sends LINKCTL with return-aligned only when its receiver has aligned to the current training, and repeats it until the training stops. It sees no STATUS while the return link trains, so it sends at least 2,048 training words before each of these LINKCTL frames, and it must notice a restart of the training within 1,024 words.
 
 Host frames
 ~~~~~~~~~~~
@@ -118,7 +118,7 @@ A TU payload carries ``N = Cw * Ch`` coefficients, where ``Cw = 1 << log2Cw`` an
 
 A TABLE frame has ``H1[47:40]`` the tag, ``H1[39]`` the bank (0 or 1) and zeros elsewhere in H1 and in ``H2[47:16]``. Its payload is the 332 rate slots of the table layout below, then the CRC, and its length is 112.
 
-An IDLE frame has length 0 and carries the host's next sequence number, so that a gap is seen without further traffic. A LINKCTL frame has length 0. ``H1[47]`` requests return-link training and ``H1[46]`` reports that the host's receiver is aligned. Neither frame has a payload CRC. Between frames the host sends IDLE frames or all-zero words.
+An IDLE frame has length 0 and carries the host's next sequence number, so that a gap is seen without further traffic. A LINKCTL frame has length 0. ``H1[47]`` requests return-link training and ``H1[46]`` reports that the host's receiver is aligned. Neither frame has a payload CRC. Between frames the host sends IDLE frames or all-zero words. While any frame is in flight it sends IDLE frames only, so that a gap left by lost frames is seen even when the host has no credits left.
 
 The header CRC is CRC-16 with polynomial ``0x1021``, initial value ``0xFFFF``, no reflection and no final inversion, over ``H0``, ``H1`` and ``H2[47:16]`` (128 bits). The payload CRC is CRC-32 with polynomial ``0x04C11DB7``, initial value ``0xFFFFFFFF``, no reflection and no final inversion, over the data slots only (coefficients or rates). These are given as test vectors in ``tests/cases/crc``.
 
@@ -129,7 +129,7 @@ Sequence numbers and gaps
 
 TU and TABLE frames carry consecutive 16-bit sequence numbers that wrap modulo 65,536. Every number that the host uses is answered by exactly one RESULT record, in order. The board keeps the next expected number ``E``, which is 0 after a core reset.
 
-- A frame with sequence number ``S = E`` is admitted and ``E`` becomes ``S + 1``.
+- A frame with sequence number ``S = E`` is admitted and ``E`` becomes ``S + 1``. ``E`` advances when a frame is committed to the TU store, whole or as an aborted header.
 - If the gap ``g = (S - E) mod 65536`` is 1 to 512, the board returns ``g`` records with status ``ABORT_LINK`` for ``E`` to ``S - 1``, then admits ``S``.
 - If the gap is larger, the header is taken as a link fault. The frame is dropped and the receiver retrains.
 - An IDLE frame applies the same rule with its next number, without admitting anything.
@@ -223,7 +223,7 @@ The board sends RESULT frames and fill words, with STATUS words in fixed slots. 
      - a TABLE frame was loaded into its bank
    * - 7
      - TABLE_FAIL
-     - a TABLE frame failed its payload CRC or was cut by a receive fault, and its bank is left empty
+     - a TABLE frame failed its payload CRC, was cut by a receive fault or had its bank write cut by a lane reset, and its bank is left empty
 
 For status OK the payload holds the ``N`` signed levels in raster order of the coded region, then the coded-subblock flags, then the CRC in two slots (low half first), then zero slots to fill the word. The flags take no slot when the coded region is one subblock, and ``ceil(S / 16)`` slots otherwise, where ``S = N / 16``. Flag ``b`` of flag slot ``s`` belongs to subblock ``16s + b`` in raster order of the subblock grid. For OK_EMPTY, R2 carries the distortion. For every other status the payload holds only the CRC, in one word, and the fields of R0 to R2 other than sync, type, status and seq (and the distortion of OK_EMPTY) are zero. The CRC is the CRC-32 above, over R0, R1 and R2 as 48-bit words followed by the data slots.
 
@@ -310,9 +310,11 @@ A table set holds the rates, in units of 1/4096 bit, of bins 0 and 1 for every c
      - ``sb_coded_flag``, luma 162 and 163, chroma 164 and 165
      - 4
 
-There are two banks, each labelled with the tag that it holds. A TABLE frame names its bank. The loader checks the payload CRC, waits until no dispatched TU that names the bank is still scanning, writes the set into that bank of every lane's copy, and then marks the bank valid with the new tag. A TABLE whose payload failed its CRC or was cut by a receive fault returns TABLE_FAIL and leaves its bank empty. A TU is dispatched with the bank whose valid tag equals its own, and with bank 0 if both hold it. If neither bank holds the tag when the TU reaches the dispatcher, the TU returns ``ABORT_TABLE``. Rates never change during a TU.
+There are two banks, each labelled with the tag that it holds. A TABLE frame names its bank. The loader checks the payload CRC, waits until every TU dispatched with the bank has finished its scan (including a TU loaded into a lane's coefficient half that the lane has not started), writes the set into that bank of every lane's copy, and then marks the bank valid with the new tag. A TABLE whose payload failed its CRC or was cut by a receive fault returns TABLE_FAIL and leaves its bank empty. A TU is dispatched with the bank whose valid tag equals its own, and with bank 0 if both hold it. If neither bank holds the tag when the TU reaches the dispatcher, the TU returns ``ABORT_TABLE``. Rates never change during a TU.
 
 The host reuses a bank only when the retired sequence number has reached the last TU that it sent naming the bank's tag. Then no TU in flight can name the bank, and the loader's wait is never taken. The wait protects against a host that breaks the rule, at the cost of holding later frames behind the TABLE.
+
+A TABLE frame never carries a tag that either bank may still hold. The host counts as held by a bank the tag of the last TABLE into it whose record came back TABLE_OK, and the tag of every later TABLE into it whose record has not come back. A TU names the tag of the newest TABLE sent into one of the banks, and never the tag of a TABLE whose record came back TABLE_FAIL or ABORT_LINK until that tag is loaded again.
 
 RDOQ
 ----
@@ -449,7 +451,7 @@ A TU or TABLE whose header passed returns exactly one record in its input positi
 
 A frame that is cut short by a receive fault after its header passed is committed to the TU store as an aborted header, so that the record keeps its place. If the header itself was not committed, the gap rule returns the record instead.
 
-The receiver declares alignment lost after four failed headers with no good header between them, after 2,048 words of hunting without a good header, or after 64 consecutive training words outside training. The control domain declares the link clock lost when the receive activity toggle has not changed for 1 us, and holds the receive domain in reset until the toggle has run for 10 us.
+The receiver declares alignment lost after four failed headers with no good header between them, after 2,048 words of hunting without a good header, or after 64 consecutive training words once a good header has arrived since the receiver reported alignment. The host goes on training for at least one STATUS period after the board aligns, which is longer than 64 words, so the last rule must not apply before the first good header. The control domain declares the link clock lost when the receive activity toggle has not changed for 1 us, and holds the receive domain in reset until the toggle has run for 10 us.
 
 Resets
 ------
@@ -466,7 +468,7 @@ Each clock domain has its own reset, synchronized to its clock, and a soft reset
    * - core_clk
      - TU store read side, dispatcher, loader, reorder memory and packer restart. Every admitted frame is lost and ``E`` returns to 0, both banks become empty and retired returns to ``16'hFFFF``. The host must treat this as a restart.
    * - lane_clk
-     - Every lane stops. The core returns each TU that it had assigned to a lane as ``ABORT_LANE``. A bank write in progress leaves that bank empty. Other bank contents are kept.
+     - Every lane stops. The core returns each TU that it had assigned to a lane as ``ABORT_LANE``. A TU stays assigned to its lane until its levels have been copied into the reorder memory in full. A bank write in progress leaves that bank empty and its TABLE returns TABLE_FAIL. Other bank contents are kept.
    * - tx_clk
      - The transmitter restarts with the training pattern. The packer resends from the first RESULT frame that had not been sent in full, so no record is lost or repeated.
    * - ctl_clk
