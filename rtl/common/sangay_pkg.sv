@@ -7,7 +7,7 @@ package sangay_pkg;
   localparam int          MAX_LENGTH = 344;
   localparam int          GAP_LIMIT = 512;
   localparam int          STATUS_PERIOD = 128;
-  localparam logic [3:0]  TRAIN_NIBBLE [8] = '{4'h5, 4'h9, 4'hA, 4'h4, 4'h6, 4'hD, 4'h4, 4'h7};
+  localparam logic [31:0] TRAIN_NIBBLES = 32'h74D6_4A95;   // word k of the period in bits 4k+3:4k
 
   // RESULT STATUS
   localparam logic [3:0] ST_OK = 4'd0, ST_OK_EMPTY = 4'd1, ST_ABORT_LINK = 4'd2,

@@ -1,0 +1,407 @@
+Link
+====
+
+The link units sit between the PHY wrappers and the core. ``rx_link`` trains the host-to-board link, frames host words and writes whole frames into ``tu_store``. The core reads the store on core_clk. ``tx_link`` sends the transmit queue to the host with STATUS words in their slots, fill words in the gaps and the training pattern when asked for. ``rx_link`` and ``tx_link`` each run on one clock, and ``tu_store`` carries frames from rx_clk to core_clk.
+
+.. list-table:: Modules
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Work
+   * - ``rx_align``
+     - rx_clk
+     - delay sweep and centering, bit rotation, word index, nibble deskew, word assembly
+   * - ``rx_framer``
+     - rx_clk
+     - header hunt, header CRC and length checks, payload CRC, store writes, LINKCTL, alignment-loss rules
+   * - ``rx_link``
+     - rx_clk
+     - the two above, retrain count, activity divider
+   * - ``tu_store``
+     - rx_clk, core_clk
+     - frame data and descriptors, commit rule, core read side
+   * - ``tx_link``
+     - tx_clk
+     - training, STATUS slots, RESULT words, fill, ``frame_sent``
+   * - ``crc_pkg``, ``link_pkg``
+     -
+     - parallel CRC functions, training pattern and TU frame sizes
+
+Receiver
+--------
+
+Alignment
+~~~~~~~~~
+
+Each pair has a checker for each of the four bit rotations. The checker takes the four bits of its rotation from the last two nibbles of the pair and compares them with the training nibble it expects next. A hit advances the expected index and the run length. A miss clears the run and guesses the next index from the nibble seen. The pattern holds the nibble 4 twice, so a wrong guess costs one word. A rotation passes when its run reaches 32 words, which is 128 bits and therefore a unique place in the pattern.
+
+The sequencer then works through these phases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Words
+     - Work
+   * - LOAD
+     - 8
+     - ``delay_loadn`` low on every pair, taps to 0
+   * - SWEEP
+     - 32 x 64 = 2,048
+     - settings 0 to 31 at 4 taps each, taps 0 to 124. Four MOVE pulses in the first ten words of each setting after the first, runs cleared at word 25, pass recorded at word 63
+   * - CENTER
+     - at most 136
+     - each pair to the middle of its widest run of passing settings, from the nearer end of the line
+   * - SETTLE
+     - 16
+     - runs cleared
+   * - LOCK
+     - at most 128
+     - wait until every pair has a passing rotation, then take each pair's rotation and index on one clock
+   * - DESKEW
+     - 14
+     - choose the reference index and each pair's nibble delay
+   * - VERIFY
+     - at most 96
+     - 16 assembled words in a row must repeat one training nibble on all pairs and step through the pattern
+
+A setting passes when some rotation has run 32 words in a row between the clear and the end of the setting. The widest window is kept per pair while the sweep runs. Its middle setting ``m = start + (length - 1) / 2`` gives the tap ``4m``. Pairs with ``m < 16`` reload and move up ``4m`` taps, the others move down ``124 - 4m`` taps from the end of the sweep, so centering takes at most 60 moves. A MOVE pulse is one word high and one word low, and DIRECTION is held stable around its falling edge (0 moves up, as in the DELAYF model).
+
+The deskew reference is the index ``c`` from which every pair's index lies 0 to 3 words ahead and which at least one pair shows. Each pair is delayed by its distance from ``c``, so pairs that are ahead wait. This absorbs up to three words (12 bits) of difference in the total delay of the pairs, skew and taps together. A pair without any passing setting, a LOCK timeout, a missing reference or a failed VERIFY starts again from LOAD.
+
+In simulation the receiver reports alignment 2,236 to 2,294 words after training starts, about 15 us at 150 MHz. The sweep takes 2,048 of these (13.7 us) and the rest 188 to 246 words, within the 256 words that the specification's recovery budget allows.
+
+Framing
+~~~~~~~
+
+The framer sees the aligned words through a window of four registers, ``word_a`` (newest) to ``word_d``. ``word_d`` is the candidate H0. The header CRC is linear in its three words, so each word's share as H0, as H1 and as H2[47:16] is computed when it enters the window and the shares are combined when the window is full. The sync value, the CRC and the length are checked a clock before the candidate reaches ``word_d``, and the result is registered.
+
+.. list-table:: Framer states
+   :header-rows: 1
+
+   * - State
+     - Leaves on
+   * - IDLE
+     - a good header (to HEADER), a failed header or any word that is not zero, training or a good header (to HUNT)
+   * - HUNT
+     - a good header (to HEADER). Every word is a candidate H0.
+   * - HEADER
+     - two words (H1, H2), then PAYLOAD for a TU or TABLE, IDLE otherwise
+   * - PAYLOAD
+     - ``length`` words, then IDLE
+
+A good header has the sync value, a good CRC and a length that fits its type: ``ceil((N + 2) / 3)`` for a TU with ``N = 2^(log2Cw + log2Ch)`` up to 1,024, 112 for a TABLE and 0 for IDLE and LINKCTL. Reserved types are failed headers. The TU's other fields are left to the core, which returns ABORT_HEADER for them.
+
+The payload CRC runs over every slot of every payload word, the CRC slots and the fill included, one word per clock. The frame is good when the result equals the CRC of the received CRC value followed by the same tail slots. That value is worked out from the tail during the last three words. No frame has a coefficient count divisible by three (``N`` is a power of two, or 332 for a TABLE), so the tail is either lo and hi in the last word, or lo at the end of one word and hi with two fill slots in the next. The check does not look at the fill slots.
+
+``ceil(N / 3)`` words of a TU and 111 of a TABLE are written to the store. The frame is committed one clock after its last word, when the CRC check is known.
+
+Loss of alignment
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Rule
+   * - failed headers
+     - the fourth failed header with no good header since the last one
+   * - hunting
+     - 2,048 words after a failed header, or after a stray word in IDLE, without a good header. A good header as the 2,048th word still counts.
+   * - training
+     - 64 training words in a row once a good header has been seen since alignment. The host's training after alignment and before its first frame is not counted.
+   * - ``link_fault``
+     - a sequence gap above the limit, from the core
+   * - receive reset
+     - ``rst``
+
+The loss is registered and restarts the aligner a clock later, and ``alignment_lost`` pulses once. Each loss and each entry into the receive reset steps ``retrain_count``. The count and the reset edge detector take their values at configuration and no reset clears them. The power-up reset itself does not count.
+
+A TU or TABLE whose header has passed is committed aborted, with the words stored so far, when the alignment goes or the receive reset arrives before its last word. In a frame that the host cuts by returning to training, the training words count as payload until the loss, which comes 64 words after the first of them. A frame cut inside its header leaves nothing behind, and the core's gap rule accounts for it.
+
+LINKCTL frames give ``train_request`` (H1[47]) and ``return_aligned`` (H1[46]) pulses on the clock the header passes. They are not stored.
+
+Activity
+~~~~~~~~
+
+``activity`` is bit 3 of a counter on rx_clk that no reset holds, a square wave at rx_clk / 16 for the control domain's clock-loss detector.
+
+TU store
+--------
+
+The store holds 4,096 data words (twelve DP16KD) and 512 descriptors of 108 bits (three DP16KD). A descriptor holds the type (2 bits), seq, H1, H2[47:16], the abort flag and the stored word count. The sync value and the length field of ``fr_h0`` are rebuilt on the read side, and IDLE descriptors read back with ``fr_h1`` and ``fr_h2`` zero.
+
+Write side and commit rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A TU or TABLE opens when its header passes. The store reserves room for its words and a descriptor then. A frame that finds too few free words closes aborted with no data words. A frame that finds no free descriptor is framed but not stored, and the gap rule returns it. Both pulse ``wr_overflow``.
+- Data words are written as they arrive and the descriptor at the close, so a frame's words always precede its descriptor.
+- An IDLE frame only matters when no later header follows it. The newest IDLE waits in a register and is written when the core has popped every descriptor. A TU or TABLE header drops it. Without this rule a host that sends IDLE frames while the core is stalled would fill the descriptors.
+- The write pointers, the descriptors and the waiting IDLE are outside the receive reset. A receive reset commits the open frame as aborted on its first clock, and nothing is written twice.
+
+The free counts are registered and use a read pointer a few clocks old, so they never overstate the room. The store holds exactly 512 descriptors and 4,096 words.
+
+Read side
+~~~~~~~~~
+
+The read side is first-word-fall-through. Data words pass the block RAM read register and one fabric register, so ``dw_data`` comes from a flop and a word can be popped on every clock. Descriptors pass one more fabric register, in which the length is rebuilt. A data word is released to the write side when the RAM read register takes it, a descriptor when the core pops it.
+
+``dw_valid`` shows only words of the head frame. ``fr_pop`` may come in the clock of the last ``dw_pop`` or later. If the core pops a descriptor before reading all of its words, the rest are dropped one per clock, and ``fr_valid`` stays low until they are gone.
+
+Resets
+~~~~~~
+
+A core reset empties the store through a request and acknowledge pair. ``core_rst`` sets a request on core_clk that stays up until the write side has seen it, so a reset taken while rx_clk is stopped still reaches the write pointers when the clock returns. The write side is held while it sees the request. The read side is held while ``core_rst``, the request or the synchronized write-side reset is up, so it refuses pops until the write side has left its reset. Frames that arrive while the write side is held are lost, which the specification accepts for a core reset.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Form
+   * - committed descriptor pointer
+     - rx_clk, core_clk
+     - Gray, ``cdc_sync``
+   * - data write pointer
+     - rx_clk, core_clk
+     - Gray, ``cdc_sync``, one word per step
+   * - descriptor pop pointer
+     - core_clk, rx_clk
+     - Gray, ``cdc_sync``
+   * - data read pointer
+     - core_clk, rx_clk
+     - Gray, ``cdc_sync``
+   * - reset request, acknowledge
+     - both ways
+     - ``cdc_sync``
+
+The data write pointer counts words written, not committed words. The read side may prefetch a word of a frame that is not yet committed. This is safe because every word written belongs to a frame that will be committed, if only as aborted.
+
+Transmitter
+-----------
+
+After its reset, and after every ``train_request``, the transmitter sends the training pattern, word ``k`` carrying ``T[k mod 8]`` on every pair. It leaves training on the first ``return_aligned`` pulse after at least 2,048 training words. Earlier pulses are ignored, which also covers the false pulse that ``cdc_pulse`` can give after a reset. A ``train_request`` during training starts the count again.
+
+Every start of training holds ``txq_reset`` for 8 clocks. This output must drive the read-side reset of the transmit queue, so that a frame cut by training is sent again whole from its first word by the packer.
+
+After training the words are counted in periods of 128, the first word after training being slot 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - Word
+   * - 0
+     - S0
+   * - 1
+     - S1 with its CRC-16 over S0 and S1[47:16]
+   * - 2 to 127
+     - the queue head if the queue is not empty, else a fill word of zeros
+   * - 126
+     - also takes the STATUS fields for the next period
+
+The fields are taken on one clock in slot 126, or on every clock while training, so S0 and S1 of a pair describe the same moment. ``frame_sent`` pulses in the clock whose output word is the last word of a frame. A fill word inside a frame pulses ``underrun``. The packer writes each frame at one word a clock, and core_clk and tx_clk come from one oscillator, so this should not happen.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - store descriptor port
+     - close of a frame and commit of the waiting IDLE
+     - never together, the IDLE waits for no open frame
+   * - store frame state
+     - close of frame A and open of frame B on one clock
+     - A closes first. Its descriptor is counted before B's room check.
+   * - waiting IDLE
+     - a new IDLE, or a TU or TABLE header
+     - the new IDLE replaces it, a header drops it
+   * - store read side
+     - ``fr_pop`` and ``dw_pop`` on one clock
+     - the word is taken, then the descriptor
+   * - store read side
+     - ``fr_pop`` with words left
+     - the words are dropped before the next descriptor shows
+   * - frame in progress
+     - loss of alignment or receive reset before the last word
+     - committed aborted with the words it has
+   * - frame in progress
+     - loss of alignment in its commit clock
+     - committed with its CRC result, the loss applies after
+   * - aligner restart
+     - ``link_fault`` and a framer loss on one clock, or one after the other
+     - one restart and one count step
+   * - framer
+     - a good header during the receive reset
+     - not accepted, nothing opens
+   * - framer
+     - a good header in the two clocks between a loss and the aligner restart
+     - accepted, then cut and committed aborted
+   * - transmit output
+     - STATUS slot and a waiting RESULT word
+     - STATUS goes out, the word waits
+   * - transmit output
+     - ``train_request`` with a frame half sent
+     - training starts at once, the queue is reset and the frame is sent again after training
+   * - transmitter
+     - ``return_aligned`` in the first 2,048 training words
+     - ignored
+
+Ports
+-----
+
+.. list-table:: ``rx_link`` (rx_clk)
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``rst``
+     - in
+     - 1
+     - receive domain reset, synchronous
+   * - ``rx_nibble``
+     - in
+     - 48
+     - pair ``i`` in bits ``[4i+3:4i]``, bit ``4i`` earliest
+   * - ``delay_loadn``, ``delay_move``, ``delay_direction``
+     - out
+     - 12 each
+     - DELAYF controls per pair, registered
+   * - ``link_fault``
+     - in
+     - 1
+     - pulse, a gap above the limit, forces a retrain
+   * - ``store_*``
+     - out
+     - 
+     - to the store's ``wr_*`` inputs of the same meaning
+   * - ``train_request``, ``return_aligned``
+     - out
+     - 1 each
+     - LINKCTL pulses, for ``cdc_pulse`` to tx_clk
+   * - ``aligned``
+     - out
+     - 1
+     - receive aligned
+   * - ``retrain_count``
+     - out
+     - 10
+     - losses and receive resets, modulo 1,024
+   * - ``header_error``, ``payload_error``, ``alignment_lost``
+     - out
+     - 1 each
+     - event pulses for the counters
+   * - ``activity``
+     - out
+     - 1
+     - rx_clk / 16, never reset
+
+.. list-table:: ``tu_store`` write side (rx_clk)
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``wr_open``, ``wr_open_words``
+     - in
+     - 1, 9
+     - a TU or TABLE header passed, with the words it brings
+   * - ``wr_we``, ``wr_data``
+     - in
+     - 1, 48
+     - data word
+   * - ``wr_close``, ``wr_abort``
+     - in
+     - 1, 1
+     - commit the open frame, aborted or not
+   * - ``wr_h0``, ``wr_h1``, ``wr_h2``
+     - in
+     - 32, 48, 32
+     - H0[31:0], H1 and H2[47:16] of the frame being closed
+   * - ``wr_idle``, ``wr_idle_seq``
+     - in
+     - 1, 16
+     - an IDLE header passed
+   * - ``wr_overflow``
+     - out
+     - 1
+     - pulse, a frame found no room
+
+The core side is the port list of the microarchitecture (TU store), with ``core_clk`` and ``core_rst``.
+
+.. list-table:: ``tx_link`` (tx_clk)
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``rst``
+     - in
+     - 1
+     - transmit domain reset
+   * - ``txq_rdata``, ``txq_rempty``, ``txq_re``
+     - in, in, out
+     - 49, 1, 1
+     - transmit queue read side, ``{last, word}``
+   * - ``txq_reset``
+     - out
+     - 1
+     - read-side reset of the queue, ``rst`` or a training start
+   * - ``train_request``, ``return_aligned``
+     - in
+     - 1 each
+     - pulses from the receiver
+   * - ``retired``, ``fault_point``, ``tag0``, ``tag1``, ``state0``, ``state1``, ``expected``
+     - in
+     - 16, 16, 8, 8, 2, 2, 16
+     - core STATUS fields in tx_clk
+   * - ``rx_aligned``, ``rx_clock_present``, ``retrain_count``
+     - in
+     - 1, 1, 10
+     - receive STATUS fields in tx_clk
+   * - ``tx_word``
+     - out
+     - 48
+     - registered, to ``tx_phy``
+   * - ``frame_sent``, ``training``, ``underrun``
+     - out
+     - 1 each
+     - pulses and state for the core and the counters
+
+Verification
+------------
+
+The link testbench drives ``rx_link``, ``tu_store``, the transmit queue and ``tx_link`` together from C++. The host side turns words into bit streams per pair with its own skew of 0 to 10 bits, a phase of 0 to 1,667 ps and the DELAYF taps of the receiver at 25 ps each, and samples within 150 ps of a transition read at random. Frames are built and their CRCs computed in the testbench from the specification, and the testbench's CRCs are checked against the model's vectors. A second testbench sends training and six TUs through ``rx_phy`` and the ECP5 primitive models, with pair skews up to 11.2 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Checked
+   * - CRC
+     - ``crc_pkg`` slot, word and data-word forms against the model's vectors and the testbench
+   * - alignment
+     - six skew patterns, alignment time, every pair within 250 ps of its eye centre, no loss from training before the first header
+   * - framing
+     - every TU size from 1 to 1,024 coefficients, TABLE, IDLE, LINKCTL, spaced and back to back, with exact descriptor and data contents
+   * - errors
+     - payload, lo and hi CRC slot flips (aborted), a fill slot flip (not aborted), header CRC, wrong length and reserved type (not stored)
+   * - losses
+     - four failed headers, hunting with a good header as the 2,048th word and without, stray words, 63 and 64 training words, ``link_fault`` with a frame open, host training in a frame, a frame cut in its header
+   * - store
+     - receive reset with five committed frames and one open, data space and descriptor overflow, core reset, core reset while rx_clk is stopped, the IDLE rule, early ``fr_pop``
+   * - transmitter
+     - training length, early and late ``return_aligned``, STATUS positions, fields and CRC, RESULT order across STATUS slots, ``frame_sent``, fill, LINKCTL training request with the queue reset and the frame sent again
+
+Each run must end with ``N passed, 0 failed``. ``make link-sim`` also runs the testbench with three planted faults of its own (a wrong header CRC, a wrong payload CRC, STATUS expected one slot late) and the PHY testbench with one pair inverted, and requires each of these to fail.
+
+``make link-lint`` runs Verilator with ``-Wall`` on each unit and on the testbench top, ``read_slang`` on each unit and Icarus 13 on the sources. Icarus stops on the unpacked-array parameter ``TRAIN_NIBBLE`` of ``sangay_pkg``, which it does not support, so that step fails until the parameter becomes a flat vector. The link units do not use that parameter and compile under Icarus once it is one.

@@ -1,0 +1,386 @@
+// TU store: committed host frames, written on rx_clk and read in order on core_clk.
+module tu_store (
+  // RECEIVE SIDE (rx_clk)
+  input  logic        rx_clk,
+  input  logic        wr_open,            // header of a TU or TABLE passed
+  input  logic [8:0]  wr_open_words,      // data words it will bring
+  input  logic        wr_we,
+  input  logic [47:0] wr_data,
+  input  logic        wr_close,
+  input  logic        wr_abort,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0] wr_h0,              // H0[31:0], length is rebuilt on the read side
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [47:0] wr_h1,
+  input  logic [31:0] wr_h2,              // H2[47:16]
+  input  logic        wr_idle,
+  input  logic [15:0] wr_idle_seq,
+  output logic        wr_overflow,
+
+  // CORE SIDE (core_clk)
+  input  logic        core_clk,
+  input  logic        core_rst,
+  output logic        fr_valid,
+  output logic [47:0] fr_h0,
+  output logic [47:0] fr_h1,
+  output logic [31:0] fr_h2,
+  output logic        fr_abort,
+  output logic [8:0]  fr_nwords,
+  input  logic        fr_pop,
+  output logic        dw_valid,
+  output logic [47:0] dw_data,
+  input  logic        dw_pop
+);
+
+  import sangay_pkg::SYNC;
+  import link_pkg::tu_length;
+  import link_pkg::TABLE_LENGTH;
+
+  localparam int DATA_LOG2 = 12;          // 4,096 data words
+  localparam int DESC_LOG2 = 9;           // 512 descriptors
+  localparam int DESC_WIDTH = 108;
+  localparam logic [DATA_LOG2:0] DATA_WORDS = 13'd4096;
+
+  function automatic logic [12:0] gray13(input logic [12:0] b);
+    return b ^ (b >> 1);
+  endfunction
+
+  function automatic logic [9:0] gray10(input logic [9:0] b);
+    return b ^ (b >> 1);
+  endfunction
+
+  function automatic logic [12:0] binary13(input logic [12:0] g);
+    logic [12:0] b;
+    b[12] = g[12];
+    for (int i = 11; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    return b;
+  endfunction
+
+  function automatic logic [9:0] binary10(input logic [9:0] g);
+    logic [9:0] b;
+    b[9] = g[9];
+    for (int i = 8; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    return b;
+  endfunction
+
+  // RESET HANDSHAKE
+  // A core reset empties the store. The request stays up until the write
+  // side has seen it, so a reset taken while rx_clk is stopped still
+  // reaches the write pointers, and the read side stays in reset until the
+  // write side has left it. A receive reset does not touch the store.
+  logic reset_request;
+  logic write_reset;
+  logic write_reset_at_core;
+  logic read_reset;
+
+  cdc_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) request_sync (
+    .clk (rx_clk), .rst (1'b0), .d (reset_request), .q (write_reset)
+  );
+
+  cdc_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) acknowledge_sync (
+    .clk (core_clk), .rst (1'b0), .d (write_reset), .q (write_reset_at_core)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) reset_request <= 1'b1;
+    else if (write_reset_at_core) reset_request <= 1'b0;
+  end
+
+  assign read_reset = core_rst || reset_request || write_reset_at_core;
+
+  // POINTERS
+  logic [DATA_LOG2:0] data_wbin, data_wgray, data_rgray_at_w, data_rbin_at_w;
+  logic [DESC_LOG2:0] desc_wbin, desc_wgray, desc_done_gray_at_w, desc_done_at_w;
+  logic [DATA_LOG2:0] data_rbin, data_rgray, data_wgray_at_r;
+  logic [DESC_LOG2:0] desc_rbin, desc_rgray, desc_wgray_at_r;
+  logic [DESC_LOG2:0] desc_done, desc_done_gray;
+
+  // MEMORIES
+  logic [47:0]           data_mem [1 << DATA_LOG2];
+  logic [DESC_WIDTH-1:0] desc_mem [1 << DESC_LOG2];
+
+  // WRITE SIDE
+  logic       frame_on;                   // a frame is between open and close
+  logic       frame_keep;                 // it gets a descriptor
+  logic       frame_store;                // its words are stored
+  logic [8:0] frame_count;
+  logic [8:0] frame_count_step;           // frame_count + 1
+  logic       idle_waiting;
+  logic [15:0] idle_seq;
+
+  logic data_write, close_write, idle_write, desc_write;
+  logic room_desc, room_data;
+  logic [DESC_WIDTH-1:0] desc_wdata;
+  logic [DATA_LOG2:0] data_wbin_step, data_limit, data_free;
+  logic [DESC_LOG2:0] desc_wbin_step, desc_limit, desc_free;
+
+  // The free counts are registered from the write pointers and a read
+  // pointer two clocks old, so they never overstate the room. Both outcomes
+  // of this clock's write are prepared from registers and the write only
+  // selects one, to keep it off the adders.
+  always_ff @(posedge rx_clk) begin
+    data_rbin_at_w <= binary13(data_rgray_at_w);
+    desc_done_at_w <= binary10(desc_done_gray_at_w);
+    data_limit     <= data_rbin_at_w + DATA_WORDS;
+    desc_limit     <= desc_done_at_w + 10'(1 << DESC_LOG2);
+    data_free      <= data_write ? data_limit - data_wbin_step : data_limit - data_wbin;
+    desc_free      <= desc_write ? desc_limit - desc_wbin_step : desc_limit - desc_wbin;
+  end
+
+  // An IDLE only matters when no later header follows it, so the newest one
+  // waits here and is written once the store has drained. A TU or TABLE
+  // header drops it. This keeps a stream of IDLE frames from filling the
+  // descriptors while the core is stalled.
+  assign data_write  = !write_reset && wr_we && frame_on && frame_store;
+  assign close_write = !write_reset && wr_close && frame_on && frame_keep;
+  assign idle_write  = !write_reset && idle_waiting && !frame_on && !wr_open &&
+                       desc_free == 10'(1 << DESC_LOG2);
+  assign desc_write  = close_write || idle_write;
+
+  assign room_desc = desc_free != '0 && !(close_write && desc_free == 10'd1);
+  assign room_data = data_free >= {4'd0, wr_open_words};
+
+  always_comb begin
+    if (close_write)
+      desc_wdata = {wr_h0[29:28], wr_h0[15:0], wr_h1, wr_h2,
+                    wr_abort || !frame_store, data_write ? frame_count_step : frame_count};
+    else
+      desc_wdata = {2'b11, idle_seq, 48'd0, 32'd0, 1'b0, 9'd0};
+  end
+
+  always_ff @(posedge rx_clk) begin
+    wr_overflow <= 1'b0;
+
+    if (write_reset) begin
+      data_wbin      <= '0;
+      data_wbin_step <= 13'd1;
+      data_wgray     <= '0;
+      desc_wbin      <= '0;
+      desc_wbin_step <= 10'd1;
+      desc_wgray     <= '0;
+      frame_on       <= 1'b0;
+      frame_keep     <= 1'b0;
+      frame_store    <= 1'b0;
+      frame_count    <= '0;
+      frame_count_step <= 9'd1;
+      idle_waiting   <= 1'b0;
+    end else begin
+      if (data_write) begin
+        data_wbin        <= data_wbin_step;
+        data_wbin_step   <= data_wbin_step + 13'd1;
+        data_wgray       <= gray13(data_wbin_step);
+        frame_count      <= frame_count_step;
+        frame_count_step <= frame_count_step + 9'd1;
+      end
+      if (desc_write) begin
+        desc_wbin      <= desc_wbin_step;
+        desc_wbin_step <= desc_wbin_step + 10'd1;
+        desc_wgray     <= gray10(desc_wbin_step);
+      end
+
+      if (wr_close) frame_on <= 1'b0;
+
+      if (wr_idle) begin
+        idle_waiting <= 1'b1;
+        idle_seq     <= wr_idle_seq;
+      end else if (idle_write) begin
+        idle_waiting <= 1'b0;
+      end
+
+      // A frame that finds no room is still framed, and closes as aborted
+      // without data, or without a descriptor when those are all taken.
+      if (wr_open) begin
+        frame_on         <= 1'b1;
+        frame_keep       <= room_desc;
+        frame_store      <= room_desc && room_data;
+        frame_count      <= '0;
+        frame_count_step <= 9'd1;
+        idle_waiting     <= 1'b0;
+        wr_overflow      <= !(room_desc && room_data);
+      end
+    end
+  end
+
+  always_ff @(posedge rx_clk) if (data_write) data_mem[data_wbin[DATA_LOG2-1:0]] <= wr_data;
+  always_ff @(posedge rx_clk) if (desc_write) desc_mem[desc_wbin[DESC_LOG2-1:0]] <= desc_wdata;
+
+  cdc_sync #(.WIDTH(DATA_LOG2 + 1)) data_read_sync (
+    .clk (rx_clk), .rst (write_reset), .d (data_rgray), .q (data_rgray_at_w)
+  );
+
+  cdc_sync #(.WIDTH(DESC_LOG2 + 1)) desc_done_sync (
+    .clk (rx_clk), .rst (write_reset), .d (desc_done_gray), .q (desc_done_gray_at_w)
+  );
+
+  // READ SIDE
+  // Data words pass a registered block RAM read (stage A) and a fabric
+  // register that drives the ports. Descriptors take one more fabric stage,
+  // because the frame length is rebuilt from H1 before the ports. A data
+  // word is released to the writer once stage A holds it, a descriptor only
+  // when the core pops it, so that the writer sees the store empty only
+  // when it is.
+  cdc_sync #(.WIDTH(DATA_LOG2 + 1)) data_write_sync (
+    .clk (core_clk), .rst (read_reset), .d (data_wgray), .q (data_wgray_at_r)
+  );
+
+  cdc_sync #(.WIDTH(DESC_LOG2 + 1)) desc_write_sync (
+    .clk (core_clk), .rst (read_reset), .d (desc_wgray), .q (desc_wgray_at_r)
+  );
+
+  logic               desc_waiting, data_waiting;   // entries still in the RAMs
+  logic [DESC_LOG2:0] desc_rgray_step;
+  logic [DATA_LOG2:0] data_rgray_step;
+
+  // Descriptor stages
+  logic                  desc_a_valid, desc_h_valid, desc_b_valid;
+  logic [DESC_WIDTH-1:0] desc_a, desc_h;
+  logic                  desc_take, advance_b, load_b, advance_h, load_h, desc_read;
+
+  logic [1:0]  h_type;
+  logic [15:0] h_seq;
+  logic [47:0] h_h1;
+  logic [31:0] h_h2;
+  logic        h_abort;
+  logic [8:0]  h_nwords;
+  logic [11:0] h_length;
+
+  assign {h_type, h_seq, h_h1, h_h2, h_abort, h_nwords} = desc_h;
+
+  always_comb begin
+    case (h_type)
+      2'd1:    h_length = tu_length({1'b0, h_h1[33:31]} + {1'b0, h_h1[30:28]});
+      2'd2:    h_length = TABLE_LENGTH;
+      default: h_length = 12'd0;
+    endcase
+  end
+
+  assign desc_take = fr_pop && fr_valid;
+  assign advance_b = !desc_b_valid || desc_take;
+  assign load_b    = advance_b && desc_h_valid;
+  assign advance_h = !desc_h_valid || load_b;
+  assign load_h    = advance_h && desc_a_valid;
+  assign desc_read = desc_waiting && (!desc_a_valid || load_h);
+
+  always_ff @(posedge core_clk) if (desc_read) desc_a <= desc_mem[desc_rbin[DESC_LOG2-1:0]];
+
+  always_ff @(posedge core_clk) begin
+    if (read_reset) begin
+      desc_rbin       <= '0;
+      desc_rgray      <= '0;
+      desc_rgray_step <= gray10(10'd1);
+      desc_done       <= '0;
+      desc_done_gray  <= '0;
+      desc_a_valid    <= 1'b0;
+      desc_h_valid    <= 1'b0;
+      desc_b_valid    <= 1'b0;
+    end else begin
+      if (desc_take) begin
+        desc_done      <= desc_done + 10'd1;
+        desc_done_gray <= gray10(desc_done + 10'd1);
+      end
+      if (desc_read) begin
+        desc_rbin       <= desc_rbin + 10'd1;
+        desc_rgray      <= desc_rgray_step;
+        desc_rgray_step <= gray10(desc_rbin + 10'd2);
+        desc_a_valid    <= 1'b1;
+      end else if (load_h) begin
+        desc_a_valid <= 1'b0;
+      end
+      if (advance_h) desc_h_valid <= desc_a_valid;
+      if (advance_b) desc_b_valid <= desc_h_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (load_h) desc_h <= desc_a;
+    if (load_b) begin
+      fr_h0     <= {SYNC, 2'b00, h_type, h_length, h_seq};
+      fr_h1     <= h_h1;
+      fr_h2     <= h_h2;
+      fr_abort  <= h_abort;
+      fr_nwords <= h_nwords;
+    end
+  end
+
+  // Data stages
+  logic        data_a_valid, data_b_valid;
+  logic [47:0] data_a;
+  logic        data_take, data_advance, data_load, data_read;
+  logic        word_take, drop_take;
+  logic [8:0]  left;                      // words of the head frame still at the port
+  logic        left_some;
+  logic [8:0]  drop_left;                 // words of a popped frame still to drop
+  logic        dropping;
+
+  assign fr_valid  = desc_b_valid && !dropping;
+  assign dw_valid  = fr_valid && data_b_valid && left_some;
+  assign word_take = dw_pop && dw_valid;
+  assign drop_take = dropping && data_b_valid;
+  assign data_take = word_take || drop_take;
+
+  assign data_advance = !data_b_valid || data_take;
+  assign data_load    = data_advance && data_a_valid;
+  assign data_read    = data_waiting && (!data_a_valid || data_load);
+
+  always_ff @(posedge core_clk) if (data_read) data_a <= data_mem[data_rbin[DATA_LOG2-1:0]];
+
+  always_ff @(posedge core_clk) begin
+    if (read_reset) begin
+      data_rbin       <= '0;
+      data_rgray      <= '0;
+      data_rgray_step <= gray13(13'd1);
+      data_a_valid    <= 1'b0;
+      data_b_valid    <= 1'b0;
+      left            <= '0;
+      left_some       <= 1'b0;
+      drop_left       <= '0;
+      dropping        <= 1'b0;
+    end else begin
+      if (data_read) begin
+        data_rbin       <= data_rbin + 13'd1;
+        data_rgray      <= data_rgray_step;
+        data_rgray_step <= gray13(data_rbin + 13'd2);
+        data_a_valid    <= 1'b1;
+      end else if (data_load) begin
+        data_a_valid <= 1'b0;
+      end
+      if (data_advance) data_b_valid <= data_a_valid;
+
+      if (load_b) begin
+        left      <= h_nwords;
+        left_some <= h_nwords != '0;
+      end else if (desc_take) begin
+        left      <= '0;
+        left_some <= 1'b0;
+      end else if (word_take) begin
+        left      <= left - 9'd1;
+        left_some <= left != 9'd1;
+      end
+
+      // Words that the core leaves behind when it pops a descriptor early
+      // are dropped one per clock, and the next descriptor waits for them.
+      if (desc_take) begin
+        drop_left <= word_take ? left - 9'd1 : left;
+        dropping  <= word_take ? left != 9'd1 : left_some;
+      end else if (drop_take) begin
+        drop_left <= drop_left - 9'd1;
+        dropping  <= drop_left != 9'd1;
+      end
+    end
+  end
+
+  // Entries waiting in the RAMs, registered for both outcomes of this
+  // clock's read
+  always_ff @(posedge core_clk) begin
+    if (read_reset) begin
+      desc_waiting <= 1'b0;
+      data_waiting <= 1'b0;
+    end else begin
+      desc_waiting <= desc_read ? desc_rgray_step != desc_wgray_at_r : desc_rgray != desc_wgray_at_r;
+      data_waiting <= data_read ? data_rgray_step != data_wgray_at_r : data_rgray != data_wgray_at_r;
+    end
+  end
+
+  always_ff @(posedge core_clk) if (data_load) dw_data <= data_a;
+
+endmodule
