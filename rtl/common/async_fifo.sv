@@ -52,18 +52,26 @@ module async_fifo #(
   endfunction
 
   // WRITE SIDE
-  logic [DEPTH_LOG2:0] rbin_at_w;
-  assign rbin_at_w = gray2bin(rgray_at_w);
-  assign wlevel = wbin - rbin_at_w;
-  assign wfull = wreset || (wlevel == DEPTH[DEPTH_LOG2:0]);
+  // Full and level are registered from the next write pointer and a
+  // registered copy of the read pointer. Both lag the reader by a clock,
+  // which only ever understates the free space.
+  logic [DEPTH_LOG2:0] rbin_at_w, wbin_next;
+
+  assign wbin_next = wbin + {{DEPTH_LOG2{1'b0}}, (we && !wfull)};
 
   always_ff @(posedge wclk) begin
     if (wreset) begin
-      wbin  <= '0;
-      wgray <= '0;
-    end else if (we && !wfull) begin
-      wbin  <= wbin + 1'b1;
-      wgray <= bin2gray(wbin + 1'b1);
+      wbin      <= '0;
+      wgray     <= '0;
+      rbin_at_w <= '0;
+      wlevel    <= '0;
+      wfull     <= 1'b1;
+    end else begin
+      wbin      <= wbin_next;
+      wgray     <= bin2gray(wbin_next);
+      rbin_at_w <= gray2bin(rgray_at_w);
+      wlevel    <= wbin_next - rbin_at_w;
+      wfull     <= (wbin_next - rbin_at_w) == DEPTH[DEPTH_LOG2:0];
     end
   end
 

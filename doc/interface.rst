@@ -1,0 +1,200 @@
+sangay-rdoq interface
+=====================
+
+The board is seen from outside through its two LVDS links, an SPI port for control and counters, an interrupt and a reset. The link formats are defined in the specification (Link), and this document covers the ports, the SPI protocol, the register map and every place where two requests meet on one resource.
+
+Ports
+-----
+
+Pins, banks and electrical settings are planned in the pin and bank plan (``doc/pinout.rst``), which the constraint check compares with the LPF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - I/O standard
+     - Bank
+     - Clock
+     - Use
+   * - ``osc_clk``
+     - in
+     - LVCMOS33
+     - 1
+     - itself, 25 MHz
+     - PLL reference
+   * - ``reset_n``
+     - in
+     - LVCMOS33
+     - 0 or 1
+     - asynchronous
+     - board reset, active low
+   * - ``spi_sck``
+     - in
+     - LVCMOS33
+     - 0 or 1
+     - itself, at most 10 MHz
+     - SPI clock
+   * - ``spi_cs_n``
+     - in
+     - LVCMOS33
+     - 0 or 1
+     - ``spi_sck``
+     - SPI select, active low
+   * - ``spi_mosi``
+     - in
+     - LVCMOS33
+     - 0 or 1
+     - ``spi_sck`` rising edge
+     - SPI data in
+   * - ``spi_miso``
+     - out
+     - LVCMOS33
+     - 0 or 1
+     - ``spi_sck``
+     - SPI data out
+   * - ``irq_n``
+     - out
+     - LVCMOS33
+     - 0 or 1
+     - ctl_clk
+     - interrupt, active low
+   * - ``rx_clk_p``
+     - in
+     - LVDS
+     - 6 or 7
+     - itself, 300 MHz
+     - host forwarded clock
+   * - ``rx_data_p[11:0]``
+     - in
+     - LVDS
+     - 6 or 7
+     - ``rx_clk_p``, both edges
+     - host data, 600 Mb/s each
+   * - ``tx_clk_p``
+     - out
+     - LVDS
+     - 2 or 3
+     - PLL_TX, 300 MHz
+     - board forwarded clock, edge aligned
+   * - ``tx_data_p[11:0]``
+     - out
+     - LVDS
+     - 2 and 3
+     - ``tx_clk_p``, both edges
+     - board data, 600 Mb/s each
+
+Only the P side of each LVDS pair is a port in the RTL. The N side is implied by the I/O standard.
+
+SPI
+---
+
+The SPI port runs in mode 0 (clock idle low, data sampled on the rising edge). A transaction is framed by ``spi_cs_n`` low and has 40 clocks. The first byte is a command, most significant bit first: bit 7 is 1 for a read and 0 for a write, and bits 6 to 0 are the register's word address. The 32 data bits follow, most significant bit first, on ``spi_mosi`` for a write and on ``spi_miso`` for a read. The target samples the pins on ctl_clk and changes ``spi_miso`` within 80 ns after each rising edge of ``spi_sck``, so the controller samples it on the next rising edge. ``spi_sck`` must not exceed 10 MHz. A write takes effect at the fortieth rising edge. A transaction cut short by ``spi_cs_n`` going high is discarded.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x00
+     - ID
+     - R
+     - ``32'h5A3C0001``
+   * - 0x01
+     - CONTROL
+     - W
+     - bits 0 to 3 each issue a soft reset of 64 ctl clocks to the rx, core, lane or tx domain. Reads 0.
+   * - 0x02
+     - LINK_STATUS
+     - R
+     - bit 0 receive aligned, bit 1 receive clock present, bit 2 transmit training, bits 25:16 retrain count
+   * - 0x03
+     - IRQ_STATUS
+     - R, W1C
+     - bit 0 receive alignment lost, bit 1 receive clock lost, bit 2 aborted result sent
+   * - 0x04
+     - SNAPSHOT
+     - W
+     - any write copies every counter into its readable register at once
+   * - 0x05
+     - IRQ_ENABLE
+     - RW
+     - enables for the IRQ_STATUS bits; ``irq_n`` is low while an enabled bit is set
+   * - 0x06
+     - WORST_LATENCY
+     - R
+     - the longest time a TU spent from admission to the hand-over of its last RESULT word, in core clocks
+   * - 0x10 and up
+     - counters
+     - R
+     - 32-bit event counters as of the last SNAPSHOT write, wrapping
+
+.. list-table:: Counters
+   :header-rows: 1
+
+   * - Address
+     - Counter
+   * - 0x10
+     - header CRC errors
+   * - 0x11
+     - payload CRC errors
+   * - 0x12
+     - alignment losses (retrains)
+   * - 0x13
+     - TU store overflows
+   * - 0x14
+     - frames admitted
+   * - 0x15
+     - RESULT frames sent
+   * - 0x16
+     - aborted results
+   * - 0x17
+     - tables loaded
+   * - 0x18
+     - link faults (sequence gap over 512)
+   * - 0x19
+     - invalid headers
+   * - 0x1A
+     - budget-exhausted TUs
+   * - 0x1B
+     - TABLE frames held for a busy bank
+   * - 0x1C to 0x21
+     - busy cycles of lanes 0 to 5, counted at ctl_clk
+   * - 0x22 to 0x27
+     - bubble cycles of lanes 0 to 5
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - Table bank
+     - a TABLE load and a TU dispatch naming the bank
+     - Dispatch is in input order, so a TU behind the TABLE is dispatched after the load finishes and a TU ahead of it is dispatched before. The load waits until no lane holds a TU naming the bank.
+   * - Reorder memory
+     - two or more lanes finishing in the same cycle
+     - The copies are served one at a time, round robin over the lanes. Output order is fixed by the sequence number, so the copy order is free.
+   * - Counter
+     - an SPI read during an increment
+     - The read returns the SNAPSHOT copy, which changes only on a SNAPSHOT write, so the order is free.
+   * - Transmit word slot
+     - a STATUS slot and a RESULT word
+     - STATUS always takes words 0 and 1 of each period and the RESULT continues after them.
+   * - TU store
+     - a receive reset during a frame
+     - The frame in progress is discarded, and committed frames are kept and read once.
+   * - Lane
+     - a lane reset during a copy of its levels
+     - A TU whose last level word has not been read returns ``ABORT_LANE``. A TU whose levels were read in full completes with its result.
+   * - Transmit queue
+     - a transmit reset with a frame partly sent
+     - The packer resends that frame from its first word after the return link trains again.

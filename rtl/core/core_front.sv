@@ -1,0 +1,601 @@
+// In-order admission and dispatch of the frames at the head of the TU store.
+module core_front
+  import sangay_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst,
+  input  logic [19:0]      now,
+
+  // TU store read side
+  input  logic             fr_valid,
+  input  logic [47:0]      fr_h0,
+  input  logic [47:0]      fr_h1,
+  input  logic [31:0]      fr_h2,
+  input  logic             fr_abort,
+  input  logic [8:0]       fr_nwords,
+  output logic             fr_pop,
+  input  logic             dw_valid,
+  input  logic [47:0]      dw_data,
+  output logic             dw_pop,
+
+  // lane dispatch
+  input  logic [LANES-1:0] job_ready,
+  input  logic [LANES-1:0] lane_lost,
+  input  logic [LANES-1:0] lane_block,
+  output logic [LANES-1:0] cin_we,
+  output logic [7:0]       cin_addr,
+  output logic [63:0]      cin_data,
+  output logic [LANES-1:0] job_valid,
+  output lane_job_t        job,
+
+  // assignment of a TU to a lane
+  output logic             assign_valid,
+  output logic [2:0]       assign_lane,
+  output logic [8:0]       assign_slot,
+  output logic             assign_bank,
+
+  // table loader
+  output logic             load_start,
+  output logic             load_fail,
+  output logic             load_bank,
+  output logic [7:0]       load_tag,
+  input  logic             load_pop,
+  input  logic             load_done,
+  input  logic             load_ok,
+  input  logic [1:0]       bank_valid,
+  input  logic [1:0][7:0]  bank_tag,
+  output logic [1:0]       head_named,
+
+  // record allocation
+  output logic             st_req,                 // registered
+  output logic [8:0]       st_slot,
+  output logic [3:0]       st_code,
+  input  logic             st_grant,
+  output logic             info_we,
+  output logic [8:0]       info_waddr,
+  output logic [35:0]      info_wdata,
+  output logic [9:0]       commit_ptr,             // records whose first status write is done
+  input  logic             free_valid,
+  input  logic [8:0]       free_words,
+
+  // status and events
+  input  logic             rx_fault,
+  output logic [15:0]      expected,
+  output logic [15:0]      fault_point,
+  output logic             link_fault,
+  output logic             ev_frame_admitted,
+  output logic             ev_header_invalid
+);
+
+  localparam logic [3:0] ST_PENDING  = 4'hF;
+  localparam int         LEVEL_WORDS = WINDOW_UNITS / 4;       // 3,072 words of four levels
+  localparam logic [8:0] TABLE_WORDS = 9'((TABLE_SLOTS + 2) / 3);
+
+  typedef enum logic [2:0] {
+    S_HEAD, S_GAP, S_LANE, S_STREAM, S_TABLE, S_FINAL, S_DISCARD, S_POP
+  } front_state_t;
+
+  front_state_t state;
+  logic         alloc_now;
+  logic [9:0]   alloc_ptr;
+
+  // HEAD DECODE
+  logic [3:0]  head_type;
+  logic [15:0] head_seq;
+  logic [15:0] gap;
+  logic        is_tu, is_table, is_idle;
+  logic        unused_h0;
+
+  assign unused_h0 = ^{fr_h0[47:32], fr_h0[27:16]};
+  assign head_type = fr_h0[31:28];
+  assign head_seq  = fr_h0[15:0];
+  assign gap       = head_seq - expected;
+  assign is_tu     = (head_type == FT_TU);
+  assign is_table  = (head_type == FT_TABLE);
+  assign is_idle   = (head_type == FT_IDLE);
+
+  logic [7:0]  h_tag;
+  logic [2:0]  h_log2w, h_log2h, h_log2cw, h_log2ch;
+  logic [1:0]  h_comp;
+
+  assign h_tag    = fr_h1[47:40];
+  assign h_log2w  = fr_h1[39:37];
+  assign h_log2h  = fr_h1[36:34];
+  assign h_log2cw = fr_h1[33:31];
+  assign h_log2ch = fr_h1[30:28];
+  assign h_comp   = fr_h1[27:26];
+
+  // Header ranges and the coded-size rule. One SBT flag halves every
+  // dimension that the rule allows, so a luma TU is either coded in full or
+  // in its SBT shape.
+  logic [2:0] cw_full, ch_full, cw_sbt, ch_sbt;
+  logic       size_ok, coded_ok, header_ok;
+
+  assign cw_full  = (h_log2w == 3'd6) ? 3'd5 : h_log2w;
+  assign ch_full  = (h_log2h == 3'd6) ? 3'd5 : h_log2h;
+  assign cw_sbt   = (h_log2w == 3'd5 && h_log2h < 3'd6) ? 3'd4 : cw_full;
+  assign ch_sbt   = (h_log2h == 3'd5 && h_log2w < 3'd6) ? 3'd4 : ch_full;
+  assign size_ok  = (h_log2w >= 3'd2) && (h_log2w <= 3'd6) && (h_log2h >= 3'd2) && (h_log2h <= 3'd6);
+  assign coded_ok = (h_log2cw == cw_full && h_log2ch == ch_full)
+                 || (h_comp == 2'd0 && h_log2cw == cw_sbt && h_log2ch == ch_sbt);
+  assign header_ok = size_ok && coded_ok && (h_comp != 2'd3)
+                  && (fr_h1[3:0] == 4'd0) && (fr_h2[7:0] == 8'd0);
+
+  // Payload words and level words by log2 of the coded size
+  logic [3:0] coded_log2;
+  logic [8:0] tu_words;
+  logic [8:0] tu_level_words;
+
+  assign coded_log2 = {1'b0, h_log2cw} + {1'b0, h_log2ch};
+
+  always_comb begin
+    case (coded_log2)
+      4'd4:    tu_words = 9'd6;
+      4'd5:    tu_words = 9'd11;
+      4'd6:    tu_words = 9'd22;
+      4'd7:    tu_words = 9'd43;
+      4'd8:    tu_words = 9'd86;
+      4'd9:    tu_words = 9'd171;
+      default: tu_words = 9'd342;
+    endcase
+  end
+
+  assign tu_level_words = 9'd1 << (coded_log2 - 4'd2);
+
+  // Bank lookup
+  logic hit0, hit1;
+
+  assign hit0 = bank_valid[0] && (bank_tag[0] == h_tag);
+  assign hit1 = bank_valid[1] && (bank_tag[1] == h_tag);
+
+  // Room in the reorder memory for each TU size, from the registered count
+  logic [9:0]  used_records;
+  logic [12:0] used_words;
+  logic [6:0]  words_fit;
+
+  always_comb begin
+    for (int k = 0; k < 7; k++) words_fit[k] = used_words <= 13'(LEVEL_WORDS - (4 << k));
+  end
+
+  // Outcome of an admitted TU or TABLE. A cut or failed payload wins over
+  // every header check.
+  logic       table_fail;
+  logic [3:0] admit_code;
+
+  assign table_fail = fr_abort || (fr_nwords != TABLE_WORDS);
+
+  always_comb begin
+    if (is_table)                     admit_code = table_fail ? ST_TABLE_FAIL : ST_PENDING;
+    else if (fr_abort)                admit_code = ST_ABORT_LINK;
+    else if (!header_ok)              admit_code = ST_ABORT_HEADER;
+    else if (fr_nwords != tu_words)   admit_code = ST_ABORT_LINK;
+    else if (!(hit0 || hit1))         admit_code = ST_ABORT_TABLE;
+    else                              admit_code = ST_PENDING;
+  end
+
+  // Registered decode. It describes the head one clock later, so it is
+  // trusted only when the head was not popped and E did not move meanwhile.
+  logic        hd_ready;
+  logic        hd_other, hd_idle, hd_table, hd_gap_zero, hd_gap_fault;
+  logic [9:0]  hd_gap;
+  logic [3:0]  hd_code;
+  logic        hd_tu_go, hd_table_go, hd_whole;
+  logic [8:0]  hd_level_words;
+  logic [8:0]  hd_nwords;
+  logic        hd_zero_words;
+  logic [15:0] hd_seq;
+  logic        hd_bank;
+  logic [3:0]  hd_sizes;
+  logic        hd_load_bank;
+  logic [7:0]  hd_load_tag;
+  lane_job_t   hd_job;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hd_ready <= 1'b0;
+    end else begin
+      hd_ready <= fr_valid && !fr_pop && !alloc_now;
+    end
+  end
+
+  // The request is formed with the decode. Record and word room only grow
+  // between here and its use, because an allocation clears hd_ready.
+  logic hd_request;
+
+  always_ff @(posedge clk) begin
+    hd_request     <= (is_tu || is_table) && head_seq == expected && !used_records[9]
+                   && (is_table || admit_code != ST_PENDING || words_fit[3'(coded_log2 - 4'd4)]);
+    hd_other       <= !(is_tu || is_table || is_idle);
+    hd_idle        <= is_idle;
+    hd_table       <= is_table;
+    hd_gap_zero    <= (head_seq == expected);
+    hd_gap_fault   <= (gap > 16'(GAP_LIMIT));
+    hd_gap         <= gap[9:0];
+    hd_code        <= admit_code;
+    hd_tu_go       <= !is_table && admit_code == ST_PENDING;
+    hd_table_go    <= is_table && !table_fail;
+    hd_whole       <= !fr_abort;
+    hd_level_words <= tu_level_words;
+    hd_nwords      <= fr_nwords;
+    hd_zero_words  <= (fr_nwords == 9'd0);
+    hd_seq         <= head_seq;
+    hd_bank        <= !hit0;
+    hd_sizes       <= {h_log2ch[1:0] - 2'd2, h_log2cw[1:0] - 2'd2};
+    hd_load_bank   <= fr_h1[39];
+    hd_load_tag    <= fr_h1[47:40];
+    hd_job.slot    <= '0;
+    hd_job.seq     <= head_seq;
+    hd_job.bank    <= !hit0;
+    hd_job.log2w   <= h_log2w;
+    hd_job.log2h   <= h_log2h;
+    hd_job.log2cw  <= h_log2cw;
+    hd_job.log2ch  <= h_log2ch;
+    hd_job.comp    <= h_comp;
+    hd_job.qp      <= fr_h1[25:20];
+    hd_job.qscale  <= fr_h1[19:4];
+    hd_job.lambda  <= fr_h2[31:8];
+  end
+
+  // LANE CHOICE
+  logic             jv_pending;            // last coefficient write is out, job_valid next
+  logic [2:0]       jv_lane;
+  logic             jv_lost;
+  logic [LANES-1:0] tail_busy;
+  logic [LANES-1:0] lane_free;
+  logic [2:0]       free_pick;
+
+  always_comb begin
+    tail_busy = job_valid;
+    if (jv_pending) tail_busy[jv_lane] = 1'b1;
+  end
+
+  assign lane_free = job_ready & ~lane_block & ~tail_busy;
+
+  always_comb begin
+    free_pick = '0;
+    for (int i = LANES - 1; i >= 0; i--) begin
+      if (lane_free[i]) free_pick = 3'(i);
+    end
+  end
+
+  // STREAM REPACK
+  // Three coefficients per store word become four per coefficient write.
+  logic [1:0]  pack_count;
+  logic [47:0] pack_buffer;
+  logic [7:0]  cin_index;
+  logic        pack_emit;
+  logic [63:0] pack_word;
+  logic [47:0] pack_rest;
+
+  always_comb begin
+    pack_emit = (pack_count != 2'd0);
+    pack_word = '0;
+    pack_rest = '0;
+    case (pack_count)
+      2'd0: pack_rest = dw_data;
+      2'd1: pack_word = {dw_data, pack_buffer[15:0]};
+      2'd2: begin
+        pack_word = {dw_data[31:0], pack_buffer[31:0]};
+        pack_rest = {32'd0, dw_data[47:32]};
+      end
+      default: begin
+        pack_word = {dw_data[15:0], pack_buffer};
+        pack_rest = {16'd0, dw_data[47:16]};
+      end
+    endcase
+  end
+
+  // REGISTERS
+  logic [9:0]  gap_left;
+  logic [8:0]  words_left;
+  logic        words_one;                  // words_left is 1
+  logic [8:0]  cur_slot;
+  logic [2:0]  stream_lane;
+  logic        stream_lost;
+  logic [3:0]  table_code;
+  logic [15:0] last_whole;
+  logic [11:0] alloc_word;
+  lane_job_t   job_hold;
+
+  // Data word pops
+  always_comb begin
+    case (state)
+      S_STREAM, S_DISCARD: dw_pop = dw_valid;
+      S_TABLE:             dw_pop = load_pop;
+      default:             dw_pop = 1'b0;
+    endcase
+  end
+
+  assign fr_pop = (state == S_POP) || ((state == S_STREAM || state == S_DISCARD) && dw_valid && words_one);
+
+  // Status port requests
+  // A status write is held in a register of its own until the port takes
+  // it, so admission never waits on the port within a clock. The packer sees
+  // a record only when its write has been taken (commit_ptr).
+  logic       new_write;
+  logic       st_alloc;                  // the held write is an allocation
+  logic [8:0] new_slot;
+  logic [3:0] new_code;
+
+  always_comb begin
+    new_write = 1'b0;
+    new_slot  = alloc_ptr[8:0];
+    new_code  = hd_code;
+    if (!st_req) begin
+      case (state)
+        S_HEAD: new_write = hd_ready && hd_request;
+        S_GAP: begin
+          new_write = !used_records[9];
+          new_code  = ST_ABORT_LINK;
+        end
+        S_FINAL: begin
+          new_write = 1'b1;
+          new_slot  = cur_slot;
+          new_code  = table_code;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      st_req     <= 1'b0;
+      st_slot    <= '0;
+      st_code    <= '0;
+      st_alloc   <= 1'b0;
+      commit_ptr <= '0;
+    end else begin
+      if (st_grant) begin
+        st_req <= 1'b0;
+        if (st_alloc) commit_ptr <= commit_ptr + 10'd1;
+      end
+      if (new_write) begin
+        st_req   <= 1'b1;
+        st_slot  <= new_slot;
+        st_code  <= new_code;
+        st_alloc <= state != S_FINAL;
+      end
+    end
+  end
+
+  logic        alloc_levels;             // the allocation takes level words
+  logic [12:0] alloc_word_sum;
+  logic [12:0] words_plus, words_minus, words_plus_minus;
+
+  assign words_plus       = used_words + {4'd0, hd_level_words};
+  assign words_minus      = used_words - {4'd0, free_words};
+  assign words_plus_minus = words_plus - {4'd0, free_words};
+
+  assign alloc_now      = new_write && (state == S_HEAD || state == S_GAP);
+  assign alloc_levels   = alloc_now && state == S_HEAD && hd_tu_go;
+  assign alloc_word_sum = {1'b0, alloc_word} + {4'd0, hd_level_words};
+
+  // registered, like the status write that goes with it
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      info_we    <= 1'b0;
+      info_waddr <= '0;
+      info_wdata <= '0;
+    end else begin
+      info_we    <= alloc_now;
+      info_waddr <= alloc_ptr[8:0];
+      info_wdata <= {now, alloc_word, alloc_levels ? hd_sizes : 4'd0};
+    end
+  end
+
+  assign head_named[0] = (state == S_LANE) && !job_hold.bank;
+  assign head_named[1] = (state == S_LANE) && job_hold.bank;
+
+  front_state_t skip_state;
+
+  always_comb begin
+    if (hd_zero_words) skip_state = S_POP;
+    else               skip_state = S_DISCARD;
+  end
+
+  // MAIN SEQUENCE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state             <= S_HEAD;
+      expected          <= '0;
+      gap_left          <= '0;
+      words_left        <= '0;
+      words_one         <= 1'b0;
+      cur_slot          <= '0;
+      stream_lane       <= '0;
+      stream_lost       <= 1'b0;
+      table_code        <= '0;
+      last_whole        <= 16'hFFFF;
+      fault_point       <= 16'hFFFF;
+      alloc_ptr         <= '0;
+      alloc_word        <= '0;
+      used_records      <= '0;
+      used_words        <= '0;
+      job_hold          <= '0;
+      assign_valid      <= 1'b0;
+      assign_lane       <= '0;
+      assign_slot       <= '0;
+      assign_bank       <= 1'b0;
+      load_start        <= 1'b0;
+      load_fail         <= 1'b0;
+      load_bank         <= 1'b0;
+      load_tag          <= '0;
+      link_fault        <= 1'b0;
+      ev_frame_admitted <= 1'b0;
+      ev_header_invalid <= 1'b0;
+      pack_count        <= '0;
+      pack_buffer       <= '0;
+      cin_index         <= '0;
+      cin_we            <= '0;
+      cin_addr          <= '0;
+      cin_data          <= '0;
+      jv_pending        <= 1'b0;
+      jv_lane           <= '0;
+      jv_lost           <= 1'b0;
+      job_valid         <= '0;
+      job               <= '0;
+    end else begin
+      assign_valid      <= 1'b0;
+      load_start        <= 1'b0;
+      load_fail         <= 1'b0;
+      link_fault        <= 1'b0;
+      ev_frame_admitted <= 1'b0;
+      ev_header_invalid <= 1'b0;
+      cin_we            <= '0;
+      job_valid         <= '0;
+
+      // Job handoff, one cycle after the last coefficient write
+      jv_pending <= 1'b0;
+      if (jv_pending && !jv_lost && !lane_lost[jv_lane]) job_valid[jv_lane] <= 1'b1;
+
+      if (rx_fault) fault_point <= last_whole;
+
+      // Record and level word accounting
+      if (alloc_now) begin
+        alloc_ptr <= alloc_ptr + 10'd1;
+        expected  <= expected + 16'd1;
+      end
+      if (alloc_levels) begin
+        alloc_word <= (alloc_word_sum >= 13'(LEVEL_WORDS)) ? 12'(alloc_word_sum - 13'(LEVEL_WORDS))
+                                                          : alloc_word_sum[11:0];
+      end
+      // the sums are formed from registers, alloc_now only selects
+      case ({alloc_now, free_valid})
+        2'b10:   used_records <= used_records + 10'd1;
+        2'b01:   used_records <= used_records - 10'd1;
+        default: ;
+      endcase
+      case ({alloc_levels, free_valid})
+        2'b10:   used_words <= words_plus;
+        2'b01:   used_words <= words_minus;
+        2'b11:   used_words <= words_plus_minus;
+        default: ;
+      endcase
+
+      case (state)
+        S_HEAD: begin
+          if (hd_ready) begin
+            words_left <= hd_nwords;
+            words_one  <= (hd_nwords == 9'd1);
+            if (hd_other) begin
+              state <= skip_state;
+            end else if (!hd_gap_zero) begin
+              if (hd_gap_fault) begin
+                link_fault <= 1'b1;
+                state      <= skip_state;
+              end else begin
+                gap_left <= hd_gap;
+                state    <= S_GAP;
+              end
+            end else if (hd_idle) begin
+              state <= skip_state;
+            end else if (new_write) begin
+              cur_slot  <= alloc_ptr[8:0];
+              load_bank <= hd_load_bank;
+              load_tag  <= hd_load_tag;
+              if (hd_whole) last_whole <= hd_seq;
+              ev_frame_admitted <= 1'b1;
+              if (hd_code == ST_ABORT_HEADER) ev_header_invalid <= 1'b1;
+
+              if (hd_tu_go) begin
+                job_hold      <= hd_job;
+                job_hold.slot <= alloc_ptr[8:0];
+                // a free lane takes the TU at once
+                if (lane_free != '0) begin
+                  stream_lane  <= free_pick;
+                  stream_lost  <= 1'b0;
+                  assign_valid <= 1'b1;
+                  assign_lane  <= free_pick;
+                  assign_slot  <= alloc_ptr[8:0];
+                  assign_bank  <= hd_bank;
+                  pack_count   <= '0;
+                  cin_index    <= '0;
+                  state        <= S_STREAM;
+                end else begin
+                  state <= S_LANE;
+                end
+              end else if (hd_table_go) begin
+                load_start <= 1'b1;
+                state      <= S_TABLE;
+              end else begin
+                if (hd_table) load_fail <= 1'b1;
+                state <= skip_state;
+              end
+            end
+          end
+        end
+
+        // ONE ABORT_LINK RECORD PER WRITE
+        S_GAP: begin
+          if (new_write) begin
+            gap_left <= gap_left - 10'd1;
+            if (gap_left == 10'd1) state <= S_HEAD;
+          end
+        end
+
+        S_LANE: begin
+          if (lane_free != '0) begin
+            stream_lane  <= free_pick;
+            stream_lost  <= 1'b0;
+            assign_valid <= 1'b1;
+            assign_lane  <= free_pick;
+            assign_slot  <= job_hold.slot;
+            assign_bank  <= job_hold.bank;
+            pack_count   <= '0;
+            cin_index    <= '0;
+            state        <= S_STREAM;
+          end
+        end
+
+        // COEFFICIENTS TO THE LANE
+        S_STREAM: begin
+          if (lane_lost[stream_lane]) stream_lost <= 1'b1;
+          if (dw_valid) begin
+            words_left  <= words_left - 9'd1;
+            words_one   <= (words_left == 9'd2);
+            pack_count  <= pack_emit ? pack_count - 2'd1 : 2'd3;
+            pack_buffer <= pack_rest;
+            if (pack_emit) begin
+              cin_we[stream_lane] <= !stream_lost && !lane_lost[stream_lane];
+              cin_addr            <= cin_index;
+              cin_data            <= pack_word;
+              cin_index           <= cin_index + 8'd1;
+            end
+            if (words_one) begin
+              jv_pending <= 1'b1;
+              jv_lane    <= stream_lane;
+              jv_lost    <= stream_lost || lane_lost[stream_lane];
+              job        <= job_hold;
+              state      <= S_HEAD;
+            end
+          end
+        end
+
+        S_TABLE: begin
+          if (load_done) begin
+            table_code <= load_ok ? ST_TABLE_OK : ST_TABLE_FAIL;
+            state      <= S_FINAL;
+          end
+        end
+
+        S_FINAL: begin
+          if (new_write) state <= S_POP;
+        end
+
+        S_DISCARD: begin
+          if (dw_valid) begin
+            words_left <= words_left - 9'd1;
+            words_one  <= (words_left == 9'd2);
+            if (words_one) state <= S_HEAD;
+          end
+        end
+
+        S_POP: state <= S_HEAD;
+
+        default: state <= S_HEAD;
+      endcase
+    end
+  end
+
+endmodule

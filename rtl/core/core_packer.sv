@@ -1,0 +1,695 @@
+// RESULT frame packer, transmit queue writer and retirement on frame_sent.
+module core_packer
+  import sangay_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic [19:0]  now,
+  input  logic [9:0]   commit_ptr,       // records whose pending code has landed
+
+  // record reads, all at the fetch pointer
+  output logic [8:0]   fetch_raddr,
+  input  logic [3:0]   status_rdata,
+  input  logic [35:0]  info_rdata,
+  input  logic [163:0] result_rdata,
+
+  // reorder memory reads
+  output logic [11:0]  level_raddr,
+  input  logic [63:0]  level_rdata,
+
+  // transmit queue write side
+  output logic         txq_we,
+  output logic [48:0]  txq_wdata,
+  input  logic [9:0]   txq_wlevel,
+  input  logic         txq_wreset,
+  input  logic         sent_pulse,       // frame_sent, already in core_clk
+
+  output logic         free_valid,
+  output logic [8:0]   free_words,
+  output logic [15:0]  retired,
+  output logic         ev_sent,
+  output logic         ev_aborted,
+  output logic [15:0]  latency_worst
+);
+
+  localparam logic [3:0]  ST_PENDING   = 4'hF;
+  localparam int          QUEUE_WORDS  = 512;
+  localparam int          QUEUE_MARGIN = 12;              // words on their way that txq_wlevel does not show
+  localparam int          LEVEL_WORDS  = WINDOW_UNITS / 4;
+  localparam logic [31:0] CRC32_POLY   = 32'h04C11DB7;
+  localparam logic [31:0] CRC32_INIT   = 32'hFFFFFFFF;
+
+  // CRC-32 OVER A 48-BIT GROUP
+  function automatic logic [31:0] crc32_word(input logic [31:0] crc, input logic [47:0] data);
+    logic [31:0] c;
+    c = crc;
+    for (int i = 47; i >= 0; i--) c = {c[30:0], 1'b0} ^ ((c[31] ^ data[i]) ? CRC32_POLY : 32'd0);
+    return c;
+  endfunction
+
+  // Column masks of the update matrix, so each CRC bit is one XOR tree
+  function automatic logic [80*32-1:0] crc32_masks();
+    logic [80*32-1:0] masks;
+    logic [79:0]      unit;
+    logic [31:0]      column;
+    masks = '0;
+    for (int i = 0; i < 80; i++) begin
+      unit   = 80'd1 << i;
+      column = crc32_word(unit[79:48], unit[47:0]);
+      for (int j = 0; j < 32; j++) masks[j * 80 + i] = column[j];
+    end
+    return masks;
+  endfunction
+
+  // Register value that turns into crc after nbits zero bits
+  function automatic logic [31:0] crc32_unshift(input logic [31:0] crc, input int nbits);
+    logic [31:0] c;
+    logic        top;
+    c = crc;
+    for (int i = 0; i < nbits; i++) begin
+      top = c[0];
+      c   = top ? (c ^ CRC32_POLY) : c;
+      c   = {top, c[31:1]};
+    end
+    return c;
+  endfunction
+
+  localparam logic [80*32-1:0] CRC_MASKS = crc32_masks();
+
+  // The first group of a frame starts from the initial value moved back by
+  // z zero slots, and its register term is a constant.
+  localparam logic [31:0] CRC_FIRST_Z0 = crc32_word(CRC32_INIT, 48'd0);
+  localparam logic [31:0] CRC_FIRST_Z1 = crc32_word(crc32_unshift(CRC32_INIT, 16), 48'd0);
+  localparam logic [31:0] CRC_FIRST_Z2 = crc32_word(crc32_unshift(CRC32_INIT, 32), 48'd0);
+
+  // FLUSH ON A TRANSMIT RESET
+  // A reset of the transmit side can make one false edge on the frame_sent
+  // toggle, so pulses are ignored during the reset and for 15 clocks after it.
+  logic       flush;
+  logic [3:0] holdoff;
+  logic       sent_ok;
+  logic       unused_empty_flag;
+
+  // Registered. A word written in the first clock of a transmit reset is
+  // dropped by the queue, which refuses writes while either side is in reset.
+  always_ff @(posedge clk) flush <= txq_wreset;
+
+  assign unused_empty_flag = result_rdata[0];      // the status code says OK_EMPTY
+
+  // FREE SIDE
+  logic [9:0]  free_ptr;
+  logic [15:0] free_seq;
+  logic        sent_push;
+  logic [9:0]  sent_push_data;
+  logic [9:0]  sent_head;
+  logic        sent_empty, sent_full;
+  logic        sent_room;
+  logic        free_aborted;
+
+  assign ev_sent    = free_valid;
+  assign ev_aborted = free_valid && free_aborted;
+
+  assign sent_ok = sent_pulse && !flush && holdoff == 4'd0 && !sent_empty;
+
+  core_fifo #(.WIDTH(10), .DEPTH_LOG2(9)) u_sent (
+    .clk       (clk),
+    .rst       (rst || flush),
+    .push      (sent_push),
+    .push_data (sent_push_data),
+    .pop       (sent_ok),
+    .head      (sent_head),
+    .empty     (sent_empty),
+    .full      (sent_full)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      holdoff    <= '0;
+      free_ptr   <= '0;
+      free_seq   <= '0;
+      retired    <= 16'hFFFF;
+      free_valid   <= 1'b0;
+      free_words   <= '0;
+      free_aborted <= 1'b0;
+      sent_room    <= 1'b0;
+    end else begin
+      if (flush) holdoff <= 4'hF;
+      else if (holdoff != 4'd0) holdoff <= holdoff - 4'd1;
+
+      free_valid   <= sent_ok;
+      free_words   <= sent_head[8:0];
+      free_aborted <= sent_head[9];
+      sent_room    <= !sent_full && !sent_push;
+      if (sent_ok) begin
+        retired  <= free_seq;
+        free_seq <= free_seq + 16'd1;
+        free_ptr <= free_ptr + 10'd1;
+      end
+    end
+  end
+
+  // FETCH
+  // Block RAM outputs are registered before any logic looks at them, so one
+  // poll of a record takes three clocks: address, RAM, decision.
+  typedef enum logic [1:0] {F_ISSUE, F_WAIT, F_DECIDE} fetch_state_t;
+
+  fetch_state_t fetch_state;
+  logic [9:0]   fetch_ptr;
+  logic [15:0]  fetch_seq;
+  logic         fetch_ok;                // the polled record was allocated
+  logic         fetch_advance;
+  logic [3:0]   q_status;
+  logic [35:0]  q_info;
+  logic [163:1] q_result;
+  logic         ready_valid, ready_take;
+
+  assign fetch_raddr   = fetch_ptr[8:0];
+  assign fetch_advance = fetch_state == F_DECIDE && fetch_ok && q_status != ST_PENDING && !ready_valid;
+
+  // Frame shape by log2 of the coded size less 4
+  logic [2:0]  size_code;
+  logic        fetch_is_ok;
+  logic        holds_levels;
+  logic [8:0]  shape_payload;
+  logic [1:0]  shape_z;
+  logic [11:0] shape_data;
+
+  assign size_code   = {1'b0, q_info[3:2]} + {1'b0, q_info[1:0]};
+  assign fetch_is_ok = (q_status == ST_OK);
+
+  // Only a TU that went to a lane was given level words, and it ends as OK,
+  // OK_EMPTY or ABORT_LANE. Its words are freed whatever its status.
+  assign holds_levels = (q_status == ST_OK || q_status == ST_OK_EMPTY || q_status == ST_ABORT_LANE);
+
+  always_comb begin
+    case (size_code)
+      3'd0:    begin shape_payload = 9'd6;   shape_data = 12'd16;   shape_z = 2'd2; end
+      3'd1:    begin shape_payload = 9'd12;  shape_data = 12'd33;   shape_z = 2'd0; end
+      3'd2:    begin shape_payload = 9'd23;  shape_data = 12'd65;   shape_z = 2'd1; end
+      3'd3:    begin shape_payload = 9'd44;  shape_data = 12'd129;  shape_z = 2'd0; end
+      3'd4:    begin shape_payload = 9'd87;  shape_data = 12'd257;  shape_z = 2'd1; end
+      3'd5:    begin shape_payload = 9'd172; shape_data = 12'd514;  shape_z = 2'd2; end
+      default: begin shape_payload = 9'd344; shape_data = 12'd1028; shape_z = 2'd1; end
+    endcase
+  end
+
+  logic [3:0]   ready_status;
+  logic [15:0]  ready_seq;
+  logic [35:0]  ready_info;
+  logic [163:1] ready_result;
+  logic [8:0]   ready_words;             // whole frame
+  logic [8:0]   ready_final;             // index of the last word
+  logic [10:0]  ready_levels;
+  logic [11:0]  ready_data;
+  logic [1:0]   ready_z;
+  logic [8:0]   ready_level_words;
+  logic         ready_aged;              // space_ok already describes this record
+  logic         space_ok;
+  logic [9:0]   wlevel;
+
+  always_ff @(posedge clk) begin
+    q_status <= status_rdata;
+    q_info   <= info_rdata;
+    q_result <= result_rdata[163:1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_state       <= F_ISSUE;
+      fetch_ptr         <= '0;
+      fetch_seq         <= '0;
+      fetch_ok          <= 1'b0;
+      ready_valid       <= 1'b0;
+      ready_aged        <= 1'b0;
+      ready_status      <= '0;
+      ready_seq         <= '0;
+      ready_info        <= '0;
+      ready_result      <= '0;
+      ready_words       <= '0;
+      ready_final       <= '0;
+      ready_levels      <= '0;
+      ready_data        <= '0;
+      ready_z           <= '0;
+      ready_level_words <= '0;
+      space_ok          <= 1'b0;
+      wlevel            <= '0;
+    end else begin
+      wlevel     <= txq_wlevel;
+      space_ok   <= ({2'd0, ready_words} + {1'b0, wlevel}) <= 11'(QUEUE_WORDS - QUEUE_MARGIN);
+      ready_aged <= ready_valid && !ready_take;
+
+      if (flush) begin
+        fetch_state <= F_ISSUE;
+        fetch_ptr   <= free_ptr;
+        fetch_seq   <= free_seq;
+        ready_valid <= 1'b0;
+      end else begin
+        case (fetch_state)
+          F_ISSUE: begin
+            fetch_ok    <= (commit_ptr != fetch_ptr);
+            fetch_state <= F_WAIT;
+          end
+          F_WAIT: fetch_state <= F_DECIDE;
+          default: begin
+            if (fetch_advance) begin
+              fetch_ptr   <= fetch_ptr + 10'd1;
+              fetch_seq   <= fetch_seq + 16'd1;
+              fetch_state <= F_ISSUE;
+            end else if (!fetch_ok || q_status == ST_PENDING) begin
+              fetch_state <= F_ISSUE;
+            end
+          end
+        endcase
+
+        if (ready_take) ready_valid <= 1'b0;
+        if (fetch_advance) begin
+          ready_valid       <= 1'b1;
+          ready_status      <= q_status;
+          ready_seq         <= fetch_seq;
+          ready_info        <= q_info;
+          ready_result      <= q_result;
+          ready_words       <= fetch_is_ok ? shape_payload + 9'd3 : 9'd4;
+          ready_final       <= fetch_is_ok ? shape_payload + 9'd2 : 9'd3;
+          ready_levels      <= fetch_is_ok ? 11'd16 << size_code : 11'd0;
+          ready_data        <= fetch_is_ok ? shape_data : 12'd0;
+          ready_z           <= fetch_is_ok ? shape_z : 2'd0;
+          ready_level_words <= holds_levels ? 9'd4 << size_code : 9'd0;
+        end
+      end
+    end
+  end
+
+  // LEVEL READER
+  logic [11:0] read_addr;
+  logic [8:0]  read_left;
+  logic [1:0]  read_inflight;            // reads one and two clocks old
+  logic        read_issue;
+
+  logic [3:0][63:0] lf_word;              // level words in a ring
+  logic [1:0]       lf_read, lf_write;
+  logic [63:0]      lf_head;
+  logic [2:0]       lf_count;
+  logic             lf_pop;
+
+  assign read_issue  = read_left != 9'd0
+                    && ({1'b0, lf_count} + {3'd0, read_inflight[0]} + {3'd0, read_inflight[1]}) < 4'd4;
+  assign level_raddr = read_addr;
+
+  // EMITTER
+  // Each payload word is classified from registered flags of the level and
+  // data slots still to come: three or more, two, one, none, minus one.
+  logic         em_valid;
+  logic [3:0]   em_status;
+  logic [63:0]  em_csbf;
+  logic [1:0]   em_header;               // 0 to 2 for R0 to R2, 3 for the payload
+  logic         em_at_last;
+  logic [8:0]   em_index;
+  logic [8:0]   em_final;
+  logic [10:0]  em_lev_left;
+  logic [11:0]  em_dat_left;
+  logic         lev_full, lev_two, lev_one;
+  logic         dat_full, dat_two, dat_one, dat_zero, dat_minus;
+  logic [1:0]   em_phase;
+  logic [1:0]   em_z;
+  logic [19:0]  em_ts;
+  logic [8:0]   em_level_words;
+  logic [1:0]   lb_count;
+  logic [47:0]  lb_buffer;
+
+  logic         payload;
+  logic [1:0]   consume;
+  logic         need_load_q;
+  logic         stall;
+  logic         em_step;
+  logic         em_last;
+  logic [6:0][15:0] slots_in;
+  logic [2:0][15:0] slot_out;
+  logic [2:0][15:0] level_rest;
+  logic [3:0][15:0] flag_slots;
+  logic [2:0][15:0] flag_now;            // flag slots at the positions of this word
+  logic [2:0][47:0] header_words;
+  logic [2:0]   is_level, is_flag, is_lo, is_hi;
+  logic [1:0]   lb_count_next;
+  logic [47:0]  word_out, crc_vector;
+
+  assign payload    = (em_header == 2'd3);
+  assign flag_slots = em_csbf;
+
+  assign is_level = lev_full ? 3'b111 : lev_two ? 3'b011 : lev_one ? 3'b001 : 3'b000;
+  assign is_flag  = ~is_level & (dat_full ? 3'b111 : dat_two ? 3'b011 : dat_one ? 3'b001 : 3'b000);
+  assign is_lo    = {dat_two, dat_one, dat_zero};
+  assign is_hi    = {dat_one, dat_zero, dat_minus};
+  assign consume  = lev_full ? 2'd3 : lev_two ? 2'd2 : lev_one ? 2'd1 : 2'd0;
+
+  // need_load and lf_empty are kept as registers to keep the step decision,
+  // and so the next frame's take, short
+  logic need_load_next, lf_empty;   // need_load_q describes the current word
+  logic next_payload, next_full, next_two, next_one;
+  logic [1:0] next_consume, next_lb_count;
+
+  assign stall     = need_load_q && lf_empty;
+
+  always_comb begin
+    next_payload  = payload || em_header == 2'd2;
+    next_full     = payload ? em_lev_left >= 11'd6 : lev_full;
+    next_two      = payload ? em_lev_left == 11'd5 : lev_two;
+    next_one      = payload ? em_lev_left == 11'd4 : lev_one;
+    next_consume  = next_full ? 2'd3 : next_two ? 2'd2 : next_one ? 2'd1 : 2'd0;
+    next_lb_count = payload ? lb_count_next : lb_count;
+    need_load_next = next_payload && (next_consume > next_lb_count);
+  end
+  assign em_step   = em_valid && !stall;
+  // The last word of a frame never waits for a level word (for a 4x4 its
+  // only level slot is already held), so the take of the next frame does not
+  // depend on the stall. The testbench checks this.
+  assign em_last   = em_valid && em_at_last;
+  assign lf_pop    = em_valid && need_load_q && !lf_empty;
+
+  // The ring head is kept in a register of its own. It takes the word that
+  // arrives in the same clock when the ring is about to run empty.
+  logic [1:0]  lf_read_plus;
+  logic [63:0] head_after_pop, head_kept;
+
+  assign lf_read_plus   = lf_read + 2'd1;
+  assign head_after_pop = (read_inflight[1] && lf_write == lf_read_plus) ? level_rdata : lf_word[lf_read_plus];
+  assign head_kept      = (read_inflight[1] && lf_write == lf_read) ? level_rdata : lf_word[lf_read];
+
+  // Held slots first, then the four slots of the next level word
+  always_comb begin
+    case (lb_count)
+      2'd0:    slots_in = {48'd0, lf_head};
+      2'd1:    slots_in = {32'd0, lf_head, lb_buffer[15:0]};
+      2'd2:    slots_in = {16'd0, lf_head, lb_buffer[31:0]};
+      default: slots_in = {lf_head, lb_buffer};
+    endcase
+    case (consume)
+      2'd0:    level_rest = slots_in[2:0];
+      2'd1:    level_rest = slots_in[3:1];
+      2'd2:    level_rest = slots_in[4:2];
+      default: level_rest = slots_in[5:3];
+    endcase
+    lb_count_next = 2'(lb_count + (need_load_q ? 3'd4 : 3'd0) - {1'b0, consume});
+  end
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      if (is_level[i])     slot_out[i] = slots_in[i];
+      else if (is_flag[i]) slot_out[i] = flag_now[i];
+      else                 slot_out[i] = 16'd0;
+    end
+  end
+
+  // Header words R0 to R2 are built at the take and shifted out, then
+  // payload words follow
+  always_comb begin
+    word_out   = payload ? {slot_out[2], slot_out[1], slot_out[0]} : header_words[0];
+    crc_vector = payload ? {slot_out[0], slot_out[1], slot_out[2]} : header_words[0];
+  end
+
+  logic ready_ok, ready_empty;
+  logic [2:0][47:0] ready_header;
+
+  assign ready_ok    = (ready_status == ST_OK);
+  assign ready_empty = (ready_status == ST_OK_EMPTY);
+
+  always_comb begin
+    ready_header[0] = {SYNC, 2'b10, ready_status,
+                       ready_ok ? {ready_info[1:0], ready_info[3:2], ready_result[5:1], 1'b0} : 10'd0, ready_seq};
+    ready_header[1] = ready_ok ? {ready_result[10:6], ready_result[21:11], 2'b00, ready_result[51:22]} : 48'd0;
+    ready_header[2] = (ready_ok || ready_empty) ? ready_result[99:52] : 48'd0;
+  end
+
+  logic ready_go;
+
+  assign ready_go   = ready_valid && ready_aged && space_ok && sent_room && !flush;
+  assign ready_take = ready_go && (!em_valid || em_last);
+
+  // pipeline stage registers
+  logic         e_valid, e_first, e_last, e_crc;
+  logic [1:0]   e_z;
+  logic [47:0]  e_word, e_vector;
+  logic [2:0]   e_lo, e_hi;
+  logic         g_valid, g_first, g_last, g_crc;
+  logic [1:0]   g_z;
+  logic [47:0]  g_word, g_group;
+  logic [2:0]   g_lo, g_hi;
+  logic [31:0]  g_hold;                  // last two CRC slots of the previous word
+  logic         c_valid, c_last;
+  logic [47:0]  c_word;
+  logic [2:0]   c_lo, c_hi;
+  logic [31:0]  crc, crc_next;
+  logic [19:0]  latency_now;
+
+  logic         latency_check;
+  logic [19:0]  latency_value;
+
+  assign latency_now = now - em_ts;
+
+  // worst residence, compared a clock after the last word
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      latency_value <= '0;
+      latency_worst <= '0;
+    end else begin
+      latency_value <= latency_now;
+      if (latency_check && latency_value > {4'd0, latency_worst})
+        latency_worst <= (latency_value[19:16] != 4'd0) ? 16'hFFFF : latency_value[15:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      em_valid       <= 1'b0;
+      em_status      <= '0;
+      em_csbf        <= '0;
+      flag_now       <= '0;
+      header_words   <= '0;
+      em_header      <= '0;
+      em_at_last     <= 1'b0;
+      em_index       <= '0;
+      em_final       <= '0;
+      em_lev_left    <= '0;
+      em_dat_left    <= '0;
+      lev_full       <= 1'b0;
+      lev_two        <= 1'b0;
+      lev_one        <= 1'b0;
+      dat_full       <= 1'b0;
+      dat_two        <= 1'b0;
+      dat_one        <= 1'b0;
+      dat_zero       <= 1'b0;
+      dat_minus      <= 1'b0;
+      em_phase       <= '0;
+      em_z           <= '0;
+      em_ts          <= '0;
+      em_level_words <= '0;
+      lb_count       <= '0;
+      lb_buffer      <= '0;
+      read_addr      <= '0;
+      read_left      <= '0;
+      read_inflight  <= '0;
+      lf_word        <= '0;
+      lf_read        <= '0;
+      lf_write       <= '0;
+      lf_head        <= '0;
+      lf_count       <= '0;
+      lf_empty       <= 1'b1;
+      need_load_q    <= 1'b0;
+      e_valid        <= 1'b0;
+      e_first        <= 1'b0;
+      e_last         <= 1'b0;
+      e_crc          <= 1'b0;
+      e_z            <= '0;
+      e_word         <= '0;
+      e_vector       <= '0;
+      e_lo           <= '0;
+      e_hi           <= '0;
+      sent_push      <= 1'b0;
+      sent_push_data <= '0;
+      latency_check  <= 1'b0;
+    end else begin
+      sent_push     <= 1'b0;
+      e_valid       <= 1'b0;
+      latency_check <= 1'b0;
+
+      if (flush) begin
+        em_valid      <= 1'b0;
+        read_left     <= '0;
+        read_inflight <= '0;
+        lf_read       <= '0;
+        lf_write      <= '0;
+        lf_count      <= '0;
+        lf_empty      <= 1'b1;
+        lb_count      <= '0;
+        need_load_q   <= 1'b0;
+      end else begin
+        // level words in
+        read_inflight <= {read_inflight[0], read_issue};
+        if (read_issue) begin
+          read_left <= read_left - 9'd1;
+          read_addr <= (read_addr == 12'(LEVEL_WORDS - 1)) ? 12'd0 : read_addr + 12'd1;
+        end
+
+        if (lf_pop) lf_read <= lf_read_plus;
+        if (read_inflight[1]) begin
+          lf_word[lf_write] <= level_rdata;
+          lf_write          <= lf_write + 2'd1;
+        end
+        lf_head <= lf_pop ? head_after_pop : head_kept;
+        lf_count <= lf_count - {2'd0, lf_pop} + {2'd0, read_inflight[1]};
+        lf_empty <= !read_inflight[1] && (lf_pop ? lf_count == 3'd1 : lf_count == 3'd0);
+        if (em_step) need_load_q <= need_load_next;
+
+        // one word per clock
+        if (em_step) begin
+          e_valid    <= 1'b1;
+          e_first    <= em_header == 2'd0;
+          e_last     <= em_at_last;
+          e_crc      <= !payload || dat_full || dat_two || dat_one;
+          e_z        <= em_z;
+          e_word     <= word_out;
+          e_vector   <= crc_vector;
+          e_lo       <= payload ? is_lo : 3'd0;
+          e_hi       <= payload ? is_hi : 3'd0;
+          em_index   <= em_index + 9'd1;
+          em_at_last <= (em_index + 9'd1 == em_final);
+          if (!payload) begin
+            em_header    <= em_header + 2'd1;
+            header_words <= {48'd0, header_words[2:1]};
+          end
+          if (payload) begin
+            for (int i = 0; i < 3; i++) flag_now[i] <= flag_slots[2'(em_phase + 2'd3 + 2'(i))];
+            em_lev_left <= lev_full ? em_lev_left - 11'd3 : 11'd0;
+            em_dat_left <= em_dat_left - 12'd3;
+            lev_full    <= em_lev_left >= 11'd6;
+            lev_two     <= em_lev_left == 11'd5;
+            lev_one     <= em_lev_left == 11'd4;
+            dat_full    <= $signed(em_dat_left) >= 12'sd6;
+            dat_two     <= em_dat_left == 12'd5;
+            dat_one     <= em_dat_left == 12'd4;
+            dat_zero    <= em_dat_left == 12'd3;
+            dat_minus   <= em_dat_left == 12'd2;
+            em_phase    <= em_phase + 2'd3;
+            lb_count    <= lb_count_next;
+            lb_buffer   <= level_rest;
+          end
+          if (em_at_last) begin
+            em_valid       <= 1'b0;
+            sent_push      <= 1'b1;
+            sent_push_data <= {(em_status >= ST_ABORT_LINK && em_status <= ST_ABORT_HEADER), em_level_words};
+            latency_check <= 1'b1;
+          end
+        end
+
+        // next frame
+        if (ready_take) begin
+          em_valid       <= 1'b1;
+          em_status      <= ready_status;
+          em_csbf        <= ready_result[163:100];
+          header_words   <= ready_header;
+          flag_now       <= ready_result[147:100];
+          em_header      <= 2'd0;
+          em_at_last     <= 1'b0;
+          em_index       <= '0;
+          em_final       <= ready_final;
+          em_lev_left    <= ready_levels;
+          em_dat_left    <= ready_data;
+          lev_full       <= ready_levels >= 11'd3;
+          lev_two        <= 1'b0;
+          lev_one        <= 1'b0;
+          dat_full       <= ready_data >= 12'd3;
+          dat_two        <= 1'b0;
+          dat_one        <= 1'b0;
+          dat_zero       <= ready_data == 12'd0;
+          dat_minus      <= 1'b0;
+          em_phase       <= '0;
+          em_z           <= ready_z;
+          em_ts          <= ready_info[35:16];
+          em_level_words <= ready_level_words;
+          lb_count       <= '0;
+          need_load_q    <= 1'b0;
+          read_addr      <= ready_info[15:4];
+          read_left      <= (ready_status == ST_OK) ? ready_level_words : 9'd0;
+        end
+      end
+    end
+  end
+
+  // CRC GROUPS
+  // The CRC engine takes whole 48-bit groups. Starting the register z slots
+  // early, from a value that zero slots turn into 32'hFFFFFFFF, makes the
+  // last data slot close a group, so no partial update is needed.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      g_valid <= 1'b0;
+      g_first <= 1'b0;
+      g_last  <= 1'b0;
+      g_crc   <= 1'b0;
+      g_z     <= '0;
+      g_word  <= '0;
+      g_group <= '0;
+      g_lo    <= '0;
+      g_hi    <= '0;
+      g_hold  <= '0;
+    end else begin
+      g_valid <= e_valid && !flush;
+      g_first <= e_first;
+      g_last  <= e_last;
+      g_crc   <= e_crc;
+      g_z     <= e_z;
+      g_word  <= e_word;
+      g_lo    <= e_lo;
+      g_hi    <= e_hi;
+      case (e_z)
+        2'd1:    g_group <= {e_first ? 16'd0 : g_hold[15:0], e_vector[47:16]};
+        2'd2:    g_group <= {e_first ? 32'd0 : g_hold, e_vector[47:32]};
+        default: g_group <= e_vector;
+      endcase
+      if (e_valid) g_hold <= e_vector[31:0];
+    end
+  end
+
+  // CRC STAGE
+  logic [31:0] crc_first;
+
+  always_comb begin
+    case (g_z)
+      2'd1:    crc_first = CRC_FIRST_Z1;
+      2'd2:    crc_first = CRC_FIRST_Z2;
+      default: crc_first = CRC_FIRST_Z0;
+    endcase
+    for (int j = 0; j < 32; j++) begin
+      crc_next[j] = ^(g_group & CRC_MASKS[j * 80 +: 48])
+                  ^ (g_first ? crc_first[j] : ^(crc & CRC_MASKS[j * 80 + 48 +: 32]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      crc     <= '0;
+      c_valid <= 1'b0;
+      c_last  <= 1'b0;
+      c_word  <= '0;
+      c_lo    <= '0;
+      c_hi    <= '0;
+    end else begin
+      c_valid <= g_valid && !flush;
+      c_last  <= g_last;
+      c_word  <= g_word;
+      c_lo    <= g_lo;
+      c_hi    <= g_hi;
+      if (g_valid && g_crc) crc <= crc_next;
+    end
+  end
+
+  // QUEUE WRITE
+  always_comb begin
+    txq_wdata = {c_last, c_word};
+    for (int i = 0; i < 3; i++) begin
+      if (c_lo[i]) txq_wdata[16 * i +: 16] = crc[15:0];
+      if (c_hi[i]) txq_wdata[16 * i +: 16] = crc[31:16];
+    end
+  end
+
+  assign txq_we = c_valid && !flush;
+
+endmodule
