@@ -57,6 +57,8 @@ RTL_OPERATORS = {"eq_ne": op_eq_ne, "and_or": op_and_or, "invert_condition": op_
                  "off_by_one": op_off_by_one}
 CONSTRAINT_OPERATORS = {"lower_frequency": op_lower_frequency, "io_type": op_io_type}
 
+UNIT_BUILD = {"rtl/lane/": "lane-lint", "rtl/core/": "core-lint", "rtl/link/": "link-lint",
+              "rtl/ctl/": "lint", "rtl/top/": "lint"}
 UNIT_CHECK = {"rtl/lane/": "lane-sim", "rtl/core/": "core-sim", "rtl/link/": "link-sim",
               "rtl/ctl/": "tb-ci", "rtl/top/": "tb-ci", "constraints/": "pins-check"}
 
@@ -146,7 +148,8 @@ def run(args):
         log = os.path.join(work, "check.log")
         if row["file"].startswith("rtl/"):
             with open(log, "w") as f:
-                built = subprocess.run(["make", "--no-print-directory", "lint", "BUILD=build"], cwd=work,
+                build_target = next(t for p, t in UNIT_BUILD.items() if row["file"].startswith(p))
+                built = subprocess.run(["make", "--no-print-directory", build_target, "BUILD=build"], cwd=work,
                                        stdout=f, stderr=subprocess.STDOUT, timeout=args.timeout)
             if built.returncode != 0:
                 print(f"NOBUILD row {row['id']}: {row['file']}:{number} does not build, so it leaves the table")
