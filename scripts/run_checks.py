@@ -1,0 +1,82 @@
+#!/usr/bin/env python3
+"""Run the project's checks as make targets and print one closing count line."""
+import argparse
+import concurrent.futures
+import os
+import subprocess
+import sys
+import time
+
+# The model is built first because several checks link it. The rest run
+# side by side, and a check waits for the one named after it.
+FIRST = ("model build", "model-build")
+CI_CHECKS = [
+    ("lint", "lint"),
+    ("model tests", "model-test"),
+    ("pinout check", "pins-check"),
+    ("phy simulation", "phy-sim"),
+    ("link unit tests", "link-sim"),
+    ("core unit tests", "core-sim"),
+    ("lane unit tests", "lane-sim"),
+    ("top-level testbench", "tb-ci"),
+    ("four-state run", "tb-icarus"),
+    ("synthesis", "synth"),
+    ("pack", "pack-only", "synth"),
+    ("netlist smoke test", "tb-gate", "synth"),
+    ("planted faults", "faults"),
+]
+
+
+def run(name, target, build, timeout, log_dir, after=None):
+    if after is not None and not after.result():
+        print(f"FAIL  {name:24s} ({target}, not run: its input failed)", flush=True)
+        return False
+    log_path = os.path.join(log_dir, target + ".log")
+    start = time.time()
+    with open(log_path, "w") as log:
+        try:
+            result = subprocess.run(["make", "--no-print-directory", target, f"BUILD={build}"],
+                                    stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
+            code = result.returncode
+            reason = f"exit {code}"
+        except subprocess.TimeoutExpired:
+            code = -1
+            reason = f"timed out after {timeout} s"
+    elapsed = time.time() - start
+    ok = code == 0
+    print(f"{'PASS' if ok else 'FAIL'}  {name:24s} ({target}, {elapsed:6.1f} s{'' if ok else ', ' + reason})", flush=True)
+    if not ok:
+        with open(log_path) as log:
+            tail = log.readlines()[-25:]
+        for line in tail:
+            print("      | " + line.rstrip())
+    return ok
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--timeout", type=int, default=2400)
+    parser.add_argument("--only", nargs="*")
+    args = parser.parse_args()
+
+    log_dir = os.path.join(args.build, "ci")
+    os.makedirs(log_dir, exist_ok=True)
+    checks = [c for c in CI_CHECKS if not args.only or c[1] in args.only]
+    first_ok = run(*FIRST, args.build, args.timeout, log_dir)
+    futures = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(checks)) as pool:
+        for check in checks:
+            name, target = check[0], check[1]
+            after = futures.get(check[2]) if len(check) > 2 else None
+            futures[target] = pool.submit(run, name, target, args.build, args.timeout, log_dir, after)
+        results = [futures[c[1]].result() for c in checks]
+    results.append(first_ok)
+    passed = sum(results)
+    failed = len(results) - passed
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
