@@ -27,6 +27,20 @@ CI_CHECKS = [
 ]
 
 
+def known_misses():
+    """Checks listed in tests/known_misses.txt are expected to fail for the
+    reason given there, which the README's known issues repeat."""
+    misses = {}
+    path = os.path.join(os.path.dirname(__file__), "..", "tests", "known_misses.txt")
+    if os.path.exists(path):
+        for line in open(path):
+            line = line.strip()
+            if line and not line.startswith("#"):
+                target, _, reason = line.partition(" ")
+                misses[target] = reason.strip()
+    return misses
+
+
 def run(name, target, build, timeout, log_dir, after=None):
     if after is not None and not after.result():
         print(f"FAIL  {name:24s} ({target}, not run: its input failed)", flush=True)
@@ -70,10 +84,18 @@ def main():
             name, target = check[0], check[1]
             after = futures.get(check[2]) if len(check) > 2 else None
             futures[target] = pool.submit(run, name, target, args.build, args.timeout, log_dir, after)
-        results = [futures[c[1]].result() for c in checks]
-    results.append(first_ok)
-    passed = sum(results)
-    failed = len(results) - passed
+        results = {c[1]: futures[c[1]].result() for c in checks}
+    results[FIRST[1]] = first_ok
+    misses = known_misses()
+    passed = sum(1 for ok in results.values() if ok)
+    failed = sum(1 for target, ok in results.items() if not ok and target not in misses)
+    for target, reason in misses.items():
+        if target in results and not results[target]:
+            print(f"known miss: {target}: {reason}")
+        elif target in results:
+            print(f"known miss now passes, remove it from tests/known_misses.txt: {target}")
+            failed += 1
+    print(f"{sum(1 for t, ok in results.items() if not ok and t in misses)} known misses, listed in the README")
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
 
