@@ -1,0 +1,199 @@
+RDOQ lane
+=========
+
+A lane runs the RDOQ of one TU at a time on lane_clk and processes one scan position per clock. The lane unit wraps it with the dual-clock memories and handshakes that the core sees on core_clk (Lane in the microarchitecture). The RTL is in ``rtl/lane/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Contents
+   * - ``lane_unit``
+     - core-side ports, job and result slots, coefficient, level and table memories, reset handshake
+   * - ``rdoq_lane``
+     - per-slot TU parameters and the pipeline below
+   * - ``lane_source``
+     - reverse scan, coefficient reads, scaling, skid buffer and the issue stage with the bubble rule
+   * - ``lane_front``
+     - rounded level, scaled errors, distortions, division thresholds and remainder lengths
+   * - ``lane_loop``
+     - template, contexts, table rates, the level decision, the budget and the subblock decision
+   * - ``lane_post``
+     - per-subblock sums, last position search, level writes and the result
+   * - ``lane_lastrate``
+     - last-position rate tables for each TU
+   * - ``lane_divider``
+     - restoring divider, two quotient bits per stage
+
+Pipeline
+--------
+
+The source walks the coded region from ``N - 1`` down to 0, reads one coefficient per clock from the coefficient half and forms ``a * qscale`` on a multiplier. It keeps the product shifted right by ``qbits - 8``, so the rest of the lane works in units of 1/256 of the quantizer step, where the scaled error ``e(L)`` is a plain difference. A 16-entry skid buffer with credits decouples the reads from the issue stage, which inserts the bubbles and the TU gap.
+
+``L0`` is found on the fly. The issue stage marks the first position with ``q != 0`` as ``L0``, and every later position of the TU as decided. Positions above ``L0`` are not skipped. They pass at one clock each, cost nothing and write zeros into the template stores, so that no pass over the coefficients is needed before the scan.
+
+The front end is a plain pipeline of 23 stages:
+
+- F1 rounds and clamps ``q``. F2 forms ``|e|`` for ``q``, ``q - 1`` and 0, clipped to 19 bits.
+- F3 to F5 square the three magnitudes, one 18x18 multiplier each. The 19th bit is added back as ``lo^2 + hi * (2^19 lo + 2^36)``.
+- F6 forms the dividends ``X1 = 256 (D(q-1) - D(q))`` and ``X2 = 256 (D(0) - D(q-1))`` and the total of ``D(0)`` over the TU.
+- F7 to F20 divide both by lambda, with the side fields waiting in a LUT RAM delay line.
+- F21 to F23 turn quotient and remainder into the ceilings that the decision compares with, and look up ``BITS`` for all four Rice parameters at once.
+
+The decision loop has five stages, named by what they do:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - C0
+     - sums the template members decided three or more clocks before the decision: those in the window registers and stores, the one in stage W from its register, and the one in stage D for each of its candidates, selected by that decision at the end of the clock
+   * - C1
+     - forms the contexts for each candidate of the position now in stage D (the member decided two clocks before), and for the first position of a subblock also without the previous subblock
+   * - R
+     - selects one context set by the decision in D and, for the zero variant, by the subblock flag, reads the rates from LUT RAM and builds three rate differences in carry-save form
+   * - D
+     - resolves the signs, chooses the level in both modes and picks one by the budget, updates the budget and tests the subblock for zeroing for every candidate
+   * - W
+     - writes the chosen level into the template stores and accumulates the subblock test
+
+Every quantity that depends on a decision not yet made is computed for each outcome and selected late. The decision of stage D selects the variant of C1 and the late sum of C0 in the same clock, and the subblock flag selects in stage R. Stage W and the back end take the choice from its register, which keeps the fanout of the decision small. Which window entry holds each member, and whether a member is the position in stage W, D or R, is worked out a clock ahead from the record that the front end is about to hand over.
+
+The back end squares ``|e(L)|`` and ``|e(0)|`` again for the chosen level, keeps per-subblock and committed sums of distortion, rate and bins, and forms ``M = 256 * AccD + lambda * dR`` for each last-position candidate with four multipliers. It keeps the minimum inside the current subblock and merges it into the global one when the subblock is decided. Every decided level is written to the level slot as it passes.
+
+Comparisons
+-----------
+
+The costs ``J = 256 D + lambda r`` need a 48-bit comparison per candidate pair, which does not fit in one clock with the rate read in the same loop. We move the distortion side out of the loop. With ``X`` the distortion difference times 256, ``lambda * dr < X`` holds exactly when ``dr < ceil(X / lambda)`` for an integer rate difference ``dr``, so the front end divides once per position and the loop compares rate differences against the ceilings. The dividers are the main cost of the front end (two of about 1,250 LUTs each).
+
+Ties resolve to the smaller level, so ``dr = ceil(X / lambda)`` with a zero remainder counts as a tie. A lambda of 0 and quotients above 2\ :sup:`23` are classified in the front end as always or never, and the loop does not compare them.
+
+In bypass mode the rates are whole bins, so the decision compares whole-bin differences with the ceilings divided by 4096 and rounded up. The front end supplies those, and stage C0 evaluates the bypass choice for each ``kByp`` and inferred flag, so stage R only selects.
+
+The subblock test is kept in units of lambda as well. With ``K`` the sum over the subblock of ``r - floor(X0 / lambda)`` plus ``T[ctx][1] - T[ctx][0]``, where ``X0 = 256 (D(0) - D(L))``, and with the remainders of the floors summed in ``S`` below lambda, the subblock is zeroed when ``K >= 1``, or when ``K = 0`` and ``S = 0``. Stage D evaluates this at ``k = 0`` for all three candidates, so the subblock decision is ready with the level decision.
+
+Bubble rule
+-----------
+
+The issue stage inserts an idle clock before:
+
+- position ``k = 14`` (position (3,2)) when the previous position was decided, because ``k = 15`` is its neighbour below;
+- position ``k = 0`` (position (0,0)) when the previous position was decided, because ``k = 1`` is its neighbour below and the subblock sums must include it;
+- position ``k = 15`` of a subblock when the previous subblock was a middle subblock to its right or below, because its flag and zeroing change the new template and the subblock context.
+
+A subblock therefore has at most three bubbles. Between two TUs the issue stage leaves four idle slots. This lets the write of the last decision of one TU in stage W pass before the zero writes of the next TU's first positions, which share the store write port. The per-TU setup (the last-position rate tables, at most 22 clocks) runs when the job is accepted and overlaps the previous TU. The back end reads the tables first about 30 clocks after the TU starts, so the setup adds nothing to the TU change.
+
+Job and result slots
+--------------------
+
+The wrapper holds four TUs. Job ``j`` uses slot ``j mod 4`` and coefficient half ``j mod 2``. A coefficient half is freed as soon as the source has read its last coefficient, and a slot when the core releases its result. This gives the two jobs and two results of the microarchitecture, and the lane starts the next TU four clocks after the last position of the previous one whenever the core has loaded it, also for 4x4 TUs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Direction
+     - Mechanism
+   * - job descriptor
+     - core to lane
+     - LUT RAM written at acceptance, toggle per slot through ``cdc_sync``
+   * - coefficient half free
+     - lane to core
+     - toggle per half
+   * - result fields
+     - lane to core
+     - LUT RAM written before the toggle per slot, read by the core until release
+   * - levels
+     - lane to core
+     - block RAM, written by the lane, read four levels a core clock
+
+The descriptor is registered on arrival and ``job_ready`` is low for that clock. ``bank_busy`` covers a job from acceptance to the arrival of its result.
+
+Levels above ``P`` are not cleared in the memory. The lane writes every decided level, and the read port clears on the way out the levels of subblocks with flag 0 and those after ``P`` in the subblock of ``P``. In the two clocks before ``res_valid`` rises, the result is expanded into one mask bit per word address and the four words of the subblock of ``P``, so that the read only selects from them.
+
+Reset
+-----
+
+The lane side is held in reset while ``lane_rst`` or the synchronized ``core_rst`` is asserted, and the core side while ``core_rst`` or the synchronized lane reset is. The toggles cross through one flop more than the resets, so a reset is always seen before a toggle that it cleared. A lane reset that the core side sees gives one ``lane_lost`` pulse. Every job and every result not yet released is lost, and ``res_valid`` stays low until a new result arrives. The rate tables are written from core_clk. They take writes during a lane reset and keep their contents through it, and they ignore writes during a core reset.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Size
+     - Kind
+   * - coefficient halves
+     - 2 x 256 x 64
+     - 2 EBR, written four coefficients a core clock, read one a lane clock
+   * - level slots
+     - 4 x 256 x 64
+     - 4 EBR, 16-bit write enables
+   * - last-position contexts
+     - 128 x 32
+     - 1 EBR, read only during the per-TU setup
+   * - significance, gt1, parity, gt3 and subblock rates
+     - 2 banks, one memory per bin
+     - LUT RAM, read in stage R and D without a clock
+   * - job descriptors, results
+     - 4 entries
+     - LUT RAM across the clock domains
+   * - template stores, delay line, skid buffer, last-position tables
+     - 8 to 64 entries
+     - LUT RAM
+
+Table reads that depend on the last decision come from LUT RAM, as do the per-TU rate tables. Only the last-position contexts are in block RAM, because they are read once per TU. The lane unit uses 7 EBR and 342 LUT RAM cells (16 x 4) in all.
+
+Multipliers
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - MULT18X18D
+   * - ``a * qscale``
+     - 1
+   * - ``D(q)``, ``D(q-1)``, ``D(0)``
+     - 3
+   * - ``D(L)`` and ``D(0)`` of the chosen level
+     - 2
+   * - ``lambda * dR`` for the last position, as four 18x18 partial products
+     - 4
+   * - total
+     - 10
+
+Testbench
+---------
+
+``tests/lane/lane_tb.cpp`` drives ``lane_unit`` under Verilator with both clocks (core_clk 150 MHz, lane_clk 90 MHz). It acts as the core: it loads both table banks while they are idle, writes coefficients when ``job_ready`` is high, copies the levels of each result and releases it. Every result field and every level is compared with ``rdoq_trace`` of the C++ model, and the bins are also recounted from the levels with ``bin_recount``. The testbench prints ``N passed, N failed`` and exits nonzero on a failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - TUs
+   * - ``random``
+     - every size 4 to 64, component, QP 0 to 63, extreme lambda and qscale, saturated coefficients
+   * - ``exhaust``
+     - dense large levels at low QP, so the budget runs out
+   * - ``shapes``
+     - 4x16, 16x4, 4x32, 32x4, 64-wide and 64-high TUs
+   * - ``mix``
+     - the TU-size mix of the specification, QP 22 to 37
+   * - ``all4x4``
+     - 4x4 TUs only
+
+``--resets`` adds lane and core resets in mid traffic. The testbench then checks one ``lane_lost`` pulse per lane reset and no ``job_ready`` during a reset, and sends the lost TUs again. ``--plant 1`` corrupts one expectation, and ``make -f flow/lane.mk lane-plant`` checks that this is reported as a failure.
+
+The testbench also reads the issue stage and reports busy clocks per position, bubbles per subblock at or below ``L0`` with the largest count in one subblock, the clocks at each TU change where the next TU was already loaded, and the lane clocks used against the bubble and TU change limits. More than three bubbles in a subblock or more than eight clocks at a TU change count as failures, and so does a clock in which a zero write of stage C0 meets a write of stage W on the store port.
+
+.. code-block:: sh
+
+   make -f flow/lane.mk lane-lint    # verilator -Wall, yosys read_slang, iverilog -g2012
+   make -f flow/lane.mk lane-sim     # random, exhaust, shapes, mix, all4x4 and reset runs
+   make -f flow/lane.mk lane-plant   # the planted failure must be reported
+   make -f flow/lane.mk lane-ooc     # out-of-context synthesis and place and route, four seeds

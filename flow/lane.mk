@@ -1,0 +1,76 @@
+LANE_BUILD ?= build/lane
+
+LANE_COMMON = rtl/common/sangay_pkg.sv rtl/common/cdc_sync.sv
+LANE_SRC    = rtl/lane/lane_pkg.sv rtl/lane/lane_divider.sv rtl/lane/lane_source.sv rtl/lane/lane_front.sv \
+              rtl/lane/lane_loop.sv rtl/lane/lane_post.sv rtl/lane/lane_lastrate.sv rtl/lane/rdoq_lane.sv \
+              rtl/lane/lane_unit.sv
+LANE_RTL    = $(LANE_COMMON) $(LANE_SRC)
+
+.PHONY: lane-lint lane-sim lane-sim-long lane-plant lane-ooc
+
+# LINT
+# The shared package carries constants of other units, so its unused
+# parameters are waived for this unit alone.
+lane-lint:
+	mkdir -p $(LANE_BUILD)/lint
+	printf '`verilator_config\nlint_off -rule UNUSEDPARAM -file "*/sangay_pkg.sv"\n' > $(LANE_BUILD)/lint/waivers.vlt
+	verilator --lint-only -Wall $(LANE_BUILD)/lint/waivers.vlt $(LANE_RTL) --top-module lane_unit
+	yosys -q -l $(LANE_BUILD)/lint/read_slang.log -p "read_slang $(LANE_RTL) --top lane_unit; hierarchy -check -top lane_unit"
+	iverilog -g2012 -o $(LANE_BUILD)/lint/lane.vvp -s lane_unit $(LANE_RTL)
+
+# MODEL LIBRARY
+# Built here from the model sources, so the unit test does not depend on
+# the build folder of the model.
+$(LANE_BUILD)/model/libsangay.a: $(wildcard model/src/*.cpp model/include/sangay/*.hpp) model/CMakeLists.txt
+	cmake -S model -B $(LANE_BUILD)/model -DCMAKE_BUILD_TYPE=Release > /dev/null
+	cmake --build $(LANE_BUILD)/model -j 8 --target sangay
+
+# UNIT TESTBENCH
+$(LANE_BUILD)/sim/lane_tb: $(LANE_RTL) tests/lane/lane_tb.cpp $(LANE_BUILD)/model/libsangay.a
+	verilator --cc --exe --build -j 8 -O2 --trace --top-module lane_unit --public-flat-rw \
+	  -Wno-fatal -Wno-lint -Wno-style --Mdir $(LANE_BUILD)/sim -o lane_tb \
+	  -CFLAGS "-O2 -I$(abspath model/include)" -LDFLAGS "$(abspath $(LANE_BUILD)/model/libsangay.a)" \
+	  $(LANE_RTL) tests/lane/lane_tb.cpp
+
+LANE_SEED ?= 1
+LANE_TUS  ?= 5000
+
+lane-sim: $(LANE_BUILD)/sim/lane_tb
+	$(LANE_BUILD)/sim/lane_tb --kind random  --tus $(LANE_TUS) --seed $(LANE_SEED)
+	$(LANE_BUILD)/sim/lane_tb --kind exhaust --tus 2000 --seed $(LANE_SEED)
+	$(LANE_BUILD)/sim/lane_tb --kind shapes  --tus 2000 --seed $(LANE_SEED)
+	$(LANE_BUILD)/sim/lane_tb --kind mix     --tus 5000 --seed $(LANE_SEED)
+	$(LANE_BUILD)/sim/lane_tb --kind all4x4  --tus 3000 --seed $(LANE_SEED)
+	$(LANE_BUILD)/sim/lane_tb --kind random  --tus 1000 --seed $(LANE_SEED) --resets
+
+# The checks must fail on a wrong expectation.
+lane-plant: $(LANE_BUILD)/sim/lane_tb
+	! $(LANE_BUILD)/sim/lane_tb --kind random --tus 20 --plant 1 > $(LANE_BUILD)/sim/plant.log
+	grep -q "^FAIL tu 3 .*planted" $(LANE_BUILD)/sim/plant.log
+	grep -q "^19 passed, 1 failed$$" $(LANE_BUILD)/sim/plant.log
+
+# OUT-OF-CONTEXT TIMING
+# lane_clk is timed at 120 MHz, a third above its 90 MHz, and core_clk at
+# its 150 MHz (flow/lane_ooc.py). Seeds run side by side. Each run is let
+# finish when timing fails, so that every seed is reported, and the target
+# fails at the end unless one seed meets both clocks.
+LANE_SEEDS  ?= 1 2 3 4
+LANE_SYNTH  ?=
+LANE_PLACER ?= static
+
+lane-ooc:
+	mkdir -p $(LANE_BUILD)/ooc
+	LANE_OOC_OUT=$(LANE_BUILD)/ooc LANE_OOC_FILES="$(LANE_RTL)" LANE_OOC_SYNTH="$(LANE_SYNTH)" \
+	  yosys -q -l $(LANE_BUILD)/ooc/synth.log -c flow/lane_ooc.tcl
+	pids=""; for seed in $(LANE_SEEDS); do \
+	  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json $(LANE_BUILD)/ooc/lane_unit.json \
+	    --pre-pack flow/lane_ooc.py --placer $(LANE_PLACER) --seed $$seed --timing-allow-fail \
+	    --report $(LANE_BUILD)/ooc/report_$$seed.json -l $(LANE_BUILD)/ooc/pnr_$$seed.log > /dev/null 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+	met=0; for seed in $(LANE_SEEDS); do \
+	  grep -q "Max frequency for clock 'lane_clk'" $(LANE_BUILD)/ooc/pnr_$$seed.log || { echo "seed $$seed: no timing report"; exit 1; }; \
+	  echo "seed $$seed:"; grep -E "Max frequency for clock" $(LANE_BUILD)/ooc/pnr_$$seed.log | tail -2 | sed 's/^/  /'; \
+	  grep -E "TRELLIS_COMB:|TRELLIS_FF:|DP16KD:|MULT18X18D:|TRELLIS_RAMW:" $(LANE_BUILD)/ooc/pnr_$$seed.log | sed 's/^/  /'; \
+	  [ $$(grep -E "Max frequency for clock" $(LANE_BUILD)/ooc/pnr_$$seed.log | tail -2 | grep -c PASS) -eq 2 ] && met=1; \
+	done; [ $$met -eq 1 ] || { echo "no seed meets lane_clk 120 MHz and core_clk 150 MHz"; exit 1; }

@@ -1,0 +1,1115 @@
+// Decision loop: template contexts, candidate rate differences and the level choice.
+module lane_loop
+  import lane_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  input  tu_param_t [3:0] par,
+
+  // RECORD FROM THE FRONT END
+  input  logic        f_valid,
+  input  logic [1:0]  f_tu,
+  input  logic        f_first,
+  input  logic        f_last,
+  input  logic        f_decided,
+  input  logic        f_is_l0,
+  input  logic [9:0]  f_n,
+  input  logic [2:0]  f_sbx,
+  input  logic [2:0]  f_sby,
+  input  logic        f_sign,
+  input  logic [1:0]  nx_tu,         // position entering C0 next
+  input  logic [9:0]  nx_n,
+  input  logic [2:0]  nx_sbx,
+  input  logic [2:0]  nx_sby,
+  input  logic        nx_sb_bubble,
+  input  logic [14:0] f_q,
+  input  logic [18:0] f_mag_q,
+  input  logic [18:0] f_mag_q1,
+  input  logic [18:0] f_mag_0,
+  input  logic [1:0]  f_mode_a,
+  input  logic [1:0]  f_mode_b,
+  input  logic [1:0]  f_mode_c,
+  input  logic [25:0] f_cneg_a,
+  input  logic [25:0] f_cneg_b,
+  input  logic [25:0] f_cneg_c,
+  input  logic [12:0] f_ceilhi_a,
+  input  logic [12:0] f_ceilhi_b,
+  input  logic [12:0] f_ceilhi_c,
+  input  logic [23:0] f_qz_q,
+  input  logic [23:0] f_qz_q1,
+  input  logic [23:0] f_rz_q,
+  input  logic [23:0] f_rz_q1,
+  input  logic [23:0] f_lr_q,
+  input  logic [23:0] f_lr_q1,
+  input  logic        f_big_q,
+  input  logic        f_big_q1,
+  input  logic [23:0] f_kr,
+  input  logic [23:0] f_kr1,
+  input  logic [23:0] f_kb,
+  input  logic [23:0] f_kb1,
+
+  // RATE TABLES (distributed RAM, read without a clock)
+  output logic [5:0]  sig_raddr,     // {bank, context}
+  input  logic [31:0] sig_rdata,     // {bin 1, bin 0}
+  output logic [5:0]  gp_raddr,      // {bank, g} of the gt1 and parity rates
+  output logic [5:0]  g3_raddr,      // {bank, g} of the gt3 rates
+  input  logic [95:0] lvl_rdata,     // {gt3 1, gt3 0, par 1, par 0, gt1 1, gt1 0}
+  output logic [2:0]  sbc_raddr,     // {bank, chroma, neighbour flag}
+  input  logic [31:0] sbc_rdata,
+
+  // DECIDED POSITION
+  output logic        p_valid,
+  output logic [1:0]  p_tu,
+  output logic        p_first,
+  output logic        p_last,
+  output logic        p_decided,
+  output logic        p_is_l0,
+  output logic [9:0]  p_n,
+  output logic [2:0]  p_sbx,
+  output logic [2:0]  p_sby,
+  output logic        p_sign,
+  output logic [14:0] p_level,
+  output logic        p_regular,     // costed in regular mode
+  output logic        p_inferred,    // significance inferred
+  output logic [2:0]  p_spent,       // context-coded bins spent
+  output logic [25:0] p_rdiff,       // r(L) - ceiling, regular mode
+  output logic [25:0] p_rcneg,       // that ceiling negated
+  output logic [5:0]  p_rbyp,        // bypass bins of the chosen level
+  output logic [15:0] p_sig1,        // T[sig][1] of the position
+  output logic [18:0] p_mag,         // |e(L)|
+  output logic [18:0] p_mag_0,
+  output logic        p_middle,
+  output logic        p_flag,        // subblock flag, valid with k = 0 of a scanned subblock
+  output logic [15:0] p_sb_rate,     // T[ctx][flag] of a middle subblock
+  output logic [15:0] p_sb_rate1,    // T[ctx][1] of the subblock of the position
+  output logic [10:0] p_rem          // budget left after the position
+);
+
+  // STORES
+  // A level is kept as its template terms: min(L, 48), min(L, 4 + (L & 1))
+  // and that less 1 if L > 0. Each subblock leaves its rows 0-1, columns 0-1
+  // and position (0,0) in small distributed memories indexed by column, row
+  // and x - y. The next subblock to need them copies them into its window
+  // when its first position enters stage C0.
+  typedef struct packed {
+    logic [5:0] s;
+    logic [2:0] a1;
+    logic [2:0] t;
+  } mem_t;
+
+  function automatic mem_t term(input logic [14:0] l);
+    mem_t m;
+    m.s  = (l > 15'd48) ? 6'd48 : l[5:0];
+    m.a1 = (l > 15'd4) ? 3'd4 + {2'b00, l[0]} : l[2:0];
+    m.t  = (l == '0) ? 3'd0 : m.a1 - 3'd1;
+    return m;
+  endfunction
+
+  mem_t diage [16];                   // position (0,0) of the latest subblock on each x - y line
+  logic rowflag [8];
+  logic colflag [8];
+
+  // window of the subblock in stage C0
+  mem_t [15:0] cur;
+  mem_t [7:0] rgt;                    // columns 0-1 of the subblock to the right, 4c + r
+  mem_t [7:0] blw;                    // rows 0-1 of the subblock below, 4r + c
+  mem_t dg;
+
+  // ==========================================================================
+  // STAGE C0: FAR TEMPLATE MEMBERS
+  // ==========================================================================
+  // The members of (x, y) are (x+1,y), (x+2,y), (x,y+1), (x,y+2), (x+1,y+1).
+  // C0 sums those decided at least three clocks before the decision of the
+  // position, taking the one in stage W from its register. The one decided
+  // in stage D during C0 is captured from D, and the one in stage R during
+  // C0 enters C1 as a variant of each candidate.
+
+  logic [1:0] ckx, cky;
+  logic [3:0] ck;
+  logic [5:0] sb_index;
+  assign ck   = f_n[3:0];
+  assign ckx  = diag_x(ck);
+  assign cky  = diag_y(ck);
+  assign sb_index = f_n[9:4];
+
+  // subblock of L0 in the current TU, set when L0 enters this stage
+  logic [5:0] l0_sb;
+  always_ff @(posedge clk) if (f_valid && f_is_l0) l0_sb <= sb_index;
+
+  logic c_middle;
+  assign c_middle = f_decided && !f_is_l0 && sb_index != '0 && sb_index < l0_sb;
+
+  // neighbour terms entering the window at the first position of a subblock
+  logic right_in, below_in;
+  mem_t [7:0] rowe_q;
+  mem_t [7:0] cole_q;
+  mem_t [7:0] rgt_in;
+  mem_t [7:0] blw_in;
+  mem_t dg_in;
+  logic [3:0] dg_index;
+  always_ff @(posedge clk) begin
+    right_in <= nx_sbx != 3'((4'd1 << (par[nx_tu].log2cw - 3'd2)) - 4'd1);
+    below_in <= nx_sby != 3'((4'd1 << (par[nx_tu].log2ch - 3'd2)) - 4'd1);
+    dg_index <= 4'(nx_sbx) - 4'(nx_sby) + 4'd7;
+  end
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      rgt_in[i] = right_in ? cole_q[i] : '0;
+      blw_in[i] = below_in ? rowe_q[i] : '0;
+    end
+    dg_in = (right_in && below_in) ? diage[dg_index] : '0;
+  end
+
+  // A subblock zeroed in the clock before is cleared from the window at the
+  // end of this clock, so its members read as zero already.
+  logic z_clear;
+  logic [2:0] z_x, z_y, win_x, win_y;
+  logic zr, zb;                        // ... the subblock to the right, below
+  logic z_right, z_below;
+  assign zr = z_clear && z_right;
+  assign zb = z_clear && z_below;
+  logic [2:0] win_next_x, win_next_y;  // window of the next clock
+  assign win_next_x = (f_valid && ck == 4'd15) ? f_sbx : win_x;
+  assign win_next_y = (f_valid && ck == 4'd15) ? f_sby : win_y;
+
+  // Where each member of the next position is read, decided a clock ahead.
+  typedef struct packed {
+    logic [1:0] src;                   // 0 current subblock, 1 right, 2 below, 3 diagonal
+    logic [3:0] k;                     // position in the current subblock
+    logic [2:0] e;                     // entry of the right or lower window
+  } pick_t;
+
+  function automatic pick_t pick_cur(input logic [1:0] x, input logic [1:0] y);
+    return {2'd0, diag_k(x, y), 3'd0};
+  endfunction
+
+  function automatic pick_t pick_edge(input logic [1:0] src, input logic [2:0] e);
+    return {src, 4'd0, e};
+  endfunction
+
+  pick_t [4:0] pick;
+  logic        c0_first;                // k = 15
+  always_ff @(posedge clk) begin
+    logic [1:0] x, y;
+    x = diag_x(nx_n[3:0]);
+    y = diag_y(nx_n[3:0]);
+    c0_first <= nx_n[3:0] == 4'd15;
+    pick[0]  <= (x != 2'd3) ? pick_cur(x + 2'd1, y) : pick_edge(2'd1, {1'b0, y});
+    pick[1]  <= (x < 2'd2)  ? pick_cur(x + 2'd2, y) : pick_edge(2'd1, {x[0], y});
+    pick[2]  <= (y != 2'd3) ? pick_cur(x, y + 2'd1) : pick_edge(2'd2, {1'b0, x});
+    pick[3]  <= (y < 2'd2)  ? pick_cur(x, y + 2'd2) : pick_edge(2'd2, {y[0], x});
+    if (x != 2'd3 && y != 2'd3) pick[4] <= pick_cur(x + 2'd1, y + 2'd1);
+    else if (y != 2'd3)         pick[4] <= pick_edge(2'd1, {1'b0, y + 2'd1});
+    else if (x != 2'd3)         pick[4] <= pick_edge(2'd2, {1'b0, x + 2'd1});
+    else                        pick[4] <= pick_edge(2'd3, 3'd0);
+  end
+
+  mem_t [4:0] mem_w, mem_v;
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      case (pick[i].src)
+        2'd0:    mem_v[i] = cur[pick[i].k];
+        2'd1:    mem_v[i] = zr ? mem_t'(0) : rgt[pick[i].e];
+        2'd2:    mem_v[i] = zb ? mem_t'(0) : blw[pick[i].e];
+        default: mem_v[i] = dg;
+      endcase
+    end
+    if (c0_first) mem_v = {dg_in, blw_in[7], blw_in[3], rgt_in[7], rgt_in[3]};
+  end
+
+  // Stages R, D and W, declared here because C0 and C1 follow their positions.
+  logic        wb_valid, wb_decided;
+  logic [1:0]  wb_tu, wb_sel;
+  logic [9:0]  wb_n;
+  logic [2:0]  wb_sbx, wb_sby;
+  mem_t [1:0]  wb_cand;
+  mem_t        wb_val;
+  logic        r_valid, r_decided;
+  logic [1:0]  r_tu;
+  logic [9:0]  r_n;
+  logic [2:0]  r_sbx, r_sby;
+  logic [1:0]  d_tu;
+  logic        d_valid, d_decided, d_is_l0, d_middle, d_first, d_last, d_sign;
+  logic [9:0]  d_n;
+  logic [2:0]  d_sbx, d_sby;
+  logic [14:0] d_q;
+  logic [1:0]  d_sel;                 // 0: q, 1: q - 1, 2: level 0
+  logic        d_flag0;               // subblock flag 0 (zeroed or all levels 0)
+  mem_t [2:0]  d_cand;                // template terms of the candidates of stage D
+
+  // Members decided in stages W, D and R during C0, found a clock ahead.
+  // Members in other subblocks lie at least five positions back in scan
+  // order, so these are always in the current subblock.
+  logic [4:0] is_w;                    // member i is the position in stage W
+  logic       d_is_m0, d_is_m2, r_is_m0, r_is_m2;
+  always_comb
+    for (int i = 0; i < 5; i++) mem_w[i] = is_w[i] ? wb_val : mem_v[i];
+
+  // the zero variant of the first position drops the members in the
+  // previous subblock, which is decided in stage D during C1
+  logic pred_right, pred_below;
+
+  typedef struct packed {
+    logic [4:0] a1;
+    logic [4:0] t;
+    logic [7:0] s;
+  } sums_t;
+
+  function automatic sums_t add_terms(input sums_t x, input mem_t m, input logic en);
+    sums_t y;
+    y.a1 = x.a1 + (en ? 5'(m.a1) : 5'd0);
+    y.t  = x.t  + (en ? 5'(m.t) : 5'd0);
+    y.s  = x.s  + (en ? 8'(m.s) : 8'd0);
+    return y;
+  endfunction
+
+  function automatic sums_t add_sums(input sums_t x, input sums_t y);
+    sums_t z;
+    z.a1 = x.a1 + y.a1;
+    z.t  = x.t + y.t;
+    z.s  = x.s + y.s;
+    return z;
+  endfunction
+
+  // C0 adds the members in pairs, and C1 adds the two partial sums. Member
+  // (x+1, y+1) is paired with each candidate of stage D.
+  sums_t c0_ab, c0_zab;
+  sums_t c0_e [3];
+  always_comb begin
+    sums_t a, b, zra, zbe;
+    a  = add_terms(add_terms('0, mem_w[0], !(d_is_m0 || r_is_m0)), mem_w[1], 1'b1);
+    b  = add_terms(add_terms('0, mem_w[2], !(d_is_m2 || r_is_m2)), mem_w[3], 1'b1);
+    c0_ab = add_sums(a, b);
+    for (int j = 0; j < 3; j++)
+      c0_e[j] = add_terms(add_terms('0, mem_w[4], 1'b1), d_cand[j], d_is_m0 || d_is_m2);
+    // first position of a subblock: no late members
+    zra = add_terms(add_terms('0, mem_w[0], !pred_right), mem_w[1], !pred_right);
+    zbe = add_terms(add_terms('0, mem_w[2], !pred_below), mem_w[3], !pred_below);
+    c0_zab = add_sums(zra, zbe);
+  end
+
+  // Per Rice parameter, the whole bins that the remainders add to each
+  // constant, and the bypass decisions for each kByp and inferred
+  // significance, so that stage R only selects.
+  function automatic logic bypass_choose(input logic [1:0] mode, input logic signed [7:0] delta, input logic [12:0] hi);
+    if (mode == CMP_ALWAYS) return 1'b1;
+    if (mode == CMP_NEVER) return 1'b0;
+    return !delta[7] && (13'(delta) >= hi);
+  endfunction
+
+  logic [13:0] hi_a [4], hi_b [4], hi_c [4];
+  logic [2:0]  byp_t [8];              // {kByp, inferred}: decisions a, b, c
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      logic [5:0] kr, kr1;
+      logic [6:0] whole;
+      kr  = f_kr[6*k +: 6];
+      kr1 = f_kr1[6*k +: 6];
+      whole   = 7'(f_q == 15'd1) + 7'(kr) - 7'(kr1);
+      hi_a[k] = f_cneg_a[25:12] + 14'(whole);
+      hi_b[k] = f_cneg_b[25:12] + ((f_q >= 15'd2) ? 14'd1 + 14'(kr1) : 14'd0);
+      hi_c[k] = f_cneg_c[25:12] + ((f_q != '0) ? 14'd1 + 14'(kr) : 14'd0);
+    end
+    for (int i = 0; i < 8; i++) begin
+      logic signed [7:0] kq, kq1, k0;
+      k0  = (i[0]) ? 8'sd0 : 8'sd2 + 8'(i >> 1);
+      kq  = 8'(f_kb[6*(i >> 1) +: 6]);
+      kq1 = (f_q == 15'd1) ? k0 : 8'(f_kb1[6*(i >> 1) +: 6]);
+      byp_t[i] = {bypass_choose(f_mode_c, kq - k0, f_ceilhi_c), bypass_choose(f_mode_b, kq1 - k0, f_ceilhi_b),
+                  bypass_choose(f_mode_a, kq - kq1, f_ceilhi_a)};
+    end
+  end
+
+  // ==========================================================================
+  // STAGE C1: CONTEXTS
+  // ==========================================================================
+  logic [1:0]  c1_tu;
+  logic        c1_valid, c1_first, c1_last, c1_decided, c1_is_l0, c1_sign, c1_middle, c1_zero;
+  logic [9:0]  c1_n;
+  logic [2:0]  c1_sbx, c1_sby;
+  logic [14:0] c1_q;
+  logic [18:0] c1_mag_q, c1_mag_q1, c1_mag_0;
+  logic [1:0]  c1_mode_a, c1_mode_b, c1_mode_c;
+  logic [11:0] c1_cneg_a;                // the whole bins are in c1_hi_a
+  logic [25:0] c1_cneg_b, c1_cneg_c;
+  logic [23:0] c1_qz_q, c1_qz_q1, c1_rz_q, c1_rz_q1, c1_lr_q, c1_lr_q1;
+  logic        c1_big_q, c1_big_q1;
+  logic [23:0] c1_kb, c1_kb1;
+  logic [13:0] c1_hi_a [4], c1_hi_b [4], c1_hi_c [4];
+  logic [2:0]  c1_byp [8];
+  sums_t       c1_ab, c1_e, c1_zab;    // partial sums from C0
+  mem_t        c1_m4;
+  sums_t       c1_base, c1_zsum;       // far members and the member decided in stage D during C0
+  logic        c1_var;                 // the member in stage D now is one
+  logic [5:0]  c1_d;
+
+  always_ff @(posedge clk) begin
+    if (rst) c1_valid <= 1'b0;
+    else c1_valid <= f_valid;
+    {c1_tu, c1_first, c1_last, c1_decided, c1_is_l0, c1_n, c1_sbx, c1_sby, c1_sign} <=
+      {f_tu, f_first, f_last, f_decided, f_is_l0, f_n, f_sbx, f_sby, f_sign};
+    c1_middle <= c_middle;
+    c1_q <= f_q;
+    {c1_mag_q, c1_mag_q1, c1_mag_0} <= {f_mag_q, f_mag_q1, f_mag_0};
+    {c1_mode_a, c1_mode_b, c1_mode_c} <= {f_mode_a, f_mode_b, f_mode_c};
+    {c1_cneg_a, c1_cneg_b, c1_cneg_c} <= {f_cneg_a[11:0], f_cneg_b, f_cneg_c};
+    {c1_qz_q, c1_qz_q1, c1_rz_q, c1_rz_q1, c1_lr_q, c1_lr_q1} <= {f_qz_q, f_qz_q1, f_rz_q, f_rz_q1, f_lr_q, f_lr_q1};
+    {c1_big_q, c1_big_q1} <= {f_big_q, f_big_q1};
+    {c1_kb, c1_kb1} <= {f_kb, f_kb1};
+    for (int k = 0; k < 4; k++) {c1_hi_a[k], c1_hi_b[k], c1_hi_c[k]} <= {hi_a[k], hi_b[k], hi_c[k]};
+    for (int i = 0; i < 8; i++) c1_byp[i] <= byp_t[i];
+    c1_ab      <= c0_ab;
+    c1_e       <= c0_e[d_sel];
+    c1_zab     <= c0_zab;
+    c1_m4      <= mem_w[4];
+    c1_var     <= r_is_m0 || r_is_m2;
+    c1_zero    <= pred_right || pred_below;
+    c1_d       <= 6'({f_sbx, ckx}) + 6'({f_sby, cky});
+  end
+
+  // MEMBERSHIP, A CLOCK AHEAD
+  // The position entering C0 next is compared with those now in stages C1,
+  // R and D, which will be in R, D and W when it is in C0.
+  always_ff @(posedge clk) begin
+    logic [1:0] nkx, nky;
+    logic [4:0] nin;
+    logic [9:0] nm [5];
+    nkx = diag_x(nx_n[3:0]);
+    nky = diag_y(nx_n[3:0]);
+    nin = {nkx != 2'd3 && nky != 2'd3, nky < 2'd2, nky != 2'd3, nkx < 2'd2, nkx != 2'd3};
+    nm[0] = {nx_n[9:4], diag_k(nkx + 2'd1, nky)};
+    nm[1] = {nx_n[9:4], diag_k(nkx + 2'd2, nky)};
+    nm[2] = {nx_n[9:4], diag_k(nkx, nky + 2'd1)};
+    nm[3] = {nx_n[9:4], diag_k(nkx, nky + 2'd2)};
+    nm[4] = {nx_n[9:4], diag_k(nkx + 2'd1, nky + 2'd1)};
+    for (int i = 0; i < 5; i++)
+      is_w[i] <= d_valid && d_decided && d_tu == nx_tu && nin[i] && d_n == nm[i];
+    d_is_m0 <= r_valid && r_decided && r_tu == nx_tu && nin[0] && r_n == nm[0];
+    d_is_m2 <= r_valid && r_decided && r_tu == nx_tu && nin[2] && r_n == nm[2];
+    r_is_m0 <= c1_valid && c1_decided && c1_tu == nx_tu && nin[0] && c1_n == nm[0];
+    r_is_m2 <= c1_valid && c1_decided && c1_tu == nx_tu && nin[2] && c1_n == nm[2];
+    pred_right <= c1_valid && c1_n[3:0] == 4'd0 && c1_tu == nx_tu && nx_sb_bubble &&
+                  c1_sbx == nx_sbx + 3'd1 && c1_sby == nx_sby;
+    pred_below <= c1_valid && c1_n[3:0] == 4'd0 && c1_tu == nx_tu && nx_sb_bubble &&
+                  c1_sbx == nx_sbx && c1_sby == nx_sby + 3'd1;
+  end
+
+  // all levels of the current middle subblock so far are 0
+  logic allzero;
+
+  typedef struct packed {
+    logic [4:0] sig;
+    logic [4:0] g;
+    logic [1:0] krem;
+    logic [1:0] kbyp;
+    logic       inf;
+  } ctx_t;
+
+  function automatic ctx_t contexts(input sums_t t, input logic chroma, input logic [5:0] d, input logic is_l0);
+    ctx_t c;
+    logic [2:0] sig_off, g_off;
+    sig_off = (t.a1 >= 5'd5) ? 3'd3 : 3'((t.a1 + 5'd1) >> 1);
+    g_off   = (t.t >= 5'd4) ? 3'd4 : t.t[2:0];
+    if (!chroma) c.sig = 5'(sig_off) + ((d < 6'd2) ? 5'd8 : (d < 6'd5) ? 5'd4 : 5'd0);
+    else         c.sig = 5'(sig_off) + 5'd12 + ((d < 6'd2) ? 5'd4 : 5'd0);
+    if (is_l0) c.g = 5'd0;
+    else if (!chroma) c.g = 5'd1 + 5'(g_off) + ((d == '0) ? 5'd15 : (d < 6'd3) ? 5'd10 : (d < 6'd10) ? 5'd5 : 5'd0);
+    else c.g = 5'd1 + 5'(g_off) + ((d == '0) ? 5'd5 : 5'd0);
+    if (chroma) c.g = c.g + 5'd21;
+    c.krem = rice_rem({1'b0, t.s});
+    c.kbyp = rice_byp({1'b0, t.s});
+    c.inf  = is_l0;
+    return c;
+  endfunction
+
+  assign c1_base = add_sums(c1_ab, c1_e);
+  assign c1_zsum = add_terms(c1_zab, c1_m4, 1'b1);
+
+  // Variant j adds candidate j of stage D, or for the zero variant takes
+  // the sums without the previous subblock.
+  ctx_t [2:0] c_var;
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      ctx_t v;
+      mem_t m;
+      m = d_cand[j];
+      if (c1_zero && j == 1) v = contexts(c1_zsum, par[c1_tu].chroma, c1_d, c1_is_l0);
+      else v = contexts(add_terms(c1_base, m, c1_var), par[c1_tu].chroma, c1_d, c1_is_l0);
+      if (c1_middle && c1_n[3:0] == 4'd0 && allzero && (!c1_var || m.s == '0)) v.inf = 1'b1;
+      c_var[j] = v;
+    end
+  end
+
+  // The zero variant waits in stage R for the subblock flag, which is
+  // registered at the end of the decision of position (0,0).
+  ctx_t c_sel;
+  assign c_sel = c1_var ? c_var[d_sel] : c_var[0];
+
+  // ==========================================================================
+  // STAGE R: RATE DIFFERENCES
+  // ==========================================================================
+  logic        r_first, r_last, r_is_l0, r_middle, r_sign;
+  logic [14:0] r_q;
+  logic [2:0]  r_qc;                  // 0..4 for q below 5, 5 otherwise
+  logic        r_q1, r_qnz, r_qge2, r_qgt2, r_qgt3, r_qgt4;
+  mem_t [1:0]  r_cand;
+  logic [18:0] r_mag_q, r_mag_q1, r_mag_0;
+  logic [1:0]  r_mode_a, r_mode_b, r_mode_c;
+  logic [11:0] r_cneg_a;
+  logic [25:0] r_cneg_b, r_cneg_c;
+  logic [23:0] r_qz_q, r_qz_q1, r_rz_q, r_rz_q1, r_lr_q, r_lr_q1;
+  logic        r_big_q, r_big_q1;
+  logic [23:0] r_kb, r_kb1;
+  logic [13:0] r_hi_a [4], r_hi_b [4], r_hi_c [4];
+  logic [2:0]  r_byp [8];
+  typedef struct packed {
+    logic [1:0] krem;
+    logic [1:0] kbyp;
+    logic       inf;
+  } rice_t;
+  rice_t       r_ctx, r_ctx_main, r_ctx_zero;
+  logic        r_zero, flag0_q;
+  logic [10:0] r_budget, budget;      // 7/4 of the coded positions
+
+  always_ff @(posedge clk) begin
+    if (rst) r_valid <= 1'b0;
+    else r_valid <= c1_valid;
+    {r_tu, r_first, r_last, r_decided, r_is_l0, r_n, r_sbx, r_sby, r_sign} <=
+      {c1_tu, c1_first, c1_last, c1_decided, c1_is_l0, c1_n, c1_sbx, c1_sby, c1_sign};
+    r_middle <= c1_middle;
+    r_budget <= 11'((14'd7 << (4'(par[c1_tu].log2cw) + 4'(par[c1_tu].log2ch))) >> 2);
+    r_q <= c1_q;
+    r_qc   <= (c1_q > 15'd4) ? 3'd5 : c1_q[2:0];
+    r_q1   <= c1_q == 15'd1;
+    r_qnz  <= c1_q != '0;
+    r_qge2 <= c1_q >= 15'd2;
+    r_qgt2 <= c1_q > 15'd2;
+    r_qgt3 <= c1_q > 15'd3;
+    r_qgt4 <= c1_q > 15'd4;
+    r_cand[0] <= term(c1_q);
+    r_cand[1] <= (c1_q == '0) ? mem_t'(0) : term(c1_q - 15'd1);
+    {r_mag_q, r_mag_q1, r_mag_0} <= {c1_mag_q, c1_mag_q1, c1_mag_0};
+    {r_mode_a, r_mode_b, r_mode_c} <= {c1_mode_a, c1_mode_b, c1_mode_c};
+    {r_cneg_a, r_cneg_b, r_cneg_c} <= {c1_cneg_a, c1_cneg_b, c1_cneg_c};
+    {r_qz_q, r_qz_q1, r_rz_q, r_rz_q1, r_lr_q, r_lr_q1} <= {c1_qz_q, c1_qz_q1, c1_rz_q, c1_rz_q1, c1_lr_q, c1_lr_q1};
+    {r_big_q, r_big_q1} <= {c1_big_q, c1_big_q1};
+    {r_kb, r_kb1} <= {c1_kb, c1_kb1};
+    for (int k = 0; k < 4; k++) {r_hi_a[k], r_hi_b[k], r_hi_c[k]} <= {c1_hi_a[k], c1_hi_b[k], c1_hi_c[k]};
+    for (int i = 0; i < 8; i++) r_byp[i] <= c1_byp[i];
+    r_ctx_main <= {c_sel.krem, c_sel.kbyp, c_sel.inf};
+    r_ctx_zero <= {c_var[1].krem, c_var[1].kbyp, c_var[1].inf};
+    r_zero     <= c1_zero;
+  end
+
+  assign r_ctx = (r_zero && flag0_q) ? r_ctx_zero : r_ctx_main;
+
+  // TABLE ADDRESSES
+  // One copy of the address registers per table group keeps the fanout
+  // local. The copies differ only in their reset value, which keeps
+  // synthesis from merging them.
+  logic [5:0] ra_sig_m, ra_sig_z, ra_gp_m, ra_gp_z, ra_g3_m, ra_g3_z;
+  logic [1:0] ra_z, ra_f;              // zero variant pending, subblock flag 0
+  logic       ra_z3, ra_f3;
+  always_ff @(posedge clk) begin
+    logic bank;
+    bank = par[c1_tu].bank;
+    if (rst) begin
+      ra_sig_m <= 6'd0;
+      ra_sig_z <= 6'd0;
+      ra_gp_m  <= 6'd1;
+      ra_gp_z  <= 6'd1;
+      ra_g3_m  <= 6'd2;
+      ra_g3_z  <= 6'd2;
+      ra_z     <= 2'b10;
+      ra_f     <= 2'b10;
+    end else begin
+      ra_sig_m <= {bank, c_sel.sig};
+      ra_sig_z <= {bank, c_var[1].sig};
+      ra_gp_m  <= {bank, c_sel.g};
+      ra_gp_z  <= {bank, c_var[1].g};
+      ra_g3_m  <= {bank, c_sel.g};
+      ra_g3_z  <= {bank, c_var[1].g};
+      ra_z     <= {2{c1_zero}};
+      ra_f     <= {2{d_flag0}};
+    end
+  end
+  always_ff @(posedge clk) begin
+    ra_z3 <= c1_zero;
+    ra_f3 <= d_flag0;
+  end
+
+  assign sig_raddr = (ra_z[0] && ra_f[0]) ? ra_sig_z : ra_sig_m;
+  assign gp_raddr  = (ra_z[1] && ra_f[1]) ? ra_gp_z : ra_gp_m;
+  assign g3_raddr  = (ra_z3 && ra_f3) ? ra_g3_z : ra_g3_m;
+
+  logic [15:0] ts0, ts1, g0, g1, p0, p1, h0, h1;
+  assign {ts1, ts0} = sig_rdata;
+  assign {h1, h0, p1, p0, g1, g0} = lvl_rdata;
+
+  // Carry-save sums. A subtracted rate enters as its complement, -T - 1, or
+  // as -1 when it does not apply, and the constants from the front end add
+  // the ones back.
+  localparam int VW = 26;
+  typedef logic [VW-1:0] vec_t;
+
+  function automatic vec_t pos16(input logic [15:0] v, input logic en);
+    return en ? VW'(v) : '0;
+  endfunction
+
+  function automatic vec_t neg16(input logic [15:0] v, input logic en);
+    return ~(en ? VW'(v) : '0);
+  endfunction
+
+  function automatic logic [2*VW-1:0] csa(input vec_t a, input vec_t b, input vec_t c);
+    vec_t sum, cy;
+    sum = a ^ b ^ c;
+    cy  = ((a & b) | (a & c) | (b & c)) << 1;
+    return {sum, cy};
+  endfunction
+
+
+  logic        rs;                    // significance rate applies
+  logic [2:0]  qc;                    // 0..4 for q below 5, 5 otherwise
+  logic [5:0]  kb_q, kb_q1, kb_0;
+  logic        qodd;
+  assign rs   = !r_ctx.inf;
+  assign qc   = r_qc;
+  assign qodd = r_q[0];
+  assign kb_0  = r_ctx.inf ? 6'd0 : 6'd2 + 6'(r_ctx.kbyp);
+  assign kb_q  = r_kb[6*r_ctx.kbyp +: 6];
+  assign kb_q1 = r_q1 ? kb_0 : r_kb1[6*r_ctx.kbyp +: 6];
+
+  vec_t a_op [6], b_op [5], c_op [5];
+  always_comb begin
+    logic gt1_q1, gt1_q;
+
+    // q against q - 1: two added and two subtracted rates at most
+    a_op[0] = '0;
+    a_op[1] = ~vec_t'(0);
+    a_op[2] = '0;
+    a_op[3] = '0;
+    a_op[4] = ~vec_t'(0);
+    case (qc)
+      3'd1: begin
+        a_op[0] = pos16(ts1, rs); a_op[1] = neg16(ts0, rs); a_op[2] = pos16(g0, 1'b1);
+      end
+      3'd2: begin
+        a_op[0] = pos16(g1, 1'b1); a_op[1] = neg16(g0, 1'b1); a_op[2] = pos16(p0, 1'b1); a_op[3] = pos16(h0, 1'b1);
+      end
+      3'd3: begin
+        a_op[0] = pos16(p1, 1'b1); a_op[1] = neg16(p0, 1'b1);
+      end
+      3'd4: begin
+        a_op[0] = pos16(p0, 1'b1); a_op[1] = neg16(p1, 1'b1); a_op[2] = pos16(h1, 1'b1); a_op[4] = neg16(h0, 1'b1);
+      end
+      3'd5: begin
+        a_op[0] = pos16(qodd ? p1 : p0, 1'b1); a_op[1] = neg16(qodd ? p0 : p1, 1'b1);
+      end
+      default: ;
+    endcase
+    a_op[5] = {r_hi_a[r_ctx.krem], r_cneg_a[11:0]};
+
+    // U = r(L) - ceil for L = q - 1 and L = q. The comparisons with level 0
+    // subtract r(0) in stage D, and the subblock test adds U directly.
+    gt1_q1 = r_qgt2;
+    b_op[0] = r_q1 ? pos16(ts0, rs) : pos16(ts1, rs && r_qge2);
+    b_op[1] = pos16(gt1_q1 ? g1 : g0, r_qge2);
+    b_op[2] = pos16(!qodd ? p1 : p0, gt1_q1);
+    b_op[3] = pos16(r_qgt4 ? h1 : h0, gt1_q1);
+    b_op[4] = {r_hi_b[r_ctx.krem], r_cneg_b[11:0]};
+
+    gt1_q = r_qge2;
+    c_op[0] = pos16(ts1, rs && r_qnz);
+    c_op[1] = pos16(gt1_q ? g1 : g0, r_qnz);
+    c_op[2] = pos16(qodd ? p1 : p0, gt1_q);
+    c_op[3] = pos16(r_qgt3 ? h1 : h0, gt1_q);
+    c_op[4] = {r_hi_c[r_ctx.krem], r_cneg_c[11:0]};
+  end
+
+  // reduction to two vectors, three levels each
+  vec_t a_s, a_c, b_s, b_c, c_s, c_c;
+  always_comb begin
+    vec_t x0, x1, y0, y1, z0, z1;
+    {x0, x1} = csa(a_op[0], a_op[1], a_op[2]);
+    {y0, y1} = csa(a_op[3], a_op[4], a_op[5]);
+    {z0, z1} = csa(x0, x1, y0);
+    {a_s, a_c} = csa(z0, z1, y1);
+
+    {x0, x1} = csa(b_op[0], b_op[1], b_op[2]);
+    {y0, y1} = csa(b_op[3], b_op[4], x0);
+    {b_s, b_c} = csa(x1, y0, y1);
+
+    {x0, x1} = csa(c_op[0], c_op[1], c_op[2]);
+    {y0, y1} = csa(c_op[3], c_op[4], x0);
+    {c_s, c_c} = csa(x1, y0, y1);
+  end
+
+
+  // ==========================================================================
+  // STAGE D: DECISION
+  // ==========================================================================
+  logic [1:0]  d_mode_a, d_mode_b, d_mode_c;
+  vec_t        d_as, d_ac, d_bs, d_bc, d_cs, d_cc;
+  logic        d_byp_a, d_byp_b, d_byp_c;
+  logic [25:0] d_wbyp [3];
+  logic [15:0] d_r0, d_ts1;
+  logic [5:0]  d_kb [3];
+  logic [25:0] d_cneg_b, d_cneg_c;
+  logic [23:0] d_rz_q, d_rz_q1, d_lr_q, d_lr_q1;
+  logic        d_nz_q, d_nz_q1;
+  logic        d_big_q, d_big_q1;
+  logic        d_inf;
+  logic [2:0]  spent_c [3];           // bins each candidate spends in regular mode
+  logic        d_inside_r, d_inside_b;  // a neighbour subblock to the right, below
+  logic [18:0] d_mag_q, d_mag_q1, d_mag_0;
+
+  always_ff @(posedge clk) begin
+    if (rst) d_valid <= 1'b0;
+    else d_valid <= r_valid;
+    {d_tu, d_first, d_last, d_decided, d_is_l0, d_n, d_sbx, d_sby, d_sign} <=
+      {r_tu, r_first, r_last, r_decided, r_is_l0, r_n, r_sbx, r_sby, r_sign};
+    d_middle <= r_middle;
+    d_cand[0] <= r_cand[0];
+    d_cand[1] <= r_cand[1];
+    budget   <= r_budget;
+    d_inside_r <= r_sbx != 3'((4'd1 << (par[r_tu].log2cw - 3'd2)) - 4'd1);
+    d_inside_b <= r_sby != 3'((4'd1 << (par[r_tu].log2ch - 3'd2)) - 4'd1);
+    d_q <= r_q;
+    {d_mode_a, d_mode_b, d_mode_c} <= {r_mode_a, r_mode_b, r_mode_c};
+    {d_as, d_ac, d_bs, d_bc, d_cs, d_cc} <= {a_s, a_c, b_s, b_c, c_s, c_c};
+    {d_byp_c, d_byp_b, d_byp_a} <= r_byp[{r_ctx.kbyp, r_ctx.inf}];
+    d_wbyp[0] <= 26'({kb_q, 12'd0}) - 26'(r_qz_q);
+    d_wbyp[1] <= 26'({kb_q1, 12'd0}) - 26'(r_qz_q1);
+    d_wbyp[2] <= 26'({kb_0, 12'd0});
+    d_kb[0] <= kb_q;
+    d_kb[1] <= kb_q1;
+    d_kb[2] <= kb_0;
+    d_r0  <= rs ? ts0 : 16'd0;
+    d_ts1 <= ts1;
+    d_cneg_b <= r_cneg_b;
+    d_cneg_c <= r_cneg_c;
+    {d_rz_q, d_rz_q1, d_lr_q, d_lr_q1} <= {r_rz_q, r_rz_q1, r_lr_q, r_lr_q1};
+    d_nz_q  <= r_rz_q != '0;
+    d_nz_q1 <= r_rz_q1 != '0;
+    {d_big_q, d_big_q1} <= {r_big_q, r_big_q1};
+    d_inf <= r_ctx.inf;
+    for (int j = 0; j < 3; j++) begin
+      logic ge1, ge2;
+      ge1 = (j == 0) ? r_qnz : (j == 1) ? r_qge2 : 1'b0;
+      ge2 = (j == 0) ? r_qge2 : (j == 1) ? r_qgt2 : 1'b0;
+      spent_c[j] <= 3'(!r_ctx.inf) + 3'(ge1) + (ge2 ? 3'd2 : 3'd0);
+    end
+    {d_mag_q, d_mag_q1, d_mag_0} <= {r_mag_q, r_mag_q1, r_mag_0};
+  end
+
+  logic [14:0] d_qm1;
+  assign d_qm1 = d_q - 15'd1;
+  assign d_cand[2] = '0;
+
+  // full differences
+  vec_t va, vb, vc;
+  // level 0 comparisons: U - r(0), with -r(0) as complement and carry in
+  vec_t ub, uc, nr0;
+  assign va  = d_as + d_ac;
+  assign nr0 = ~vec_t'(d_r0);
+  always_comb begin
+    vec_t s1, c1, s2, c2;
+    {s1, c1} = csa(d_bs, d_bc, nr0);
+    {s2, c2} = csa(d_cs, d_cc, nr0);
+    vb = s1 + (c1 | vec_t'(1));
+    vc = s2 + (c2 | vec_t'(1));
+  end
+  assign ub = d_bs + d_bc;
+  assign uc = d_cs + d_cc;
+
+  function automatic logic reg_choose(input logic [1:0] mode, input vec_t v);
+    if (mode == CMP_ALWAYS) return 1'b1;
+    if (mode == CMP_NEVER) return 1'b0;
+    return !v[VW-1];
+  endfunction
+
+  function automatic logic [1:0] choose(input logic [14:0] q, input logic is_l0,
+                                        input logic ca, input logic cb, input logic cc);
+    if (q == '0) return 2'd2;
+    if (q == 15'd2 && !is_l0) begin
+      if (cb && cc) return 2'd2;
+      if (!cb && ca) return 2'd1;
+      return 2'd0;
+    end
+    if (q == 15'd1 && is_l0) return 2'd0;
+    return ca ? 2'd1 : 2'd0;
+  endfunction
+
+  // budget
+  logic [10:0] rem, rem_sb;
+  logic        regular;
+  logic [10:0] rem_in;
+  logic        reg_in;
+  // A zeroed subblock returns its bins. Its flag reaches the next position
+  // through the registered outcome of each candidate of position (0,0).
+  logic       zret, reg_sb;
+  logic [1:0] sel_q;
+  logic       fz_q [3];
+  logic       zero_ret;
+  assign zero_ret = zret && fz_q[sel_q];
+  assign rem_in = d_is_l0 ? budget : zero_ret ? rem_sb : rem;
+  assign reg_in = d_is_l0 ? 1'b1 : zero_ret ? reg_sb : regular;
+
+  // Position (0,0) of a middle subblock follows a bubble and never the end
+  // of a subblock, so its mode is the register of the budget, which is
+  // already final when the position is in stage R. A copy taken then keeps
+  // the zeroing test off the fanout of that register.
+  logic reg_k0;
+  always_ff @(posedge clk) reg_k0 <= regular;
+
+  logic [1:0] sel_reg, sel_byp;
+  assign sel_reg = choose(d_q, d_is_l0, reg_choose(d_mode_a, va), reg_choose(d_mode_b, vb), reg_choose(d_mode_c, vc));
+  assign sel_byp = choose(d_q, d_is_l0, d_byp_a, d_byp_b, d_byp_c);
+  assign d_sel = !d_decided ? 2'd2 : reg_in ? sel_reg : sel_byp;
+
+
+
+  // SUBBLOCK DECISION
+  // The zeroing rule in units of lambda: with K the sum of r - floor(X/lambda)
+  // over the subblock plus T[ctx][1] - T[ctx][0], less the carries of the
+  // remainder sum S kept below lambda, the subblock is zeroed when K >= 1, or
+  // K = 0 and S = 0. The test for each candidate of k = 0 runs beside the
+  // decision, and the choice selects one result.
+  logic signed [29:0] kacc;            // K - 1
+  logic [23:0]        sacc;            // S
+  logic               anybig;
+  logic [23:0]        lambda_d;
+  logic [15:0]        sbt0, sbt1;      // T[ctx][0], T[ctx][1] of the current subblock
+  assign lambda_d = par[d_tu].lambda;
+
+  // Y = K - 1 + r - floor(X/lambda) is kept in carry-save form. Its sign
+  // needs the full sum, but Y = 0 and Y = -1 are read from the two vectors
+  // directly, beside the adder.
+  typedef logic [29:0] kvec_t;
+
+  function automatic logic [59:0] csa30(input kvec_t a, input kvec_t b, input kvec_t c);
+    kvec_t sum, cy;
+    sum = a ^ b ^ c;
+    cy  = ((a & b) | (a & c) | (b & c)) << 1;
+    return {sum, cy};
+  endfunction
+
+  // Only the sign of the sum is needed from the adder.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic sign30(input kvec_t a, input kvec_t b);
+    kvec_t t;
+    t = a + b;
+    return t[29];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic zero_c [3];
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      kvec_t       ws, wc, s2, c2;
+      logic        y_neg;
+      logic        big, carry, nzb, eq_lr, s_zero, y_zero, y_ones;
+      logic [23:0] lr, rz;
+      big = (j == 0) ? d_big_q : (j == 1) ? d_big_q1 : 1'b0;
+      nzb = (j == 0) ? d_nz_q : (j == 1) ? d_nz_q1 : 1'b0;
+      rz  = (j == 0) ? d_rz_q : (j == 1) ? d_rz_q1 : 24'd0;
+      lr  = (j == 0) ? d_lr_q : (j == 1) ? d_lr_q1 : 24'd0;
+      // level 0 adds r(0), the others U = r - ceil, so floor = ceil - [remainder != 0]
+      if (!reg_k0) begin
+        ws = 30'(signed'(d_wbyp[j]));
+        wc = '0;
+      end else if (j == 2) begin
+        ws = 30'(d_r0);
+        wc = '0;
+      end else begin
+        ws = (j == 0) ? 30'(signed'(d_cs)) : 30'(signed'(d_bs));
+        wc = (j == 0) ? 30'(signed'(d_cc)) : 30'(signed'(d_bc));
+      end
+      {s2, c2} = csa30(kacc, ws, wc);
+      c2[0] = reg_k0 && nzb;
+      y_neg  = sign30(s2, c2);
+      y_zero = (s2 ^ c2) == ((s2 | c2) << 1);
+      y_ones = (s2 ^ c2) == '1;
+      carry  = (j != 2) && sacc >= lr;
+      eq_lr  = sacc == lr;
+      s_zero = sacc == '0 && rz == '0;
+      if (anybig || big) zero_c[j] = 1'b0;
+      else if (lambda_d == '0) zero_c[j] = 1'b1;
+      else if (carry) zero_c[j] = !y_neg && (!y_zero || eq_lr);
+      else zero_c[j] = !y_neg || (y_ones && s_zero);
+    end
+  end
+
+  logic flag0_c [3];
+  always_comb begin
+    for (int j = 0; j < 3; j++) flag0_c[j] = (allzero && d_cand[j].s == '0) || zero_c[j];
+  end
+
+  logic sb_end, sb_start;              // k = 0, k = 15 of a middle subblock in stage D
+  always_ff @(posedge clk) begin
+    sb_end   <= !rst && r_valid && r_decided && r_middle && r_n[3:0] == 4'd0;
+    sb_start <= !rst && r_valid && r_decided && r_middle && r_n[3:0] == 4'd15;
+  end
+  assign d_flag0  = flag0_c[d_sel];
+  always_ff @(posedge clk) flag0_q <= d_flag0;
+
+  // subblock context from the flags of the right and lower neighbours
+  logic       fw_en, fw_flag;
+  logic [2:0] fw_x, fw_y;
+  logic       fr, fb;
+  assign fr = d_inside_r && ((fw_en && fw_y == d_sby) ? fw_flag : colflag[d_sby]);
+  assign fb = d_inside_b && ((fw_en && fw_x == d_sbx) ? fw_flag : rowflag[d_sbx]);
+  assign sbc_raddr = {par[d_tu].bank, par[d_tu].chroma, fr || fb};
+
+  // BUDGET AND MODE
+  // The mode after each candidate is formed beside the decision, which
+  // selects one bit. The budget itself keeps the value before the position
+  // and the bins of each candidate, and subtracts the chosen ones a clock
+  // later, where it is needed only for the next mode.
+  logic        reg_c [3];
+  logic [10:0] rem_base;
+  logic        rem_reg;
+  logic [2:0]  rem_spent [3];
+  always_comb
+    for (int j = 0; j < 3; j++) reg_c[j] = (reg_in ? rem_in - 11'(spent_c[j]) : rem_in) >= 11'd4;
+  assign rem = rem_base - ((rem_reg && sel_q != 2'd3) ? 11'(rem_spent[sel_q]) : 11'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rem_base <= '0;
+      rem_reg  <= 1'b0;
+      regular  <= 1'b1;
+      rem_sb   <= '0;
+      reg_sb   <= 1'b1;
+      zret     <= 1'b0;
+    end else if (d_valid && d_decided) begin
+      if (sb_start || d_is_l0) begin
+        rem_sb <= rem_in;
+        reg_sb <= reg_in;
+      end
+      rem_base <= rem_in;
+      rem_reg  <= reg_in;
+      for (int j = 0; j < 3; j++) rem_spent[j] <= spent_c[j];
+      regular  <= reg_c[d_sel];
+      zret    <= sb_end;
+      sel_q   <= d_sel;
+      for (int j = 0; j < 3; j++) fz_q[j] <= flag0_c[j];
+    end
+  end
+
+  // allzero covers positions decided so far in the subblock
+  always_ff @(posedge clk) begin
+    if (d_valid && d_decided) begin
+      if (d_n[3:0] == 4'd15) allzero <= d_cand[d_sel].s == '0;
+      else allzero <= allzero && d_cand[d_sel].s == '0;
+    end
+  end
+
+  // STAGE W: WRITE-BACK AND ACCUMULATION FOR THE SUBBLOCK TEST
+  // Everything that is not needed by the next decision takes the choice from
+  // its register here, which keeps the fanout of the decision small.
+  logic        wb_first, wb_last, wb_is_l0, wb_sign, wb_middle, wb_regular, wb_inf, wb_start, wb_acc;
+  logic [14:0] wb_q, wb_qm1;
+  logic [2:0]  wb_spent [3];
+  logic [25:0] wb_wbyp [2];
+  logic [5:0]  wb_kb [3];
+  logic [15:0] wb_r0, wb_ts1;
+  logic [25:0] wb_cneg_b, wb_cneg_c;
+  vec_t        wb_bs, wb_bc, wb_cs, wb_cc, wb_ub, wb_uc;
+  logic [23:0] wb_rz_q, wb_rz_q1, wb_lr_q, wb_lr_q1;
+  logic        wb_nz_q, wb_nz_q1, wb_big_q, wb_big_q1;
+  logic [18:0] wb_mag_q, wb_mag_q1, wb_mag_0;
+
+  always_ff @(posedge clk) begin
+    if (rst) wb_valid <= 1'b0;
+    else wb_valid <= d_valid;
+    {wb_tu, wb_first, wb_last, wb_decided, wb_is_l0, wb_n, wb_sbx, wb_sby, wb_sign} <=
+      {d_tu, d_first, d_last, d_decided, d_is_l0, d_n, d_sbx, d_sby, d_sign};
+    wb_middle  <= d_middle;
+    wb_sel     <= d_sel;
+    wb_cand    <= {d_cand[1], d_cand[0]};
+    wb_q       <= d_q;
+    wb_qm1     <= d_qm1;
+    wb_regular <= reg_in;
+    wb_inf     <= d_inf;
+    for (int j = 0; j < 3; j++) begin
+      wb_spent[j] <= spent_c[j];
+      wb_kb[j]    <= d_kb[j];
+    end
+    wb_wbyp[0] <= d_wbyp[0];
+    wb_wbyp[1] <= d_wbyp[1];
+    wb_r0      <= d_r0;
+    wb_ts1     <= d_ts1;
+    wb_cneg_b  <= d_cneg_b;
+    wb_cneg_c  <= d_cneg_c;
+    {wb_bs, wb_bc, wb_cs, wb_cc} <= {d_bs, d_bc, d_cs, d_cc};
+    wb_ub      <= ub;
+    wb_uc      <= uc;
+    {wb_rz_q, wb_rz_q1, wb_lr_q, wb_lr_q1} <= {d_rz_q, d_rz_q1, d_lr_q, d_lr_q1};
+    {wb_nz_q, wb_nz_q1, wb_big_q, wb_big_q1} <= {d_nz_q, d_nz_q1, d_big_q, d_big_q1};
+    {wb_mag_q, wb_mag_q1, wb_mag_0} <= {d_mag_q, d_mag_q1, d_mag_0};
+    wb_start   <= d_n[3:0] == 4'd15;
+    wb_acc     <= d_valid && d_decided && d_middle && d_n[3:0] != 4'd0;
+    if (sb_start) {sbt1, sbt0} <= sbc_rdata;
+  end
+
+  assign wb_val = wb_sel[1] ? mem_t'(0) : wb_cand[wb_sel[0]];
+
+  always_ff @(posedge clk) begin
+    logic signed [29:0] kb, w;
+    logic [23:0] sb, rz, lr;
+    logic        carry, big, nzb;
+    vec_t        ws, wc;
+    ws  = (wb_sel == 2'd0) ? wb_cs : (wb_sel == 2'd1) ? wb_bs : vec_t'(wb_r0);
+    wc  = (wb_sel == 2'd0) ? wb_cc : (wb_sel == 2'd1) ? wb_bc : '0;
+    rz  = (wb_sel == 2'd0) ? wb_rz_q : (wb_sel == 2'd1) ? wb_rz_q1 : 24'd0;
+    lr  = (wb_sel == 2'd0) ? wb_lr_q : (wb_sel == 2'd1) ? wb_lr_q1 : 24'd0;
+    big = (wb_sel == 2'd0) ? wb_big_q : (wb_sel == 2'd1) ? wb_big_q1 : 1'b0;
+    nzb = (wb_sel == 2'd0) ? wb_nz_q : (wb_sel == 2'd1) ? wb_nz_q1 : 1'b0;
+    if (!rst && wb_acc) begin
+      kb = wb_start ? (30'(sbt1) - 30'(sbt0) - 30'sd1) : kacc;
+      sb = wb_start ? 24'd0 : sacc;
+      if (wb_regular) w = 30'(signed'(ws)) + 30'(signed'(wc)) + 30'(nzb);
+      else            w = 30'(signed'(wb_sel[1] ? 26'({wb_kb[2], 12'd0}) : wb_wbyp[wb_sel[0]]));
+      carry = rz != '0 && sb >= lr;
+      kacc <= kb + w - 30'(carry);
+      sacc <= carry ? sb - lr : sb + rz;
+      anybig <= (wb_start ? 1'b0 : anybig) || big;
+    end
+  end
+
+  // STORE WRITES
+  // Decided levels are written from stage W. Positions above L0 write zeros
+  // from stage C so that a position right after them reads the zero. The two
+  // never meet because a TU starts at least four slots after the last one.
+  logic        w_en, w_dec;
+  mem_t        w_val;
+  logic [3:0]  w_k;
+  logic [2:0]  w_x, w_y;
+  always_comb begin
+    w_dec = wb_valid && wb_decided;
+    if (w_dec) begin
+      w_en  = 1'b1;
+      w_val = wb_val;
+      w_k   = wb_n[3:0];
+      w_x   = wb_sbx;
+      w_y   = wb_sby;
+    end else begin
+      w_en  = f_valid && !f_decided;
+      w_val = '0;
+      w_k   = ck;
+      w_x   = f_sbx;
+      w_y   = f_sby;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    z_clear <= sb_end && d_flag0;
+    z_x     <= d_sbx;
+    z_y     <= d_sby;
+    z_right <= d_sbx == win_next_x + 3'd1 && d_sby == win_next_y;
+    z_below <= d_sbx == win_next_x && d_sby == win_next_y + 3'd1;
+  end
+
+  logic [1:0] wkx, wky;
+  assign wkx = diag_x(w_k);
+  assign wky = diag_y(w_k);
+
+  // Field i of the row store holds position (i mod 4, i / 4) of the latest
+  // subblock of each column, field i of the column store (i / 4, i mod 4) of
+  // each row. A zeroed subblock clears its fields.
+  for (genvar i = 0; i < 8; i++) begin : g_edge
+    mem_t rmem [8];
+    mem_t cmem [8];
+    logic       rwe, cwe;
+    logic [2:0] ra, ca;
+    assign rwe = z_clear || (w_en && wky < 2'd2 && {wky[0], wkx} == 3'(i));
+    assign cwe = z_clear || (w_en && wkx < 2'd2 && {wkx[0], wky} == 3'(i));
+    assign ra  = z_clear ? z_x : w_x;
+    assign ca  = z_clear ? z_y : w_y;
+    always_ff @(posedge clk) if (rwe) rmem[ra] <= z_clear ? mem_t'(0) : w_val;
+    always_ff @(posedge clk) if (cwe) cmem[ca] <= z_clear ? mem_t'(0) : w_val;
+    assign rowe_q[i] = rmem[f_sbx];
+    assign cole_q[i] = cmem[f_sby];
+  end
+
+  logic       dwe;
+  logic [3:0] da;
+  assign dwe = z_clear || (w_en && w_k == 4'd0);
+  assign da  = z_clear ? 4'(4'(z_x) - 4'(z_y) + 4'd7) : 4'(4'(w_x) - 4'(w_y) + 4'd7);
+  always_ff @(posedge clk) if (dwe) diage[da] <= z_clear ? mem_t'(0) : w_val;
+
+  // window: loaded at the first position of a subblock, then kept current
+  logic w_same, w_right, w_below;      // where the written position lies for the window
+  assign w_same  = w_x == win_x && w_y == win_y;
+  assign w_right = w_x == win_x + 3'd1 && w_y == win_y;
+  assign w_below = w_x == win_x && w_y == win_y + 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (f_valid && ck == 4'd15) begin
+      win_x <= f_sbx;
+      win_y <= f_sby;
+      for (int i = 0; i < 8; i++) begin
+        rgt[i] <= rgt_in[i];
+        blw[i] <= blw_in[i];
+      end
+      dg <= dg_in;
+    end
+    // the previous subblock may still decide positions after the load
+    if (w_dec) begin
+      if (f_valid && ck == 4'd15) begin
+        if (w_x == f_sbx + 3'd1 && w_y == f_sby && wkx < 2'd2) rgt[{wkx[0], wky}] <= w_val;
+        if (w_x == f_sbx && w_y == f_sby + 3'd1 && wky < 2'd2) blw[{wky[0], wkx}] <= w_val;
+      end else begin
+        if (w_right && wkx < 2'd2) rgt[{wkx[0], wky}] <= w_val;
+        if (w_below && wky < 2'd2) blw[{wky[0], wkx}] <= w_val;
+      end
+    end
+    if (z_clear) begin
+      for (int i = 0; i < 8; i++) begin
+        if (zr) rgt[i] <= '0;
+        if (zb) blw[i] <= '0;
+      end
+    end
+    if (w_en && (w_same || !w_dec)) cur[w_k] <= w_val;
+  end
+
+  // Flags of scanned subblocks for the contexts of later ones. They are
+  // written a clock after the decision. The first reader is the first
+  // position of the next subblock, which follows a bubble whenever it reads
+  // the subblock just decided.
+  always_ff @(posedge clk) begin
+    fw_en   <= d_valid && d_n[3:0] == 4'd0;
+    fw_flag <= d_decided && !(d_middle && d_flag0);
+    fw_x    <= d_sbx;
+    fw_y    <= d_sby;
+    if (fw_en) begin
+      rowflag[fw_x] <= fw_flag;
+      colflag[fw_y] <= fw_flag;
+    end
+  end
+
+  // OUTPUT TO THE BACK END
+  always_comb begin
+    p_valid = wb_valid;
+    {p_tu, p_first, p_last, p_decided, p_is_l0, p_n, p_sbx, p_sby, p_sign} =
+      {wb_tu, wb_first, wb_last, wb_decided, wb_is_l0, wb_n, wb_sbx, wb_sby, wb_sign};
+    p_level    = (wb_sel == 2'd0) ? wb_q : (wb_sel == 2'd1) ? wb_qm1 : 15'd0;
+    p_regular  = wb_regular;
+    p_inferred = wb_inf;
+    p_spent    = wb_regular ? wb_spent[wb_sel] : 3'd0;
+    p_sig1     = wb_ts1;
+    p_mag      = (wb_sel == 2'd0) ? wb_mag_q : (wb_sel == 2'd1) ? wb_mag_q1 : wb_mag_0;
+    p_mag_0    = wb_mag_0;
+    p_middle   = wb_middle;
+    p_flag     = wb_decided && !(wb_middle && flag0_q);
+    p_sb_rate  = (wb_middle && flag0_q) ? sbt0 : sbt1;
+    p_sb_rate1 = sbt1;
+    p_rem      = rem;
+    // rate of the chosen level: r(0) plus the difference and its ceiling
+    p_rdiff    = (wb_sel == 2'd0) ? wb_uc : (wb_sel == 2'd1) ? wb_ub : vec_t'(wb_r0);
+    p_rcneg    = (wb_sel == 2'd0) ? wb_cneg_c : (wb_sel == 2'd1) ? wb_cneg_b : 26'd0;
+    p_rbyp     = wb_kb[wb_sel];
+  end
+
+endmodule

@@ -1,0 +1,463 @@
+// Lane unit: the RDOQ lane with its dual-clock coefficient, level and table memories and handshakes.
+module lane_unit
+  import sangay_pkg::lane_job_t;
+  import sangay_pkg::lane_result_t;
+  import lane_pkg::*;
+(
+  input  logic         core_clk,
+  input  logic         core_rst,
+  input  logic         lane_clk,
+  input  logic         lane_rst,
+
+  output logic         job_ready,
+  input  logic         cin_we,
+  input  logic [7:0]   cin_addr,
+  input  logic [63:0]  cin_data,
+  input  logic         job_valid,
+  input  lane_job_t    job,
+
+  output logic         res_valid,
+  output lane_result_t res,
+  input  logic [7:0]   lout_addr,
+  output logic [63:0]  lout_data,
+  input  logic         res_release,
+
+  input  logic         tbl_we,
+  input  logic         tbl_bank,
+  input  logic [8:0]   tbl_addr,
+  input  logic [15:0]  tbl_data,
+
+  output logic [1:0]   bank_busy,
+  output logic         lane_lost
+);
+
+  // ==========================================================================
+  // RESET HANDSHAKE
+  // ==========================================================================
+  // The lane side is held in reset while the core side is, and the core side
+  // while the lane side is. Toggles cross through one flop more than the
+  // resets, so a reset is always seen no later than the toggles it clears.
+  logic lane_dead, core_dead;
+  logic core_rst_l, lane_dead_c, lane_rst_c;
+
+  cdc_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_core_rst_l (.clk(lane_clk), .rst(1'b0), .d(core_rst), .q(core_rst_l));
+  assign lane_dead = lane_rst || core_rst_l;
+
+  cdc_sync #(.WIDTH(2), .RESET_VALUE(2'b11)) u_lane_rst_c (.clk(core_clk), .rst(1'b0),
+    .d({lane_dead, lane_rst}), .q({lane_dead_c, lane_rst_c}));
+  assign core_dead = core_rst || lane_dead_c;
+
+  // one pulse per lane reset that the core side was up to see
+  logic lane_rst_c_d;
+  always_ff @(posedge core_clk) begin
+    lane_rst_c_d <= lane_rst_c;
+    lane_lost    <= lane_rst_c && !lane_rst_c_d && !core_rst;
+  end
+
+  // ==========================================================================
+  // CORE SIDE
+  // ==========================================================================
+  // Job k goes to slot k mod 4 and to coefficient half k mod 2. A half is free
+  // again once the lane has read it, a slot once the core released its result.
+  logic [1:0]  wr_slot, rd_slot;
+  logic [1:0]  coef_busy;
+  logic [3:0]  slot_busy, job_live, job_tog, res_pending, res_seen;
+  logic [1:0]  coef_seen;
+  logic [8:0]  job_tag [4];            // reorder slot of each job
+  logic [3:0]  job_bank;
+  logic [2:0]  job_l2cw [4];
+
+  logic          job_take;
+  lane_job_t     job_q;
+
+  // descriptor fields for the lane, read in the lane domain
+  localparam int JW = 1 + 3 * 4 + 2 + 6 + 16 + 24;
+  logic [JW-1:0] job_mem [4];
+  always_ff @(posedge core_clk) begin
+    if (job_take)
+      job_mem[wr_slot] <= {job_q.bank, job_q.log2w, job_q.log2h, job_q.log2cw, job_q.log2ch, job_q.comp, job_q.qp,
+                           job_q.qscale, job_q.lambda};
+  end
+
+  // Results are written in the lane domain before their toggle is sent and
+  // stay unchanged until the slot is released.
+  localparam int RW = 1 + 1 + 5 + 5 + 11 + 30 + 48 + 64;
+  logic [RW-1:0] res_mem [4];
+  logic [3:0]    res_tog, res_tog_m, res_tog_c;
+  logic [1:0]    coef_tog, coef_tog_m, coef_tog_c;
+
+  cdc_sync #(.WIDTH(6)) u_lane_tog (.clk(core_clk), .rst(core_dead), .d({coef_tog, res_tog}), .q({coef_tog_m, res_tog_m}));
+  always_ff @(posedge core_clk) begin
+    if (core_dead) begin
+      res_tog_c  <= '0;
+      coef_tog_c <= '0;
+    end else begin
+      res_tog_c  <= res_tog_m;
+      coef_tog_c <= coef_tog_m;
+    end
+  end
+
+  // The descriptor is registered on arrival, and job_ready drops for that
+  // clock, so that the slot state is updated from flops.
+  always_ff @(posedge core_clk) begin
+    job_take <= !core_dead && job_valid && job_ready;
+    job_q    <= job;
+  end
+  assign job_ready = !core_dead && !job_take && !coef_busy[wr_slot[0]] && !slot_busy[wr_slot];
+
+  // the sequence number stays with the core
+  logic unused_seq;
+  assign unused_seq = ^job_q.seq;
+
+  // res_valid follows the pending flag by two clocks, in which the read mask
+  // of the slot is prepared.
+  logic          res_shown, res_shown2;
+  logic [RW-1:0] head;
+  assign head = res_mem[rd_slot];
+  always_ff @(posedge core_clk) begin
+    res_shown  <= !core_dead && res_pending[rd_slot] && !res_release;
+    res_shown2 <= !core_dead && res_shown && !res_release;
+  end
+  assign res_valid = res_shown2 && !core_dead;
+  assign res = {job_tag[rd_slot], head};
+
+  always_ff @(posedge core_clk) begin
+    if (core_dead) begin
+      wr_slot     <= '0;
+      rd_slot     <= '0;
+      coef_busy   <= '0;
+      coef_seen   <= '0;
+      slot_busy   <= '0;
+      job_live    <= '0;
+      job_tog     <= '0;
+      res_pending <= '0;
+      res_seen    <= '0;
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        if (coef_tog_c[h] != coef_seen[h]) begin
+          coef_seen[h] <= coef_tog_c[h];
+          coef_busy[h] <= 1'b0;
+        end
+      end
+      for (int s = 0; s < 4; s++) begin
+        if (res_tog_c[s] != res_seen[s]) begin
+          res_seen[s]    <= res_tog_c[s];
+          res_pending[s] <= 1'b1;
+          job_live[s]    <= 1'b0;
+        end
+      end
+      if (res_release && res_valid) begin
+        res_pending[rd_slot] <= 1'b0;
+        slot_busy[rd_slot]   <= 1'b0;
+        rd_slot              <= rd_slot + 2'd1;
+      end
+      if (job_take) begin
+        job_tag[wr_slot]       <= job_q.slot;
+        job_bank[wr_slot]      <= job_q.bank;
+        job_l2cw[wr_slot]      <= job_q.log2cw;
+        coef_busy[wr_slot[0]]  <= 1'b1;
+        slot_busy[wr_slot]     <= 1'b1;
+        job_live[wr_slot]      <= 1'b1;
+        job_tog[wr_slot]       <= !job_tog[wr_slot];
+        wr_slot                <= wr_slot + 2'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    bank_busy = '0;
+    for (int s = 0; s < 4; s++)
+      if (job_live[s]) bank_busy[job_bank[s]] = 1'b1;
+    if (job_take) bank_busy[job_q.bank] = 1'b1;
+  end
+
+  // ==========================================================================
+  // COEFFICIENT MEMORY
+  // ==========================================================================
+  // Two memories of 512 x 32 hold slots 4a, 4a+1 and 4a+2, 4a+3 of both halves.
+  logic [31:0] coef_lo [512];
+  logic [31:0] coef_hi [512];
+
+  always_ff @(posedge core_clk) begin
+    if (cin_we && job_ready) begin
+      coef_lo[{wr_slot[0], cin_addr}] <= cin_data[31:0];
+      coef_hi[{wr_slot[0], cin_addr}] <= cin_data[63:32];
+    end
+  end
+
+  logic [10:0] coef_raddr;
+  logic [15:0] coef_rdata;
+  logic [31:0] coef_q_lo, coef_q_hi;
+  logic [1:0]  coef_sel;
+  always_ff @(posedge lane_clk) begin
+    coef_q_lo <= coef_lo[{coef_raddr[10], coef_raddr[9:2]}];
+    coef_q_hi <= coef_hi[{coef_raddr[10], coef_raddr[9:2]}];
+    coef_sel  <= coef_raddr[1:0];
+    case (coef_sel)
+      2'd0:    coef_rdata <= coef_q_lo[15:0];
+      2'd1:    coef_rdata <= coef_q_lo[31:16];
+      2'd2:    coef_rdata <= coef_q_hi[15:0];
+      default: coef_rdata <= coef_q_hi[31:16];
+    endcase
+  end
+
+  // ==========================================================================
+  // RATE TABLES
+  // ==========================================================================
+  // Written from core_clk, read by the lane. A bank is written only while no
+  // job in this lane names it. Writes are taken during a lane reset but not
+  // during a core reset.
+  logic        tw_en;
+  logic [15:0] tw_data;
+  logic        tw_bin, tw_bank;
+  logic [7:0]  tw_ctx;
+  always_ff @(posedge core_clk) begin
+    tw_en   <= tbl_we && !core_rst;
+    tw_data <= tbl_data;
+    tw_bin  <= tbl_addr[0];
+    tw_bank <= tbl_bank;
+    tw_ctx  <= tbl_addr[8:1];
+  end
+
+  // one distributed memory per context group and bin, decoded a clock ahead
+  logic [3:0]  tw_group;               // 0 sig, 1 gt1, 2 par, 3 gt3, 4 subblock flag
+  logic [5:0]  tw_index;
+  always_comb begin
+    tw_group = 4'd15;
+    tw_index = '0;
+    if (tw_ctx < 8'd20) begin
+      tw_group = 4'd0;
+      tw_index = {tw_bank, 5'(tw_ctx)};
+    end else if (tw_ctx < 8'd52) begin
+      tw_group = 4'd1;
+      tw_index = {tw_bank, 5'(tw_ctx - 8'd20)};
+    end else if (tw_ctx < 8'd84) begin
+      tw_group = 4'd2;
+      tw_index = {tw_bank, 5'(tw_ctx - 8'd52)};
+    end else if (tw_ctx < 8'd116) begin
+      tw_group = 4'd3;
+      tw_index = {tw_bank, 5'(tw_ctx - 8'd84)};
+    end else if (tw_ctx >= 8'd162 && tw_ctx < 8'd166) begin
+      tw_group = 4'd4;
+      tw_index = {3'd0, tw_bank, 2'(tw_ctx - 8'd162)};
+    end
+  end
+
+  logic [9:0]  tw_we;                  // {group, bin}
+  logic [5:0]  tw_addr;
+  logic [15:0] tw_wdata;
+  logic        tw_lctx, tw_lbin;
+  logic [6:0]  tw_laddr;
+  always_ff @(posedge core_clk) begin
+    for (int i = 0; i < 10; i++) tw_we[i] <= tw_en && tw_group == 4'(i >> 1) && tw_bin == i[0];
+    tw_addr  <= tw_index;
+    tw_wdata <= tw_data;
+    tw_lctx  <= tw_en && tw_ctx >= 8'd116 && tw_ctx < 8'd162;
+    tw_lbin  <= tw_bin;
+    tw_laddr <= {tw_bank, 6'(tw_ctx - 8'd116)};
+  end
+
+  logic [15:0] sig0_t [64], sig1_t [64];
+  logic [15:0] gt10_t [64], gt11_t [64];
+  logic [15:0] par0_t [64], par1_t [64];
+  logic [15:0] gt30_t [64], gt31_t [64];
+  logic [15:0] sbc0_t [8],  sbc1_t [8];
+  (* ram_style = "block" *) logic [31:0] lctx_t [128];
+
+  always_ff @(posedge core_clk) if (tw_we[0]) sig0_t[tw_addr] <= tw_wdata;
+  always_ff @(posedge core_clk) if (tw_we[1]) sig1_t[tw_addr] <= tw_wdata;
+  always_ff @(posedge core_clk) if (tw_we[2]) gt10_t[tw_addr] <= tw_wdata;
+  always_ff @(posedge core_clk) if (tw_we[3]) gt11_t[tw_addr] <= tw_wdata;
+  always_ff @(posedge core_clk) if (tw_we[4]) par0_t[tw_addr] <= tw_wdata;
+  always_ff @(posedge core_clk) if (tw_we[5]) par1_t[tw_addr] <= tw_wdata;
+  always_ff @(posedge core_clk) if (tw_we[6]) gt30_t[tw_addr] <= tw_wdata;
+  always_ff @(posedge core_clk) if (tw_we[7]) gt31_t[tw_addr] <= tw_wdata;
+  always_ff @(posedge core_clk) if (tw_we[8]) sbc0_t[tw_addr[2:0]] <= tw_wdata;
+  always_ff @(posedge core_clk) if (tw_we[9]) sbc1_t[tw_addr[2:0]] <= tw_wdata;
+
+  always_ff @(posedge core_clk) begin
+    if (tw_lctx) begin
+      if (tw_lbin) lctx_t[tw_laddr][31:16] <= tw_wdata;
+      else         lctx_t[tw_laddr][15:0]  <= tw_wdata;
+    end
+  end
+
+  logic [5:0]  sig_raddr, gp_raddr, g3_raddr;
+  logic [2:0]  sbc_raddr;
+  logic [6:0]  lctx_raddr;
+  logic [31:0] sig_rdata, sbc_rdata, lctx_rdata;
+  logic [95:0] lvl_rdata;
+  assign sig_rdata = {sig1_t[sig_raddr], sig0_t[sig_raddr]};
+  assign lvl_rdata = {gt31_t[g3_raddr], gt30_t[g3_raddr], par1_t[gp_raddr], par0_t[gp_raddr],
+                      gt11_t[gp_raddr], gt10_t[gp_raddr]};
+  assign sbc_rdata = {sbc1_t[sbc_raddr], sbc0_t[sbc_raddr]};
+  always_ff @(posedge lane_clk) lctx_rdata <= lctx_t[lctx_raddr];
+
+  // ==========================================================================
+  // LEVEL MEMORY
+  // ==========================================================================
+  // One 1024 x 16 memory per level of the word, 256 words per slot.
+  logic [3:0]  lvl_we;
+  logic [9:0]  lvl_waddr;
+  logic [63:0] lvl_wdata;
+  logic [15:0] lvl_m0 [1024];
+  logic [15:0] lvl_m1 [1024];
+  logic [15:0] lvl_m2 [1024];
+  logic [15:0] lvl_m3 [1024];
+
+  always_ff @(posedge lane_clk) if (lvl_we[0]) lvl_m0[lvl_waddr] <= lvl_wdata[15:0];
+  always_ff @(posedge lane_clk) if (lvl_we[1]) lvl_m1[lvl_waddr] <= lvl_wdata[31:16];
+  always_ff @(posedge lane_clk) if (lvl_we[2]) lvl_m2[lvl_waddr] <= lvl_wdata[47:32];
+  always_ff @(posedge lane_clk) if (lvl_we[3]) lvl_m3[lvl_waddr] <= lvl_wdata[63:48];
+
+  // Levels above the final last position are cleared on the way out: those
+  // of subblocks with flag 0, and those after P in the subblock of P. The
+  // word address a holds row y of subblock column x, a = y * (Cw / 4) + x.
+  // The mask is expanded to one bit per word address before res_valid rises,
+  // so that the read port only selects from it.
+  logic [63:0]  lout_raw;
+  logic [3:0]   keep;
+  logic [1:0]   cr_l2w;
+  logic [5:0]   cr_sbp;
+  logic [15:0]  cr_keep;
+  logic [63:0]  cr_csbf;
+  logic [255:0] word_full;             // word of a kept subblock other than that of P
+  logic [7:0]   word_p [4];            // row r of the subblock of P
+  logic [15:0]  p_keep;
+  always_ff @(posedge core_clk) begin
+    cr_l2w  <= 2'(job_l2cw[rd_slot] - 3'd2);
+    cr_sbp  <= 6'((6'(res.last_y[4:2]) << (job_l2cw[rd_slot] - 3'd2)) | 6'(res.last_x[4:2]));
+    for (int i = 0; i < 16; i++)
+      cr_keep[i] <= diag_k(2'(i), 2'(i >> 2)) <= diag_k(res.last_x[1:0], res.last_y[1:0]);
+    cr_csbf <= res.csbf;
+  end
+
+  always_ff @(posedge core_clk) begin
+    logic [2:0] sby, sbx;
+    for (int a = 0; a < 256; a++) begin
+      logic [7:0] w;
+      logic [5:0] sb;
+      w = 8'(a);
+      case (cr_l2w)
+        2'd0:    sb = w[7:2];
+        2'd1:    sb = {w[7:3], w[0]};
+        2'd2:    sb = {w[7:4], w[1:0]};
+        default: sb = {w[7:5], w[2:0]};
+      endcase
+      word_full[a] <= cr_csbf[sb] && sb != cr_sbp;
+    end
+    sby = 3'(cr_sbp >> cr_l2w);
+    sbx = 3'(cr_sbp & ((6'd1 << cr_l2w) - 6'd1));
+    for (int r = 0; r < 4; r++)
+      word_p[r] <= 8'((((8'(sby) << 2) | 8'(r)) << cr_l2w) | 8'(sbx));
+    p_keep <= cr_csbf[cr_sbp] ? cr_keep : 16'd0;
+  end
+
+  always_ff @(posedge core_clk) begin
+    lout_raw <= {lvl_m3[{rd_slot, lout_addr}], lvl_m2[{rd_slot, lout_addr}],
+                 lvl_m1[{rd_slot, lout_addr}], lvl_m0[{rd_slot, lout_addr}]};
+    for (int c = 0; c < 4; c++) begin
+      logic k;
+      k = word_full[lout_addr];
+      for (int r = 0; r < 4; r++)
+        if (lout_addr == word_p[r] && p_keep[4 * r + c]) k = 1'b1;
+      keep[c] <= k;
+    end
+  end
+
+  always_comb
+    for (int c = 0; c < 4; c++)
+      lout_data[16 * c +: 16] = keep[c] ? lout_raw[16 * c +: 16] : 16'd0;
+
+  // ==========================================================================
+  // LANE SIDE
+  // ==========================================================================
+  logic [3:0] job_tog_m, job_tog_l, job_seen, job_pend;
+  logic [1:0] next_job;
+
+  cdc_sync #(.WIDTH(4)) u_job_tog (.clk(lane_clk), .rst(lane_dead), .d(job_tog), .q(job_tog_m));
+  always_ff @(posedge lane_clk) begin
+    if (lane_dead) job_tog_l <= '0;
+    else job_tog_l <= job_tog_m;
+  end
+
+  // The descriptor of the next job is copied into the lane domain a clock
+  // before it is offered. It has been stable since its toggle was sent.
+  logic        lj_valid, lj_ready, lj_seen;
+  tu_param_t   lj_par;
+  always_ff @(posedge lane_clk) begin
+    logic        bank;
+    logic [2:0]  log2w, log2h, log2cw, log2ch;
+    logic [1:0]  comp;
+    logic [5:0]  qp;
+    logic [15:0] qscale;
+    logic [23:0] lambda;
+    {bank, log2w, log2h, log2cw, log2ch, comp, qp, qscale, lambda} = job_mem[next_job];
+    lj_par.bank   <= bank;
+    lj_par.log2w  <= log2w;
+    lj_par.log2h  <= log2h;
+    lj_par.log2cw <= log2cw;
+    lj_par.log2ch <= log2ch;
+    lj_par.chroma <= comp != 2'd0;
+    lj_par.qbits  <= quant_bits(qp, log2w, log2h);
+    lj_par.qscale <= qscale;
+    lj_par.lambda <= lambda;
+    lj_seen       <= !lane_dead && job_pend[next_job] && !(lj_valid && lj_ready);
+  end
+  assign lj_valid = lj_seen && job_pend[next_job];
+
+  always_ff @(posedge lane_clk) begin
+    if (lane_dead) begin
+      job_seen <= '0;
+      job_pend <= '0;
+      next_job <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        if (job_tog_l[s] != job_seen[s]) begin
+          job_seen[s] <= job_tog_l[s];
+          job_pend[s] <= 1'b1;
+        end
+      end
+      if (lj_valid && lj_ready) begin
+        job_pend[next_job] <= 1'b0;
+        next_job <= next_job + 2'd1;
+      end
+    end
+  end
+
+  // COEFFICIENT HALVES AND RESULTS
+  logic        lc_done, lc_half;
+  logic        lr_post, lr_empty, lr_ran_out;
+  logic [1:0]  lr_tu;
+  logic [4:0]  lr_last_x, lr_last_y;
+  logic [10:0] lr_bins;
+  logic [29:0] lr_bits;
+  logic [47:0] lr_dist;
+  logic [63:0] lr_csbf;
+
+  always_ff @(posedge lane_clk) begin
+    if (lr_post) res_mem[lr_tu] <= {lr_empty, lr_ran_out, lr_last_x, lr_last_y, lr_bins, lr_bits, lr_dist, lr_csbf};
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (lane_dead) begin
+      res_tog  <= '0;
+      coef_tog <= '0;
+    end else begin
+      if (lr_post) res_tog[lr_tu] <= !res_tog[lr_tu];
+      if (lc_done) coef_tog[lc_half] <= !coef_tog[lc_half];
+    end
+  end
+
+  rdoq_lane u_lane (
+    .clk(lane_clk), .rst(lane_dead),
+    .job_valid(lj_valid), .job_ready(lj_ready), .job_slot(next_job), .job_par(lj_par),
+    .coef_raddr, .coef_rdata, .coef_done(lc_done), .coef_done_half(lc_half),
+    .sig_raddr, .sig_rdata, .gp_raddr, .g3_raddr, .lvl_rdata, .sbc_raddr, .sbc_rdata, .lctx_raddr, .lctx_rdata,
+    .lvl_we, .lvl_waddr, .lvl_wdata,
+    .res_post(lr_post), .res_tu(lr_tu), .res_empty(lr_empty), .res_ran_out(lr_ran_out), .res_last_x(lr_last_x),
+    .res_last_y(lr_last_y), .res_bins(lr_bins), .res_bits(lr_bits), .res_distortion(lr_dist),
+    .res_csbf(lr_csbf)
+  );
+
+endmodule
