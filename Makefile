@@ -32,7 +32,7 @@ synth: $(BUILD)/synth/$(TOP).json
 pack-only: $(BUILD)/synth/$(TOP).json $(LPF)
 	mkdir -p $(BUILD)/pack
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only --log $(BUILD)/pack/nextpnr.log
-	grep -q "Info: Device utilisation" $(BUILD)/pack/nextpnr.log
+	python3 scripts/check_utilisation.py $(BUILD)/pack/nextpnr.log
 
 # FULL DEVICE
 pnr: $(BUILD)/synth/$(TOP).json $(LPF)
