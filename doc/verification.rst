@@ -1,0 +1,198 @@
+sangay-rdoq verification
+========================
+
+The top-level testbench drives ``sangay_top`` only through its pins. A host transmitter model plays frames from a stream onto the twelve receive pairs, a board receiver model decodes the return link, and an SPI controller reaches the register map. Every RESULT frame is compared word for word with the record that the model's transaction model expects for the same stream, and a few properties of each result are checked again from the specification without the model. The testbench is written from the specification and the interface document, not from the RTL.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tests/tb/tb_top.sv``
+     - the board pins, a 25 MHz oscillator, the design, the case driver and the soft resets through SPI
+   * - ``tests/tb/host_tx.sv``
+     - host transmitter: serializer with skew and drift, training, credits, LINKCTL, faults
+   * - ``tests/tb/board_rx.sv``
+     - board receiver: sampling, deskew sweep, word alignment, STATUS and RESULT decoding
+   * - ``tests/tb/tb_pkg.sv``
+     - CRCs, scan order, the shared STATUS view, expected records and the result checks
+   * - ``tests/tb/spi_master.sv``
+     - SPI controller in mode 0 at 10 MHz
+   * - ``tests/tb/tb_cases.cpp``
+     - case builder, linked with the model library, that writes the host item file and the expected records of a run
+   * - ``tests/tb/*.run``
+     - the case lists of the CI runs and of the full-length run
+   * - ``tests/tb/tb_loop.sv``, ``tests/tb/tb_check.sv``
+     - self-tests of the link models and of the result checks
+   * - ``tests/tb/board_stub.sv``
+     - a behavioural stand-in for the board, kept for work on the testbench itself
+   * - ``tests/tb/tb_icarus.sv``
+     - the four-state run under Icarus
+
+A run is one simulation. The board is reset once, both links are brought up, the ID and LINK_STATUS registers are read, and then the cases of the run follow one another on the same link. Every case after the first begins with a core reset through CONTROL, so that its stream starts at sequence number 0 with empty banks. Each case prints a PASS or FAIL line with its figures, and the run ends with ``N passed, N failed`` and a nonzero exit status on any failure.
+
+The case builder turns each case into two files. The host item file lists frames with the sequence number and credit cost that the host meant to send, raw words and events. The expectation file holds the RESULT frames of ``transact_stream`` over what the board will receive, one segment per core reset. Model streams from ``tests/cases/streams`` are converted as they are, and the builder's own cases are made with the model's generator functions.
+
+Host transmitter
+----------------
+
+The host clock runs at 300 MHz with a drift of 100 ppm that wanders as a sine of 40 us period, against an oscillator that has no drift. The forwarded clock is centre-aligned: it changes a quarter period after the data. Each pair has a fixed skew drawn uniformly from ±300 ps, or from ±2,500 ps (±1.5 UI) in the skew run.
+
+The host follows the specification's link rules:
+
+- After its own start it trains for at least 2,048 words and 45 us after the board's reset release, and until its own receiver has aligned on the return training. It then sends LINKCTL with return-aligned every 512 words until STATUS appears.
+- It trains whenever STATUS reports the board receiver not aligned, for at least 2,048 words and until STATUS reports it aligned again with evidence of a new alignment (a not-aligned STATUS or a changed retrain count since training began).
+- It keeps the credit window exactly: a TU costs ``N + 16``, a TABLE 348, at most 12,288 units and 512 frames, freed when STATUS retired reaches the frame. A frame waits whole until it fits.
+- It reloads a bank only once the last TU naming the bank's old tag has retired.
+- Between frames it sends zeros, and an IDLE frame with its next sequence number after every 256 idle words. No IDLE goes out while the last header sent was bad, during a stream's GAP, or while a core reset is pending.
+- While the return link trains it sends LINKCTL with return-aligned every 512 words, once its receiver has aligned.
+
+Faults are caused one at a time, and only while the return link is in data mode.
+
+.. list-table:: Host events
+   :header-rows: 1
+
+   * - Event
+     - Host action
+   * - ``RX_FAULT 0``
+     - 32 zero words, so that the receiver takes the words already sent, then the clock and data stop for 5 us
+   * - ``RX_FAULT 1``
+     - pair 2 is delayed by one more UI, and IDLE frames follow every 8 words until STATUS reports the loss
+   * - ``RETRAIN``
+     - zeros until STATUS reports the receiver not aligned, then training
+   * - ``LANE_RESET``, ``RESET``
+     - CONTROL write of the domain's bit. The host pauses at a frame boundary for rx, core and lane resets and resumes 64 ctl clocks and 100 ns after CS_N rises. After an rx reset it trains at once. After a core reset it restarts at sequence 0 with no credits in use and ignores STATUS until retired reads ``16'hFFFF``. A tx reset does not pause the host.
+   * - ``GAP n``, ``PAUSE n``
+     - ``n`` idle words
+   * - ``DRAIN``
+     - idle until every frame has retired
+
+A stream event that falls inside a frame (a lane reset in ``ci_smoke``) is taken after the frame, so that the host never pauses in a payload. A receive fault cuts the frame instead. Frames that the builder marks as lost are charged and never sent, as frames sent into an outage would be, and the gap rule must free them. The stream's LANE_RESET argument (lane clocks) is not used, because the only lane reset reachable from the pins is the 64 ctl clock soft reset.
+
+Board receiver
+--------------
+
+The receiver model logs every edge of each return pair and samples the 16 points of each UI after every edge of the forwarded clock. A sample within UI/8 of a data edge counts as failing, which gives the simulated eye a width. During the sweep each pair and setting tracks whether the last 32 words match the training pattern at some rotation. Each pair is then set to the middle of its widest passing window, its rotation gives the nibble boundary and word index, and the pairs are lined up on the word index behind the latest pair. Sixteen training words must then follow in order.
+
+After training the words are counted in periods of 128. Words 0 and 1 must be a STATUS pair with a good CRC. Any other word is fill (zero) or the R0 of a RESULT frame, whose length follows from its status and coded size. A frame whose CRC-32 or padding fails is reported, and decoding resumes from the word after its R0. Eight training words in order, or two bad STATUS pairs, send the model back to the sweep. That is expected after a tx reset or a training request and is an error otherwise.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Result
+     - every RESULT frame equals the expected frame word for word, in order. ABORT_LANE is accepted only where the model marks the record
+   * - Exactly once
+     - a record that arrives early reports the missing ones, a record not expected next is reported as out of order or repeated, and a case ends with no expected record left
+   * - Bins
+     - recounted from the levels, last position and flags by the specification's bin recount, equal to the bins field and at most ``(7 * N) >> 2``
+   * - Last position and flags
+     - the level at the last position is nonzero and every level above it is zero. The flags follow the Outputs rule and unused flag bits are zero
+   * - Header fields
+     - reserved bits are zero, and every status other than OK and OK_EMPTY has zero result fields
+   * - Latency
+     - from the moment the word with a TU's last coefficient is handed to the serializer to the moment the model holds the last word of its RESULT. The worst case in a case marked for latency must not exceed 40 us
+   * - STATUS
+     - CRC, at most 1 us between pairs outside training, retired never ahead of the last RESULT received
+   * - Resume
+     - from a caused fault to the host sending frames again, at most 100 us
+   * - Lane reset
+     - the lane-reset case must see at least one ABORT_LANE, or the reset hit nothing
+   * - Credits
+     - the clock-loss and training-request cases must take the host to zero credits at least once
+
+Latency is not checked where results are held on purpose (the tx reset, the training request and the core reset), and it is reported there. The figures are measured in the testbench with the host reacting to STATUS at once, so a resume time is shorter than the 48.2 us budget that assumes 10 us for each host reaction.
+
+Cases
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - Covers
+   * - ci_main
+     - ``smoke``
+     - the model's ``ci_smoke`` stream: every luma size 4x4 to 64x64, every chroma size, SBT and MTS, QPs 0 to 63, wide lambdas, three slices over both banks, IDLE frames, fill and GAP events, a lane reset in a payload
+   * -
+     - ``sizes``
+     - every width and height 4 to 64 with all three components where allowed, SBT and MTS at 32, QPs across 0 to 63
+   * -
+     - ``slices``
+     - six slices over both banks and four table sets with distinct tags, mix TUs
+   * -
+     - ``burst``
+     - 40 TUs with a coded 32x32 region back to back, 64-wide among them, and a host pause of 3,000 words. The host runs out of credits
+   * -
+     - ``mix``
+     - the model's 300-TU mix
+   * -
+     - ``train_request``
+     - LINKCTL training request with results in flight, then 20 32x32 TUs that take the host to zero credits while results are held
+   * - ci_faults
+     - ``errors``
+     - the model's ``ci_errors`` stream: a flip in every header field, bad lengths and types, payload and padding flips, a failed and a lost TABLE, a tag never loaded, invalid headers, gaps of 1, 7, 512 and 513, a reused number, an IDLE gap, a training request, receive faults at every point of a frame and two lane resets
+   * -
+     - ``clock_loss``
+     - clock stopped in a 32x32 payload, then 14 32x32 frames lost in the outage, more than the window. The host reaches zero credits and only its IDLE frames let the gap rule free them
+   * -
+     - ``pair_shift``
+     - one pair shifted by a UI in a payload, alignment lost through failed headers, retraining finds the new rotation
+   * -
+     - ``bad_headers``
+     - four IDLE headers with one flipped bit each, alignment lost, retraining
+   * - ci_resets
+     - ``reset_rx``, ``reset_core``, ``reset_lane``, ``reset_tx``
+     - each domain's soft reset alone after 64 4x4 and 14 32x32 TUs, with 30 mix TUs sent as the reset ends. The core case restarts the host at sequence 0 and accepts records cut short by the reset
+   * - ci_skew
+     - ``skew_4x4``, ``skew_burst``
+     - the model's all-4x4 and 32x32 streams with up to ±1.5 UI of skew between pairs
+   * - full
+     - ``full_mix``, ``full_4x4``, ``full_burst32``
+     - full-length mix and all-4x4 streams (``TB_FULL_COUNT`` TUs, 20,000 by default) and 2,000 32x32 TUs at the full link rate, with the returned coefficient rate, the lane busy share from the counters and the worst latency
+
+Running
+-------
+
+.. code-block:: sh
+
+   make tb-build      # model library, case builder, Verilator build of the testbench with the design
+   make tb-smoke      # the smoke case alone
+   make tb-ci         # self-tests and the four CI runs in parallel (TB_JOBS, 4 by default)
+   make tb-full       # full-length runs, outside CI
+   make tb-icarus     # four-state run under Icarus
+   make tb-gate       # smoke case on the netlist that synthesis writes
+   make tb-stub       # the ci_main run against the behavioural stand-in
+
+Everything is written to ``build/tb``. Each run leaves ``<run>.log`` with every message, the host and return-link figures and the board's counters read at the end.
+
+The self-tests run first in ``tb-ci``. The loopback test plays the host model into the board receiver model with ±300 ps and ±1.5 UI of skew and compares the words, and it must fail when two UIs of one pair are inverted on the wire. The checker test feeds the records of ``ci_smoke.expected`` to the result checks, which must accept all of them and must reject a wrong bins field, a level above the last position, a cleared flag, a distortion one bit off, a missing and a repeated record, and an ABORT_LANE where none is allowed.
+
+Four-state run
+~~~~~~~~~~~~~~
+
+Icarus runs the design with the host sending training from time zero. From 5 us after reset release to the end of the run, any X or Z on ``spi_miso``, ``irq_n``, ``tx_clk_p`` or ``tx_data_p`` is reported, the ID register must read ``32'h5A3C0001``, and the return link must be toggling. The run is short because Icarus simulates the whole design at about 0.06 us of simulated time per second.
+
+Netlist run
+~~~~~~~~~~~
+
+``tb-gate`` builds the same testbench around the netlist that ``flow/synth.tcl`` writes, with yosys's ECP5 cell library referenced from its install directory and the project's models for the I/O and clock primitives, which that library has only as black boxes.
+
+Engineering notes
+-----------------
+
+- T[3] and T[6] are both 4, so a receiver that checks training by word index alone breaks every eight words. Both our models follow the expected next word instead.
+- The 64-training-words rule must not count the training that the host sends between the board's alignment and the STATUS that reports it, which is up to one STATUS period plus the STATUS latency.
+- A clock stop is preceded by 32 zero words. Without them the last words before the fault sit in the receive gearing when the clock stops, and a frame that the model counts as whole would be lost.
+- The host reacts to STATUS only while its own clock runs, so the not-aligned STATUS after a clock stop is seen when the clock returns.
+- A frame whose header fails its CRC is charged with the header that a single-bit repair recovers. A frame whose header cannot be repaired, or whose number is more than 512 ahead, is not charged.
+- When STATUS is awaited and the return link has trained for 10 us, the host can no longer learn the board's state. It then trains for 30 us and offers return-aligned again, as after its own start, and a warning is printed.
+- Verilator unrolls loops with constant bounds, so the receiver model's sweep loops run to variables. It also mishandles arrays of queues, so the nibble queues are rings.

@@ -1,0 +1,357 @@
+`timescale 1ps/1ps
+
+module tb_top;
+  import tb_pkg::*;
+
+  // BOARD PINS
+  logic        osc_clk;
+  logic        reset_n;
+  wire         spi_sck, spi_cs_n, spi_mosi, spi_miso;
+  wire         irq_n;
+  wire         rx_clk_p;
+  wire  [11:0] rx_data_p;
+  wire         tx_clk_p;
+  wire  [11:0] tx_data_p;
+
+  // 25 MHz oscillator, off nominal by a fixed amount so that the host clock drifts against it
+  int osc_half = 20_000;
+  initial begin
+    osc_clk = 1'b0;
+    void'($value$plusargs("osc_half=%d", osc_half));
+    forever #(osc_half) osc_clk = ~osc_clk;
+  end
+
+  host_tx u_host (
+    .rx_clk_p (rx_clk_p),
+    .rx_data_p(rx_data_p)
+  );
+
+  board_rx u_board (
+    .tx_clk_p (tx_clk_p),
+    .tx_data_p(tx_data_p)
+  );
+
+  spi_master u_spi (
+    .spi_sck (spi_sck),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso)
+  );
+
+`ifdef TB_STUB
+  board_stub u_dut (
+`else
+  sangay_top u_dut (
+`endif
+    .osc_clk  (osc_clk),
+    .reset_n  (reset_n),
+    .spi_sck  (spi_sck),
+    .spi_cs_n (spi_cs_n),
+    .spi_mosi (spi_mosi),
+    .spi_miso (spi_miso),
+    .irq_n    (irq_n),
+    .rx_clk_p (rx_clk_p),
+    .rx_data_p(rx_data_p),
+    .tx_clk_p (tx_clk_p),
+    .tx_data_p(tx_data_p)
+  );
+
+  // REGISTERS
+  localparam logic [6:0] REG_ID = 7'h00;
+  localparam logic [6:0] REG_CONTROL = 7'h01;
+  localparam logic [6:0] REG_LINK_STATUS = 7'h02;
+  localparam logic [6:0] REG_SNAPSHOT = 7'h04;
+  localparam logic [6:0] REG_WORST_LATENCY = 7'h06;
+  localparam logic [6:0] REG_COUNTERS = 7'h10;
+  localparam int COUNTERS = 24;
+  localparam int CTL_PERIOD = 20_000;  // ps
+
+  // Case flags from the host item file
+  localparam int CASE_LATENCY = 1;
+  localparam int CASE_LANE_ABORT = 2;
+  localparam int CASE_RATE = 4;
+  localparam int CASE_CREDIT_STALL = 8;
+
+  // RUN SETTINGS
+  string expect_name;
+  int    expect_file;
+  int    reset_margin = 100_000;      // ps after the nominal end of a soft reset
+  int    link_timeout = 600;          // us
+  time   latency_limit = 40_000_000;
+
+  // RESULTS
+  string case_names [$];
+  string case_lines [$];
+  int    passed;
+  int    failed;
+
+  // EXPECTATIONS
+  function automatic void load_segment();
+    string kind, text;
+    int count;
+    if (expect_file == 0) return;
+    forever begin
+      count = $fscanf(expect_file, " %s", kind);
+      if (count != 1) begin
+        $fclose(expect_file);
+        expect_file = 0;
+        return;
+      end
+      if (kind.substr(0, 0) == "#") begin
+        void'($fgets(text, expect_file));
+      end else if (kind == "K") begin
+        return;
+      end else if (kind == "C") begin
+        count = $fscanf(expect_file, " %s", text);
+      end else if (kind == "R") begin
+        expected_t record;
+        logic [15:0] seq;
+        int status, lane, words;
+        count = $fscanf(expect_file, " %h %d %d %d", seq, status, lane, words);
+        record.seq = seq;
+        record.status = status;
+        record.may_abort_lane = lane != 0;
+        record.first = expected_words.size();
+        record.count = words;
+        record.latency = 1'b1;
+        for (int w = 0; w < words; w++) begin
+          logic [47:0] word;
+          count = $fscanf(expect_file, " %s %h", text, word);
+          expected_words.push_back(word);
+        end
+        record.alternative = -1;
+        if (lane != 0) begin
+          record.alternative = expected_words.size();
+          for (int w = 0; w < 4; w++) begin
+            logic [47:0] word;
+            count = $fscanf(expect_file, " %s %h", text, word);
+            expected_words.push_back(word);
+          end
+        end
+        expected_q.push_back(record);
+      end else begin
+        tb_error($sformatf("expectation file: unknown line kind '%s'", kind));
+        return;
+      end
+    end
+  endfunction
+
+  // Case names, read ahead so that cases never reached are counted
+  task automatic list_cases(string path);
+    int file, count;
+    string kind, text;
+    file = $fopen(path, "r");
+    if (file == 0) return;
+    while ($fscanf(file, " %s", kind) == 1) begin
+      if (kind == "C") begin
+        count = $fscanf(file, " %s", text);
+        case_names.push_back(text);
+      end
+      void'($fgets(text, file));
+    end
+    $fclose(file);
+  endtask
+
+  function automatic void record_case(string name, bit pass, string detail);
+    case_lines.push_back($sformatf("%s %s%s", pass ? "PASS" : "FAIL", name, detail));
+    $display("[%0t] %s %s%s", $time, pass ? "PASS" : "FAIL", name, detail);
+    $fflush();
+    if (pass) passed++;
+    else failed++;
+  endfunction
+
+  // SOFT RESETS
+  task automatic serve_reset();
+    int domain;
+    time release_time, hold;
+    domain = u_host.spi_request;
+    hold = 64 * CTL_PERIOD + reset_margin;
+    if (domain == 1) tolerate_until = 64'hFFFF_FFFF_FFFF_FFFF;
+    tb_note($sformatf("soft reset of the %s domain through CONTROL",
+                      domain == 0 ? "rx" : domain == 1 ? "core" : domain == 2 ? "lane" : "tx"));
+    u_spi.write(REG_CONTROL, 32'd1 << domain);
+    release_time = u_spi.last_release;
+    case (domain)
+      0: u_host.resume_time = release_time;
+      1: begin
+        core_reset_cut();
+        load_segment();
+        tolerate_until = release_time + hold + 2_000_000;
+        u_host.resume_time = release_time + hold;
+      end
+      2: u_host.resume_time = release_time + hold;
+      default: begin
+        u_host.resume_time = release_time;
+        u_host.spi_request = -1;
+      end
+    endcase
+    u_host.spi_busy = 1'b0;
+  endtask
+
+  // COUNTERS
+  logic [31:0] counters [COUNTERS];
+
+  task automatic read_counters();
+    u_spi.write(REG_SNAPSHOT, 32'd1);
+    for (int c = 0; c < COUNTERS; c++) u_spi.read(REG_COUNTERS + 7'(c), counters[c]);
+  endtask
+
+  // CASE END
+  logic [31:0] busy_before [6];
+  time         case_start_time;
+  longint      coefficients_before;
+
+  task automatic finish_case();
+    string detail;
+    time waited;
+    waited = 0;
+    while (expected_q.size() > 0 && waited < 40_000_000) begin
+      #(100_000);
+      waited += 100_000;
+    end
+    if (expected_q.size() > 0)
+      tb_error($sformatf("%0d expected records never arrived, first seq %0d", expected_q.size(), expected_q[0].seq));
+    if ((u_host.case_flags & CASE_LATENCY) != 0) begin
+      if (latency_samples == 0) tb_error("no TU latency was measured");
+      else if (worst_latency > latency_limit)
+        tb_error($sformatf("worst latency %0d ns (seq %0d) above 40 us", worst_latency / 1000, worst_latency_seq));
+    end
+    if ((u_host.case_flags & CASE_LANE_ABORT) != 0 && lane_aborts == 0)
+      tb_error("the lane reset returned no ABORT_LANE record, so it hit no TU");
+    if ((u_host.case_flags & CASE_CREDIT_STALL) != 0 && u_host.credit_stalls == 0)
+      tb_error("the host never ran out of credits");
+
+    detail = $sformatf(": %0d records, %0d OK levels checked (%0d coefficients), %0d ABORT_LANE", results_received,
+                       results_ok, levels_checked, lane_aborts);
+    if (latency_samples > 0)
+      detail = {detail, $sformatf(", worst latency %0d.%02d us over %0d TUs", worst_latency / 1_000_000,
+                                  (worst_latency / 10_000) % 100, latency_samples)};
+    detail = {detail, $sformatf(", %0d credit stalls", u_host.credit_stalls)};
+    if (u_host.worst_resume > 0)
+      detail = {detail, $sformatf(", traffic resumed %0d.%01d us after the fault", u_host.worst_resume / 1_000_000,
+                                  (u_host.worst_resume / 100_000) % 10)};
+    if ((u_host.case_flags & CASE_RATE) != 0 && last_result_time > case_start_time) begin
+      real seconds, busy;
+      seconds = real'(last_result_time - case_start_time) * 1.0e-12;
+      detail = {detail, $sformatf(", %0.1f M coefficients/s in (%0d over %0.1f us)",
+                                  real'(u_host.coefficients_sent - coefficients_before) / seconds / 1.0e6,
+                                  u_host.coefficients_sent - coefficients_before, seconds * 1.0e6)};
+      detail = {detail, $sformatf(", %0.1f M/s in OK results", real'(coefficients_out) / seconds / 1.0e6)};
+      read_counters();
+      busy = 0.0;
+      for (int l = 0; l < 6; l++) busy += real'(counters[12 + l] - busy_before[l]);
+      busy = busy / (6.0 * real'($time - case_start_time) / real'(CTL_PERIOD));
+      detail = {detail, $sformatf(", lane busy share %0.1f%% from the counters", 100.0 * busy)};
+    end
+    if (case_warnings > 0) detail = {detail, $sformatf(", %0d warnings", case_warnings)};
+    record_case(case_name, case_errors == 0, detail);
+  endtask
+
+  // DRIVER
+  initial begin
+    time deadline;
+    logic [31:0] value;
+    int max_us;
+
+    max_us = 20_000;
+    void'($value$plusargs("max_us=%d", max_us));
+    void'($value$plusargs("reset_margin=%d", reset_margin));
+    void'($value$plusargs("link_timeout=%d", link_timeout));
+    if ($value$plusargs("expect_file=%s", expect_name)) expect_file = $fopen(expect_name, "r");
+    if (expect_file == 0) $display("ERROR: cannot open the expectation file '%s'", expect_name);
+    list_cases(u_host.host_file);
+
+    // Board reset
+    reset_n = 1'b0;
+    #(2_000_000);
+    reset_n = 1'b1;
+    u_host.start_hold_until = $time + u_host.startup_wait;
+
+    // Link up
+    case_name = "link_up";
+    deadline = $time + 64'(link_timeout) * 1_000_000;
+    while (u_host.state != 2 && $time < deadline) #(100_000);
+    if (u_host.state != 2) tb_error($sformatf("link not up after %0d us", link_timeout));
+    record_case("link_up", case_errors == 0, $sformatf(": host link up at %0d us", $time / 1_000_000));
+
+    if (case_errors == 0 && expect_file != 0) begin
+      // Registers through SPI
+      case_name = "registers";
+      reset_case_figures();
+      u_spi.read(REG_ID, value);
+      if (value !== 32'h5A3C0001) tb_error($sformatf("ID reads %h, expected 5a3c0001", value));
+      u_spi.read(REG_LINK_STATUS, value);
+      if (value[1:0] !== 2'b11 || value[2] !== 1'b0)
+        tb_error($sformatf("LINK_STATUS reads %h with the link up, expected bits 2:0 = 011", value));
+      if (u_spi.miso_unknown) tb_error("spi_miso was X or Z while sampled");
+      record_case("registers", case_errors == 0, $sformatf(": ID and LINK_STATUS %h", value));
+
+      load_segment();
+      u_host.case_go = 1'b1;
+      u_host.items_enabled = 1'b1;
+
+      // Cases from the item file
+      deadline = $time + 64'(max_us) * 1_000_000;
+      forever begin
+        #(100_000);
+        if (u_host.spi_busy) serve_reset();
+        if (u_host.case_started) begin
+          u_host.case_started = 1'b0;
+          case_start_time = $time;
+          coefficients_before = u_host.coefficients_sent;
+          deadline = $time + 64'(u_host.case_timeout) * 1_000_000;
+          latency_window = 1'b1;
+          if ((u_host.case_flags & CASE_RATE) != 0) begin
+            read_counters();
+            for (int l = 0; l < 6; l++) busy_before[l] = counters[12 + l];
+          end
+          tb_note("case started");
+        end
+        if (u_host.case_done) begin
+          finish_case();
+          if (case_names.size() > 0) void'(case_names.pop_front());
+          u_host.case_done = 1'b0;
+          u_host.case_go = 1'b1;
+        end
+        if (u_host.run_done) break;
+        if ($time > deadline) begin
+          tb_error($sformatf("case timed out after %0d us (host state %0d, %0d frames in flight, %0d expected records left)",
+                             u_host.case_timeout, u_host.state, u_host.in_flight.size(), expected_q.size()));
+          record_case(case_name, 1'b0, ": timed out");
+          if (case_names.size() > 0) void'(case_names.pop_front());
+          break;
+        end
+      end
+    end
+    foreach (case_names[i]) record_case(case_names[i], 1'b0, ": not run");
+
+    // Board counters, for the record
+    if (u_host.state == 2 || u_host.state == 6) begin
+      string names [COUNTERS];
+      names = '{"header CRC errors", "payload CRC errors", "retrains", "TU store overflows", "frames admitted",
+                "RESULT frames sent", "aborted results", "tables loaded", "link faults", "invalid headers",
+                "budget-exhausted TUs", "TABLEs held", "lane 0 busy", "lane 1 busy", "lane 2 busy", "lane 3 busy",
+                "lane 4 busy", "lane 5 busy", "lane 0 bubbles", "lane 1 bubbles", "lane 2 bubbles", "lane 3 bubbles",
+                "lane 4 bubbles", "lane 5 bubbles"};
+      read_counters();
+      u_spi.read(REG_WORST_LATENCY, value);
+      $display("");
+      $display("board counters: worst latency register %0d core clocks", value);
+      for (int c = 0; c < COUNTERS; c++) $display("  %-22s %0d", names[c], counters[c]);
+    end
+
+    // Summary
+    $display("");
+    foreach (case_lines[i]) $display("%s", case_lines[i]);
+    $display("host: %0d words, %0d frames, %0d TUs, %0d coefficients, %0d clock stops, %0d pair shifts, credit stall %0d us",
+             u_host.words_sent, u_host.frames_sent, u_host.tus_sent, u_host.coefficients_sent, u_host.clock_stops,
+             u_host.pair_shifts, u_host.credit_stall_time / 1_000_000);
+    $display("return link: %0d words, %0d STATUS, %0d fill, %0d in RESULT frames, %0d frames cut by training, worst STATUS interval %0d ns",
+             u_board.words_seen, u_board.status_words, u_board.fill_words, u_board.result_words, u_board.frames_cut,
+             u_board.worst_status_interval / 1000);
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "top-level testbench failed");
+    $finish;
+  end
+
+endmodule
