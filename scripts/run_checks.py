@@ -22,7 +22,7 @@ CI_CHECKS = [
     ("four-state run", "tb-icarus"),
     ("synthesis", "synth"),
     ("pack", "pack-only", "synth"),
-    ("netlist smoke test", "tb-gate", "synth"),
+    ("netlist smoke test", "tb-gate", "synth", 900),
     ("planted faults", "faults"),
 ]
 
@@ -83,7 +83,8 @@ def main():
         for check in checks:
             name, target = check[0], check[1]
             after = futures.get(check[2]) if len(check) > 2 else None
-            futures[target] = pool.submit(run, name, target, args.build, args.timeout, log_dir, after)
+            timeout = check[3] if len(check) > 3 else args.timeout
+            futures[target] = pool.submit(run, name, target, args.build, timeout, log_dir, after)
         results = {c[1]: futures[c[1]].result() for c in checks}
     results[FIRST[1]] = first_ok
     misses = known_misses()
