@@ -24,6 +24,7 @@ CORE_FRAMES ?= 3000
 CORE_TEST   ?= all
 
 $(CORE_BUILD)/sim/tb_core: $(CORE_RTL) tests/core/tb_core.sv
+	mkdir -p $(CORE_BUILD)/sim
 	verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
 	  -j 8 -Mdir $(CORE_BUILD)/sim -o tb_core --top-module tb_core $(CORE_RTL) tests/core/tb_core.sv
 

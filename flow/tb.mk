@@ -10,7 +10,7 @@ TB_RTL_PKG := rtl/common/sangay_pkg.sv rtl/common/crc_pkg.sv
 TB_RTL_PKG += $(filter-out $(TB_RTL_PKG),$(sort $(wildcard rtl/*/*_pkg.sv)))
 TB_RTL := $(if $(RTL_FILES),$(RTL_FILES),$(TB_RTL_PKG) $(filter-out $(TB_RTL_PKG),$(sort $(wildcard rtl/*/*.sv))))
 TB_PRIMS := $(sort $(wildcard sim/ecp5/*.v))
-TB_VERILATOR := verilator --binary --timing -O2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+TB_VERILATOR := verilator --binary --timing -O2 -j 0 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD
 TB_JOBS ?= 4
 TB_FULL_COUNT ?= 20000
@@ -49,10 +49,12 @@ TB_LOOP := $(TB_BUILD)/loop/tb_loop
 TB_CHECK := $(TB_BUILD)/check/tb_check
 
 $(TB_LOOP): $(TB_SV) $(TB_DIR)/tb_loop.sv
+	mkdir -p $(TB_BUILD)/loop
 	$(TB_VERILATOR) --top-module tb_loop -Mdir $(TB_BUILD)/loop -o tb_loop $(TB_DIR)/tb_pkg.sv $(TB_DIR)/host_tx.sv \
 	  $(TB_DIR)/board_rx.sv $(TB_DIR)/tb_loop.sv > $(TB_BUILD)/loop.verilate.log 2>&1 || (tail -20 $(TB_BUILD)/loop.verilate.log; false)
 
 $(TB_CHECK): $(TB_DIR)/tb_pkg.sv $(TB_DIR)/tb_check.sv
+	mkdir -p $(TB_BUILD)/check
 	$(TB_VERILATOR) --top-module tb_check -Mdir $(TB_BUILD)/check -o tb_check $^ > $(TB_BUILD)/check.verilate.log 2>&1 || \
 	  (tail -20 $(TB_BUILD)/check.verilate.log; false)
 
@@ -143,6 +145,4 @@ $(TB_BUILD)/cov/%.dat: $(TB_COV) $(TB_BUILD)/%.host
 
 tb-coverage: $(TB_CI_RUNS:%=$(TB_BUILD)/cov/%.dat)
 	verilator_coverage --write $(TB_BUILD)/cov/merged.dat $^
-	rm -rf $(TB_BUILD)/cov/annotated
-	verilator_coverage --annotate $(TB_BUILD)/cov/annotated --annotate-min 1 $(TB_BUILD)/cov/merged.dat > /dev/null
-	python3 $(TB_DIR)/line_coverage.py $(TB_BUILD)/cov/annotated rtl
+	python3 $(TB_DIR)/line_coverage.py $(TB_BUILD)/cov/merged.dat rtl/

@@ -58,6 +58,7 @@ Figures come from the RTL of commit b3c969d and the run records named in each ro
 - The lane misses its out-of-context target: 85 to 92 MHz against 120 MHz. The four one-clock loops of the decision logic each hold 11 to 12 ns (`runs/lane_ooc.md`).
 - core_clk misses the out-of-context target of 200 MHz in the core (137 to 148 MHz before the crossing FIFO fix, not rerun since), in the TU store (186 to 194 MHz) and at the lane unit's level read mask (114 to 155 MHz). The block RAM read ports lack their output register.
 - The receiver is 61% over its LUT estimate and has not been reviewed for area.
+- The four-state run under Icarus fails: the return link shows no data changes within 16 us of reset, although no control output is X or Z. Not yet analysed.
 - The netlist smoke test does not run: simulating the 130,000-cell netlist does not fit the CI time, and the netlist does not fit the device in any case. It is listed as a known miss.
 - The top-level testbench's `errors` case fails: after a return-link training restarted by a LINKCTL request, the host model saw a training word in an idle slot after the board had left training. Not yet analysed.
 - Two latencies over 40 us were measured, both for TUs held during a return-link training or a transmit reset. The latency bound in the specification covers steady traffic only and does not yet include recovery.
