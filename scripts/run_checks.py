@@ -3,6 +3,7 @@
 import argparse
 import concurrent.futures
 import os
+import signal
 import subprocess
 import sys
 import time
@@ -48,12 +49,16 @@ def run(name, target, build, timeout, log_dir, after=None):
     log_path = os.path.join(log_dir, target + ".log")
     start = time.time()
     with open(log_path, "w") as log:
+        # Each check runs in its own process group, so a time-out stops the
+        # tools it started as well as make.
+        process = subprocess.Popen(["make", "--no-print-directory", target, f"BUILD={build}"],
+                                   stdout=log, stderr=subprocess.STDOUT, start_new_session=True)
         try:
-            result = subprocess.run(["make", "--no-print-directory", target, f"BUILD={build}"],
-                                    stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
-            code = result.returncode
+            code = process.wait(timeout=timeout)
             reason = f"exit {code}"
         except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
             code = -1
             reason = f"timed out after {timeout} s"
     elapsed = time.time() - start
