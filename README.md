@@ -45,7 +45,7 @@ Figures come from the RTL of commit b3c969d and the run records named in each ro
 | Bins within the standard's budget | met in simulation | independent recount in the model tests and in the top-level testbench on every OK result |
 | 40 us from last coefficient to result | met in CI traffic, not in recovery | worst 32.2 us in steady traffic; 43.4 us and 45.1 us for TUs caught by a return-link training and a transmit reset (`make tb-ci`) |
 | Retrain and resume within 100 us | met in simulation | traffic resumed 16 to 31 us after a clock loss, a shifted pair and bad headers (`make tb-ci`) |
-| 373.2 M coefficients/s on the mix | not measured | full-length runs not made yet |
+| 373.2 M coefficients/s on the mix | missed | 335.5 M/s on the full mix, lanes 89.7% busy, host out of credits 373 times; all-32x32 346.0 M/s; all-4x4 263.0 M/s against the 262 M/s link limit (`make tb-full`, run with a later, uncommitted revision of the testbench) |
 | Lane at 90 MHz, timed at 120 MHz out of context | open | 85 to 92 MHz on four seeds, 120 MHz missed (`runs/lane_ooc.md`) |
 | Closing timing on the real pinout | open | the design does not fit: 158% of the logic cells (`runs/full_device.md`) |
 | About 48,000 LUTs | open | 132,687 logic cells after packing; the lane is 3.2 times its estimate (`runs/full_device.md`) |
@@ -59,15 +59,16 @@ Figures come from the RTL of commit b3c969d and the run records named in each ro
 - core_clk misses the out-of-context target of 200 MHz in the core (137 to 148 MHz before the crossing FIFO fix, not rerun since), in the TU store (186 to 194 MHz) and at the lane unit's level read mask (114 to 155 MHz). The block RAM read ports lack their output register.
 - The receiver is 61% over its LUT estimate and has not been reviewed for area.
 - The four-state run under Icarus fails: the return link shows no data changes within 16 us of reset, although no control output is X or Z. Not yet analysed.
-- The netlist smoke test does not run: simulating the 130,000-cell netlist does not fit the CI time, and the netlist does not fit the device in any case. It is listed as a known miss.
-- The top-level testbench's `errors` case fails: after a return-link training restarted by a LINKCTL request, the host model saw a training word in an idle slot after the board had left training. Not yet analysed.
+- On the synthesized netlist (built outside CI in about 30 minutes and 7.5 GB) the link comes up and ID and LINK_STATUS read correctly, but no frame is ever admitted. Not yet analysed.
+- The netlist smoke test does not run in CI: simulating the 130,000-cell netlist does not fit the CI time, and the netlist does not fit the device in any case. It is listed as a known miss.
+- The top-level testbench's `errors` case fails: when the host clock restarts after a stop that follows an odd number of LINKCTL training requests, the board starts return-link training unasked. The likely cause is the training-request toggle crossing (`cdc_pulse`) being reset with the receive domain, which makes a false pulse. Not yet fixed.
 - Two latencies over 40 us were measured, both for TUs held during a return-link training or a transmit reset. The latency bound in the specification covers steady traffic only and does not yet include recovery.
 - Routed delays of the clock crossings, the input and output timing budgets of both links, hold, and the four-seed full-device runs are not done, because nothing places yet.
-- Rates and latency on the full-length mix, all-4x4 and all-32x32 streams have not been run (`make tb-full` exists but was not run).
+- The rate target is missed: 335.5 M coefficients/s on the full mix against 373.2, worst latency 38.19 us (`make tb-full`, run with a later, uncommitted revision of the testbench, so the figure is not reproducible from this commit alone).
 - Counters for lane bubble cycles read zero: the lane does not export its bubbles to the control domain yet.
 - A RESULT corrupted on the return link without a transmit reset is lost, because retired already counts it as sent. The specification gives the host no way to ask for it again.
 - The frame limit of 512 never binds, because the smallest frame costs 32 of the 12,288 credit units.
 - Lane area and timing were worked on together; the decision loop grew from about 4,100 to 7,100 LUTs while its clock rose from 47 to 92 MHz.
-- Coverage of the RTL's lines by the testbench has not been measured.
+- Line coverage was measured at 97.3% of Verilator's line points in `rtl/` over the CI runs, with a later, uncommitted revision of the testbench; the coverage target is not run from this commit.
 
 Known misses in CI are listed in `tests/known_misses.txt` with their reasons, and the CI runner reports them separately from its count of failures.
