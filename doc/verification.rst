@@ -24,13 +24,17 @@ Structure
    * - ``tests/tb/tb_cases.cpp``
      - case builder, linked with the model library, that writes the host item file and the expected records of a run
    * - ``tests/tb/*.run``
-     - the case lists of the CI runs and of the full-length run
+     - the case lists of the runs: smoke, the four CI runs, the stand-in fault runs and the full-length run
    * - ``tests/tb/tb_loop.sv``, ``tests/tb/tb_check.sv``
      - self-tests of the link models and of the result checks
    * - ``tests/tb/board_stub.sv``
      - a behavioural stand-in for the board, kept for work on the testbench itself
    * - ``tests/tb/tb_icarus.sv``
      - the four-state run under Icarus
+   * - ``tests/tb/gate_mult.v``
+     - a combinational MULT18X18D for the netlist run
+   * - ``tests/tb/line_coverage.py``
+     - line coverage of ``rtl/`` from Verilator's coverage data
 
 A run is one simulation. The board is reset once, both links are brought up, the ID and LINK_STATUS registers are read, and then the cases of the run follow one another on the same link. Every case after the first begins with a core reset through CONTROL, so that its stream starts at sequence number 0 with empty banks. Each case prints a PASS or FAIL line with its figures, and the run ends with ``N passed, N failed`` and a nonzero exit status on any failure.
 
@@ -107,8 +111,10 @@ Checks
      - the lane-reset case must see at least one ABORT_LANE, or the reset hit nothing
    * - Credits
      - the clock-loss and training-request cases must take the host to zero credits at least once
+   * - Rate
+     - the full-length mix must sustain 373.2 M coefficients/s, counted as the coefficients of the TUs sent over the time from the case start to its last RESULT
 
-Latency is not checked where results are held on purpose (the tx reset, the training request and the core reset), and it is reported there. The figures are measured in the testbench with the host reacting to STATUS at once, so a resume time is shorter than the 48.2 us budget that assumes 10 us for each host reaction.
+Latency is not checked where results are held on purpose (the tx reset, the training request, the core reset and the ``errors`` stream, which requests training), and it is reported there. The figures are measured in the testbench with the host reacting to STATUS at once, so a resume time is shorter than the 48.2 us budget that assumes 10 us for each host reaction.
 
 Cases
 -----
@@ -157,7 +163,7 @@ Cases
      - the model's all-4x4 and 32x32 streams with up to ±1.5 UI of skew between pairs
    * - full
      - ``full_mix``, ``full_4x4``, ``full_burst32``
-     - full-length mix and all-4x4 streams (``TB_FULL_COUNT`` TUs, 20,000 by default) and 2,000 32x32 TUs at the full link rate, with the returned coefficient rate, the lane busy share from the counters and the worst latency
+     - full-length mix and all-4x4 streams (``TB_FULL_COUNT`` TUs, 20,000 by default) and 2,000 32x32 TUs at the full link rate, with the coefficient rate, the lane busy share from the counters and the worst latency. Only the mix has a rate target
 
 Running
 -------
@@ -171,10 +177,11 @@ Running
    make tb-icarus     # four-state run under Icarus
    make tb-gate       # smoke case on the netlist that synthesis writes
    make tb-stub       # the ci_main run against the behavioural stand-in
+   make tb-coverage   # the CI runs again with line coverage of rtl/, against a 90% target
 
 Everything is written to ``build/tb``. Each run leaves ``<run>.log`` with every message, the host and return-link figures and the board's counters read at the end.
 
-The self-tests run first in ``tb-ci``. The loopback test plays the host model into the board receiver model with ±300 ps and ±1.5 UI of skew and compares the words, and it must fail when two UIs of one pair are inverted on the wire. The checker test feeds the records of ``ci_smoke.expected`` to the result checks, which must accept all of them and must reject a wrong bins field, a level above the last position, a cleared flag, a distortion one bit off, a missing and a repeated record, and an ABORT_LANE where none is allowed.
+The self-tests run first in ``tb-ci``. The loopback test plays the host model into the board receiver model with ±300 ps and ±1.5 UI of skew and compares the words, and it must fail when two UIs of one pair are inverted on the wire. The checker test feeds the records of ``ci_smoke.expected`` to the result checks, which must accept all of them and must reject a wrong bins field, a level above the last position, a cleared flag, a distortion one bit off, a missing and a repeated record, and an ABORT_LANE where none is allowed. Three runs against the stand-in board must then fail on the check they aim at: a return link slowed to a 2,200 ps UI breaks the STATUS interval, results held 45 us break the latency bound, and a realignment delayed by 120 us breaks the resume time.
 
 Four-state run
 ~~~~~~~~~~~~~~
@@ -184,7 +191,7 @@ Icarus runs the design with the host sending training from time zero. From 5 us 
 Netlist run
 ~~~~~~~~~~~
 
-``tb-gate`` builds the same testbench around the netlist that ``flow/synth.tcl`` writes, with yosys's ECP5 cell library referenced from its install directory and the project's models for the I/O and clock primitives, which that library has only as black boxes.
+``tb-gate`` builds the same testbench around the netlist that ``flow/synth.tcl`` writes, with yosys's ECP5 cell library referenced from its install directory and the project's models for the I/O and clock primitives, which that library has only as black boxes. The library has no MULT18X18D either. Synthesis uses it without registers or cascades, so ``gate_mult.v`` models the product alone and stops the run if an instance asks for anything else. The netlist holds about 172,000 cells, and Verilator takes about 30 minutes and 7.5 GB to build it on 15 cores. The netlist then simulates at about 2.3 us of board time per second, so the smoke case is capped at 600 us.
 
 Engineering notes
 -----------------

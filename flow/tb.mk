@@ -58,13 +58,31 @@ $(TB_CHECK): $(TB_DIR)/tb_pkg.sv $(TB_DIR)/tb_check.sv
 	$(TB_VERILATOR) --top-module tb_check -Mdir $(TB_BUILD)/check -o tb_check $^ > $(TB_BUILD)/check.verilate.log 2>&1 || \
 	  (tail -20 $(TB_BUILD)/check.verilate.log; false)
 
-tb-selftest: $(TB_LOOP) $(TB_CHECK)
-	python3 -c "import random; random.seed(3); print('C loopback 0 1000'); [print('W %012x' % random.getrandbits(48)) for _ in range(40000)]; print('Q')" > $(TB_BUILD)/loop.host
+TB_STUB := $(TB_BUILD)/stub/tb_stub
+
+$(TB_STUB): $(TB_SV) $(TB_DIR)/tb_top.sv $(TB_DIR)/board_stub.sv
+	$(TB_VERILATOR) -DTB_STUB --top-module tb_top -Mdir $(TB_BUILD)/stub -o tb_stub $(TB_SV) $(TB_DIR)/board_stub.sv \
+	  $(TB_DIR)/tb_top.sv > $(TB_BUILD)/stub.verilate.log 2>&1 || (tail -20 $(TB_BUILD)/stub.verilate.log; false)
+
+$(TB_BUILD)/stub_faults.host: $(TB_DIR)/stub_faults.run $(TB_CASES)
+	$(TB_CASES) $< $(TB_BUILD)/stub_faults --stub > $(TB_BUILD)/stub_faults.cases.log 2>&1 || (cat $(TB_BUILD)/stub_faults.cases.log; false)
+
+tb-selftest: $(TB_LOOP) $(TB_CHECK) $(TB_STUB) $(TB_BUILD)/stub_faults.host
+	python3 -c "import random; random.seed(3); print('C loopback 0 1000 0'); [print('W %012x' % random.getrandbits(48)) for _ in range(40000)]; print('Q')" > $(TB_BUILD)/loop.host
 	$(TB_LOOP) +host_file=$(TB_BUILD)/loop.host +host_skew=300 > $(TB_BUILD)/loop_300.log 2>&1 || (tail $(TB_BUILD)/loop_300.log; false)
 	$(TB_LOOP) +host_file=$(TB_BUILD)/loop.host +host_skew=2500 +host_seed=7 > $(TB_BUILD)/loop_2500.log 2>&1 || (tail $(TB_BUILD)/loop_2500.log; false)
 	! $(TB_LOOP) +host_file=$(TB_BUILD)/loop.host +loop_fault_ns=60000 > $(TB_BUILD)/loop_fault.log 2>&1
 	grep -q "^FAIL loopback" $(TB_BUILD)/loop_fault.log
 	$(TB_CHECK) +expect_file=tests/cases/streams/ci_smoke.expected > $(TB_BUILD)/check.log 2>&1 || (tail -30 $(TB_BUILD)/check.log; false)
+	! $(TB_STUB) +host_file=$(TB_BUILD)/stub_faults.host +expect_file=$(TB_BUILD)/stub_faults.expect +stub_ui=2200 \
+	  > $(TB_BUILD)/stub_period.log 2>&1
+	grep -q "ERROR .*STATUS interval .* above 1 us" $(TB_BUILD)/stub_period.log
+	! $(TB_STUB) +host_file=$(TB_BUILD)/stub_faults.host +expect_file=$(TB_BUILD)/stub_faults.expect \
+	  +stub_align_delay=120000000 > $(TB_BUILD)/stub_align.log 2>&1
+	grep -q "ERROR bad_headers: traffic resumed .* above 100 us" $(TB_BUILD)/stub_align.log
+	! $(TB_STUB) +host_file=$(TB_BUILD)/stub_faults.host +expect_file=$(TB_BUILD)/stub_faults.expect \
+	  +stub_result_delay=45000000 > $(TB_BUILD)/stub_latency.log 2>&1
+	grep -q "ERROR smoke: worst latency .* above 40 us" $(TB_BUILD)/stub_latency.log
 	grep -E "passed|failed" $(TB_BUILD)/loop_300.log $(TB_BUILD)/loop_2500.log $(TB_BUILD)/check.log
 
 # RUNS
@@ -112,20 +130,19 @@ TB_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_sim.v
 $(TB_GATE): $(BUILD)/synth/sangay_top.json $(TB_SV) $(TB_DIR)/tb_top.sv $(TB_DIR)/gate_mult.v
 	test -f $(TB_CELLS)
 	mkdir -p $(TB_BUILD)/gate
-	$(TB_VERILATOR) -Wno-UNOPTFLAT -Wno-COMBDLY --top-module tb_top -Mdir $(TB_BUILD)/gate -o tb_gate \
+	$(TB_VERILATOR) -Wno-UNOPTFLAT -Wno-COMBDLY --output-split-cfuncs 2000 --top-module tb_top -Mdir $(TB_BUILD)/gate -o tb_gate \
 	  -I$(dir $(TB_CELLS)) $(TB_CELLS) $(TB_DIR)/gate_mult.v $(TB_PRIMS:%=-v %) $(BUILD)/synth/sangay_top.v $(TB_SV) \
 	  $(TB_DIR)/tb_top.sv \
 	  > $(TB_BUILD)/gate/verilate.log 2>&1 || (tail -30 $(TB_BUILD)/gate/verilate.log; false)
 
 tb-gate: $(TB_GATE) $(TB_BUILD)/smoke.host
-	$(TB_GATE) +host_file=$(TB_BUILD)/smoke.host +expect_file=$(TB_BUILD)/smoke.expect > $(TB_BUILD)/gate/run.log 2>&1; \
+	$(TB_GATE) +host_file=$(TB_BUILD)/smoke.host +expect_file=$(TB_BUILD)/smoke.expect +case_limit=600 \
+	  > $(TB_BUILD)/gate/run.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL) " $(TB_BUILD)/gate/run.log; \
 	  grep -E "^[0-9]+ passed, [0-9]+ failed$$" $(TB_BUILD)/gate/run.log || { echo "no result line"; status=1; }; exit $$status
 
 # STAND-IN BOARD
-tb-stub: $(TB_CASES) $(TB_SV) $(TB_DIR)/tb_top.sv $(TB_DIR)/board_stub.sv
-	$(TB_VERILATOR) -DTB_STUB --top-module tb_top -Mdir $(TB_BUILD)/stub -o tb_stub $(TB_SV) $(TB_DIR)/board_stub.sv \
-	  $(TB_DIR)/tb_top.sv > $(TB_BUILD)/stub.verilate.log 2>&1 || (tail -20 $(TB_BUILD)/stub.verilate.log; false)
+tb-stub: $(TB_CASES) $(TB_STUB)
 	$(TB_CASES) $(TB_DIR)/ci_main.run $(TB_BUILD)/stub --stub > $(TB_BUILD)/stub.cases.log 2>&1
 	$(TB_BUILD)/stub/tb_stub +host_file=$(TB_BUILD)/stub.host +expect_file=$(TB_BUILD)/stub.expect > $(TB_BUILD)/stub.log 2>&1; \
 	  grep -E "^(PASS|FAIL) |passed" $(TB_BUILD)/stub.log
@@ -140,7 +157,7 @@ $(TB_COV): $(TB_SV) $(TB_DIR)/tb_top.sv $(TB_RTL) $(TB_PRIMS)
 
 $(TB_BUILD)/cov/%.dat: $(TB_COV) $(TB_BUILD)/%.host
 	-$(TB_COV) +host_file=$(TB_BUILD)/$*.host +expect_file=$(TB_BUILD)/$*.expect $(if $(filter ci_skew,$*),+host_skew=2500 +host_seed=11) \
-	  +verilator+coverage+file+$@ > $(TB_BUILD)/cov/$*.log 2>&1
+	  +verilator+coverage+file+$@ +no_fatal > $(TB_BUILD)/cov/$*.log 2>&1
 	test -s $@
 
 tb-coverage: $(TB_CI_RUNS:%=$(TB_BUILD)/cov/%.dat)

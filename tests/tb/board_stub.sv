@@ -1,7 +1,7 @@
 `timescale 1ps/1ps
 
 // Behavioural stand-in for the board, used only to check the testbench
-// before the design exists. It answers every admitted TU with an empty result.
+// itself. It answers every admitted TU with an empty result.
 module board_stub (
   input  logic        osc_clk,
   input  logic        reset_n,
@@ -17,7 +17,18 @@ module board_stub (
 );
   import tb_pkg::*;
 
-  localparam int UI = 1667;
+  // Faults the testbench must catch: a slow return link, slow results, a slow realignment
+  int  ui = 1667;                    // ps
+  int  result_delay = 2_000_000;     // ps from admission to a TU result being ready
+  int  align_delay;                  // ps between the training run and reporting realignment
+  time training_seen;
+  bit  aligned_once;
+
+  initial begin
+    void'($value$plusargs("stub_ui=%d", ui));
+    void'($value$plusargs("stub_result_delay=%d", result_delay));
+    void'($value$plusargs("stub_align_delay=%d", align_delay));
+  end
 
   assign irq_n = 1'b1;
 
@@ -103,8 +114,10 @@ module board_stub (
         training_next = k + 1;
       end
       if (k < 0) bit_phase = -1;
-      if (training_run >= 256) begin
+      if (training_run == 256) training_seen = $time;
+      if (training_run >= 256 && (!aligned_once || $time >= training_seen + align_delay)) begin
         rx_aligned = 1'b1;
+        aligned_once = 1'b1;
         failed_headers = 0;
         frame.delete();
       end
@@ -175,7 +188,7 @@ module board_stub (
     if ({slot_in(frame[3 + (data_slots + 1) / 3], data_slots + 1), slot_in(frame[3 + data_slots / 3], data_slots)} != crc)
       records.push_back('{seq, kind == FT_TABLE ? ST_TABLE_FAIL : ST_ABORT_LINK, $time});
     else
-      records.push_back('{seq, kind == FT_TABLE ? ST_TABLE_OK : ST_OK_EMPTY, $time + 2_000_000 + 5000 * data_slots});
+      records.push_back('{seq, kind == FT_TABLE ? ST_TABLE_OK : ST_OK_EMPTY, $time + result_delay + 5000 * data_slots});
   endfunction
 
   // TRANSMIT
@@ -259,7 +272,7 @@ module board_stub (
       for (int b = 0; b < 4; b++) begin
         for (int i = 0; i < 12; i++) tx_data_p[i] = word[4 * i + b];
         tx_clk_p = ~tx_clk_p;
-        #(UI);
+        #(ui);
       end
     end
   end

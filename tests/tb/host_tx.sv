@@ -55,6 +55,7 @@ module host_tx (
   int     file;
   bit     file_tried;
   int     case_timeout;
+  int     case_rate_target;           // 0.1 M coefficients/s, 0 for none
   bit     log_words;
   logic [47:0] sent_log [$];
 
@@ -376,7 +377,7 @@ module host_tx (
       item_event = name;
     end else if (kind == "C") begin
       string name;
-      count = $fscanf(file, " %s %d %d", name, item_arg, case_timeout);
+      count = $fscanf(file, " %s %d %d %d", name, item_arg, case_timeout, case_rate_target);
       item_event = name;
     end else if (kind == "Q") begin
       have_item = 1'b1;

@@ -73,16 +73,12 @@ public:
   }
 
   // CASES
-  void case_start(const std::string& name, int flags, int timeout_us)
+  // rate_target is in units of 0.1 M coefficients/s, 0 for none
+  void case_start(const std::string& name, int flags, int timeout_us, int rate_target = 0)
   {
-    if (started_) {
-      end_segment();
-      host_ << "E RESET " << kResetCore << "\n";
-      next_ = 0;
-      bank_tag_[0] = bank_tag_[1] = -1;
-    }
+    if (started_) core_reset_now();
     started_ = true;
-    host_ << "C " << name << ' ' << flags << ' ' << timeout_us << "\n";
+    host_ << "C " << name << ' ' << flags << ' ' << timeout_us << ' ' << rate_target << "\n";
     expect_ << "C " << name << "\n";
     case_name_ = name;
     case_tus_ = case_frames_ = case_coefficients_ = 0;
@@ -108,7 +104,6 @@ public:
     end_segment();
     host_ << "E RESET " << kResetCore << "\n";
     next_ = 0;
-    bank_tag_[0] = bank_tag_[1] = -1;
   }
 
   // FRAMES
@@ -168,9 +163,7 @@ public:
   // GENERATED CONTENT
   std::vector<Word> table(uint8_t tag, int bank, const std::string& set)
   {
-    std::vector<Word> words = encode_table(next_, tag, bank, named_table(set));
-    bank_tag_[bank] = tag;
-    return words;
+    return encode_table(next_, tag, bank, named_table(set));
   }
 
   std::vector<Word> tu(int log2w, int log2h, int comp, CodedMode mode, int qp, uint32_t lambda, uint8_t tag)
@@ -355,7 +348,6 @@ private:
   Rng rng_;
   Stream board_;
   uint16_t next_ = 0;
-  int bank_tag_[2] = {-1, -1};
   bool started_ = false;
   std::string case_name_;
   unsigned case_tus_ = 0, case_frames_ = 0;
@@ -385,7 +377,8 @@ void case_generated(Run& run, const std::string& name, const std::vector<std::st
   options.kind = args[0];
   options.count = args.size() > 1 ? unsigned(std::stoul(args[1])) : 0;
   options.seed = args.size() > 2 ? std::stoull(args[2]) : 1;
-  run.case_start(name, kCheckLatency | kMeasureRate, 100000);
+  int rate_target = args.size() > 3 ? int(std::stod(args[3]) * 10.0 + 0.5) : 0;
+  run.case_start(name, kCheckLatency | kMeasureRate, 100000, rate_target);
   run.add_stream(generate_stream(options));
   run.case_end();
 }
@@ -406,7 +399,7 @@ void case_burst(Run& run, const std::string& name, const std::vector<std::string
   run.case_end();
 }
 
-// Two table sets across a slice change, with the host obeying the bank rule
+// Six slices over both banks with four table sets, the host obeying the bank rule
 void case_slices(Run& run, const std::string& name, const std::vector<std::string>&)
 {
   run.case_start(name, kCheckLatency, 3000);

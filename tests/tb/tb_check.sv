@@ -33,7 +33,6 @@ module tb_check;
         record.first = words.size();
         record.count = total;
         record.alternative = -1;
-        record.latency = 1'b0;
         records.push_back(record);
       end else begin
         logic [47:0] word;

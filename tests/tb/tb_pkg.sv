@@ -210,7 +210,6 @@ package tb_pkg;
     int first;       // index into expected_words
     int count;
     int alternative; // index of the ABORT_LANE frame, or -1
-    bit latency;     // count this record in the latency figure
   } expected_t;
 
   expected_t   expected_q [$];
@@ -228,9 +227,7 @@ package tb_pkg;
   time    worst_latency;
   logic [15:0] worst_latency_seq;
   longint latency_samples;
-  bit     latency_window;            // latency figure counted in the current case
   logic [15:0] last_result_seq = 16'hFFFF;
-  time    first_result_time;
   time    last_result_time;
 
   // Field report for two frames that differ
@@ -394,7 +391,6 @@ package tb_pkg;
     status = int'(words[0][29:26]);
     results_received++;
     results_total++;
-    if (results_received == 1) first_result_time = arrival;
     last_result_time = arrival;
     last_result_seq = seq;
     check_frame_layout(words);
@@ -452,12 +448,10 @@ package tb_pkg;
       time latency;
       latency = arrival - coef_sent[key];
       coef_sent.delete(key);
-      if (latency_window && want.latency) begin
-        latency_samples++;
-        if (latency > worst_latency) begin
-          worst_latency = latency;
-          worst_latency_seq = seq;
-        end
+      latency_samples++;
+      if (latency > worst_latency) begin
+        worst_latency = latency;
+        worst_latency_seq = seq;
       end
     end
   endfunction

@@ -13,7 +13,7 @@ module tb_top;
   wire         tx_clk_p;
   wire  [11:0] tx_data_p;
 
-  // 25 MHz oscillator, off nominal by a fixed amount so that the host clock drifts against it
+  // 25 MHz oscillator, nominal, while the host clock drifts
   int osc_half = 20_000;
   initial begin
     osc_clk = 1'b0;
@@ -77,6 +77,7 @@ module tb_top;
   int    expect_file;
   int    reset_margin = 100_000;      // ps after the nominal end of a soft reset
   int    link_timeout = 600;          // us
+  int    case_limit;                  // us, caps every case's own time-out when set
   time   latency_limit = 40_000_000;
 
   // RESULTS
@@ -113,7 +114,6 @@ module tb_top;
         record.may_abort_lane = lane != 0;
         record.first = expected_words.size();
         record.count = words;
-        record.latency = 1'b1;
         for (int w = 0; w < words; w++) begin
           logic [47:0] word;
           count = $fscanf(expect_file, " %s %h", text, word);
@@ -231,10 +231,13 @@ module tb_top;
       detail = {detail, $sformatf(", traffic resumed %0d.%01d us after the fault", u_host.worst_resume / 1_000_000,
                                   (u_host.worst_resume / 100_000) % 10)};
     if ((u_host.case_flags & CASE_RATE) != 0 && last_result_time > case_start_time) begin
-      real seconds, busy;
+      real seconds, busy, rate;
       seconds = real'(last_result_time - case_start_time) * 1.0e-12;
-      detail = {detail, $sformatf(", %0.1f M coefficients/s in (%0d over %0.1f us)",
-                                  real'(u_host.coefficients_sent - coefficients_before) / seconds / 1.0e6,
+      rate = real'(u_host.coefficients_sent - coefficients_before) / seconds / 1.0e6;
+      if (u_host.case_rate_target > 0 && rate * 10.0 < real'(u_host.case_rate_target))
+        tb_error($sformatf("%0.1f M coefficients/s sustained, below the target of %0.1f M/s", rate,
+                           real'(u_host.case_rate_target) / 10.0));
+      detail = {detail, $sformatf(", %0.1f M coefficients/s in (%0d over %0.1f us)", rate,
                                   u_host.coefficients_sent - coefficients_before, seconds * 1.0e6)};
       detail = {detail, $sformatf(", %0.1f M/s in OK results", real'(coefficients_out) / seconds / 1.0e6)};
       read_counters();
@@ -247,6 +250,17 @@ module tb_top;
     record_case(case_name, case_errors == 0, detail);
   endtask
 
+  // Progress lines for long runs
+  initial begin
+    int every;
+    if ($value$plusargs("progress_us=%d", every))
+      forever begin
+        #(64'(every) * 1_000_000);
+        $display("[%0t] progress: %0d words sent, %0d results received", $time, u_host.words_sent, results_total);
+        $fflush();
+      end
+  end
+
   // DRIVER
   initial begin
     time deadline;
@@ -257,6 +271,7 @@ module tb_top;
     void'($value$plusargs("max_us=%d", max_us));
     void'($value$plusargs("reset_margin=%d", reset_margin));
     void'($value$plusargs("link_timeout=%d", link_timeout));
+    void'($value$plusargs("case_limit=%d", case_limit));
     if ($value$plusargs("expect_file=%s", expect_name)) expect_file = $fopen(expect_name, "r");
     if (expect_file == 0) $display("ERROR: cannot open the expectation file '%s'", expect_name);
     list_cases(u_host.host_file);
@@ -299,8 +314,8 @@ module tb_top;
           u_host.case_started = 1'b0;
           case_start_time = $time;
           coefficients_before = u_host.coefficients_sent;
+          if (case_limit > 0 && case_limit < u_host.case_timeout) u_host.case_timeout = case_limit;
           deadline = $time + 64'(u_host.case_timeout) * 1_000_000;
-          latency_window = 1'b1;
           if ((u_host.case_flags & CASE_RATE) != 0) begin
             read_counters();
             for (int l = 0; l < 6; l++) busy_before[l] = counters[12 + l];
@@ -317,6 +332,9 @@ module tb_top;
         if ($time > deadline) begin
           tb_error($sformatf("case timed out after %0d us (host state %0d, %0d frames in flight, %0d expected records left)",
                              u_host.case_timeout, u_host.state, u_host.in_flight.size(), expected_q.size()));
+          tb_note($sformatf("last STATUS: retired %0d, E %0d, aligned %0d, clock %0d, retrains %0d, banks %0d/%0d tags %0d/%0d",
+                            st_retired, st_expected, st_aligned, st_clock, st_retrain, st_state[0], st_state[1],
+                            st_tag[0], st_tag[1]));
           record_case(case_name, 1'b0, ": timed out");
           if (case_names.size() > 0) void'(case_names.pop_front());
           break;
@@ -350,7 +368,8 @@ module tb_top;
              u_board.words_seen, u_board.status_words, u_board.fill_words, u_board.result_words, u_board.frames_cut,
              u_board.worst_status_interval / 1000);
     $display("%0d passed, %0d failed", passed, failed);
-    if (failed != 0) $fatal(1, "top-level testbench failed");
+    // A coverage run keeps its data, which $fatal would lose
+    if (failed != 0 && !$test$plusargs("no_fatal")) $fatal(1, "top-level testbench failed");
     $finish;
   end
 
