@@ -95,7 +95,7 @@ The head descriptor is decoded into registers one clock after it appears, and th
 
 The record's code is decided at the head. A cut or failed payload (``fr_abort``) gives ABORT_LINK first, then a header that breaks a range or the coded-size rule gives ABORT_HEADER, a stored word count other than ``ceil(N / 3)`` gives ABORT_LINK, and a tag that no valid bank holds gives ABORT_TABLE. Otherwise the TU is dispatched with the bank that holds its tag, bank 0 when both do. The coded-size rule takes one SBT flag for the TU, so a luma 32x32 is coded 32x32 or 16x16. Nonzero reserved bits of a TU header give ABORT_HEADER, and reserved bits of TABLE frames are ignored. A TABLE with ``fr_abort`` or a word count other than 111 returns TABLE_FAIL and empties its bank at once.
 
-A dispatched TU goes to the lowest-numbered lane whose ``job_ready`` is high, that has fewer than four jobs in the core's list and no aborts pending, and whose previous ``job_valid`` is not pending or being sent in that clock. The store words then stream at one per clock. Each word carries three coefficients, and a three-slot buffer turns them into one four-coefficient ``cin`` write whenever four are present, so the writes end in the clock of the last pop. ``job_valid`` follows one clock after the last ``cin`` write. A 4x4 TU takes eight core clocks from pop to pop with a store that shows the next descriptor one clock after a pop, against the 9.1 clocks per 4x4 frame that the return link allows.
+A dispatched TU goes to a free lane, that is one whose ``job_ready`` is high, that has fewer than four jobs in the core's list and no aborts pending, and whose previous ``job_valid`` is not pending or being sent in that clock. Of the free lanes it takes the one with the least queued work, counted as the coded coefficients of the jobs in its list whose scan has not finished, in units of 16, and the lowest-numbered on a tie. A lane with a free coefficient half can still be scanning a 32x32, so taking the first free lane would queue a TU behind a 12 us scan while another lane idles. The choice is made over two clocks from registered counts, and it falls back to the lowest-numbered free lane when its lane is no longer free. The store words then stream at one per clock. Each word carries three coefficients, and a three-slot buffer turns them into one four-coefficient ``cin`` write whenever four are present, so the writes end in the clock of the last pop. ``job_valid`` follows one clock after the last ``cin`` write. A 4x4 TU takes eight core clocks from pop to pop with a store that shows the next descriptor one clock after a pop, against the 9.1 clocks per 4x4 frame that the return link allows.
 
 The job counts as assigned from the first clock of its stream. A ``lane_lost`` for that lane from then until ``job_valid`` stops the ``cin`` writes and suppresses ``job_valid``, and the reorder side aborts the TU.
 
@@ -247,7 +247,7 @@ Where requests meet
      - Round robin from the lane after the last one served. Output order is fixed by the records.
    * - lane choice
      - several free lanes for one TU
-     - The lowest-numbered lane.
+     - The lane with the least queued work, then the lowest-numbered.
    * - table bank
      - a TABLE and TUs that name its bank
      - Dispatch is in input order. TUs ahead of the TABLE use the old table, TUs behind it the new one, and the load waits until the old TUs have finished their scans.

@@ -559,7 +559,7 @@ Latency bound
 
 Each result must leave within 40 us of its TU's last coefficient.
 
-- For every TU size the lanes at the bubble limit need less time than the link takes to deliver the TU (Lane rate above). Dispatch is in order to the first free lane, so the work ahead of a TU never exceeds what the six lanes finish in one longest scan, and a TU waits for a lane at most 12.5 us.
+- For every TU size the lanes at the bubble limit need less time than the link takes to deliver the TU (Lane rate above). Dispatch is in order, to the free lane with the least queued work, so the work ahead of a TU never exceeds what the six lanes finish in one longest scan, and a TU waits for a lane at most 12.5 us.
 - Commit into the TU store takes 0.3 us, the scan 12.5 us and the copy into the reorder memory 1.7 us.
 - The packer sends in input order. Every older result was admitted earlier and, by the argument above, finished its scan no later than this one can start. The return link moves at least 147.7 M words/s against at most 146 M words/s of results over any window of the credit size, so the queue ahead of a result is at most one longest RESULT, 2.4 us.
 - No admitted TU waits for a table, because the host loads only a bank that no TU in flight names.

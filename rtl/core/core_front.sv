@@ -22,6 +22,7 @@ module core_front
   input  logic [LANES-1:0] job_ready,
   input  logic [LANES-1:0] lane_lost,
   input  logic [LANES-1:0] lane_block,
+  input  logic [LANES-1:0][8:0] lane_load,
   output logic [LANES-1:0] cin_we,
   output logic [7:0]       cin_addr,
   output logic [63:0]      cin_data,
@@ -33,6 +34,7 @@ module core_front
   output logic [2:0]       assign_lane,
   output logic [8:0]       assign_slot,
   output logic             assign_bank,
+  output logic [3:0]       assign_size,          // log2 of the coded coefficient count
 
   // table loader
   output logic             load_start,
@@ -242,7 +244,7 @@ module core_front
   logic             jv_lost;
   logic [LANES-1:0] tail_busy;
   logic [LANES-1:0] lane_free;
-  logic [2:0]       free_pick;
+  logic [2:0]       free_pick, first_free;
 
   always_comb begin
     tail_busy = job_valid;
@@ -252,11 +254,33 @@ module core_front
   assign lane_free = job_ready & ~lane_block & ~tail_busy;
 
   always_comb begin
-    free_pick = '0;
+    first_free = '0;
     for (int i = LANES - 1; i >= 0; i--) begin
-      if (lane_free[i]) free_pick = 3'(i);
+      if (lane_free[i]) first_free = 3'(i);
     end
   end
+
+  // The free lane with the least queued work takes the next TU, so that a TU
+  // never waits behind a long scan while another lane idles. The choice is
+  // two clocks old, so it stands only if its lane is still free.
+  logic [9:0] pair_key [3];
+  logic [2:0] pair_lane [3];
+  logic [2:0] least_lane;
+
+  always_ff @(posedge clk) begin
+    logic [9:0] key [LANES];
+    logic [9:0] best_key;
+    for (int i = 0; i < LANES; i++) key[i] = {!lane_free[i], lane_load[i]};
+    for (int p = 0; p < 3; p++) begin
+      pair_key[p]  <= (key[2 * p + 1] < key[2 * p]) ? key[2 * p + 1] : key[2 * p];
+      pair_lane[p] <= (key[2 * p + 1] < key[2 * p]) ? 3'(2 * p + 1) : 3'(2 * p);
+    end
+    best_key   = (pair_key[1] < pair_key[0]) ? pair_key[1] : pair_key[0];
+    least_lane <= (pair_key[1] < pair_key[0]) ? pair_lane[1] : pair_lane[0];
+    if (pair_key[2] < best_key) least_lane <= pair_lane[2];
+  end
+
+  assign free_pick = lane_free[least_lane] ? least_lane : first_free;
 
   // STREAM REPACK
   // Three coefficients per store word become four per coefficient write.
@@ -417,6 +441,7 @@ module core_front
       assign_lane       <= '0;
       assign_slot       <= '0;
       assign_bank       <= 1'b0;
+      assign_size       <= '0;
       load_start        <= 1'b0;
       load_fail         <= 1'b0;
       load_bank         <= 1'b0;
@@ -509,6 +534,7 @@ module core_front
                   assign_lane  <= free_pick;
                   assign_slot  <= alloc_ptr[8:0];
                   assign_bank  <= hd_bank;
+                  assign_size  <= 4'(hd_job.log2cw) + 4'(hd_job.log2ch);
                   pack_count   <= '0;
                   cin_index    <= '0;
                   state        <= S_STREAM;
@@ -542,6 +568,7 @@ module core_front
             assign_lane  <= free_pick;
             assign_slot  <= job_hold.slot;
             assign_bank  <= job_hold.bank;
+            assign_size  <= 4'(job_hold.log2cw) + 4'(job_hold.log2ch);
             pack_count   <= '0;
             cin_index    <= '0;
             state        <= S_STREAM;

@@ -10,6 +10,7 @@ module core_reorder
   input  logic [2:0]             assign_lane,
   input  logic [8:0]             assign_slot,
   input  logic                   assign_bank,
+  input  logic [3:0]             assign_size,
 
   // lane result side
   input  logic [LANES-1:0]       lane_lost,
@@ -21,6 +22,7 @@ module core_reorder
 
   output logic [LANES-1:0]       lane_block,
   output logic [LANES-1:0]       lane_live,
+  output logic [LANES-1:0][8:0]  lane_load,        // queued work in units of 16 coefficients
   output logic [1:0]             named,
 
   // record info lookup
@@ -55,6 +57,7 @@ module core_reorder
   // oldest ones.
   logic [LANES-1:0][DEPTH-1:0][8:0] entry_slot;
   logic [LANES-1:0][DEPTH-1:0]      entry_bank;
+  logic [LANES-1:0][DEPTH-1:0][3:0] entry_size;
   logic [LANES-1:0][2:0]            count;
   logic [LANES-1:0][2:0]            doomed;
   logic [LANES-1:0]                 head_done;          // head result seen, scan finished
@@ -154,6 +157,17 @@ module core_reorder
     assign lane_block[l] = (count[l] == 3'(DEPTH)) || (doomed[l] != 3'd0);
     assign lane_live[l]  = (count[l] > doomed[l]);
 
+    // work not yet scanned: live entries, less a finished head
+    always_ff @(posedge clk) begin
+      logic [8:0] sum;
+      sum = '0;
+      for (int e = 0; e < DEPTH; e++) begin
+        if (3'(e) < count[l] && 3'(e) >= doomed[l] && !(e == 0 && head_done[l]))
+          sum = sum + (9'd1 << (entry_size[l][e] - 4'd4));
+      end
+      lane_load[l] <= sum;
+    end
+
     always_comb begin
       lane_named[l] = '0;
       for (int e = 0; e < DEPTH; e++) begin
@@ -166,6 +180,7 @@ module core_reorder
       if (rst) begin
         entry_slot[l]  <= '0;
         entry_bank[l]  <= '0;
+        entry_size[l]  <= '0;
         count[l]       <= '0;
         doomed[l]      <= '0;
         head_done[l]   <= 1'b0;
@@ -182,6 +197,7 @@ module core_reorder
           for (int e = 0; e < DEPTH - 1; e++) begin
             entry_slot[l][e] <= entry_slot[l][e + 1];
             entry_bank[l][e] <= entry_bank[l][e + 1];
+            entry_size[l][e] <= entry_size[l][e + 1];
           end
         end
         if (push) begin
@@ -189,6 +205,7 @@ module core_reorder
             if (pop ? count[l] == 3'(e + 1) : count[l] == 3'(e)) begin
               entry_slot[l][e] <= assign_slot;
               entry_bank[l][e] <= assign_bank;
+              entry_size[l][e] <= assign_size;
             end
           end
         end

@@ -82,6 +82,8 @@ module core_top
   logic [8:0]       assign_slot;
   logic             assign_bank;
   logic [LANES-1:0] lane_block, lane_live;
+  logic [LANES-1:0][8:0] lane_load;
+  logic [3:0]       assign_size;
   logic [1:0]       head_named, lane_named;
 
   logic             load_start, load_fail, load_bank, load_pop, load_done, load_ok;
@@ -166,6 +168,7 @@ module core_top
     .job_ready         (job_ready),
     .lane_lost         (lane_lost),
     .lane_block        (lane_block),
+    .lane_load         (lane_load),
     .cin_we            (cin_we),
     .cin_addr          (cin_addr_common),
     .cin_data          (cin_data_common),
@@ -175,6 +178,7 @@ module core_top
     .assign_lane       (assign_lane),
     .assign_slot       (assign_slot),
     .assign_bank       (assign_bank),
+    .assign_size       (assign_size),
     .load_start        (load_start),
     .load_fail         (load_fail),
     .load_bank         (load_bank),
@@ -236,6 +240,7 @@ module core_top
     .assign_lane  (assign_lane),
     .assign_slot  (assign_slot),
     .assign_bank  (assign_bank),
+    .assign_size  (assign_size),
     .lane_lost    (lane_lost),
     .res_valid    (res_valid),
     .res          (res),
@@ -244,6 +249,7 @@ module core_top
     .res_release  (res_release),
     .lane_block   (lane_block),
     .lane_live    (lane_live),
+    .lane_load    (lane_load),
     .named        (lane_named),
     .info_raddr   (info_copy_raddr),
     .info_rdata   (info_copy_rdata),
