@@ -9,9 +9,9 @@ A lane runs the RDOQ of one TU at a time on lane_clk and processes one scan posi
    * - Module
      - Contents
    * - ``lane_unit``
-     - core-side ports, job and result slots, coefficient, level and table memories, reset handshake
+     - core-side ports, job and result slots, coefficient, level, subblock flag and table memories, reset handshake
    * - ``rdoq_lane``
-     - per-slot TU parameters and the pipeline below
+     - per-slot TU parameters, the pipeline below and the bubble output
    * - ``lane_source``
      - reverse scan, coefficient reads, scaling, skid buffer and the issue stage with the bubble rule
    * - ``lane_front``
@@ -84,6 +84,22 @@ The issue stage inserts an idle clock before:
 
 A subblock therefore has at most three bubbles. Between two TUs the issue stage leaves four idle slots. This lets the write of the last decision of one TU in stage W pass before the zero writes of the next TU's first positions, which share the store write port. The per-TU setup (the last-position rate tables, at most 22 clocks) runs when the job is accepted and overlaps the previous TU. The back end reads the tables first about 30 clocks after the TU starts, so the setup adds nothing to the TU change.
 
+The lane unit reports its bubbles on ``lane_bubble`` for the bubble counter of the control unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Clock
+     - Meaning
+   * - ``lane_bubble``
+     - out
+     - lane_clk
+     - high for one clock per idle issue slot between the first and the last position of a TU, one clock after the slot
+
+The four idle slots between two TUs and the clocks in which the lane waits for a job are not bubbles. The output is low during a lane reset. The unit testbench compares it clock by clock with the idle slots that it counts at the issue stage. No two bubbles followed each other in its runs, but 9% of the bubbles on the mix came two lane clocks (22 ns) after the previous one, which a toggle crossing into a 50 MHz clock resolves with only 2 ns to spare.
+
 Job and result slots
 --------------------
 
@@ -104,13 +120,16 @@ The wrapper holds four TUs. Job ``j`` uses slot ``j mod 4`` and coefficient half
    * - result fields
      - lane to core
      - LUT RAM written before the toggle per slot, read by the core until release
+   * - subblock flags
+     - lane to core
+     - block RAM, 32 flags a lane clock, the second half with the result toggle
    * - levels
      - lane to core
      - block RAM, written by the lane, read four levels a core clock
 
-The descriptor is registered on arrival and ``job_ready`` is low for that clock. ``bank_busy`` covers a job from acceptance to the arrival of its result.
+The descriptor is written into the job memory in the clock of ``job_valid``, and ``job_ready`` is low in the next clock, in which the slot state is updated from a register. ``bank_busy`` covers a job from acceptance to the arrival of its result.
 
-Levels above ``P`` are not cleared in the memory. The lane writes every decided level, and the read port clears on the way out the levels of subblocks with flag 0 and those after ``P`` in the subblock of ``P``. In the two clocks before ``res_valid`` rises, the result is expanded into one mask bit per word address and the four words of the subblock of ``P``, so that the read only selects from them.
+Levels above ``P`` are not cleared in the memory. The lane writes every decided level, and the read port clears on the way out the levels of subblocks with flag 0 and those after ``P`` in the subblock of ``P``. Word ``a`` holds row ``r`` of subblock ``(x, y)`` at ``a = (4y + r) Cw / 4 + x``, so the subblock index ``y Cw / 4 + x`` is ``a`` with the two row bits taken out. When a result is posted, the lane copies its 64 subblock flags into a block RAM of one bit per slot and subblock, 32 flags a lane clock, and flips the result toggle with the second half. Results are posted at least 19 lane clocks apart in the unit testbench, so the two writes never meet those of the next result. The core reads the flag of the addressed subblock in step with the level memories, one core clock after ``lout_addr``. In the same clock a register is set with the levels of the word that are kept by ``P``: all four outside the subblock of ``P``, and those at or before ``P`` in scan order inside it. A level leaves as read when both its flag and this register bit are set, and as zero otherwise. The position of ``P`` and the grid width are registered from the head slot one clock after it changes, before ``res_valid`` can rise.
 
 Reset
 -----
@@ -135,9 +154,15 @@ Memories
    * - last-position contexts
      - 128 x 32
      - 1 EBR, read only during the per-TU setup
-   * - significance, gt1, parity, gt3 and subblock rates
+   * - subblock flags
+     - 4 x 64 x 1
+     - 1 EBR, written 32 bits a lane clock, read one bit a core clock
+   * - gt1, parity, gt3 and subblock rates
      - 2 banks, one memory per bin
      - LUT RAM, read in stage R and D without a clock
+   * - significance rates
+     - three memories per bin: contexts 0 to 15 of each bank, and 16 to 19 of both banks
+     - LUT RAM, read in stage R without a clock
    * - job descriptors, results
      - 4 entries
      - LUT RAM across the clock domains
@@ -145,7 +170,7 @@ Memories
      - 8 to 64 entries
      - LUT RAM
 
-Table reads that depend on the last decision come from LUT RAM, as do the per-TU rate tables. Only the last-position contexts are in block RAM, because they are read once per TU. The lane unit uses 7 EBR and 342 LUT RAM cells (16 x 4) in all.
+Table reads that depend on the last decision come from LUT RAM, as do the per-TU rate tables. Only the last-position contexts are in block RAM, because they are read once per TU. The significance rates have 20 contexts per bank, so three memories of 16 entries hold them instead of four. The wrapper holds 8 EBR and 188 LUT RAM cells (16 x 4), 128 of them for the rate tables and the rest for the job descriptors, results and reorder slots.
 
 Multipliers
 -----------
@@ -189,7 +214,7 @@ Testbench
 
 ``--resets`` adds lane and core resets in mid traffic. The testbench then checks one ``lane_lost`` pulse per lane reset and no ``job_ready`` during a reset, and sends the lost TUs again. ``--plant 1`` corrupts one expectation, and ``make -f flow/lane.mk lane-plant`` checks that this is reported as a failure.
 
-The testbench also reads the issue stage and reports busy clocks per position, bubbles per subblock at or below ``L0`` with the largest count in one subblock, the clocks at each TU change where the next TU was already loaded, and the lane clocks used against the bubble and TU change limits. More than three bubbles in a subblock or more than eight clocks at a TU change count as failures, and so does a clock in which a zero write of stage C0 meets a write of stage W on the store port.
+The testbench also reads the issue stage and reports busy clocks per position, bubbles per subblock at or below ``L0`` with the largest count in one subblock, the clocks at each TU change where the next TU was already loaded, and the lane clocks used against the bubble and TU change limits. More than three bubbles in a subblock or more than eight clocks at a TU change count as failures, and so does a clock in which a zero write of stage C0 meets a write of stage W on the store port, or in which ``lane_bubble`` differs from the idle slot of the previous clock (clocks within two of a lane reset are not compared).
 
 .. code-block:: sh
 

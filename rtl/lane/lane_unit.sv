@@ -28,7 +28,9 @@ module lane_unit
   input  logic [15:0]  tbl_data,
 
   output logic [1:0]   bank_busy,
-  output logic         lane_lost
+  output logic         lane_lost,
+
+  output logic         lane_bubble
 );
 
   // ==========================================================================
@@ -67,16 +69,21 @@ module lane_unit
   logic [3:0]  job_bank;
   logic [2:0]  job_l2cw [4];
 
-  logic          job_take;
-  lane_job_t     job_q;
+  logic        job_in, job_take, take_bank;
+  assign job_in = job_valid && job_ready;
 
-  // descriptor fields for the lane, read in the lane domain
-  localparam int JW = 1 + 3 * 4 + 2 + 6 + 16 + 24;
+  // Descriptor fields for the lane, read in the lane domain. They are
+  // written in the clock of job_valid, long before the toggle is sent.
+  localparam int JW = 1 + 3 * 4 + 1 + 6 + 16 + 24;
   logic [JW-1:0] job_mem [4];
   always_ff @(posedge core_clk) begin
-    if (job_take)
-      job_mem[wr_slot] <= {job_q.bank, job_q.log2w, job_q.log2h, job_q.log2cw, job_q.log2ch, job_q.comp, job_q.qp,
-                           job_q.qscale, job_q.lambda};
+    if (job_in) begin
+      job_mem[wr_slot]  <= {job.bank, job.log2w, job.log2h, job.log2cw, job.log2ch, job.comp != 2'd0, job.qp,
+                            job.qscale, job.lambda};
+      job_tag[wr_slot]  <= job.slot;
+      job_bank[wr_slot] <= job.bank;
+      job_l2cw[wr_slot] <= job.log2cw;
+    end
   end
 
   // Results are written in the lane domain before their toggle is sent and
@@ -97,20 +104,20 @@ module lane_unit
     end
   end
 
-  // The descriptor is registered on arrival, and job_ready drops for that
-  // clock, so that the slot state is updated from flops.
+  // job_ready drops in the clock after a job, so that the slot state is
+  // updated from flops.
   always_ff @(posedge core_clk) begin
-    job_take <= !core_dead && job_valid && job_ready;
-    job_q    <= job;
+    job_take  <= job_in;
+    take_bank <= job.bank;
   end
   assign job_ready = !core_dead && !job_take && !coef_busy[wr_slot[0]] && !slot_busy[wr_slot];
 
   // the sequence number stays with the core
   logic unused_seq;
-  assign unused_seq = ^job_q.seq;
+  assign unused_seq = ^job.seq;
 
-  // res_valid follows the pending flag by two clocks, in which the read mask
-  // of the slot is prepared.
+  // res_valid follows the pending flag by two clocks, in which the position
+  // of P in the slot is registered for the level port.
   logic          res_shown, res_shown2;
   logic [RW-1:0] head;
   assign head = res_mem[rd_slot];
@@ -152,9 +159,6 @@ module lane_unit
         rd_slot              <= rd_slot + 2'd1;
       end
       if (job_take) begin
-        job_tag[wr_slot]       <= job_q.slot;
-        job_bank[wr_slot]      <= job_q.bank;
-        job_l2cw[wr_slot]      <= job_q.log2cw;
         coef_busy[wr_slot[0]]  <= 1'b1;
         slot_busy[wr_slot]     <= 1'b1;
         job_live[wr_slot]      <= 1'b1;
@@ -168,37 +172,35 @@ module lane_unit
     bank_busy = '0;
     for (int s = 0; s < 4; s++)
       if (job_live[s]) bank_busy[job_bank[s]] = 1'b1;
-    if (job_take) bank_busy[job_q.bank] = 1'b1;
+    if (job_take) bank_busy[take_bank] = 1'b1;
   end
 
   // ==========================================================================
   // COEFFICIENT MEMORY
   // ==========================================================================
-  // Two memories of 512 x 32 hold slots 4a, 4a+1 and 4a+2, 4a+3 of both halves.
-  logic [31:0] coef_lo [512];
-  logic [31:0] coef_hi [512];
+  // Two block RAMs of 1024 x 16 hold coefficients 4a, 4a+1 and 4a+2, 4a+3 of
+  // both halves, written two at a time.
+  logic [15:0] coef_lo [1024];
+  logic [15:0] coef_hi [1024];
 
   always_ff @(posedge core_clk) begin
     if (cin_we && job_ready) begin
-      coef_lo[{wr_slot[0], cin_addr}] <= cin_data[31:0];
-      coef_hi[{wr_slot[0], cin_addr}] <= cin_data[63:32];
+      coef_lo[{wr_slot[0], cin_addr, 1'b0}] <= cin_data[15:0];
+      coef_lo[{wr_slot[0], cin_addr, 1'b1}] <= cin_data[31:16];
+      coef_hi[{wr_slot[0], cin_addr, 1'b0}] <= cin_data[47:32];
+      coef_hi[{wr_slot[0], cin_addr, 1'b1}] <= cin_data[63:48];
     end
   end
 
   logic [10:0] coef_raddr;
   logic [15:0] coef_rdata;
-  logic [31:0] coef_q_lo, coef_q_hi;
-  logic [1:0]  coef_sel;
+  logic [15:0] coef_q_lo, coef_q_hi;
+  logic        coef_sel;
   always_ff @(posedge lane_clk) begin
-    coef_q_lo <= coef_lo[{coef_raddr[10], coef_raddr[9:2]}];
-    coef_q_hi <= coef_hi[{coef_raddr[10], coef_raddr[9:2]}];
-    coef_sel  <= coef_raddr[1:0];
-    case (coef_sel)
-      2'd0:    coef_rdata <= coef_q_lo[15:0];
-      2'd1:    coef_rdata <= coef_q_lo[31:16];
-      2'd2:    coef_rdata <= coef_q_hi[15:0];
-      default: coef_rdata <= coef_q_hi[31:16];
-    endcase
+    coef_q_lo  <= coef_lo[{coef_raddr[10:2], coef_raddr[0]}];
+    coef_q_hi  <= coef_hi[{coef_raddr[10:2], coef_raddr[0]}];
+    coef_sel   <= coef_raddr[1];
+    coef_rdata <= coef_sel ? coef_q_hi : coef_q_lo;
   end
 
   // ==========================================================================
@@ -219,61 +221,76 @@ module lane_unit
     tw_ctx  <= tbl_addr[8:1];
   end
 
-  // one distributed memory per context group and bin, decoded a clock ahead
-  logic [3:0]  tw_group;               // 0 sig, 1 gt1, 2 par, 3 gt3, 4 subblock flag
-  logic [5:0]  tw_index;
+  // One distributed memory per table and bin, decoded a clock ahead. The
+  // gt1, parity and gt3 groups start at 20 modulo 32, so one subtraction
+  // gives the context within each, and the last-position group starts at 52
+  // modulo 64. Significance rates of contexts 0 to 15 have a memory per bank
+  // (a, b), and contexts 16 to 19 of both banks share a third (c).
+  localparam int SIG_A = 0, SIG_B = 1, SIG_C = 2, GT1 = 3, PAR = 4, GT3 = 5, SBC = 6;
+  logic [6:0]  tw_table;
+  logic        tw_last;              // last-position contexts 116 to 161
+  logic [5:0]  tw_quad;
+  logic        tw_odd_pair;
+  assign tw_quad     = tw_ctx[7:2];
+  assign tw_odd_pair = tw_ctx[1];
   always_comb begin
-    tw_group = 4'd15;
-    tw_index = '0;
-    if (tw_ctx < 8'd20) begin
-      tw_group = 4'd0;
-      tw_index = {tw_bank, 5'(tw_ctx)};
-    end else if (tw_ctx < 8'd52) begin
-      tw_group = 4'd1;
-      tw_index = {tw_bank, 5'(tw_ctx - 8'd20)};
-    end else if (tw_ctx < 8'd84) begin
-      tw_group = 4'd2;
-      tw_index = {tw_bank, 5'(tw_ctx - 8'd52)};
-    end else if (tw_ctx < 8'd116) begin
-      tw_group = 4'd3;
-      tw_index = {tw_bank, 5'(tw_ctx - 8'd84)};
-    end else if (tw_ctx >= 8'd162 && tw_ctx < 8'd166) begin
-      tw_group = 4'd4;
-      tw_index = {3'd0, tw_bank, 2'(tw_ctx - 8'd162)};
-    end
+    tw_table = '0;
+    tw_last  = 1'b0;
+    case (tw_quad)
+      6'd0, 6'd1, 6'd2, 6'd3:                                 tw_table[tw_bank ? SIG_B : SIG_A] = 1'b1;
+      6'd4:                                                   tw_table[SIG_C] = 1'b1;
+      6'd5, 6'd6, 6'd7, 6'd8, 6'd9, 6'd10, 6'd11, 6'd12:      tw_table[GT1] = 1'b1;
+      6'd13, 6'd14, 6'd15, 6'd16, 6'd17, 6'd18, 6'd19, 6'd20: tw_table[PAR] = 1'b1;
+      6'd21, 6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27, 6'd28: tw_table[GT3] = 1'b1;
+      6'd29, 6'd30, 6'd31, 6'd32, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37, 6'd38, 6'd39: tw_last = 1'b1;
+      6'd40:   if (tw_odd_pair) tw_table[SBC] = 1'b1; else tw_last = 1'b1;
+      6'd41:   if (!tw_odd_pair) tw_table[SBC] = 1'b1;
+      default: ;
+    endcase
   end
 
-  logic [9:0]  tw_we;                  // {group, bin}
+  logic [13:0] tw_we;                  // {table, bin}
   logic [5:0]  tw_addr;
+  logic [3:0]  tw_sig_addr, tw_sigc_addr;
+  logic [2:0]  tw_sbc_addr;
   logic [15:0] tw_wdata;
   logic        tw_lctx, tw_lbin;
   logic [6:0]  tw_laddr;
   always_ff @(posedge core_clk) begin
-    for (int i = 0; i < 10; i++) tw_we[i] <= tw_en && tw_group == 4'(i >> 1) && tw_bin == i[0];
-    tw_addr  <= tw_index;
-    tw_wdata <= tw_data;
-    tw_lctx  <= tw_en && tw_ctx >= 8'd116 && tw_ctx < 8'd162;
-    tw_lbin  <= tw_bin;
-    tw_laddr <= {tw_bank, 6'(tw_ctx - 8'd116)};
+    for (int i = 0; i < 14; i++) tw_we[i] <= tw_en && tw_table[i >> 1] && tw_bin == i[0];
+    tw_sig_addr  <= tw_ctx[3:0];
+    tw_sigc_addr <= {1'b0, tw_bank, tw_ctx[1:0]};
+    tw_addr      <= {tw_bank, 5'(tw_ctx[4:0] - 5'd20)};
+    tw_sbc_addr  <= {tw_bank, !tw_ctx[1], tw_ctx[0]};
+    tw_wdata     <= tw_data;
+    tw_lctx      <= tw_en && tw_last;
+    tw_lbin      <= tw_bin;
+    tw_laddr     <= {tw_bank, 6'(tw_ctx[5:0] - 6'd52)};
   end
 
-  logic [15:0] sig0_t [64], sig1_t [64];
+  logic [15:0] siga0_t [16], siga1_t [16];   // bank 0, contexts 0 to 15
+  logic [15:0] sigb0_t [16], sigb1_t [16];   // bank 1
+  logic [15:0] sigc0_t [16], sigc1_t [16];   // {bank, context - 16}
   logic [15:0] gt10_t [64], gt11_t [64];
   logic [15:0] par0_t [64], par1_t [64];
   logic [15:0] gt30_t [64], gt31_t [64];
   logic [15:0] sbc0_t [8],  sbc1_t [8];
   (* ram_style = "block" *) logic [31:0] lctx_t [128];
 
-  always_ff @(posedge core_clk) if (tw_we[0]) sig0_t[tw_addr] <= tw_wdata;
-  always_ff @(posedge core_clk) if (tw_we[1]) sig1_t[tw_addr] <= tw_wdata;
-  always_ff @(posedge core_clk) if (tw_we[2]) gt10_t[tw_addr] <= tw_wdata;
-  always_ff @(posedge core_clk) if (tw_we[3]) gt11_t[tw_addr] <= tw_wdata;
-  always_ff @(posedge core_clk) if (tw_we[4]) par0_t[tw_addr] <= tw_wdata;
-  always_ff @(posedge core_clk) if (tw_we[5]) par1_t[tw_addr] <= tw_wdata;
-  always_ff @(posedge core_clk) if (tw_we[6]) gt30_t[tw_addr] <= tw_wdata;
-  always_ff @(posedge core_clk) if (tw_we[7]) gt31_t[tw_addr] <= tw_wdata;
-  always_ff @(posedge core_clk) if (tw_we[8]) sbc0_t[tw_addr[2:0]] <= tw_wdata;
-  always_ff @(posedge core_clk) if (tw_we[9]) sbc1_t[tw_addr[2:0]] <= tw_wdata;
+  always_ff @(posedge core_clk) if (tw_we[2 * SIG_A])     siga0_t[tw_sig_addr] <= tw_wdata;
+  always_ff @(posedge core_clk) if (tw_we[2 * SIG_A + 1]) siga1_t[tw_sig_addr] <= tw_wdata;
+  always_ff @(posedge core_clk) if (tw_we[2 * SIG_B])     sigb0_t[tw_sig_addr] <= tw_wdata;
+  always_ff @(posedge core_clk) if (tw_we[2 * SIG_B + 1]) sigb1_t[tw_sig_addr] <= tw_wdata;
+  always_ff @(posedge core_clk) if (tw_we[2 * SIG_C])     sigc0_t[tw_sigc_addr] <= tw_wdata;
+  always_ff @(posedge core_clk) if (tw_we[2 * SIG_C + 1]) sigc1_t[tw_sigc_addr] <= tw_wdata;
+  always_ff @(posedge core_clk) if (tw_we[2 * GT1])       gt10_t[tw_addr] <= tw_wdata;
+  always_ff @(posedge core_clk) if (tw_we[2 * GT1 + 1])   gt11_t[tw_addr] <= tw_wdata;
+  always_ff @(posedge core_clk) if (tw_we[2 * PAR])       par0_t[tw_addr] <= tw_wdata;
+  always_ff @(posedge core_clk) if (tw_we[2 * PAR + 1])   par1_t[tw_addr] <= tw_wdata;
+  always_ff @(posedge core_clk) if (tw_we[2 * GT3])       gt30_t[tw_addr] <= tw_wdata;
+  always_ff @(posedge core_clk) if (tw_we[2 * GT3 + 1])   gt31_t[tw_addr] <= tw_wdata;
+  always_ff @(posedge core_clk) if (tw_we[2 * SBC])       sbc0_t[tw_sbc_addr] <= tw_wdata;
+  always_ff @(posedge core_clk) if (tw_we[2 * SBC + 1])   sbc1_t[tw_sbc_addr] <= tw_wdata;
 
   always_ff @(posedge core_clk) begin
     if (tw_lctx) begin
@@ -287,7 +304,11 @@ module lane_unit
   logic [6:0]  lctx_raddr;
   logic [31:0] sig_rdata, sbc_rdata, lctx_rdata;
   logic [95:0] lvl_rdata;
-  assign sig_rdata = {sig1_t[sig_raddr], sig0_t[sig_raddr]};
+  logic [3:0]  sig_ab_addr, sig_c_addr;
+  assign sig_ab_addr = sig_raddr[3:0];
+  assign sig_c_addr  = {1'b0, sig_raddr[5], sig_raddr[1:0]};
+  assign sig_rdata = sig_raddr[4] ? {sigc1_t[sig_c_addr], sigc0_t[sig_c_addr]} :
+                     sig_raddr[5] ? {sigb1_t[sig_ab_addr], sigb0_t[sig_ab_addr]} : {siga1_t[sig_ab_addr], siga0_t[sig_ab_addr]};
   assign lvl_rdata = {gt31_t[g3_raddr], gt30_t[g3_raddr], par1_t[gp_raddr], par0_t[gp_raddr],
                       gt11_t[gp_raddr], gt10_t[gp_raddr]};
   assign sbc_rdata = {sbc1_t[sbc_raddr], sbc0_t[sbc_raddr]};
@@ -312,62 +333,42 @@ module lane_unit
 
   // Levels above the final last position are cleared on the way out: those
   // of subblocks with flag 0, and those after P in the subblock of P. The
-  // word address a holds row y of subblock column x, a = y * (Cw / 4) + x.
-  // The mask is expanded to one bit per word address before res_valid rises,
-  // so that the read port only selects from it.
-  logic [63:0]  lout_raw;
-  logic [3:0]   keep;
-  logic [1:0]   cr_l2w;
-  logic [5:0]   cr_sbp;
-  logic [15:0]  cr_keep;
-  logic [63:0]  cr_csbf;
-  logic [255:0] word_full;             // word of a kept subblock other than that of P
-  logic [7:0]   word_p [4];            // row r of the subblock of P
-  logic [15:0]  p_keep;
+  // word address a holds row r of subblock (x, y), a = (4y + r) * Cw / 4 + x,
+  // so the subblock index y * Cw / 4 + x is a with the two row bits taken
+  // out. The lane copies the subblock flags of each result into a block RAM
+  // that is read one bit at a time at that index, in step with the levels.
+  logic        flag_m [256];           // {slot, subblock}
+  logic        flag_q;
+  logic [63:0] lout_raw;
+  logic [3:0]  keep;
+  logic [1:0]  cr_l2w;
+  logic [5:0]  cr_sbp;
+  logic [15:0] cr_keep;
+  logic [5:0]  out_sb;
+  logic [1:0]  out_row;
+
   always_ff @(posedge core_clk) begin
     cr_l2w  <= 2'(job_l2cw[rd_slot] - 3'd2);
     cr_sbp  <= 6'((6'(res.last_y[4:2]) << (job_l2cw[rd_slot] - 3'd2)) | 6'(res.last_x[4:2]));
     for (int i = 0; i < 16; i++)
       cr_keep[i] <= diag_k(2'(i), 2'(i >> 2)) <= diag_k(res.last_x[1:0], res.last_y[1:0]);
-    cr_csbf <= res.csbf;
   end
 
-  always_ff @(posedge core_clk) begin
-    logic [2:0] sby, sbx;
-    for (int a = 0; a < 256; a++) begin
-      logic [7:0] w;
-      logic [5:0] sb;
-      w = 8'(a);
-      case (cr_l2w)
-        2'd0:    sb = w[7:2];
-        2'd1:    sb = {w[7:3], w[0]};
-        2'd2:    sb = {w[7:4], w[1:0]};
-        default: sb = {w[7:5], w[2:0]};
-      endcase
-      word_full[a] <= cr_csbf[sb] && sb != cr_sbp;
-    end
-    sby = 3'(cr_sbp >> cr_l2w);
-    sbx = 3'(cr_sbp & ((6'd1 << cr_l2w) - 6'd1));
-    for (int r = 0; r < 4; r++)
-      word_p[r] <= 8'((((8'(sby) << 2) | 8'(r)) << cr_l2w) | 8'(sbx));
-    p_keep <= cr_csbf[cr_sbp] ? cr_keep : 16'd0;
-  end
+  assign out_sb  = {lout_addr[7:5], cr_l2w == 2'd3 ? lout_addr[2] : lout_addr[4], cr_l2w[1] ? lout_addr[1] : lout_addr[3],
+                    cr_l2w == 2'd0 ? lout_addr[2] : lout_addr[0]};
+  assign out_row = 2'(lout_addr >> cr_l2w);
 
   always_ff @(posedge core_clk) begin
     lout_raw <= {lvl_m3[{rd_slot, lout_addr}], lvl_m2[{rd_slot, lout_addr}],
                  lvl_m1[{rd_slot, lout_addr}], lvl_m0[{rd_slot, lout_addr}]};
-    for (int c = 0; c < 4; c++) begin
-      logic k;
-      k = word_full[lout_addr];
-      for (int r = 0; r < 4; r++)
-        if (lout_addr == word_p[r] && p_keep[4 * r + c]) k = 1'b1;
-      keep[c] <= k;
-    end
+    flag_q   <= flag_m[{rd_slot, out_sb}];
+    for (int c = 0; c < 4; c++)
+      keep[c] <= out_sb != cr_sbp || cr_keep[{out_row, 2'(c)}];
   end
 
   always_comb
     for (int c = 0; c < 4; c++)
-      lout_data[16 * c +: 16] = keep[c] ? lout_raw[16 * c +: 16] : 16'd0;
+      lout_data[16 * c +: 16] = (flag_q && keep[c]) ? lout_raw[16 * c +: 16] : 16'd0;
 
   // ==========================================================================
   // LANE SIDE
@@ -381,28 +382,25 @@ module lane_unit
     else job_tog_l <= job_tog_m;
   end
 
-  // The descriptor of the next job is copied into the lane domain a clock
-  // before it is offered. It has been stable since its toggle was sent.
+  // The descriptor of the next job is offered a clock after its toggle is
+  // seen. It has been stable since before the toggle was sent, and it is
+  // read from the job memory as it is offered, except the quantizer shift,
+  // which is registered in the clock before.
   logic        lj_valid, lj_ready, lj_seen;
   tu_param_t   lj_par;
+  logic [2:0]  lj_log2w, lj_log2h;
+  logic [5:0]  lj_qp;
+  logic [4:0]  lj_qbits;
+  always_comb begin
+    {lj_par.bank, lj_log2w, lj_log2h, lj_par.log2cw, lj_par.log2ch, lj_par.chroma, lj_qp, lj_par.qscale,
+     lj_par.lambda} = job_mem[next_job];
+    lj_par.log2w = lj_log2w;
+    lj_par.log2h = lj_log2h;
+    lj_par.qbits = lj_qbits;
+  end
   always_ff @(posedge lane_clk) begin
-    logic        bank;
-    logic [2:0]  log2w, log2h, log2cw, log2ch;
-    logic [1:0]  comp;
-    logic [5:0]  qp;
-    logic [15:0] qscale;
-    logic [23:0] lambda;
-    {bank, log2w, log2h, log2cw, log2ch, comp, qp, qscale, lambda} = job_mem[next_job];
-    lj_par.bank   <= bank;
-    lj_par.log2w  <= log2w;
-    lj_par.log2h  <= log2h;
-    lj_par.log2cw <= log2cw;
-    lj_par.log2ch <= log2ch;
-    lj_par.chroma <= comp != 2'd0;
-    lj_par.qbits  <= quant_bits(qp, log2w, log2h);
-    lj_par.qscale <= qscale;
-    lj_par.lambda <= lambda;
-    lj_seen       <= !lane_dead && job_pend[next_job] && !(lj_valid && lj_ready);
+    lj_qbits <= quant_bits(lj_qp, lj_log2w, lj_log2h);
+    lj_seen  <= !lane_dead && job_pend[next_job] && !(lj_valid && lj_ready);
   end
   assign lj_valid = lj_seen && job_pend[next_job];
 
@@ -439,12 +437,33 @@ module lane_unit
     if (lr_post) res_mem[lr_tu] <= {lr_empty, lr_ran_out, lr_last_x, lr_last_y, lr_bins, lr_bits, lr_dist, lr_csbf};
   end
 
+  // The flags go to their block RAM 32 at a time, and the result toggle
+  // flips with the second half. Results are posted about a TU apart, at
+  // least 16 positions, so the next post never meets the second half.
+  logic        flag_hi;
+  logic [1:0]  flag_tu;
+  logic [31:0] flag_upper;
+  always_ff @(posedge lane_clk) begin
+    flag_hi    <= lr_post && !lane_dead;
+    flag_tu    <= lr_tu;
+    flag_upper <= lr_csbf[63:32];
+  end
+
+  always_ff @(posedge lane_clk) begin
+    logic [2:0]  half;
+    logic [31:0] bits;
+    half = flag_hi ? {flag_tu, 1'b1} : {lr_tu, 1'b0};
+    bits = flag_hi ? flag_upper : lr_csbf[31:0];
+    if (lr_post || flag_hi)
+      for (int i = 0; i < 32; i++) flag_m[{half, 5'(i)}] <= bits[i];
+  end
+
   always_ff @(posedge lane_clk) begin
     if (lane_dead) begin
       res_tog  <= '0;
       coef_tog <= '0;
     end else begin
-      if (lr_post) res_tog[lr_tu] <= !res_tog[lr_tu];
+      if (flag_hi) res_tog[flag_tu] <= !res_tog[flag_tu];
       if (lc_done) coef_tog[lc_half] <= !coef_tog[lc_half];
     end
   end
@@ -457,7 +476,7 @@ module lane_unit
     .lvl_we, .lvl_waddr, .lvl_wdata,
     .res_post(lr_post), .res_tu(lr_tu), .res_empty(lr_empty), .res_ran_out(lr_ran_out), .res_last_x(lr_last_x),
     .res_last_y(lr_last_y), .res_bins(lr_bins), .res_bits(lr_bits), .res_distortion(lr_dist),
-    .res_csbf(lr_csbf)
+    .res_csbf(lr_csbf), .bubble(lane_bubble)
   );
 
 endmodule

@@ -43,7 +43,10 @@ module rdoq_lane
   output logic [10:0] res_bins,
   output logic [29:0] res_bits,
   output logic [47:0] res_distortion,
-  output logic [63:0] res_csbf
+  output logic [63:0] res_csbf,
+
+  // SCHEDULE
+  output logic        bubble         // an idle issue slot inside a TU, one clock late
 );
 
   // JOB SLOTS
@@ -94,6 +97,20 @@ module rdoq_lane
     .slot_decided(sl_decided), .slot_is_l0(sl_is_l0), .slot_n(sl_n), .slot_sbx(sl_sbx),
     .slot_sby(sl_sby), .slot_s8(sl_s8), .slot_sign(sl_sign), .slot_sb_bubble(sl_sb_bubble)
   );
+
+  // An idle slot between the first and the last position of a TU is a
+  // bubble. The gap between two TUs is not.
+  logic in_tu;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_tu  <= 1'b0;
+      bubble <= 1'b0;
+    end else begin
+      if (sl_valid && sl_first) in_tu <= 1'b1;
+      if (sl_valid && sl_last) in_tu <= 1'b0;
+      bubble <= in_tu && !sl_valid;
+    end
+  end
 
   // FRONT END
   logic        nx_sb_bubble;

@@ -191,11 +191,11 @@ module sangay_top
       .tbl_addr    (tbl_addr),
       .tbl_data    (tbl_data),
       .bank_busy   (bank_busy[l]),
-      .lane_lost   (lane_lost[l])
+      .lane_lost   (lane_lost[l]),
+      .lane_bubble (lane_bubble[l])
     );
   end
 
-  assign lane_bubble = '0;
 
   // CORE
   logic        rx_fault_core, link_fault_core;
@@ -360,8 +360,8 @@ module sangay_top
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane_bubble
-    cdc_pulse u_bubble (.src_clk(lane_clk), .src_rst(lane_rst), .src_pulse(lane_bubble[l]),
-                        .dst_clk(ctl_clk), .dst_rst(ctl_rst), .dst_pulse(lane_bubble_ctl[l]));
+    cdc_events u_bubble (.src_clk(lane_clk), .src_event(lane_bubble[l]),
+                         .dst_clk(ctl_clk), .dst_rst(ctl_rst), .dst_pulse(lane_bubble_ctl[l]));
   end
 
   cdc_sync #(.WIDTH(LANES + 2)) u_levels_ctl (.clk(ctl_clk), .rst(ctl_rst),

@@ -235,6 +235,10 @@ int main(int argc, char** argv)
   bool cur_sb_decided = false;
   std::deque<bool> back_to_back;      // per TU started by the source: did it follow the previous TU at once
   int64_t src_last_emit = -10;
+  // lane_bubble shows the idle slot of the previous lane clock; clocks next
+  // to a lane reset are not compared
+  uint64_t bubble_pulses = 0, bubble_misses = 0, since_dead = 0;
+  bool was_bubble = false;
 
   // RESET
   d.core_rst = 1;
@@ -563,6 +567,10 @@ int main(int argc, char** argv)
           !r->lane_unit__DOT__u_lane__DOT__u_loop__DOT__f_decided)
         store_clashes++;
       bool v = r->lane_unit__DOT__u_lane__DOT__u_source__DOT__slot_valid;
+      since_dead = r->lane_unit__DOT__lane_dead ? 0 : since_dead + 1;
+      bubble_pulses += d.lane_bubble;
+      if (since_dead >= 2 && bool(d.lane_bubble) != was_bubble) bubble_misses++;
+      was_bubble = !v && tu_first_cycle >= 0;
       if (v) {
         bool first = r->lane_unit__DOT__u_lane__DOT__u_source__DOT__slot_first;
         bool last = r->lane_unit__DOT__u_lane__DOT__u_source__DOT__slot_last;
@@ -637,6 +645,8 @@ int main(int argc, char** argv)
   std::printf("lane: bubbles %llu, %.3f per subblock at or below L0 (%llu subblocks), at most %u in one subblock\n",
               (unsigned long long)bubble_clocks, sb_count ? double(bubble_clocks) / double(sb_count) : 0.0,
               (unsigned long long)sb_count, max_sb_bubbles);
+  std::printf("lane: lane_bubble high in %llu clocks, %llu clocks differ from the issue stage\n",
+              (unsigned long long)bubble_pulses, (unsigned long long)bubble_misses);
   std::printf("lane: %llu TU changes with the next TU ready, %.2f clocks on average, at most %llu\n",
               (unsigned long long)changes, changes ? double(change_clocks) / double(changes) : 0.0,
               (unsigned long long)max_change);
@@ -658,6 +668,10 @@ int main(int argc, char** argv)
   }
   if (ready_in_reset) {
     std::printf("FAIL job_ready asserted in %u core cycles of a reset\n", ready_in_reset);
+    failed++;
+  }
+  if (bubble_misses) {
+    std::printf("FAIL lane_bubble differs from the issue stage in %llu clocks\n", (unsigned long long)bubble_misses);
     failed++;
   }
   if (max_sb_bubbles > 3) {
