@@ -11,7 +11,7 @@ DEVICE := --85k --package CABGA381 --speed 8
 LPF := constraints/sangay.lpf
 SEED ?= 1
 
-.PHONY: all test lint synth pack-only pnr bitstream release model clean
+.PHONY: all test lint synth pack-only pnr bitstream device model clean
 
 all: test
 
@@ -40,6 +40,13 @@ pnr: $(BUILD)/synth/$(TOP).json $(LPF)
 
 bitstream: pnr
 	ecppack --compress $(BUILD)/pnr/seed$(SEED)/$(TOP).config $(BUILD)/pnr/seed$(SEED)/$(TOP).bit
+
+# The whole image on four seeds side by side, with a placement picture and
+# the bitstream of the best seed
+SEEDS ?= 1 2 3 4
+
+device: $(BUILD)/synth/$(TOP).json $(LPF)
+	scripts/run_device.sh $(BUILD) $< $(LPF) "$(SEEDS)"
 
 clean:
 	rm -rf $(BUILD)/*

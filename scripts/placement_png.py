@@ -7,10 +7,12 @@ import sys
 import zlib
 
 COLOURS = [
-    ("u_lane0", (230, 25, 75)), ("u_lane1", (60, 180, 75)), ("u_lane2", (255, 225, 25)),
-    ("u_lane3", (0, 130, 200)), ("u_lane4", (245, 130, 48)), ("u_lane5", (145, 30, 180)),
-    ("u_core", (70, 240, 240)), ("u_store", (0, 128, 128)), ("u_rx", (240, 50, 230)),
-    ("u_tx", (210, 245, 60)), ("u_ctl", (128, 128, 128)), ("u_clocking", (0, 0, 0)),
+    ("lane 0", r"g_lane\[0\]\.", (230, 25, 75)), ("lane 1", r"g_lane\[1\]\.", (60, 180, 75)),
+    ("lane 2", r"g_lane\[2\]\.", (255, 225, 25)), ("lane 3", r"g_lane\[3\]\.", (0, 130, 200)),
+    ("lane 4", r"g_lane\[4\]\.", (245, 130, 48)), ("lane 5", r"g_lane\[5\]\.", (145, 30, 180)),
+    ("core", r"u_core\.", (70, 240, 240)), ("TU store", r"u_store\.", (0, 128, 128)),
+    ("receiver", r"u_rx(_phy)?\.", (240, 50, 230)), ("transmitter", r"u_tx(_phy)?\.", (210, 245, 60)),
+    ("control", r"u_ctl\.", (128, 128, 128)), ("clocking", r"u_clocking\.", (0, 0, 0)),
 ]
 OTHER = (170, 110, 40)
 BEL = re.compile(r"X(\d+)/Y(\d+)/(\w+)")
@@ -46,20 +48,20 @@ def main():
     pixels = [[(255, 255, 255)] * (width * scale) for _ in range(height * scale)]
     counts = {}
     for x, y, name, kind in cells:
-        colour = OTHER
-        for prefix, rgb in COLOURS:
-            if name.startswith(prefix + ".") or ("." + prefix + ".") in name or name.startswith(prefix + "/"):
-                colour = rgb
-                counts[prefix] = counts.get(prefix, 0) + 1
+        colour, label = OTHER, "other"
+        for unit, pattern, rgb in COLOURS:
+            if re.match(pattern, name):
+                colour, label = rgb, unit
                 break
+        counts[label] = counts.get(label, 0) + 1
         size = scale if kind in ("DP16KD", "MULT18X18D", "ALU54B") else scale - 1
         for dy in range(size):
             for dx in range(size):
                 pixels[y * scale + dy][x * scale + dx] = colour
     write_png(png, width * scale, height * scale, pixels)
-    for prefix, rgb in COLOURS:
-        if prefix in counts:
-            print(f"{prefix:12s} rgb{rgb} {counts[prefix]} cells")
+    for unit, _, rgb in COLOURS + [("other", "", OTHER)]:
+        if unit in counts:
+            print(f"{unit:12s} rgb{rgb} {counts[unit]} cells")
 
 
 if __name__ == "__main__":
