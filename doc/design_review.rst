@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was worked through on concrete cases before any RTL was written: rates, buffer depths, clock crossings, resets and link faults, each step by step, and the link protocol and core pipeline were then model-checked in Murphi. Every row below gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Murphi runs are named as in the Murphi run record, and a test that has not landed yet is marked not yet built.
+The plan was worked through on concrete cases before any RTL was written: rates, buffer depths, clock crossings, resets and link faults, each step by step, and the link protocol and core pipeline were then model-checked in Murphi. Every row below gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Murphi runs are named as in the Murphi run record, top-level testbench cases by run and case as in the verification document, and unit tests as in the core, lane and link documents. Where no test covers a case, the row says so and names what is missing. The run ``full`` is not part of CI, and its figures are from one run of ``make tb-full`` with 20,000 TUs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 40 8 30 18
+   :widths: 4 32 7 27 30
 
    * - #
      - Failing case
@@ -16,17 +16,17 @@ The plan was worked through on concrete cases before any RTL was written: rates,
      - With only two result halves per lane, a 32x32 result held back every later result for about 18 us, each other lane stopped after two TUs, and the mix ran at about 150 M coefficients/s.
      - high
      - A finished level half is copied at once into a reorder memory allocated in input order at admission and sized to the credit window, so a lane never waits for an older result.
-     - pipeline Murphi run; full-length mix run with lane idle time, not yet built
+     - pipeline Murphi run. Core unit testbench, test ``capacity``, fills the reorder memory while the transmitter is stopped. Top-level testbench, run ``full``, case ``full_mix``, reports the lanes busy 92.5% of the time and fails its rate target (row 2).
    * - 2
      - With W = 8,192 units a 32x32 held its credits for about 25 us, so a burst of 32x32 TUs reached only 328 M/s and the mix 346 M/s.
      - high
      - W = 12,288 units, and the latency bound limits lane waiting by the link rate instead of by W.
-     - all-32x32 burst and mix runs at full link rate, not yet built
+     - Top-level testbench, run ``full``, cases ``full_burst32`` (2,000 TUs, 382.4 M/s, no target) and ``full_mix``. ``full_mix`` fails at 340.0 M/s against 373.2 M/s, with the host out of credits 370 times, and its worst latency of 40.4 us is also above the 40 us bound. In CI, run ``ci_main``, case ``burst``, sends 40 TUs with a coded 32x32 region back to back and runs the host out of credits.
    * - 3
      - A back end that recounted bits from the final levels needed its own context path and neighbor map, about 14 to 17 EBRs per lane.
      - medium
      - Bits is the rate that the scan costed, distortion is exact, and only bins are recounted, from the levels alone.
-     - tests/model "random TUs keep bins within the budget and equal to the recount"; testbench bin recount on every result, not yet built
+     - tests/model "random TUs keep bins within the budget and equal to the recount". The top-level testbench recounts the bins of every OK result in every run from its levels, last position and flags, and checks them against the bins field and the budget. The lane unit testbench recounts them for every TU with ``bin_recount``.
    * - 4
      - Counting the bin budget from the initial last position let the last position move below a 1 in a 4x4 luma TU, after which a coefficient costed as bypass was coded with context bins.
      - medium
@@ -41,27 +41,27 @@ The plan was worked through on concrete cases before any RTL was written: rates,
      - A 30 us clock loss swallowed a full window. The host had no credits left and sent nothing, so no gap was ever seen and the link stopped.
      - high
      - Credits are freed by the retired number from the host's own record, IDLE carries the host's next number, and STATUS reports the fault point.
-     - tests/model "host at zero credits recovers from outages without deadlock"; messages-outage Murphi run; testbench outage at zero credits, not yet built
+     - tests/model "host at zero credits recovers from outages without deadlock". messages-outage Murphi run. Top-level testbench, run ``ci_faults``, case ``clock_loss``, stops the clock for 5 us in a 32x32 payload and then loses 14 32x32 frames, more than the window, so the host sits at zero credits until its IDLE frames let the gap rule free them. The fault point in STATUS is checked only by the core unit testbench, test ``seq_wrap``.
    * - 7
      - The gap, abort and credit rules read an unprotected header. One flipped sequence bit caused false aborts and then a duplicate or a link fault, and a flipped size bit returned the wrong credits.
      - high
      - A header CRC of its own. A frame whose header fails is dropped whole, and the gap rule returns its record.
-     - tests/model "header field flips drop the TU and the gap rule aborts it"; testbench header bit flips, not yet built
+     - tests/model "header field flips drop the TU and the gap rule aborts it". Top-level testbench, run ``ci_faults``, case ``errors`` (fails, see below), flips one bit in each TU header field, sequence bits 0 and 15 and a length bit among them, with a good TU after each. Case ``bad_headers`` flips one bit in each of four IDLE headers. Link unit testbench, errors checks.
    * - 8
      - With a one-bit table set a lost TABLE went unseen, and the next slice's TUs ran on the table of the slice before with status OK.
      - high
      - 8-bit tags on TABLE and TU frames, tagged banks, and ABORT_TABLE for a TU whose tag no valid bank holds.
-     - tests/model "lost TABLE frame: gap abort for the TABLE and ABORT_TABLE for its TUs"; messages-tables Murphi run
+     - tests/model "lost TABLE frame: gap abort for the TABLE and ABORT_TABLE for its TUs". messages-tables Murphi run. Top-level testbench, run ``ci_faults``, case ``errors`` (fails, see below), with a lost TABLE of tag 5, whose TUs must return ABORT_TABLE, and a tag never loaded. Core unit testbench, test ``tables``.
    * - 9
      - A lane reset raised a false ready edge, so stale levels were packed as OK and the packer then waited forever. A receive reset replayed FIFO entries, and the clock activity toggle sat inside the reset that it had to end.
      - high
      - Every crossing clears both ends through a reset handshake, the committed pointer sits outside the receive reset, the core returns the TUs of a reset lane as ABORT_LANE, and the activity divider is free running.
-     - pipeline Murphi run (lane reset); each domain reset alone in mid-traffic and a transfer in the first cycle after it, not yet built
+     - pipeline Murphi run (lane reset). Top-level testbench, run ``ci_resets``, cases ``reset_rx``, ``reset_core``, ``reset_lane`` and ``reset_tx``, each domain reset alone in mid-traffic with 30 TUs sent as it ends. Lane unit testbench, reset run, which checks that ``job_ready`` stays low during a reset and that each lane reset gives one ``lane_lost``. Link unit testbench, store checks, in which a receive reset returns each committed frame once and the activity divider runs through it. Core unit testbench, test ``core_reset``, with frames waiting from the first clock after the reset.
    * - 10
      - Taking the bin budget from the sent region gave a 32x16 SBT luma TU 896 bins where the standard allows 448.
      - medium
      - The header carries the coded width and height, and the budget and the last position range follow from them.
-     - tests/model "SBT zero-out budget: 32x16 luma coded 16x16 allows 448 bins"
+     - tests/model "SBT zero-out budget: 32x16 luma coded 16x16 allows 448 bins". Top-level testbench, run ``ci_main``, case ``sizes``, sends an SBT TU of every shape with a side of 32 and compares each result with the model.
    * - 11
      - The credit window of row 2, reached on its own: 328 M/s for 32x32 bursts and 349 M/s for the mix at W = 8,192.
      - high
@@ -71,7 +71,7 @@ The plan was worked through on concrete cases before any RTL was written: rates,
      - A chain of short slices made a 32x32 wait for two table loads, at least 51 us, against the 40 us bound.
      - high
      - TABLE is sent only into a bank that no TU in flight names, so no admitted TU waits for a load.
-     - messages-tables Murphi run; short-slice chain with latency measured, not yet built
+     - messages-tables Murphi run. Top-level testbench, run ``ci_main``, case ``slices``, with six slices of 12 mix TUs over both banks, the host following the bank rule and latency checked against 40 us. The case does not build the worst chain, in which a 32x32 follows two table loads.
    * - 13
      - Reading every reachable context at once takes 528 bits, about 15 EBRs per lane at 36 bits per port.
      - medium
@@ -81,12 +81,12 @@ The plan was worked through on concrete cases before any RTL was written: rates,
      - A back end that ran at two positions a clock idled a lane for about 18% of its time on a 32x32, which the 69% budget did not count.
      - medium
      - The back end is a copy with a bin recount at four levels a core clock, and the level half is freed as soon as it is copied.
-     - lane idle time in the mix run, not yet built
+     - Top-level testbench, run ``full``, case ``full_mix``, reports the lanes busy 92.5% of the time from the board's counters. That share does not separate waiting for a copy from waiting for the host's credits.
    * - 15
      - A 32x32 RESULT frame lasts 2.3 us, so STATUS could not go out every microsecond, and padding makes a 4x4 result 9 words, so all-4x4 traffic reaches about 265 M/s rather than the 290 M/s first stated.
      - low
      - STATUS goes out in fixed slots every 0.853 us, and the expected all-4x4 figure is 262 M coefficients/s.
-     - tests/model "STATUS words and training pattern"; all-4x4 run and STATUS interval in the testbench, not yet built
+     - tests/model "STATUS words and training pattern". The top-level testbench checks in every run that STATUS pairs are at most 1 us apart, and the worst interval was 853 ns in each run. Run ``full``, case ``full_4x4``, measured 263.0 M/s for 20,000 4x4 TUs, which is reported but not checked, because the case has no rate target.
    * - 16
      - A zero chosen at the initial last position made the scan's bin budget differ from the one the residual coder uses.
      - high
@@ -96,69 +96,71 @@ The plan was worked through on concrete cases before any RTL was written: rates,
      - A bank reported free could be overwritten while a TU still used it.
      - high
      - The host reuses a bank only after retired reaches its last TU naming the bank's tag, and the loader holds a TABLE while a dispatched TU names the bank.
-     - messages-tables and pipeline Murphi runs; testbench case, not yet built
+     - messages-tables and pipeline Murphi runs. Core unit testbench, test ``table_wait``, in which a TABLE into a bank that long scans still name is held until they end and counted once. The top-level host reuses a bank only after the last TU naming its old tag has retired (run ``ci_main``, case ``slices``), so no top-level case reaches the loader wait.
    * - 18
      - Using the MTS zero-out region as the coded size gave a quarter of the standard's bin budget.
      - high
      - The coded size is the standard's log2ZoTbWidth and log2ZoTbHeight, and an explicit-MTS TU is sent with its full 32x32 region.
-     - tests/model "explicit-MTS 32x32 is coded 32x32 and allows 1792 bins"
+     - tests/model "explicit-MTS 32x32 is coded 32x32 and allows 1792 bins". Top-level testbench, run ``ci_main``, case ``sizes``, sends an explicit-MTS 32x32 TU with its full region and compares the result with the model.
    * - 19
      - The host could not tell a STATUS word interleaved with RESULT data from three levels.
      - high
      - STATUS takes fixed slots, 2 of every 128 words, and has its own CRC.
-     - tests/model "STATUS words and training pattern"; testbench, not yet built
+     - tests/model "STATUS words and training pattern". Link unit testbench, transmitter checks, which find STATUS in slots 0 and 1 with a good CRC and RESULT words in order across them. In every top-level run the board receiver model takes STATUS only from the first two words of each 128 and reports any other word that is neither fill nor part of a RESULT frame.
    * - 20
      - The return link had no training, so after a transmit reset the host could not align its receiver.
      - high
      - The board trains its transmit link after a transmit reset and on request, and holds results until the host reports alignment.
-     - messages-outage Murphi run; testbench transmit reset, not yet built
+     - messages-outage Murphi run. Top-level testbench, run ``ci_resets``, case ``reset_tx``, and run ``ci_main``, case ``train_request``. In both the board trains its return link, and the held results arrive once the host has aligned and sent LINKCTL. Link unit testbench, transmitter checks.
    * - 21
      - After retraining, host and board could disagree on the next sequence number.
      - high
      - Sequence numbers are never reused after a fault, and the host resumes with its next unused number.
-     - messages-outage Murphi run, with a reusing host shown to fail; tests/model "host at zero credits recovers from outages without deadlock"
+     - messages-outage Murphi run, with a reusing host shown to fail. tests/model "host at zero credits recovers from outages without deadlock". The top-level host resumes with its next unused number after the faults of run ``ci_faults`` (cases ``clock_loss``, ``pair_shift`` and ``bad_headers``) and the receive and transmit resets of run ``ci_resets``.
    * - 22
      - The window filled, all frames in flight were lost in an outage, and the host, at zero credits, sent only zero words. No number past E arrived and the link stopped.
      - high
      - While a frame is in flight the host sends IDLE frames instead of zero words.
-     - messages-outage Murphi run; testbench outage at zero credits, not yet built
+     - messages-outage Murphi run. Top-level testbench, run ``ci_faults``, case ``clock_loss`` (row 6), in which the host sends an IDLE frame after every 256 idle words.
    * - 23
      - New rates for tag A went into bank 0 while bank 0 held tag A, and the TABLE lost its header. The next TU naming A ran on the old rates and returned OK.
      - high
      - A TABLE never carries a tag that a bank may still hold, counting the tag of each bank's last TABLE_OK and of every later TABLE into it not yet answered.
-     - messages-tables Murphi run; testbench lost TABLE with tag reuse, not yet built
+     - messages-tables Murphi run. No test yet at the board. The lost TABLE of the top-level case ``errors`` (run ``ci_faults``) carries tag 5, which no bank holds, and its TUs must return ABORT_TABLE. No case reuses a tag that a bank may still hold, and the host model does not check the tag rule.
    * - 24
      - After a TABLE into bank 1 was lost, the host kept naming its tag. Those TUs ran on bank 0, the host's bank rule let a TABLE into bank 0 through, and the loader waited, which breaks the latency bound.
      - medium
      - A TU never names the tag of a TABLE that came back TABLE_FAIL or ABORT_LINK until the tag is loaded again.
-     - messages-tables Murphi run; testbench loader wait count after a lost TABLE, not yet built
+     - messages-tables Murphi run. No test yet. The board's TABLEs held counter is read at the end of every top-level run but never checked, so nothing shows that the loader does not wait after the lost TABLE of case ``errors``. The core unit testbench checks that counter only for a deliberate hold, in test ``table_wait``.
    * - 25
      - The only LINKCTL with return-aligned lost its header, so the board trained its transmit link forever while the host waited for STATUS.
      - high
      - The host repeats LINKCTL with return-aligned until the training stops.
-     - messages-outage Murphi run; testbench LINKCTL header error, not yet built
+     - messages-outage Murphi run. No test yet loses a LINKCTL header. The top-level host repeats LINKCTL with return-aligned every 512 words while the return link trains (cases ``reset_tx`` and ``train_request``), but every copy arrives intact.
    * - 26
      - The receiver lost alignment and the transmit domain reset before any STATUS reported it. No STATUS goes out during training, so the host never sent training and its LINKCTL frames were never received.
      - high
      - While the return link trains, the host sends at least 2,048 training words before each LINKCTL with return-aligned.
-     - messages-outage Murphi run; testbench receive fault and transmit reset together, not yet built
+     - messages-outage Murphi run. No test yet. The top-level testbench causes one fault at a time, and only while the return link is in data mode, so no case has a receive fault during return training.
    * - 27
      - A LINKCTL sent for one return training arrived after a second transmit reset and ended the new training at once, so STATUS and results went out while the host was still aligning.
      - high
      - Only a LINKCTL arriving after the 2,048th training word ends the training, and the host sends it only when aligned to the current training.
-     - messages-outage Murphi run; testbench transmit reset with a LINKCTL on the wire, not yet built
+     - messages-outage Murphi run. Link unit testbench, transmitter checks. A LINKCTL with return-aligned that arrives within the first 2,048 training words after a transmit reset is ignored, and one after them ends the training. No top-level case has a LINKCTL on the wire at a transmit reset.
    * - 28
      - A TU dispatched into a lane's second coefficient half had not started when a TABLE into its bank reached the loader. The loader saw no lane scanning the bank, rewrote it, and the TU then ran on the new rates.
      - medium
      - The loader waits for every TU dispatched with the bank until its scan ends, including one waiting in a coefficient half.
-     - pipeline Murphi run; testbench TABLE behind a queued TU, not yet built
+     - pipeline Murphi run. Core unit testbench, every test. The behavioural lanes report a bank busy from the moment a TU's job is taken into a coefficient half and report any table write to that bank as an error, and test ``table_wait`` holds a TABLE behind scans on its bank. No test yet checks that the RTL lane reports its bank busy for a TU still waiting in a coefficient half.
    * - 29
      - The host keeps sending training for at least a STATUS period after the board aligns, so a receiver that counted 64 training words after alignment as a fault would drop alignment again and again.
      - high
      - Training words count as a fault only after the first good header since alignment. The untimed message model cannot show the loop and models this rule.
-     - testbench retraining with a slow host, not yet built
+     - Link unit testbench, alignment and losses checks. Training of 300 words between alignment and the first header costs no alignment, and after the first header 63 training words are tolerated and 64 drop it. In the top-level runs the host trains until the STATUS that reports alignment after each retraining (run ``ci_faults``, cases ``clock_loss``, ``pair_shift`` and ``bad_headers``), but it reacts at once, so no case has a slow host.
    * - 30
      - A RESULT corrupted on the return link without a transmit reset is lost, because retired already counts it as sent, and no rule says what the host does.
      - medium
      - None yet. The specification must choose, for example that the host treats a missing number as ABORT_LINK and resends the TU with a new number.
-     - not modelled; not yet built
+     - Not modelled. No test yet, because the specification does not yet say what the host does.
+
+The ``errors`` case of run ``ci_faults`` fails and is listed as a known miss. At the first host clock stop after its LINKCTL training request, the board restarts its return-link training unasked, and the board receiver model reports training words in idle slots. Every record of the case still matched the model, so rows 7, 8, 23 and 24 are covered in everything but the case's own verdict.
