@@ -140,15 +140,17 @@ def run(args):
         lines = open(target).read().split("\n") if os.path.exists(target) else []
         number = int(row["line"])
         if number > len(lines) or sha1(lines[number - 1]) != row["original_sha1"]:
-            # A line that only moved is found again by its hash; one that is
-            # gone, or now appears more than once, leaves the table.
+            # A line that only moved is found again by its hash, taking the
+            # nearest copy when the text occurs more than once. A line that
+            # is gone leaves the table.
             places = [n for n, text in enumerate(lines, start=1) if sha1(text) == row["original_sha1"]]
-            if len(places) != 1:
+            if not places:
                 print(f"STALE  row {row['id']}: {row['file']}:{number} no longer holds the drawn line")
                 stale += 1
                 continue
-            print(f"MOVED  row {row['id']}: {row['file']}:{number} is now line {places[0]}")
-            number = places[0]
+            moved = min(places, key=lambda n: abs(n - number))
+            print(f"MOVED  row {row['id']}: {row['file']}:{number} is now line {moved}")
+            number = moved
         lines[number - 1] = row["faulty"]
         open(target, "w").write("\n".join(lines))
         log = os.path.join(work, "check.log")

@@ -35,8 +35,10 @@ module lane_loop
   input  logic [12:0] f_ceilhi_a,
   input  logic [12:0] f_ceilhi_b,
   input  logic [12:0] f_ceilhi_c,
-  input  logic [23:0] f_qz_q,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [23:0] f_qz_q,        // not read, equal to -f_cneg_c less 1 if f_rz_q != 0
   input  logic [23:0] f_qz_q1,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [23:0] f_rz_q,
   input  logic [23:0] f_rz_q1,
   input  logic [23:0] f_lr_q,
@@ -86,34 +88,85 @@ module lane_loop
 );
 
   // STORES
-  // A level is kept as its template terms: min(L, 48), min(L, 4 + (L & 1))
-  // and that less 1 if L > 0. Each subblock leaves its rows 0-1, columns 0-1
-  // and position (0,0) in small distributed memories indexed by column, row
-  // and x - y. The next subblock to need them copies them into its window
-  // when its first position enters stage C0.
+  // The template terms of a level are min(L, 48), min(L, 4 + (L & 1)) and
+  // that less 1 if L > 0. The stores keep only min(L, 48) and L & 1, from
+  // which the other two follow. Each subblock leaves its rows 0-1, columns
+  // 0-1 and position (0,0) in small distributed memories indexed by column,
+  // row and x - y, and its own levels in a window read by position.
   typedef struct packed {
     logic [5:0] s;
     logic [2:0] a1;
     logic [2:0] t;
   } mem_t;
 
+  typedef struct packed {
+    logic [5:0] s;
+    logic       odd;
+  } lvl_t;
+
+  // L & 1 is the low bit of min(L, 4 + (L & 1))
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic lvl_t pack_level(input mem_t m);
+    return {m.s, m.a1[0]};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  function automatic mem_t unpack_level(input lvl_t v);
+    mem_t m;
+    m.s  = v.s;
+    m.a1 = ge_k(15'(v.s), 15'd5) ? {2'b10, v.odd} : v.s[2:0];
+    m.t  = (v.s == '0) ? 3'd0 : m.a1 - 3'd1;
+    return m;
+  endfunction
+
+  // Comparisons with constants are written out as logic, because synthesis
+  // would otherwise give each its own carry chain.
+  function automatic logic ge_k(input logic [14:0] v, input logic [14:0] k);
+    logic gt, eq;
+    gt = 1'b0;
+    eq = 1'b1;
+    for (int b = 14; b >= 0; b--) begin
+      if (k[b]) eq = eq && v[b];
+      else begin
+        gt = gt || (eq && v[b]);
+      end
+    end
+    return gt || eq;
+  endfunction
+
   function automatic mem_t term(input logic [14:0] l);
     mem_t m;
-    m.s  = (l > 15'd48) ? 6'd48 : l[5:0];
-    m.a1 = (l > 15'd4) ? 3'd4 + {2'b00, l[0]} : l[2:0];
+    m.s  = ge_k(l, 15'd49) ? 6'd48 : l[5:0];
+    m.a1 = ge_k(l, 15'd5) ? {2'b10, l[0]} : l[2:0];
     m.t  = (l == '0) ? 3'd0 : m.a1 - 3'd1;
     return m;
   endfunction
 
-  mem_t diage [16];                   // position (0,0) of the latest subblock on each x - y line
+  // term(l - 1) for l > 0
+  function automatic mem_t term_less1(input logic [14:0] l);
+    mem_t m;
+    m.s  = ge_k(l, 15'd50) ? 6'd48 : l[5:0] - 6'd1;
+    m.a1 = ge_k(l, 15'd6) ? {2'b10, !l[0]} : l[2:0] - 3'd1;
+    m.t  = (l == 15'd1) ? 3'd0 : m.a1 - 3'd1;
+    return m;
+  endfunction
+
+  // largest subblock index of a side of 4 << (log2 - 2) positions
+  function automatic logic [2:0] sb_last(input logic [2:0] log2);
+    case (log2)
+      3'd2:    return 3'd0;
+      3'd3:    return 3'd1;
+      3'd4:    return 3'd3;
+      default: return 3'd7;
+    endcase
+  endfunction
+
+  lvl_t diage [16];                   // position (0,0) of the latest subblock on each x - y line
   logic rowflag [8];
   logic colflag [8];
 
-  // window of the subblock in stage C0
-  mem_t [15:0] cur;
-  mem_t [7:0] rgt;                    // columns 0-1 of the subblock to the right, 4c + r
-  mem_t [7:0] blw;                    // rows 0-1 of the subblock below, 4r + c
-  mem_t dg;
+  // levels of the subblock in stage C0, one distributed RAM copy per member read
+  lvl_t cur [16];
 
   // ==========================================================================
   // STAGE C0: FAR TEMPLATE MEMBERS
@@ -139,29 +192,23 @@ module lane_loop
   logic c_middle;
   assign c_middle = f_decided && !f_is_l0 && sb_index != '0 && sb_index < l0_sb;
 
-  // neighbour terms entering the window at the first position of a subblock
+  // neighbour terms of the subblock in C0
   logic right_in, below_in;
-  mem_t [7:0] rowe_q;
-  mem_t [7:0] cole_q;
-  mem_t [7:0] rgt_in;
-  mem_t [7:0] blw_in;
-  mem_t dg_in;
+  lvl_t [7:0] rowe_q;
+  lvl_t [7:0] cole_q;
+  lvl_t dg_in;
   logic [3:0] dg_index;
   always_ff @(posedge clk) begin
-    right_in <= nx_sbx != 3'((4'd1 << (par[nx_tu].log2cw - 3'd2)) - 4'd1);
-    below_in <= nx_sby != 3'((4'd1 << (par[nx_tu].log2ch - 3'd2)) - 4'd1);
+    right_in <= nx_sbx != sb_last(par[nx_tu].log2cw);
+    below_in <= nx_sby != sb_last(par[nx_tu].log2ch);
     dg_index <= 4'(nx_sbx) - 4'(nx_sby) + 4'd7;
   end
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      rgt_in[i] = right_in ? cole_q[i] : '0;
-      blw_in[i] = below_in ? rowe_q[i] : '0;
-    end
-    dg_in = (right_in && below_in) ? diage[dg_index] : '0;
-  end
+  assign dg_in = (right_in && below_in) ? diage[dg_index] : '0;
 
-  // A subblock zeroed in the clock before is cleared from the window at the
-  // end of this clock, so its members read as zero already.
+  // A subblock zeroed in the clock before is cleared from the edge stores at
+  // the end of this clock, so its members read as zero already. The first
+  // position of a subblock takes them as stored and relies on its zero
+  // variant instead.
   logic z_clear;
   logic [2:0] z_x, z_y, win_x, win_y;
   logic zr, zb;                        // ... the subblock to the right, below
@@ -176,7 +223,7 @@ module lane_loop
   typedef struct packed {
     logic [1:0] src;                   // 0 current subblock, 1 right, 2 below, 3 diagonal
     logic [3:0] k;                     // position in the current subblock
-    logic [2:0] e;                     // entry of the right or lower window
+    logic [2:0] e;                     // edge entry of the subblock to the right or below
   } pick_t;
 
   function automatic pick_t pick_cur(input logic [1:0] x, input logic [1:0] y);
@@ -188,12 +235,13 @@ module lane_loop
   endfunction
 
   pick_t [4:0] pick;
-  logic        c0_first;                // k = 15
+  logic        c0_first;                // k = 15, where member (x+1, y+1) is diagonal
+  logic [1:0]  ex, ey, ex1, ey1;        // x, y, x + 1, y + 1 of the position
   always_ff @(posedge clk) begin
     logic [1:0] x, y;
     x = diag_x(nx_n[3:0]);
     y = diag_y(nx_n[3:0]);
-    c0_first <= nx_n[3:0] == 4'd15;
+    {ex, ey, ex1, ey1} <= {x, y, x + 2'd1, y + 2'd1};
     pick[0]  <= (x != 2'd3) ? pick_cur(x + 2'd1, y) : pick_edge(2'd1, {1'b0, y});
     pick[1]  <= (x < 2'd2)  ? pick_cur(x + 2'd2, y) : pick_edge(2'd1, {x[0], y});
     pick[2]  <= (y != 2'd3) ? pick_cur(x, y + 2'd1) : pick_edge(2'd2, {1'b0, x});
@@ -204,17 +252,31 @@ module lane_loop
     else                        pick[4] <= pick_edge(2'd3, 3'd0);
   end
 
-  mem_t [4:0] mem_w, mem_v;
+  assign c0_first = pick[4].src == 2'd3;
+
+  // Edge entries of the neighbours: columns 0 and 1 at row y and column 0
+  // at row y + 1 of the subblock to the right, and the rows of the subblock
+  // below alike. Each member selects among these.
+  mem_t [4:0] mem_w;
+  lvl_t [4:0] mem_v;
+  lvl_t [2:0] edge_r, edge_b;
   always_comb begin
+    logic gate_r, gate_b;
+    gate_r = !right_in || (zr && !c0_first);
+    gate_b = !below_in || (zb && !c0_first);
+    edge_r = gate_r ? '0 : {cole_q[{1'b0, ey1}], cole_q[{1'b1, ey}], cole_q[{1'b0, ey}]};
+    edge_b = gate_b ? '0 : {rowe_q[{1'b0, ex1}], rowe_q[{1'b1, ex}], rowe_q[{1'b0, ex}]};
     for (int i = 0; i < 5; i++) begin
+      lvl_t e_r, e_b;
+      e_r = (i == 4) ? edge_r[2] : edge_r[pick[i].e[2]];
+      e_b = (i == 4) ? edge_b[2] : edge_b[pick[i].e[2]];
       case (pick[i].src)
         2'd0:    mem_v[i] = cur[pick[i].k];
-        2'd1:    mem_v[i] = zr ? mem_t'(0) : rgt[pick[i].e];
-        2'd2:    mem_v[i] = zb ? mem_t'(0) : blw[pick[i].e];
-        default: mem_v[i] = dg;
+        2'd1:    mem_v[i] = e_r;
+        2'd2:    mem_v[i] = e_b;
+        default: mem_v[i] = dg_in;
       endcase
     end
-    if (c0_first) mem_v = {dg_in, blw_in[7], blw_in[3], rgt_in[7], rgt_in[3]};
   end
 
   // Stages R, D and W, declared here because C0 and C1 follow their positions.
@@ -243,7 +305,7 @@ module lane_loop
   logic [4:0] is_w;                    // member i is the position in stage W
   logic       d_is_m0, d_is_m2, r_is_m0, r_is_m2;
   always_comb
-    for (int i = 0; i < 5; i++) mem_w[i] = is_w[i] ? wb_val : mem_v[i];
+    for (int i = 0; i < 5; i++) mem_w[i] = is_w[i] ? wb_val : unpack_level(mem_v[i]);
 
   // the zero variant of the first position drops the members in the
   // previous subblock, which is decided in stage D during C1
@@ -276,49 +338,21 @@ module lane_loop
   sums_t c0_ab, c0_zab;
   sums_t c0_e [3];
   always_comb begin
-    sums_t a, b, zra, zbe;
+    sums_t a, b;
     a  = add_terms(add_terms('0, mem_w[0], !(d_is_m0 || r_is_m0)), mem_w[1], 1'b1);
     b  = add_terms(add_terms('0, mem_w[2], !(d_is_m2 || r_is_m2)), mem_w[3], 1'b1);
     c0_ab = add_sums(a, b);
     for (int j = 0; j < 3; j++)
       c0_e[j] = add_terms(add_terms('0, mem_w[4], 1'b1), d_cand[j], d_is_m0 || d_is_m2);
-    // first position of a subblock: no late members
-    zra = add_terms(add_terms('0, mem_w[0], !pred_right), mem_w[1], !pred_right);
-    zbe = add_terms(add_terms('0, mem_w[2], !pred_below), mem_w[3], !pred_below);
-    c0_zab = add_sums(zra, zbe);
+    // The first position has no late members, and only one of the two
+    // neighbours can be the previous subblock.
+    c0_zab = pred_right ? b : a;
   end
 
-  // Per Rice parameter, the whole bins that the remainders add to each
-  // constant, and the bypass decisions for each kByp and inferred
-  // significance, so that stage R only selects.
-  function automatic logic bypass_choose(input logic [1:0] mode, input logic signed [7:0] delta, input logic [12:0] hi);
-    if (mode == CMP_ALWAYS) return 1'b1;
-    if (mode == CMP_NEVER) return 1'b0;
-    return !delta[7] && (13'(delta) >= hi);
+  // Bypass bins differ by less than 64, so the ceilings are kept to 7 bits.
+  function automatic logic [6:0] ceil7(input logic [12:0] hi);
+    return (hi[12:6] != '0) ? 7'd64 : hi[6:0];
   endfunction
-
-  logic [13:0] hi_a [4], hi_b [4], hi_c [4];
-  logic [2:0]  byp_t [8];              // {kByp, inferred}: decisions a, b, c
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      logic [5:0] kr, kr1;
-      logic [6:0] whole;
-      kr  = f_kr[6*k +: 6];
-      kr1 = f_kr1[6*k +: 6];
-      whole   = 7'(f_q == 15'd1) + 7'(kr) - 7'(kr1);
-      hi_a[k] = f_cneg_a[25:12] + 14'(whole);
-      hi_b[k] = f_cneg_b[25:12] + ((f_q >= 15'd2) ? 14'd1 + 14'(kr1) : 14'd0);
-      hi_c[k] = f_cneg_c[25:12] + ((f_q != '0) ? 14'd1 + 14'(kr) : 14'd0);
-    end
-    for (int i = 0; i < 8; i++) begin
-      logic signed [7:0] kq, kq1, k0;
-      k0  = (i[0]) ? 8'sd0 : 8'sd2 + 8'(i >> 1);
-      kq  = 8'(f_kb[6*(i >> 1) +: 6]);
-      kq1 = (f_q == 15'd1) ? k0 : 8'(f_kb1[6*(i >> 1) +: 6]);
-      byp_t[i] = {bypass_choose(f_mode_c, kq - k0, f_ceilhi_c), bypass_choose(f_mode_b, kq1 - k0, f_ceilhi_b),
-                  bypass_choose(f_mode_a, kq - kq1, f_ceilhi_a)};
-    end
-  end
 
   // ==========================================================================
   // STAGE C1: CONTEXTS
@@ -328,20 +362,19 @@ module lane_loop
   logic [9:0]  c1_n;
   logic [2:0]  c1_sbx, c1_sby;
   logic [14:0] c1_q;
-  logic [18:0] c1_mag_q, c1_mag_q1, c1_mag_0;
   logic [1:0]  c1_mode_a, c1_mode_b, c1_mode_c;
-  logic [11:0] c1_cneg_a;                // the whole bins are in c1_hi_a
-  logic [25:0] c1_cneg_b, c1_cneg_c;
-  logic [23:0] c1_qz_q, c1_qz_q1, c1_rz_q, c1_rz_q1, c1_lr_q, c1_lr_q1;
+  logic [25:0] c1_cneg_a, c1_cneg_b, c1_cneg_c;
+  logic [23:0] c1_rz_q, c1_rz_q1, c1_lr_q, c1_lr_q1;
   logic        c1_big_q, c1_big_q1;
   logic [23:0] c1_kb, c1_kb1;
-  logic [13:0] c1_hi_a [4], c1_hi_b [4], c1_hi_c [4];
-  logic [2:0]  c1_byp [8];
-  sums_t       c1_ab, c1_e, c1_zab;    // partial sums from C0
-  mem_t        c1_m4;
-  sums_t       c1_base, c1_zsum;       // far members and the member decided in stage D during C0
+  logic [23:0] c1_kr, c1_kr1;
+  logic [6:0]  c1_hi_a, c1_hi_b, c1_hi_c;
+  sums_t       c1_ab, c1_e;            // partial sums from C0
+  sums_t       c1_zsum;                // sums of the zero variant
+  sums_t       c1_base;                // far members and the member decided in stage D during C0
   logic        c1_var;                 // the member in stage D now is one
-  logic [5:0]  c1_d;
+  logic [2:0]  c1_sig_base;            // significance context offset of the diagonal, over 4
+  logic [4:0]  c1_g_base;              // level context offset of the diagonal
 
   always_ff @(posedge clk) begin
     if (rst) c1_valid <= 1'b0;
@@ -350,21 +383,35 @@ module lane_loop
       {f_tu, f_first, f_last, f_decided, f_is_l0, f_n, f_sbx, f_sby, f_sign};
     c1_middle <= c_middle;
     c1_q <= f_q;
-    {c1_mag_q, c1_mag_q1, c1_mag_0} <= {f_mag_q, f_mag_q1, f_mag_0};
     {c1_mode_a, c1_mode_b, c1_mode_c} <= {f_mode_a, f_mode_b, f_mode_c};
-    {c1_cneg_a, c1_cneg_b, c1_cneg_c} <= {f_cneg_a[11:0], f_cneg_b, f_cneg_c};
-    {c1_qz_q, c1_qz_q1, c1_rz_q, c1_rz_q1, c1_lr_q, c1_lr_q1} <= {f_qz_q, f_qz_q1, f_rz_q, f_rz_q1, f_lr_q, f_lr_q1};
+    {c1_cneg_a, c1_cneg_b, c1_cneg_c} <= {f_cneg_a, f_cneg_b, f_cneg_c};
+    {c1_rz_q, c1_rz_q1, c1_lr_q, c1_lr_q1} <= {f_rz_q, f_rz_q1, f_lr_q, f_lr_q1};
     {c1_big_q, c1_big_q1} <= {f_big_q, f_big_q1};
     {c1_kb, c1_kb1} <= {f_kb, f_kb1};
-    for (int k = 0; k < 4; k++) {c1_hi_a[k], c1_hi_b[k], c1_hi_c[k]} <= {hi_a[k], hi_b[k], hi_c[k]};
-    for (int i = 0; i < 8; i++) c1_byp[i] <= byp_t[i];
+    {c1_kr, c1_kr1} <= {f_kr, f_kr1};
+    {c1_hi_a, c1_hi_b, c1_hi_c} <= {ceil7(f_ceilhi_a), ceil7(f_ceilhi_b), ceil7(f_ceilhi_c)};
     c1_ab      <= c0_ab;
     c1_e       <= c0_e[d_sel];
-    c1_zab     <= c0_zab;
-    c1_m4      <= mem_w[4];
+    c1_zsum    <= add_terms(c0_zab, mem_w[4], 1'b1);
     c1_var     <= r_is_m0 || r_is_m2;
     c1_zero    <= pred_right || pred_below;
-    c1_d       <= 6'({f_sbx, ckx}) + 6'({f_sby, cky});
+    begin
+      logic [5:0] d;
+      logic       d0, d2, d3, d5, d10;
+      d   = 6'({f_sbx, ckx}) + 6'({f_sby, cky});
+      d0  = d == '0;
+      d2  = !ge_k(15'(d), 15'd2);
+      d3  = !ge_k(15'(d), 15'd3);
+      d5  = !ge_k(15'(d), 15'd5);
+      d10 = !ge_k(15'(d), 15'd10);
+      if (par[f_tu].chroma) begin
+        c1_sig_base <= d2 ? 3'd4 : 3'd3;
+        c1_g_base   <= d0 ? 5'd27 : 5'd22;
+      end else begin
+        c1_sig_base <= d2 ? 3'd2 : d5 ? 3'd1 : 3'd0;
+        c1_g_base   <= d0 ? 5'd16 : d3 ? 5'd11 : d10 ? 5'd6 : 5'd1;
+      end
+    end
   end
 
   // MEMBERSHIP, A CLOCK AHEAD
@@ -373,21 +420,25 @@ module lane_loop
   always_ff @(posedge clk) begin
     logic [1:0] nkx, nky;
     logic [4:0] nin;
-    logic [9:0] nm [5];
+    logic [3:0] nm [5];
+    logic       same_d, same_r, same_c1;
     nkx = diag_x(nx_n[3:0]);
     nky = diag_y(nx_n[3:0]);
     nin = {nkx != 2'd3 && nky != 2'd3, nky < 2'd2, nky != 2'd3, nkx < 2'd2, nkx != 2'd3};
-    nm[0] = {nx_n[9:4], diag_k(nkx + 2'd1, nky)};
-    nm[1] = {nx_n[9:4], diag_k(nkx + 2'd2, nky)};
-    nm[2] = {nx_n[9:4], diag_k(nkx, nky + 2'd1)};
-    nm[3] = {nx_n[9:4], diag_k(nkx, nky + 2'd2)};
-    nm[4] = {nx_n[9:4], diag_k(nkx + 2'd1, nky + 2'd1)};
+    nm[0] = diag_k(nkx + 2'd1, nky);
+    nm[1] = diag_k(nkx + 2'd2, nky);
+    nm[2] = diag_k(nkx, nky + 2'd1);
+    nm[3] = diag_k(nkx, nky + 2'd2);
+    nm[4] = diag_k(nkx + 2'd1, nky + 2'd1);
+    same_d  = d_valid && d_decided && d_tu == nx_tu && d_n[9:4] == nx_n[9:4];
+    same_r  = r_valid && r_decided && r_tu == nx_tu && r_n[9:4] == nx_n[9:4];
+    same_c1 = c1_valid && c1_decided && c1_tu == nx_tu && c1_n[9:4] == nx_n[9:4];
     for (int i = 0; i < 5; i++)
-      is_w[i] <= d_valid && d_decided && d_tu == nx_tu && nin[i] && d_n == nm[i];
-    d_is_m0 <= r_valid && r_decided && r_tu == nx_tu && nin[0] && r_n == nm[0];
-    d_is_m2 <= r_valid && r_decided && r_tu == nx_tu && nin[2] && r_n == nm[2];
-    r_is_m0 <= c1_valid && c1_decided && c1_tu == nx_tu && nin[0] && c1_n == nm[0];
-    r_is_m2 <= c1_valid && c1_decided && c1_tu == nx_tu && nin[2] && c1_n == nm[2];
+      is_w[i] <= same_d && nin[i] && d_n[3:0] == nm[i];
+    d_is_m0 <= same_r && nin[0] && r_n[3:0] == nm[0];
+    d_is_m2 <= same_r && nin[2] && r_n[3:0] == nm[2];
+    r_is_m0 <= same_c1 && nin[0] && c1_n[3:0] == nm[0];
+    r_is_m2 <= same_c1 && nin[2] && c1_n[3:0] == nm[2];
     pred_right <= c1_valid && c1_n[3:0] == 4'd0 && c1_tu == nx_tu && nx_sb_bubble &&
                   c1_sbx == nx_sbx + 3'd1 && c1_sby == nx_sby;
     pred_below <= c1_valid && c1_n[3:0] == 4'd0 && c1_tu == nx_tu && nx_sb_bubble &&
@@ -405,25 +456,29 @@ module lane_loop
     logic       inf;
   } ctx_t;
 
-  function automatic ctx_t contexts(input sums_t t, input logic chroma, input logic [5:0] d, input logic is_l0);
+  // The offsets by diagonal and component are multiples of 4 for the
+  // significance context, so they are ORed in.
+  function automatic ctx_t contexts(input sums_t t, input logic [2:0] sig_base, input logic [4:0] g_base,
+                                    input logic chroma, input logic is_l0);
     ctx_t c;
-    logic [2:0] sig_off, g_off;
-    sig_off = (t.a1 >= 5'd5) ? 3'd3 : 3'((t.a1 + 5'd1) >> 1);
-    g_off   = (t.t >= 5'd4) ? 3'd4 : t.t[2:0];
-    if (!chroma) c.sig = 5'(sig_off) + ((d < 6'd2) ? 5'd8 : (d < 6'd5) ? 5'd4 : 5'd0);
-    else         c.sig = 5'(sig_off) + 5'd12 + ((d < 6'd2) ? 5'd4 : 5'd0);
-    if (is_l0) c.g = 5'd0;
-    else if (!chroma) c.g = 5'd1 + 5'(g_off) + ((d == '0) ? 5'd15 : (d < 6'd3) ? 5'd10 : (d < 6'd10) ? 5'd5 : 5'd0);
-    else c.g = 5'd1 + 5'(g_off) + ((d == '0) ? 5'd5 : 5'd0);
-    if (chroma) c.g = c.g + 5'd21;
-    c.krem = rice_rem({1'b0, t.s});
-    c.kbyp = rice_byp({1'b0, t.s});
+    logic [1:0] sig_off;
+    logic [2:0] g_off;
+    case (t.a1)
+      5'd0:       sig_off = 2'd0;
+      5'd1, 5'd2: sig_off = 2'd1;
+      5'd3, 5'd4: sig_off = 2'd2;
+      default:    sig_off = 2'd3;
+    endcase
+    g_off = (t.t[4:2] != '0) ? 3'd4 : t.t[2:0];
+    c.sig = {sig_base, sig_off};
+    c.g   = !is_l0 ? g_base + 5'(g_off) : chroma ? 5'd21 : 5'd0;
+    c.krem = ge_k(15'(t.s), 15'd48) ? 2'd3 : ge_k(15'(t.s), 15'd34) ? 2'd2 : ge_k(15'(t.s), 15'd27) ? 2'd1 : 2'd0;
+    c.kbyp = ge_k(15'(t.s), 15'd28) ? 2'd3 : ge_k(15'(t.s), 15'd14) ? 2'd2 : ge_k(15'(t.s), 15'd7) ? 2'd1 : 2'd0;
     c.inf  = is_l0;
     return c;
   endfunction
 
   assign c1_base = add_sums(c1_ab, c1_e);
-  assign c1_zsum = add_terms(c1_zab, c1_m4, 1'b1);
 
   // Variant j adds candidate j of stage D, or for the zero variant takes
   // the sums without the previous subblock.
@@ -433,8 +488,7 @@ module lane_loop
       ctx_t v;
       mem_t m;
       m = d_cand[j];
-      if (c1_zero && j == 1) v = contexts(c1_zsum, par[c1_tu].chroma, c1_d, c1_is_l0);
-      else v = contexts(add_terms(c1_base, m, c1_var), par[c1_tu].chroma, c1_d, c1_is_l0);
+      v = contexts((c1_zero && j == 1) ? c1_zsum : add_terms(c1_base, m, c1_var), c1_sig_base, c1_g_base, par[c1_tu].chroma, c1_is_l0);
       if (c1_middle && c1_n[3:0] == 4'd0 && allzero && (!c1_var || m.s == '0)) v.inf = 1'b1;
       c_var[j] = v;
     end
@@ -453,15 +507,13 @@ module lane_loop
   logic [2:0]  r_qc;                  // 0..4 for q below 5, 5 otherwise
   logic        r_q1, r_qnz, r_qge2, r_qgt2, r_qgt3, r_qgt4;
   mem_t [1:0]  r_cand;
-  logic [18:0] r_mag_q, r_mag_q1, r_mag_0;
   logic [1:0]  r_mode_a, r_mode_b, r_mode_c;
-  logic [11:0] r_cneg_a;
-  logic [25:0] r_cneg_b, r_cneg_c;
-  logic [23:0] r_qz_q, r_qz_q1, r_rz_q, r_rz_q1, r_lr_q, r_lr_q1;
+  logic [25:0] r_cneg_a, r_cneg_b, r_cneg_c;
+  logic [23:0] r_rz_q, r_rz_q1, r_lr_q, r_lr_q1;
   logic        r_big_q, r_big_q1;
   logic [23:0] r_kb, r_kb1;
-  logic [13:0] r_hi_a [4], r_hi_b [4], r_hi_c [4];
-  logic [2:0]  r_byp [8];
+  logic [23:0] r_kr, r_kr1;
+  logic [6:0]  r_hi_a, r_hi_b, r_hi_c;
   typedef struct packed {
     logic [1:0] krem;
     logic [1:0] kbyp;
@@ -469,7 +521,7 @@ module lane_loop
   } rice_t;
   rice_t       r_ctx, r_ctx_main, r_ctx_zero;
   logic        r_zero, flag0_q;
-  logic [10:0] r_budget, budget;      // 7/4 of the coded positions
+  logic [10:0] budget;                // 7/4 of the coded positions
 
   always_ff @(posedge clk) begin
     if (rst) r_valid <= 1'b0;
@@ -477,25 +529,23 @@ module lane_loop
     {r_tu, r_first, r_last, r_decided, r_is_l0, r_n, r_sbx, r_sby, r_sign} <=
       {c1_tu, c1_first, c1_last, c1_decided, c1_is_l0, c1_n, c1_sbx, c1_sby, c1_sign};
     r_middle <= c1_middle;
-    r_budget <= 11'((14'd7 << (4'(par[c1_tu].log2cw) + 4'(par[c1_tu].log2ch))) >> 2);
     r_q <= c1_q;
-    r_qc   <= (c1_q > 15'd4) ? 3'd5 : c1_q[2:0];
+    r_qc   <= ge_k(c1_q, 15'd5) ? 3'd5 : c1_q[2:0];
     r_q1   <= c1_q == 15'd1;
     r_qnz  <= c1_q != '0;
-    r_qge2 <= c1_q >= 15'd2;
-    r_qgt2 <= c1_q > 15'd2;
-    r_qgt3 <= c1_q > 15'd3;
-    r_qgt4 <= c1_q > 15'd4;
+    r_qge2 <= ge_k(c1_q, 15'd2);
+    r_qgt2 <= ge_k(c1_q, 15'd3);
+    r_qgt3 <= ge_k(c1_q, 15'd4);
+    r_qgt4 <= ge_k(c1_q, 15'd5);
     r_cand[0] <= term(c1_q);
-    r_cand[1] <= (c1_q == '0) ? mem_t'(0) : term(c1_q - 15'd1);
-    {r_mag_q, r_mag_q1, r_mag_0} <= {c1_mag_q, c1_mag_q1, c1_mag_0};
+    r_cand[1] <= (c1_q == '0) ? mem_t'(0) : term_less1(c1_q);
     {r_mode_a, r_mode_b, r_mode_c} <= {c1_mode_a, c1_mode_b, c1_mode_c};
     {r_cneg_a, r_cneg_b, r_cneg_c} <= {c1_cneg_a, c1_cneg_b, c1_cneg_c};
-    {r_qz_q, r_qz_q1, r_rz_q, r_rz_q1, r_lr_q, r_lr_q1} <= {c1_qz_q, c1_qz_q1, c1_rz_q, c1_rz_q1, c1_lr_q, c1_lr_q1};
+    {r_rz_q, r_rz_q1, r_lr_q, r_lr_q1} <= {c1_rz_q, c1_rz_q1, c1_lr_q, c1_lr_q1};
     {r_big_q, r_big_q1} <= {c1_big_q, c1_big_q1};
     {r_kb, r_kb1} <= {c1_kb, c1_kb1};
-    for (int k = 0; k < 4; k++) {r_hi_a[k], r_hi_b[k], r_hi_c[k]} <= {c1_hi_a[k], c1_hi_b[k], c1_hi_c[k]};
-    for (int i = 0; i < 8; i++) r_byp[i] <= c1_byp[i];
+    {r_kr, r_kr1} <= {c1_kr, c1_kr1};
+    {r_hi_a, r_hi_b, r_hi_c} <= {c1_hi_a, c1_hi_b, c1_hi_c};
     r_ctx_main <= {c_sel.krem, c_sel.kbyp, c_sel.inf};
     r_ctx_zero <= {c_var[1].krem, c_var[1].kbyp, c_var[1].inf};
     r_zero     <= c1_zero;
@@ -508,8 +558,7 @@ module lane_loop
   // local. The copies differ only in their reset value, which keeps
   // synthesis from merging them.
   logic [5:0] ra_sig_m, ra_sig_z, ra_gp_m, ra_gp_z, ra_g3_m, ra_g3_z;
-  logic [1:0] ra_z, ra_f;              // zero variant pending, subblock flag 0
-  logic       ra_z3, ra_f3;
+  logic [2:0] ra_z, ra_f;              // zero variant pending, subblock flag 0
   always_ff @(posedge clk) begin
     logic bank;
     bank = par[c1_tu].bank;
@@ -520,8 +569,8 @@ module lane_loop
       ra_gp_z  <= 6'd1;
       ra_g3_m  <= 6'd2;
       ra_g3_z  <= 6'd2;
-      ra_z     <= 2'b10;
-      ra_f     <= 2'b10;
+      ra_z     <= 3'b110;
+      ra_f     <= 3'b110;
     end else begin
       ra_sig_m <= {bank, c_sel.sig};
       ra_sig_z <= {bank, c_var[1].sig};
@@ -529,18 +578,14 @@ module lane_loop
       ra_gp_z  <= {bank, c_var[1].g};
       ra_g3_m  <= {bank, c_sel.g};
       ra_g3_z  <= {bank, c_var[1].g};
-      ra_z     <= {2{c1_zero}};
-      ra_f     <= {2{d_flag0}};
+      ra_z     <= {3{c1_zero}};
+      ra_f     <= {3{d_flag0}};
     end
-  end
-  always_ff @(posedge clk) begin
-    ra_z3 <= c1_zero;
-    ra_f3 <= d_flag0;
   end
 
   assign sig_raddr = (ra_z[0] && ra_f[0]) ? ra_sig_z : ra_sig_m;
   assign gp_raddr  = (ra_z[1] && ra_f[1]) ? ra_gp_z : ra_gp_m;
-  assign g3_raddr  = (ra_z3 && ra_f3) ? ra_g3_z : ra_g3_m;
+  assign g3_raddr  = (ra_z[2] && ra_f[2]) ? ra_g3_z : ra_g3_m;
 
   logic [15:0] ts0, ts1, g0, g1, p0, p1, h0, h1;
   assign {ts1, ts0} = sig_rdata;
@@ -560,6 +605,16 @@ module lane_loop
     return ~(en ? VW'(v) : '0);
   endfunction
 
+  // Constant plus the remainder bins and the sign bin, in units of 4096. The
+  // remainder bins are 0 whenever the sign bin is not counted.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic vec_t with_bins(input vec_t cneg, input logic [5:0] rem_bins, input logic sign_bin);
+    logic [14:0] hi;
+    hi = {cneg[VW-1:12], 1'b1} + {8'd0, rem_bins, sign_bin};
+    return {hi[14:1], cneg[11:0]};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
   function automatic logic [2*VW-1:0] csa(input vec_t a, input vec_t b, input vec_t c);
     vec_t sum, cy;
     sum = a ^ b ^ c;
@@ -578,6 +633,11 @@ module lane_loop
   assign kb_0  = r_ctx.inf ? 6'd0 : 6'd2 + 6'(r_ctx.kbyp);
   assign kb_q  = r_kb[6*r_ctx.kbyp +: 6];
   assign kb_q1 = r_q1 ? kb_0 : r_kb1[6*r_ctx.kbyp +: 6];
+
+  // remainder bins of q and q - 1 in regular mode
+  logic [5:0]  kr_q, kr_q1;
+  assign kr_q  = r_kr[6*r_ctx.krem +: 6];
+  assign kr_q1 = r_kr1[6*r_ctx.krem +: 6];
 
   vec_t a_op [6], b_op [5], c_op [5];
   always_comb begin
@@ -607,7 +667,7 @@ module lane_loop
       end
       default: ;
     endcase
-    a_op[5] = {r_hi_a[r_ctx.krem], r_cneg_a[11:0]};
+    a_op[5] = r_cneg_a;
 
     // U = r(L) - ceil for L = q - 1 and L = q. The comparisons with level 0
     // subtract r(0) in stage D, and the subblock test adds U directly.
@@ -616,52 +676,63 @@ module lane_loop
     b_op[1] = pos16(gt1_q1 ? g1 : g0, r_qge2);
     b_op[2] = pos16(!qodd ? p1 : p0, gt1_q1);
     b_op[3] = pos16(r_qgt4 ? h1 : h0, gt1_q1);
-    b_op[4] = {r_hi_b[r_ctx.krem], r_cneg_b[11:0]};
+    b_op[4] = with_bins(r_cneg_b, kr_q1, r_qge2);
 
     gt1_q = r_qge2;
     c_op[0] = pos16(ts1, rs && r_qnz);
     c_op[1] = pos16(gt1_q ? g1 : g0, r_qnz);
     c_op[2] = pos16(qodd ? p1 : p0, gt1_q);
     c_op[3] = pos16(r_qgt3 ? h1 : h0, gt1_q);
-    c_op[4] = {r_hi_c[r_ctx.krem], r_cneg_c[11:0]};
+    c_op[4] = with_bins(r_cneg_c, kr_q, r_qnz);
   end
 
-  // reduction to two vectors, three levels each
+  // Reduction to two vectors in three levels. For U the constant with its
+  // whole bins enters last, because its adder follows the Rice parameter
+  // select. Those of q against q - 1 are added in stage D.
   vec_t a_s, a_c, b_s, b_c, c_s, c_c;
   always_comb begin
-    vec_t x0, x1, y0, y1, z0, z1;
+    vec_t x0, x1, y0, y1;
     {x0, x1} = csa(a_op[0], a_op[1], a_op[2]);
     {y0, y1} = csa(a_op[3], a_op[4], a_op[5]);
-    {z0, z1} = csa(x0, x1, y0);
-    {a_s, a_c} = csa(z0, z1, y1);
+    {x0, x1} = csa(x0, x1, y0);
+    {a_s, a_c} = csa(x0, x1, y1);
 
     {x0, x1} = csa(b_op[0], b_op[1], b_op[2]);
-    {y0, y1} = csa(b_op[3], b_op[4], x0);
-    {b_s, b_c} = csa(x1, y0, y1);
+    {y0, y1} = csa(x0, x1, b_op[3]);
+    {b_s, b_c} = csa(y0, y1, b_op[4]);
 
     {x0, x1} = csa(c_op[0], c_op[1], c_op[2]);
-    {y0, y1} = csa(c_op[3], c_op[4], x0);
-    {c_s, c_c} = csa(x1, y0, y1);
+    {y0, y1} = csa(x0, x1, c_op[3]);
+    {c_s, c_c} = csa(y0, y1, c_op[4]);
   end
 
 
   // ==========================================================================
   // STAGE D: DECISION
   // ==========================================================================
+  function automatic logic bypass_choose(input logic [1:0] mode, input logic [5:0] level_bins,
+                                         input logic [5:0] ref_bins, input logic [6:0] hi);
+    logic [6:0] delta;
+    delta = 7'(level_bins) - 7'(ref_bins);
+    if (mode == CMP_ALWAYS) return 1'b1;
+    if (mode == CMP_NEVER) return 1'b0;
+    return !delta[6] && (7'(delta[5:0]) >= hi);
+  endfunction
+
   logic [1:0]  d_mode_a, d_mode_b, d_mode_c;
   vec_t        d_as, d_ac, d_bs, d_bc, d_cs, d_cc;
+  logic [5:0]  d_wh_a;                // whole bins of q against q - 1
   logic        d_byp_a, d_byp_b, d_byp_c;
   logic [25:0] d_wbyp [3];
   logic [15:0] d_r0, d_ts1;
   logic [5:0]  d_kb [3];
-  logic [25:0] d_cneg_b, d_cneg_c;
+  logic        d_cneg_b25;            // top bit of f_cneg_b, kept out of the block RAM
   logic [23:0] d_rz_q, d_rz_q1, d_lr_q, d_lr_q1;
   logic        d_nz_q, d_nz_q1;
   logic        d_big_q, d_big_q1;
   logic        d_inf;
   logic [2:0]  spent_c [3];           // bins each candidate spends in regular mode
   logic        d_inside_r, d_inside_b;  // a neighbour subblock to the right, below
-  logic [18:0] d_mag_q, d_mag_q1, d_mag_0;
 
   always_ff @(posedge clk) begin
     if (rst) d_valid <= 1'b0;
@@ -671,23 +742,26 @@ module lane_loop
     d_middle <= r_middle;
     d_cand[0] <= r_cand[0];
     d_cand[1] <= r_cand[1];
-    budget   <= r_budget;
-    d_inside_r <= r_sbx != 3'((4'd1 << (par[r_tu].log2cw - 3'd2)) - 4'd1);
-    d_inside_b <= r_sby != 3'((4'd1 << (par[r_tu].log2ch - 3'd2)) - 4'd1);
+    budget   <= 11'((14'd7 << (4'(par[r_tu].log2cw) + 4'(par[r_tu].log2ch))) >> 2);
+    d_inside_r <= r_sbx != sb_last(par[r_tu].log2cw);
+    d_inside_b <= r_sby != sb_last(par[r_tu].log2ch);
     d_q <= r_q;
     {d_mode_a, d_mode_b, d_mode_c} <= {r_mode_a, r_mode_b, r_mode_c};
     {d_as, d_ac, d_bs, d_bc, d_cs, d_cc} <= {a_s, a_c, b_s, b_c, c_s, c_c};
-    {d_byp_c, d_byp_b, d_byp_a} <= r_byp[{r_ctx.kbyp, r_ctx.inf}];
-    d_wbyp[0] <= 26'({kb_q, 12'd0}) - 26'(r_qz_q);
-    d_wbyp[1] <= 26'({kb_q1, 12'd0}) - 26'(r_qz_q1);
+    d_wh_a <= 6'(r_q1) + kr_q - kr_q1;
+    d_byp_a <= bypass_choose(r_mode_a, kb_q, kb_q1, r_hi_a);
+    d_byp_b <= bypass_choose(r_mode_b, kb_q1, kb_0, r_hi_b);
+    d_byp_c <= bypass_choose(r_mode_c, kb_q, kb_0, r_hi_c);
+    // bypass rate less floor(X / lambda), short of the 1 for a nonzero remainder
+    d_wbyp[0] <= {r_cneg_c[25:12] + 14'(kb_q), r_cneg_c[11:0]};
+    d_wbyp[1] <= {r_cneg_b[25:12] + 14'(kb_q1), r_cneg_b[11:0]};
     d_wbyp[2] <= 26'({kb_0, 12'd0});
     d_kb[0] <= kb_q;
     d_kb[1] <= kb_q1;
     d_kb[2] <= kb_0;
     d_r0  <= rs ? ts0 : 16'd0;
     d_ts1 <= ts1;
-    d_cneg_b <= r_cneg_b;
-    d_cneg_c <= r_cneg_c;
+    d_cneg_b25 <= r_cneg_b[25];
     {d_rz_q, d_rz_q1, d_lr_q, d_lr_q1} <= {r_rz_q, r_rz_q1, r_lr_q, r_lr_q1};
     d_nz_q  <= r_rz_q != '0;
     d_nz_q1 <= r_rz_q1 != '0;
@@ -699,23 +773,21 @@ module lane_loop
       ge2 = (j == 0) ? r_qge2 : (j == 1) ? r_qgt2 : 1'b0;
       spent_c[j] <= 3'(!r_ctx.inf) + 3'(ge1) + (ge2 ? 3'd2 : 3'd0);
     end
-    {d_mag_q, d_mag_q1, d_mag_0} <= {r_mag_q, r_mag_q1, r_mag_0};
   end
 
-  logic [14:0] d_qm1;
-  assign d_qm1 = d_q - 15'd1;
   assign d_cand[2] = '0;
 
   // full differences
   vec_t va, vb, vc;
   // level 0 comparisons: U - r(0), with -r(0) as complement and carry in
   vec_t ub, uc, nr0;
-  assign va  = d_as + d_ac;
   assign nr0 = ~vec_t'(d_r0);
   always_comb begin
-    vec_t s1, c1, s2, c2;
+    vec_t s0, c0, s1, c1, s2, c2;
+    {s0, c0} = csa(d_as, d_ac, {8'd0, d_wh_a, 12'd0});
     {s1, c1} = csa(d_bs, d_bc, nr0);
     {s2, c2} = csa(d_cs, d_cc, nr0);
+    va = s0 + c0;
     vb = s1 + (c1 | vec_t'(1));
     vc = s2 + (c2 | vec_t'(1));
   end
@@ -782,9 +854,12 @@ module lane_loop
   logic [15:0]        sbt0, sbt1;      // T[ctx][0], T[ctx][1] of the current subblock
   assign lambda_d = par[d_tu].lambda;
 
-  // Y = K - 1 + r - floor(X/lambda) is kept in carry-save form. Its sign
-  // needs the full sum, but Y = 0 and Y = -1 are read from the two vectors
-  // directly, beside the adder.
+  // With Y = K - 1 + r - floor(X/lambda) less the carry of S, the subblock
+  // is zeroed when Y >= 0, or Y = -1 and S rounds the right way. The
+  // remainder 1 and the carry of S enter Y only as a carry in, so two carry
+  // chains run with and without it and the comparisons of S select late.
+  // Y = -1 is read from the two vectors beside the chains, as a + b = -1
+  // exactly when b = ~a.
   typedef logic [29:0] kvec_t;
 
   function automatic logic [59:0] csa30(input kvec_t a, input kvec_t b, input kvec_t c);
@@ -794,49 +869,67 @@ module lane_loop
     return {sum, cy};
   endfunction
 
-  // Only the sign of the sum is needed from the adder.
+  // {a + b >= 0, a + b + 1 >= 0, a + b = -1 in bits 29 to 1}
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic sign30(input kvec_t a, input kvec_t b);
-    kvec_t t;
-    t = a + b;
-    return t[29];
+  function automatic logic [2:0] y_tests(input kvec_t a, input kvec_t b);
+    kvec_t       t0;
+    logic [30:0] t1;
+    t0 = a + b;
+    t1 = {a, 1'b1} + {b, 1'b1};
+    return {!t0[29], !t1[30], (a[29:1] ^ b[29:1]) == '1};
+  endfunction
+
+  // a + b + cin in one carry chain
+  function automatic kvec_t add_cin(input kvec_t a, input kvec_t b, input logic cin);
+    logic [30:0] t;
+    t = {a, 1'b1} + {b, cin};
+    return t[30:1];
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
+
+  logic [23:0] sacc_next;
 
   logic zero_c [3];
   always_comb begin
     for (int j = 0; j < 3; j++) begin
       kvec_t       ws, wc, s2, c2;
-      logic        y_neg;
-      logic        big, carry, nzb, eq_lr, s_zero, y_zero, y_ones;
+      logic [2:0]  yt;
+      logic        big, carry, nzb, cond, cin, y_ge0, y_ones;
       logic [23:0] lr, rz;
       big = (j == 0) ? d_big_q : (j == 1) ? d_big_q1 : 1'b0;
       nzb = (j == 0) ? d_nz_q : (j == 1) ? d_nz_q1 : 1'b0;
       rz  = (j == 0) ? d_rz_q : (j == 1) ? d_rz_q1 : 24'd0;
       lr  = (j == 0) ? d_lr_q : (j == 1) ? d_lr_q1 : 24'd0;
+      carry = (j != 2) && sacc >= lr;
+      cond  = carry ? sacc == lr : (sacc == '0 && rz == '0);
+      // the remainder 1 and the carry of S cancel
+      cin   = nzb && !carry;
       // level 0 adds r(0), the others U = r - ceil, so floor = ceil - [remainder != 0]
-      if (!reg_k0) begin
-        ws = 30'(signed'(d_wbyp[j]));
-        wc = '0;
-      end else if (j == 2) begin
-        ws = 30'(d_r0);
-        wc = '0;
+      if (j == 2) begin
+        s2 = kacc;
+        c2 = reg_k0 ? 30'(d_r0) : 30'(signed'(d_wbyp[2]));
       end else begin
-        ws = (j == 0) ? 30'(signed'(d_cs)) : 30'(signed'(d_bs));
-        wc = (j == 0) ? 30'(signed'(d_cc)) : 30'(signed'(d_bc));
+        if (!reg_k0) begin
+          ws = 30'(signed'(d_wbyp[j]));
+          wc = '0;
+        end else begin
+          ws = (j == 0) ? 30'(signed'(d_cs)) : 30'(signed'(d_bs));
+          wc = (j == 0) ? 30'(signed'(d_cc)) : 30'(signed'(d_bc));
+        end
+        {s2, c2} = csa30(kacc, ws, wc);
       end
-      {s2, c2} = csa30(kacc, ws, wc);
-      c2[0] = reg_k0 && nzb;
-      y_neg  = sign30(s2, c2);
-      y_zero = (s2 ^ c2) == ((s2 | c2) << 1);
-      y_ones = (s2 ^ c2) == '1;
-      carry  = (j != 2) && sacc >= lr;
-      eq_lr  = sacc == lr;
-      s_zero = sacc == '0 && rz == '0;
+      yt = y_tests(s2, c2);
+      if (j == 2) begin
+        y_ge0  = yt[2];
+        y_ones = yt[0] && (s2[0] ^ c2[0]);
+      end else begin
+        // the low bit of the carry vector is free and takes cin
+        y_ge0  = cin ? yt[1] : yt[2];
+        y_ones = yt[0] && (s2[0] ^ cin);
+      end
       if (anybig || big) zero_c[j] = 1'b0;
       else if (lambda_d == '0) zero_c[j] = 1'b1;
-      else if (carry) zero_c[j] = !y_neg && (!y_zero || eq_lr);
-      else zero_c[j] = !y_neg || (y_ones && s_zero);
+      else zero_c[j] = y_ge0 || (y_ones && cond);
     end
   end
 
@@ -871,7 +964,11 @@ module lane_loop
   logic        rem_reg;
   logic [2:0]  rem_spent [3];
   always_comb
-    for (int j = 0; j < 3; j++) reg_c[j] = (reg_in ? rem_in - 11'(spent_c[j]) : rem_in) >= 11'd4;
+    for (int j = 0; j < 3; j++) begin
+      // rem_in - spent >= 4 with spent at most 4, so only the low bits compare
+      if (!reg_in) reg_c[j] = rem_in[10:2] != '0;
+      else reg_c[j] = rem_in[10:3] != '0 || {1'b0, rem_in[2:0]} >= 4'd4 + 4'(spent_c[j]);
+    end
   assign rem = rem_base - ((rem_reg && sel_q != 2'd3) ? 11'(rem_spent[sel_q]) : 11'd0);
 
   always_ff @(posedge clk) begin
@@ -908,14 +1005,14 @@ module lane_loop
   // STAGE W: WRITE-BACK AND ACCUMULATION FOR THE SUBBLOCK TEST
   // Everything that is not needed by the next decision takes the choice from
   // its register here, which keeps the fanout of the decision small.
-  logic        wb_first, wb_last, wb_is_l0, wb_sign, wb_middle, wb_regular, wb_inf, wb_start, wb_acc;
-  logic [14:0] wb_q, wb_qm1;
+  logic        wb_first, wb_last, wb_is_l0, wb_sign, wb_middle, wb_regular, wb_inf, wb_acc;
+  logic [14:0] wb_q;
   logic [2:0]  wb_spent [3];
   logic [25:0] wb_wbyp [2];
   logic [5:0]  wb_kb [3];
   logic [15:0] wb_r0, wb_ts1;
   logic [25:0] wb_cneg_b, wb_cneg_c;
-  vec_t        wb_bs, wb_bc, wb_cs, wb_cc, wb_ub, wb_uc;
+  vec_t        wb_ub, wb_uc;
   logic [23:0] wb_rz_q, wb_rz_q1, wb_lr_q, wb_lr_q1;
   logic        wb_nz_q, wb_nz_q1, wb_big_q, wb_big_q1;
   logic [18:0] wb_mag_q, wb_mag_q1, wb_mag_0;
@@ -929,7 +1026,6 @@ module lane_loop
     wb_sel     <= d_sel;
     wb_cand    <= {d_cand[1], d_cand[0]};
     wb_q       <= d_q;
-    wb_qm1     <= d_qm1;
     wb_regular <= reg_in;
     wb_inf     <= d_inf;
     for (int j = 0; j < 3; j++) begin
@@ -940,42 +1036,69 @@ module lane_loop
     wb_wbyp[1] <= d_wbyp[1];
     wb_r0      <= d_r0;
     wb_ts1     <= d_ts1;
-    wb_cneg_b  <= d_cneg_b;
-    wb_cneg_c  <= d_cneg_c;
-    {wb_bs, wb_bc, wb_cs, wb_cc} <= {d_bs, d_bc, d_cs, d_cc};
+    wb_cneg_b[25] <= d_cneg_b25;
     wb_ub      <= ub;
     wb_uc      <= uc;
     {wb_rz_q, wb_rz_q1, wb_lr_q, wb_lr_q1} <= {d_rz_q, d_rz_q1, d_lr_q, d_lr_q1};
     {wb_nz_q, wb_nz_q1, wb_big_q, wb_big_q1} <= {d_nz_q, d_nz_q1, d_big_q, d_big_q1};
-    {wb_mag_q, wb_mag_q1, wb_mag_0} <= {d_mag_q, d_mag_q1, d_mag_0};
-    wb_start   <= d_n[3:0] == 4'd15;
     wb_acc     <= d_valid && d_decided && d_middle && d_n[3:0] != 4'd0;
     if (sb_start) {sbt1, sbt0} <= sbc_rdata;
   end
 
   assign wb_val = wb_sel[1] ? mem_t'(0) : wb_cand[wb_sel[0]];
 
+  // Fields that only stage W reads wait in block RAM, written in C0 and read
+  // three clocks later into the output register.
+  localparam int WTAP_W = 3 * 19 + 26 + 25;
+  logic [3:0]        tap_ptr;
+  (* ram_style = "block" *)
+  logic [WTAP_W-1:0] wtap_mem [16];
+  logic [WTAP_W-1:0] wtap_q;
   always_ff @(posedge clk) begin
-    logic signed [29:0] kb, w;
+    if (rst) tap_ptr <= '0;
+    else tap_ptr <= tap_ptr + 4'd1;
+    wtap_mem[tap_ptr] <= {f_mag_q, f_mag_q1, f_mag_0, f_cneg_c, f_cneg_b[24:0]};
+    wtap_q <= wtap_mem[tap_ptr - 4'd3];
+  end
+  assign {wb_mag_q, wb_mag_q1, wb_mag_0, wb_cneg_c, wb_cneg_b[24:0]} = wtap_q;
+
+  // the chosen rate less the floor, short of the 1 for a nonzero remainder
+  vec_t wb_rate;
+  assign wb_rate = !wb_regular ? (wb_sel[1] ? 26'({wb_kb[2], 12'd0}) : wb_wbyp[wb_sel[0]]) :
+                   (wb_sel == 2'd0) ? wb_uc : (wb_sel == 2'd1) ? wb_ub : vec_t'(wb_r0);
+
+  logic signed [29:0] kacc_next;
+  logic               anybig_next;
+  always_comb begin
+    logic               wb_start;
+    logic signed [29:0] kb;
     logic [23:0] sb, rz, lr;
+    logic [24:0] sl;
     logic        carry, big, nzb;
-    vec_t        ws, wc;
-    ws  = (wb_sel == 2'd0) ? wb_cs : (wb_sel == 2'd1) ? wb_bs : vec_t'(wb_r0);
-    wc  = (wb_sel == 2'd0) ? wb_cc : (wb_sel == 2'd1) ? wb_bc : '0;
     rz  = (wb_sel == 2'd0) ? wb_rz_q : (wb_sel == 2'd1) ? wb_rz_q1 : 24'd0;
     lr  = (wb_sel == 2'd0) ? wb_lr_q : (wb_sel == 2'd1) ? wb_lr_q1 : 24'd0;
     big = (wb_sel == 2'd0) ? wb_big_q : (wb_sel == 2'd1) ? wb_big_q1 : 1'b0;
     nzb = (wb_sel == 2'd0) ? wb_nz_q : (wb_sel == 2'd1) ? wb_nz_q1 : 1'b0;
+    wb_start = wb_n[3:0] == 4'd15;
+    kb  = wb_start ? 30'(signed'(17'(sbt1) - 17'(sbt0) - 17'd1)) : kacc;
+    sb  = wb_start ? 24'd0 : sacc;
+    sl  = {1'b0, sb} - {1'b0, lr};
+    carry = rz != '0 && !sl[24];
+    kacc_next   = kacc;
+    sacc_next   = sacc;
+    anybig_next = anybig;
     if (!rst && wb_acc) begin
-      kb = wb_start ? (30'(sbt1) - 30'(sbt0) - 30'sd1) : kacc;
-      sb = wb_start ? 24'd0 : sacc;
-      if (wb_regular) w = 30'(signed'(ws)) + 30'(signed'(wc)) + 30'(nzb);
-      else            w = 30'(signed'(wb_sel[1] ? 26'({wb_kb[2], 12'd0}) : wb_wbyp[wb_sel[0]]));
-      carry = rz != '0 && sb >= lr;
-      kacc <= kb + w - 30'(carry);
-      sacc <= carry ? sb - lr : sb + rz;
-      anybig <= (wb_start ? 1'b0 : anybig) || big;
+      // the nonzero remainder and the carry cancel, so the pair enters as a carry in
+      kacc_next   = add_cin(kb, 30'(signed'(wb_rate)), nzb && !carry);
+      sacc_next   = carry ? sl[23:0] : sb + rz;
+      anybig_next = (wb_start ? 1'b0 : anybig) || big;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    kacc   <= kacc_next;
+    sacc   <= sacc_next;
+    anybig <= anybig_next;
   end
 
   // STORE WRITES
@@ -983,14 +1106,14 @@ module lane_loop
   // from stage C so that a position right after them reads the zero. The two
   // never meet because a TU starts at least four slots after the last one.
   logic        w_en, w_dec;
-  mem_t        w_val;
+  lvl_t        w_val;
   logic [3:0]  w_k;
   logic [2:0]  w_x, w_y;
   always_comb begin
     w_dec = wb_valid && wb_decided;
     if (w_dec) begin
       w_en  = 1'b1;
-      w_val = wb_val;
+      w_val = pack_level(wb_val);
       w_k   = wb_n[3:0];
       w_x   = wb_sbx;
       w_y   = wb_sby;
@@ -1019,16 +1142,16 @@ module lane_loop
   // subblock of each column, field i of the column store (i / 4, i mod 4) of
   // each row. A zeroed subblock clears its fields.
   for (genvar i = 0; i < 8; i++) begin : g_edge
-    mem_t rmem [8];
-    mem_t cmem [8];
+    lvl_t rmem [8];
+    lvl_t cmem [8];
     logic       rwe, cwe;
     logic [2:0] ra, ca;
     assign rwe = z_clear || (w_en && wky < 2'd2 && {wky[0], wkx} == 3'(i));
     assign cwe = z_clear || (w_en && wkx < 2'd2 && {wkx[0], wky} == 3'(i));
     assign ra  = z_clear ? z_x : w_x;
     assign ca  = z_clear ? z_y : w_y;
-    always_ff @(posedge clk) if (rwe) rmem[ra] <= z_clear ? mem_t'(0) : w_val;
-    always_ff @(posedge clk) if (cwe) cmem[ca] <= z_clear ? mem_t'(0) : w_val;
+    always_ff @(posedge clk) if (rwe) rmem[ra] <= z_clear ? lvl_t'(0) : w_val;
+    always_ff @(posedge clk) if (cwe) cmem[ca] <= z_clear ? lvl_t'(0) : w_val;
     assign rowe_q[i] = rmem[f_sbx];
     assign cole_q[i] = cmem[f_sby];
   end
@@ -1037,42 +1160,20 @@ module lane_loop
   logic [3:0] da;
   assign dwe = z_clear || (w_en && w_k == 4'd0);
   assign da  = z_clear ? 4'(4'(z_x) - 4'(z_y) + 4'd7) : 4'(4'(w_x) - 4'(w_y) + 4'd7);
-  always_ff @(posedge clk) if (dwe) diage[da] <= z_clear ? mem_t'(0) : w_val;
+  always_ff @(posedge clk) if (dwe) diage[da] <= z_clear ? lvl_t'(0) : w_val;
 
-  // window: loaded at the first position of a subblock, then kept current
-  logic w_same, w_right, w_below;      // where the written position lies for the window
-  assign w_same  = w_x == win_x && w_y == win_y;
-  assign w_right = w_x == win_x + 3'd1 && w_y == win_y;
-  assign w_below = w_x == win_x && w_y == win_y + 3'd1;
+  // window position and the levels of its subblock
+  logic w_same;
+  assign w_same = w_x == win_x && w_y == win_y;
 
   always_ff @(posedge clk) begin
     if (f_valid && ck == 4'd15) begin
       win_x <= f_sbx;
       win_y <= f_sby;
-      for (int i = 0; i < 8; i++) begin
-        rgt[i] <= rgt_in[i];
-        blw[i] <= blw_in[i];
-      end
-      dg <= dg_in;
     end
-    // the previous subblock may still decide positions after the load
-    if (w_dec) begin
-      if (f_valid && ck == 4'd15) begin
-        if (w_x == f_sbx + 3'd1 && w_y == f_sby && wkx < 2'd2) rgt[{wkx[0], wky}] <= w_val;
-        if (w_x == f_sbx && w_y == f_sby + 3'd1 && wky < 2'd2) blw[{wky[0], wkx}] <= w_val;
-      end else begin
-        if (w_right && wkx < 2'd2) rgt[{wkx[0], wky}] <= w_val;
-        if (w_below && wky < 2'd2) blw[{wky[0], wkx}] <= w_val;
-      end
-    end
-    if (z_clear) begin
-      for (int i = 0; i < 8; i++) begin
-        if (zr) rgt[i] <= '0;
-        if (zb) blw[i] <= '0;
-      end
-    end
-    if (w_en && (w_same || !w_dec)) cur[w_k] <= w_val;
   end
+
+  always_ff @(posedge clk) if (w_en && (w_same || !w_dec)) cur[w_k] <= w_val;
 
   // Flags of scanned subblocks for the contexts of later ones. They are
   // written a clock after the decision. The first reader is the first
@@ -1094,7 +1195,7 @@ module lane_loop
     p_valid = wb_valid;
     {p_tu, p_first, p_last, p_decided, p_is_l0, p_n, p_sbx, p_sby, p_sign} =
       {wb_tu, wb_first, wb_last, wb_decided, wb_is_l0, wb_n, wb_sbx, wb_sby, wb_sign};
-    p_level    = (wb_sel == 2'd0) ? wb_q : (wb_sel == 2'd1) ? wb_qm1 : 15'd0;
+    p_level    = (wb_sel == 2'd0) ? wb_q : (wb_sel == 2'd1) ? wb_q - 15'd1 : 15'd0;
     p_regular  = wb_regular;
     p_inferred = wb_inf;
     p_spent    = wb_regular ? wb_spent[wb_sel] : 3'd0;
