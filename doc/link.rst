@@ -34,7 +34,9 @@ Receiver
 Alignment
 ~~~~~~~~~
 
-Each pair has a checker for each of the four bit rotations. The checker takes the four bits of its rotation from the last two nibbles of the pair and compares them with the training nibble it expects next. A hit advances the expected index and the run length. A miss clears the run and guesses the next index from the nibble seen. The pattern holds the nibble 4 twice, so a wrong guess costs one word. A rotation passes when its run reaches 32 words, which is 128 bits and therefore a unique place in the pattern.
+Each pair has a checker for each of the four bit rotations. The checker takes the four bits of its rotation from the last two nibbles of the pair and compares them with the training nibble it expects next. The next expected nibble is the successor of the nibble seen, hit or miss. The pattern holds the nibble 4 twice, so a 4 that follows a D is taken as the second one and any other 4 as the first. A wrong guess costs one word. A rotation passes when it hits 32 words in a row, which is 128 bits and therefore a unique place in the pattern.
+
+We count runs without a long counter per rotation. Any 11 bits of the pattern fix their place in it, so two rotations of one pair can never both hit for more than three words in a row. Each rotation therefore keeps only its last four hits, and each pair keeps one long count for the rotation that has four. The pair passes when that count reaches a run of 32. The rotation with four hits is also the one the pair locks to.
 
 The sequencer then works through these phases.
 
@@ -66,16 +68,16 @@ The sequencer then works through these phases.
      - at most 96
      - 16 assembled words in a row must repeat one training nibble on all pairs and step through the pattern
 
-A setting passes when some rotation has run 32 words in a row between the clear and the end of the setting. The widest window is kept per pair while the sweep runs. Its middle setting ``m = start + (length - 1) / 2`` gives the tap ``4m``. Pairs with ``m < 16`` reload and move up ``4m`` taps, the others move down ``124 - 4m`` taps from the end of the sweep, so centering takes at most 60 moves. A MOVE pulse is one word high and one word low, and DIRECTION is held stable around its falling edge (0 moves up, as in the DELAYF model).
+A setting passes when some rotation has run 32 words in a row between the clear and the end of the setting. The pass flags taken at word 63 are recorded one pair per clock during the first words of the next setting, in a 16-word LUT RAM that holds each pair's current window length, widest window length and the last setting of the widest window. The middle setting of the widest window, ``m = end - length / 2`` (the same as ``start + (length - 1) / 2``), gives the tap ``4m``. While the last setting runs, each pair's middle is worked out for both outcomes of that setting, so the centre is known one clock after the sweep ends. Pairs with ``m < 16`` reload and move up ``4m`` taps, the others move down ``124 - 4m`` taps from the end of the sweep, so centering takes at most 60 moves. Every moving pair takes the same MOVE pulse, and one count of four-tap steps tells each pair when to stop. A MOVE pulse is one word high and one word low, and DIRECTION is held stable around its falling edge (0 moves up, as in the DELAYF model).
 
-The deskew reference is the index ``c`` from which every pair's index lies 0 to 3 words ahead and which at least one pair shows. Each pair is delayed by its distance from ``c``, so pairs that are ahead wait. This absorbs up to three words (12 bits) of difference in the total delay of the pairs, skew and taps together. A pair without any passing setting, a LOCK timeout, a missing reference or a failed VERIFY starts again from LOAD.
+The deskew reference is the index ``c`` from which every pair's index lies 0 to 3 words ahead and which at least one pair shows. Each pair's index comes from its rotated nibble on the clock that every pair passes, and the pairs are checked against the candidates one per clock. Each pair is delayed by its distance from ``c``, so pairs that are ahead wait. This absorbs up to three words (12 bits) of difference in the total delay of the pairs, skew and taps together. A pair without any passing setting, a LOCK timeout, a missing reference or a failed VERIFY starts again from LOAD.
 
 In simulation the receiver reports alignment 2,236 to 2,294 words after training starts, about 15 us at 150 MHz. The sweep takes 2,048 of these (13.7 us) and the rest 188 to 246 words, within the 256 words that the specification's recovery budget allows.
 
 Framing
 ~~~~~~~
 
-The framer sees the aligned words through a window of four registers, ``word_a`` (newest) to ``word_d``. ``word_d`` is the candidate H0. The header CRC is linear in its three words, so each word's share as H0, as H1 and as H2[47:16] is computed when it enters the window and the shares are combined when the window is full. The sync value, the CRC and the length are checked a clock before the candidate reaches ``word_d``, and the result is registered.
+The framer sees the aligned words through a window of four registers, ``word_a`` (newest) to ``word_d``. ``word_d`` is the candidate H0. The header CRC is linear in its three words, so each word's share as H2[47:16], as H1 and as H0 is computed as it moves through the window and the shares are combined when the window is full. The share as H1 carries the share as H2[47:16] on over the word's low 16 bits and 32 zero bits, and the share as H0 carries that on over 48 zero bits, so only one share is taken from the whole word. The sync value, the CRC and the length are checked a clock before the candidate reaches ``word_d``, and the result is registered.
 
 .. list-table:: Framer states
    :header-rows: 1
@@ -93,7 +95,7 @@ The framer sees the aligned words through a window of four registers, ``word_a``
 
 A good header has the sync value, a good CRC and a length that fits its type: ``ceil((N + 2) / 3)`` for a TU with ``N = 2^(log2Cw + log2Ch)`` up to 1,024, 112 for a TABLE and 0 for IDLE and LINKCTL. Reserved types are failed headers. The TU's other fields are left to the core, which returns ABORT_HEADER for them.
 
-The payload CRC runs over every slot of every payload word, the CRC slots and the fill included, one word per clock. The frame is good when the result equals the CRC of the received CRC value followed by the same tail slots. That value is worked out from the tail during the last three words. No frame has a coefficient count divisible by three (``N`` is a power of two, or 332 for a TABLE), so the tail is either lo and hi in the last word, or lo at the end of one word and hi with two fill slots in the next. The check does not look at the fill slots.
+The payload CRC runs over whole payload words, one word per clock, with the received CRC slots put in the order hi, lo and the fill slots replaced by zeros. The CRC has no reflection and no final inversion, so the register ends at zero exactly when the received value equals the CRC of the data slots. No frame has a coefficient count divisible by three (``N`` is a power of two, or 332 for a TABLE), so the tail is either lo and hi in the last word, or lo at the end of one word and hi with two fill slots in the next. In the first case the two slots of the last word are swapped. In the second, hi takes the place of lo in the word before, and the last word becomes lo followed by two zero slots. Each word is rearranged at ``word_b`` from its neighbours in the window, two clocks before it enters the CRC. The check does not look at the fill slots.
 
 ``ceil(N / 3)`` words of a TU and 111 of a TABLE are written to the store. The frame is committed one clock after its last word, when the CRC check is known.
 

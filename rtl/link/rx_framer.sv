@@ -43,15 +43,17 @@ module rx_framer (
   // HEADER WINDOW
   // word_d is the candidate H0 and word_c, word_b the words after it. The
   // header CRC is linear, so each word's share in the three places of a
-  // header is worked out as it enters and the shares are combined once the
-  // window is full. The header checks are registered before the framing
-  // logic uses them.
+  // header is worked out as it moves through the window and the shares are
+  // combined once the window is full. A word's share as H1 is its share as
+  // H2[47:16] carried on over its low 16 bits and 32 zero bits, and its share
+  // as H0 that share carried on over 48 more zero bits. The header checks are
+  // registered before the framing logic uses them.
   localparam logic [15:0] HEADER_CRC_BASE = crc16_bits(CRC16_INIT, '0, 128);
 
   logic [47:0] word_a, word_b, word_c, word_d;
-  logic [15:0] share_first_a, share_first_b, share_first_c;   // the word as H0
-  logic [15:0] share_second_a, share_second_b;                // as H1
-  logic [15:0] share_third_a;                                 // as H2[47:16]
+  logic [15:0] share_first_c;             // word_c as H0
+  logic [15:0] share_second_b;            // word_b as H1
+  logic [15:0] share_third_a;             // word_a as H2[47:16]
   logic [15:0] head_crc;
 
   always_ff @(posedge clk) begin
@@ -59,12 +61,9 @@ module rx_framer (
     word_b <= word_a;
     word_c <= word_b;
     word_d <= word_c;
-    share_first_a  <= crc16_bits('0, {word, 80'd0}, 128);
-    share_first_b  <= share_first_a;
-    share_first_c  <= share_first_b;
-    share_second_a <= crc16_bits('0, {48'd0, word, 32'd0}, 80);
-    share_second_b <= share_second_a;
     share_third_a  <= crc16_w32('0, word[47:16]);
+    share_second_b <= crc16_bits(share_third_a, {80'd0, word_a[15:0], 32'd0}, 48);
+    share_first_c  <= crc16_bits(share_second_b, '0, 48);
   end
 
   assign head_crc = HEADER_CRC_BASE ^ share_first_c ^ share_second_b ^ share_third_a;
@@ -78,9 +77,13 @@ module rx_framer (
   logic        pre_length_good, pre_stored, pre_tail_short;
   logic [8:0]  pre_words;
 
+  logic [3:0] coded_a;                    // log2Cw + log2Ch of word_a
+
+  always_ff @(posedge clk) coded_a <= {1'b0, word[33:31]} + {1'b0, word[30:28]};
+
   assign early_type   = word_b[31:28];
   assign early_length = word_b[27:16];
-  assign early_coded  = {1'b0, word_a[33:31]} + {1'b0, word_a[30:28]};
+  assign early_coded  = coded_a;
 
   always_comb begin
     case (early_type)
@@ -103,41 +106,35 @@ module rx_framer (
   logic [8:0]  head_words;
 
   // PAYLOAD CRC
-  // The CRC runs over every slot of the payload, the CRC slots and the fill
-  // included, one whole word per clock. A frame is good when that matches
-  // the CRC of its data slots followed by the same tail, which is worked out
-  // from the received CRC slots over the three clocks before the check. The
-  // tail is two slots (lo, hi) when the coefficient count leaves one slot
-  // over, else four (lo, then hi and two fill slots in the last word), since
-  // no frame has a count divisible by three. The CRC is linear, so the part
-  // that comes from each data word is taken from word_c, a clock early.
+  // The CRC runs over whole payload words, one per clock, with the two CRC
+  // slots swapped into high half first and the fill slots zeroed. The
+  // register then ends at zero for a good frame, since no reflection or final
+  // inversion is applied. The tail is lo and hi in the last word when the
+  // coefficient count leaves one slot over, else lo at the end of the word
+  // before and hi at the start of the last (no frame has a count divisible
+  // by three). The CRC is linear, so the part that comes from each word is
+  // worked out ahead of it. Each word is rearranged at word_b, with word_a
+  // and word_c supplying the slot that crosses the word boundary, and its
+  // shares are taken from the rearranged copy at word_c.
+  logic        tail_short;
+  logic        swap_short, move_low, take_high;  // word_b is the last or the one before
+  logic [47:0] crc_input, crc_word;
   logic [31:0] data_term_low, data_term_high;  // shares of the low and high 24 bits of word_d
-  logic        tail_short, tail_short_held;
-  logic        last_at_b;                   // the last payload word is at word_b
-  logic [15:0] tail_low, tail_high;
-  logic [31:0] tail_fill;
-  logic [31:0] short_low, short_high, long_low, long_high, long_fill;
-  logic [31:0] crc_expected;
+
+  always_comb begin
+    crc_input = word_b;
+    if (swap_short)
+      crc_input = {word_b[31:16], word_b[47:32], word_b[15:0]};
+    else if (move_low)
+      crc_input = {32'd0, word_c[47:32]};
+    else if (take_high)
+      crc_input = {word_a[15:0], word_b[31:0]};
+  end
 
   always_ff @(posedge clk) begin
-    data_term_low  <= crc32_d48('0, {24'd0, word_c[23:0]});
-    data_term_high <= crc32_d48('0, {word_c[47:24], 24'd0});
-
-    if (last_at_b) begin
-      tail_short_held <= tail_short;
-      tail_low        <= tail_short ? word_b[31:16] : word_c[47:32];
-      tail_high       <= tail_short ? word_b[47:32] : word_b[15:0];
-      tail_fill       <= word_b[47:16];
-    end
-
-    // Each received CRC slot enters both the starting state and the tail.
-    short_low  <= crc32_bits({16'd0, tail_low}, {32'd0, tail_low, 16'd0}, 32);
-    short_high <= crc32_bits({tail_high, 16'd0}, {48'd0, tail_high}, 32);
-    long_low   <= crc32_bits({16'd0, tail_low}, {tail_low, 48'd0}, 64);
-    long_high  <= crc32_bits({tail_high, 16'd0}, {16'd0, tail_high, 32'd0}, 64);
-    long_fill  <= crc32_bits('0, {32'd0, tail_fill[15:0], tail_fill[31:16]}, 64);
-
-    crc_expected <= tail_short_held ? short_low ^ short_high : long_low ^ long_high ^ long_fill;
+    crc_word       <= crc_input;
+    data_term_low  <= crc32_d48('0, {24'd0, crc_word[23:0]});
+    data_term_high <= crc32_d48('0, {crc_word[47:24], 24'd0});
   end
 
   // HEADER CHECKS
@@ -185,6 +182,7 @@ module rx_framer (
   logic        data_some;
   logic [31:0] payload_crc;
   logic        close_pending;
+  logic        last_at_a, last_next;
   logic        payload_bad;
   logic [31:0] head_h0;
   logic [47:0] head_h1;
@@ -199,7 +197,7 @@ module rx_framer (
 
   // Close a stored frame after its CRC check, or cut it short when the
   // alignment goes or the receive domain resets.
-  assign payload_bad   = payload_crc != crc_expected;
+  assign payload_bad   = payload_crc != '0;
   assign store_close   = close_pending || (frame_active && (rst || !enable));
   assign store_abort   = !close_pending || payload_bad;
   assign payload_error = close_pending && payload_bad;
@@ -216,9 +214,14 @@ module rx_framer (
   assign header_error     = evaluate && head_sync && !head_good;
 
   assign store_we   = enable && state == PAYLOAD && data_some;
-  assign last_at_b  = (state == HEADER && header_tail && words_left == 9'd1) ||
-                      (state == HEADER && !header_tail && words_left == 9'd2) ||
-                      (state == PAYLOAD && words_left == 9'd3);
+  // The last payload word is at word_a, or comes in next. The tail form of
+  // a frame just accepted is still in head_tail_short.
+  assign last_at_a = (state == HEADER && header_tail && words_left == 9'd2) ||
+                     (state == HEADER && !header_tail && words_left == 9'd3) ||
+                     (state == PAYLOAD && words_left == 9'd4);
+  assign last_next = (state == HEADER && header_tail && words_left == 9'd3) ||
+                     (state == HEADER && !header_tail && words_left == 9'd4) ||
+                     (state == PAYLOAD && words_left == 9'd5);
   assign store_data = word_d;
 
   logic hunt_over, headers_over, training_over;
@@ -228,6 +231,12 @@ module rx_framer (
 
   // The loss is registered, and the aligner restarts a clock later still.
   always_ff @(posedge clk) retrain <= !rst && (hunt_over || headers_over || training_over);
+
+  always_ff @(posedge clk) begin
+    swap_short <= (last_at_a && tail_short) || (accept && word_d[27:16] == 12'd1);
+    move_low   <= last_at_a && !tail_short;
+    take_high  <= (last_next && !tail_short) || (accept && word_d[27:16] == 12'd2 && !head_tail_short);
+  end
 
   always_ff @(posedge clk) begin
     close_pending <= 1'b0;
