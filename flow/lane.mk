@@ -4,7 +4,7 @@ LANE_COMMON = rtl/common/sangay_pkg.sv rtl/common/cdc_sync.sv
 LANE_SRC    = rtl/lane/lane_pkg.sv rtl/lane/lane_divider.sv rtl/lane/lane_source.sv rtl/lane/lane_front.sv \
               rtl/lane/lane_loop.sv rtl/lane/lane_post.sv rtl/lane/lane_lastrate.sv rtl/lane/rdoq_lane.sv \
               rtl/lane/lane_unit.sv
-LANE_RTL    = $(LANE_COMMON) $(LANE_SRC)
+LANE_RTL    = sim/ecp5/CCU2C.v $(LANE_COMMON) $(LANE_SRC)
 
 .PHONY: lane-lint lane-sim lane-sim-long lane-plant lane-ooc
 

@@ -5,7 +5,8 @@ set top $::env(SYNTH_TOP)
 set files $::env(SYNTH_FILES)
 
 # READ
-yosys read_slang -v [exec yosys-config --datdir]/ecp5/cells_bb.v {*}$files --top $top
+# The project's CCU2C model is a black box here, for the hand-built carry cells.
+yosys read_slang -v [exec yosys-config --datdir]/ecp5/cells_bb.v -v sim/ecp5/CCU2C.v {*}$files --top $top
 
 # SYNTHESIZE
 synth_ecp5 -top $top -nowidelut -abc9

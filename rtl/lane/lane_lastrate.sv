@@ -83,36 +83,73 @@ module lane_lastrate
   assign ctx_raddr = {par[tu].bank, ctx};
 
   // PREFIX SUMS
-  logic        v1, axis1;
+  logic        v1, axis1, final1;
   logic [1:0]  tu1;
-  logic [3:0]  j1, cmax1;
-  logic [19:0] psum;
+  logic [3:0]  j1;
+  logic [19:0] psum, part, entry;
   always_ff @(posedge clk) begin
     if (rst) v1 <= 1'b0;
     else v1 <= busy;
-    axis1 <= axis;
-    tu1   <= tu;
-    j1    <= j;
-    cmax1 <= 4'(2 * log2c) - 4'd1;
+    axis1  <= axis;
+    tu1    <= tu;
+    j1     <= j;
+    final1 <= j == jmax;
   end
 
-  logic [19:0] entry, ps;
-  logic [1:0]  suffix;                // bypass bins of the suffix, (prefix >> 1) - 1
-  assign suffix = 2'(j1[3:1] - 3'd1);
-  assign ps = (j1 == '0) ? 20'd0 : psum;
-  assign entry = ps + ((j1 < cmax1) ? 20'(ctx_rdata[15:0]) : 20'd0) +
-                 ((j1 > 4'd3) ? {6'd0, suffix, 12'd0} : 20'd0);
-
-  logic [19:0] tabx [64];
-  logic [19:0] taby [64];
+  // The sum restarts at bin 0 of each axis.
   always_ff @(posedge clk) begin
-    if (v1) begin
-      psum <= ps + 20'(ctx_rdata[31:16]);
-      if (!axis1) tabx[{tu1, j1}] <= entry;
-      else        taby[{tu1, j1}] <= entry;
+    if (!busy || j == '0) psum <= '0;
+    else if (v1) psum <= psum + 20'(ctx_rdata[31:16]);
+  end
+
+  logic [1:0]  suffix;                // bypass bins of the suffix, (prefix >> 1) - 1
+  assign suffix = (j1 > 4'd3) ? 2'(j1[3:1] - 3'd1) : 2'd0;
+
+  // The last prefix adds no bin 0, because it equals cMax. The carry cells
+  // take that choice on their C input, psum + (final ? 0 : bin 0) with
+  // {C, B, A} = {final, bin 0, psum} and D high, so no gate sits in front
+  // of the adder.
+  localparam logic [15:0] ADD_UNLESS = 16'hA60A;
+  logic [19:0] bin0;
+  // The carry out of the top cell is left open.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [10:0] part_carry;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign bin0 = 20'(ctx_rdata[15:0]);
+  assign part_carry[0] = 1'b0;
+  for (genvar i = 0; i < 10; i++) begin : g_part
+    CCU2C #(.INIT0(ADD_UNLESS), .INIT1(ADD_UNLESS), .INJECT1_0("NO"), .INJECT1_1("NO")) u_cell (
+      .CIN(part_carry[i]),
+      .A0(psum[2 * i]),     .B0(bin0[2 * i]),     .C0(final1), .D0(1'b1),
+      .A1(psum[2 * i + 1]), .B1(bin0[2 * i + 1]), .C1(final1), .D1(1'b1),
+      .S0(part[2 * i]), .S1(part[2 * i + 1]), .COUT(part_carry[i + 1])
+    );
+  end
+
+  assign entry  = {part[19:12] + 8'(suffix), part[11:0]};
+
+  // TABLES
+  // Prefixes 0 to 7 of slots 0 and 1 sit in the low bank, those of slots 2
+  // and 3 in the high bank, and prefixes 8 and 9 of every slot in the far
+  // bank, so that a read selects among three LUT RAMs instead of four.
+  logic [19:0] lowx [16], highx [16], farx [8];
+  logic [19:0] lowy [16], highy [16], fary [8];
+  always_ff @(posedge clk) begin
+    if (v1 && !axis1) begin
+      if (j1[3])       farx[{tu1, j1[0]}] <= entry;
+      else if (tu1[1]) highx[{tu1[0], j1[2:0]}] <= entry;
+      else             lowx[{tu1[0], j1[2:0]}] <= entry;
+    end
+    if (v1 && axis1) begin
+      if (j1[3])       fary[{tu1, j1[0]}] <= entry;
+      else if (tu1[1]) highy[{tu1[0], j1[2:0]}] <= entry;
+      else             lowy[{tu1[0], j1[2:0]}] <= entry;
     end
   end
-  assign lrx_rdata = tabx[lrx_raddr];
-  assign lry_rdata = taby[lry_raddr];
+
+  assign lrx_rdata = lrx_raddr[3] ? farx[{lrx_raddr[5:4], lrx_raddr[0]}] :
+                     lrx_raddr[5] ? highx[{lrx_raddr[4], lrx_raddr[2:0]}] : lowx[{lrx_raddr[4], lrx_raddr[2:0]}];
+  assign lry_rdata = lry_raddr[3] ? fary[{lry_raddr[5:4], lry_raddr[0]}] :
+                     lry_raddr[5] ? highy[{lry_raddr[4], lry_raddr[2:0]}] : lowy[{lry_raddr[4], lry_raddr[2:0]}];
 
 endmodule

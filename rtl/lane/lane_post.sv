@@ -13,7 +13,11 @@ module lane_post
   input  logic        p_last,
   input  logic        p_decided,
   input  logic        p_is_l0,
+  // The subblock index and the budget left are not needed here, because the
+  // sums restart after each last position and count the bins themselves.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [9:0]  p_n,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [2:0]  p_sbx,
   input  logic [2:0]  p_sby,
   input  logic        p_sign,
@@ -31,7 +35,9 @@ module lane_post
   input  logic        p_flag,
   input  logic [15:0] p_sb_rate,
   input  logic [15:0] p_sb_rate1,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [10:0] p_rem,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // ZERO DISTORTION TOTALS
   input  logic        d0_valid,
@@ -62,15 +68,14 @@ module lane_post
   output logic [63:0] res_csbf
 );
 
-  // P1-P3: DISTORTION DIFFERENCE D(0) - D(L)
+  // S1-S3: POSITION FIELDS AND DISTORTION DIFFERENCE D(0) - D(L)
   typedef struct packed {
-    logic        valid;
     logic [1:0]  tu;
     logic        first;
     logic        last;
     logic        decided;
     logic        is_l0;
-    logic [9:0]  n;
+    logic [3:0]  k;
     logic [2:0]  sbx;
     logic [2:0]  sby;
     logic        sign;
@@ -78,448 +83,446 @@ module lane_post
     logic        regular;
     logic        inferred;
     logic [2:0]  spent;
-    logic [19:0] rate;
-    logic [15:0] sig1;
-    logic        middle;
+    logic [20:0] rate;                // at a subblock end, its own rate if kept plus T[ctx][flag]
     logic        flag;
-    logic [15:0] sb_rate;
-    logic [15:0] sb_rate1;
-    logic [10:0] rem;
   } pos_t;
 
   pos_t        s1, s2, s3;
-  logic [1:0]  s4_tu;
-  logic [10:0] s4_rem;
+  logic        v1, v2, v3;
+  logic [15:0] sbr1, sig1_1, tsb1;
+  logic [16:0] less2, less3;          // T[sig][1] unless inferred, plus T[ctx][1] of a middle subblock
   logic [17:0] lo1 [2];
   logic        hi1 [2];
-  logic [17:0] lo2 [2];
-  logic        hi2 [2];
   logic [35:0] sq2 [2];
+  logic [18:0] cor2 [2];
   logic [38:0] dd3;
 
   always_ff @(posedge clk) begin
     logic [37:0] dl, d0;
-    s1 <= {p_valid, p_tu, p_first, p_last, p_decided, p_is_l0, p_n, p_sbx, p_sby, p_sign, p_level,
-           p_regular, p_inferred, p_spent, 20'd0, p_sig1, p_middle, p_flag, p_sb_rate, p_sb_rate1, p_rem};
-    s1.rate <= p_regular ? 20'(p_rdiff - p_rcneg) : {2'b00, p_rbyp, 12'd0};
+    s1.tu       <= p_tu;
+    s1.first    <= p_first;
+    s1.last     <= p_last;
+    s1.decided  <= p_decided;
+    s1.is_l0    <= p_is_l0;
+    s1.k        <= p_n[3:0];
+    s1.sbx      <= p_sbx;
+    s1.sby      <= p_sby;
+    s1.sign     <= p_sign;
+    s1.level    <= p_level;
+    s1.regular  <= p_regular;
+    s1.inferred <= p_inferred;
+
+    // the end of a zeroed subblock adds no rate, bins or distortion
+    s1.spent    <= (p_n[3:0] == 4'd0 && !p_flag) ? 3'd0 : p_spent;
+    s1.rate     <= (p_n[3:0] == 4'd0 && !p_flag) ? 21'd0 :
+                   p_regular ? 21'(20'(p_rdiff - p_rcneg)) : {3'b000, p_rbyp, 12'd0};
+    sig1_1      <= (p_is_l0 || p_inferred) ? 16'd0 : p_sig1;
+    tsb1        <= p_middle ? p_sb_rate1 : 16'd0;
+    s1.flag     <= p_flag;
+    sbr1        <= (p_n[3:0] == 4'd0 && p_middle) ? p_sb_rate : 16'd0;
     lo1[0] <= p_mag[17:0];   hi1[0] <= p_mag[18];
     lo1[1] <= p_mag_0[17:0]; hi1[1] <= p_mag_0[18];
     s2 <= s1;
+    s2.rate <= s1.rate + 21'(sbr1);
+    less2   <= 17'(sig1_1) + 17'(tsb1);
+    less3   <= less2;
+
+    // e^2 = lo^2 + hi * (lo + 2^17) * 2^19
     for (int i = 0; i < 2; i++) begin
-      sq2[i] <= lo1[i] * lo1[i];
-      lo2[i] <= lo1[i];
-      hi2[i] <= hi1[i];
+      sq2[i]  <= lo1[i] * lo1[i];
+      cor2[i] <= hi1[i] ? {lo1[i][17], !lo1[i][17], lo1[i][16:0]} : 19'd0;
     end
     s3 <= s2;
-    dl = 38'(sq2[0]) + (hi2[0] ? ({1'b0, lo2[0], 19'd0} + 38'h10_0000_0000) : 38'd0);
-    d0 = 38'(sq2[1]) + (hi2[1] ? ({1'b0, lo2[1], 19'd0} + 38'h10_0000_0000) : 38'd0);
-    dd3 <= 39'(d0) - 39'(dl);
+    dl = {19'(sq2[0][35:19]) + cor2[0], sq2[0][18:0]};
+    d0 = {19'(sq2[1][35:19]) + cor2[1], sq2[1][18:0]};
+    dd3 <= (s2.k == 4'd0 && !s2.flag) ? 39'd0 : 39'(d0) - 39'(dl);
+
+    v1 <= p_valid;
+    v2 <= v1;
+    v3 <= v2;
     if (rst) begin
-      s1.valid <= 1'b0;
-      s2.valid <= 1'b0;
-      s3.valid <= 1'b0;
+      v1 <= 1'b0;
+      v2 <= 1'b0;
+      v3 <= 1'b0;
     end
   end
 
-  // Q: SUMS AND CANDIDATE SNAPSHOTS
-  // Sums cover the positions from L0 down to, but not including, the current
-  // one. The current subblock is held apart until its flag is known.
-  logic [47:0] acc_d, sb_d;           // sum of D(0) - D(L)
-  logic [29:0] acc_r, sb_r;           // rates of coded subblocks and middle subblock flags
-  logic [10:0] acc_b, sb_b;           // context-coded bins
-  logic        chain, sb_chain;       // every level so far is 0 or 1
-  logic        ran_out, sb_bypass;
-  logic        has_l0;
-  logic [63:0] csbf_acc, scanned;
-  logic [5:0]  l0_sb;
-
-  logic [5:0]  raster3;
   logic [1:0]  kx3, ky3;
   logic [4:0]  x3, y3;
-  assign raster3 = 6'((6'(s3.sby) << (par[s3.tu].log2cw - 3'd2)) | 6'(s3.sbx));
-  assign kx3 = diag_x(s3.n[3:0]);
-  assign ky3 = diag_y(s3.n[3:0]);
+  logic [5:0]  raster3;
+  logic        dec3, end3, last3;
+  assign kx3 = diag_x(s3.k);
+  assign ky3 = diag_y(s3.k);
   assign x3  = {s3.sbx, kx3};
   assign y3  = {s3.sby, ky3};
+  assign raster3   = 6'((6'(s3.sby) << (par[s3.tu].log2cw - 3'd2)) | 6'(s3.sbx));
   assign lrx_raddr = {s3.tu, last_prefix(x3)};
   assign lry_raddr = {s3.tu, last_prefix(y3)};
+  assign dec3  = v3 && s3.decided;
+  assign end3  = s3.k == 4'd0;
+  assign last3 = v3 && s3.last;
 
-  logic q_cand;
-  assign q_cand = s3.valid && s3.decided && (s3.is_l0 || (s3.level != '0 && chain && sb_chain));
+  // Q: RUNNING SUMS
+  // The run registers cover the positions from L0 down to, but not
+  // including, the current one. The acc registers stop at the last subblock
+  // with flag 1, and a zeroed subblock falls back to them. Both are cleared
+  // after the last position of a TU, so that they start at 0 at its L0.
+  logic [47:0] run_d, acc_d, sum_d;   // sum of D(0) - D(L)
+  logic [29:0] run_r, acc_r, sum_r;
+  logic [10:0] run_b, acc_b, sum_b;   // context-coded bins
+  logic        run_c, acc_c, sum_c;   // every level so far is 0 or 1
+  logic        sb_byp, ran_out, sum_byp;
+  logic        has_l0, in_l0sb;
 
-  logic sb_end3;
-  assign sb_end3 = s3.valid && s3.n[3:0] == 4'd0;
+  // A zeroed subblock falls back to the acc values at its end, where its
+  // last position adds nothing because its distortion, rate and bins were
+  // zeroed on the way in. Choice and sum take one carry cell per two bits,
+  // with {D, C, B, A} = {run, acc, zeroed, increment}. The table is
+  // (B ? C : D) ^ A, and at C = D = 0 it reduces to A, the carry that a bit
+  // which does not propagate must give.
+  localparam logic [15:0] PICK_ADD = 16'h596A;
+  localparam int SUM_BITS = 90;       // d in 0-47, r in 48-77, b in 78-88
+  logic [SUM_BITS-1:0] sum_run, sum_acc, sum_inc;
+  // The pad bit and the last carry are left open.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [SUM_BITS-1:0] sum_out;
+  logic [SUM_BITS/2:0] sum_carry;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                zeroed3;
 
-  // candidate record
-  typedef struct packed {
-    logic        valid;
-    logic [1:0]  tu;
-    logic        is_l0;
-    logic [9:0]  n;
-    logic [4:0]  x;
-    logic [4:0]  y;
-    logic [47:0] accd;
-    logic [10:0] accb;                // bins above, plus the significance bin of P
-    logic signed [31:0] dr;           // LR(P) - T[sig][1] - rates above
-  } cand_t;
-
-  cand_t       c4;
-  logic [29:0] c4_accr;
-  logic [20:0] c4_lr;
-  logic [15:0] c4_less;
-  logic [15:0] c4_tsb;
-  // subblock events travel beside the candidates
-  typedef struct packed {
-    logic        valid;                // a subblock of a scanned TU ends here
-    logic        keep;                 // its flag is 1
-    logic        last;                 // last subblock of the TU
-    logic        first_sb;             // subblock of L0
-    logic [63:0] scanned;              // subblocks scanned up to this one
-  } sbev_t;
-  sbev_t       e4;
-
-  always_ff @(posedge clk) begin
-    logic [47:0] nd;
-    logic [29:0] nr;
-    logic [10:0] nb;
-    logic        nc, nbyp;
-    s4_tu <= s3.tu;
-    s4_rem  <= s3.rem;
-
-    // candidate snapshot
-    c4.valid <= q_cand;
-    c4.tu  <= s3.tu;
-    c4.is_l0 <= s3.is_l0;
-    c4.n     <= s3.n;
-    c4.x     <= x3;
-    c4.y     <= y3;
-    c4.accd  <= s3.is_l0 ? 48'd0 : acc_d + sb_d;
-    c4.accb  <= s3.is_l0 ? 11'd0 : acc_b + sb_b + 11'(!s3.inferred);
-    c4.dr    <= '0;
-    c4_accr  <= s3.is_l0 ? 30'd0 : acc_r + sb_r;
-    c4_lr    <= 21'(lrx_rdata) + 21'(lry_rdata);
-    c4_less  <= (s3.is_l0 ? 16'd0 : (s3.inferred ? 16'd0 : s3.sig1));
-    c4_tsb   <= s3.middle ? s3.sb_rate1 : 16'd0;
-
-    // running sums
-    nd = (s3.is_l0 ? 48'd0 : sb_d) + 48'(dd3);
-    nr = (s3.is_l0 ? 30'd0 : sb_r) + 30'(s3.rate);
-    nb = (s3.is_l0 ? 11'd0 : sb_b) + 11'(s3.spent);
-    nc = (s3.is_l0 ? 1'b1 : sb_chain) && s3.level <= 15'd1;
-    nbyp = (s3.is_l0 ? 1'b0 : sb_bypass) || !s3.regular;
-
-    e4.valid   <= 1'b0;
-    e4.keep    <= 1'b0;
-    e4.last    <= s3.last;
-    e4.first_sb <= s3.is_l0 || s3.n[9:4] == l0_sb;
-    e4.scanned <= scanned | (64'd1 << raster3);
-
-    if (rst) begin
-      has_l0 <= 1'b0;
-    end else if (s3.valid) begin
-      if (s3.first) begin
-        has_l0   <= 1'b0;
-        csbf_acc <= '0;
-        scanned  <= '0;
-      end
-      if (s3.is_l0) begin
-        has_l0  <= 1'b1;
-        l0_sb   <= s3.n[9:4];
-        acc_d   <= '0;
-        acc_r   <= '0;
-        acc_b   <= '0;
-        chain   <= 1'b1;
-        ran_out <= 1'b0;
-      end
-      if (s3.decided) begin
-        sb_d      <= nd;
-        sb_r      <= nr;
-        sb_b      <= nb;
-        sb_chain  <= nc;
-        sb_bypass <= nbyp;
-      end
-      if (sb_end3) begin
-        scanned <= (s3.first ? 64'd0 : scanned) | (64'd1 << raster3);
-        e4.valid <= s3.decided;
-        e4.keep  <= s3.decided && s3.flag;
-        if (s3.decided) begin
-          if (s3.flag) begin
-            csbf_acc <= (s3.first ? 64'd0 : csbf_acc) | (64'd1 << raster3);
-            acc_d    <= (s3.is_l0 ? 48'd0 : acc_d) + nd;
-            acc_b    <= (s3.is_l0 ? 11'd0 : acc_b) + nb;
-            chain    <= (s3.is_l0 ? 1'b1 : chain) && nc;
-            ran_out  <= (s3.is_l0 ? 1'b0 : ran_out) || nbyp;
-          end
-          acc_r <= (s3.is_l0 ? 30'd0 : acc_r) + (s3.flag ? nr : 30'd0) + (s3.middle ? 30'(s3.sb_rate) : 30'd0);
-        end
-        sb_d      <= '0;
-        sb_r      <= '0;
-        sb_b      <= '0;
-        sb_chain  <= 1'b1;
-        sb_bypass <= 1'b0;
-      end
-    end
+  assign zeroed3 = end3 && !s3.flag;
+  assign sum_run = {1'b0, run_b, run_r, run_d};
+  assign sum_acc = {1'b0, acc_b, acc_r, acc_d};
+  assign sum_inc = {1'b0, 11'(s3.spent), 30'(s3.rate), 48'(dd3)};
+  for (genvar i = 0; i < SUM_BITS / 2; i++) begin : g_sum
+    logic cin;
+    assign cin = (i == 0 || i == 24 || i == 39) ? 1'b0 : sum_carry[i];
+    CCU2C #(.INIT0(PICK_ADD), .INIT1(PICK_ADD), .INJECT1_0("NO"), .INJECT1_1("NO")) u_cell (
+      .CIN(cin),
+      .A0(sum_inc[2 * i]),     .B0(zeroed3), .C0(sum_acc[2 * i]),     .D0(sum_run[2 * i]),
+      .A1(sum_inc[2 * i + 1]), .B1(zeroed3), .C1(sum_acc[2 * i + 1]), .D1(sum_run[2 * i + 1]),
+      .S0(sum_out[2 * i]), .S1(sum_out[2 * i + 1]), .COUT(sum_carry[i + 1])
+    );
   end
-
-  // C5: RATE CHANGE OF THE CANDIDATE
-  cand_t c5;
-  sbev_t e5;
-  always_ff @(posedge clk) begin
-    c5 <= c4;
-    c5.dr <= 32'(c4_lr) - 32'(c4_less) - 32'(c4_accr) - 32'(c4_tsb);
-    e5 <= e4;
-    if (rst) begin
-      c5.valid <= 1'b0;
-      e5.valid <= 1'b0;
-    end
-  end
-
-  // C6-C8: lambda * DR by 18x18 products
-  cand_t c6, c7, c8;
-  sbev_t e6, e7, e8;
-  logic [16:0] l_lo6;
-  logic [6:0]  l_hi6;
-  logic [16:0] d_lo6;
-  logic signed [14:0] d_hi6;
-  logic [33:0] pp_ll7;
-  logic signed [32:0] pp_lh7;
-  logic [23:0] pp_hl7;
-  logic signed [22:0] pp_hh7;
-  logic signed [57:0] prod8;
+  assign sum_carry[0] = 1'b0;
+  assign sum_d = sum_out[47:0];
+  assign sum_r = sum_out[77:48];
+  assign sum_b = sum_out[88:78];
+  assign sum_c = run_c && s3.level <= 15'd1;
+  assign sum_byp = sb_byp || !s3.regular;
 
   always_ff @(posedge clk) begin
-    logic [23:0] lam;
-    lam = par[c5.tu].lambda;
-    c6 <= c5;
-    e6 <= e5;
-    l_lo6 <= lam[16:0];
-    l_hi6 <= lam[23:17];
-    d_lo6 <= c5.dr[16:0];
-    d_hi6 <= c5.dr[31:17];
-
-    c7 <= c6;
-    e7 <= e6;
-    pp_ll7 <= l_lo6 * d_lo6;
-    pp_lh7 <= $signed({1'b0, l_lo6}) * d_hi6;
-    pp_hl7 <= l_hi6 * d_lo6;
-    pp_hh7 <= $signed({1'b0, l_hi6}) * d_hi6;
-
-    c8 <= c7;
-    e8 <= e7;
-    prod8 <= 58'(pp_ll7) + (58'(pp_lh7) <<< 17) + (58'(pp_hl7) << 17) + (58'(pp_hh7) <<< 34);
-    if (rst) begin
-      c6.valid <= 1'b0;
-      c7.valid <= 1'b0;
-      c8.valid <= 1'b0;
-      e6.valid <= 1'b0;
-      e7.valid <= 1'b0;
-      e8.valid <= 1'b0;
-    end
-  end
-
-  // C9: COST Z(P) LESS THE PART COMMON TO ALL CANDIDATES
-  cand_t c9;
-  sbev_t e9;
-  logic signed [59:0] m9;
-  always_ff @(posedge clk) begin
-    c9 <= c8;
-    e9 <= e8;
-    m9 <= $signed({4'd0, c8.accd, 8'd0}) + 60'(prod8);
-    if (rst) begin
-      c9.valid <= 1'b0;
-      e9.valid <= 1'b0;
-    end
-  end
-
-  typedef struct packed {
-    logic [4:0]  x;
-    logic [4:0]  y;
-    logic [47:0] accd;
-    logic [10:0] accb;
-    logic signed [31:0] dr;
-  } pick_t;
-
-  function automatic pick_t pick_of(input logic [4:0] x, input logic [4:0] y, input logic [47:0] accd,
-                                    input logic [10:0] accb, input logic signed [31:0] dr);
-    pick_t p;
-    p.x    = x;
-    p.y    = y;
-    p.accd = accd;
-    p.accb = accb;
-    p.dr   = dr;
-    return p;
-  endfunction
-
-  // C10: MINIMUM WITHIN THE SUBBLOCK
-  // A later candidate replaces the best only if it is strictly cheaper, so
-  // the higher position wins a tie.
-  cand_t sb_best;
-  pick_t sb_final;
-  logic signed [59:0] sb_best_m, sb_final_m;
-  logic sb_has, sb_final_has;
-  sbev_t e10;
-
-  always_ff @(posedge clk) begin
-    logic take;
-    logic        has;
-    cand_t       nb;
-    logic signed [59:0] bm;
-    take = c9.valid && (!sb_has || m9 < sb_best_m);
-    has  = sb_has || c9.valid;
-    nb   = take ? c9 : sb_best;
-    bm   = take ? m9 : sb_best_m;
-    e10 <= e9;
-    if (rst) begin
-      sb_has <= 1'b0;
-      sb_final_has <= 1'b0;
-      e10.valid <= 1'b0;
-    end else if (e9.valid) begin
-      sb_final     <= pick_of(nb.x, nb.y, nb.accd, nb.accb, nb.dr);
-      sb_final_m   <= bm;
-      sb_final_has <= has;
-      sb_has       <= 1'b0;
+    if (rst || last3) begin
+      run_d   <= '0;
+      acc_d   <= '0;
+      run_r   <= '0;
+      acc_r   <= '0;
+      run_b   <= '0;
+      acc_b   <= '0;
+      run_c   <= 1'b1;
+      acc_c   <= 1'b1;
+      sb_byp  <= 1'b0;
+      ran_out <= 1'b0;
+      has_l0  <= 1'b0;
+      in_l0sb <= 1'b0;
     end else begin
-      sb_best   <= nb;
-      sb_best_m <= bm;
-      sb_has    <= has;
+      if (dec3) begin
+        run_d <= sum_d;
+        run_r <= sum_r;
+        run_b <= sum_b;
+      end
+      if (dec3 && !end3) begin
+        run_c  <= sum_c;
+        sb_byp <= sum_byp;
+      end
+      if (dec3 && end3) begin
+        acc_r  <= sum_r;
+        sb_byp <= 1'b0;
+        if (s3.flag) begin
+          acc_d   <= sum_d;
+          acc_b   <= sum_b;
+          run_c   <= sum_c;
+          acc_c   <= sum_c;
+          ran_out <= ran_out || sum_byp;
+        end else begin
+          run_c <= acc_c;
+        end
+      end
+      if (dec3 && s3.is_l0) has_l0 <= 1'b1;
+      if (v3) in_l0sb <= !end3 && (in_l0sb || s3.is_l0);
     end
-  end
-
-  // C11: MINIMUM OVER KEPT SUBBLOCKS, AND THE L0 RECORD
-  // The comparison and the update take a clock each. Subblock events are at
-  // least sixteen clocks apart, so the operands stay put in between.
-  pick_t best, l0rec;
-  logic signed [59:0] best_m;
-  logic [63:0] best_mask, l0_mask, take_mask;
-  logic best_has, take;
-  logic e11_valid, e11_last, e12_valid, e12_last;
-
-  always_ff @(posedge clk) begin
-    e11_valid <= e10.valid;
-    e11_last  <= e10.last;
-    e12_valid <= e11_valid;
-    e12_last  <= e11_last;
-    take      <= e10.valid && e10.keep && sb_final_has && (e10.first_sb || !best_has || sb_final_m < best_m);
-    take_mask <= e10.scanned;
-    if (rst) begin
-      best_has  <= 1'b0;
-      take      <= 1'b0;
-      e11_valid <= 1'b0;
-      e12_valid <= 1'b0;
-    end else if (take) begin
-      best      <= sb_final;
-      best_m    <= sb_final_m;
-      best_mask <= take_mask;
-      best_has  <= 1'b1;
-    end
-    if (e10.valid && e10.first_sb) l0_mask <= e10.scanned;
-    if (c9.valid && c9.is_l0) l0rec <= pick_of(c9.x, c9.y, c9.accd, c9.accb, c9.dr);
   end
 
   // TU TOTALS
-  // Captured when the last position passes Q, before the next TU resets them.
-  logic [47:0] d0_tot [4];
-  always_ff @(posedge clk) if (d0_valid) d0_tot[d0_tu] <= d0_total;
-
+  // Taken with the last position, which is always the end of subblock 0.
   logic        tot_has_l0, tot_ran_out;
   logic [47:0] tot_accd;
   logic [29:0] tot_accr;
-  logic [10:0] tot_rem;
-  logic [63:0] tot_csbf;
+  logic [10:0] tot_bins;
   logic [1:0]  tot_tu;
-  logic        s4_end;
   always_ff @(posedge clk) begin
-    s4_end <= s3.valid && s3.last;
-    if (s4_end) begin
-      tot_has_l0  <= has_l0;
-      tot_ran_out <= ran_out;
-      tot_accd    <= acc_d;
-      tot_accr    <= acc_r;
-      tot_csbf    <= csbf_acc;
-      tot_tu    <= s4_tu;
-      tot_rem     <= s4_rem;
+    if (last3) begin
+      tot_has_l0  <= has_l0 || (dec3 && s3.is_l0);
+      tot_ran_out <= ran_out || (dec3 && s3.flag && sum_byp);
+      tot_accd    <= (has_l0 || (dec3 && s3.is_l0)) ? sum_d : '0;
+      tot_accr    <= sum_r;
+      tot_bins    <= sum_b;
+      tot_tu      <= s3.tu;
     end
   end
 
-  // C12: RESULT
-  // The TU ends when its last subblock event leaves C11.
-  logic fin;
-  always_ff @(posedge clk) begin
-    if (rst) fin <= 1'b0;
-    else fin <= e12_valid && e12_last;
-  end
+  logic [47:0] d0_tot [4];
+  always_ff @(posedge clk) if (d0_valid) d0_tot[d0_tu] <= d0_total;
 
-  // empty TUs have no subblock event, so they finish from the totals
-  logic empty_fin;
-  logic [3:0] empty_wait;
+  // C4-C7: COST Z(P) LESS THE PART COMMON TO ALL CANDIDATES
+  // m = 256 * D above P + lambda * DR, with DR = LR(P) - T[sig][1] - rates
+  // above P - T[ctx][1] of a middle subblock. Candidate and subblock fields
+  // wait in RAM delay lines indexed by a free-running pointer.
+  logic        cand3, ev3;
+  assign cand3 = dec3 && (s3.is_l0 || (s3.level != '0 && run_c));
+  assign ev3   = dec3 && end3;
+
+  typedef struct packed {
+    logic        is_l0;
+    logic [1:0]  tu;
+    logic [4:0]  x;
+    logic [4:0]  y;
+    logic [10:0] accb;                // bins above, plus the significance bin of P
+  } cand_t;
+
+  typedef struct packed {
+    logic        keep;                // flag 1
+    logic        first;               // subblock of L0
+    logic [5:0]  raster;
+  } sbev_t;
+
+  // The C5 fields come from block RAM, whose read register stands in for
+  // two stages of 72 flip-flops or LUT RAM.
+  logic [3:0]  wp;
+  (* ram_style = "block" *) logic [71:0] cand_dly [16];
+  sbev_t       ev_dly [16];
+
+  logic        c4v, c5v, c6v, c7v;
+  logic        e4v, e5v, e6v, e7v, e8v;
+  logic [1:0]  c4_tu;
+  logic [20:0] c4_lr;
+  logic [30:0] c4_part;
+  logic signed [31:0] c5_dr;
+  logic [23:0] c5_lam;
+  logic signed [33:0] c6_a;
+  logic [57:0] c6_x;
+  logic signed [57:0] c7_m;
+  cand_t       c5_cand;
+  logic [47:0] c5_accd;
+
   always_ff @(posedge clk) begin
+    logic [33:0] ll;
+    logic signed [32:0] lh;
+    logic [23:0] hl;
+    logic signed [22:0] hh;
+    wp <= wp + 4'd1;
+    cand_dly[wp] <= {s3.is_l0, s3.tu, x3, y3, 11'(run_b + 11'(!s3.inferred && !s3.is_l0)), run_d};
+    {c5_cand, c5_accd} <= cand_dly[wp - 4'd1];
+    ev_dly[wp]   <= {s3.flag, s3.is_l0 || in_l0sb, raster3};
+
+    c4_tu   <= s3.tu;
+    c4_lr   <= 21'(lrx_rdata) + 21'(lry_rdata);
+    c4_part <= 31'(run_r) + 31'(less3);
+
+    c5_dr  <= 32'(c4_lr) - 32'(c4_part);
+    c5_lam <= par[c4_tu].lambda;
+
+    // The partial products go straight into the first adders, because the
+    // multiplier and a carry chain fit in one clock.
+    ll = c5_lam[16:0] * c5_dr[16:0];
+    lh = $signed({1'b0, c5_lam[16:0]}) * $signed(c5_dr[31:17]);
+    hl = c5_lam[23:17] * c5_dr[16:0];
+    hh = $signed({1'b0, c5_lam[23:17]}) * $signed(c5_dr[31:17]);
+    c6_a <= 34'(lh) + 34'(hl);
+    c6_x <= {{hh[22], hh, ll[33:8]} + 50'(c5_accd), ll[7:0]};
+
+    c7_m <= {c6_x[57:17] + 41'(c6_a), c6_x[16:0]};
+
+    c4v <= cand3;
+    c5v <= c4v;
+    c6v <= c5v;
+    c7v <= c6v;
+    e4v <= ev3;
+    e5v <= e4v;
+    e6v <= e5v;
+    e7v <= e6v;
+    e8v <= e7v;
     if (rst) begin
-      empty_wait <= '0;
-      empty_fin  <= 1'b0;
-    end else begin
-      empty_fin <= 1'b0;
-      if (s4_end && !has_l0) empty_wait <= 4'd8;
-      else if (empty_wait != '0) begin
-        empty_wait <= empty_wait - 4'd1;
-        if (empty_wait == 4'd1) empty_fin <= 1'b1;
-      end
+      c4v <= 1'b0;
+      c5v <= 1'b0;
+      c6v <= 1'b0;
+      c7v <= 1'b0;
+      e4v <= 1'b0;
+      e5v <= 1'b0;
+      e6v <= 1'b0;
+      e7v <= 1'b0;
+      e8v <= 1'b0;
     end
   end
 
+  // C7: MINIMUM WITHIN THE SUBBLOCK, E8: MINIMUM OVER KEPT SUBBLOCKS
+  // A later candidate replaces the subblock best only if it is strictly
+  // cheaper, so the higher position wins a tie. The subblock event is taken
+  // a clock after its last candidate, and the first candidate of the next
+  // subblock may arrive in that clock.
+  //
+  // Records are written at C5 with eight entries per TU slot parity: the L0
+  // record at entry 5, and the best, the subblock best and the records of C6
+  // and C7 among entries 0 to 4. A C5 record takes the first entry that none
+  // of those four holds, so that a decision needs to move pointers only.
+  // Consecutive TUs alternate in parity, so a record stays put until its TU
+  // has posted.
+  typedef struct packed {
+    logic [4:0]  x;
+    logic [4:0]  y;
+    logic [10:0] accb;
+    logic [29:0] dr;
+    logic [47:0] accd;
+  } rec_t;
+
+  rec_t        rec [16];
+  logic [2:0]  q5, q6, q7, s_ptr, b_ptr;
+  logic [3:0]  held;
+  logic        f4, f5;
+  logic signed [57:0] s_m, b_m;
+  logic        s_has, b_has, s_lt;
+  logic        lt_s, lt_b, take, commit;
+
+  // Entry 5 holds the L0 record, whose distortion above is 0. The first
+  // position of every TU writes it too, before its L0 and with the same
+  // distortion sum of 0, so that an empty TU finds 0 there.
+  always_comb begin
+    for (int i = 0; i < 4; i++) held[i] = b_ptr == 3'(i) || s_ptr == 3'(i) || q6 == 3'(i) || q7 == 3'(i);
+    if (c5_cand.is_l0 || f5) q5 = 3'd5;
+    else if (!held[0]) q5 = 3'd0;
+    else if (!held[1]) q5 = 3'd1;
+    else if (!held[2]) q5 = 3'd2;
+    else if (!held[3]) q5 = 3'd3;
+    else q5 = 3'd4;
+  end
+
+  sbev_t       e8;
+  assign e8     = ev_dly[wp - 4'd5];
+  assign lt_s   = c7_m < s_m;
+  assign lt_b   = c7_m < b_m;
+  assign commit = e8v && e8.keep && s_has && (e8.first || !b_has || s_lt);
+  assign take   = c7v && (!s_has || e8v || lt_s);
+
   always_ff @(posedge clk) begin
-    logic [4:0]  px, py;
-    logic [10:0] pb;
-    logic signed [31:0] pdr;
-    logic [47:0] pd;
-    logic [63:0] mask;
-    logic [10:0] budget;
-    px   = tot_ran_out ? l0rec.x : best.x;
-    py   = tot_ran_out ? l0rec.y : best.y;
-    pb   = tot_ran_out ? l0rec.accb : best.accb;
-    pdr  = tot_ran_out ? l0rec.dr : best.dr;
-    pd   = tot_ran_out ? l0rec.accd : best.accd;
-    mask = tot_ran_out ? l0_mask : best_mask;
-    budget = 11'((14'd7 << (4'(par[tot_tu].log2cw) + 4'(par[tot_tu].log2ch))) >> 2);
+    f4 <= v3 && s3.first && !rst;
+    f5 <= f4 && !rst;
+    if (c5v || f5) begin
+      rec[{c5_cand.tu[0], q5}] <= {c5_cand.x, c5_cand.y, c5_cand.accb, c5_dr[29:0], c5_accd};
+    end
+    q6 <= q5;
+    q7 <= q6;
+    if (take) begin
+      s_m   <= c7_m;
+      s_ptr <= q7;
+      s_lt  <= commit ? lt_s : lt_b;
+    end
+    if (commit) begin
+      b_m   <= s_m;
+      b_ptr <= s_ptr;
+    end
+    if (rst) begin
+      s_has <= 1'b0;
+      b_has <= 1'b0;
+    end else begin
+      if (take) s_has <= 1'b1;
+      else if (e8v) s_has <= 1'b0;
+      if (commit) b_has <= 1'b1;
+    end
+  end
+
+  // C9: RESULT
+  // Every TU, empty or not, finishes ten clocks after its last position.
+  logic [3:0] fin_wait;
+  logic       fin;
+  assign fin = fin_wait == 4'd1;
+  always_ff @(posedge clk) begin
+    if (rst) fin_wait <= '0;
+    else if (last3) fin_wait <= 4'd10;
+    else if (fin_wait != '0) fin_wait <= fin_wait - 4'd1;
+  end
+
+  // CODED SUBBLOCK FLAGS
+  // All kept subblocks of the TU, and those kept before the subblock of the
+  // best candidate, which a commit copies from the former. The result is
+  // formed from the registers, which the next TU changes only after the
+  // result has been posted.
+  logic [63:0] csbf_all, csbf_pre;
+  logic [7:0]  row_hot, col_hot;
+  assign row_hot = 8'd1 << e8.raster[5:3];
+  assign col_hot = 8'd1 << e8.raster[2:0];
+  always_ff @(posedge clk) begin
+    if (e8v && e8.keep)
+      for (int i = 0; i < 64; i++) csbf_all[i] <= (!e8.first && csbf_all[i]) || (row_hot[i / 8] && col_hot[i % 8]);
+    if (commit) csbf_pre <= e8.first ? '0 : csbf_all;
+  end
+  assign res_csbf = res_empty ? '0 : res_ran_out ? csbf_all : csbf_all & ~csbf_pre;
+
+  rec_t        pick;
+  assign pick = rec[{tot_tu[0], (tot_ran_out || !tot_has_l0) ? 3'd5 : b_ptr}];
+
+  always_ff @(posedge clk) begin
     res_post <= 1'b0;
     if (rst) begin
       res_post <= 1'b0;
-    end else if (fin || empty_fin) begin
-      res_post       <= 1'b1;
-      res_tu       <= tot_tu;
-      res_empty      <= !tot_has_l0;
-      res_ran_out    <= tot_has_l0 && tot_ran_out;
+    end else if (fin) begin
+      res_post    <= 1'b1;
+      res_tu      <= tot_tu;
+      res_empty   <= !tot_has_l0;
+      res_ran_out <= tot_has_l0 && tot_ran_out;
+      res_distortion <= d0_tot[tot_tu] - tot_accd + pick.accd;
       if (!tot_has_l0) begin
         res_last_x     <= '0;
         res_last_y     <= '0;
         res_bins       <= '0;
         res_bits       <= '0;
-        res_distortion <= d0_tot[tot_tu];
-        res_csbf       <= '0;
       end else begin
-        res_last_x     <= px;
-        res_last_y     <= py;
-        res_bins       <= budget - tot_rem - pb;
-        res_bits       <= 30'(32'(tot_accr) + pdr);
-        res_distortion <= d0_tot[tot_tu] - tot_accd + pd;
-        res_csbf       <= (tot_csbf & ~mask) | (64'd1 << raster_of(px[4:2], py[4:2], tot_tu)) | 64'd1;
+        res_last_x     <= pick.x;
+        res_last_y     <= pick.y;
+        res_bins       <= tot_bins - pick.accb;
+        res_bits       <= tot_accr + pick.dr;
       end
     end
   end
 
-  function automatic logic [5:0] raster_of(input logic [2:0] x, input logic [2:0] y, input logic [1:0] h);
-    return 6'((6'(y) << (par[h].log2cw - 3'd2)) | 6'(x));
-  endfunction
-
   // LEVELS
   // Every decided level is written as it passes. Levels of positions above
   // P, or in a subblock with flag 0, stay stale in the memory and are cleared
-  // when the core reads them.
+  // when the core reads them. The signed level is (level ^ sign) + sign, one
+  // carry cell per two bits with {C, A} = {sign, level}, D high and the sign
+  // as the carry in.
+  localparam logic [15:0] FLIP_ADD = 16'h5A00;
+  logic [15:0] level3, signed3;
+  // The carry out of the top cell is left open.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [8:0]  sign_carry;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign level3        = 16'(s3.level);
+  assign sign_carry[0] = s3.sign;
+  for (genvar i = 0; i < 8; i++) begin : g_sign
+    CCU2C #(.INIT0(FLIP_ADD), .INIT1(FLIP_ADD), .INJECT1_0("NO"), .INJECT1_1("NO")) u_cell (
+      .CIN(sign_carry[i]),
+      .A0(level3[2 * i]),     .B0(1'b0), .C0(s3.sign), .D0(1'b1),
+      .A1(level3[2 * i + 1]), .B1(1'b0), .C1(s3.sign), .D1(1'b1),
+      .S0(signed3[2 * i]), .S1(signed3[2 * i + 1]), .COUT(sign_carry[i + 1])
+    );
+  end
+
   always_ff @(posedge clk) begin
     logic [9:0] raster;
     raster    = 10'((10'(y3) << par[s3.tu].log2cw) | 10'(x3));
-    lvl_we    <= (!rst && s3.valid && s3.decided) ? 4'(1 << raster[1:0]) : 4'd0;
+    lvl_we    <= (!rst && dec3) ? 4'(1 << raster[1:0]) : 4'd0;
     lvl_waddr <= {s3.tu, raster[9:2]};
-    lvl_wdata <= {4{s3.sign ? 16'(-s3.level) : 16'(s3.level)}};
+    lvl_wdata <= {4{signed3}};
   end
 
 endmodule
