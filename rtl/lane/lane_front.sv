@@ -67,238 +67,349 @@ module lane_front
   output logic [23:0] r_kb1
 );
 
-  localparam int DIV_LATENCY = 14;
-  localparam logic [19:0] ERR_MAX = 20'd524287;
+  localparam logic [18:0] ERR_MAX = 19'd524287;
 
-  // F1: ROUNDED LEVEL
-  logic        v1, first1, last1, dec1, l01, sign1, bub1;
-  logic [1:0]  tu1;
-  logic [9:0]  n1;
-  logic [2:0]  sbx1, sby1;
-  logic [26:0] s8_1;
-  logic [14:0] q1;
-
+  // RESET AGE
+  // Records wait in memories, which a reset does not clear. A record seen k
+  // clocks after it entered is valid only if the age is at least k.
+  logic [4:0] age;                   // clocks since the last reset, up to 31
   always_ff @(posedge clk) begin
-    logic [18:0] rounded;
-    rounded = 19'((28'(in_s8) + 28'd128) >> 8);
-    q1 <= (rounded > 19'd32767) ? 15'd32767 : rounded[14:0];
-    s8_1 <= in_s8;
-    {v1, tu1, first1, last1, dec1, l01, n1, sbx1, sby1, sign1, bub1} <=
-      {in_valid && !rst, in_tu, in_first, in_last, in_decided, in_is_l0, in_n, in_sbx, in_sby, in_sign, in_sb_bubble};
+    if (rst) age <= '0;
+    else if (age != 5'd31) age <= age + 5'd1;
   end
 
-  // F2: SCALED ERRORS
-  // e(q) lies in -128..127 unless q was clamped, and e(q - 1) = e(q) + 256.
-  logic        v2, first2, last2, dec2, l02, sign2, bub2;
-  logic [1:0]  tu2;
-  logic [9:0]  n2;
-  logic [2:0]  sbx2, sby2;
-  logic [14:0] q2;
-  logic [18:0] mq2, mq12, m02;
+  logic [4:0] wp;                    // write pointer of every delay memory
+  always_ff @(posedge clk) wp <= wp + 5'd1;
 
-  function automatic logic [18:0] err_mag(input logic signed [28:0] e);
-    if (e > 29'sd524287) return 19'd524287;
-    if (e < 0) return 19'(-e);
-    return e[18:0];
-  endfunction
-
+  // RECORD FIELDS
+  // Written as they enter and read a clock before F22, so that the next
+  // record reaches the loop from flip-flops.
+  (* ram_style = "block" *) logic [24:0] field_mem [32];
+  logic [24:0] field21, field22;
   always_ff @(posedge clk) begin
-    logic signed [28:0] eq, eq1;
-    eq  = $signed({2'b00, s8_1}) - $signed({6'd0, q1, 8'd0});
-    eq1 = eq + 29'sd256;
-    mq2  <= err_mag(eq);
-    mq12 <= err_mag(eq1);
-    m02  <= (s8_1 > 27'(ERR_MAX)) ? 19'(ERR_MAX) : s8_1[18:0];
-    q2   <= q1;
-    {v2, tu2, first2, last2, dec2, l02, n2, sbx2, sby2, sign2, bub2} <=
-      {v1 && !rst, tu1, first1, last1, dec1, l01, n1, sbx1, sby1, sign1, bub1};
+    field_mem[wp] <= {in_valid, in_tu, in_first, in_last, in_decided, in_is_l0, in_n, in_sbx, in_sby, in_sign, in_sb_bubble};
+    field21 <= field_mem[wp - 5'd20];
+    field22 <= field21;
   end
 
-  // F3-F5: DISTORTIONS
-  // The 19-bit magnitude squares as lo^2 + hi * (2^19 lo + 2^36), so one
-  // 18x18 multiplier serves each.
-  logic [17:0] lo3 [3];
-  logic        hi3 [3];
-  logic [35:0] sq4 [3];
-  logic [17:0] lo4 [3];
-  logic        hi4 [3];
-  logic [37:0] dist5 [3];
+  logic v22;
+  logic [1:0] tu22;
+  logic first22, last22, dec22, l022, sign22;
+  logic [9:0] n22;
+  logic [2:0] sbx22, sby22;
+  assign {v22, tu22, first22, last22, dec22, l022, n22, sbx22, sby22, sign22, nx_sb_bubble} = field22;
+  assign {nx_tu, nx_n, nx_sbx, nx_sby} = {tu22, n22, sbx22, sby22};
 
-  always_ff @(posedge clk) begin
-    lo3[0] <= mq2[17:0];  hi3[0] <= mq2[18];
-    lo3[1] <= mq12[17:0]; hi3[1] <= mq12[18];
-    lo3[2] <= m02[17:0];  hi3[2] <= m02[18];
-    for (int i = 0; i < 3; i++) begin
-      sq4[i] <= lo3[i] * lo3[i];
-      lo4[i] <= lo3[i];
-      hi4[i] <= hi3[i];
-      dist5[i] <= 38'(sq4[i]) + (hi4[i] ? ({1'b0, lo4[i], 19'd0} + 38'h10_0000_0000) : 38'd0);
+  // F1-F3: SCALED LEVEL IN DISTRIBUTED RAM
+  logic [30:0] early_mem [16];
+  logic [30:0] early3;
+  always_ff @(posedge clk) early_mem[wp[3:0]] <= {in_valid, in_tu, in_last, in_s8};
+  assign early3 = early_mem[wp[3:0] - 4'd3];
+
+  logic        v3, last3;
+  logic [1:0]  tu3;
+  logic [26:0] s8_3;
+  assign {v3, tu3, last3, s8_3} = early3;
+
+  // ROUNDED LEVEL AND ERROR MAGNITUDES
+  // Unless q is clamped, e(q) is the low byte of s8 taken as signed, and
+  // e(q - 1) = e(q) + 256. A clamped q = 32767 leaves e(q) = s8 - 8388352.
+  logic        clamped3;
+  logic [14:0] q3;
+  logic [18:0] mq3, mq13, m03;
+  always_comb begin
+    logic [7:0]  low;
+    logic [10:0] up1;
+    logic [9:0]  up2;
+    logic        above;                // s8 of 2^23 or more, less than 2^24
+    // the limits in bits: 0x7FFF80 for the clamp, 0x87FF00 and 0x87FE00
+    // for e(q) and e(q - 1) to saturate
+    low = s8_3[7:0];
+    above = s8_3[23] && s8_3[22:19] != '0;
+    clamped3 = s8_3[26:23] != '0 || s8_3[22:7] == '1;
+    q3 = clamped3 ? 15'd32767 : s8_3[22:8] + 15'(s8_3[7]);
+    up1 = s8_3[18:8] + 11'd1;
+    up2 = s8_3[18:9] + 10'd1;
+    if (clamped3) begin
+      mq3  = (s8_3[26:24] != '0 || above || (s8_3[23] && s8_3[18:8] == '1)) ? ERR_MAX : {up1, s8_3[7:0]};
+      mq13 = (s8_3[26:24] != '0 || above || (s8_3[23] && s8_3[18:9] == '1)) ? ERR_MAX : {up2, s8_3[8:0]};
+    end else begin
+      mq3  = 19'(low[7] ? 8'(-low) : low);
+      mq13 = {10'd0, ~low[7], low};
     end
+    m03 = (s8_3[26:19] != '0) ? ERR_MAX : s8_3[18:0];
   end
 
-  // fields beside the distortion pipeline
-  localparam int SIDEW = 1 + 2 + 1 + 1 + 1 + 1 + 10 + 3 + 3 + 1 + 1 + 15 + 19 * 3;
-  logic [SIDEW-1:0] side3, side4, side5, side6;
+  // q and the magnitudes wait for the outputs of F23
+  (* ram_style = "block" *) logic [71:0] level_mem [32];
   always_ff @(posedge clk) begin
-    side3 <= {v2, tu2, first2, last2, dec2, l02, n2, sbx2, sby2, sign2, bub2, q2, mq2, mq12, m02};
-    side4 <= side3;
-    side5 <= side4;
-    side6 <= side5;
-    if (rst) begin
-      side3[SIDEW-1] <= 1'b0;
-      side4[SIDEW-1] <= 1'b0;
-      side5[SIDEW-1] <= 1'b0;
-      side6[SIDEW-1] <= 1'b0;
-    end
+    level_mem[wp] <= {q3, mq3, mq13, m03};
+    {r_q, r_mag_q, r_mag_q1, r_mag_0} <= level_mem[wp - 5'd19];
   end
 
-  logic        v5s, last5s;
-  logic [1:0]  tu5s;
-  logic [14:0] q5s;
-  assign v5s    = side5[SIDEW-1];
-  assign tu5s   = side5[SIDEW-2 -: 2];
-  assign last5s = side5[SIDEW-5];
-  assign q5s    = side5[19 * 3 +: 15];
-
-  // F6: DIVIDENDS AND THE ZERO DISTORTION TOTAL
-  logic [45:0] x1_6, x2_6;
-  logic [47:0] d0_acc;
+  // For q = 0 the multiplier takes |e(q)| in place of |e(q - 1)|, which
+  // makes both dividends 0 as the divisions require. For q = 1 the second
+  // is 0 by itself.
+  logic        v4, last4;
+  logic [1:0]  tu4;
+  logic [14:0] q4;
+  logic [18:0] mq4, mq14, m04;
   always_ff @(posedge clk) begin
-    x1_6 <= (q5s >= 15'd1) ? {dist5[1] - dist5[0], 8'd0} : '0;
-    x2_6 <= (q5s >= 15'd2) ? {dist5[2] - dist5[1], 8'd0} : '0;
+    v4    <= v3 && (age[4:2] != '0 || age[1:0] == 2'd3) && !rst;      // age >= 3
+    q4    <= q3;
+    tu4   <= tu3;
+    last4 <= last3;
+    mq4   <= mq3;
+    mq14  <= (s8_3[26:7] != '0) ? mq13 : mq3;
+    m04   <= m03;
   end
 
+  // q waits 16 clocks for the remainder lengths in distributed RAM. F20
+  // reads the entry that its own clock edge rewrites.
+  logic [14:0] q_ram [16];
+  logic [14:0] q20;
+  always_ff @(posedge clk) q_ram[wp[3:0]] <= q4;
+  assign q20 = q_ram[wp[3:0]];
+
+  // F5: DISTORTIONS
+  // The 19-bit magnitude m = 2^18 hi + lo squares as lo^2 + 2^19 hi (lo +
+  // 2^17). Above bit 19 of lo^2 the 2^17 term only sets bit 36, so one
+  // 18x18 multiplier and one adder serve each square.
+  logic [27:0] sq_q;
+  logic [35:0] sq_q1, sq_0;
+  logic [8:0]  up_q;
+  logic [18:0] up_q1, up_0;
+  assign sq_q  = 28'(mq4[17:0] * mq4[17:0]);
+  assign sq_q1 = mq14[17:0] * mq14[17:0];
+  assign sq_0  = m04[17:0] * m04[17:0];
+
+  // only the difference with D(q - 1) is needed of D(q), so 28 bits
+  lane_front_add #(.W(9), .INIT(16'h6AAA)) u_square_q (
+    .a(sq_q[27:19]), .b(mq4[8:0]), .c({9{mq4[18]}}), .d('1), .cin(1'b0), .sum(up_q));
+  lane_front_add #(.W(19), .INIT(16'h6AAA)) u_square_q1 (
+    .a({1'b0, mq14[18], sq_q1[35:19]}), .b({1'b0, mq14[17:0]}), .c({19{mq14[18]}}), .d('1), .cin(1'b0), .sum(up_q1));
+  lane_front_add #(.W(19), .INIT(16'h6AAA)) u_square_0 (
+    .a({1'b0, m04[18], sq_0[35:19]}), .b({1'b0, m04[17:0]}), .c({19{m04[18]}}), .d('1), .cin(1'b0), .sum(up_0));
+
+  logic        v5, last5;
+  logic [1:0]  tu5;
+  logic [27:0] dq5;
+  logic [37:0] dq15, d05;
+  always_ff @(posedge clk) begin
+    v5    <= v4 && !rst;
+    tu5   <= tu4;
+    last5 <= last4;
+    dq5   <= {up_q, sq_q[18:0]};
+    dq15  <= {up_q1, sq_q1[18:0]};
+    d05   <= {up_0, sq_0[18:0]};
+  end
+
+  // F6: ZERO DISTORTION TOTAL
+  logic [47:0] d0_acc, d0_sum;
+  assign d0_sum = d0_acc + 48'(d05);
   always_ff @(posedge clk) begin
     if (rst) begin
       d0_acc   <= '0;
       d0_valid <= 1'b0;
     end else begin
       d0_valid <= 1'b0;
-      if (v5s) begin
-        if (last5s) begin
+      if (v5) begin
+        if (last5) begin
           d0_acc   <= '0;
-          d0_total <= d0_acc + 48'(dist5[2]);
-          d0_tu    <= tu5s;
+          d0_total <= d0_sum;
+          d0_tu    <= tu5;
           d0_valid <= 1'b1;
         end else begin
-          d0_acc <= d0_acc + 48'(dist5[2]);
+          d0_acc <= d0_sum;
         end
       end
     end
   end
 
-  // F7-F20: DIVISION
-  logic [23:0] lambda6;
-  always_ff @(posedge clk) lambda6 <= par[tu5s].lambda;
-
-  logic        big1d, big2d;
-  logic [22:0] quo1d, quo2d;
-  logic [23:0] rem1d, rem2d;
-
-  lane_divider u_div_a (.clk, .dividend(x1_6), .divisor(lambda6), .big(big1d), .quotient(quo1d), .remainder(rem1d));
-  lane_divider u_div_b (.clk, .dividend(x2_6), .divisor(lambda6), .big(big2d), .quotient(quo2d), .remainder(rem2d));
-
-  // side fields wait in distributed RAM for the dividers
-  localparam int DLYW = SIDEW + 24;
-  logic [DLYW-1:0] delay_mem [16];
-  logic [3:0]      dptr;
-  logic [DLYW-1:0] side20;
+  // DIVIDENDS IN BLOCK RAM
+  // The dividends over 256 are D(q - 1) - D(q) and D(0) - D(q - 1). Neither
+  // is negative, and the first is below 2^28 even for a clamped q.
+  (* ram_style = "block" *) logic [67:0] dividend_mem [32];
+  logic [67:0] dividend13;
   always_ff @(posedge clk) begin
-    if (rst) dptr <= '0;
-    else dptr <= dptr + 4'd1;
-    delay_mem[dptr] <= {side6, lambda6};
-  end
-  // Written with the divider inputs and read as the quotients come out.
-  assign side20 = delay_mem[4'(dptr - 4'(DIV_LATENCY))];
-
-  // The valid bits beside the delay line sit in flops, which a reset clears.
-  logic [DIV_LATENCY-1:0] dvalid;
-  always_ff @(posedge clk) begin
-    if (rst) dvalid <= '0;
-    else dvalid <= {dvalid[DIV_LATENCY-2:0], side6[SIDEW-1]};
+    dividend_mem[wp] <= {tu5, dq15[27:0] - dq5, d05 - dq15};
+    dividend13 <= dividend_mem[wp - 5'd7];
   end
 
-  // F21: CEILINGS AND THE SUM OF REMAINDERS
-  logic [SIDEW-1:0] side21;
+  // F14-F21: DIVISION
+  logic        big_a21, big_b21;
+  logic [22:0] quo_a21, quo_b21;
+  logic [24:0] part_a21, part_b21;
   logic [23:0] lambda21;
-  logic        big1_21, big2_21;
-  logic [22:0] quo1_21, quo2_21;
-  logic [23:0] rem2_21;
-  logic [24:0] ceil1_21, ceil2_21;
-  logic [23:0] sum12_21;               // R1 + R2, kept when below lambda
-  logic [24:0] sum12m_21;              // R1 + R2 - lambda
 
+  lane_divider u_div (
+    .clk,
+    .dividend_a({10'd0, dividend13[65:38]}), .dividend_b(dividend13[37:0]),
+    .divisor(par[dividend13[67:66]].lambda),
+    .big_a(big_a21), .big_b(big_b21), .quotient_a(quo_a21), .quotient_b(quo_b21),
+    .partial_a(part_a21), .partial_b(part_b21), .divisor_out(lambda21)
+  );
+
+  // F22: REMAINDERS AND THE JOINT QUOTIENT CARRY
+  // Lambda is added back after a negative partial remainder. Lambda 0 gives
+  // quotients and remainders of 0.
+  logic        lz21;
+  logic [23:0] rem_a21, rem_b21, r12_21;
+  logic [24:0] sum21, over21;
+  assign lz21 = lambda21 == '0;
+
+  lane_front_add #(.W(24), .INIT(16'hD222)) u_rem_a (
+    .a(part_a21[23:0]), .b({24{lz21}}), .c(lambda21), .d({24{part_a21[24]}}), .cin(1'b0), .sum(rem_a21));
+  lane_front_add #(.W(24), .INIT(16'hD222)) u_rem_b (
+    .a(part_b21[23:0]), .b({24{lz21}}), .c(lambda21), .d({24{part_b21[24]}}), .cin(1'b0), .sum(rem_b21));
+
+  assign sum21  = 25'(rem_a21) + 25'(rem_b21);
+  assign over21 = sum21 - 25'(lambda21);
+  assign r12_21 = over21[24] ? sum21[23:0] : over21[23:0];
+
+  logic        lz22, big_a22, big_b22, carry22, nz_a22, nz_b22, nz12_22;
+  logic [22:0] quo_a22, quo_b22;
+  logic [23:0] rem_b22, r12_22, lambda22;
   always_ff @(posedge clk) begin
-    side21    <= side20[DLYW-1:24];
-    side21[SIDEW-1] <= dvalid[DIV_LATENCY-1] && !rst;
-    lambda21  <= side20[23:0];
-    big1_21   <= big1d;
-    big2_21   <= big2d;
-    quo1_21   <= quo1d;
-    quo2_21   <= quo2d;
-    rem2_21   <= rem2d;
-    ceil1_21  <= 25'(quo1d) + 25'(rem1d != '0);
-    ceil2_21  <= 25'(quo2d) + 25'(rem2d != '0);
-    sum12_21  <= rem1d + rem2d;
-    sum12m_21 <= 25'(rem1d) + 25'(rem2d) - 25'(side20[23:0]);
-  end
-
-  // F22: JOINT QUOTIENT AND REMAINDER LENGTHS
-  // The values are formed in F21 and their lengths in F22.
-  logic [14:0] q20, v_q4, v_q5, v_q, v_qm1, v_qm2;
-  logic [23:0] bits_q4, bits_q5, bits_q, bits_qm1, bits_qm2;
-  assign q20 = side20[24 + 19 * 3 +: 15];
-  always_ff @(posedge clk) begin
-    v_q4  <= (q20 - 15'd4) >> 1;
-    v_q5  <= (q20 - 15'd5) >> 1;
-    v_q   <= q20;
-    v_qm1 <= q20 - 15'd1;
-    v_qm2 <= q20 - 15'd2;
-    bits_q4  <= remainder_bits_all(v_q4);
-    bits_q5  <= remainder_bits_all(v_q5);
-    bits_q   <= remainder_bits_all(v_q);
-    bits_qm1 <= remainder_bits_all(v_qm1);
-    bits_qm2 <= remainder_bits_all(v_qm2);
-  end
-
-  logic [SIDEW-1:0] side22;
-  logic [23:0] lambda22;
-  logic        big1_22, big2_22;
-  logic [24:0] ceil1_22, ceil2_22;
-  logic [23:0] q12_22, r12_22, q2_22, r2_22;
-
-  always_ff @(posedge clk) begin
-    logic carry;
-    carry = !sum12m_21[24];
-    side22   <= side21;
-    if (rst) side22[SIDEW-1] <= 1'b0;
+    lz22     <= lz21;
+    big_a22  <= big_a21;
+    big_b22  <= big_b21;
+    quo_a22  <= lz21 ? '0 : quo_a21;
+    quo_b22  <= lz21 ? '0 : quo_b21;
+    rem_b22  <= rem_b21;
+    r12_22   <= r12_21;
+    carry22  <= !over21[24];
+    nz_a22   <= rem_a21 != '0;
+    nz_b22   <= rem_b21 != '0;
+    nz12_22  <= r12_21 != '0;
     lambda22 <= lambda21;
-    big1_22  <= big1_21;
-    big2_22  <= big2_21;
-    ceil1_22 <= ceil1_21;
-    ceil2_22 <= ceil2_21;
-    q12_22   <= 24'(quo1_21) + 24'(quo2_21) + 24'(carry);
-    r12_22   <= carry ? sum12m_21[23:0] : sum12_21;
-    q2_22    <= 24'(quo2_21);
-    r2_22    <= rem2_21;
   end
+
+  // F21-F22: REMAINDER LENGTHS
+  // BITS(v, k) for k = 0..3 plus a constant. Above 5 << k it is
+  // 2 msb(v - 2^(k+2)) + 6 - k, and that msb follows from the two leading
+  // ones of v.
+  function automatic logic [5:0] twice_plus(input logic [3:0] m, input int c);
+    logic [5:0] r;
+    r = '0;
+    for (int i = 0; i < 16; i++) if (m == 4'(i)) r = 6'(2 * i + c);
+    return r;
+  endfunction
+
+  function automatic logic [23:0] bins_all(input logic [14:0] v, input int plus);
+    logic [3:0]  m, m2;
+    logic        has2;
+    logic [14:0] rest;
+    logic [23:0] out;
+    logic [16:0] vx;
+    vx = 17'(v);
+    m = 4'd0;
+    for (int b = 1; b < 15; b++) if (v[b]) m = 4'(b);
+    rest = v & ~(15'd1 << m);
+    has2 = rest != '0;
+    m2 = 4'd0;
+    for (int b = 1; b < 15; b++) if (rest[b]) m2 = 4'(b);
+    for (int k = 0; k < 4; k++) begin
+      logic       low_run, saturated;
+      logic [2:0] y;
+      int         c;
+      // v < 5 << k, and v >= 4100 << k, which needs k < 3
+      low_run = (15'(v >> (k + 3)) == '0) && (!v[k + 2] || v[k +: 2] == '0);
+      saturated = (k < 3) && (15'(v >> (k + 13)) != '0 || (vx[k + 12] && vx[k + 2 +: 10] != '0));
+      y = v[k +: 3];
+      c = 6 - k + plus;
+      if (low_run) out[6*k +: 6] = 6'(4'(y) + 4'(k + 1 + plus));
+      else if (saturated) out[6*k +: 6] = 6'(32 + plus);
+      else if (m == 4'(k + 2)) out[6*k +: 6] = v[k + 1] ? 6'(k + 8 + plus) : 6'(k + 6 + plus);
+      else if (has2 && m2 >= 4'(k + 2)) out[6*k +: 6] = twice_plus(m, c);
+      else out[6*k +: 6] = twice_plus(m, c - 2);
+    end
+    return out;
+  endfunction
+
+  // BITS(v - 1, k) is BITS(v, k) less a step: 1 where v >> k steps below
+  // 5 << k, 2 where v - 2^(k+2) is a power of two above it, 4 - k where v
+  // reaches 4100 << k.
+  function automatic logic [11:0] bins_step(input logic [14:0] v);
+    logic [3:0]  m, m2;
+    logic        has2, has3;
+    logic [14:0] rest, rest2;
+    logic [11:0] out;
+    logic [16:0] vx;
+    vx = 17'(v);
+    m = 4'd0;
+    for (int b = 1; b < 15; b++) if (v[b]) m = 4'(b);
+    rest = v & ~(15'd1 << m);
+    has2 = rest != '0;
+    m2 = 4'd0;
+    for (int b = 1; b < 15; b++) if (rest[b]) m2 = 4'(b);
+    rest2 = rest & ~(15'd1 << m2);
+    has3 = rest2 != '0;
+    for (int k = 0; k < 4; k++) begin
+      logic low_run, saturated, edge_sat;
+      // v <= 5 << k, v >= 4100 << k and v == 4100 << k
+      low_run = (15'(v >> (k + 3)) == '0) && (!v[k + 2] || v[k +: 2] == '0 || (v[k + 1] == 1'b0 && 15'(v << (15 - k)) == '0));
+      saturated = (k < 3) && (15'(v >> (k + 13)) != '0 || (vx[k + 12] && vx[k + 2 +: 10] != '0));
+      edge_sat = (k < 3) && 17'(v) == (17'd4100 << k);
+      if (low_run) out[3*k +: 3] = 3'(15'(v << (15 - k)) == '0);
+      else if (edge_sat) out[3*k +: 3] = 3'(4 - k);
+      else if (saturated) out[3*k +: 3] = 3'd0;
+      else out[3*k +: 3] = ((v[k + 2] && has2 && !has3) || (!has2 && m == 4'(k + 3))) ? 3'd2 : 3'd0;
+    end
+    return out;
+  endfunction
+
+  logic [14:0] v_q, v_r0;
+  logic        q_even;
+  always_ff @(posedge clk) begin
+    v_q    <= q20;
+    v_r0   <= (q20 - 15'd4) >> 1;
+    q_even <= !q20[0];
+  end
+
+  logic [23:0] bits_q, bits_r0;
+  logic [11:0] step_q, step_r0;
+  logic        r1_even;
+  logic        q_zero, q_le1, q_le2, q_le3, q_le4, q_le5, q_le8, q_le9;
+  always_ff @(posedge clk) begin
+    bits_q   <= bins_all(v_q, 1);
+    bits_r0  <= bins_all(v_r0, 0);
+    step_q   <= bins_step(v_q);
+    step_r0  <= bins_step(v_r0);
+    r1_even  <= q_even;
+    // compared in four bits, below the width of a carry chain
+    q_zero <= v_q[14:4] == '0 && v_q[3:0] == 4'd0;
+    q_le1  <= v_q[14:4] == '0 && v_q[3:0] <= 4'd1;
+    q_le2  <= v_q[14:4] == '0 && v_q[3:0] <= 4'd2;
+    q_le3  <= v_q[14:4] == '0 && v_q[3:0] <= 4'd3;
+    q_le4  <= v_q[14:4] == '0 && v_q[3:0] <= 4'd4;
+    q_le5  <= v_q[14:4] == '0 && v_q[3:0] <= 4'd5;
+    q_le8  <= v_q[14:4] == '0 && v_q[3:0] <= 4'd8;
+    q_le9  <= v_q[14:4] == '0 && v_q[3:0] <= 4'd9;
+  end
+
+  // small differences in LUTs, below the width of a carry chain
+  function automatic logic [5:0] minus_step(input logic [5:0] length, input logic [2:0] step);
+    logic [3:0] low;
+    low = {1'b0, length[2:0]} - {1'b0, step};
+    return {length[5:3] - 3'(low[3]), low[2:0]};
+  endfunction
 
   // F23: RECORD
-  logic        v22, first22, last22, dec22, l022, sign22, bub22;
-  logic [1:0]  tu22;
-  logic [9:0]  n22;
-  logic [2:0]  sbx22, sby22;
-  logic [14:0] q22;
-  logic [18:0] mq22, mq122, m022;
-  assign {v22, tu22, first22, last22, dec22, l022, n22, sbx22, sby22, sign22, bub22, q22, mq22, mq122, m022} = side22;
-  assign {nx_tu, nx_n, nx_sbx, nx_sby, nx_sb_bubble} = {tu22, n22, sbx22, sby22, bub22};
+  // With ceil = quotient + (remainder != 0), the negated ceilings are
+  // ~quotient + (remainder == 0) plus the constant, and the ceilings in
+  // units of 4096 round the quotient up with the remainder as a sticky bit.
+  // They stay below 8191, so the clamp never acts.
+  logic [23:0] q12_22;
+  logic [25:0] cneg_a22, cneg_b22, cneg_c22;
+  assign q12_22 = 24'(quo_a22) + 24'(quo_b22) + 24'(carry22);
 
-
-  function automatic logic [12:0] ceil_hi(input logic [24:0] c);
-    logic [13:0] t;
-    t = 14'((26'(c) + 26'd4095) >> 12);
-    return (t > 14'd8191) ? 13'd8191 : t[12:0];
-  endfunction
+  lane_front_add #(.W(26), .INIT(16'h9955)) u_cneg_a (
+    .a({3'd0, quo_a22}), .b(26'd2), .c('0), .d('1), .cin(!nz_a22), .sum(cneg_a22));
+  lane_front_add #(.W(26), .INIT(16'h9955)) u_cneg_b (
+    .a({3'd0, quo_b22}), .b('0), .c('0), .d('1), .cin(!nz_b22), .sum(cneg_b22));
+  lane_front_add #(.W(26), .INIT(16'h9955)) u_cneg_c (
+    .a({2'd0, q12_22}), .b('0), .c('0), .d('1), .cin(!nz12_22), .sum(cneg_c22));
 
   function automatic logic [1:0] cmp_mode(input logic lambda_zero, input logic big);
     if (big) return CMP_NEVER;
@@ -307,48 +418,132 @@ module lane_front
   endfunction
 
   always_ff @(posedge clk) begin
-    logic        lz;
-    logic [24:0] ceil12;
-    logic [14:0] qm1;
-    lz = lambda22 == '0;
-    ceil12 = 25'(q12_22) + 25'(r12_22 != '0);
-    qm1 = q22 - 15'd1;
+    logic [3:0] le_k, le_k1;           // q <= 2^k, q - 1 <= 2^k
+    le_k  = {q_le8, q_le4, q_le2, q_le1};
+    le_k1 = {q_le9, q_le5, q_le3, q_le2};
 
-    {r_valid, r_tu, r_first, r_last, r_decided, r_is_l0, r_n, r_sbx, r_sby, r_sign} <=
-      {v22 && !rst, tu22, first22, last22, dec22, l022, n22, sbx22, sby22, sign22};
-    r_q      <= q22;
-    r_mag_q  <= mq22;
-    r_mag_q1 <= mq122;
-    r_mag_0  <= m022;
+    r_valid <= v22 && age[4] && (age[3] || age[2:1] == 2'd3) && !rst;  // age >= 22
+    {r_tu, r_first, r_last, r_decided, r_is_l0, r_n, r_sbx, r_sby, r_sign} <=
+      {tu22, first22, last22, dec22, l022, n22, sbx22, sby22, sign22};
 
-    r_mode_a <= cmp_mode(lz, big1_22);
-    r_mode_b <= cmp_mode(lz, big2_22);
-    r_mode_c <= cmp_mode(lz, big1_22 || big2_22);
+    r_mode_a <= cmp_mode(lz22, big_a22);
+    r_mode_b <= cmp_mode(lz22, big_b22);
+    r_mode_c <= cmp_mode(lz22, big_a22 || big_b22);
     // the constants absorb the +1 of every complemented operand, see the loop
-    r_cneg_a <= 26'd2 - 26'(ceil1_22);
-    r_cneg_b <= 26'd0 - 26'(ceil2_22);
-    r_cneg_c <= 26'd0 - 26'(ceil12);
-    r_ceilhi_a <= ceil_hi(ceil1_22);
-    r_ceilhi_b <= ceil_hi(ceil2_22);
-    r_ceilhi_c <= ceil_hi(ceil12);
+    r_cneg_a <= cneg_a22;
+    r_cneg_b <= cneg_b22;
+    r_cneg_c <= cneg_c22;
+    r_ceilhi_a <= 13'(quo_a22[22:12]) + 13'(quo_a22[11:0] != '0 || nz_a22);
+    r_ceilhi_b <= 13'(quo_b22[22:12]) + 13'(quo_b22[11:0] != '0 || nz_b22);
+    r_ceilhi_c <= 13'(q12_22[23:12]) + 13'(q12_22[11:0] != '0 || nz12_22);
     r_qz_q   <= q12_22;
-    r_qz_q1  <= q2_22;
+    r_qz_q1  <= 24'(quo_b22);
     r_rz_q   <= r12_22;
-    r_rz_q1  <= r2_22;
+    r_rz_q1  <= rem_b22;
     r_lr_q   <= lambda22 - r12_22;
-    r_lr_q1  <= lambda22 - r2_22;
-    r_big_q  <= big1_22 || big2_22;
-    r_big_q1 <= big2_22;
+    r_lr_q1  <= lambda22 - rem_b22;
+    r_big_q  <= big_a22 || big_b22;
+    r_big_q1 <= big_b22;
 
     // regular: remainder bins only, the sign bin is counted with the level
-    r_kr  <= (q22 > 15'd3) ? bits_q4 : 24'd0;
-    r_kr1 <= (qm1 > 15'd3 && q22 != '0) ? bits_q5 : 24'd0;
-    // bypass: dec_abs_level bins plus the sign bin
+    // (q - 5) >> 1 is (q - 4) >> 1 for odd q and one less for even q
+    r_kr <= !q_le3 ? bits_r0 : 24'd0;
+    for (int k = 0; k < 4; k++)
+      r_kr1[6*k +: 6] <= q_le4 ? 6'd0 : minus_step(bits_r0[6*k +: 6], r1_even ? step_r0[3*k +: 3] : 3'd0);
+    // bypass: dec_abs_level bins plus the sign bin. Up to 2^k the value
+    // coded is below 2^k and takes k + 1 bins.
     for (int k = 0; k < 4; k++) begin
-      r_kb[6*k +: 6]  <= (q22 == '0) ? 6'd0 : ((q22 <= (15'd1 << k)) ? bits_qm1[6*k +: 6] : bits_q[6*k +: 6]) + 6'd1;
-      r_kb1[6*k +: 6] <= (q22 <= 15'd1) ? 6'd0 : ((qm1 <= (15'd1 << k)) ? bits_qm2[6*k +: 6] : bits_qm1[6*k +: 6]) + 6'd1;
+      r_kb[6*k +: 6]  <= q_zero ? 6'd0 : le_k[k] ? 6'(k + 2) : bits_q[6*k +: 6];
+      r_kb1[6*k +: 6] <= q_le1 ? 6'd0 : le_k1[k] ? 6'(k + 2) : minus_step(bits_q[6*k +: 6], step_q[3*k +: 3]);
     end
   end
 
+endmodule
+
+// Adder on hand-placed carry cells, sum = a_op + b_op + cin. The LUT of each
+// cell forms both operands from a, b, c and d (INIT over {d, c, b, a}), and
+// INIT[3:0] must give the a operand, which is the generate of the cell.
+/* verilator lint_off DECLFILENAME */
+module lane_front_add #(
+  parameter int W = 8,
+  parameter logic [15:0] INIT = 16'h96AA
+) (
+  input  logic [W-1:0] a,
+  input  logic [W-1:0] b,
+  input  logic [W-1:0] c,
+  input  logic [W-1:0] d,
+  input  logic         cin,
+  output logic [W-1:0] sum
+);
+/* verilator lint_on DECLFILENAME */
+
+  // Half 0 passes cin on as the carry (INIT 00AA with D = 1). An array of
+  // cells holds the rest, and the top half of the array is a spare when W
+  // is even.
+  localparam int CELLS = (W + 2) / 2;
+
+  logic [2*CELLS-1:0] pa, pb, pc, pd;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [2*CELLS-1:0] s;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign pa = (2*CELLS)'({a, cin});
+  assign pb = (2*CELLS)'({b, 1'b0});
+  assign pc = (2*CELLS)'({c, 1'b0});
+  assign pd = (2*CELLS)'({d, 1'b1});
+
+`ifdef SYNTHESIS
+  logic [CELLS-2:0] a0, a1, b0, b1, c0, c1, d0, d1;
+  logic             low_carry, low_s0, low_s1;
+  wire  [CELLS-2:0] s0, s1, carry_in, carry_out;
+
+  always_comb begin
+    for (int k = 0; k < CELLS - 1; k++) begin
+      {a1[k], a0[k]} = pa[2 * k + 2 +: 2];
+      {b1[k], b0[k]} = pb[2 * k + 2 +: 2];
+      {c1[k], c0[k]} = pc[2 * k + 2 +: 2];
+      {d1[k], d0[k]} = pd[2 * k + 2 +: 2];
+    end
+  end
+  assign carry_in = {carry_out[CELLS-3:0], low_carry};
+
+  CCU2C #(
+    .INIT0(16'h00AA), .INIT1(INIT), .INJECT1_0("NO"), .INJECT1_1("NO")
+  ) u_low (
+    .CIN(1'b0),
+    .A0(pa[0]), .B0(pb[0]), .C0(pc[0]), .D0(pd[0]),
+    .A1(pa[1]), .B1(pb[1]), .C1(pc[1]), .D1(pd[1]),
+    .S0(low_s0), .S1(low_s1),
+    .COUT(low_carry)
+  );
+
+  CCU2C #(
+    .INIT0(INIT), .INIT1(INIT), .INJECT1_0("NO"), .INJECT1_1("NO")
+  ) u_cells [CELLS-2:0] (
+    .CIN(carry_in),
+    .A0(a0), .B0(b0), .C0(c0), .D0(d0),
+    .A1(a1), .B1(b1), .C1(c1), .D1(d1),
+    .S0(s0), .S1(s1),
+    .COUT(carry_out)
+  );
+
+  always_comb begin
+    s[1:0] = {low_s1, low_s0};
+    for (int k = 0; k < CELLS - 1; k++) s[2 * k + 2 +: 2] = {s1[k], s0[k]};
+  end
+`else
+  // The simulation adds the two operands of the halves: INIT[3:0] of A and
+  // B is the a operand of a half, and its LUT4 the sum of both.
+  logic [2*CELLS-1:0] a_op, b_op;
+  always_comb begin
+    for (int h = 0; h < 2 * CELLS; h++) begin
+      a_op[h] = (h == 0) ? pa[0] : INIT[{2'b00, pb[h], pa[h]}];
+      b_op[h] = (h == 0) ? pa[0] : a_op[h] ^ INIT[{pd[h], pc[h], pb[h], pa[h]}];
+    end
+  end
+  assign s = a_op + b_op;
+`endif
+
+  assign sum = s[W:1];
 
 endmodule

@@ -40,6 +40,8 @@ module lane_source
   logic [2:0] sbx, sby;
   logic [3:0] k;
   logic [2:0] wmax, hmax;           // subblock grid size minus one
+  logic [2:0] cw_log;               // log2 coded width of the TU
+  logic       first_pos;            // no position of the TU emitted yet
   logic [4:0] credit;
   logic       emit;
 
@@ -50,7 +52,7 @@ module lane_source
   logic [4:0] x, y;
   assign x = {sbx, diag_x(k)};
   assign y = {sby, diag_y(k)};
-  assign coef_raddr = {tu[0], (10'(y) << par[tu].log2cw) | 10'(x)};
+  assign coef_raddr = {tu[0], (10'(y) << cw_log) | 10'(x)};
 
   // previous subblock in scan order
   logic [2:0] prev_x, prev_y;
@@ -78,6 +80,8 @@ module lane_source
       k      <= '0;
       wmax   <= '0;
       hmax   <= '0;
+      cw_log <= '0;
+      first_pos <= 1'b0;
     end else begin
       if (start_valid && start_ready) begin
         active <= 1'b1;
@@ -88,7 +92,10 @@ module lane_source
         sbx    <= 3'((4'd1 << (par[start_slot].log2cw - 3'd2)) - 4'd1);
         sby    <= 3'((4'd1 << (par[start_slot].log2ch - 3'd2)) - 4'd1);
         k      <= 4'd15;
+        cw_log <= par[start_slot].log2cw;
+        first_pos <= 1'b1;
       end else if (emit) begin
+        first_pos <= 1'b0;
         if (n == '0) active <= 1'b0;
         n <= n - 10'd1;
         k <= k - 4'd1;
@@ -107,61 +114,65 @@ module lane_source
   end
 
   // FETCH AND SCALE
-  localparam int TAGW = 2 + 1 + 1 + 10 + 3 + 3;
-  logic [TAGW-1:0] tag1, tag2, tag3, tag4;
-  logic [3:0]      tv;               // stage valid
-  logic            first_pos;
-  logic [10:0]     ntotal;
-  assign ntotal = (11'd1 << (4'(par[tu].log2cw) + 4'(par[tu].log2ch))) - 11'd1;
-  assign first_pos = (11'(n) == ntotal);
+  // The tag of a position waits in distributed RAM beside the fetch.
+  logic [3:0]  tv;                   // stage valid
+  logic [1:0]  tu1, tu2, tu3;
+  logic        last1, last2;
 
   logic [15:0] mag3;
   logic [15:0] scale3;
   logic        sign3, sign4, sign5;
-  logic [31:0] prod4;
-  logic [4:0]  shift4;
+  logic [26:0] prod4;                // the product over 32
+  logic [3:0]  shift4;               // qbits - 13, the shift beyond 5
   logic [26:0] s8_5;
-  logic [TAGW-1:0] tag5;
   logic        v5;
 
   always_ff @(posedge clk) begin
     if (rst) tv <= '0;
     else tv <= {tv[2:0], emit};
-    tag1 <= {tu, first_pos, n == '0, n, sbx, sby};
-    tag2 <= tag1;
-    tag3 <= tag2;
-    tag4 <= tag3;
+    {tu1, last1} <= {tu, n == '0};
+    {tu2, last2} <= {tu1, last1};
+    tu3 <= tu2;
   end
 
   // The half is handed back as soon as its last word has been read.
   always_ff @(posedge clk) begin
     if (rst) coef_done <= 1'b0;
-    else coef_done <= tv[1] && tag2[TAGW-4];
-    coef_done_half <= tag2[TAGW-2];
+    else coef_done <= tv[1] && last2;
+    coef_done_half <= tu2[0];
   end
 
   // stage 3: magnitude and scale at the multiplier inputs
   always_ff @(posedge clk) begin
     mag3   <= coef_rdata[15] ? 16'(-coef_rdata) : coef_rdata;
     sign3  <= coef_rdata[15];
-    scale3 <= par[tag2[TAGW-1 -: 2]].qscale;
+    scale3 <= par[tu2].qscale;
   end
 
   // stage 4: product
   always_ff @(posedge clk) begin
-    prod4  <= mag3 * scale3;
+    prod4  <= 27'(32'(mag3 * scale3) >> 5);
     sign4  <= sign3;
-    shift4 <= par[tag3[TAGW-1 -: 2]].qbits - 5'd8;
+    shift4 <= 4'(par[tu3].qbits - 5'd13);
   end
 
   // stage 5: scaled magnitude in units of 1/256 of the step
   always_ff @(posedge clk) begin
     if (rst) v5 <= 1'b0;
     else v5 <= tv[3];
-    s8_5  <= 27'(prod4 >> shift4);
+    s8_5  <= prod4 >> shift4;
     sign5 <= sign4;
-    tag5  <= tag4;
   end
+
+  localparam int TAGW = 2 + 1 + 1 + 10 + 3 + 3;
+  logic [TAGW-1:0] tag_delay [16];
+  logic [3:0]      dptr;
+  logic [TAGW-1:0] tag5;
+  always_ff @(posedge clk) begin
+    dptr <= dptr + 4'd1;
+    tag_delay[dptr] <= {tu, first_pos, n == '0, n, sbx, sby};
+  end
+  assign tag5 = tag_delay[dptr - 4'd5];
 
   // SKID FIFO
   localparam int ENTW = 27 + 1 + TAGW;
