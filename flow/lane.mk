@@ -6,7 +6,7 @@ LANE_SRC    = rtl/lane/lane_pkg.sv rtl/lane/lane_divider.sv rtl/lane/lane_source
               rtl/lane/lane_unit.sv
 LANE_RTL    = sim/ecp5/CCU2C.v $(LANE_COMMON) $(LANE_SRC)
 
-.PHONY: lane-lint lane-sim lane-sim-long lane-plant lane-ooc
+.PHONY: lane-lint lane-sim lane-sim-long lane-plant lane-ooc lane-cells
 
 # LINT
 # The shared package carries constants of other units, so its unused
@@ -74,3 +74,24 @@ lane-ooc:
 	  grep -E "TRELLIS_COMB:|TRELLIS_FF:|DP16KD:|MULT18X18D:|TRELLIS_RAMW:" $(LANE_BUILD)/ooc/pnr_$$seed.log | sed 's/^/  /'; \
 	  [ $$(grep -E "Max frequency for clock" $(LANE_BUILD)/ooc/pnr_$$seed.log | tail -2 | grep -c PASS) -eq 2 ] && met=1; \
 	done; [ $$met -eq 1 ] || { echo "no seed meets lane_clk 120 MHz and core_clk 150 MHz"; exit 1; }
+
+# CARRY CELLS
+# The front end's carry-cell datapaths are simulated through functions in
+# lane-sim and built from CCU2C cells in synthesis. This target runs both
+# versions on the same random operands and requires identical outputs, and
+# a build with one table bit changed must differ.
+CELLS_RTL = sim/ecp5/CCU2C.v rtl/common/sangay_pkg.sv rtl/lane/lane_pkg.sv rtl/lane/lane_divider.sv \
+            rtl/lane/lane_front.sv tests/lane/cells_tb.sv
+
+$(LANE_BUILD)/cells/%/cells_tb: $(CELLS_RTL)
+	verilator --binary --timing -O1 -Wno-fatal -Wno-lint -Wno-style --top-module cells_tb \
+	  $(if $(filter plain,$*),,-DSYNTHESIS) $(if $(filter planted,$*),-DCELLS_PLANT) \
+	  --Mdir $(LANE_BUILD)/cells/$* -o cells_tb $(CELLS_RTL) > $(LANE_BUILD)/cells/$*.build.log 2>&1 || \
+	  (tail -20 $(LANE_BUILD)/cells/$*.build.log; false)
+
+lane-cells: $(LANE_BUILD)/cells/plain/cells_tb $(LANE_BUILD)/cells/cells/cells_tb $(LANE_BUILD)/cells/planted/cells_tb
+	for v in plain cells planted; do $(LANE_BUILD)/cells/$$v/cells_tb +out=$(LANE_BUILD)/cells/$$v.txt > /dev/null || exit 1; done
+	test $$(wc -l < $(LANE_BUILD)/cells/plain.txt) -eq 200000
+	cmp $(LANE_BUILD)/cells/plain.txt $(LANE_BUILD)/cells/cells.txt
+	! cmp -s $(LANE_BUILD)/cells/plain.txt $(LANE_BUILD)/cells/planted.txt
+	echo "carry cells match the simulation functions on 200000 clocks, and the planted table is caught"

@@ -19,6 +19,7 @@ CI_CHECKS = [
     ("link unit tests", "link-sim"),
     ("core unit tests", "core-sim"),
     ("lane unit tests", "lane-sim"),
+    ("lane carry cells", "lane-cells"),
     ("top-level testbench", "tb-ci"),
     ("four-state run", "tb-icarus"),
     ("synthesis", "synth"),

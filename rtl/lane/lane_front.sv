@@ -296,19 +296,25 @@ module lane_front
     return r;
   endfunction
 
-  function automatic logic [23:0] bins_all(input logic [14:0] v, input int plus);
+  // highest set bit above bit 0, the next one, and whether any bit is left
+  function automatic logic [8:0] top_two(input logic [14:0] v);
     logic [3:0]  m, m2;
-    logic        has2;
     logic [14:0] rest;
-    logic [23:0] out;
-    logic [16:0] vx;
-    vx = 17'(v);
     m = 4'd0;
     for (int b = 1; b < 15; b++) if (v[b]) m = 4'(b);
     rest = v & ~(15'd1 << m);
-    has2 = rest != '0;
     m2 = 4'd0;
     for (int b = 1; b < 15; b++) if (rest[b]) m2 = 4'(b);
+    return {rest != '0, m2, m};
+  endfunction
+
+  function automatic logic [23:0] bins_all(input logic [14:0] v, input int plus);
+    logic [3:0]  m, m2;
+    logic        has2;
+    logic [23:0] out;
+    logic [16:0] vx;
+    vx = 17'(v);
+    {has2, m2, m} = top_two(v);
     for (int k = 0; k < 4; k++) begin
       logic       low_run, saturated;
       logic [2:0] y;
@@ -333,17 +339,12 @@ module lane_front
   function automatic logic [11:0] bins_step(input logic [14:0] v);
     logic [3:0]  m, m2;
     logic        has2, has3;
-    logic [14:0] rest, rest2;
+    logic [14:0] rest2;
     logic [11:0] out;
     logic [16:0] vx;
     vx = 17'(v);
-    m = 4'd0;
-    for (int b = 1; b < 15; b++) if (v[b]) m = 4'(b);
-    rest = v & ~(15'd1 << m);
-    has2 = rest != '0;
-    m2 = 4'd0;
-    for (int b = 1; b < 15; b++) if (rest[b]) m2 = 4'(b);
-    rest2 = rest & ~(15'd1 << m2);
+    {has2, m2, m} = top_two(v);
+    rest2 = v & ~(15'd1 << m) & ~(15'd1 << m2);
     has3 = rest2 != '0;
     for (int k = 0; k < 4; k++) begin
       logic low_run, saturated, edge_sat;
