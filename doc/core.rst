@@ -1,7 +1,7 @@
 Core
 ====
 
-The core runs on core_clk and sits between the TU store, the six lane units and the transmit queue. It takes one frame at a time from the head of the TU store, in input order, and gives every sequence number a record in the reorder memory. TUs stream to a free lane, TABLE frames go to the loader, and everything else is decided at the head. Lanes finish in any order, and their levels are copied into the record's level words. The packer walks the records in order and writes each RESULT frame into the transmit queue once its record is final.
+The core runs on core_clk and sits between the TU store, the six lane units and the transmit queue. It takes one frame at a time from the head of the TU store, in input order, and gives every sequence number a record in the reorder memory. TUs are staged in the core and fed to a free lane, TABLE frames go to the loader, and everything else is decided at the head. Lanes finish in any order, and their levels are copied into the record's level words. The packer walks the records in order and writes each RESULT frame into the transmit queue once its record is final.
 
 .. list-table:: Submodules
    :header-rows: 1
@@ -9,7 +9,7 @@ The core runs on core_clk and sits between the TU store, the six lane units and 
    * - Module
      - Work
    * - ``core_front``
-     - head decode, gap rule, header checks, record allocation, lane choice, coefficient stream, job handoff
+     - head decode, gap rule, header checks, record allocation, staging buffer, lane choice, lane feed, job handoff
    * - ``core_loader``
      - bank registers, wait for a free bank, table broadcast
    * - ``core_reorder``
@@ -95,9 +95,13 @@ The head descriptor is decoded into registers one clock after it appears, and th
 
 The record's code is decided at the head. A cut or failed payload (``fr_abort``) gives ABORT_LINK first, then a header that breaks a range or the coded-size rule gives ABORT_HEADER, a stored word count other than ``ceil(N / 3)`` gives ABORT_LINK, and a tag that no valid bank holds gives ABORT_TABLE. Otherwise the TU is dispatched with the bank that holds its tag, bank 0 when both do. The coded-size rule takes one SBT flag for the TU, so a luma 32x32 is coded 32x32 or 16x16. Nonzero reserved bits of a TU header give ABORT_HEADER, and reserved bits of TABLE frames are ignored. A TABLE with ``fr_abort`` or a word count other than 111 returns TABLE_FAIL and empties its bank at once.
 
-A dispatched TU goes to a free lane, that is one whose ``job_ready`` is high, that has fewer than four jobs in the core's list and no aborts pending, and whose previous ``job_valid`` is not pending or being sent in that clock. Of the free lanes it takes the one with the least queued work, counted as the coded coefficients of the jobs in its list whose scan has not finished, in units of 16, and the lowest-numbered on a tie. A lane with a free coefficient half can still be scanning a 32x32, so taking the first free lane would queue a TU behind a 12 us scan while another lane idles. The choice is made over two clocks from registered counts, and it falls back to the lowest-numbered free lane when its lane is no longer free. The store words then stream at one per clock. Each word carries three coefficients, and a three-slot buffer turns them into one four-coefficient ``cin`` write whenever four are present, so the writes end in the clock of the last pop. ``job_valid`` follows one clock after the last ``cin`` write. A 4x4 TU takes eight core clocks from pop to pop with a store that shows the next descriptor one clock after a pop, against the 9.1 clocks per 4x4 frame that the return link allows.
+A dispatched TU is first copied into the staging buffer, a ring of 1,024 words of four coefficients, and its job goes into a job queue of 256 entries. Both keep input order. The store words stream at one per clock. Each word carries three coefficients, and a three-slot buffer turns them into one four-coefficient staging word whenever four are present, so the writes end in the clock of the last pop. The head admits a TU only when the ring has room for its ``N / 4`` words, which also bounds the queue, because every staged job holds at least four words. A 4x4 TU takes eight core clocks from pop to pop with a store that shows the next descriptor one clock after a pop, against the 9.1 clocks per 4x4 frame that the return link allows.
 
-The job counts as assigned from the first clock of its stream. A ``lane_lost`` for that lane from then until ``job_valid`` stops the ``cin`` writes and suppresses ``job_valid``, and the reorder side aborts the TU.
+The head of the TU store therefore never waits for a lane. We measured the mix with the TUs streamed straight from the store into the lanes, and the store head then spent 16% of its clocks waiting for a free lane while lanes ran dry behind the stream of another lane. At one store word per clock the head has only about 10% of spare clocks at the rate target.
+
+The head of the job queue is moved into a register first, so the lane choice never drives the queue's read address. The feeder takes that job once a lane is free, that is one whose ``job_ready`` is high, that has fewer than four jobs in the core's list and no aborts pending, and whose previous job is not in its last read or ``job_valid`` in that clock. Of the free lanes it takes the one with the least queued work, counted as the coded coefficients of the jobs in its list whose scan has not finished, in units of 16, and the lowest-numbered on a tie. A lane with a free coefficient half can still be scanning a 32x32, so taking the first free lane would queue a TU behind a 12 us scan while another lane idles. The choice is made over two clocks from counts that are themselves two clocks old, and it falls back to the lowest-numbered free lane when its lane is no longer free. The feeder then reads one staging word per clock, as soon as it has been written, and sends it as a ``cin`` write two clocks later, so a TU whose stream has not ended is fed behind its own stream. ``job_valid`` follows one clock after the last ``cin`` write. The next job can take its lane while the last word of the previous one is being read, which leaves one free clock on ``cin`` between jobs.
+
+The job counts as assigned from the clock after its lane is chosen. A ``lane_lost`` for that lane from then until ``job_valid`` stops the ``cin`` writes and suppresses ``job_valid``, and the reorder side aborts the TU.
 
 Table loader
 ------------
@@ -132,6 +136,16 @@ A record is allocated for every sequence number, so the record pointer and the s
      - 2
      - admission
      - packer, copy
+   * - staging buffer
+     - 1,024 x 64
+     - 4
+     - admission
+     - feeder
+   * - job queue (``core_fifo``)
+     - 256 x 86
+     - 3
+     - admission
+     - feeder
    * - status code
      - 512 x 4
      - 1
@@ -157,7 +171,9 @@ Every block RAM output goes straight into a register. nextpnr gives the block RA
 Lane results
 ------------
 
-The core keeps a list of up to four jobs per lane in assignment order, which is also result order. When ``res_valid`` is high and its slot matches the head of the lane's list, the lane may be picked for a copy. Lanes are picked in round-robin order from the one after the last pick. The copy reads the record info, sends ``lout_addr`` 0 to ``N/4 - 1`` at one per clock and writes each ``lout_data`` word into the level words two clocks later. Picking and the info read overlap the previous copy, so copies of 16 levels or more follow each other without a gap, and a 32x32 takes 256 clocks. The result fields are taken from ``res`` in the clock of the last level read and written one clock before the status code, so the packer never sees a code without its fields. ``res_release`` follows the status write.
+The core keeps a list of up to four jobs per lane in assignment order, which is also result order. When ``res_valid`` is high and its slot matches the head of the lane's list, the lane may be picked for a copy. Lanes are picked in round-robin order from the one after the last pick. The copy reads the record info, sends ``lout_addr`` 0 to ``N/4 - 1`` and writes each ``lout_data`` word into the level words two clocks later. Two copies run at once in two contexts that take turns, one word per clock in all. Picking and the info read overlap the running copies, so the level words are written on every clock while copies are waiting. A 32x32 copy takes 256 clocks alone and up to 512 when it shares the word slots. With one copy at a time, a lane that finished several small TUs during a 32x32 copy of another lane filled its four result slots and stopped taking jobs. The second context lets those results through at half rate.
+
+The result fields are taken from ``res`` in the clock of the last level read and written one clock before the status code, so the packer never sees a code without its fields. ``res_release`` follows the status write.
 
 A result whose slot does not match the head of its lane's list, or that arrives with an empty list, belongs to a job that the core has already aborted. It is released without a copy.
 
@@ -199,7 +215,7 @@ STATUS fields
    * - 11:0
      - zero
 
-The bus is registered, so every snapshot is taken from one clock. A bank is named (state 2) while a TU waits at the head for a lane with it, while a TU that the core sent with it has not yet shown its result, or while a lane reports ``bank_busy`` for it. The tag of an empty bank is the tag of the last TABLE that named the bank. The fault point is the sequence number of the last TU or TABLE admitted without ``fr_abort`` when the latest ``rx_fault`` pulse arrived. Frames that were still in the TU store at that moment are not counted.
+The bus is registered, so every snapshot is taken from one clock. A bank is named (state 2) while a staged TU that has not yet been assigned to a lane names it, while a TU that the core sent with it has not yet shown its result, or while a lane reports ``bank_busy`` for it. The tag of an empty bank is the tag of the last TABLE that named the bank. The fault point is the sequence number of the last TU or TABLE admitted without ``fr_abort`` when the latest ``rx_fault`` pulse arrived. Frames that were still in the TU store at that moment are not counted.
 
 Counter events
 --------------

@@ -73,8 +73,10 @@ module core_front
   localparam int         LEVEL_WORDS = WINDOW_UNITS / 4;       // 3,072 words of four levels
   localparam logic [8:0] TABLE_WORDS = 9'((TABLE_SLOTS + 2) / 3);
 
+  localparam int         STAGE_WORDS = 1024;                  // four coefficients each
+
   typedef enum logic [2:0] {
-    S_HEAD, S_GAP, S_LANE, S_STREAM, S_TABLE, S_FINAL, S_DISCARD, S_POP
+    S_HEAD, S_GAP, S_STREAM, S_TABLE, S_FINAL, S_DISCARD, S_POP
   } front_state_t;
 
   front_state_t state;
@@ -150,13 +152,19 @@ module core_front
   assign hit0 = bank_valid[0] && (bank_tag[0] == h_tag);
   assign hit1 = bank_valid[1] && (bank_tag[1] == h_tag);
 
-  // Room in the reorder memory for each TU size, from the registered count
+  // Room in the reorder memory and in the staging buffer for each TU size,
+  // from registered counts
   logic [9:0]  used_records;
   logic [12:0] used_words;
   logic [6:0]  words_fit;
+  logic [10:0] stage_used;
+  logic [6:0]  stage_fit;
 
   always_comb begin
-    for (int k = 0; k < 7; k++) words_fit[k] = used_words <= 13'(LEVEL_WORDS - (4 << k));
+    for (int k = 0; k < 7; k++) begin
+      words_fit[k] = used_words <= 13'(LEVEL_WORDS - (4 << k));
+      stage_fit[k] = stage_used <= 11'(STAGE_WORDS - (4 << k));
+    end
   end
 
   // Outcome of an admitted TU or TABLE. A cut or failed payload wins over
@@ -186,7 +194,6 @@ module core_front
   logic [8:0]  hd_nwords;
   logic        hd_zero_words;
   logic [15:0] hd_seq;
-  logic        hd_bank;
   logic [3:0]  hd_sizes;
   logic        hd_load_bank;
   logic [7:0]  hd_load_tag;
@@ -200,13 +207,15 @@ module core_front
     end
   end
 
-  // The request is formed with the decode. Record and word room only grow
-  // between here and its use, because an allocation clears hd_ready.
+  // The request is formed with the decode. Record, word and staging room
+  // only grow between here and its use, because an allocation clears
+  // hd_ready and nothing is staged in S_HEAD.
   logic hd_request;
 
   always_ff @(posedge clk) begin
     hd_request     <= (is_tu || is_table) && head_seq == expected && !used_records[9]
-                   && (is_table || admit_code != ST_PENDING || words_fit[3'(coded_log2 - 4'd4)]);
+                   && (is_table || admit_code != ST_PENDING
+                       || (words_fit[3'(coded_log2 - 4'd4)] && stage_fit[3'(coded_log2 - 4'd4)]));
     hd_other       <= !(is_tu || is_table || is_idle);
     hd_idle        <= is_idle;
     hd_table       <= is_table;
@@ -221,7 +230,6 @@ module core_front
     hd_nwords      <= fr_nwords;
     hd_zero_words  <= (fr_nwords == 9'd0);
     hd_seq         <= head_seq;
-    hd_bank        <= !hit0;
     hd_sizes       <= {h_log2ch[1:0] - 2'd2, h_log2cw[1:0] - 2'd2};
     hd_load_bank   <= fr_h1[39];
     hd_load_tag    <= fr_h1[47:40];
@@ -242,6 +250,8 @@ module core_front
   logic             jv_pending;            // last coefficient write is out, job_valid next
   logic [2:0]       jv_lane;
   logic             jv_lost;
+  logic             read_valid;            // a staged word is read for read_lane
+  logic [2:0]       read_lane;
   logic [LANES-1:0] tail_busy;
   logic [LANES-1:0] lane_free;
   logic [2:0]       free_pick, first_free;
@@ -249,6 +259,7 @@ module core_front
   always_comb begin
     tail_busy = job_valid;
     if (jv_pending) tail_busy[jv_lane] = 1'b1;
+    if (read_valid) tail_busy[read_lane] = 1'b1;
   end
 
   assign lane_free = job_ready & ~lane_block & ~tail_busy;
@@ -286,7 +297,6 @@ module core_front
   // Three coefficients per store word become four per coefficient write.
   logic [1:0]  pack_count;
   logic [47:0] pack_buffer;
-  logic [7:0]  cin_index;
   logic        pack_emit;
   logic [63:0] pack_word;
   logic [47:0] pack_rest;
@@ -314,12 +324,9 @@ module core_front
   logic [8:0]  words_left;
   logic        words_one;                  // words_left is 1
   logic [8:0]  cur_slot;
-  logic [2:0]  stream_lane;
-  logic        stream_lost;
   logic [3:0]  table_code;
   logic [15:0] last_whole;
   logic [11:0] alloc_word;
-  lane_job_t   job_hold;
 
   // Data word pops
   always_comb begin
@@ -408,14 +415,180 @@ module core_front
     end
   end
 
-  assign head_named[0] = (state == S_LANE) && !job_hold.bank;
-  assign head_named[1] = (state == S_LANE) && job_hold.bank;
-
   front_state_t skip_state;
 
   always_comb begin
     if (hd_zero_words) skip_state = S_POP;
     else               skip_state = S_DISCARD;
+  end
+
+  // STAGING BUFFER
+  // Admitted TUs are repacked into a ring of four-coefficient words and
+  // their jobs into a queue, both in input order. The head of the TU store
+  // therefore never waits for a lane, and the feeder below writes a lane at
+  // four coefficients per clock. A job is queued when its stream starts, and
+  // the feeder reads only words that have been written.
+  logic [10:0]     stage_wr, stage_rd;
+  logic            stage_we;
+  logic [63:0]     stage_rdata;
+  logic            queue_push, queue_pop, queue_empty;
+  logic            next_valid, feed_start;
+  logic            unused_queue_full;        // staging room implies queue room
+  lane_job_t       queue_entry, queue_head;
+  lane_job_t       next_job;                 // head of the queue, registered
+  logic [1:0][8:0] staged_jobs;              // queued jobs by bank
+
+  assign stage_we   = state == S_STREAM && dw_valid && pack_emit;
+  assign stage_used = stage_wr - stage_rd;
+  assign queue_push = alloc_levels;
+
+  always_comb begin
+    queue_entry      = hd_job;
+    queue_entry.slot = alloc_ptr[8:0];
+  end
+
+  core_ram #(.WIDTH(64), .DEPTH(STAGE_WORDS)) u_stage (
+    .clk   (clk),
+    .we    (stage_we),
+    .waddr (stage_wr[9:0]),
+    .wdata (pack_word),
+    .raddr (stage_rd[9:0]),
+    .rdata (stage_rdata)
+  );
+
+  // at most STAGE_WORDS / 4 jobs fit in the ring
+  core_fifo #(.WIDTH($bits(lane_job_t)), .DEPTH_LOG2(8)) u_queue (
+    .clk       (clk),
+    .rst       (rst),
+    .push      (queue_push),
+    .push_data (queue_entry),
+    .pop       (queue_pop),
+    .head      (queue_head),
+    .empty     (queue_empty),
+    .full      (unused_queue_full)
+  );
+
+  // FEEDER
+  logic        feed_active;                  // a job owns the feeder
+  logic [2:0]  feed_lane;
+  logic        feed_lost;
+  logic [8:0]  feed_left;
+  logic [7:0]  feed_index;
+  lane_job_t   feed_job;
+  logic        feed_read;
+  logic        read_lost, read_last;
+  logic [7:0]  read_index;
+
+  // The queue head is moved into next_job first, so the lane choice never
+  // drives the queue's read address. The next job may take a lane while the
+  // last word of the previous one is in the read stage. The job register
+  // below is loaded from feed_job in that same clock, before feed_job
+  // changes.
+  assign queue_pop  = !queue_empty && !next_valid;
+  assign feed_start = next_valid && !feed_active && lane_free != '0;
+  assign feed_read = feed_active && stage_wr != stage_rd;
+
+  assign head_named[0] = staged_jobs[0] != '0 || (next_valid && !next_job.bank)
+                      || ((feed_active || read_valid || jv_pending) && !feed_job.bank);
+  assign head_named[1] = staged_jobs[1] != '0 || (next_valid && next_job.bank)
+                      || ((feed_active || read_valid || jv_pending) && feed_job.bank);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_wr     <= '0;
+      stage_rd     <= '0;
+      staged_jobs  <= '0;
+      next_valid   <= 1'b0;
+      next_job     <= '0;
+      feed_active  <= 1'b0;
+      feed_lane    <= '0;
+      feed_lost    <= 1'b0;
+      feed_left    <= '0;
+      feed_index   <= '0;
+      feed_job     <= '0;
+      read_valid   <= 1'b0;
+      read_lost    <= 1'b0;
+      read_last    <= 1'b0;
+      read_lane    <= '0;
+      read_index   <= '0;
+      assign_valid <= 1'b0;
+      assign_lane  <= '0;
+      assign_slot  <= '0;
+      assign_bank  <= 1'b0;
+      assign_size  <= '0;
+      cin_we       <= '0;
+      cin_addr     <= '0;
+      cin_data     <= '0;
+      jv_pending   <= 1'b0;
+      jv_lane      <= '0;
+      jv_lost      <= 1'b0;
+      job_valid    <= '0;
+      job          <= '0;
+    end else begin
+      assign_valid <= 1'b0;
+      cin_we       <= '0;
+      job_valid    <= '0;
+      jv_pending   <= 1'b0;
+
+      if (stage_we) stage_wr <= stage_wr + 11'd1;
+      if (feed_read) stage_rd <= stage_rd + 11'd1;
+
+      for (int b = 0; b < 2; b++) begin
+        case ({queue_push && hd_job.bank == 1'(b), queue_pop && queue_head.bank == 1'(b)})
+          2'b10:   staged_jobs[b] <= staged_jobs[b] + 9'd1;
+          2'b01:   staged_jobs[b] <= staged_jobs[b] - 9'd1;
+          default: ;
+        endcase
+      end
+
+      if (queue_pop) begin
+        next_valid <= 1'b1;
+        next_job   <= queue_head;
+      end
+
+      // lane choice
+      if (feed_start) begin
+        next_valid   <= 1'b0;
+        feed_active  <= 1'b1;
+        feed_lane    <= free_pick;
+        feed_lost    <= 1'b0;
+        feed_left    <= 9'd4 << (4'(next_job.log2cw) + 4'(next_job.log2ch) - 4'd4);
+        feed_index   <= '0;
+        feed_job     <= next_job;
+        assign_valid <= 1'b1;
+        assign_lane  <= free_pick;
+        assign_slot  <= next_job.slot;
+        assign_bank  <= next_job.bank;
+        assign_size  <= 4'(next_job.log2cw) + 4'(next_job.log2ch);
+      end
+
+      // one staged word per clock
+      if (feed_active && lane_lost[feed_lane]) feed_lost <= 1'b1;
+      read_valid <= feed_read;
+      read_lost  <= feed_lost || lane_lost[feed_lane];
+      read_last  <= feed_left == 9'd1;
+      read_lane  <= feed_lane;
+      read_index <= feed_index;
+      if (feed_read) begin
+        feed_left  <= feed_left - 9'd1;
+        feed_index <= feed_index + 8'd1;
+        if (feed_left == 9'd1) feed_active <= 1'b0;
+      end
+
+      // coefficient write, then the job one clock after the last one
+      if (read_valid) begin
+        cin_we[read_lane] <= !read_lost && !lane_lost[read_lane];
+        cin_addr          <= read_index;
+        cin_data          <= stage_rdata;
+        if (read_last) begin
+          jv_pending <= 1'b1;
+          jv_lane    <= read_lane;
+          jv_lost    <= read_lost || lane_lost[read_lane];
+          job        <= feed_job;
+        end
+      end
+      if (jv_pending && !jv_lost && !lane_lost[jv_lane]) job_valid[jv_lane] <= 1'b1;
+    end
   end
 
   // MAIN SEQUENCE
@@ -427,8 +600,6 @@ module core_front
       words_left        <= '0;
       words_one         <= 1'b0;
       cur_slot          <= '0;
-      stream_lane       <= '0;
-      stream_lost       <= 1'b0;
       table_code        <= '0;
       last_whole        <= 16'hFFFF;
       fault_point       <= 16'hFFFF;
@@ -436,12 +607,6 @@ module core_front
       alloc_word        <= '0;
       used_records      <= '0;
       used_words        <= '0;
-      job_hold          <= '0;
-      assign_valid      <= 1'b0;
-      assign_lane       <= '0;
-      assign_slot       <= '0;
-      assign_bank       <= 1'b0;
-      assign_size       <= '0;
       load_start        <= 1'b0;
       load_fail         <= 1'b0;
       load_bank         <= 1'b0;
@@ -451,28 +616,12 @@ module core_front
       ev_header_invalid <= 1'b0;
       pack_count        <= '0;
       pack_buffer       <= '0;
-      cin_index         <= '0;
-      cin_we            <= '0;
-      cin_addr          <= '0;
-      cin_data          <= '0;
-      jv_pending        <= 1'b0;
-      jv_lane           <= '0;
-      jv_lost           <= 1'b0;
-      job_valid         <= '0;
-      job               <= '0;
     end else begin
-      assign_valid      <= 1'b0;
       load_start        <= 1'b0;
       load_fail         <= 1'b0;
       link_fault        <= 1'b0;
       ev_frame_admitted <= 1'b0;
       ev_header_invalid <= 1'b0;
-      cin_we            <= '0;
-      job_valid         <= '0;
-
-      // Job handoff, one cycle after the last coefficient write
-      jv_pending <= 1'b0;
-      if (jv_pending && !jv_lost && !lane_lost[jv_lane]) job_valid[jv_lane] <= 1'b1;
 
       if (rx_fault) fault_point <= last_whole;
 
@@ -524,23 +673,8 @@ module core_front
               if (hd_code == ST_ABORT_HEADER) ev_header_invalid <= 1'b1;
 
               if (hd_tu_go) begin
-                job_hold      <= hd_job;
-                job_hold.slot <= alloc_ptr[8:0];
-                // a free lane takes the TU at once
-                if (lane_free != '0) begin
-                  stream_lane  <= free_pick;
-                  stream_lost  <= 1'b0;
-                  assign_valid <= 1'b1;
-                  assign_lane  <= free_pick;
-                  assign_slot  <= alloc_ptr[8:0];
-                  assign_bank  <= hd_bank;
-                  assign_size  <= 4'(hd_job.log2cw) + 4'(hd_job.log2ch);
-                  pack_count   <= '0;
-                  cin_index    <= '0;
-                  state        <= S_STREAM;
-                end else begin
-                  state <= S_LANE;
-                end
+                pack_count <= '0;
+                state      <= S_STREAM;
               end else if (hd_table_go) begin
                 load_start <= 1'b1;
                 state      <= S_TABLE;
@@ -560,42 +694,14 @@ module core_front
           end
         end
 
-        S_LANE: begin
-          if (lane_free != '0) begin
-            stream_lane  <= free_pick;
-            stream_lost  <= 1'b0;
-            assign_valid <= 1'b1;
-            assign_lane  <= free_pick;
-            assign_slot  <= job_hold.slot;
-            assign_bank  <= job_hold.bank;
-            assign_size  <= 4'(job_hold.log2cw) + 4'(job_hold.log2ch);
-            pack_count   <= '0;
-            cin_index    <= '0;
-            state        <= S_STREAM;
-          end
-        end
-
-        // COEFFICIENTS TO THE LANE
+        // COEFFICIENTS TO THE STAGING BUFFER
         S_STREAM: begin
-          if (lane_lost[stream_lane]) stream_lost <= 1'b1;
           if (dw_valid) begin
             words_left  <= words_left - 9'd1;
             words_one   <= (words_left == 9'd2);
             pack_count  <= pack_emit ? pack_count - 2'd1 : 2'd3;
             pack_buffer <= pack_rest;
-            if (pack_emit) begin
-              cin_we[stream_lane] <= !stream_lost && !lane_lost[stream_lane];
-              cin_addr            <= cin_index;
-              cin_data            <= pack_word;
-              cin_index           <= cin_index + 8'd1;
-            end
-            if (words_one) begin
-              jv_pending <= 1'b1;
-              jv_lane    <= stream_lane;
-              jv_lost    <= stream_lost || lane_lost[stream_lane];
-              job        <= job_hold;
-              state      <= S_HEAD;
-            end
+            if (words_one) state <= S_HEAD;
           end
         end
 

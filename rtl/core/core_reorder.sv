@@ -85,12 +85,24 @@ module core_reorder
   logic [8:0]  prep_words;
   logic        take;
 
-  logic        a_valid;
+  // two copy contexts, interleaved word by word
+  logic [1:0]       ctx_valid;
+  logic [1:0][2:0]  ctx_lane;
+  logic [1:0][8:0]  ctx_slot;
+  logic [1:0][11:0] ctx_addr;
+  logic [1:0][8:0]  ctx_left;
+  logic [1:0]       ctx_last;            // ctx_left is 1
+  logic [1:0][7:0]  ctx_index;
+  logic [1:0]       ctx_empty;
+  logic             ctx_turn;            // context that issues when both are active
+  logic             ctx_free;            // context that take fills
+
+  logic        a_valid;                  // token issued this clock
+  logic        a_sel;
   logic [2:0]  a_lane;
   logic [8:0]  a_slot;
   logic [11:0] a_addr;
-  logic [8:0]  a_left;
-  logic        a_last;                   // a_left is 1
+  logic        a_last;
   logic [7:0]  a_index;
   logic        a_empty;
 
@@ -158,14 +170,18 @@ module core_reorder
     assign lane_live[l]  = (count[l] > doomed[l]);
 
     // work not yet scanned: live entries, less a finished head
+    // The terms are registered before the sum to keep the adders off the
+    // list state, so the count is two clocks old.
+    logic [DEPTH-1:0][6:0] load_term;
+
     always_ff @(posedge clk) begin
-      logic [8:0] sum;
-      sum = '0;
       for (int e = 0; e < DEPTH; e++) begin
         if (3'(e) < count[l] && 3'(e) >= doomed[l] && !(e == 0 && head_done[l]))
-          sum = sum + (9'd1 << (entry_size[l][e] - 4'd4));
+          load_term[e] <= 7'd1 << (entry_size[l][e] - 4'd4);
+        else
+          load_term[e] <= '0;
       end
-      lane_load[l] <= sum;
+      lane_load[l] <= 9'(load_term[0]) + 9'(load_term[1]) + 9'(load_term[2]) + 9'(load_term[3]);
     end
 
     always_comb begin
@@ -309,7 +325,7 @@ module core_reorder
 
   // PREPARE: record lookup for the picked lane
   assign info_raddr = sel_slot;
-  assign take       = (prep_state == P_HOLD) && (!a_valid || a_last);
+  assign take       = (prep_state == P_HOLD) && ctx_valid != 2'b11;
   assign prep_words = sel_empty ? 9'd1 : (9'd4 << ({1'b0, prep_sizes[3:2]} + {1'b0, prep_sizes[1:0]}));
 
   always_ff @(posedge clk) begin
@@ -347,23 +363,36 @@ module core_reorder
   end
 
   // ADDRESS STAGE: one level word per clock
+  // Two copies share the word slots, so a short result is not held behind a
+  // 32x32 copy while its lane runs out of result slots.
+  assign ctx_free = ctx_valid[0];
+  assign a_valid  = ctx_valid != 2'b00;
+  assign a_sel    = (ctx_valid == 2'b11) ? ctx_turn : ctx_valid[1];
+  assign a_lane   = ctx_lane[a_sel];
+  assign a_slot   = ctx_slot[a_sel];
+  assign a_addr   = ctx_addr[a_sel];
+  assign a_last   = ctx_last[a_sel];
+  assign a_index  = ctx_index[a_sel];
+  assign a_empty  = ctx_empty[a_sel];
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      a_valid  <= 1'b0;
-      a_lane   <= '0;
-      a_slot   <= '0;
-      a_addr   <= '0;
-      a_left   <= '0;
-      a_last   <= 1'b0;
-      a_index  <= '0;
-      a_empty  <= 1'b0;
-      ta_valid <= 1'b0;
-      ta_we    <= 1'b0;
-      ta_last  <= 1'b0;
-      ta_empty <= 1'b0;
-      ta_lane  <= '0;
-      ta_addr  <= '0;
-      ta_slot  <= '0;
+      ctx_valid <= '0;
+      ctx_lane  <= '0;
+      ctx_slot  <= '0;
+      ctx_addr  <= '0;
+      ctx_left  <= '0;
+      ctx_last  <= '0;
+      ctx_index <= '0;
+      ctx_empty <= '0;
+      ctx_turn  <= 1'b0;
+      ta_valid  <= 1'b0;
+      ta_we     <= 1'b0;
+      ta_last   <= 1'b0;
+      ta_empty  <= 1'b0;
+      ta_lane   <= '0;
+      ta_addr   <= '0;
+      ta_slot   <= '0;
     end else begin
       ta_valid <= a_valid;
       ta_we    <= a_valid && !a_empty;
@@ -374,22 +403,23 @@ module core_reorder
       ta_slot  <= a_slot;
 
       if (a_valid) begin
-        a_left  <= a_left - 9'd1;
-        a_last  <= a_left == 9'd2;
-        a_index <= a_index + 8'd1;
-        a_addr  <= (a_addr == 12'(LEVEL_WORDS - 1)) ? 12'd0 : a_addr + 12'd1;
-        if (a_last) a_valid <= 1'b0;
+        ctx_turn            <= !a_sel;
+        ctx_left[a_sel]     <= ctx_left[a_sel] - 9'd1;
+        ctx_last[a_sel]     <= ctx_left[a_sel] == 9'd2;
+        ctx_index[a_sel]    <= ctx_index[a_sel] + 8'd1;
+        ctx_addr[a_sel]     <= (ctx_addr[a_sel] == 12'(LEVEL_WORDS - 1)) ? 12'd0 : ctx_addr[a_sel] + 12'd1;
+        if (a_last) ctx_valid[a_sel] <= 1'b0;
       end
 
       if (take) begin
-        a_valid <= 1'b1;
-        a_lane  <= sel_lane;
-        a_slot  <= sel_slot;
-        a_addr  <= prep_base;
-        a_left  <= prep_words;
-        a_last  <= prep_words == 9'd1;
-        a_index <= '0;
-        a_empty <= sel_empty;
+        ctx_valid[ctx_free] <= 1'b1;
+        ctx_lane[ctx_free]  <= sel_lane;
+        ctx_slot[ctx_free]  <= sel_slot;
+        ctx_addr[ctx_free]  <= prep_base;
+        ctx_left[ctx_free]  <= prep_words;
+        ctx_last[ctx_free]  <= prep_words == 9'd1;
+        ctx_index[ctx_free] <= '0;
+        ctx_empty[ctx_free] <= sel_empty;
       end
     end
   end

@@ -135,7 +135,8 @@ module core_top
   end
 
   // Registered. A TABLE reaches the head at least a stream length after the
-  // last dispatch, so the clock of delay never lets a load start early.
+  // last TU ahead of it was staged, so the clock of delay never lets a load
+  // start early.
   logic [1:0] lanes_busy;
 
   always_comb begin

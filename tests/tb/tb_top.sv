@@ -1,5 +1,9 @@
 `timescale 1ps/1ps
 
+`ifdef TB_PROBE
+`include "tb_probe.sv"
+`endif
+
 module tb_top;
   import tb_pkg::*;
 
@@ -30,6 +34,10 @@ module tb_top;
     .tx_clk_p (tx_clk_p),
     .tx_data_p(tx_data_p)
   );
+
+`ifdef TB_PROBE
+  tb_probe u_probe ();
+`endif
 
   spi_master u_spi (
     .spi_sck (spi_sck),
@@ -245,6 +253,9 @@ module tb_top;
       for (int l = 0; l < 6; l++) busy += real'(counters[12 + l] - busy_before[l]);
       busy = busy / (6.0 * real'($time - case_start_time) / real'(CTL_PERIOD));
       detail = {detail, $sformatf(", lane busy share %0.1f%% from the counters", 100.0 * busy)};
+`ifdef TB_PROBE
+      u_probe.report(case_name);
+`endif
     end
     if (case_warnings > 0) detail = {detail, $sformatf(", %0d warnings", case_warnings)};
     record_case(case_name, case_errors == 0, detail);
@@ -319,6 +330,9 @@ module tb_top;
           if ((u_host.case_flags & CASE_RATE) != 0) begin
             read_counters();
             for (int l = 0; l < 6; l++) busy_before[l] = counters[12 + l];
+`ifdef TB_PROBE
+            u_probe.start();
+`endif
           end
           tb_note("case started");
         end
