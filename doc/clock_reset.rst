@@ -141,7 +141,7 @@ A crossing's routed delay must stay below the period of its faster clock, so tha
 Resets
 ------
 
-``reset_n`` and the PLL lock reset every domain. A soft reset from the CONTROL register resets one domain, and the receive clock supervisor holds the receive domain in reset while the host clock is missing. Each domain's reset asserts asynchronously and is released by a three-flop ``reset_sync`` on the domain's own clock, so a domain whose clock is stopped still enters reset.
+``reset_n`` and the PLL lock reset every domain. A soft reset from the CONTROL register resets one domain, and the receive clock supervisor holds the receive domain in reset while the host clock is missing. Each domain's reset asserts asynchronously and is released by a three-flop ``reset_sync`` on the domain's own clock. The reset net of a domain whose clock is stopped therefore rises at once, but the domain's logic resets synchronously and only takes the reset when the clock returns.
 
 .. list-table::
    :header-rows: 1
@@ -160,3 +160,15 @@ Resets
      - ``reset_n``, PLL_CORE lock, PLL_TX lock, soft reset
 
 The gearing cells (ECLKSYNCB, CLKDIVF, IDDRX2F, ODDRX2F) are reset by ``reset_n`` alone. The receiver finds the bit and word alignment in the fabric after every receive reset, so the gearing phase never has to be restored. What each domain's reset does to the data in flight is stated in the specification (Resets).
+
+The CLKDIVF dividers are held by ``reset_n``, so rx_clk and tx_clk do not run during the board reset, and their ``reset_sync`` chains see neither a clock edge nor, when the reset is high from power-up, a reset edge. The chains therefore start in reset by their power-up value. The device gives them that value at configuration anyway, because their asynchronous set maps to flops whose REGSET is SET. Without it a four-state simulator leaves the transmit domain unreset, and the transmitter sends a constant word.
+
+Crossings under reset
+~~~~~~~~~~~~~~~~~~~~~
+
+A reset on one side of a crossing cell never shows on the other side as an event or a value. We follow these rules:
+
+- The toggle of ``cdc_pulse`` and the request, acknowledge and hold registers of ``cdc_snapshot`` have power-up values and no reset. A source in reset raises no pulse and takes no snapshot.
+- The destination of ``cdc_pulse`` keeps shifting the toggle in during its reset and masks the edges, so that it leaves the reset settled on the current toggle. The destination of ``cdc_snapshot`` clears its output while in reset and takes the next value after it.
+
+A toggle cleared by the source reset reads as one more pulse whenever an odd number of pulses went before, and a cleared snapshot hands a zero across. When the source clock is stopped, the false edge appears only when the clock returns, long after the destination has left any reset of its own. With a toggle that the receive reset clears, an rx_clk loss after one LINKCTL training request restarts the return-link training unasked, and a receive reset can make STATUS report a retrain count of zero until the next snapshot. Every ``cdc_pulse`` and ``cdc_snapshot`` follows these rules, since the cells themselves implement them. A pulse or a snapshot that falls inside a reset of its destination is lost, which none of their users relies on.

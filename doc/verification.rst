@@ -27,6 +27,10 @@ Structure
      - the case lists of the runs: smoke, the four CI runs, the stand-in fault runs and the full-length run
    * - ``tests/tb/tb_loop.sv``, ``tests/tb/tb_check.sv``
      - self-tests of the link models and of the result checks
+   * - ``tests/tb/tb_cdc.sv``
+     - ``cdc_pulse`` and ``cdc_snapshot`` alone, under resets on either side
+   * - ``tests/tb/tb_dp16kd.sv``
+     - the DP16KD model of ``sim/ecp5`` against reference arrays, for the netlist runs
    * - ``tests/tb/board_stub.sv``
      - a behavioural stand-in for the board, kept for work on the testbench itself
    * - ``tests/tb/tb_icarus.sv``
@@ -114,7 +118,7 @@ Checks
    * - Rate
      - the full-length mix must sustain 373.2 M coefficients/s, counted as the coefficients of the TUs sent over the time from the case start to its last RESULT
 
-Latency is not checked where results are held on purpose (the tx reset, the training request, the core reset and the ``errors`` stream, which requests training), and it is reported there. The figures are measured in the testbench with the host reacting to STATUS at once, so a resume time is shorter than the 48.2 us budget that assumes 10 us for each host reaction.
+Latency is not checked where results are held on purpose (the tx reset, the two training request cases, the core reset and the ``errors`` stream, which requests training), and it is reported there. The figures are measured in the testbench with the host reacting to STATUS at once, so a resume time is shorter than the 48.2 us budget that assumes 10 us for each host reaction.
 
 Cases
 -----
@@ -155,6 +159,9 @@ Cases
    * -
      - ``bad_headers``
      - four IDLE headers with one flipped bit each, alignment lost, retraining
+   * -
+     - ``train_reset``
+     - one LINKCTL training request, then a receive reset through CONTROL and a clock stop. Neither may restart the return-link training
    * - ci_resets
      - ``reset_rx``, ``reset_core``, ``reset_lane``, ``reset_tx``
      - each domain's soft reset alone after 64 4x4 and 14 32x32 TUs, with 30 mix TUs sent as the reset ends. The core case restarts the host at sequence 0 and accepts records cut short by the reset
@@ -172,10 +179,13 @@ Running
 
    make tb-build      # model library, case builder, Verilator build of the testbench with the design
    make tb-smoke      # the smoke case alone
-   make tb-ci         # self-tests and the four CI runs in parallel (TB_JOBS, 4 by default)
+   make tb-cdc        # the crossing cells alone
+   make tb-dp16kd     # the DP16KD model alone
+   make tb-ci         # self-tests, the two tests above and the four CI runs in parallel (TB_JOBS, 4 by default)
    make tb-full       # full-length runs, outside CI
    make tb-icarus     # four-state run under Icarus
    make tb-gate       # smoke case on the netlist that synthesis writes
+   make tb-gate-link  # link unit testbench on a netlist of the link bench alone
    make tb-stub       # the ci_main run against the behavioural stand-in
    make tb-coverage   # the CI runs again with line coverage of rtl/, against a 90% target
 
@@ -183,15 +193,28 @@ Everything is written to ``build/tb``. Each run leaves ``<run>.log`` with every 
 
 The self-tests run first in ``tb-ci``. The loopback test plays the host model into the board receiver model with ±300 ps and ±1.5 UI of skew and compares the words, and it must fail when two UIs of one pair are inverted on the wire. The checker test feeds the records of ``ci_smoke.expected`` to the result checks, which must accept all of them and must reject a wrong bins field, a level above the last position, a cleared flag, a distortion one bit off, a missing and a repeated record, and an ABORT_LANE where none is allowed. Three runs against the stand-in board must then fail on the check they aim at: a return link slowed to a 2,200 ps UI breaks the STATUS interval, results held 45 us break the latency bound, and a realignment delayed by 120 us breaks the resume time.
 
+The crossing cell test and the DP16KD test run beside the CI runs and add their own PASS and FAIL lines to the count. The crossing cell test drives one source on rx_clk into a destination on a drifting 150 MHz clock and one on 50 MHz, through a ``cdc_pulse`` and a ``cdc_snapshot`` each, and resets the source, the source with its clock stopped, the destination and both together. Every reset follows an odd number of pulses since the toggle last read zero, and the snapshot source holds one value throughout. Each step must deliver exactly the pulses sent and no snapshot other than the source value. Cells that reset the toggle and the handshake with their domain fail three pulse steps and one snapshot step, and the ``train_reset`` case fails on them with an unrequested return-link training at the receive reset.
+
 Four-state run
 ~~~~~~~~~~~~~~
 
-Icarus runs the design with the host sending training from time zero. From 5 us after reset release to the end of the run, any X or Z on ``spi_miso``, ``irq_n``, ``tx_clk_p`` or ``tx_data_p`` is reported, the ID register must read ``32'h5A3C0001``, and the return link must be toggling. The run is short because Icarus simulates the whole design at about 0.06 us of simulated time per second.
+Icarus runs the design with the host sending training from time zero. From 5 us after reset release to the end of the run, any X or Z on ``spi_miso``, ``irq_n``, ``tx_clk_p`` or ``tx_data_p`` is reported, the ID register must read ``32'h5A3C0001``, and the return link must be toggling. The run is short because Icarus simulates the whole design at about 0.06 us of simulated time per second. The word clocks do not run during the board reset, and Icarus gives no edge to a reset that is high from time zero, so this run depends on the reset synchronizers starting in reset by their power-up value (clock and reset plan, Resets). Without that value the transmit domain is never reset, and the return link shows its forwarded clock but a constant word.
 
 Netlist run
 ~~~~~~~~~~~
 
-``tb-gate`` builds the same testbench around the netlist that ``flow/synth.tcl`` writes, with yosys's ECP5 cell library referenced from its install directory and the project's models for the I/O and clock primitives, which that library has only as black boxes. The library has no MULT18X18D either. Synthesis uses it without registers or cascades, so ``gate_mult.v`` models the product alone and stops the run if an instance asks for anything else. The netlist holds about 172,000 cells, and Verilator takes about 30 minutes and 7.5 GB to build it on 15 cores. The netlist then simulates at about 2.3 us of board time per second, so the smoke case is capped at 600 us.
+``tb-gate`` builds the same testbench around the netlist that ``flow/synth.tcl`` writes, with yosys's ECP5 cell library referenced from its install directory and the project's models for the primitives that the library has only as black boxes. The library's ``cells_sim.v`` declares DP16KD as an empty black box, and a simulator that accepts it reads zero from every block RAM, so the build takes ``common_sim.vh`` and ``ccu2c_sim.vh`` alone and our ``sim/ecp5/DP16KD.v`` instead. A cell type left without a model then stops the build. The library has no MULT18X18D either. Synthesis uses it without registers or cascades, so ``gate_mult.v`` models the product alone and stops the run if an instance asks for anything else. The netlist holds about 172,000 cells, and Verilator takes 30 to 40 minutes and 7.5 GB to build it on 15 cores. The netlist then simulates at 1.7 to 2.9 us of board time per second, so the smoke case is capped at 600 us. With the DP16KD model the netlist passes the smoke case with the same 98 records, 90 level checks and 26.19 us worst latency as the RTL run, in 263 us of board time.
+
+The DP16KD test writes and reads 4,000 random words through the model in the three modes that synthesis uses (4,096 x 4, 1,024 x 18 with byte enables, and 512 x 36 written on port A and read on port B) and in the other widths, write modes, the output register, a synchronous reset and a x36 write read back at x18. It compares every read and, for full-word writes, the port A output during the write with reference arrays. Planted faults in a copy of the model (x36 halves swapped, x18 byte enable ignored, READBEFOREWRITE showing the new word, output register bypassed, x4 bits reversed) each fail at least one mode.
+
+``tb-gate-link`` synthesizes the link bench of the link unit testbench (receiver, TU store, transmit queue and transmitter) with the same script and runs the link unit testbench on that netlist. It takes about five minutes in all, so a netlist fault in the link shows without the full build. The netlist holds 17 DP16KD, twelve in 4,096 x 4 mode, written on one port and read on the other, and five in 512 x 36 mode.
+
+Unmet and skipped checks
+------------------------
+
+- ``tb-gate-link`` passes 73 of the 74 checks of the link unit testbench. The one that fails, "the transmitter stays in training without return-aligned", counts the word that the transmitter shows at the first tx_clk edge, before its synchronous reset has acted. In the netlist run that word comes from the flops' power-up state and reads 4, which the testbench cannot place in the training sequence because T[3] and T[6] are both 4. The check needs to skip words taken while the transmit reset is asserted.
+- ``tb-gate`` and ``tb-gate-link`` are not part of the CI run. The first does not fit the CI time, and the second is not yet listed in the CI runner.
+- The DP16KD test leaves the INITVAL parameters, the chip-select decode and the asynchronous output reset at their defaults or unused, because no memory of the design has an initial value, a chip select or a read reset. Those parts of the model are unchecked.
 
 Engineering notes
 -----------------

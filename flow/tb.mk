@@ -15,7 +15,7 @@ TB_VERILATOR := verilator --binary --timing -O2 -j 0 --timescale 1ps/1ps -Wno-fa
 TB_JOBS ?= 4
 TB_FULL_COUNT ?= 20000
 
-.PHONY: tb-build tb-selftest tb-smoke tb-ci tb-full tb-icarus tb-gate tb-stub
+.PHONY: tb-build tb-selftest tb-cdc tb-dp16kd tb-smoke tb-ci tb-full tb-icarus tb-gate tb-gate-link tb-stub
 
 # BUILD
 $(TB_MODEL)/libsangay.a: $(wildcard model/src/*.cpp model/include/sangay/*.hpp)
@@ -39,7 +39,7 @@ $(TB_BUILD)/%.host: $(TB_DIR)/%.run $(TB_CASES) $(wildcard tests/cases/streams/*
 define tb_run
 	$(TB_SIM) +host_file=$(TB_BUILD)/$(1).host +expect_file=$(TB_BUILD)/$(1).expect $(2) > $(TB_BUILD)/$(1).log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL) " $(TB_BUILD)/$(1).log | sed 's/^/$(1): /'; \
-	  grep -E "^[0-9]+ passed, [0-9]+ failed$$" $(TB_BUILD)/$(1).log > /dev/null || { echo "$(1): no result line"; status=1; }; \
+	  grep -E "^[0-9]+ passed, [0-9]+ failed$$" $(TB_BUILD)/$(1).log > /dev/null || { echo "$(1): FAIL no result line"; status=1; }; \
 	  exit $$status
 endef
 
@@ -85,21 +85,57 @@ tb-selftest: $(TB_LOOP) $(TB_CHECK) $(TB_STUB) $(TB_BUILD)/stub_faults.host
 	grep -q "ERROR smoke: worst latency .* above 40 us" $(TB_BUILD)/stub_latency.log
 	grep -E "passed|failed" $(TB_BUILD)/loop_300.log $(TB_BUILD)/loop_2500.log $(TB_BUILD)/check.log
 
+# CELL AND MODEL TESTS
+# cdc_pulse and cdc_snapshot under resets on either side, and the DP16KD model
+# in every port mode. Each prints its own PASS and FAIL lines.
+TB_CDC := $(TB_BUILD)/cdc/tb_cdc
+TB_CDC_RTL := rtl/ctl/reset_sync.sv rtl/common/cdc_pulse.sv rtl/common/cdc_snapshot.sv
+TB_DP16KD := $(TB_BUILD)/dp16kd/tb_dp16kd
+
+$(TB_CDC): $(TB_DIR)/tb_cdc.sv $(TB_CDC_RTL)
+	mkdir -p $(TB_BUILD)/cdc
+	$(TB_VERILATOR) --top-module tb_cdc -Mdir $(TB_BUILD)/cdc -o tb_cdc $(TB_CDC_RTL) $(TB_DIR)/tb_cdc.sv \
+	  > $(TB_BUILD)/cdc.verilate.log 2>&1 || (tail -20 $(TB_BUILD)/cdc.verilate.log; false)
+
+$(TB_DP16KD): $(TB_DIR)/tb_dp16kd.sv sim/ecp5/DP16KD.v
+	mkdir -p $(TB_BUILD)/dp16kd
+	$(TB_VERILATOR) --top-module tb_dp16kd -Mdir $(TB_BUILD)/dp16kd -o tb_dp16kd sim/ecp5/DP16KD.v $(TB_DIR)/tb_dp16kd.sv \
+	  > $(TB_BUILD)/dp16kd.verilate.log 2>&1 || (tail -20 $(TB_BUILD)/dp16kd.verilate.log; false)
+
+define tb_unit
+	( $(2) > $(TB_BUILD)/$(1).log 2>&1; status=$$?; grep -E "^(PASS|FAIL) " $(TB_BUILD)/$(1).log | sed 's/^/$(1): /'; \
+	  grep -E "^[0-9]+ passed, [0-9]+ failed$$" $(TB_BUILD)/$(1).log > /dev/null || { echo "$(1): FAIL no result line"; status=1; }; \
+	  exit $$status ) > $@.tmp; status=$$?; mv $@.tmp $@; exit $$status
+endef
+
+$(TB_BUILD)/cdc.result: $(TB_CDC)
+	@$(call tb_unit,cdc,$(TB_CDC))
+
+$(TB_BUILD)/dp16kd.result: $(TB_DP16KD)
+	@$(call tb_unit,dp16kd,$(TB_DP16KD))
+
+tb-cdc: $(TB_BUILD)/cdc.result
+	@cat $<
+
+tb-dp16kd: $(TB_BUILD)/dp16kd.result
+	@cat $<
+
 # RUNS
 tb-smoke: $(TB_SIM) $(TB_BUILD)/smoke.host
 	@$(call tb_run,smoke,)
 
 TB_CI_RUNS := ci_main ci_faults ci_resets ci_skew
+TB_CI_RESULTS := cdc dp16kd $(TB_CI_RUNS)
 
 $(TB_BUILD)/ci_skew.result: TB_ARGS := +host_skew=2500 +host_seed=11
 $(TB_BUILD)/%.result: $(TB_SIM) $(TB_BUILD)/%.host
 	@( $(call tb_run,$*,$(TB_ARGS)) ) > $@.tmp; status=$$?; mv $@.tmp $@; exit $$status
 
-tb-ci: tb-selftest $(TB_SIM) $(TB_CI_RUNS:%=$(TB_BUILD)/%.host)
-	rm -f $(TB_CI_RUNS:%=$(TB_BUILD)/%.result)
-	-$(MAKE) --no-print-directory -f Makefile -j$(TB_JOBS) -k $(TB_CI_RUNS:%=$(TB_BUILD)/%.result) BUILD=$(BUILD)
-	@cat $(TB_CI_RUNS:%=$(TB_BUILD)/%.result) 2>/dev/null | tee $(TB_BUILD)/ci.summary
-	@for run in $(TB_CI_RUNS); do test -s $(TB_BUILD)/$$run.result || echo "$$run: FAIL no result"; done | tee -a $(TB_BUILD)/ci.summary
+tb-ci: tb-selftest $(TB_SIM) $(TB_CDC) $(TB_DP16KD) $(TB_CI_RUNS:%=$(TB_BUILD)/%.host)
+	rm -f $(TB_CI_RESULTS:%=$(TB_BUILD)/%.result)
+	-$(MAKE) --no-print-directory -f Makefile -j$(TB_JOBS) -k $(TB_CI_RESULTS:%=$(TB_BUILD)/%.result) BUILD=$(BUILD)
+	@cat $(TB_CI_RESULTS:%=$(TB_BUILD)/%.result) 2>/dev/null | tee $(TB_BUILD)/ci.summary
+	@for run in $(TB_CI_RESULTS); do test -s $(TB_BUILD)/$$run.result || echo "$$run: FAIL no result"; done | tee -a $(TB_BUILD)/ci.summary
 	@passed=$$(grep -c ": PASS " $(TB_BUILD)/ci.summary); failed=$$(grep -c ": FAIL " $(TB_BUILD)/ci.summary); \
 	  echo "$$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -gt 0
 
@@ -124,15 +160,19 @@ tb-icarus: $(TB_ICARUS)
 	  grep -E "^[0-9]+ passed, 0 failed$$" $(TB_BUILD)/icarus/run.log || { tail -3 $(TB_BUILD)/icarus/run.log; false; }
 
 # NETLIST SMOKE TEST
+# The cells come from yosys's ECP5 library without cells_sim.v, whose DP16KD
+# is an empty black box that reads zero. Our own DP16KD model is used instead,
+# and a cell type left without a model stops the build.
 TB_GATE := $(TB_BUILD)/gate/tb_gate
-TB_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_sim.v
+TB_CELL_DIR := $(shell yosys-config --datdir 2>/dev/null)/ecp5
+TB_CELLS := $(TB_CELL_DIR)/common_sim.vh $(TB_CELL_DIR)/ccu2c_sim.vh
+TB_GATE_VERILATOR := $(TB_VERILATOR) -Wno-UNOPTFLAT -Wno-COMBDLY -I$(TB_CELL_DIR) $(TB_CELLS) $(TB_PRIMS:%=-v %)
 
-$(TB_GATE): $(BUILD)/synth/sangay_top.json $(TB_SV) $(TB_DIR)/tb_top.sv $(TB_DIR)/gate_mult.v
-	test -f $(TB_CELLS)
+$(TB_GATE): $(BUILD)/synth/sangay_top.json $(TB_SV) $(TB_DIR)/tb_top.sv $(TB_DIR)/gate_mult.v $(TB_PRIMS)
+	ls $(TB_CELLS) > /dev/null
 	mkdir -p $(TB_BUILD)/gate
-	$(TB_VERILATOR) -Wno-UNOPTFLAT -Wno-COMBDLY --output-split-cfuncs 2000 --top-module tb_top -Mdir $(TB_BUILD)/gate -o tb_gate \
-	  -I$(dir $(TB_CELLS)) $(TB_CELLS) $(TB_DIR)/gate_mult.v $(TB_PRIMS:%=-v %) $(BUILD)/synth/sangay_top.v $(TB_SV) \
-	  $(TB_DIR)/tb_top.sv \
+	$(TB_GATE_VERILATOR) --output-split-cfuncs 2000 --top-module tb_top -Mdir $(TB_BUILD)/gate -o tb_gate \
+	  $(TB_DIR)/gate_mult.v $(BUILD)/synth/sangay_top.v $(TB_SV) $(TB_DIR)/tb_top.sv \
 	  > $(TB_BUILD)/gate/verilate.log 2>&1 || (tail -30 $(TB_BUILD)/gate/verilate.log; false)
 
 tb-gate: $(TB_GATE) $(TB_BUILD)/smoke.host
@@ -140,6 +180,33 @@ tb-gate: $(TB_GATE) $(TB_BUILD)/smoke.host
 	  > $(TB_BUILD)/gate/run.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL) " $(TB_BUILD)/gate/run.log; \
 	  grep -E "^[0-9]+ passed, [0-9]+ failed$$" $(TB_BUILD)/gate/run.log || { echo "no result line"; status=1; }; exit $$status
+
+# LINK NETLIST
+# The link bench synthesized by the same script and run in the link unit
+# testbench, which takes minutes where the whole netlist takes most of an hour
+TB_GATE_LINK := $(TB_BUILD)/gate_link
+
+$(TB_GATE_LINK)/link_bench.v: $(LINK_RTL) tests/link/link_bench.sv flow/synth.tcl
+	mkdir -p $(TB_GATE_LINK)
+	TMPDIR=/tmp SYNTH_OUT=$(TB_GATE_LINK) SYNTH_TOP=link_bench SYNTH_FILES="$(LINK_RTL) tests/link/link_bench.sv" \
+	  yosys -c flow/synth.tcl > $(TB_GATE_LINK)/yosys.log 2>&1 || (tail -30 $(TB_GATE_LINK)/yosys.log; false)
+
+$(TB_GATE_LINK)/tb_link: $(TB_GATE_LINK)/link_bench.v tests/link/tb_link.cpp tests/link/crc_bench.sv $(TB_PRIMS)
+	ls $(TB_CELLS) > /dev/null
+	verilator --cc $(LINK_VFLAGS) $(LINK_RTL) tests/link/crc_bench.sv --top-module crc_bench \
+	  --Mdir $(TB_GATE_LINK)/crc_bench > $(TB_GATE_LINK)/crc_bench.log 2>&1
+	$(MAKE) -s -C $(TB_GATE_LINK)/crc_bench -f Vcrc_bench.mk Vcrc_bench__ALL.a >> $(TB_GATE_LINK)/crc_bench.log 2>&1
+	verilator --cc --exe --build -j 0 $(LINK_VFLAGS) -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-COMBDLY -Wno-MULTIDRIVEN \
+	  --timescale 1ps/1ps -I$(TB_CELL_DIR) $(TB_CELLS) $(TB_PRIMS:%=-v %) $(TB_GATE_LINK)/link_bench.v \
+	  $(abspath tests/link/tb_link.cpp) --top-module link_bench --Mdir $(TB_GATE_LINK)/obj \
+	  -CFLAGS "-O2 -I$(abspath $(TB_GATE_LINK))/crc_bench -DSOURCE_DIR=\\\"$(CURDIR)\\\"" \
+	  -LDFLAGS "$(abspath $(TB_GATE_LINK))/crc_bench/Vcrc_bench__ALL.a" -o tb_link \
+	  > $(TB_GATE_LINK)/verilate.log 2>&1 || (tail -30 $(TB_GATE_LINK)/verilate.log; false)
+	cp $(TB_GATE_LINK)/obj/tb_link $@
+
+tb-gate-link: $(TB_GATE_LINK)/tb_link
+	$(TB_GATE_LINK)/tb_link > $(TB_GATE_LINK)/run.log 2>&1; status=$$?; grep -E "^FAIL" $(TB_GATE_LINK)/run.log; \
+	  grep -E "^[0-9]+ passed, [0-9]+ failed$$" $(TB_GATE_LINK)/run.log || { echo "no result line"; status=1; }; exit $$status
 
 # STAND-IN BOARD
 tb-stub: $(TB_CASES) $(TB_STUB)

@@ -24,6 +24,7 @@ CI_CHECKS = [
     ("four-state run", "tb-icarus"),
     ("synthesis", "synth"),
     ("pack", "pack-only", "synth"),
+    ("link netlist", "tb-gate-link"),
     ("netlist smoke test", "tb-gate", "synth", 900),
     ("planted faults", "faults"),
 ]

@@ -7,7 +7,12 @@ module reset_sync #(
   output logic rst
 );
 
-  (* async_reg = "true" *) logic [STAGES-1:0] chain;
+  // Start in reset, as the device does after configuration. The transmit and
+  // receive word clocks are held by the board reset, so their chains see no
+  // clock and no edge of a reset that is high from time zero.
+  /* verilator lint_off PROCASSINIT */
+  (* async_reg = "true" *) logic [STAGES-1:0] chain = '1;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk or posedge arst) begin
     if (arst) chain <= '1;

@@ -323,7 +323,7 @@ struct Monitor {
       if (last_training >= 0 && w == training_word(last_training + 1)) k = (last_training + 1) & 7;
       for (int i = 0; k < 0 && i < 8; ++i)
         if (w == training_word(i) && w != training_word(3)) k = i;
-      if (k < 0 || (last_training >= 0 && k != ((last_training + 1) & 7))) ++training_bad;
+      if (!m->tx_rst && (k < 0 || (last_training >= 0 && k != ((last_training + 1) & 7)))) ++training_bad;
       last_training = m->tx_rst ? -1 : k;
       ++training_run;
       capture = before;

@@ -496,6 +496,25 @@ void case_train_request(Run& run, const std::string& name, const std::vector<std
   run.case_end();
 }
 
+// A training request, then a receive reset and a clock stop. The request
+// has crossed once, so a crossing that a receive reset can move would start
+// a return training that nobody asked for.
+void case_train_reset(Run& run, const std::string& name, const std::vector<std::string>&)
+{
+  run.case_start(name, 0, 4000);
+  run.frame(run.table(110, 0, "set_a"));
+  for (int k = 0; k < 8; ++k) run.frame(run.mix_tu(110));
+  run.frame(encode_linkctl(true, false));
+  for (int k = 0; k < 8; ++k) run.frame(run.mix_tu(110));
+  run.host_event("RESET", kResetRx);
+  run.board_event(StreamItem::RX_FAULT, 0);
+  for (int k = 0; k < 8; ++k) run.frame(run.mix_tu(110));
+  run.rx_fault(kFaultClockStop);
+  for (int k = 0; k < 8; ++k) run.frame(run.mix_tu(110));
+  run.frame(encode_idle(run.next()));
+  run.case_end();
+}
+
 // One domain reset alone in mid-traffic, traffic resuming as it ends
 void case_reset(Run& run, const std::string& name, const std::vector<std::string>& args)
 {
@@ -538,7 +557,7 @@ const std::map<std::string, Builder>& builders()
       {"stream", case_stream},         {"generated", case_generated},   {"burst", case_burst},
       {"slices", case_slices},         {"sizes", case_sizes},           {"clock_loss", case_clock_loss},
       {"pair_shift", case_pair_shift}, {"bad_headers", case_bad_headers}, {"train_request", case_train_request},
-      {"reset", case_reset},
+      {"train_reset", case_train_reset}, {"reset", case_reset},
   };
   return table;
 }
