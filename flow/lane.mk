@@ -84,6 +84,7 @@ CELLS_RTL = sim/ecp5/CCU2C.v rtl/common/sangay_pkg.sv rtl/lane/lane_pkg.sv rtl/l
             rtl/lane/lane_front.sv tests/lane/cells_tb.sv
 
 $(LANE_BUILD)/cells/%/cells_tb: $(CELLS_RTL)
+	mkdir -p $(LANE_BUILD)/cells
 	verilator --binary --timing -O1 -Wno-fatal -Wno-lint -Wno-style --top-module cells_tb \
 	  $(if $(filter plain,$*),,-DSYNTHESIS) $(if $(filter planted,$*),-DCELLS_PLANT) \
 	  --Mdir $(LANE_BUILD)/cells/$* -o cells_tb $(CELLS_RTL) > $(LANE_BUILD)/cells/$*.build.log 2>&1 || \
