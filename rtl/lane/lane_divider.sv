@@ -13,12 +13,12 @@ module lane_divider (
   output logic [23:0] divisor_out
 );
 
-  // Two steps in the first stage beside the saturation test, three in each
-  // of the others, 23 in all.
-  localparam int STAGES = 8;
+  // One step in the first stage beside the saturation test, two in each of
+  // the others, 23 in all. Two carry chains in series fit a clock.
+  localparam int STAGES = 12;
 
   function automatic int stage_steps(input int s);
-    return (s == 0) ? 2 : 3;
+    return (s == 0) ? 1 : 2;
   endfunction
 
   // BIT LANES OF THE CARRY CELLS

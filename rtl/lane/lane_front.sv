@@ -140,11 +140,14 @@ module lane_front
     m03 = (s8_3[26:19] != '0) ? ERR_MAX : s8_3[18:0];
   end
 
-  // q and the magnitudes wait for the outputs of F23
+  // q and the magnitudes wait for the outputs of F23, read a clock early
+  // so that the loop takes them from flip-flops
   (* ram_style = "block" *) logic [71:0] level_mem [32];
+  logic [71:0] level22;
   always_ff @(posedge clk) begin
     level_mem[wp] <= {q3, mq3, mq13, m03};
-    {r_q, r_mag_q, r_mag_q1, r_mag_0} <= level_mem[wp - 5'd19];
+    level22 <= level_mem[wp - 5'd18];
+    {r_q, r_mag_q, r_mag_q1, r_mag_0} <= level22;
   end
 
   // For q = 0 the multiplier takes |e(q)| in place of |e(q - 1)|, which
@@ -230,13 +233,21 @@ module lane_front
   // The dividends over 256 are D(q - 1) - D(q) and D(0) - D(q - 1). Neither
   // is negative, and the first is below 2^28 even for a clamped q.
   (* ram_style = "block" *) logic [67:0] dividend_mem [32];
-  logic [67:0] dividend13;
+  // The read is registered once more, and lambda is selected in that clock,
+  // because the block RAM output is too slow to enter a carry chain.
+  logic [67:0] dividend8;
+  logic [65:0] dividend9;
+  logic [23:0] lambda9;
+  logic        lz9;
   always_ff @(posedge clk) begin
     dividend_mem[wp] <= {tu5, dq15[27:0] - dq5, d05 - dq15};
-    dividend13 <= dividend_mem[wp - 5'd7];
+    dividend8 <= dividend_mem[wp - 5'd2];
+    dividend9 <= dividend8[65:0];
+    lambda9   <= par[dividend8[67:66]].lambda;
+    lz9       <= par[dividend8[67:66]].lambda == '0;
   end
 
-  // F14-F21: DIVISION
+  // F10-F21: DIVISION
   logic        big_a21, big_b21;
   logic [22:0] quo_a21, quo_b21;
   logic [24:0] part_a21, part_b21;
@@ -244,19 +255,22 @@ module lane_front
 
   lane_divider u_div (
     .clk,
-    .dividend_a({10'd0, dividend13[65:38]}), .dividend_b(dividend13[37:0]),
-    .divisor(par[dividend13[67:66]].lambda),
+    .dividend_a({10'd0, dividend9[65:38]}), .dividend_b(dividend9[37:0]),
+    .divisor(lambda9),
     .big_a(big_a21), .big_b(big_b21), .quotient_a(quo_a21), .quotient_b(quo_b21),
     .partial_a(part_a21), .partial_b(part_b21), .divisor_out(lambda21)
   );
 
   // F22: REMAINDERS AND THE JOINT QUOTIENT CARRY
   // Lambda is added back after a negative partial remainder. Lambda 0 gives
-  // quotients and remainders of 0.
+  // quotients and remainders of 0. Its test is made before the division and
+  // waits beside it, so that the remainder chains start from a flip-flop.
+  logic [11:0] lz_line;
   logic        lz21;
   logic [23:0] rem_a21, rem_b21, r12_21;
   logic [24:0] sum21, over21;
-  assign lz21 = lambda21 == '0;
+  always_ff @(posedge clk) lz_line <= {lz_line[10:0], lz9};
+  assign lz21 = lz_line[11];
 
   lane_front_add #(.W(24), .INIT(16'hD222)) u_rem_a (
     .a(part_a21[23:0]), .b({24{lz21}}), .c(lambda21), .d({24{part_a21[24]}}), .cin(1'b0), .sum(rem_a21));

@@ -850,9 +850,9 @@ module lane_loop
   logic signed [29:0] kacc;            // K - 1
   logic [23:0]        sacc;            // S
   logic               anybig;
-  logic [23:0]        lambda_d;
+  logic               lambda_zero;     // lambda of the TU in stage D is 0
   logic [15:0]        sbt0, sbt1;      // T[ctx][0], T[ctx][1] of the current subblock
-  assign lambda_d = par[d_tu].lambda;
+  always_ff @(posedge clk) lambda_zero <= par[r_tu].lambda == '0;
 
   // With Y = K - 1 + r - floor(X/lambda) less the carry of S, the subblock
   // is zeroed when Y >= 0, or Y = -1 and S rounds the right way. The
@@ -928,7 +928,7 @@ module lane_loop
         y_ones = yt[0] && (s2[0] ^ cin);
       end
       if (anybig || big) zero_c[j] = 1'b0;
-      else if (lambda_d == '0) zero_c[j] = 1'b1;
+      else if (lambda_zero) zero_c[j] = 1'b1;
       else zero_c[j] = y_ge0 || (y_ones && cond);
     end
   end
@@ -1006,6 +1006,7 @@ module lane_loop
   // Everything that is not needed by the next decision takes the choice from
   // its register here, which keeps the fanout of the decision small.
   logic        wb_first, wb_last, wb_is_l0, wb_sign, wb_middle, wb_regular, wb_inf, wb_acc;
+  logic        wb_start;               // k = 15
   logic [14:0] wb_q;
   logic [2:0]  wb_spent [3];
   logic [25:0] wb_wbyp [2];
@@ -1042,23 +1043,26 @@ module lane_loop
     {wb_rz_q, wb_rz_q1, wb_lr_q, wb_lr_q1} <= {d_rz_q, d_rz_q1, d_lr_q, d_lr_q1};
     {wb_nz_q, wb_nz_q1, wb_big_q, wb_big_q1} <= {d_nz_q, d_nz_q1, d_big_q, d_big_q1};
     wb_acc     <= d_valid && d_decided && d_middle && d_n[3:0] != 4'd0;
+    wb_start   <= d_n[3:0] == 4'd15;
     if (sb_start) {sbt1, sbt0} <= sbc_rdata;
   end
 
   assign wb_val = wb_sel[1] ? mem_t'(0) : wb_cand[wb_sel[0]];
 
-  // Fields that only stage W reads wait in block RAM, written in C0 and read
-  // three clocks later into the output register.
+  // Fields that only stage W reads wait in block RAM, written in C0, read
+  // two clocks later and registered once more, so that W takes them from
+  // flip-flops.
   localparam int WTAP_W = 3 * 19 + 26 + 25;
   logic [3:0]        tap_ptr;
   (* ram_style = "block" *)
   logic [WTAP_W-1:0] wtap_mem [16];
-  logic [WTAP_W-1:0] wtap_q;
+  logic [WTAP_W-1:0] wtap_read, wtap_q;
   always_ff @(posedge clk) begin
     if (rst) tap_ptr <= '0;
     else tap_ptr <= tap_ptr + 4'd1;
     wtap_mem[tap_ptr] <= {f_mag_q, f_mag_q1, f_mag_0, f_cneg_c, f_cneg_b[24:0]};
-    wtap_q <= wtap_mem[tap_ptr - 4'd3];
+    wtap_read <= wtap_mem[tap_ptr - 4'd2];
+    wtap_q    <= wtap_read;
   end
   assign {wb_mag_q, wb_mag_q1, wb_mag_0, wb_cneg_c, wb_cneg_b[24:0]} = wtap_q;
 
@@ -1070,8 +1074,7 @@ module lane_loop
   logic signed [29:0] kacc_next;
   logic               anybig_next;
   always_comb begin
-    logic               wb_start;
-    logic signed [29:0] kb;
+    logic signed [29:0] kb, k_plain, k_plus;
     logic [23:0] sb, rz, lr;
     logic [24:0] sl;
     logic        carry, big, nzb;
@@ -1079,17 +1082,21 @@ module lane_loop
     lr  = (wb_sel == 2'd0) ? wb_lr_q : (wb_sel == 2'd1) ? wb_lr_q1 : 24'd0;
     big = (wb_sel == 2'd0) ? wb_big_q : (wb_sel == 2'd1) ? wb_big_q1 : 1'b0;
     nzb = (wb_sel == 2'd0) ? wb_nz_q : (wb_sel == 2'd1) ? wb_nz_q1 : 1'b0;
-    wb_start = wb_n[3:0] == 4'd15;
     kb  = wb_start ? 30'(signed'(17'(sbt1) - 17'(sbt0) - 17'd1)) : kacc;
     sb  = wb_start ? 24'd0 : sacc;
     sl  = {1'b0, sb} - {1'b0, lr};
     carry = rz != '0 && !sl[24];
+
+    // Both sums are formed beside the carry of S, which selects one, so
+    // that the chain of S and the chain of K do not run in series.
+    k_plain = add_cin(kb, 30'(signed'(wb_rate)), 1'b0);
+    k_plus  = add_cin(kb, 30'(signed'(wb_rate)), 1'b1);
     kacc_next   = kacc;
     sacc_next   = sacc;
     anybig_next = anybig;
     if (!rst && wb_acc) begin
-      // the nonzero remainder and the carry cancel, so the pair enters as a carry in
-      kacc_next   = add_cin(kb, 30'(signed'(wb_rate)), nzb && !carry);
+      // the nonzero remainder and the carry cancel, so the pair adds one
+      kacc_next   = (nzb && !carry) ? k_plus : k_plain;
       sacc_next   = carry ? sl[23:0] : sb + rz;
       anybig_next = (wb_start ? 1'b0 : anybig) || big;
     end

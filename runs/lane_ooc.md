@@ -17,7 +17,133 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json build/la
 
 `flow/lane_ooc.py` sets the two clocks with `ctx.addClock`, which nextpnr applies per clock net before packing. The target prints Fmax and utilization per seed and fails when no seed meets both clocks, which is the case.
 
-## Result
+## Area cut and timing recovery
+
+The lane was cut from 20,357 to 11,428 logic cells (TRELLIS_COMB) so that six lanes fit the device. The cut made these changes:
+
+- The decision loop holds its template window in LUT RAM, stores narrower levels and no longer keeps a copy of each selection per outcome.
+- The post stage keeps one running sum per field and its candidate records in block RAM.
+- The front end shares one non-restoring divider pair on carry cells, and its delay lines are in block RAM.
+
+With six lanes the full image fills 96% of the logic cells, and the timing recovery was held to about 150 logic cells per lane. Flip-flops were free to grow.
+
+### Result
+
+`make -f flow/lane.mk lane-ooc`, seeds 1 to 4, before the recovery (right after the cut) and on the final RTL:
+
+| Seed | lane_clk after the cut | lane_clk final | core_clk after the cut | core_clk final |
+|---|---|---|---|---|
+| 1 | 63.28 MHz | 92.50 MHz | 202.35 MHz | 157.04 MHz |
+| 2 | 68.85 MHz | 89.02 MHz | 186.74 MHz | 202.31 MHz |
+| 3 | 70.17 MHz | 92.68 MHz | 203.71 MHz | 219.97 MHz |
+| 4 | 69.94 MHz | 95.30 MHz | 190.55 MHz | 195.39 MHz |
+
+Every seed now reaches 89 MHz or more, and three seeds of four meet the 90 MHz system clock, the best at 95.30 MHz (seed 4). No seed reaches the 120 MHz out-of-context target, so `lane-ooc` still fails. core_clk meets its 150 MHz on every seed (157 to 220 MHz).
+
+```
+seed 4:
+  Warning: Max frequency for clock 'lane_clk': 95.30 MHz (FAIL at 120.00 MHz)
+  Info: Max frequency for clock 'core_clk': 195.39 MHz (PASS at 150.01 MHz)
+  Info: 	          TRELLIS_FF:    6441/  83640     7%
+  Info: 	        TRELLIS_COMB:   11602/  83640    13%
+no seed meets lane_clk 120 MHz and core_clk 150 MHz
+```
+
+### Causes and fixes
+
+Right after the cut every seed was limited by the first stage of the divider, at 14.3 to 15.8 ns. The dividends come from a DP16KD read without its output register, and the path ran through the lambda select of the TU slot and two 25-bit carry chains in series to the quotient register (seed 3):
+
+```
+  clk-to-q  4.26   4.26  u_lane.u_front.dividend_mem.0.1
+  routing   1.86   6.13  u_lane.u_front.u_div.divisor_PFUMX_Z_C0_LUT4_Z
+  ...                    (lambda of the TU slot, 4 to 1)
+  routing   2.00   9.51  u_lane.u_front.u_div.g_stage[0].g_half[0].g_step[0].u_cells[0]
+  ...                    (two steps, 13 carry cells each)
+  setup     0.00  14.25  u_lane.u_front.u_div.quo[0]
+```
+
+One step of the divider costs about 2.7 ns, of which 1.3 ns is the carry chain and the rest the sign LUT and the routing between the chains. The later stages held three steps. We made these changes, in the order of the runs below:
+
+- The dividend memory is read two clocks after the write instead of seven, and the read is registered once more. Lambda of the TU slot is selected in that clock, so the divider starts from flip-flops.
+- The divider has 12 stages instead of 8, one step in the first (beside the saturation test) and two in each of the others. The five clocks come out of the dividend delay, and the record still leaves the front end in F23.
+- The three block RAM reads of the stage W fields in the loop and the level record of the front end (`r_q`, `r_mag_*`) are read a clock early and registered once more. The loop now takes them from flip-flops.
+- Lambda 0 is found when lambda is selected and waits beside the divider in 12 flip-flops, which takes the 24-bit zero test out of the remainder correction in F22.
+- Stage W forms both sums of K (with and without the carry in) beside the carry chain of S, and the carry selects one. The chains of S and K no longer run in series.
+- The test for position 15 of a subblock in stage W and the lambda 0 test of the subblock decision in stage D come from registers loaded a clock earlier.
+
+The two DP16KD reads of the post stage that feed an adder (the candidate records) never appeared among the limiting paths and were left as they are. They are read one clock after the write, and a register after them would need a clock more in the post stage.
+
+The final paths all lie in the decision loop, at 10.5 to 11.2 ns, and are the recurrences described under "What limits the lane clock" below. Seed 2 (89.02 MHz) is limited by stage R, from the table address through the LUT RAM read of the rates to the carry-save sums of D:
+
+```
+  clk-to-q  0.40   0.40  u_lane.u_loop.ra_gp_z
+  routing   2.39   2.79  gp_raddr_LUT4_Z_1
+  routing   1.13   4.10  gt10_t.0.2$DPRAM_COMB2
+  ...                    (rate read, operand selection, carry-save levels)
+  routing   0.12  11.23  u_lane.u_loop.d_cs
+```
+
+Seeds 1 and 3 are limited by the decision of stage D to the table address of R and to the zeroing register (10.8 ns), and seed 4 by the template sum of C0 from the LUT RAM of the column edges (10.5 ns).
+
+### Runs
+
+Four seeds with the static placer, each row the RTL after the change named. We read the paths of each seed with `python3 scripts/pnr_summary.py build/lane/ooc/report_N.json` and the `critical_paths` of the report. core_clk met 150 MHz in every run. Runs v21 to v25 passed `lane-sim` on all six streams, `lane-plant` and `lane-cells`, and v26 was simulated on three streams before it was dropped.
+
+| Run | Change | lane_clk MHz, seeds 1 to 4 | Logic cells | Limiting paths |
+|---|---|---|---|---|
+| cut | area cut | 63.28, 68.85, 70.17, 69.94 | 11,428 | first divider stage (14.3 to 15.8 ns) |
+| v21 | dividend read registered, lambda selected a clock early, divider in 12 stages, W fields and level record registered | 79.16, 80.26, 86.33, 88.98 | 11,426 | accumulation of K and S in W (12.6 ns), remainder correction from the lambda 0 test (11.2 ns), template sum in C0 (11.6 ns) |
+| v22 | remainder correction over two clocks (divider a clock earlier), sum of the quotients a clock earlier | 85.06, 87.88, 89.77, 87.21 | 11,605 | accumulation in W (11.1 to 11.8 ns), lambda 0 test in D (11.4 ns), table read in R (11.5 ns) |
+| v23 | both sums of K in W, position 15 from a register | 97.11, 93.48, 92.67, 90.89 | 11,700 | table read in R (10.3 to 10.7 ns), template sum in C0, decision in D to R (11.0 ns) |
+| v24 | lambda 0 test of D from a register, sum of the quotients back in F23 | 95.36, 89.21, 96.56, 93.35 | 11,610 | table read in R, decision in D to R (11.2 ns) |
+| v25 | v21 with lambda 0 beside the divider, loop as v24 (final) | 92.50, 89.02, 92.68, 95.30 | 11,602 | see above |
+| v26 | v25 without the two sums of K, not kept | 94.93, 82.41, 83.79, 85.26 | 11,593 | accumulation in W (12.1 ns), decision in D (11.9 ns), table read in R (11.7 ns) |
+
+The final RTL is v25. Run v26 tested whether the two sums of K could go to save area. They cost only 9 logic cells in that run, and without them the accumulation in W limits again.
+
+The logic cell counts move by up to about 100 between runs whose changes should cost a few dozen cells. ABC maps the whole lane again in every run, and the LUT4 count of synthesis moves with it (5,444 after the cut, 5,549 in v22 for a change in the front end only). The area figures below are therefore good to about 100 cells.
+
+### Utilization against the estimate
+
+| Resource | After the cut | Final | Estimate per lane |
+|---|---|---|---|
+| LUT4 (nextpnr total, carry and RAM included) | 10,756 | 10,930 | 6,000 |
+| logic cells (TRELLIS_COMB) | 11,428 | 11,602 | |
+| flip-flops | 5,733 | 6,441 | |
+| LUT RAM (TRELLIS_DPR16X4) | 330 | 330 | |
+| EBR (DP16KD) | 18 | 18 | 10 |
+| MULT18X18D | 10 | 10 | 14 |
+
+The recovery added 174 logic cells and 708 flip-flops. The flip-flops are the four extra divider stages, the registers after the block RAM reads and the lambda 0 line. Synthesis reports 5,598 LUT4, 1,676 CCU2C, 838 PFUMX, 99 L6MUX21, 330 TRELLIS_DPR16X4 and 6,441 TRELLIS_FF.
+
+The lane is still about 1.8 times the 6,000-LUT estimate, and it uses 18 EBR against 10, because the cut moved delay lines and the candidate records into block RAM. Six lanes take 108 of the 208 EBR.
+
+### Lane schedule
+
+`make -f flow/lane.mk lane-sim` (seed 1) passes bit-exact on all six streams with the final RTL, and `lane-plant`, `lane-lint` and `lane-cells` pass. The cycle timing inside the lane changed only where a block RAM read gained a register, and those reads were moved a clock earlier, so every record and field reaches its stage in the same clock as before. The schedule lines printed by the testbench are those of the RTL right after the cut, to the last count:
+
+| Stream | TUs | Busy clocks per position | Bubbles per subblock at or below L0 | Most in one subblock | TU change |
+|---|---|---|---|---|---|
+| random | 5,000 | 1.098 | 2.059 | 3 | 4 clocks (4,164 changes) |
+| exhaust | 2,000 | 1.129 | 2.097 | 3 | 4 clocks (1,688 changes) |
+| shapes | 2,001 | 1.093 | 2.109 | 3 | 4 clocks (1,774 changes) |
+| mix | 5,000 | 1.091 | 1.867 | 3 | 4 clocks (3,412 changes) |
+| all 4x4 | 3,002 | 1.059 | 1.068 | 2 | 4 clocks (112 changes) |
+| random with resets | 1,011 | 1.049 | 2.055 | 3 | 4 clocks (841 changes) |
+
+### Not met and not checked
+
+- lane_clk does not reach 120 MHz on any seed, so `lane-ooc` still fails. The remaining paths are the loop recurrences, which need the different split described under "What limits the lane clock".
+- The area grew by 174 logic cells, 24 more than the allowance of about 150. The difference is within the noise of the mapping noted above, but the final figure is over the allowance.
+- core_clk on seed 1 meets its 150 MHz with 0.30 ns of slack only.
+- Only four seeds and the static placer were run for each RTL, and the figures are out of context.
+- `lane-cells` failed on a clean build folder because the folder for its build logs was not created. The target now creates it.
+
+## Before the area cut
+
+The sections below record the lane before the area cut (runs v1 to v20). Its figures no longer apply to the RTL.
+
+### Result
 
 Final RTL, `make -f flow/lane.mk lane-ooc` (run v20 below):
 
@@ -39,7 +165,7 @@ Neither constraint is met. The best lane_clk figure is 91.25 MHz (seed 3), and t
 
 The spread between runs of the same logic is large. v19 changed only the write enable of the rate tables on the core side, and its lane_clk figures moved from 85 to 92 MHz (v18) to 71 to 87 MHz, and its core_clk figures to 87 to 167 MHz. The HeAP placer on the v19 RTL gave 81.8 to 83.5 MHz and 143 to 172 MHz, a narrower spread than the static placer at a lower best figure.
 
-## Utilization against the estimate
+### Utilization against the estimate
 
 | Resource | Lane unit (place and route) | Estimate per lane |
 |---|---|---|
@@ -66,7 +192,7 @@ The lane is about three times the 6,000-LUT estimate. Six lanes would need about
 
 The two dividers of the front end take about 2,500 LUTs. The decision loop grew from about 4,100 to 7,100 LUTs through the timing work, because every selection that depends on a decision is now precomputed for each outcome, and several registers are kept as copies to hold the fanout down.
 
-## Critical paths
+### Critical paths
 
 The lane_clk paths of the final run all lie in the decision loop, at 10.96 to 11.61 ns. Seed 3 (91.25 MHz) is limited by the decision of stage D, from the carry-save rate difference through the sign and the level choice to the register of the subblock zeroing (`z_clear`):
 
@@ -99,7 +225,7 @@ Seed 2 is limited by the zeroing test of stage D feeding the subblock flag copie
   setup     0.29   7.48  p_keep
 ```
 
-## Iterations
+### Iterations
 
 All runs below are seed 1 with the static placer unless noted, and each row is the RTL after the change named. Runs up to v5 held two TUs per lane, and from v6 on four.
 
@@ -127,7 +253,7 @@ All runs below are seed 1 with the static placer unless noted, and each row is t
 
 Synthesis options made no gain. `-nowidelut` gave 53.77 MHz against 65.90 MHz for the same RTL. In Yosys 0.69 `synth_ecp5` always maps with ABC9, and `-abc9` and `-noabc9` both gave the netlist of the default run. A run with `-dff` was stopped after about 20 minutes in synthesis and gave no result. One run with the HeAP placer (v12) gave 74.38 MHz against 74.21 MHz with the static placer.
 
-## What limits the lane clock
+### What limits the lane clock
 
 The loop has four one-clock recurrences, and each now holds about 11 to 12 ns of logic and routing: the decision of stage D selecting the C1 variant of the position two places later, the subblock flag selecting the table address in R, the budget mode, and the template sum of C0. About half of each path is routing. The lane spreads over about 19,000 logic cells, and the loop registers, the rate tables and the stores are far apart. The routing hops of 1.5 to 2.7 ns in the paths above are between them.
 
@@ -140,7 +266,7 @@ To reach 120 MHz the loop needs a different split, not more precomputation in th
 
 The read mask of the level port limits core_clk. Until v19 it decoded the subblock of a word address and selected its flag in the clock of the memory read (5.7 to 11.4 ns over the runs). From v20 a 256-bit mask per word address is prepared in the two clocks before `res_valid` rises, and the read selects from it, which took the worst seed from 87 to 134 MHz but not to 150 MHz. The 256 to 1 selection and the 64 to 1 selection of the preparation still take about 7 ns with the routing of this placement. A further clock of preparation would fix the second. The first needs a two-clock read latency at the port, or the lane clearing the levels of zeroed subblocks in the memory itself so that no mask is needed.
 
-## Lane schedule
+### Lane schedule
 
 The unit testbench measures the schedule at the issue stage (`make -f flow/lane.mk lane-sim`, seed 1, final RTL). The TU changes counted are those where the next TU was already loaded, so that only the lane set the gap.
 
@@ -151,7 +277,7 @@ The unit testbench measures the schedule at the issue stage (`make -f flow/lane.
 
 On the mix the lane uses 94% of the clocks that the specification allows at its bubble and TU change limits. On the all-4x4 stream a TU takes 23.7 lane clocks on average against 27 at the limits. The testbench core supplied too few 4x4 TUs back to back to measure the TU change more often there.
 
-## Not checked
+### Not checked
 
 - Cross-domain paths are reported by nextpnr between the toggles and the first synchronizer flop, with no constraint. No false path or multicycle path is used, and none is needed inside a clock domain.
 - The figures are out of context. Placed next to the core and the other lanes, routing will differ.
