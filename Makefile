@@ -44,9 +44,10 @@ bitstream: pnr
 # The whole image on four seeds side by side, with a placement picture and
 # the bitstream of the best seed
 SEEDS ?= 1 2 3 4
+PNR_OPTIONS ?=
 
 device: $(BUILD)/synth/$(TOP).json $(LPF)
-	scripts/run_device.sh $(BUILD) $< $(LPF) "$(SEEDS)"
+	scripts/run_device.sh $(BUILD) $< $(LPF) "$(SEEDS)" $(PNR_OPTIONS)
 
 clean:
 	rm -rf $(BUILD)/*

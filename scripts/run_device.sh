@@ -1,16 +1,17 @@
 #!/usr/bin/env bash
-# usage: run_device.sh BUILD SYNTH_JSON LPF "SEEDS"
+# usage: run_device.sh BUILD SYNTH_JSON LPF "SEEDS" [extra nextpnr options]
 set -uo pipefail
 build=$1
 json=$2
 lpf=$3
 seeds=$4
+shift 4
 
 # PLACE AND ROUTE, ONE SEED PER CORE
 pids=""
 for seed in $seeds; do
   rm -rf "$build/pnr/seed$seed"
-  scripts/run_pnr.sh "$build/pnr" "$json" "$lpf" "$seed" --timing-allow-fail > /dev/null 2>&1 &
+  scripts/run_pnr.sh "$build/pnr" "$json" "$lpf" "$seed" --timing-allow-fail "$@" > /dev/null 2>&1 &
   pids="$pids $!"
 done
 for pid in $pids; do wait "$pid"; done
@@ -36,7 +37,20 @@ print(min(v['achieved'] / v['constraint'] for v in fmax.values()))")
     best_ratio=$ratio
   fi
 done
-[ -n "$best" ] || { echo "no seed routed"; exit 1; }
+# NO ROUTED SEED
+# The first seed is placed again without routing, so that its placement and
+# the timing estimated after placement are still recorded.
+if [ -z "$best" ]; then
+  first=${seeds%% *}
+  dir=$build/pnr/placed$first
+  mkdir -p "$dir"
+  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$json" --lpf "$lpf" --seed "$first" --placer static \
+    --no-route --timing-allow-fail --write "$dir/placed.json" --log "$dir/nextpnr.log" > /dev/null 2>&1
+  python3 scripts/placement_png.py "$dir/placed.json" "$build/pnr/placement.png" > "$build/pnr/placement.txt"
+  grep -E "Max frequency for clock" "$dir/nextpnr.log"
+  echo "no seed routed; placement of seed $first drawn in $build/pnr/placement.png"
+  exit 1
+fi
 
 # BEST SEED: PICTURE AND BITSTREAM
 dir=$build/pnr/seed$best
