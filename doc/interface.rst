@@ -166,7 +166,7 @@ Register map
    * - 0x1C to 0x21
      - busy cycles of lanes 0 to 5, counted at ctl_clk
    * - 0x22 to 0x27
-     - bubble cycles of lanes 0 to 5
+     - bubble cycles of lanes 0 to 5: lane clocks between the first and last position of a TU in which the lane issues no position (the idle slots between TUs and waits for a job are not counted)
 
 Where requests meet
 -------------------

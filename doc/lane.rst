@@ -98,7 +98,7 @@ The lane unit reports its bubbles on ``lane_bubble`` for the bubble counter of t
      - lane_clk
      - high for one clock per idle issue slot between the first and the last position of a TU, one clock after the slot
 
-The four idle slots between two TUs and the clocks in which the lane waits for a job are not bubbles. The output is low during a lane reset. The unit testbench compares it clock by clock with the idle slots that it counts at the issue stage. No two bubbles followed each other in its runs, but 9% of the bubbles on the mix came two lane clocks (22 ns) after the previous one, which a toggle crossing into a 50 MHz clock resolves with only 2 ns to spare.
+The four idle slots between two TUs and the clocks in which the lane waits for a job are not bubbles. The output is low during a lane reset. The unit testbench compares it clock by clock with the idle slots that it counts at the issue stage. No two bubbles followed each other in its runs, but 9% of the bubbles on the mix came two lane clocks (22 ns) after the previous one, closer than a toggle crossing into the 50 MHz ctl_clk can resolve safely. The top level therefore crosses the bubbles as a 3-bit Gray count (``cdc_events``), which sums events closer than one ctl_clk.
 
 Job and result slots
 --------------------

@@ -162,7 +162,7 @@ A lane unit contains the RDOQ lane on lane_clk and the dual-clock memories and h
      - 1
      - one-cycle pulse after the lane domain was reset, and every job the lane held is lost
 
-A lane holds at most two jobs (one scanning, one loaded) and two results. The core writes the table only while ``bank_busy`` is clear for that bank in every lane.
+A lane holds at most four TUs: two coefficient halves (one scanning, one loaded) and four result slots. The core writes the table only while ``bank_busy`` is clear for that bank in every lane.
 
 Transmit queue (core_clk to tx_clk)
 -----------------------------------

@@ -212,8 +212,8 @@ The DP16KD test writes and reads 4,000 random words through the model in the thr
 Unmet and skipped checks
 ------------------------
 
-- ``tb-gate-link`` passes 73 of the 74 checks of the link unit testbench. The one that fails, "the transmitter stays in training without return-aligned", counts the word that the transmitter shows at the first tx_clk edge, before its synchronous reset has acted. In the netlist run that word comes from the flops' power-up state and reads 4, which the testbench cannot place in the training sequence because T[3] and T[6] are both 4. The check needs to skip words taken while the transmit reset is asserted.
-- ``tb-gate`` and ``tb-gate-link`` are not part of the CI run. The first does not fit the CI time, and the second is not yet listed in the CI runner.
+- ``tb-gate`` is not part of the CI run, because building the netlist of about 170,000 cells in Verilator takes 20 to 40 minutes and 7.5 GB. Run outside CI on the netlist of the RTL of commit 56f71e3, it passes its smoke case (3 passed, 0 failed).
+- ``tb-gate-link`` runs in CI and passes all 74 checks of the link unit testbench. The check "the transmitter stays in training without return-aligned" skips the words taken while the transmit reset is asserted, because in the netlist the first word comes from the flops' power-up state.
 - The DP16KD test leaves the INITVAL parameters, the chip-select decode and the asynchronous output reset at their defaults or unused, because no memory of the design has an initial value, a chip select or a read reset. Those parts of the model are unchecked.
 
 Engineering notes
