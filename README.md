@@ -29,46 +29,46 @@ It installs what it needs from Debian's packages, then runs `python3 scripts/run
 
 | Command | What it does |
 |---|---|
-| `make model` | Murphi protocol models (needs the Debian package rumur) |
-| `make pnr SEED=n` | full-device place and route on the LPF |
-| `make bitstream SEED=n` | pack with ecppack |
+| `make device` | synthesis, then place and route of the whole image on the LPF with seeds 1 to 4 side by side, a placement picture and the bitstream of the best seed |
+| `make pnr SEED=n`, `make bitstream SEED=n` | one seed, and its bitstream |
 | `make tb-full` | full-length rate and latency runs in Verilator |
+| `make tb-gate` | the smoke case on the synthesized netlist (about 40 minutes) |
+| `make -f flow/lane.mk lane-ooc` | the lane alone, out of context, on four seeds |
+| `make model` | Murphi protocol models (needs the Debian package rumur) |
 | `make cases` | regenerate tests/cases from the generator's fixed seeds |
 
 ## Status
 
-Figures come from the RTL of commit b3c969d and the run records named in each row. The image is functionally complete on its main path, but it does not yet fit the device, so no full-device timing exists.
+The RTL figures come from commit 56f71e3 and the run named in each row. The whole main path is built at full size, passes its testbenches against the model and reaches the rate target in simulation. It fits the device only at 97% of the logic cells, and at that density it places but does not route, so timing on the real pinout is not closed.
 
 | Target | Status | Figure and run |
 |---|---|---|
-| Levels bit-identical to the model | met in simulation | lane unit test, 19,000 TUs against the model (`runs/lane_ooc.md`); top-level testbench through the LVDS links, every RESULT compared bit for bit (`make tb-ci`) |
-| Bins within the standard's budget | met in simulation | independent recount in the model tests and in the top-level testbench on every OK result |
-| 40 us from last coefficient to result | met in CI traffic, not in recovery | worst 32.2 us in steady traffic; 43.4 us and 45.1 us for TUs caught by a return-link training and a transmit reset (`make tb-ci`) |
+| Levels bit-identical to the model | met in simulation | lane unit test, 19,000 TUs against the model (`make -f flow/lane.mk lane-sim`); top-level testbench through the LVDS links, every RESULT compared bit for bit (`make tb-ci`, 43 passed) |
+| Bins within the standard's budget | met in simulation | independent recount in the model tests, the lane unit test and the top-level testbench on every OK result |
+| 373.2 M coefficients/s on the mix | met in simulation, 0.46% margin | 374.9 M/s on the 20,000-TU mix (`make tb-full`); all-32x32 378.8 M/s; all-4x4 263.0 M/s against the 262 M/s link limit |
+| 40 us from last coefficient to result | met in simulation | worst 34.28 us on the full mix (`make tb-full`); worst 39.05 us in CI, for a TU held by a transmit reset (`make tb-ci`, case reset_tx) |
 | Retrain and resume within 100 us | met in simulation | traffic resumed 16 to 31 us after a clock loss, a shifted pair and bad headers (`make tb-ci`) |
-| 373.2 M coefficients/s on the mix | missed | 335.5 M/s on the full mix, lanes 89.7% busy, host out of credits 373 times; all-32x32 346.0 M/s; all-4x4 263.0 M/s against the 262 M/s link limit (`make tb-full`, run with a later, uncommitted revision of the testbench) |
-| Lane at 90 MHz, timed at 120 MHz out of context | open | 85 to 92 MHz on four seeds, 120 MHz missed (`runs/lane_ooc.md`) |
-| Closing timing on the real pinout | open | the design does not fit: 158% of the logic cells (`runs/full_device.md`) |
-| About 48,000 LUTs | open | 132,687 logic cells after packing; the lane is 3.2 times its estimate (`runs/full_device.md`) |
+| Lane at 90 MHz, timed at 120 MHz out of context | 90 MHz met on three seeds of four, 120 MHz missed | 89.02 to 95.30 MHz (`runs/lane_ooc.md`, run v25) |
+| Closing timing on the real pinout | missed | places at 97% of the logic cells, does not route; after placement lane_clk is estimated at 56 to 68 MHz, core_clk at 58 to 69 MHz, rx_clk at 66 to 82 MHz and tx_clk at 91 to 116 MHz on four seeds (`runs/full_device.md`) |
+| About 48,000 LUTs | missed | 81,127 logic cells after packing; a lane takes 11,602 against an estimate of 6,000 (`runs/full_device.md`, `runs/lane_ooc.md`) |
 | Pinout checked against the device database | met | `make pins-check`, 13 checks including 12 bad LPFs |
 | Protocol model-checked | met | `make model`, three runs of up to 3.6 M states (`runs/murphi.md`) |
+| No unknown control output after reset | met | `make tb-icarus`, 3 passed |
+| Smoke test on the synthesized netlist | met outside CI | `make tb-gate`, 3 passed on the netlist of this commit; not in CI, see known issues |
+| 90% line coverage | not run at this commit | `make tb-coverage` |
 
 ## Known issues
 
-- The design does not fit the LFE5U-85F. Packing needs 132,687 logic cells of 83,640 (158%), because each RDOQ lane takes about 19,000 cells against an estimate of 6,000. `make pack-only` fails on this, and it is listed below as a known miss. No placement, routing, Fmax, hold figure, placement picture or bitstream exists (`runs/full_device.md`).
-- The lane misses its out-of-context target: 85 to 92 MHz against 120 MHz. The four one-clock loops of the decision logic each hold 11 to 12 ns (`runs/lane_ooc.md`).
-- core_clk misses the out-of-context target of 200 MHz in the core (137 to 148 MHz before the crossing FIFO fix, not rerun since), in the TU store (186 to 194 MHz) and at the lane unit's level read mask (114 to 155 MHz). The block RAM read ports lack their output register.
-- The receiver is 61% over its LUT estimate and has not been reviewed for area.
-- The four-state run under Icarus fails: the return link shows no data changes within 16 us of reset, although no control output is X or Z. Not yet analysed.
-- On the synthesized netlist (built outside CI in about 30 minutes and 7.5 GB) the link comes up and ID and LINK_STATUS read correctly, but no frame is ever admitted. Not yet analysed.
-- The netlist smoke test does not run in CI: simulating the 130,000-cell netlist does not fit the CI time, and the netlist does not fit the device in any case. It is listed as a known miss.
-- The top-level testbench's `errors` case fails: when the host clock restarts after a stop that follows an odd number of LINKCTL training requests, the board starts return-link training unasked. The likely cause is the training-request toggle crossing (`cdc_pulse`) being reset with the receive domain, which makes a false pulse. Not yet fixed.
-- Two latencies over 40 us were measured, both for TUs held during a return-link training or a transmit reset. The latency bound in the specification covers steady traffic only and does not yet include recovery.
-- Routed delays of the clock crossings, the input and output timing budgets of both links, hold, and the four-seed full-device runs are not done, because nothing places yet.
-- The rate target is missed: 335.5 M coefficients/s on the full mix against 373.2, worst latency 38.19 us (`make tb-full`, run with a later, uncommitted revision of the testbench, so the figure is not reproducible from this commit alone).
-- Counters for lane bubble cycles read zero: the lane does not export its bubbles to the control domain yet.
+- The full image does not route. After the area work it packs into 81,127 of the 83,640 logic cells (97%). The static placer legalizes it, with each lane packed into a band as wide as the device. router2 stalls at 38,000 to 54,000 overused wires, and router1 still had 209,636 of 353,469 arcs left after 13 minutes of routing when it was stopped. Estimated after placement, every fast clock misses: lane_clk 56 to 68 MHz (90), core_clk 58 to 69 MHz (150), rx_clk 66 to 82 MHz (150), tx_clk 91 to 116 MHz (150); only ctl_clk meets its 50 MHz. So there is no routed Fmax, hold figure, routed crossing delay or bitstream (`runs/full_device.md`).
+- The image is far above its area estimate. A lane takes 11,602 logic cells against 6,000, so six lanes take about 70,000 cells of the device's 83,640. The area work in this commit's history took the lane from 20,357 to 11,428 cells and the receiver from 4,513 to 2,677. Measured alone with `synth_ecp5 -nowidelut`, the largest parts of a lane are the decision loop (3,758 cells), the front end with its two 23-step dividers by lambda (3,160), the post stage (1,677) and the wrapper's memories and tables (1,498).
+- The lane misses its out-of-context target of 120 MHz: 89.02 to 95.30 MHz on four seeds, limited by the one-clock recurrences of the decision loop (`runs/lane_ooc.md`).
+- core_clk misses its out-of-context target of 200 MHz in the core (127.6 to 143.9 MHz on four seeds after the dispatch rework, so 150 MHz is also missed out of context) and in the TU store (186 to 194 MHz). `runs/core_ooc.md` still gives the figures from before the dispatch rework.
+- The rate target is met with a margin of 0.46% only. The host holds about 90% of its credit window on the mix, and about 8% of lane time is lost waiting for the feeder while it writes another lane.
+- The netlist smoke test is not in CI, because building the netlist in Verilator takes 20 to 40 minutes. Run outside CI on the netlist of commit 56f71e3 it passes (3 passed, 0 failed). The link bench's netlist runs in CI (`make tb-gate-link`, 74 passed).
+- The first position of a subblock reads its template neighbours without the zeroing gate and relies on exactly one bubble after a zeroed neighbour's last position. The lane's source never inserts more there, and lane-sim agrees with the model, but no assertion checks it.
+- The lane reads lambda and other TU-slot parameters several stages after the slot was loaded. This holds because a slot is written only when a job is accepted, before its TU starts; no assertion checks it.
 - A RESULT corrupted on the return link without a transmit reset is lost, because retired already counts it as sent. The specification gives the host no way to ask for it again.
 - The frame limit of 512 never binds, because the smallest frame costs 32 of the 12,288 credit units.
-- Lane area and timing were worked on together; the decision loop grew from about 4,100 to 7,100 LUTs while its clock rose from 47 to 92 MHz.
-- Line coverage was measured at 97.3% of Verilator's line points in `rtl/` over the CI runs, with a later, uncommitted revision of the testbench; the coverage target is not run from this commit.
+- The review table lists cases that no test covers yet (rows 23 to 26 and 30 of `doc/design_review.rst`).
 
 Known misses in CI are listed in `tests/known_misses.txt` with their reasons, and the CI runner reports them separately from its count of failures.
