@@ -46,12 +46,12 @@ The plan was worked through on concrete cases before any RTL was written: rates,
      - The gap, abort and credit rules read an unprotected header. One flipped sequence bit caused false aborts and then a duplicate or a link fault, and a flipped size bit returned the wrong credits.
      - high
      - A header CRC of its own. A frame whose header fails is dropped whole, and the gap rule returns its record.
-     - tests/model "header field flips drop the TU and the gap rule aborts it". Top-level testbench, run ``ci_faults``, case ``errors`` (fails, see below), flips one bit in each TU header field, sequence bits 0 and 15 and a length bit among them, with a good TU after each. Case ``bad_headers`` flips one bit in each of four IDLE headers. Link unit testbench, errors checks.
+     - tests/model "header field flips drop the TU and the gap rule aborts it". Top-level testbench, run ``ci_faults``, case ``errors``, flips one bit in each TU header field, sequence bits 0 and 15 and a length bit among them, with a good TU after each. Case ``bad_headers`` flips one bit in each of four IDLE headers. Link unit testbench, errors checks.
    * - 8
      - With a one-bit table set a lost TABLE went unseen, and the next slice's TUs ran on the table of the slice before with status OK.
      - high
      - 8-bit tags on TABLE and TU frames, tagged banks, and ABORT_TABLE for a TU whose tag no valid bank holds.
-     - tests/model "lost TABLE frame: gap abort for the TABLE and ABORT_TABLE for its TUs". messages-tables Murphi run. Top-level testbench, run ``ci_faults``, case ``errors`` (fails, see below), with a lost TABLE of tag 5, whose TUs must return ABORT_TABLE, and a tag never loaded. Core unit testbench, test ``tables``.
+     - tests/model "lost TABLE frame: gap abort for the TABLE and ABORT_TABLE for its TUs". messages-tables Murphi run. Top-level testbench, run ``ci_faults``, case ``errors``, with a lost TABLE of tag 5, whose TUs must return ABORT_TABLE, and a tag never loaded. Core unit testbench, test ``tables``.
    * - 9
      - A lane reset raised a false ready edge, so stale levels were packed as OK and the packer then waited forever. A receive reset replayed FIFO entries, and the clock activity toggle sat inside the reset that it had to end.
      - high
@@ -126,22 +126,22 @@ The plan was worked through on concrete cases before any RTL was written: rates,
      - New rates for tag A went into bank 0 while bank 0 held tag A, and the TABLE lost its header. The next TU naming A ran on the old rates and returned OK.
      - high
      - A TABLE never carries a tag that a bank may still hold, counting the tag of each bank's last TABLE_OK and of every later TABLE into it not yet answered.
-     - messages-tables Murphi run. No test yet at the board. The lost TABLE of the top-level case ``errors`` (run ``ci_faults``) carries tag 5, which no bank holds, and its TUs must return ABORT_TABLE. No case reuses a tag that a bank may still hold, and the host model does not check the tag rule.
+     - messages-tables Murphi run. Top-level testbench, run ``ci_return``, case ``tag_reuse``: a lost TABLE of tag 121 returns ABORT_LINK and its TUs ABORT_TABLE, and the host waits for that record before it loads tag 121 again, which returns TABLE_OK. The host model checks the tag rule on every TABLE of every top-level case.
    * - 24
      - After a TABLE into bank 1 was lost, the host kept naming its tag. Those TUs ran on bank 0, the host's bank rule let a TABLE into bank 0 through, and the loader waited, which breaks the latency bound.
      - medium
      - A TU never names the tag of a TABLE that came back TABLE_FAIL or ABORT_LINK until the tag is loaded again.
-     - messages-tables Murphi run. No test yet. The board's TABLEs held counter is read at the end of every top-level run but never checked, so nothing shows that the loader does not wait after the lost TABLE of case ``errors``. The core unit testbench checks that counter only for a deliberate hold, in test ``table_wait``.
+     - messages-tables Murphi run. Top-level testbench, every case: the TABLEs held counter is read after case ``registers`` and at the end of every case and must not change, which covers the lost TABLE of case ``errors`` (run ``ci_faults``). Case ``bank_reload`` (run ``ci_return``) has the host hold one TABLE back by its bank rule. The core unit testbench checks a deliberate hold in test ``table_wait``.
    * - 25
      - The only LINKCTL with return-aligned lost its header, so the board trained its transmit link forever while the host waited for STATUS.
      - high
      - The host repeats LINKCTL with return-aligned until the training stops.
-     - messages-outage Murphi run. No test yet loses a LINKCTL header. The top-level host repeats LINKCTL with return-aligned every 512 words while the return link trains (cases ``reset_tx`` and ``train_request``), but every copy arrives intact.
+     - messages-outage Murphi run. Top-level testbench, run ``ci_return``, case ``linkctl_loss``: one copy of LINKCTL with return-aligned goes out with a bad header CRC while the return link trains, and the board trains on until a later copy arrives intact.
    * - 26
      - The receiver lost alignment and the transmit domain reset before any STATUS reported it. No STATUS goes out during training, so the host never sent training and its LINKCTL frames were never received.
      - high
      - While the return link trains, the host sends at least 2,048 training words before each LINKCTL with return-aligned.
-     - messages-outage Murphi run. No test yet. The top-level testbench causes one fault at a time, and only while the return link is in data mode, so no case has a receive fault during return training.
+     - messages-outage Murphi run. Top-level testbench, run ``ci_return``, cases ``train_stop``, ``train_sweep`` and ``train_shift``: the host clock stops, or pair 2 shifts, while the return link trains. The host sends 3,072 training words before each LINKCTL there, because the board's receiver takes about 2,304 words to align again after it drops alignment, so 2,048 words are not enough in practice. Cases ``reset_tx`` and ``train_request`` still repeat LINKCTL every 512 words without training.
    * - 27
      - A LINKCTL sent for one return training arrived after a second transmit reset and ended the new training at once, so STATUS and results went out while the host was still aligning.
      - high
@@ -162,5 +162,3 @@ The plan was worked through on concrete cases before any RTL was written: rates,
      - medium
      - None yet. The specification must choose, for example that the host treats a missing number as ABORT_LINK and resends the TU with a new number.
      - Not modelled. No test yet, because the specification does not yet say what the host does.
-
-The ``errors`` case of run ``ci_faults`` fails and is listed as a known miss. At the first host clock stop after its LINKCTL training request, the board restarts its return-link training unasked, and the board receiver model reports training words in idle slots. Every record of the case still matched the model, so rows 7, 8, 23 and 24 are covered in everything but the case's own verdict.

@@ -24,7 +24,7 @@ Structure
    * - ``tests/tb/tb_cases.cpp``
      - case builder, linked with the model library, that writes the host item file and the expected records of a run
    * - ``tests/tb/*.run``
-     - the case lists of the runs: smoke, the four CI runs, the stand-in fault runs and the full-length run
+     - the case lists of the runs: smoke, the five CI runs, the stand-in fault runs and the full-length run
    * - ``tests/tb/tb_loop.sv``, ``tests/tb/tb_check.sv``
      - self-tests of the link models and of the result checks
    * - ``tests/tb/tb_cdc.sv``
@@ -55,10 +55,13 @@ The host follows the specification's link rules:
 - It trains whenever STATUS reports the board receiver not aligned, for at least 2,048 words and until STATUS reports it aligned again with evidence of a new alignment (a not-aligned STATUS or a changed retrain count since training began).
 - It keeps the credit window exactly: a TU costs ``N + 16``, a TABLE 348, at most 12,288 units and 512 frames, freed when STATUS retired reaches the frame. A frame waits whole until it fits.
 - It reloads a bank only once the last TU naming the bank's old tag has retired.
+- It keeps the tag rule. A bank may still hold the tag of its last TABLE_OK and the tag of every later TABLE into it whose record has not come back. A TABLE whose tag is in that set waits while a TABLE record still to come can take it out (for at most 20 us), and one sent with the tag still in the set is reported as an error.
 - Between frames it sends zeros, and an IDLE frame with its next sequence number after every 256 idle words. No IDLE goes out while the last header sent was bad, during a stream's GAP, or while a core reset is pending.
 - While the return link trains it sends LINKCTL with return-aligned every 512 words, once its receiver has aligned.
 
-Faults are caused one at a time, and only while the return link is in data mode.
+The cases of run ``ci_return`` follow the specification's rule for return training instead of the 512-word repeat. The host sends no frames while the return link trains. It sends 3,072 training words, then LINKCTL with return-aligned once its receiver has aligned, then 512 zero words, and repeats this until the return link leaves training. The block is longer than the minimum of 2,048 words because the board receiver drops alignment 64 training words after a good header and then needs 2,304 words to sweep and align again, so a copy after 2,048 words would arrive during the sweep. The zero words let the board leave training before more training words arrive, which its receiver would otherwise count against alignment after the good header of the copy. The other runs keep the 512-word repeat, because ``train_request`` and ``reset_tx`` depend on frames going out while the return link trains.
+
+Faults are caused one at a time, and only while the return link is in data mode, except for the two training fault events of ``ci_return``.
 
 .. list-table:: Host events
    :header-rows: 1
@@ -75,6 +78,10 @@ Faults are caused one at a time, and only while the return link is in data mode.
      - CONTROL write of the domain's bit. The host pauses at a frame boundary for rx, core and lane resets and resumes 64 ctl clocks and 100 ns after CS_N rises. After an rx reset it trains at once. After a core reset it restarts at sequence 0 with no credits in use and ignores STATUS until retired reads ``16'hFFFF``. A tx reset does not pause the host.
    * - ``GAP n``, ``PAUSE n``
      - ``n`` idle words
+   * - ``LINKCTL_LOSS n``
+     - the next ``n`` LINKCTL frames with return-aligned go out with their header CRC inverted
+   * - ``TRAINING_STOP n``, ``TRAINING_SHIFT n``
+     - once the return link trains and the host has aligned, ``n`` training words into the host's block, the clock and data stop for 5 us, or pair 2 is delayed by one more UI. The host carries on with the return training rule and learns the board's state from the first STATUS
    * - ``DRAIN``
      - idle until every frame has retired
 
@@ -111,6 +118,12 @@ Checks
      - CRC, at most 1 us between pairs outside training, retired never ahead of the last RESULT received
    * - Resume
      - from a caused fault to the host sending frames again, at most 100 us
+   * - Return training
+     - the return link leaves training only after the host has sent an intact LINKCTL with return-aligned since the training began, and after every spoiled copy asked for has been sent. A spoiled copy goes out at least 13.7 us (2,048 words) after the host saw the training begin, so the board would not have ignored it. A fault asked for during return training must be caused before the training ends
+   * - Tag rule
+     - checked by the host on every TABLE that it charges, as above
+   * - TABLEs held
+     - the board's TABLEs held counter (0x1B) must not change over a case, because the host keeps the bank rule. It is read through SNAPSHOT after the ID check and at the end of every case
    * - Lane reset
      - the lane-reset case must see at least one ABORT_LANE, or the reset hit nothing
    * - Credits
@@ -168,6 +181,21 @@ Cases
    * - ci_skew
      - ``skew_4x4``, ``skew_burst``
      - the model's all-4x4 and 32x32 streams with up to ±1.5 UI of skew between pairs
+   * - ci_return
+     - ``linkctl_loss``
+     - 12 mix TUs drained, a training request, and the first LINKCTL with return-aligned sent with a bad header CRC. That copy arrives after the board's 2,048th training word with its receiver aligned, so it would have ended the training. The board keeps training until a later intact copy, and 20 mix TUs follow with the latency checked
+   * -
+     - ``train_stop``, ``train_sweep``
+     - a training request after the drain, and the host clock stopped for 5 us while the return link trains, 2,816 training words into the host's first block, when the board receiver has realigned, or 1,024 words in, while it still sweeps after the 64-word rule. The board realigns, a later copy ends the training, and 20 mix TUs follow with latency and resume time checked
+   * -
+     - ``train_shift``
+     - as ``train_stop``, with pair 2 shifted by one UI instead. The next copy fails its header, and the board drops alignment after 2,048 words of hunting and finds the new rotation
+   * -
+     - ``tag_reuse``
+     - a TABLE with tag 121 lost whole, three TUs naming 121 that return ABORT_TABLE, then tag 121 loaded again into the same bank once the lost TABLE's ABORT_LINK has come back, which the tag rule allows. The host waits for that record
+   * -
+     - ``bank_reload``
+     - 12 32x32 TUs on bank 0, then a TABLE with a new tag into bank 0, which the host holds back until they retire
    * - full
      - ``full_mix``, ``full_4x4``, ``full_burst32``
      - full-length mix and all-4x4 streams (``TB_FULL_COUNT`` TUs, 20,000 by default) and 2,000 32x32 TUs at the full link rate, with the coefficient rate, the lane busy share from the counters and the worst latency. Only the mix has a rate target
@@ -181,7 +209,7 @@ Running
    make tb-smoke      # the smoke case alone
    make tb-cdc        # the crossing cells alone
    make tb-dp16kd     # the DP16KD model alone
-   make tb-ci         # self-tests, the two tests above and the four CI runs in parallel (TB_JOBS, 4 by default)
+   make tb-ci         # self-tests, the two tests above and the five CI runs in parallel (TB_JOBS, 4 by default)
    make tb-full       # full-length runs, outside CI
    make tb-icarus     # four-state run under Icarus
    make tb-gate       # smoke case on the netlist that synthesis writes
@@ -214,12 +242,16 @@ Unmet and skipped checks
 
 - ``tb-gate`` is not part of the CI run, because building the netlist of about 170,000 cells in Verilator takes 20 to 40 minutes and 7.5 GB. Run outside CI on the netlist of the RTL of commit 56f71e3, it passes its smoke case (3 passed, 0 failed).
 - ``tb-gate-link`` runs in CI and passes all 74 checks of the link unit testbench. The check "the transmitter stays in training without return-aligned" skips the words taken while the transmit reset is asserted, because in the netlist the first word comes from the flops' power-up state.
+- The ``errors`` case of run ``ci_faults`` fails on the tag rule. The model's ``ci_errors`` stream sends tag 2 into bank 1 three times while bank 1 may still hold tag 2: the TABLE with a payload flip (seq 48), its reload (seq 51) and the TABLE cut by a receive fault (seq 615). Seqs 48 and 615 break the rule under any reading. Seq 51 follows the TABLE_FAIL of seq 48, which leaves the bank empty, but the rule counts the tag of the bank's last TABLE_OK. Every record of the case still matches the model, and the TABLEs held counter stays at 0.
+- The host checks the tag rule only on TABLEs with a good header or lost whole. A TABLE whose header is corrupted on purpose is not tracked, because its tag cannot be trusted. The other half of the rule, that a TU never names the tag of a TABLE that came back TABLE_FAIL or ABORT_LINK until it is loaded again, is not checked, because ``ci_errors`` breaks it on purpose to get ABORT_TABLE records.
+- Only the cases of ``ci_return`` follow the return training rule of the specification. The other runs send LINKCTL with return-aligned every 512 words without training between copies, which the rule no longer allows.
 - The DP16KD test leaves the INITVAL parameters, the chip-select decode and the asynchronous output reset at their defaults or unused, because no memory of the design has an initial value, a chip select or a read reset. Those parts of the model are unchecked.
 
 Engineering notes
 -----------------
 
 - T[3] and T[6] are both 4, so a receiver that checks training by word index alone breaks every eight words. Both our models follow the expected next word instead.
+- A LINKCTL copy that fails its header costs the next copy as well. The board receiver hunts after the failed header, drops alignment 2,048 words later, and is still sweeping when the next copy arrives, so the copy after that ends the training (48 us after the spoiled copy in ``linkctl_loss``). A pair shift during return training takes the same path.
 - The 64-training-words rule must not count the training that the host sends between the board's alignment and the STATUS that reports it, which is up to one STATUS period plus the STATUS latency.
 - A clock stop is preceded by 32 zero words. Without them the last words before the fault sit in the receive gearing when the clock stops, and a frame that the model counts as whole would be lost.
 - The host reacts to STATUS only while its own clock runs, so the not-aligned STATUS after a clock stop is seen when the clock returns.

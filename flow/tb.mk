@@ -124,7 +124,7 @@ tb-dp16kd: $(TB_BUILD)/dp16kd.result
 tb-smoke: $(TB_SIM) $(TB_BUILD)/smoke.host
 	@$(call tb_run,smoke,)
 
-TB_CI_RUNS := ci_main ci_faults ci_resets ci_skew
+TB_CI_RUNS := ci_main ci_faults ci_resets ci_skew ci_return
 TB_CI_RESULTS := cdc dp16kd $(TB_CI_RUNS)
 
 $(TB_BUILD)/ci_skew.result: TB_ARGS := +host_skew=2500 +host_seed=11

@@ -417,17 +417,17 @@ Stream ci_errors(uint64_t seed)
   }
   host.tu(small(2));
 
-  host.comment("TABLE payload flip into bank 1: TABLE_FAIL, bank 1 empty, tag 2 TUs ABORT_TABLE, tag 1 still OK");
+  host.comment("TABLE payload flip, tag 3 into bank 1: TABLE_FAIL, bank 1 empty, tag 2 TUs ABORT_TABLE, tag 1 still OK");
   {
-    std::vector<Word> frame = encode_table(host.seq++, 2, 1, set_b);
+    std::vector<Word> frame = encode_table(host.seq++, 3, 1, set_b);
     frame[50] ^= Word(1) << 7;
     host.put(frame);
   }
   host.tu(small(2));
   host.tu(small(1));
-  host.comment("tag 2 reloaded into bank 1");
-  host.table(2, 1, set_b);
-  host.tu(small(2));
+  host.comment("tag 4 into bank 1, because bank 1 may still hold tag 2");
+  host.table(4, 1, set_b);
+  host.tu(small(4));
 
   host.comment("lost TABLE frame (tag 5 into bank 0): gap rule aborts it, tag 5 TUs ABORT_TABLE, tag 1 still OK");
   {
@@ -532,7 +532,7 @@ Stream ci_errors(uint64_t seed)
     host.comment(what);
     std::vector<Word> frame;
     if (table) {
-      frame = encode_table(host.seq++, 2, 1, set_b);
+      frame = encode_table(host.seq++, 6, 1, set_b);
     } else {
       TuHeader h = host.header(4, 3, 0, CodedMode::Normal, false, 1);
       frame = host.tu_frame(h, make_coeffs(host.rng, h, CodedMode::Normal));
@@ -550,14 +550,14 @@ Stream ci_errors(uint64_t seed)
   cut("receive fault after H2: header committed, ABORT_LINK in place", 3, false);
   cut("receive fault inside the payload: ABORT_LINK in place", 20, false);
   cut("receive fault after the last payload word: frame complete, OK", 1000, false);
-  cut("receive fault inside a TABLE payload: ABORT_LINK, bank 1 keeps tag 2", 40, true);
-  host.tu(small(2));
+  cut("receive fault inside a TABLE payload, tag 6 into bank 1: ABORT_LINK, bank 1 keeps tag 4", 40, true);
+  host.tu(small(4));
 
   // LANE RESETS
   host.comment("lane resets, more than 64 frames after the last TABLE");
   for (int k = 0; k < 70; ++k) host.tu(host.header(2, 2, host.component(), CodedMode::Normal, false, 1));
   host.event(StreamItem::LANE_RESET, 20);
-  for (int k = 0; k < 10; ++k) host.tu(host.header(3, 3, host.component(), CodedMode::Normal, false, 2));
+  for (int k = 0; k < 10; ++k) host.tu(host.header(3, 3, host.component(), CodedMode::Normal, false, 4));
   {
     TuHeader h = host.header(5, 5, 0, CodedMode::Normal, false, 1);
     std::vector<Word> frame = host.tu_frame(h, make_coeffs(host.rng, h, CodedMode::Normal));

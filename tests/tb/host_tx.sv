@@ -14,6 +14,10 @@ module host_tx (
   localparam int H_WAIT_RETRAIN = 4; // a fault was caused, waiting for STATUS to drop alignment
   localparam int H_WAIT_SPI = 5;     // soft reset in progress
   localparam int H_CASE_END = 6;     // case drained, waiting for the next one
+  localparam int H_RETURN_FAULT = 7; // a fault was caused while the return link trained
+
+  // Case flags from the host item file
+  localparam int CASE_RETURN_RULE = 16;  // training before every LINKCTL with return_aligned
 
   // Soft reset requests to the driver
   localparam int RESET_RX = 0;
@@ -37,6 +41,8 @@ module host_tx (
   int     keepalive_words = 256;
   int     linkctl_interval = 512;
   int     retrain_timeout = 80_000_000;
+  int     return_block = 3072;       // training words before each return_aligned copy
+  int     return_settle = 512;       // zero words after each copy
 
   // DRIVER INTERFACE
   int     state = H_START;
@@ -80,6 +86,21 @@ module host_tx (
   logic [15:0] tag_last_seq [256];
   bit          hunting;            // the last frame header sent was bad
 
+  // TABLE TAG RULE
+  typedef struct {
+    logic [15:0] seq;
+    logic [7:0] tag;
+    int bank;
+  } table_sent_t;
+  table_sent_t tables_open [$];   // TABLEs whose record has not come back
+  bit          held_valid [2];    // tag of the bank's last TABLE_OK
+  logic [7:0]  held_tag [2];
+  longint      tag_checks;
+  longint      tag_waits;
+  longint      bank_waits;
+  bit          bank_waiting;
+  time         tag_wait_since;
+
   // OUTPUT QUEUE
   logic [47:0] pending [$];
   longint      pending_mark [$];     // latency key of the last coefficient word, or -1
@@ -120,6 +141,18 @@ module host_tx (
   longint trainings_at_ask;
   longint clock_stops;
   longint pair_shifts;
+
+  // RETURN TRAINING
+  int     last_ret_state = RET_SWEEP;
+  int     return_words;               // training words since the last return_aligned copy
+  int     settle_left;
+  time    return_seen_at;             // the host saw the return training begin
+  bit     intact_offered;             // an intact return_aligned copy since the training began
+  int     linkctl_spoil;              // return_aligned copies still to send with a bad CRC
+  longint linkctl_spoiled;
+  int     return_fault_mode = -1;     // fault waiting for the return link to train
+  int     return_fault_at;
+  int     retrain_at_fault;
 
   // PHY
   localparam int DEPTH = 256;
@@ -234,6 +267,18 @@ module host_tx (
   function automatic void push_linkctl(bit train_request, bit return_aligned);
     push_header({SYNC, 4'(FT_LINKCTL), 12'd0, 16'd0}, linkctl_h1(train_request, return_aligned), 48'd0);
     last_linkctl = words_sent;
+    if (!return_aligned) return;
+    if (linkctl_spoil > 0) begin
+      // A copy before the board's 2,048th training word would be ignored anyway
+      if ($time - return_seen_at < 64'(TRAINING_MIN) * 6_667)
+        tb_error("the spoiled LINKCTL copy went out before the board's 2,048th return training word");
+      pending[pending.size() - 1][0] = ~pending[pending.size() - 1][0];
+      linkctl_spoil--;
+      linkctl_spoiled++;
+      tb_note("LINKCTL with return_aligned sent with a bad header CRC");
+    end else begin
+      intact_offered = 1'b1;
+    end
   endfunction
 
   function automatic logic [47:0] training();
@@ -277,6 +322,20 @@ module host_tx (
 
     if (!st_aligned) episode_evidence = 1'b1;
     if (st_retrain != episode_retrain) episode_evidence = 1'b1;
+
+    // The first STATUS after a fault in return training tells the host what the board did
+    if (state == H_RETURN_FAULT) begin
+      tb_note($sformatf("STATUS after the fault in return training: aligned %0d, %0d retrains since the fault",
+                        st_aligned, st_retrain - retrain_at_fault));
+      if (st_aligned) begin
+        resume_after_fault();
+        state = H_RUN;
+        last_keepalive = words_sent - keepalive_words;
+      end else begin
+        start_training(1'b1);
+      end
+      return;
+    end
     if (!st_aligned && state == H_RUN) begin
       tb_error("STATUS reports the board receiver not aligned without a fault being caused");
       start_training(1'b1);
@@ -312,6 +371,14 @@ module host_tx (
     return 1'b1;
   endfunction
 
+  function automatic void resume_after_fault();
+    if (fault_time == 0) return;
+    if ($time - fault_time > worst_resume) worst_resume = $time - fault_time;
+    if ($time - fault_time > 100_000_000)
+      tb_error($sformatf("traffic resumed %0d us after the fault, above 100 us", ($time - fault_time) / 1_000_000));
+    fault_time = 0;
+  endfunction
+
   function automatic void start_training(bit evidence);
     pending.delete();
     pending_mark.delete();
@@ -321,6 +388,54 @@ module host_tx (
     episode_retrain = st_retrain;
     episode_start = $time;
     hunting = 1'b0;
+  endfunction
+
+  // A TABLE never carries a tag that a bank may still hold: the tag of the
+  // bank's last TABLE_OK and of every later TABLE into it not yet answered.
+  function automatic void take_answers();
+    while (result_answers.size() > 0) begin
+      answer_t answer;
+      answer = result_answers.pop_front();
+      while (tables_open.size() > 0 && 16'(answer.seq - tables_open[0].seq) < 16'h8000) begin
+        table_sent_t done;
+        done = tables_open.pop_front();
+        if (done.seq == answer.seq && answer.status == ST_TABLE_OK) begin
+          held_valid[done.bank] = 1'b1;
+          held_tag[done.bank] = done.tag;
+        end
+      end
+    end
+  endfunction
+
+  function automatic bit tag_may_change(logic [7:0] tag);
+    foreach (tables_open[i]) begin
+      if (tables_open[i].tag == tag) return 1'b1;
+      if (held_valid[tables_open[i].bank] && held_tag[tables_open[i].bank] == tag) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Returns 0 while the host must wait for a TABLE record before this TABLE
+  function automatic bit table_tag_rule(logic [7:0] tag, logic [15:0] seq);
+    take_answers();
+    if (tag_may_change(tag)) begin
+      if (tag_wait_since == 0) begin
+        tag_wait_since = $time;
+        tag_waits++;
+      end
+      if ($time - tag_wait_since < 20_000_000) return 1'b0;
+      tb_warning($sformatf("TABLE seq %0d waited 20 us for the record that frees tag %0d", seq, tag));
+    end
+    tag_wait_since = 0;
+    tag_checks++;
+    foreach (tables_open[i])
+      if (tables_open[i].tag == tag)
+        tb_error($sformatf("TABLE seq %0d carries tag %0d while TABLE seq %0d with that tag is not answered", seq, tag,
+                           tables_open[i].seq));
+    for (int b = 0; b < 2; b++)
+      if (held_valid[b] && held_tag[b] == tag)
+        tb_error($sformatf("TABLE seq %0d carries tag %0d, which bank %0d still holds", seq, tag, b));
+    return 1'b1;
   endfunction
 
   function automatic bit tag_in_flight(logic [7:0] tag);
@@ -406,7 +521,13 @@ module host_tx (
     if (item_type == FT_TABLE && (item_flags & 1)) begin
       int bank;
       bank = int'(item_words[1][39]);
-      if (bank_valid[bank] && bank_tag[bank] != item_words[1][47:40] && tag_in_flight(bank_tag[bank])) return 1'b0;
+      if (bank_valid[bank] && bank_tag[bank] != item_words[1][47:40] && tag_in_flight(bank_tag[bank])) begin
+        if (!bank_waiting) bank_waits++;
+        bank_waiting = 1'b1;
+        return 1'b0;
+      end
+      bank_waiting = 1'b0;
+      if (charge && !table_tag_rule(item_words[1][47:40], item_seq)) return 1'b0;
     end
     if (stalled) begin
       stalled = 1'b0;
@@ -434,6 +555,7 @@ module host_tx (
     if (item_type == FT_TABLE && (item_flags & 1)) begin
       bank_valid[item_words[1][39]] = 1'b1;
       bank_tag[item_words[1][39]] = item_words[1][47:40];
+      if (charge) tables_open.push_back('{item_seq, item_words[1][47:40], int'(item_words[1][39])});
     end
     frames_sent++;
     if (item_flags & 2) return 1'b1;  // lost whole in an outage, never on the wire
@@ -451,6 +573,11 @@ module host_tx (
     bank_valid[0] = 1'b0;
     bank_valid[1] = 1'b0;
     foreach (tag_used[t]) tag_used[t] = 1'b0;
+    tables_open.delete();
+    held_valid[0] = 1'b0;
+    held_valid[1] = 1'b0;
+    result_answers.delete();
+    tag_wait_since = 0;
     await_fresh_status = 1'b1;
     hunting = 1'b0;
   endfunction
@@ -483,6 +610,10 @@ module host_tx (
       reset_case_figures();
       credit_stalls = 0;
       worst_resume = 0;
+      linkctl_spoiled = 0;
+      tag_checks = 0;
+      tag_waits = 0;
+      bank_waits = 0;
       case_flags = item_arg;
       case_started = 1'b1;
       have_item = 1'b0;
@@ -552,6 +683,11 @@ module host_tx (
           request_reset(item_arg);
         end
       end
+      "LINKCTL_LOSS": linkctl_spoil = item_arg;
+      "TRAINING_STOP", "TRAINING_SHIFT": begin
+        return_fault_mode = item_event == "TRAINING_SHIFT";
+        return_fault_at = item_arg;
+      end
       "TRAIN_REQUEST": begin
         ret_training_expected = 1'b1;
         train_requests++;
@@ -580,13 +716,60 @@ module host_tx (
 
   // The board holds its return link in training until return_aligned arrives
   function automatic bit offer_linkctl();
+    if ((case_flags & CASE_RETURN_RULE) != 0) return 1'b0;
     if (ret_state != RET_TRAINING || words_sent - last_linkctl < linkctl_interval) return 1'b0;
     push_linkctl(1'b0, 1'b1);
     return 1'b1;
   endfunction
 
+  // While the return link trains the host sees no STATUS, so it sends a
+  // block of training before every return_aligned copy. The zeros after a copy
+  // give the board time to leave training before more training words arrive,
+  // which its receiver would count against alignment.
+  function automatic logic [47:0] return_training_word();
+    if (settle_left > 0) begin
+      settle_left--;
+      return 48'd0;
+    end
+    if (return_fault_mode >= 0 && ret_state == RET_TRAINING && return_words >= return_fault_at) begin
+      fault_time = $time;
+      wait_start = $time;
+      retrain_at_fault = st_retrain;
+      if (return_fault_mode == 1) shift_one_pair();
+      else stop_request = 1;
+      tb_note($sformatf("receive fault caused while the return link trains, %0d training words into the block",
+                        return_words));
+      return_fault_mode = -1;
+      state = H_RETURN_FAULT;
+    end
+    if (ret_state == RET_TRAINING && return_words >= return_block) begin
+      push_linkctl(1'b0, 1'b1);
+      return_words = 0;
+      settle_left = return_settle;
+      return pop_pending();
+    end
+    return_words++;
+    return training();
+  endfunction
+
   function automatic logic [47:0] choose_word();
     if (st_count != status_seen) on_status();
+
+    // Return training begun or ended
+    if (ret_state != RET_DATA && last_ret_state == RET_DATA) begin
+      return_words = 0;
+      settle_left = 0;
+      intact_offered = 1'b0;
+      return_seen_at = $time;
+    end
+    if (ret_state == RET_DATA && last_ret_state != RET_DATA && state != H_START && state != H_LINKCTL) begin
+      if (!intact_offered) tb_error("the return link left training with no intact LINKCTL return_aligned sent");
+      if (linkctl_spoil > 0) tb_error("the return link left training before the spoiled LINKCTL copy was sent");
+      if (return_fault_mode >= 0) tb_error("the return link left training before the receive fault was caused");
+      linkctl_spoil = 0;
+      return_fault_mode = -1;
+    end
+    last_ret_state = ret_state;
     if (ret_training_expected && training_asked != 0 && ret_state == RET_DATA && ret_trainings == trainings_at_ask &&
         $time - training_asked > 30_000_000) begin
       tb_error("the return link did not train within 30 us of the request or transmit reset");
@@ -596,6 +779,10 @@ module host_tx (
 
     // Frames already begun go out whole
     if (pending.size() > 0 && state != H_TRAIN && state != H_START) return pop_pending();
+
+    if ((case_flags & CASE_RETURN_RULE) != 0 && ret_state != RET_DATA &&
+        (state == H_RUN || state == H_CASE_END || state == H_RETURN_FAULT))
+      return return_training_word();
 
     case (state)
       H_START: begin
@@ -686,6 +873,15 @@ module host_tx (
         // An IDLE frame would carry a number from before the core reset
         if (spi_request == RESET_CORE) return 48'd0;
         return idle_word();
+      end
+
+      H_RETURN_FAULT: begin
+        if ($time - wait_start > retrain_timeout) begin
+          tb_error("no STATUS after the receive fault in return training");
+          start_training(1'b1);
+          return training();
+        end
+        return 48'd0;
       end
 
       H_CASE_END: begin

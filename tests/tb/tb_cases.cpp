@@ -21,6 +21,7 @@ constexpr int kCheckLatency = 1;
 constexpr int kNeedLaneAbort = 2;
 constexpr int kMeasureRate = 4;
 constexpr int kNeedCreditStall = 8;
+constexpr int kReturnRule = 16;
 
 // HOST FRAME FLAGS
 constexpr int kHeaderGood = 1;
@@ -515,6 +516,74 @@ void case_train_reset(Run& run, const std::string& name, const std::vector<std::
   run.case_end();
 }
 
+// Return training requested with nothing in flight, and the first return_aligned
+// copies sent with a bad header CRC. The host trains before every copy.
+void case_linkctl_loss(Run& run, const std::string& name, const std::vector<std::string>& args)
+{
+  int copies = args.empty() ? 1 : std::stoi(args[0]);
+  run.case_start(name, kCheckLatency | kReturnRule, 4000);
+  run.frame(run.table(130, 0, "set_a"));
+  for (int k = 0; k < 12; ++k) run.frame(run.mix_tu(130));
+  run.host_event("DRAIN", 0);
+  run.frame(encode_linkctl(true, false));
+  run.host_event("LINKCTL_LOSS", copies);
+  run.host_event("PAUSE", 1000);
+  for (int k = 0; k < 20; ++k) run.frame(run.mix_tu(130));
+  run.frame(encode_idle(run.next()));
+  run.case_end();
+}
+
+// A receive fault while the return link trains, a given number of training
+// words into the host's first block, before any return_aligned copy
+void case_train_fault(Run& run, const std::string& name, const std::vector<std::string>& args)
+{
+  if (args.size() < 2 || (args[0] != "stop" && args[0] != "shift"))
+    fail(name + ": train_fault needs stop or shift and a word count");
+  uint8_t tag = uint8_t((args[0] == "stop" ? 140 : 150) + (std::stol(args[1]) < 2048));
+  run.case_start(name, kCheckLatency | kReturnRule, 4000);
+  run.frame(run.table(tag, 1, "set_b"));
+  for (int k = 0; k < 12; ++k) run.frame(run.mix_tu(tag));
+  run.host_event("DRAIN", 0);
+  run.frame(encode_linkctl(true, false));
+  run.host_event(args[0] == "stop" ? "TRAINING_STOP" : "TRAINING_SHIFT", std::stol(args[1]));
+  run.board_event(StreamItem::RX_FAULT, 0);
+  run.host_event("PAUSE", 1000);
+  for (int k = 0; k < 20; ++k) run.frame(run.mix_tu(tag));
+  run.frame(encode_idle(run.next()));
+  run.case_end();
+}
+
+// A TABLE lost whole, then its tag loaded again into the same bank once the
+// lost TABLE's record has come back. TUs that name the tag in between find
+// no bank holding it.
+void case_tag_reuse(Run& run, const std::string& name, const std::vector<std::string>&)
+{
+  run.case_start(name, kCheckLatency, 3000);
+  run.frame(run.table(120, 0, "set_a"));
+  for (int k = 0; k < 8; ++k) run.frame(run.mix_tu(120));
+  run.frame(run.table(121, 1, "set_b"), true);
+  for (int k = 0; k < 3; ++k) run.frame(run.mix_tu(121));
+  run.frame(run.table(121, 1, "set_c"));
+  for (int k = 0; k < 10; ++k) run.frame(run.mix_tu(121));
+  run.frame(run.table(122, 0, "flat"));
+  for (int k = 0; k < 6; ++k) run.frame(run.mix_tu(122));
+  run.frame(encode_idle(run.next()));
+  run.case_end();
+}
+
+// A TABLE into the bank that the TUs just before it name. The host holds the
+// TABLE until they have retired, so the loader never waits.
+void case_bank_reload(Run& run, const std::string& name, const std::vector<std::string>&)
+{
+  run.case_start(name, kCheckLatency, 3000);
+  run.frame(run.table(160, 0, "set_a"));
+  for (int k = 0; k < 12; ++k) run.frame(run.tu(5, 5, k % 3 == 2, CodedMode::Normal, 24 + k, 600, 160));
+  run.frame(run.table(161, 0, "set_c"));
+  for (int k = 0; k < 12; ++k) run.frame(run.tu(5, 5, k % 3 == 1, CodedMode::Normal, 24 + k, 600, 161));
+  run.frame(encode_idle(run.next()));
+  run.case_end();
+}
+
 // One domain reset alone in mid-traffic, traffic resuming as it ends
 void case_reset(Run& run, const std::string& name, const std::vector<std::string>& args)
 {
@@ -557,7 +626,9 @@ const std::map<std::string, Builder>& builders()
       {"stream", case_stream},         {"generated", case_generated},   {"burst", case_burst},
       {"slices", case_slices},         {"sizes", case_sizes},           {"clock_loss", case_clock_loss},
       {"pair_shift", case_pair_shift}, {"bad_headers", case_bad_headers}, {"train_request", case_train_request},
-      {"train_reset", case_train_reset}, {"reset", case_reset},
+      {"train_reset", case_train_reset}, {"reset", case_reset},         {"linkctl_loss", case_linkctl_loss},
+      {"train_fault", case_train_fault}, {"tag_reuse", case_tag_reuse},
+      {"bank_reload", case_bank_reload},
   };
   return table;
 }

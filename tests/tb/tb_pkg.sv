@@ -230,6 +230,13 @@ package tb_pkg;
   logic [15:0] last_result_seq = 16'hFFFF;
   time    last_result_time;
 
+  // Records of the current epoch for the host's tag rule
+  typedef struct {
+    logic [15:0] seq;
+    int status;
+  } answer_t;
+  answer_t result_answers [$];
+
   // Field report for two frames that differ
   function automatic string describe_difference(word_queue_t got, int want_first, int want_count);
     string text;
@@ -429,6 +436,7 @@ package tb_pkg;
       end
       want = expected_q.pop_front();
     end
+    if (!from_late) result_answers.push_back('{seq, status});
 
     // Bit-for-bit comparison
     if (want.may_abort_lane && status == ST_ABORT_LANE && want.alternative >= 0 &&

@@ -72,6 +72,7 @@ module tb_top;
   localparam logic [6:0] REG_WORST_LATENCY = 7'h06;
   localparam logic [6:0] REG_COUNTERS = 7'h10;
   localparam int COUNTERS = 24;
+  localparam int TABLES_HELD = 11;
   localparam int CTL_PERIOD = 20_000;  // ps
 
   // Case flags from the host item file
@@ -204,6 +205,14 @@ module tb_top;
     for (int c = 0; c < COUNTERS; c++) u_spi.read(REG_COUNTERS + 7'(c), counters[c]);
   endtask
 
+  // The host keeps the bank rule, so the loader must never hold a TABLE
+  logic [31:0] held_before;
+
+  task automatic read_held(output logic [31:0] value);
+    u_spi.write(REG_SNAPSHOT, 32'd1);
+    u_spi.read(REG_COUNTERS + 7'(TABLES_HELD), value);
+  endtask
+
   // CASE END
   logic [31:0] busy_before [6];
   time         case_start_time;
@@ -212,6 +221,7 @@ module tb_top;
   task automatic finish_case();
     string detail;
     time waited;
+    logic [31:0] held_now;
     waited = 0;
     while (expected_q.size() > 0 && waited < 40_000_000) begin
       #(100_000);
@@ -228,6 +238,10 @@ module tb_top;
       tb_error("the lane reset returned no ABORT_LANE record, so it hit no TU");
     if ((u_host.case_flags & CASE_CREDIT_STALL) != 0 && u_host.credit_stalls == 0)
       tb_error("the host never ran out of credits");
+    read_held(held_now);
+    if (held_now != held_before)
+      tb_error($sformatf("the TABLEs held counter went from %0d to %0d, so the loader waited", held_before, held_now));
+    held_before = held_now;
 
     detail = $sformatf(": %0d records, %0d OK levels checked (%0d coefficients), %0d ABORT_LANE", results_received,
                        results_ok, levels_checked, lane_aborts);
@@ -235,6 +249,11 @@ module tb_top;
       detail = {detail, $sformatf(", worst latency %0d.%02d us over %0d TUs", worst_latency / 1_000_000,
                                   (worst_latency / 10_000) % 100, latency_samples)};
     detail = {detail, $sformatf(", %0d credit stalls", u_host.credit_stalls)};
+    detail = {detail, $sformatf(", %0d TABLEs checked against the tag rule", u_host.tag_checks)};
+    if (u_host.tag_waits > 0) detail = {detail, $sformatf(" (%0d waited for a record)", u_host.tag_waits)};
+    if (u_host.bank_waits > 0) detail = {detail, $sformatf(", %0d TABLEs held back by the bank rule", u_host.bank_waits)};
+    if (u_host.linkctl_spoiled > 0)
+      detail = {detail, $sformatf(", %0d LINKCTL copies sent with a bad CRC", u_host.linkctl_spoiled)};
     if (u_host.worst_resume > 0)
       detail = {detail, $sformatf(", traffic resumed %0d.%01d us after the fault", u_host.worst_resume / 1_000_000,
                                   (u_host.worst_resume / 100_000) % 10)};
@@ -310,6 +329,7 @@ module tb_top;
       if (value[1:0] !== 2'b11 || value[2] !== 1'b0)
         tb_error($sformatf("LINK_STATUS reads %h with the link up, expected bits 2:0 = 011", value));
       if (u_spi.miso_unknown) tb_error("spi_miso was X or Z while sampled");
+      read_held(held_before);
       record_case("registers", case_errors == 0, $sformatf(": ID and LINK_STATUS %h", value));
 
       load_segment();
