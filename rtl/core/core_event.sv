@@ -19,6 +19,16 @@ module core_event #(
 
   assign fire = (pending != '0 || event_q) && gap == '0;
 
+  // One adder serves both directions. A release without a new event always
+  // finds pending above zero, so it needs no floor check.
+  logic [COUNT_BITS-1:0] step;
+
+  always_comb begin
+    if (event_q && !fire && pending != '1) step = COUNT_BITS'(1);
+    else if (!event_q && fire)             step = '1;
+    else                                   step = '0;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       event_q <= 1'b0;
@@ -31,8 +41,7 @@ module core_event #(
       if (fire) gap <= $clog2(SPACING)'(SPACING - 1);
       else if (gap != '0) gap <= gap - 1'b1;
 
-      if (event_q && !fire && pending != '1) pending <= pending + 1'b1;
-      else if (!event_q && fire && pending != '0) pending <= pending - 1'b1;
+      pending <= pending + step;
     end
   end
 

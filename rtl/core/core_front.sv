@@ -152,18 +152,19 @@ module core_front
   assign hit0 = bank_valid[0] && (bank_tag[0] == h_tag);
   assign hit1 = bank_valid[1] && (bank_tag[1] == h_tag);
 
-  // Room in the reorder memory and in the staging buffer for each TU size,
-  // from registered counts
+  // Room in the reorder memory and in the staging buffer, counted down
+  // from their sizes in registers. A TU of 4 << k words fits when any room
+  // bit from k + 2 up is set.
   logic [9:0]  used_records;
-  logic [12:0] used_words;
+  logic [12:0] level_room;
   logic [6:0]  words_fit;
-  logic [10:0] stage_used;
+  logic [10:0] stage_room;
   logic [6:0]  stage_fit;
 
   always_comb begin
     for (int k = 0; k < 7; k++) begin
-      words_fit[k] = used_words <= 13'(LEVEL_WORDS - (4 << k));
-      stage_fit[k] = stage_used <= 11'(STAGE_WORDS - (4 << k));
+      words_fit[k] = (level_room >> (k + 2)) != '0;
+      stage_fit[k] = (stage_room >> (k + 2)) != '0;
     end
   end
 
@@ -252,15 +253,12 @@ module core_front
   logic             jv_lost;
   logic             read_valid;            // a staged word is read for read_lane
   logic [2:0]       read_lane;
+  logic [LANES-1:0] tail_hot;              // lanes of read_valid and jv_pending, one-hot
   logic [LANES-1:0] tail_busy;
   logic [LANES-1:0] lane_free;
   logic [2:0]       free_pick, first_free;
 
-  always_comb begin
-    tail_busy = job_valid;
-    if (jv_pending) tail_busy[jv_lane] = 1'b1;
-    if (read_valid) tail_busy[read_lane] = 1'b1;
-  end
+  assign tail_busy = job_valid | tail_hot;
 
   assign lane_free = job_ready & ~lane_block & ~tail_busy;
 
@@ -392,11 +390,11 @@ module core_front
 
   logic        alloc_levels;             // the allocation takes level words
   logic [12:0] alloc_word_sum;
-  logic [12:0] words_plus, words_minus, words_plus_minus;
+  logic [12:0] room_minus, room_plus, room_minus_plus;
 
-  assign words_plus       = used_words + {4'd0, hd_level_words};
-  assign words_minus      = used_words - {4'd0, free_words};
-  assign words_plus_minus = words_plus - {4'd0, free_words};
+  assign room_minus      = level_room - {4'd0, hd_level_words};
+  assign room_plus       = level_room + {4'd0, free_words};
+  assign room_minus_plus = room_minus + {4'd0, free_words};
 
   assign alloc_now      = new_write && (state == S_HEAD || state == S_GAP);
   assign alloc_levels   = alloc_now && state == S_HEAD && hd_tu_go;
@@ -437,9 +435,9 @@ module core_front
   lane_job_t       queue_entry, queue_head;
   lane_job_t       next_job;                 // head of the queue, registered
   logic [1:0][8:0] staged_jobs;              // queued jobs by bank
+  logic            popped;                   // next_job came from the queue in the last clock
 
   assign stage_we   = state == S_STREAM && dw_valid && pack_emit;
-  assign stage_used = stage_wr - stage_rd;
   assign queue_push = alloc_levels;
 
   always_comb begin
@@ -497,7 +495,9 @@ module core_front
     if (rst) begin
       stage_wr     <= '0;
       stage_rd     <= '0;
+      stage_room   <= 11'(STAGE_WORDS);
       staged_jobs  <= '0;
+      popped       <= 1'b0;
       next_valid   <= 1'b0;
       next_job     <= '0;
       feed_active  <= 1'b0;
@@ -511,6 +511,7 @@ module core_front
       read_last    <= 1'b0;
       read_lane    <= '0;
       read_index   <= '0;
+      tail_hot     <= '0;
       assign_valid <= 1'b0;
       assign_lane  <= '0;
       assign_slot  <= '0;
@@ -532,9 +533,18 @@ module core_front
 
       if (stage_we) stage_wr <= stage_wr + 11'd1;
       if (feed_read) stage_rd <= stage_rd + 11'd1;
+      case ({stage_we, feed_read})
+        2'b10:   stage_room <= stage_room - 11'd1;
+        2'b01:   stage_room <= stage_room + 11'd1;
+        default: ;
+      endcase
 
+      // A job leaves the count a clock after the pop, from the registered
+      // head, to keep the queue RAM output off the counters. It is named
+      // through next_job meanwhile, so head_named does not change.
+      popped <= queue_pop;
       for (int b = 0; b < 2; b++) begin
-        case ({queue_push && hd_job.bank == 1'(b), queue_pop && queue_head.bank == 1'(b)})
+        case ({queue_push && hd_job.bank == 1'(b), popped && next_job.bank == 1'(b)})
           2'b10:   staged_jobs[b] <= staged_jobs[b] + 9'd1;
           2'b01:   staged_jobs[b] <= staged_jobs[b] - 9'd1;
           default: ;
@@ -569,6 +579,10 @@ module core_front
       read_last  <= feed_left == 9'd1;
       read_lane  <= feed_lane;
       read_index <= feed_index;
+
+      tail_hot <= '0;
+      if (feed_read) tail_hot[feed_lane] <= 1'b1;
+      if (read_valid && read_last) tail_hot[read_lane] <= 1'b1;
       if (feed_read) begin
         feed_left  <= feed_left - 9'd1;
         feed_index <= feed_index + 8'd1;
@@ -606,7 +620,7 @@ module core_front
       alloc_ptr         <= '0;
       alloc_word        <= '0;
       used_records      <= '0;
-      used_words        <= '0;
+      level_room        <= 13'(LEVEL_WORDS);
       load_start        <= 1'b0;
       load_fail         <= 1'b0;
       load_bank         <= 1'b0;
@@ -641,9 +655,9 @@ module core_front
         default: ;
       endcase
       case ({alloc_levels, free_valid})
-        2'b10:   used_words <= words_plus;
-        2'b01:   used_words <= words_minus;
-        2'b11:   used_words <= words_plus_minus;
+        2'b10:   level_room <= room_minus;
+        2'b01:   level_room <= room_plus;
+        2'b11:   level_room <= room_minus_plus;
         default: ;
       endcase
 

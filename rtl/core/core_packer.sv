@@ -309,7 +309,6 @@ module core_packer
   logic [11:0]  em_dat_left;
   logic         lev_full, lev_two, lev_one;
   logic         dat_full, dat_two, dat_one, dat_zero, dat_minus;
-  logic [1:0]   em_phase;
   logic [1:0]   em_z;
   logic [19:0]  em_ts;
   logic [8:0]   em_level_words;
@@ -325,8 +324,8 @@ module core_packer
   logic [6:0][15:0] slots_in;
   logic [2:0][15:0] slot_out;
   logic [2:0][15:0] level_rest;
-  logic [3:0][15:0] flag_slots;
-  logic [2:0][15:0] flag_now;            // flag slots at the positions of this word
+  logic [3:0][15:0] flag_slots;          // rotated so that slots 0 to 2 fall on this word
+  logic [2:0][15:0] flag_now;
   logic [2:0][47:0] header_words;
   logic [2:0]   is_level, is_flag, is_lo, is_hi;
   logic [1:0]   lb_count_next;
@@ -334,6 +333,7 @@ module core_packer
 
   assign payload    = (em_header == 2'd3);
   assign flag_slots = em_csbf;
+  assign flag_now   = flag_slots[2:0];
 
   assign is_level = lev_full ? 3'b111 : lev_two ? 3'b011 : lev_one ? 3'b001 : 3'b000;
   assign is_flag  = ~is_level & (dat_full ? 3'b111 : dat_two ? 3'b011 : dat_one ? 3'b001 : 3'b000);
@@ -366,13 +366,14 @@ module core_packer
   assign lf_pop    = em_valid && need_load_q && !lf_empty;
 
   // The ring head is kept in a register of its own. It takes the word that
-  // arrives in the same clock when the ring is about to run empty.
+  // arrives in the same clock when the ring is about to run empty, and
+  // otherwise holds until a pop, since a stored word never moves.
   logic [1:0]  lf_read_plus;
   logic [63:0] head_after_pop, head_kept;
 
   assign lf_read_plus   = lf_read + 2'd1;
   assign head_after_pop = (read_inflight[1] && lf_write == lf_read_plus) ? level_rdata : lf_word[lf_read_plus];
-  assign head_kept      = (read_inflight[1] && lf_write == lf_read) ? level_rdata : lf_word[lf_read];
+  assign head_kept      = (read_inflight[1] && lf_write == lf_read) ? level_rdata : lf_head;
 
   // Held slots first, then the four slots of the next level word
   always_comb begin
@@ -462,7 +463,6 @@ module core_packer
       em_valid       <= 1'b0;
       em_status      <= '0;
       em_csbf        <= '0;
-      flag_now       <= '0;
       header_words   <= '0;
       em_header      <= '0;
       em_at_last     <= 1'b0;
@@ -478,7 +478,6 @@ module core_packer
       dat_one        <= 1'b0;
       dat_zero       <= 1'b0;
       dat_minus      <= 1'b0;
-      em_phase       <= '0;
       em_z           <= '0;
       em_ts          <= '0;
       em_level_words <= '0;
@@ -557,7 +556,7 @@ module core_packer
             header_words <= {48'd0, header_words[2:1]};
           end
           if (payload) begin
-            for (int i = 0; i < 3; i++) flag_now[i] <= flag_slots[2'(em_phase + 2'd3 + 2'(i))];
+            em_csbf     <= {flag_slots[2:0], flag_slots[3]};
             em_lev_left <= lev_full ? em_lev_left - 11'd3 : 11'd0;
             em_dat_left <= em_dat_left - 12'd3;
             lev_full    <= em_lev_left >= 11'd6;
@@ -568,7 +567,6 @@ module core_packer
             dat_one     <= em_dat_left == 12'd4;
             dat_zero    <= em_dat_left == 12'd3;
             dat_minus   <= em_dat_left == 12'd2;
-            em_phase    <= em_phase + 2'd3;
             lb_count    <= lb_count_next;
             lb_buffer   <= level_rest;
           end
@@ -586,7 +584,6 @@ module core_packer
           em_status      <= ready_status;
           em_csbf        <= ready_result[163:100];
           header_words   <= ready_header;
-          flag_now       <= ready_result[147:100];
           em_header      <= 2'd0;
           em_at_last     <= 1'b0;
           em_index       <= '0;
@@ -601,7 +598,6 @@ module core_packer
           dat_one        <= 1'b0;
           dat_zero       <= ready_data == 12'd0;
           dat_minus      <= 1'b0;
-          em_phase       <= '0;
           em_z           <= ready_z;
           em_ts          <= ready_info[35:16];
           em_level_words <= ready_level_words;

@@ -146,7 +146,7 @@ module core_reorder
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     lane_result_t lane_res;
     logic         push, pop_fin, pop_abort, pop;
-    logic [2:0]   count_mid, count_next;
+    logic [2:0]   count_mid, count_next, doomed_next;
 
     logic         unused_res;
 
@@ -166,7 +166,7 @@ module core_reorder
     assign count_mid  = count[l] - {2'd0, pop};
     assign count_next = count_mid + {2'd0, push};
 
-    assign lane_block[l] = (count[l] == 3'(DEPTH)) || (doomed[l] != 3'd0);
+    assign doomed_next = lane_lost[l] ? count_next : doomed[l] - {2'd0, pop_abort};
     assign lane_live[l]  = (count[l] > doomed[l]);
 
     // work not yet scanned: live entries, less a finished head
@@ -199,6 +199,7 @@ module core_reorder
         entry_size[l]  <= '0;
         count[l]       <= '0;
         doomed[l]      <= '0;
+        lane_block[l]  <= 1'b0;
         head_done[l]   <= 1'b0;
         mask[l]        <= '0;
         copy_busy[l]   <= 1'b0;
@@ -225,10 +226,13 @@ module core_reorder
             end
           end
         end
-        count[l] <= count_next;
+        count[l]  <= count_next;
+        doomed[l] <= doomed_next;
 
-        if (lane_lost[l]) doomed[l] <= count_next;
-        else if (pop_abort) doomed[l] <= doomed[l] - 3'd1;
+        // lane_block is registered from the next list state. The dispatcher
+        // sees the same value in the same clock, without the list update in
+        // its path.
+        lane_block[l] <= (count_next == 3'(DEPTH)) || (doomed_next != 3'd0);
 
         if (pop || lane_lost[l]) head_done[l] <= 1'b0;
         else if (eligible[l] || (copy_busy[l] && res_valid[l])) head_done[l] <= 1'b1;

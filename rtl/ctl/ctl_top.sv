@@ -56,21 +56,31 @@ module ctl_top
     .reg_wdata(reg_wdata), .reg_rdata(reg_rdata)
   );
 
+  logic unused_wdata;
+
+  assign unused_wdata = ^reg_wdata[31:4];
+
   // SOFT RESETS
+  // The four domains share one timer. An SPI write lasts 40 SCK periods,
+  // far longer than 64 clocks, so a soft reset has always ended before the
+  // next write arrives.
   logic [3:0] soft_request;
-  logic [6:0] soft_timer [4];
+  logic [3:0] soft_domains;
+  logic [6:0] soft_timer;
 
   always_ff @(posedge clk) begin
-    for (int d = 0; d < 4; d++) begin
-      if (rst) soft_timer[d] <= '0;
-      else if (reg_write && reg_addr == 7'h01 && reg_wdata[d]) soft_timer[d] <= 7'd64;
-      else if (soft_timer[d] != '0) soft_timer[d] <= soft_timer[d] - 7'd1;
+    if (rst) begin
+      soft_timer   <= '0;
+      soft_domains <= '0;
+    end else if (reg_write && reg_addr == 7'h01 && reg_wdata[3:0] != '0) begin
+      soft_timer   <= 7'd64;
+      soft_domains <= soft_request | reg_wdata[3:0];
+    end else if (soft_timer != '0) begin
+      soft_timer   <= soft_timer - 7'd1;
     end
   end
 
-  always_comb begin
-    for (int d = 0; d < 4; d++) soft_request[d] = (soft_timer[d] != '0);
-  end
+  assign soft_request = (soft_timer != '0) ? soft_domains : 4'd0;
 
   assign soft_rst_rx   = soft_request[0];
   assign soft_rst_core = soft_request[1];
@@ -115,28 +125,138 @@ module ctl_top
   assign rx_clock_hold = !rx_clock_present;
 
   // COUNTERS
-  logic [COUNTERS-1:0] count_pulse;
-  logic [31:0] counter  [COUNTERS];
-  logic [31:0] snapshot [COUNTERS];
+  // Each counter keeps its low bits and a carry in flip-flops. The upper
+  // bits live in a block RAM that one adder visits in turn, one counter per
+  // clock over a round of 32 clocks. A counter can carry at most once per
+  // 64 events, so its carry is always taken before the next one.
+  localparam int LOW_BITS  = 6;
+  localparam int HIGH_BITS = 32 - LOW_BITS;
+
+  logic [COUNTERS-1:0]               count_pulse;
+  logic [COUNTERS-1:0][LOW_BITS-1:0] count_low;
+  logic [COUNTERS-1:0]               count_carry;
 
   always_comb begin
     count_pulse = {lane_bubble, lane_busy, core_events, rx_events};
   end
 
+  // VISIT SEQUENCE
+  // The first round after reset clears both memories. visit_hot marks the
+  // counter at visit_q, so the per-counter selects are AND-OR terms.
+  logic [4:0]  visit;
+  logic        clearing;
+  logic [4:0]  visit_q;
+  logic [31:0] visit_hot;
+  logic        visit_we;
+  logic        visit_clear;
+
   always_ff @(posedge clk) begin
-    for (int i = 0; i < COUNTERS; i++) begin
-      if (rst) counter[i] <= '0;
-      else if (count_pulse[i]) counter[i] <= counter[i] + 32'd1;
+    if (rst) begin
+      visit       <= '0;
+      clearing    <= 1'b1;
+      visit_q     <= '0;
+      visit_hot   <= 32'h8000_0000;
+      visit_we    <= 1'b0;
+      visit_clear <= 1'b1;
+    end else begin
+      visit       <= visit + 5'd1;
+      if (visit == 5'd31) clearing <= 1'b0;
+      visit_q     <= visit;
+      visit_hot   <= {visit_hot[30:0], visit_hot[31]};
+      visit_we    <= visit < 5'(COUNTERS);
+      visit_clear <= clearing;
     end
   end
 
-  // All counters are captured together by a write to SNAPSHOT, so a read
-  // never sees a counter in the middle of an increment.
+  (* ram_style = "block" *) logic [HIGH_BITS-1:0] high_mem [32];
+  logic [HIGH_BITS-1:0] high_q, high_base, high_next;
+  logic                 visit_carry;
+
+  always_ff @(posedge clk) high_q <= high_mem[visit];
+
+  assign visit_carry = |(count_carry & visit_hot[COUNTERS-1:0]);
+  assign high_base   = visit_clear ? '0 : high_q;
+  assign high_next   = high_base + HIGH_BITS'(visit_carry);
+
+  always_ff @(posedge clk) begin
+    if (!rst && visit_we) high_mem[visit_q] <= high_next;
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < COUNTERS; i++) begin
-      if (rst) snapshot[i] <= '0;
-      else if (reg_write && reg_addr == 7'h04) snapshot[i] <= counter[i];
+      if (rst) begin
+        count_low[i]   <= '0;
+        count_carry[i] <= 1'b0;
+      end else begin
+        if (count_pulse[i]) count_low[i] <= count_low[i] + LOW_BITS'(1);
+        if (count_pulse[i] && count_low[i] == '1) count_carry[i] <= 1'b1;
+        else if (visit_hot[i]) count_carry[i] <= 1'b0;
+      end
     end
+  end
+
+  // SNAPSHOT
+  // A SNAPSHOT write captures the low bits and carries of every counter at
+  // once. Each upper part is copied at the counter's next visit, which
+  // still reads the memory as it stood at the write. A carry that a visit
+  // moves into the memory in the write clock itself is left out of the
+  // captured carry. Every copy lands within 32 clocks, well before an SPI
+  // read can follow the write.
+  logic                              snap_take;
+  logic [COUNTERS-1:0]               snap_pending;
+  logic [COUNTERS-1:0][LOW_BITS-1:0] snap_low;
+  logic [COUNTERS-1:0]               snap_carry;
+  logic [31:0]                       snap_value;
+  logic                              snap_we;
+
+  assign snap_take = reg_write && reg_addr == 7'h04;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (rst) begin
+        snap_pending[i] <= 1'b0;
+        snap_low[i]     <= '0;
+        snap_carry[i]   <= 1'b0;
+      end else if (snap_take) begin
+        snap_pending[i] <= 1'b1;
+        snap_low[i]     <= count_low[i];
+        snap_carry[i]   <= count_carry[i] && !visit_hot[i];
+      end else if (visit_hot[i]) begin
+        snap_pending[i] <= 1'b0;
+      end
+    end
+  end
+
+  logic [LOW_BITS-1:0] visit_low;
+
+  always_comb begin
+    visit_low = '0;
+    for (int i = 0; i < COUNTERS; i++) if (visit_hot[i]) visit_low = visit_low | snap_low[i];
+  end
+
+  assign snap_we    = visit_we && (visit_clear || |(snap_pending & visit_hot[COUNTERS-1:0]));
+  assign snap_value = {high_base + HIGH_BITS'(|(snap_carry & visit_hot[COUNTERS-1:0])), visit_low};
+
+  // Copies of even and odd counters sit in two memories, so a read needs
+  // only the address bits that arrive before the last one. Counter i is
+  // register 16 + i, at word (16 + i) / 2 of its memory.
+  (* ram_style = "block" *) logic [31:0] snap_even [32];
+  (* ram_style = "block" *) logic [31:0] snap_odd  [32];
+  logic [5:0]  snap_waddr;
+  logic [31:0] even_q, odd_q;
+
+  assign snap_waddr = 6'(visit_q) + 6'd16;
+
+  always_ff @(posedge clk) begin
+    if (!rst && snap_we && !snap_waddr[0]) snap_even[snap_waddr[5:1]] <= snap_value;
+    if (!rst && snap_we &&  snap_waddr[0]) snap_odd[snap_waddr[5:1]]  <= snap_value;
+  end
+
+  // The word pair is read from the address bits already shifted in, one
+  // SCK period before the last address bit.
+  always_ff @(posedge clk) begin
+    even_q <= snap_even[reg_addr[5:1]];
+    odd_q  <= snap_odd[reg_addr[5:1]];
   end
 
   // IRQ
@@ -171,7 +291,7 @@ module ctl_top
       7'h05: reg_rdata = {29'd0, irq_enable};
       7'h06: reg_rdata = {16'd0, worst_latency};
       default: begin
-        if (reg_addr >= 7'h10 && reg_addr < 7'(16 + COUNTERS)) reg_rdata = snapshot[5'(reg_addr - 7'h10)];
+        if (reg_addr >= 7'h10 && reg_addr < 7'(16 + COUNTERS)) reg_rdata = reg_addr[0] ? odd_q : even_q;
       end
     endcase
   end
