@@ -7,7 +7,31 @@ make -f flow/core.mk core-ooc                                        # --freq 20
 make -f flow/core.mk core-ooc CORE_FREQ=150 CORE_BUILD=build/core/f150
 ```
 
-## Result
+## Current figures
+
+The core at commit c7e44ba, after the dispatch rework (least-loaded lane, staging ring and feeder) and the area cut of the core and control unit, was run with `make core-ooc` (200 MHz target) on seeds 1 to 4, once on the RTL before the area cut and once after it:
+
+| Seed | core_clk before the cut | core_clk after | tx_clk before | tx_clk after |
+|---|---|---|---|---|
+| 1 | 150.31 MHz | 153.54 MHz | 206.53 MHz | 194.25 MHz |
+| 2 | 145.60 MHz | 155.96 MHz | 204.67 MHz | 193.57 MHz |
+| 3 | 149.14 MHz | 156.91 MHz | 202.27 MHz | 174.31 MHz |
+| 4 | 145.52 MHz | 158.70 MHz | 207.25 MHz | 205.51 MHz |
+
+The 150 MHz system clock is now met on every seed out of context, and the 200 MHz target on none. The core takes 6,412 logic cells after packing (7,196 before the cut), 4,359 flip-flops and 30 DP16KD.
+
+The area cut counts level and staging room down from their sizes, so a fit test reads a few bits instead of a compare on a carry chain. It also rotates the packer's flag word in place, holds the ring head unless a word leaves, and gives each event pacer one adder. To recover the clock, the staging room count, `lane_block` and the lane selects of the read and job stages (`tail_hot`) became registers, and a job leaves the per-bank count a clock after its pop. The limiting paths are the lane choice into the feeder registers (seeds 1, 2 and 4) and a copy completion into the lane list (seed 3):
+
+```
+posedge core_clk -> posedge core_clk: 6.51 ns, 1.08 ns logic in 6 cells, from u_front.stage_wr_TRELLIS_FF_Q_9 to u_front.feed_left_TRELLIS_FF_Q_3
+posedge tx_clk -> posedge tx_clk: 5.15 ns, 1.66 ns logic in 13 cells, from u_txq.rempty_TRELLIS_FF_Q to u_txq.rempty_TRELLIS_FF_Q
+```
+
+The lane choice has about five levels of logic and a fanout of about 100 flip-flops, and it moves by about 15 MHz with the placement. tx_clk fell on seed 3 on a path inside the shared `async_fifo`, which did not change, so we take that as placement noise. One placement per seed was run.
+
+The sections below record the first version of the core and no longer apply to the RTL.
+
+## Result at the first version
 
 200 MHz is not met on any seed, and with the shared `async_fifo` as it is, 150 MHz is not met either. Both runs report the same figures, so the frequency target did not change the placement.
 
