@@ -37,8 +37,8 @@ The front end is a plain pipeline of 23 stages:
 - F1 rounds and clamps ``q``. F2 forms ``|e|`` for ``q``, ``q - 1`` and 0, clipped to 19 bits.
 - F3 to F5 square the three magnitudes, one 18x18 multiplier each. The 19th bit is added back as ``lo^2 + hi * (2^19 lo + 2^36)``.
 - F6 forms the dividends ``X1 = 256 (D(q-1) - D(q))`` and ``X2 = 256 (D(0) - D(q-1))`` and the total of ``D(0)`` over the TU.
-- F7 to F20 divide both by lambda, with the side fields waiting in a LUT RAM delay line.
-- F21 to F23 turn quotient and remainder into the ceilings that the decision compares with, and look up ``BITS`` for all four Rice parameters at once.
+- F7 to F20 divide both by lambda, with the side fields waiting in block RAM and LUT RAM delay lines.
+- F21 to F23 turn quotient and remainder into the ceilings that the decision compares with, and look up ``BITS`` for all four Rice parameters at once in two block RAM tables.
 
 The decision loop has five stages, named by what they do:
 
@@ -113,13 +113,13 @@ The wrapper holds four TUs. Job ``j`` uses slot ``j mod 4`` and coefficient half
      - Mechanism
    * - job descriptor
      - core to lane
-     - LUT RAM written at acceptance, toggle per slot through ``cdc_sync``
+     - core-side flip-flops written at acceptance and read by the lane directly, toggle per slot through ``cdc_sync``
    * - coefficient half free
      - lane to core
      - toggle per half
    * - result fields
      - lane to core
-     - LUT RAM written before the toggle per slot, read by the core until release
+     - block RAM (subblock flags and the low distortion bits) and LUT RAM (the rest), written before the toggle per slot, read by the core until release
    * - subblock flags
      - lane to core
      - block RAM, 32 flags a lane clock, the second half with the result toggle
@@ -127,7 +127,7 @@ The wrapper holds four TUs. Job ``j`` uses slot ``j mod 4`` and coefficient half
      - lane to core
      - block RAM, written by the lane, read four levels a core clock
 
-The descriptor is written into the job memory in the clock of ``job_valid``, and ``job_ready`` is low in the next clock, in which the slot state is updated from a register. ``bank_busy`` covers a job from acceptance to the arrival of its result.
+The descriptor is written into the flip-flops of its slot in the clock of ``job_valid``, and ``job_ready`` is low in the next clock, in which the slot state is updated from a register. The lane reads the slot's fields without a synchronizer. This is safe because a slot is written only after the core has released its result, when the lane holds nothing of that TU, and the lane reads it first three lane clocks after the job's toggle. ``bank_busy`` covers a job from acceptance to the arrival of its result. The block RAM part of the head result is read every core clock and registered twice, so it is current before ``res_valid`` rises two clocks after a change of slot.
 
 Levels above ``P`` are not cleared in the memory. The lane writes every decided level, and the read port clears on the way out the levels of subblocks with flag 0 and those after ``P`` in the subblock of ``P``. Word ``a`` holds row ``r`` of subblock ``(x, y)`` at ``a = (4y + r) Cw / 4 + x``, so the subblock index ``y Cw / 4 + x`` is ``a`` with the two row bits taken out. When a result is posted, the lane copies its 64 subblock flags into a block RAM of one bit per slot and subblock, 32 flags a lane clock, and flips the result toggle with the second half. Results are posted at least 19 lane clocks apart in the unit testbench, so the two writes never meet those of the next result. The core reads the flag of the addressed subblock in step with the level memories, one core clock after ``lout_addr``. In the same clock a register is set with the levels of the word that are kept by ``P``: all four outside the subblock of ``P``, and those at or before ``P`` in scan order inside it. A level leaves as read when both its flag and this register bit are set, and as zero otherwise. The position of ``P`` and the grid width are registered from the head slot one clock after it changes, before ``res_valid`` can rise.
 
@@ -163,14 +163,17 @@ Memories
    * - significance rates
      - three memories per bin: contexts 0 to 15 of each bank, and 16 to 19 of both banks
      - LUT RAM, read in stage R without a clock
-   * - job descriptors, results
-     - 4 entries
-     - LUT RAM across the clock domains
-   * - template stores, delay line, skid buffer, last-position tables
+   * - result records
+     - 4 x 72 and 4 x 93
+     - 2 EBR and LUT RAM across the clock domains
+   * - remainder lengths of the front end
+     - 512 x 36, two tables
+     - 2 EBR, read-only
+   * - template stores, skid buffer, last-position tables, part of the post stage's records
      - 8 to 64 entries
      - LUT RAM
 
-Table reads that depend on the last decision come from LUT RAM, as do the per-TU rate tables. Only the last-position contexts are in block RAM, because they are read once per TU. The significance rates have 20 contexts per bank, so three memories of 16 entries hold them instead of four. The wrapper holds 8 EBR and 188 LUT RAM cells (16 x 4), 128 of them for the rate tables and the rest for the job descriptors, results and reorder slots.
+Table reads that depend on the last decision come from LUT RAM, as do the per-TU rate tables. Only the last-position contexts are in block RAM, because they are read once per TU. The significance rates have 20 contexts per bank, so three memories of 16 entries hold them instead of four. The wrapper holds 10 EBR and 155 LUT RAM cells (16 x 4), 128 of them for the rate tables and the rest for the result records and reorder slots. The whole lane unit holds 22 EBR and 297 LUT RAM cells.
 
 Multipliers
 -----------

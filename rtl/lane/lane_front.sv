@@ -100,11 +100,13 @@ module lane_front
   assign {v22, tu22, first22, last22, dec22, l022, n22, sbx22, sby22, sign22, nx_sb_bubble} = field22;
   assign {nx_tu, nx_n, nx_sbx, nx_sby} = {tu22, n22, sbx22, sby22};
 
-  // F1-F3: SCALED LEVEL IN DISTRIBUTED RAM
-  logic [30:0] early_mem [16];
-  logic [30:0] early3;
-  always_ff @(posedge clk) early_mem[wp[3:0]] <= {in_valid, in_tu, in_last, in_s8};
-  assign early3 = early_mem[wp[3:0] - 4'd3];
+  // F1-F3: SCALED LEVEL
+  logic [30:0] early1, early2, early3;
+  always_ff @(posedge clk) begin
+    early1 <= {in_valid, in_tu, in_last, in_s8};
+    early2 <= early1;
+    early3 <= early2;
+  end
 
   logic        v3, last3;
   logic [1:0]  tu3;
@@ -167,12 +169,11 @@ module lane_front
     m04   <= m03;
   end
 
-  // q waits 16 clocks for the remainder lengths in distributed RAM. F20
-  // reads the entry that its own clock edge rewrites.
+  // q waits 15 clocks for the remainder lengths in distributed RAM
   logic [14:0] q_ram [16];
-  logic [14:0] q20;
+  logic [14:0] q19;
   always_ff @(posedge clk) q_ram[wp[3:0]] <= q4;
-  assign q20 = q_ram[wp[3:0]];
+  assign q19 = q_ram[wp[3:0] + 4'd1];
 
   // F5: DISTORTIONS
   // The 19-bit magnitude m = 2^18 hi + lo squares as lo^2 + 2^19 hi (lo +
@@ -374,12 +375,72 @@ module lane_front
     return out;
   endfunction
 
-  logic [14:0] v_q, v_r0;
+  // LENGTH TABLES
+  // From 64 up, BITS(v, k) and its step depend only on the leading one of v,
+  // the next one and whether a third bit is set. Values below 64 address a
+  // table of 512 words directly, larger ones by the leading one and a group
+  // of the next one, and each word is filled from a value of its group. The
+  // tables sit in block RAM.
+  function automatic logic [8:0] bins_addr(input logic [14:0] v);
+    logic [3:0] m, m2, group;
+    logic       has2, has3;
+    {has2, m2, m} = top_two(v);
+    has3 = (v & ~(15'd1 << m) & ~(15'd1 << m2)) != '0;
+    if (!has2) group = 4'd0;
+    else if (m2 < 4'd2) group = 4'd1;
+    else if (m2 > 4'd5) group = 4'd10;
+    else group = has3 ? m2 + 4'd4 : m2;
+    return (v[14:6] == '0) ? {3'b000, v[5:0]} : {1'b1, m - 4'd6, group};
+  endfunction
+
+  function automatic logic [14:0] bins_class_value(input logic [8:0] a);
+    logic [14:0] v;
+    int          m, group;
+    if (!a[8]) return 15'(a[5:0]);
+    m = int'(a[7:4]) + 6;
+    group = int'(a[3:0]);
+    v = 15'(1) << m;
+    if (group == 1) v = v | 15'd1;
+    else if (group >= 2 && group <= 5) v = v | (15'd1 << group);
+    else if (group >= 6 && group <= 9) v = v | (15'd1 << (group - 4)) | 15'd1;
+    else if (group == 10) v = v | 15'd64;
+    return v;
+  endfunction
+
+  typedef logic [512*36-1:0] bins_table_t;
+  function automatic bins_table_t bins_table(input int plus);
+    bins_table_t t;
+    for (int a = 0; a < 512; a++) begin
+      logic [14:0] v;
+      v = bins_class_value(9'(a));
+      t[36*a +: 36] = {bins_step(v), bins_all(v, plus)};
+    end
+    return t;
+  endfunction
+
+  localparam bins_table_t BINS_Q = bins_table(1);
+  localparam bins_table_t BINS_R = bins_table(0);
+  (* ram_style = "block" *) logic [35:0] bins_rom_q [512];
+  (* ram_style = "block" *) logic [35:0] bins_rom_r [512];
+  initial begin
+    for (int a = 0; a < 512; a++) begin
+      bins_rom_q[a] = BINS_Q[36*a +: 36];
+      bins_rom_r[a] = BINS_R[36*a +: 36];
+    end
+  end
+
+  // q and (q - 4) >> 1 are registered before their table addresses are
+  // formed
+  logic [14:0] q20, r0_20, v_q;
+  logic [8:0]  addr_q, addr_r0;
   logic        q_even;
   always_ff @(posedge clk) begin
-    v_q    <= q20;
-    v_r0   <= (q20 - 15'd4) >> 1;
-    q_even <= !q20[0];
+    q20     <= q19;
+    r0_20   <= (q19 - 15'd4) >> 1;
+    v_q     <= q20;
+    q_even  <= !q20[0];
+    addr_q  <= bins_addr(q20);
+    addr_r0 <= bins_addr(r0_20);
   end
 
   logic [23:0] bits_q, bits_r0;
@@ -387,10 +448,8 @@ module lane_front
   logic        r1_even;
   logic        q_zero, q_le1, q_le2, q_le3, q_le4, q_le5, q_le8, q_le9;
   always_ff @(posedge clk) begin
-    bits_q   <= bins_all(v_q, 1);
-    bits_r0  <= bins_all(v_r0, 0);
-    step_q   <= bins_step(v_q);
-    step_r0  <= bins_step(v_r0);
+    {step_q, bits_q}   <= bins_rom_q[addr_q];
+    {step_r0, bits_r0} <= bins_rom_r[addr_r0];
     r1_even  <= q_even;
     // compared in four bits, below the width of a carry chain
     q_zero <= v_q[14:4] == '0 && v_q[3:0] == 4'd0;

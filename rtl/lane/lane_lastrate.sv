@@ -58,21 +58,36 @@ module lane_lastrate
   logic [5:0] ctx;
   assign log2s = axis ? par[tu].log2h : par[tu].log2w;
   assign log2c = axis ? par[tu].log2ch : par[tu].log2cw;
-  assign jmax  = last_prefix(5'((6'd1 << log2c) - 6'd1));
+  // last prefix of the coded size
+  always_comb begin
+    case (log2c)
+      3'd0:    jmax = 4'd0;
+      3'd1:    jmax = 4'd1;
+      3'd2:    jmax = 4'd3;
+      3'd3:    jmax = 4'd5;
+      3'd4:    jmax = 4'd7;
+      default: jmax = 4'd9;
+    endcase
+  end
 
-  // luma offsets 3 (log2 size - 2) + ((log2 size - 1) >> 2) for sizes 4 to 64
+  // luma offsets 3 (log2 size - 2) + ((log2 size - 1) >> 2) for sizes 4 to
+  // 64, and 23 more for y
   always_comb begin
     logic [1:0] shift;
-    logic [4:0] offset;
-    case (log2s)
-      3'd3:    offset = 5'd3;
-      3'd4:    offset = 5'd6;
-      3'd5:    offset = 5'd10;
-      3'd6:    offset = 5'd13;
-      default: offset = 5'd0;
+    logic [5:0] offset;
+    case ({axis, log2s})
+      4'b0011: offset = 6'd3;
+      4'b0100: offset = 6'd6;
+      4'b0101: offset = 6'd10;
+      4'b0110: offset = 6'd13;
+      4'b1011: offset = 6'd26;
+      4'b1100: offset = 6'd29;
+      4'b1101: offset = 6'd33;
+      4'b1110: offset = 6'd36;
+      default: offset = axis ? 6'd23 : 6'd0;
     endcase
     if (!par[tu].chroma) begin
-      base  = (axis ? 6'd23 : 6'd0) + 6'(offset);
+      base  = offset;
       shift = (log2s == 3'd2) ? 2'd0 : 2'd1;
     end else begin
       base  = axis ? 6'd43 : 6'd20;

@@ -266,17 +266,19 @@ module lane_loop
     gate_b = !below_in || (zb && !c0_first);
     edge_r = gate_r ? '0 : {cole_q[{1'b0, ey1}], cole_q[{1'b1, ey}], cole_q[{1'b0, ey}]};
     edge_b = gate_b ? '0 : {rowe_q[{1'b0, ex1}], rowe_q[{1'b1, ex}], rowe_q[{1'b0, ex}]};
-    for (int i = 0; i < 5; i++) begin
-      lvl_t e_r, e_b;
-      e_r = (i == 4) ? edge_r[2] : edge_r[pick[i].e[2]];
-      e_b = (i == 4) ? edge_b[2] : edge_b[pick[i].e[2]];
-      case (pick[i].src)
-        2'd0:    mem_v[i] = cur[pick[i].k];
-        2'd1:    mem_v[i] = e_r;
-        2'd2:    mem_v[i] = e_b;
-        default: mem_v[i] = dg_in;
-      endcase
-    end
+    // Members 0 and 1 lie in the current subblock or the one to the right,
+    // 2 and 3 in the current one or below, and the edge entry of 0 and 2 is
+    // always the first. Only member 4 selects among all four sources.
+    mem_v[0] = pick[0].src[0] ? edge_r[0] : cur[pick[0].k];
+    mem_v[1] = pick[1].src[0] ? edge_r[pick[1].e[2]] : cur[pick[1].k];
+    mem_v[2] = pick[2].src[1] ? edge_b[0] : cur[pick[2].k];
+    mem_v[3] = pick[3].src[1] ? edge_b[pick[3].e[2]] : cur[pick[3].k];
+    case (pick[4].src)
+      2'd0:    mem_v[4] = cur[pick[4].k];
+      2'd1:    mem_v[4] = edge_r[2];
+      2'd2:    mem_v[4] = edge_b[2];
+      default: mem_v[4] = dg_in;
+    endcase
   end
 
   // Stages R, D and W, declared here because C0 and C1 follow their positions.
@@ -359,6 +361,8 @@ module lane_loop
   // ==========================================================================
   logic [1:0]  c1_tu;
   logic        c1_valid, c1_first, c1_last, c1_decided, c1_is_l0, c1_sign, c1_middle, c1_zero;
+  logic [1:0]  c1_inside, r_inside;    // neighbour subblocks to the right, below
+  logic [1:0]  c1_slot, r_slot, d_slot; // bank and chroma of the TU
   logic [9:0]  c1_n;
   logic [2:0]  c1_sbx, c1_sby;
   logic [14:0] c1_q;
@@ -382,6 +386,8 @@ module lane_loop
     {c1_tu, c1_first, c1_last, c1_decided, c1_is_l0, c1_n, c1_sbx, c1_sby, c1_sign} <=
       {f_tu, f_first, f_last, f_decided, f_is_l0, f_n, f_sbx, f_sby, f_sign};
     c1_middle <= c_middle;
+    c1_inside <= {right_in, below_in};
+    c1_slot   <= {par[f_tu].bank, par[f_tu].chroma};
     c1_q <= f_q;
     {c1_mode_a, c1_mode_b, c1_mode_c} <= {f_mode_a, f_mode_b, f_mode_c};
     {c1_cneg_a, c1_cneg_b, c1_cneg_c} <= {f_cneg_a, f_cneg_b, f_cneg_c};
@@ -488,7 +494,7 @@ module lane_loop
       ctx_t v;
       mem_t m;
       m = d_cand[j];
-      v = contexts((c1_zero && j == 1) ? c1_zsum : add_terms(c1_base, m, c1_var), c1_sig_base, c1_g_base, par[c1_tu].chroma, c1_is_l0);
+      v = contexts((c1_zero && j == 1) ? c1_zsum : add_terms(c1_base, m, c1_var), c1_sig_base, c1_g_base, c1_slot[0], c1_is_l0);
       if (c1_middle && c1_n[3:0] == 4'd0 && allzero && (!c1_var || m.s == '0)) v.inf = 1'b1;
       c_var[j] = v;
     end
@@ -504,8 +510,7 @@ module lane_loop
   // ==========================================================================
   logic        r_first, r_last, r_is_l0, r_middle, r_sign;
   logic [14:0] r_q;
-  logic [2:0]  r_qc;                  // 0..4 for q below 5, 5 otherwise
-  logic        r_q1, r_qnz, r_qge2, r_qgt2, r_qgt3, r_qgt4;
+  logic        r_q1, r_q2, r_q4, r_qnz, r_qge2, r_qgt2, r_qgt3, r_qgt4;
   mem_t [1:0]  r_cand;
   logic [1:0]  r_mode_a, r_mode_b, r_mode_c;
   logic [25:0] r_cneg_a, r_cneg_b, r_cneg_c;
@@ -529,9 +534,12 @@ module lane_loop
     {r_tu, r_first, r_last, r_decided, r_is_l0, r_n, r_sbx, r_sby, r_sign} <=
       {c1_tu, c1_first, c1_last, c1_decided, c1_is_l0, c1_n, c1_sbx, c1_sby, c1_sign};
     r_middle <= c1_middle;
+    r_inside <= c1_inside;
+    r_slot   <= c1_slot;
     r_q <= c1_q;
-    r_qc   <= ge_k(c1_q, 15'd5) ? 3'd5 : c1_q[2:0];
     r_q1   <= c1_q == 15'd1;
+    r_q2   <= c1_q == 15'd2;
+    r_q4   <= c1_q == 15'd4;
     r_qnz  <= c1_q != '0;
     r_qge2 <= ge_k(c1_q, 15'd2);
     r_qgt2 <= ge_k(c1_q, 15'd3);
@@ -561,7 +569,7 @@ module lane_loop
   logic [2:0] ra_z, ra_f;              // zero variant pending, subblock flag 0
   always_ff @(posedge clk) begin
     logic bank;
-    bank = par[c1_tu].bank;
+    bank = c1_slot[1];
     if (rst) begin
       ra_sig_m <= 6'd0;
       ra_sig_z <= 6'd0;
@@ -624,11 +632,9 @@ module lane_loop
 
 
   logic        rs;                    // significance rate applies
-  logic [2:0]  qc;                    // 0..4 for q below 5, 5 otherwise
   logic [5:0]  kb_q, kb_q1, kb_0;
   logic        qodd;
   assign rs   = !r_ctx.inf;
-  assign qc   = r_qc;
   assign qodd = r_q[0];
   assign kb_0  = r_ctx.inf ? 6'd0 : 6'd2 + 6'(r_ctx.kbyp);
   assign kb_q  = r_kb[6*r_ctx.kbyp +: 6];
@@ -639,35 +645,16 @@ module lane_loop
   assign kr_q  = r_kr[6*r_ctx.krem +: 6];
   assign kr_q1 = r_kr1[6*r_ctx.krem +: 6];
 
-  vec_t a_op [6], b_op [5], c_op [5];
+  vec_t a_op [4], b_op [5], c_op [5];
   always_comb begin
     logic gt1_q1, gt1_q;
 
-    // q against q - 1: two added and two subtracted rates at most
-    a_op[0] = '0;
-    a_op[1] = ~vec_t'(0);
-    a_op[2] = '0;
-    a_op[3] = '0;
-    a_op[4] = ~vec_t'(0);
-    case (qc)
-      3'd1: begin
-        a_op[0] = pos16(ts1, rs); a_op[1] = neg16(ts0, rs); a_op[2] = pos16(g0, 1'b1);
-      end
-      3'd2: begin
-        a_op[0] = pos16(g1, 1'b1); a_op[1] = neg16(g0, 1'b1); a_op[2] = pos16(p0, 1'b1); a_op[3] = pos16(h0, 1'b1);
-      end
-      3'd3: begin
-        a_op[0] = pos16(p1, 1'b1); a_op[1] = neg16(p0, 1'b1);
-      end
-      3'd4: begin
-        a_op[0] = pos16(p0, 1'b1); a_op[1] = neg16(p1, 1'b1); a_op[2] = pos16(h1, 1'b1); a_op[4] = neg16(h0, 1'b1);
-      end
-      3'd5: begin
-        a_op[0] = pos16(qodd ? p1 : p0, 1'b1); a_op[1] = neg16(qodd ? p0 : p1, 1'b1);
-      end
-      default: ;
-    endcase
-    a_op[5] = r_cneg_a;
+    // q against q - 1: the parity rates of both as in U below, and the
+    // other rates that differ, which they do only for q = 1, 2 and 4
+    a_op[0] = pos16(r_q1 ? ts1 : r_q2 ? g1 : h1, r_q1 ? rs : r_q2 || r_q4);
+    a_op[1] = neg16(r_q1 ? ts0 : r_q2 ? g0 : h0, r_q1 ? rs : r_q2 || r_q4);
+    a_op[2] = pos16(r_q1 ? g0 : h0, r_q1 || r_q2);
+    a_op[3] = r_cneg_a;
 
     // U = r(L) - ceil for L = q - 1 and L = q. The comparisons with level 0
     // subtract r(0) in stage D, and the subblock test adds U directly.
@@ -692,8 +679,8 @@ module lane_loop
   vec_t a_s, a_c, b_s, b_c, c_s, c_c;
   always_comb begin
     vec_t x0, x1, y0, y1;
-    {x0, x1} = csa(a_op[0], a_op[1], a_op[2]);
-    {y0, y1} = csa(a_op[3], a_op[4], a_op[5]);
+    {x0, x1} = csa(c_op[2], ~b_op[2], a_op[0]);
+    {y0, y1} = csa(a_op[1], a_op[2], a_op[3]);
     {x0, x1} = csa(x0, x1, y0);
     {a_s, a_c} = csa(x0, x1, y1);
 
@@ -743,8 +730,8 @@ module lane_loop
     d_cand[0] <= r_cand[0];
     d_cand[1] <= r_cand[1];
     budget   <= 11'((14'd7 << (4'(par[r_tu].log2cw) + 4'(par[r_tu].log2ch))) >> 2);
-    d_inside_r <= r_sbx != sb_last(par[r_tu].log2cw);
-    d_inside_b <= r_sby != sb_last(par[r_tu].log2ch);
+    {d_inside_r, d_inside_b} <= r_inside;
+    d_slot <= r_slot;
     d_q <= r_q;
     {d_mode_a, d_mode_b, d_mode_c} <= {r_mode_a, r_mode_b, r_mode_c};
     {d_as, d_ac, d_bs, d_bc, d_cs, d_cc} <= {a_s, a_c, b_s, b_c, c_s, c_c};
@@ -852,14 +839,19 @@ module lane_loop
   logic               anybig;
   logic               lambda_zero;     // lambda of the TU in stage D is 0
   logic [15:0]        sbt0, sbt1;      // T[ctx][0], T[ctx][1] of the current subblock
-  always_ff @(posedge clk) lambda_zero <= par[r_tu].lambda == '0;
+  // Each slot is tested and the result selected, which is smaller than
+  // selecting the lambda of the slot first.
+  logic [3:0] lambda_nil;
+  always_comb for (int s = 0; s < 4; s++) lambda_nil[s] = par[s].lambda == '0;
+  always_ff @(posedge clk) lambda_zero <= lambda_nil[r_tu];
 
   // With Y = K - 1 + r - floor(X/lambda) less the carry of S, the subblock
   // is zeroed when Y >= 0, or Y = -1 and S rounds the right way. The
-  // remainder 1 and the carry of S enter Y only as a carry in, so two carry
-  // chains run with and without it and the comparisons of S select late.
-  // Y = -1 is read from the two vectors beside the chains, as a + b = -1
-  // exactly when b = ~a.
+  // remainder 1 and the carry of S enter Y only as a carry in, which the
+  // comparisons of S give late. One carry chain gives the sign without it,
+  // and Y + 1 >= 0 is that sign or Y = -1. Y = -1 is read from the two
+  // vectors beside the chain, as a + b = -1 exactly when b = ~a. Y never
+  // comes near the positive end of its range, where Y + 1 would wrap.
   typedef logic [29:0] kvec_t;
 
   function automatic logic [59:0] csa30(input kvec_t a, input kvec_t b, input kvec_t c);
@@ -869,14 +861,12 @@ module lane_loop
     return {sum, cy};
   endfunction
 
-  // {a + b >= 0, a + b + 1 >= 0, a + b = -1 in bits 29 to 1}
+  // {a + b >= 0, a + b = -1 in bits 29 to 1}
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [2:0] y_tests(input kvec_t a, input kvec_t b);
-    kvec_t       t0;
-    logic [30:0] t1;
+  function automatic logic [1:0] y_tests(input kvec_t a, input kvec_t b);
+    kvec_t t0;
     t0 = a + b;
-    t1 = {a, 1'b1} + {b, 1'b1};
-    return {!t0[29], !t1[30], (a[29:1] ^ b[29:1]) == '1};
+    return {!t0[29], (a[29:1] ^ b[29:1]) == '1};
   endfunction
 
   // a + b + cin in one carry chain
@@ -893,15 +883,14 @@ module lane_loop
   always_comb begin
     for (int j = 0; j < 3; j++) begin
       kvec_t       ws, wc, s2, c2;
-      logic [2:0]  yt;
+      logic [1:0]  yt;
       logic        big, carry, nzb, cond, cin, y_ge0, y_ones;
-      logic [23:0] lr, rz;
+      logic [23:0] lr;
       big = (j == 0) ? d_big_q : (j == 1) ? d_big_q1 : 1'b0;
       nzb = (j == 0) ? d_nz_q : (j == 1) ? d_nz_q1 : 1'b0;
-      rz  = (j == 0) ? d_rz_q : (j == 1) ? d_rz_q1 : 24'd0;
       lr  = (j == 0) ? d_lr_q : (j == 1) ? d_lr_q1 : 24'd0;
       carry = (j != 2) && sacc >= lr;
-      cond  = carry ? sacc == lr : (sacc == '0 && rz == '0);
+      cond  = carry ? sacc == lr : (sacc == '0 && !nzb);
       // the remainder 1 and the carry of S cancel
       cin   = nzb && !carry;
       // level 0 adds r(0), the others U = r - ceil, so floor = ceil - [remainder != 0]
@@ -920,11 +909,11 @@ module lane_loop
       end
       yt = y_tests(s2, c2);
       if (j == 2) begin
-        y_ge0  = yt[2];
+        y_ge0  = yt[1];
         y_ones = yt[0] && (s2[0] ^ c2[0]);
       end else begin
         // the low bit of the carry vector is free and takes cin
-        y_ge0  = cin ? yt[1] : yt[2];
+        y_ge0  = yt[1] || (cin && yt[0] && (s2[0] ^ c2[0]));
         y_ones = yt[0] && (s2[0] ^ cin);
       end
       if (anybig || big) zero_c[j] = 1'b0;
@@ -952,7 +941,7 @@ module lane_loop
   logic       fr, fb;
   assign fr = d_inside_r && ((fw_en && fw_y == d_sby) ? fw_flag : colflag[d_sby]);
   assign fb = d_inside_b && ((fw_en && fw_x == d_sbx) ? fw_flag : rowflag[d_sbx]);
-  assign sbc_raddr = {par[d_tu].bank, par[d_tu].chroma, fr || fb};
+  assign sbc_raddr = {d_slot, fr || fb};
 
   // BUDGET AND MODE
   // The mode after each candidate is formed beside the decision, which
@@ -1085,7 +1074,7 @@ module lane_loop
     kb  = wb_start ? 30'(signed'(17'(sbt1) - 17'(sbt0) - 17'd1)) : kacc;
     sb  = wb_start ? 24'd0 : sacc;
     sl  = {1'b0, sb} - {1'b0, lr};
-    carry = rz != '0 && !sl[24];
+    carry = nzb && !sl[24];
 
     // Both sums are formed beside the carry of S, which selects one, so
     // that the chain of S and the chain of K do not run in series.
@@ -1166,7 +1155,7 @@ module lane_loop
   logic       dwe;
   logic [3:0] da;
   assign dwe = z_clear || (w_en && w_k == 4'd0);
-  assign da  = z_clear ? 4'(4'(z_x) - 4'(z_y) + 4'd7) : 4'(4'(w_x) - 4'(w_y) + 4'd7);
+  assign da  = 4'(4'(z_clear ? z_x : w_x) - 4'(z_clear ? z_y : w_y) + 4'd7);
   always_ff @(posedge clk) if (dwe) diage[da] <= z_clear ? lvl_t'(0) : w_val;
 
   // window position and the levels of its subblock

@@ -208,7 +208,7 @@ module lane_post
   assign sum_d = sum_out[47:0];
   assign sum_r = sum_out[77:48];
   assign sum_b = sum_out[88:78];
-  assign sum_c = run_c && s3.level <= 15'd1;
+  assign sum_c = run_c && s3.level[14:1] == '0;
   assign sum_byp = sb_byp || !s3.regular;
 
   always_ff @(posedge clk) begin
@@ -296,11 +296,9 @@ module lane_post
     logic [5:0]  raster;
   } sbev_t;
 
-  // The C5 fields come from block RAM, whose read register stands in for
-  // two stages of 72 flip-flops or LUT RAM.
-  logic [3:0]  wp;
-  (* ram_style = "block" *) logic [71:0] cand_dly [16];
-  sbev_t       ev_dly [16];
+  cand_t       c4_cand;
+  logic [47:0] c4_accd;
+  sbev_t       e4, e5, e6, e7, e8;
 
   logic        c4v, c5v, c6v, c7v;
   logic        e4v, e5v, e6v, e7v, e8v;
@@ -320,10 +318,13 @@ module lane_post
     logic signed [32:0] lh;
     logic [23:0] hl;
     logic signed [22:0] hh;
-    wp <= wp + 4'd1;
-    cand_dly[wp] <= {s3.is_l0, s3.tu, x3, y3, 11'(run_b + 11'(!s3.inferred && !s3.is_l0)), run_d};
-    {c5_cand, c5_accd} <= cand_dly[wp - 4'd1];
-    ev_dly[wp]   <= {s3.flag, s3.is_l0 || in_l0sb, raster3};
+    {c4_cand, c4_accd} <= {s3.is_l0, s3.tu, x3, y3, 11'(run_b + 11'(!s3.inferred && !s3.is_l0)), run_d};
+    {c5_cand, c5_accd} <= {c4_cand, c4_accd};
+    e4 <= {s3.flag, s3.is_l0 || in_l0sb, raster3};
+    e5 <= e4;
+    e6 <= e5;
+    e7 <= e6;
+    e8 <= e7;
 
     c4_tu   <= s3.tu;
     c4_lr   <= 21'(lrx_rdata) + 21'(lry_rdata);
@@ -385,7 +386,11 @@ module lane_post
     logic [47:0] accd;
   } rec_t;
 
-  rec_t        rec [16];
+  // The distortion and the low bits of the rate difference are held in
+  // block RAM, the other fields in LUT RAM. The result never reads an entry
+  // that is being written, so the block RAM is built without a bypass.
+  (* ram_style = "block", no_rw_check *) logic [71:0] rec_wide [16];
+  logic [26:0] rec_narrow [16];
   logic [2:0]  q5, q6, q7, s_ptr, b_ptr;
   logic [3:0]  held;
   logic        f4, f5;
@@ -406,8 +411,6 @@ module lane_post
     else q5 = 3'd4;
   end
 
-  sbev_t       e8;
-  assign e8     = ev_dly[wp - 4'd5];
   assign lt_s   = c7_m < s_m;
   assign lt_b   = c7_m < b_m;
   assign commit = e8v && e8.keep && s_has && (e8.first || !b_has || s_lt);
@@ -417,7 +420,8 @@ module lane_post
     f4 <= v3 && s3.first && !rst;
     f5 <= f4 && !rst;
     if (c5v || f5) begin
-      rec[{c5_cand.tu[0], q5}] <= {c5_cand.x, c5_cand.y, c5_cand.accb, c5_dr[29:0], c5_accd};
+      rec_wide[{c5_cand.tu[0], q5}]   <= {c5_dr[23:0], c5_accd};
+      rec_narrow[{c5_cand.tu[0], q5}] <= {c5_cand.x, c5_cand.y, c5_cand.accb, c5_dr[29:24]};
     end
     q6 <= q5;
     q7 <= q6;
@@ -467,8 +471,26 @@ module lane_post
   end
   assign res_csbf = res_empty ? '0 : res_ran_out ? csbf_all : csbf_all & ~csbf_pre;
 
+  // The block RAM output is registered once more before the adders of the
+  // result, because it is too slow to enter a carry chain. The address has
+  // settled six clocks after the last position, so both reads are done by
+  // the result.
+  logic [3:0]  pick_addr;
+  logic [71:0] pick_ram, pick_wide;
   rec_t        pick;
-  assign pick = rec[{tot_tu[0], (tot_ran_out || !tot_has_l0) ? 3'd5 : b_ptr}];
+  assign pick_addr = {tot_tu[0], (tot_ran_out || !tot_has_l0) ? 3'd5 : b_ptr};
+  always_ff @(posedge clk) begin
+    pick_ram  <= rec_wide[pick_addr];
+    pick_wide <= pick_ram;
+  end
+  assign {pick.x, pick.y, pick.accb, pick.dr[29:24]} = rec_narrow[pick_addr];
+  assign {pick.dr[23:0], pick.accd} = pick_wide;
+
+  // The zero distortion total less the running sum is formed a clock ahead,
+  // because two carry chains in series cost less than the full adders of a
+  // sum of three. Its operands are settled a clock after the last position.
+  logic [47:0] dist_base;
+  always_ff @(posedge clk) dist_base <= d0_tot[tot_tu] - tot_accd;
 
   always_ff @(posedge clk) begin
     res_post <= 1'b0;
@@ -479,7 +501,7 @@ module lane_post
       res_tu      <= tot_tu;
       res_empty   <= !tot_has_l0;
       res_ran_out <= tot_has_l0 && tot_ran_out;
-      res_distortion <= d0_tot[tot_tu] - tot_accd + pick.accd;
+      res_distortion <= dist_base + pick.accd;
       if (!tot_has_l0) begin
         res_last_x     <= '0;
         res_last_y     <= '0;

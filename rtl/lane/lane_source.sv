@@ -86,7 +86,7 @@ module lane_source
       if (start_valid && start_ready) begin
         active <= 1'b1;
         tu     <= start_slot;
-        n      <= 10'((11'd1 << (4'(par[start_slot].log2cw) + 4'(par[start_slot].log2ch))) - 11'd1);
+        n      <= ~(10'h3FF << (4'(par[start_slot].log2cw) + 4'(par[start_slot].log2ch)));
         wmax   <= 3'((4'd1 << (par[start_slot].log2cw - 3'd2)) - 4'd1);
         hmax   <= 3'((4'd1 << (par[start_slot].log2ch - 3'd2)) - 4'd1);
         sbx    <= 3'((4'd1 << (par[start_slot].log2cw - 3'd2)) - 4'd1);
@@ -110,14 +110,24 @@ module lane_source
   // Credits count FIFO entries not yet taken by issue, in flight included.
   always_ff @(posedge clk) begin
     if (rst) credit <= 5'(FIFO_DEPTH);
-    else credit <= credit - {4'd0, emit} + {4'd0, pop};
+    else credit <= credit + {{4{emit && !pop}}, emit ^ pop};
   end
 
   // FETCH AND SCALE
-  // The tag of a position waits in distributed RAM beside the fetch.
+  // The tag of a position waits in flip-flops beside the fetch.
+  localparam int TAGW = 2 + 1 + 1 + 10 + 3 + 3;
+  logic [TAGW-1:0] tag1, tag2, tag3, tag4, tag5;
+  always_ff @(posedge clk) begin
+    tag1 <= {tu, first_pos, n == '0, n, sbx, sby};
+    tag2 <= tag1;
+    tag3 <= tag2;
+    tag4 <= tag3;
+    tag5 <= tag4;
+  end
+
   logic [3:0]  tv;                   // stage valid
-  logic [1:0]  tu1, tu2, tu3;
-  logic        last1, last2;
+  logic [1:0]  tu2, tu3;
+  logic        last2;
 
   logic [15:0] mag3;
   logic [15:0] scale3;
@@ -130,10 +140,9 @@ module lane_source
   always_ff @(posedge clk) begin
     if (rst) tv <= '0;
     else tv <= {tv[2:0], emit};
-    {tu1, last1} <= {tu, n == '0};
-    {tu2, last2} <= {tu1, last1};
-    tu3 <= tu2;
   end
+  assign {tu2, last2} = {tag2[19:18], tag2[16]};
+  assign tu3 = tag3[19:18];
 
   // The half is handed back as soon as its last word has been read.
   always_ff @(posedge clk) begin
@@ -164,16 +173,6 @@ module lane_source
     sign5 <= sign4;
   end
 
-  localparam int TAGW = 2 + 1 + 1 + 10 + 3 + 3;
-  logic [TAGW-1:0] tag_delay [16];
-  logic [3:0]      dptr;
-  logic [TAGW-1:0] tag5;
-  always_ff @(posedge clk) begin
-    dptr <= dptr + 4'd1;
-    tag_delay[dptr] <= {tu, first_pos, n == '0, n, sbx, sby};
-  end
-  assign tag5 = tag_delay[dptr - 4'd5];
-
   // SKID FIFO
   localparam int ENTW = 27 + 1 + TAGW;
   logic [ENTW-1:0] fifo_mem [FIFO_DEPTH];
@@ -193,7 +192,7 @@ module lane_source
     end else begin
       if (v5) wptr <= wptr + 4'd1;
       if (pop) rptr <= rptr + 4'd1;
-      count <= count + {4'd0, v5} - {4'd0, pop};
+      count <= count + {{4{pop && !v5}}, v5 ^ pop};
     end
   end
   assign head = fifo_mem[rptr];
@@ -216,7 +215,7 @@ module lane_source
 
   assign h_k = h_n[3:0];
   assign seen = l0_seen && !h_first;
-  assign nz = h_s8 >= 27'd128;
+  assign nz = h_s8[26:7] != '0;
   assign neighbour = (cur_sbx == h_sbx + 3'd1 && cur_sby == h_sby) ||
                      (cur_sbx == h_sbx && cur_sby == h_sby + 3'd1);
 

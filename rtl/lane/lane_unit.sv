@@ -66,32 +66,33 @@ module lane_unit
   logic [3:0]  slot_busy, job_live, job_tog, res_pending, res_seen;
   logic [1:0]  coef_seen;
   logic [8:0]  job_tag [4];            // reorder slot of each job
-  logic [3:0]  job_bank;
-  logic [2:0]  job_l2cw [4];
+  tu_param_t [3:0] job_par;
 
   logic        job_in, job_take, take_bank;
   assign job_in = job_valid && job_ready;
 
-  // Descriptor fields for the lane, read in the lane domain. They are
-  // written in the clock of job_valid, long before the toggle is sent.
-  localparam int JW = 1 + 3 * 4 + 1 + 6 + 16 + 24;
-  logic [JW-1:0] job_mem [4];
+  // Descriptors stay in flip-flops of the core side, which the lane reads
+  // directly. A slot is written only while it is free on both sides, since
+  // the core frees it after the lane has posted its result, and the lane
+  // reads it only after the toggle of the job.
   always_ff @(posedge core_clk) begin
     if (job_in) begin
-      job_mem[wr_slot]  <= {job.bank, job.log2w, job.log2h, job.log2cw, job.log2ch, job.comp != 2'd0, job.qp,
-                            job.qscale, job.lambda};
-      job_tag[wr_slot]  <= job.slot;
-      job_bank[wr_slot] <= job.bank;
-      job_l2cw[wr_slot] <= job.log2cw;
+      job_par[wr_slot] <= {job.bank, job.log2w, job.log2h, job.log2cw, job.log2ch, job.comp != 2'd0,
+                           quant_bits(job.qp, job.log2w, job.log2h), job.qscale, job.lambda};
+      job_tag[wr_slot] <= job.slot;
     end
   end
 
   // Results are written in the lane domain before their toggle is sent and
-  // stay unchanged until the slot is released.
+  // stay unchanged until the slot is released. The flags and the low
+  // distortion bits are in block RAM, the rest in distributed RAM.
   localparam int RW = 1 + 1 + 5 + 5 + 11 + 30 + 48 + 64;
-  logic [RW-1:0] res_mem [4];
-  logic [3:0]    res_tog, res_tog_m, res_tog_c;
-  logic [1:0]    coef_tog, coef_tog_m, coef_tog_c;
+  localparam int BW = 72;
+  (* ram_style = "block" *)
+  logic [BW-1:0]    res_blk [4];
+  logic [RW-BW-1:0] res_mem [4];
+  logic [3:0]       res_tog, res_tog_m, res_tog_c;
+  logic [1:0]       coef_tog, coef_tog_m, coef_tog_c;
 
   cdc_sync #(.WIDTH(6)) u_lane_tog (.clk(core_clk), .rst(core_dead), .d({coef_tog, res_tog}), .q({coef_tog_m, res_tog_m}));
   always_ff @(posedge core_clk) begin
@@ -117,10 +118,17 @@ module lane_unit
   assign unused_seq = ^job.seq;
 
   // res_valid follows the pending flag by two clocks, in which the position
-  // of P in the slot is registered for the level port.
+  // of P in the slot is registered for the level port. The block RAM part
+  // of the head is read in every clock and registered once more, so that it
+  // is current two clocks after a change of slot.
   logic          res_shown, res_shown2;
+  logic [BW-1:0] blk_q, blk_r;
   logic [RW-1:0] head;
-  assign head = res_mem[rd_slot];
+  always_ff @(posedge core_clk) begin
+    blk_q <= res_blk[rd_slot];
+    blk_r <= blk_q;
+  end
+  assign head = {res_mem[rd_slot], blk_r};
   always_ff @(posedge core_clk) begin
     res_shown  <= !core_dead && res_pending[rd_slot] && !res_release;
     res_shown2 <= !core_dead && res_shown && !res_release;
@@ -171,7 +179,7 @@ module lane_unit
   always_comb begin
     bank_busy = '0;
     for (int s = 0; s < 4; s++)
-      if (job_live[s]) bank_busy[job_bank[s]] = 1'b1;
+      if (job_live[s]) bank_busy[job_par[s].bank] = 1'b1;
     if (job_take) bank_busy[take_bank] = 1'b1;
   end
 
@@ -348,8 +356,8 @@ module lane_unit
   logic [1:0]  out_row;
 
   always_ff @(posedge core_clk) begin
-    cr_l2w  <= 2'(job_l2cw[rd_slot] - 3'd2);
-    cr_sbp  <= 6'((6'(res.last_y[4:2]) << (job_l2cw[rd_slot] - 3'd2)) | 6'(res.last_x[4:2]));
+    cr_l2w  <= 2'(job_par[rd_slot].log2cw - 3'd2);
+    cr_sbp  <= 6'((6'(res.last_y[4:2]) << (job_par[rd_slot].log2cw - 3'd2)) | 6'(res.last_x[4:2]));
     for (int i = 0; i < 16; i++)
       cr_keep[i] <= diag_k(2'(i), 2'(i >> 2)) <= diag_k(res.last_x[1:0], res.last_y[1:0]);
   end
@@ -382,26 +390,9 @@ module lane_unit
     else job_tog_l <= job_tog_m;
   end
 
-  // The descriptor of the next job is offered a clock after its toggle is
-  // seen. It has been stable since before the toggle was sent, and it is
-  // read from the job memory as it is offered, except the quantizer shift,
-  // which is registered in the clock before.
+  // The next job is offered a clock after its toggle is seen.
   logic        lj_valid, lj_ready, lj_seen;
-  tu_param_t   lj_par;
-  logic [2:0]  lj_log2w, lj_log2h;
-  logic [5:0]  lj_qp;
-  logic [4:0]  lj_qbits;
-  always_comb begin
-    {lj_par.bank, lj_log2w, lj_log2h, lj_par.log2cw, lj_par.log2ch, lj_par.chroma, lj_qp, lj_par.qscale,
-     lj_par.lambda} = job_mem[next_job];
-    lj_par.log2w = lj_log2w;
-    lj_par.log2h = lj_log2h;
-    lj_par.qbits = lj_qbits;
-  end
-  always_ff @(posedge lane_clk) begin
-    lj_qbits <= quant_bits(lj_qp, lj_log2w, lj_log2h);
-    lj_seen  <= !lane_dead && job_pend[next_job] && !(lj_valid && lj_ready);
-  end
+  always_ff @(posedge lane_clk) lj_seen <= !lane_dead && job_pend[next_job] && !(lj_valid && lj_ready);
   assign lj_valid = lj_seen && job_pend[next_job];
 
   always_ff @(posedge lane_clk) begin
@@ -434,7 +425,10 @@ module lane_unit
   logic [63:0] lr_csbf;
 
   always_ff @(posedge lane_clk) begin
-    if (lr_post) res_mem[lr_tu] <= {lr_empty, lr_ran_out, lr_last_x, lr_last_y, lr_bins, lr_bits, lr_dist, lr_csbf};
+    if (lr_post) begin
+      res_blk[lr_tu] <= {lr_dist[BW-65:0], lr_csbf};
+      res_mem[lr_tu] <= {lr_empty, lr_ran_out, lr_last_x, lr_last_y, lr_bins, lr_bits, lr_dist[47:BW-64]};
+    end
   end
 
   // The flags go to their block RAM 32 at a time, and the result toggle
@@ -470,7 +464,7 @@ module lane_unit
 
   rdoq_lane u_lane (
     .clk(lane_clk), .rst(lane_dead),
-    .job_valid(lj_valid), .job_ready(lj_ready), .job_slot(next_job), .job_par(lj_par),
+    .job_valid(lj_valid), .job_ready(lj_ready), .job_slot(next_job), .slot_par(job_par),
     .coef_raddr, .coef_rdata, .coef_done(lc_done), .coef_done_half(lc_half),
     .sig_raddr, .sig_rdata, .gp_raddr, .g3_raddr, .lvl_rdata, .sbc_raddr, .sbc_rdata, .lctx_raddr, .lctx_rdata,
     .lvl_we, .lvl_waddr, .lvl_wdata,

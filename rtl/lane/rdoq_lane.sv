@@ -9,7 +9,7 @@ module rdoq_lane
   input  logic        job_valid,
   output logic        job_ready,
   input  logic [1:0]  job_slot,      // coefficient half job_slot[0]
-  input  tu_param_t   job_par,
+  input  tu_param_t [3:0] slot_par,  // stable from before the job is offered until its result
 
   // COEFFICIENTS, data two clocks after the address
   output logic [10:0] coef_raddr,
@@ -50,9 +50,9 @@ module rdoq_lane
 );
 
   // JOB SLOTS
-  // Slot s holds the parameters of its TU until the result is posted. Jobs
-  // arrive and start in slot order.
+  // Jobs arrive and start in slot order.
   tu_param_t [3:0] par;
+  assign par = slot_par;
   logic [3:0] held, to_start;
   logic [1:0] next_start;
   logic       start_ready;
@@ -75,10 +75,6 @@ module rdoq_lane
       end
       if (res_post) held[res_tu] <= 1'b0;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (job_valid && job_ready) par[job_slot] <= job_par;
   end
 
   // SOURCE
