@@ -217,6 +217,8 @@ Testbench
 
 ``--resets`` adds lane and core resets in mid traffic. The testbench then checks one ``lane_lost`` pulse per lane reset and no ``job_ready`` during a reset, and sends the lost TUs again. ``--plant 1`` corrupts one expectation, and ``make -f flow/lane.mk lane-plant`` checks that this is reported as a failure.
 
+``lane-bins`` looks up every value of ``v`` in both remainder-length tables of the front end and compares the word with the length functions the tables are filled from. A build with one table bit flipped must fail.
+
 The testbench also reads the issue stage and reports busy clocks per position, bubbles per subblock at or below ``L0`` with the largest count in one subblock, the clocks at each TU change where the next TU was already loaded, and the lane clocks used against the bubble and TU change limits. More than three bubbles in a subblock or more than eight clocks at a TU change count as failures, and so does a clock in which a zero write of stage C0 meets a write of stage W on the store port, or in which ``lane_bubble`` differs from the idle slot of the previous clock (clocks within two of a lane reset are not compared).
 
 .. code-block:: sh
@@ -224,4 +226,6 @@ The testbench also reads the issue stage and reports busy clocks per position, b
    make -f flow/lane.mk lane-lint    # verilator -Wall, yosys read_slang, iverilog -g2012
    make -f flow/lane.mk lane-sim     # random, exhaust, shapes, mix, all4x4 and reset runs
    make -f flow/lane.mk lane-plant   # the planted failure must be reported
+   make -f flow/lane.mk lane-cells   # carry-cell datapaths of the front end against their functions
+   make -f flow/lane.mk lane-bins    # remainder-length tables against their functions, every v
    make -f flow/lane.mk lane-ooc     # out-of-context synthesis and place and route, four seeds

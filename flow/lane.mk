@@ -6,7 +6,7 @@ LANE_SRC    = rtl/lane/lane_pkg.sv rtl/lane/lane_divider.sv rtl/lane/lane_source
               rtl/lane/lane_unit.sv
 LANE_RTL    = sim/ecp5/CCU2C.v $(LANE_COMMON) $(LANE_SRC)
 
-.PHONY: lane-lint lane-sim lane-sim-long lane-plant lane-ooc lane-cells
+.PHONY: lane-lint lane-sim lane-sim-long lane-plant lane-ooc lane-cells lane-bins
 
 # LINT
 # The shared package carries constants of other units, so its unused
@@ -96,3 +96,22 @@ lane-cells: $(LANE_BUILD)/cells/plain/cells_tb $(LANE_BUILD)/cells/cells/cells_t
 	cmp $(LANE_BUILD)/cells/plain.txt $(LANE_BUILD)/cells/cells.txt
 	! cmp -s $(LANE_BUILD)/cells/plain.txt $(LANE_BUILD)/cells/planted.txt
 	echo "carry cells match the simulation functions on 200000 clocks, and the planted table is caught"
+
+# LENGTH TABLES
+# Every value of v is looked up in both remainder-length tables and
+# compared with the functions the tables are filled from. The planted build
+# flips one table bit and must fail.
+BINS_RTL = rtl/common/sangay_pkg.sv rtl/lane/lane_pkg.sv tests/lane/bins_tb.sv
+
+$(LANE_BUILD)/bins/%/bins_tb: $(BINS_RTL)
+	mkdir -p $(LANE_BUILD)/bins
+	verilator --binary -O1 -Wno-fatal -Wno-lint -Wno-style --top-module bins_tb \
+	  $(if $(filter planted,$*),-DBINS_PLANT) --Mdir $(LANE_BUILD)/bins/$* -o bins_tb $(BINS_RTL) \
+	  > $(LANE_BUILD)/bins/$*.build.log 2>&1 || (tail -20 $(LANE_BUILD)/bins/$*.build.log; false)
+
+lane-bins: $(LANE_BUILD)/bins/plain/bins_tb $(LANE_BUILD)/bins/planted/bins_tb
+	$(LANE_BUILD)/bins/plain/bins_tb | tee $(LANE_BUILD)/bins/plain.txt
+	grep -qx "1 passed, 0 failed" $(LANE_BUILD)/bins/plain.txt
+	$(LANE_BUILD)/bins/planted/bins_tb > $(LANE_BUILD)/bins/planted.txt
+	grep -qx "0 passed, 1 failed" $(LANE_BUILD)/bins/planted.txt
+	echo "the planted table bit is caught"

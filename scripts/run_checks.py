@@ -20,6 +20,7 @@ CI_CHECKS = [
     ("core unit tests", "core-sim"),
     ("lane unit tests", "lane-sim"),
     ("lane carry cells", "lane-cells"),
+    ("lane length tables", "lane-bins"),
     ("top-level testbench", "tb-ci"),
     ("four-state run", "tb-icarus"),
     ("synthesis", "synth"),
