@@ -36,7 +36,7 @@ The plan was worked through on concrete cases before any RTL was written: rates,
      - At SB(0,1) to SB(0,0), and at every subblock boundary of 16x4 and 4x16, the next position's template reads the subblock decided in the clock before.
      - low
      - The outcome is precomputed with the others or costs a bubble, at most three per subblock.
-     - tests/model 16x4 zeroed-subblock case. Lane unit testbench (``make -f flow/lane.mk lane-sim``), stream ``shapes``, 2,000 TUs of 4x16, 16x4, 4x32, 32x4 and 64-wide sizes, bit-exact, at most three bubbles in any subblock. Timing of the loop that carries the decision: lane out-of-context run record, section "Area cut and timing recovery", run v25 (lane_clk 89.0 to 95.3 MHz, limited by the decision loop, 120 MHz missed).
+     - tests/model 16x4 zeroed-subblock case. Lane unit testbench (``make -f flow/lane.mk lane-sim``), stream ``shapes``, 2,000 TUs of 4x16, 16x4, 4x32, 32x4 and 64-wide sizes, bit-exact, at most three bubbles in any subblock. Timing of the loop that carries the decision: lane out-of-context run record, section "Second area cut (run v27)" (lane_clk 83.3 to 95.4 MHz on eight seeds, median 91.8 MHz, limited by the decision loop, 120 MHz missed).
    * - 6
      - A 30 us clock loss swallowed a full window. The host had no credits left and sent nothing, so no gap was ever seen and the link stopped.
      - high
@@ -76,7 +76,7 @@ The plan was worked through on concrete cases before any RTL was written: rates,
      - Reading every reachable context at once takes 528 bits, about 15 EBRs per lane at 36 bits per port.
      - medium
      - Late-read contexts come from LUT RAM and early reads from EBR, at most 4 EBRs per lane for tables.
-     - Lane out-of-context run record, section "Area cut and timing recovery", run v25: 18 DP16KD and 330 LUT RAM cells per lane. Of the rate tables only the last-position contexts sit in block RAM (one DP16KD); the others are LUT RAM, read late in the loop. The other block RAMs hold coefficients, levels, subblock flags and delay lines, so the lane uses 18 EBRs against the estimate of 10.
+     - Lane out-of-context run record, section "Second area cut (run v27)": 22 DP16KD and 264 LUT RAM cells per lane. Of the rate tables only the last-position contexts sit in block RAM (one DP16KD), and the others are LUT RAM, read late in the loop. The other block RAMs hold coefficients, levels, subblock flags, delay lines, the remainder-length tables and part of the result records, so the lane uses 22 EBRs against the estimate of 10.
    * - 14
      - A back end that ran at two positions a clock idled a lane for about 18% of its time on a 32x32, which the 69% budget did not count.
      - medium

@@ -17,6 +17,50 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json build/la
 
 `flow/lane_ooc.py` sets the two clocks with `ctx.addClock`, which nextpnr applies per clock net before packing. The target prints Fmax and utilization per seed and fails when no seed meets both clocks, which is the case.
 
+## Second area cut (run v27)
+
+At 97% of the logic cells the full image did not route, so the lane was cut again, in two parts against fixed ports, and the core and control unit with it. Every change was kept only if `lane-sim` stayed bit-exact on all six streams with unchanged schedule lines, and `lane-plant`, `lane-cells` and `lane-lint` passed. The merged lane is commit 05d8e68. Commit 5825eaf moves the length functions into the lane package without a change of logic and adds `lane-bins`.
+
+- Short delay lines moved from LUT RAM to flip-flops: the scaled level in the front end (three clocks), the tag line of the source and the subblock events of the post stage.
+- The four remainder-length functions of the front end became two 512 x 36 block RAM tables. Above 63 the lengths depend only on the leading one of `v`, the next one and whether a third bit is set, so the address has 9 bits. `lane-bins` compares both tables with the functions for every `v`.
+- The post stage keeps its candidate records in two register stages and its record table in block RAM, with 27 bits in LUT RAM. Its result distortion is two chained adders.
+- The wrapper keeps the four descriptors in core-side flip-flops, which the lane reads directly, and 72 bits of each result record in block RAM.
+- The decision loop shares the parity terms of the sum of q against q - 1, uses one carry chain per candidate in the subblock test and narrower template selects.
+
+| Resource | v25 | v27 |
+|---|---|---|
+| logic cells (TRELLIS_COMB) | 11,602 | 10,596 (05d8e68), 10,709 (5825eaf) |
+| flip-flops | 6,441 | 6,944 |
+| LUT RAM (TRELLIS_DPR16X4) | 330 | 264 |
+| EBR (DP16KD) | 18 | 22 |
+| MULT18X18D | 10 | 10 |
+
+Synthesis reports 5,060 LUT4, 1,650 CCU2C, 730 PFUMX, 71 L6MUX21, 264 TRELLIS_DPR16X4 and 6,944 TRELLIS_FF at 05d8e68. The two commits map to different LUT4 counts (5,060 and 5,173) for the same logic, which is the spread of the mapping noted below.
+
+`make -f flow/lane.mk lane-ooc` on seeds 1 to 4 (05d8e68) and with `LANE_SEEDS="5 6 7 8"` (5825eaf):
+
+| Seed | lane_clk | core_clk |
+|---|---|---|
+| 1 | 83.30 MHz | 174.70 MHz |
+| 2 | 93.60 MHz | 188.39 MHz |
+| 3 | 89.82 MHz | 173.61 MHz |
+| 4 | 95.37 MHz | 140.17 MHz |
+| 5 | 92.01 MHz | 160.08 MHz |
+| 6 | 92.71 MHz | 185.94 MHz |
+| 7 | 91.58 MHz | 164.23 MHz |
+| 8 | 89.09 MHz | 189.25 MHz |
+
+Five seeds of eight meet the 90 MHz lane clock and none the 120 MHz target. The median over eight seeds is 91.8 MHz, where v25 gave 89.0 to 95.3 MHz on four seeds and the v25 RTL on seeds 5 to 8 gave 89.05 to 96.49 MHz. The limiting paths are the loop recurrences as before, from the table address registers of stage R (`ra_f`, `ra_gp_m`, `ra_gp_z`) to the carry-save sums of D (`d_as`, `d_ac`) at 10.7 to 11.1 ns, and the subblock test into `z_clear`. Seed 1 is an outlier of the placement: its path from `kacc` to `z_clear` has 1.47 ns of logic in 8 cells and two routes of 3.3 and 3.1 ns.
+
+```
+seed 1: posedge lane_clk -> posedge lane_clk: 12.01 ns, 1.47 ns logic in 8 cells, from u_lane.u_loop.kacc_TRELLIS_FF_Q to u_lane.u_loop.z_clear_TRELLIS_FF_Q
+seed 4: posedge core_clk -> posedge core_clk: 7.13 ns, 0.91 ns logic in 5 cells, from lane_dead_c_TRELLIS_FF_Q to job_par_TRELLIS_FF_Q_74
+```
+
+core_clk misses 150 MHz on seed 4. The path is the write enable of the 248 descriptor flip-flops, from the lane's reset state through `job_ready`. Registering the descriptor one clock later lifted core_clk to 186 to 194 MHz in a trial, but that trial's lane_clk spread over eight seeds was 81.3 to 93.8 MHz, so it was not kept.
+
+The descriptors cross to the lane without a synchronizer. A slot is written only after the core has released its result, when nothing of that TU is left in the lane, and the lane reads it three or more lane clocks after the job's toggle. nextpnr lists these paths between the clocks (about 8 ns) and does not time them, as before for the LUT RAM that held the descriptors. No assertion checks the rule.
+
 ## Area cut and timing recovery
 
 The lane was cut from 20,357 to 11,428 logic cells (TRELLIS_COMB) so that six lanes fit the device. The cut made these changes:
