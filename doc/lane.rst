@@ -217,6 +217,8 @@ Testbench
 
 ``--resets`` adds lane and core resets in mid traffic. The testbench then checks one ``lane_lost`` pulse per lane reset and no ``job_ready`` during a reset, and sends the lost TUs again. ``--plant 1`` corrupts one expectation, and ``make -f flow/lane.mk lane-plant`` checks that this is reported as a failure.
 
+The post stage's record memory is built without read-during-write logic, so the testbench also fails a result that takes a record read in the clock the same entry was written. A build whose result reads the entry being written gave 23 such failures in 300 TUs.
+
 ``lane-bins`` looks up every value of ``v`` in both remainder-length tables of the front end and compares the word with the length functions the tables are filled from. A build with one table bit flipped must fail.
 
 The testbench also reads the issue stage and reports busy clocks per position, bubbles per subblock at or below ``L0`` with the largest count in one subblock, the clocks at each TU change where the next TU was already loaded, and the lane clocks used against the bubble and TU change limits. More than three bubbles in a subblock or more than eight clocks at a TU change count as failures, and so does a clock in which a zero write of stage C0 meets a write of stage W on the store port, or in which ``lane_bubble`` differs from the idle slot of the previous clock (clocks within two of a lane reset are not compared).

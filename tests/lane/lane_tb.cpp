@@ -259,6 +259,8 @@ int main(int argc, char** argv)
   uint64_t next_core_reset = opt.lane_reset ? 5000 + rng.range(0, 9000) : ~0ull;
   unsigned lost_pulses = 0, lane_resets = 0, core_resets = 0, ready_in_reset = 0;
   unsigned store_clashes = 0;         // a zero write of stage C0 met a write of stage W
+  unsigned record_clashes = 0;        // a result took a post-stage record read in its write clock
+  bool record_hit1 = false, record_hit2 = false;
   bool core_was_reset = false;
   unsigned lane_rst_seen = 0;
   auto drop_in_flight = [&]() {
@@ -566,6 +568,22 @@ int main(int argc, char** argv)
       if (r->lane_unit__DOT__u_lane__DOT__u_loop__DOT__w_dec && r->lane_unit__DOT__u_lane__DOT__u_loop__DOT__f_valid &&
           !r->lane_unit__DOT__u_lane__DOT__u_loop__DOT__f_decided)
         store_clashes++;
+      // The post stage's record memory has no read-during-write logic. The
+      // result takes the record read two clocks before it is posted, which
+      // must not be a clock in which the same entry is written.
+      {
+        bool fin = r->lane_unit__DOT__u_lane__DOT__u_post__DOT__fin;
+        bool write = r->lane_unit__DOT__u_lane__DOT__u_post__DOT__c5v || r->lane_unit__DOT__u_lane__DOT__u_post__DOT__f5;
+        unsigned cand = r->lane_unit__DOT__u_lane__DOT__u_post__DOT__c5_cand;
+        unsigned waddr = (((cand >> 21) & 1u) << 3) | r->lane_unit__DOT__u_lane__DOT__u_post__DOT__q5;
+        if (r->lane_unit__DOT__lane_dead) {
+          record_hit1 = record_hit2 = false;
+        } else {
+          if (fin && record_hit2) record_clashes++;
+          record_hit2 = record_hit1;
+          record_hit1 = write && waddr == r->lane_unit__DOT__u_lane__DOT__u_post__DOT__pick_addr;
+        }
+      }
       bool v = r->lane_unit__DOT__u_lane__DOT__u_source__DOT__slot_valid;
       since_dead = r->lane_unit__DOT__lane_dead ? 0 : since_dead + 1;
       bubble_pulses += d.lane_bubble;
@@ -664,6 +682,10 @@ int main(int argc, char** argv)
   }
   if (store_clashes) {
     std::printf("FAIL %u store write clashes\n", store_clashes);
+    failed++;
+  }
+  if (record_clashes) {
+    std::printf("FAIL %u results took a record read in the clock it was written\n", record_clashes);
     failed++;
   }
   if (ready_in_reset) {
