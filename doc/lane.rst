@@ -217,7 +217,7 @@ Testbench
 
 ``--resets`` adds lane and core resets in mid traffic. The testbench then checks one ``lane_lost`` pulse per lane reset and no ``job_ready`` during a reset, and sends the lost TUs again. ``--plant 1`` corrupts one expectation, and ``make -f flow/lane.mk lane-plant`` checks that this is reported as a failure.
 
-The post stage's record memory is built without read-during-write logic, so the testbench also fails a result that takes a record read in the clock the same entry was written. A build whose result reads the entry being written gave 23 such failures in 300 TUs.
+The lane reads the descriptor slots of the core side without a synchronizer, so the testbench fails a run in which a slot changes between the clock the lane takes its job and the clock the lane posts its result. A build that also wrote the previous slot's qscale with every job gave 27,541 such clocks in 300 TUs. The post stage's record memory is built without read-during-write logic, so the testbench also fails a result that takes a record read in the clock the same entry was written. A build whose result reads the entry being written gave 23 such failures in 300 TUs.
 
 ``lane-bins`` looks up every value of ``v`` in both remainder-length tables of the front end and compares the word with the length functions the tables are filled from. A build with one table bit flipped must fail.
 

@@ -260,6 +260,9 @@ int main(int argc, char** argv)
   unsigned lost_pulses = 0, lane_resets = 0, core_resets = 0, ready_in_reset = 0;
   unsigned store_clashes = 0;         // a zero write of stage C0 met a write of stage W
   unsigned record_clashes = 0;        // a result took a post-stage record read in its write clock
+  unsigned slot_overwrites = 0;       // clocks in which a held descriptor slot had changed
+  uint64_t slot_snapshot[4] = {0, 0, 0, 0};
+  unsigned held_before = 0;
   bool record_hit1 = false, record_hit2 = false;
   bool core_was_reset = false;
   unsigned lane_rst_seen = 0;
@@ -568,6 +571,22 @@ int main(int argc, char** argv)
       if (r->lane_unit__DOT__u_lane__DOT__u_loop__DOT__w_dec && r->lane_unit__DOT__u_lane__DOT__u_loop__DOT__f_valid &&
           !r->lane_unit__DOT__u_lane__DOT__u_loop__DOT__f_decided)
         store_clashes++;
+      // The lane reads the descriptor slots of the core side without a
+      // synchronizer, so a slot must not change from the clock the lane
+      // takes its job until the lane posts its result.
+      {
+        unsigned held = r->lane_unit__DOT__u_lane__DOT__held;
+        for (int slot = 0; slot < 4; slot++) {
+          uint64_t fields = 0;
+          for (int bit = 0; bit < 59; bit++) {
+            int at = 59 * slot + bit;
+            fields |= uint64_t((r->lane_unit__DOT__job_par[at / 32] >> (at % 32)) & 1u) << bit;
+          }
+          if (((held >> slot) & 1) && !((held_before >> slot) & 1)) slot_snapshot[slot] = fields;
+          else if (((held >> slot) & 1) && fields != slot_snapshot[slot]) slot_overwrites++;
+        }
+        held_before = held;
+      }
       // The post stage's record memory has no read-during-write logic. The
       // result takes the record read two clocks before it is posted, which
       // must not be a clock in which the same entry is written.
@@ -682,6 +701,11 @@ int main(int argc, char** argv)
   }
   if (store_clashes) {
     std::printf("FAIL %u store write clashes\n", store_clashes);
+    failed++;
+  }
+  if (slot_overwrites) {
+    std::printf("FAIL %u clocks in which a held descriptor slot differed from its value when the lane took the job\n",
+                slot_overwrites);
     failed++;
   }
   if (record_clashes) {
