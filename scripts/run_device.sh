@@ -8,10 +8,12 @@ seeds=$4
 shift 4
 
 # PLACE AND ROUTE, ONE SEED PER CORE
+mkdir -p "$build/pnr"
 pids=""
 for seed in $seeds; do
   rm -rf "$build/pnr/seed$seed"
-  scripts/run_pnr.sh "$build/pnr" "$json" "$lpf" "$seed" --timing-allow-fail "$@" > /dev/null 2>&1 &
+  # the floorplan's region table goes to standard output
+  scripts/run_pnr.sh "$build/pnr" "$json" "$lpf" "$seed" --timing-allow-fail "$@" > "$build/pnr/seed$seed.out" 2>&1 &
   pids="$pids $!"
 done
 for pid in $pids; do wait "$pid"; done
@@ -45,7 +47,7 @@ if [ -z "$best" ]; then
   dir=$build/pnr/placed$first
   mkdir -p "$dir"
   nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$json" --lpf "$lpf" --seed "$first" --placer static \
-    --no-route --timing-allow-fail --write "$dir/placed.json" --log "$dir/nextpnr.log" > /dev/null 2>&1
+    --pre-place flow/floorplan.py --no-route --timing-allow-fail --write "$dir/placed.json" --log "$dir/nextpnr.log" > "$dir/nextpnr.out" 2>&1
   python3 scripts/placement_png.py "$dir/placed.json" "$build/pnr/placement.png" > "$build/pnr/placement.txt"
   grep -E "Max frequency for clock" "$dir/nextpnr.log"
   echo "no seed routed; placement of seed $first drawn in $build/pnr/placement.png"

@@ -9,7 +9,7 @@ shift 4
 mkdir -p "$out"
 
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
-  --json "$json" --lpf "$lpf" --seed "$seed" --placer static \
+  --json "$json" --lpf "$lpf" --seed "$seed" --placer static --pre-place flow/floorplan.py \
   --textcfg "$out/sangay_top.config" --write "$out/routed.json" \
   --report "$out/report.json" --detailed-timing-report \
   --log "$out/nextpnr.log" "$@"
