@@ -68,12 +68,12 @@ Crossings
    * - core_clk
      - lane_clk
      - coefficient halves, job descriptors, table writes
-     - dual-clock memories, toggles through ``cdc_sync``
+     - dual-clock memories, descriptor flip-flops stable from the job's toggle until its result is released, toggles through ``cdc_sync``
      - ``lane_unit``
    * - lane_clk
      - core_clk
      - level halves and results
-     - dual-clock memory, toggles through ``cdc_sync``
+     - dual-clock memories (block RAM and LUT RAM), toggles through ``cdc_sync``
      - ``lane_unit``
    * - core_clk, lane_clk
      - each other

@@ -68,7 +68,7 @@ The RTL figures come from commit 5825eaf and the run named in each row. The full
 - core_clk misses its out-of-context target of 200 MHz in the core (153.5 to 158.7 MHz on four seeds, so 150 MHz is met, `runs/core_ooc.md`) and in the TU store (186 to 194 MHz).
 - The rate target is met with a margin of 0.64% only. The host holds about 90% of its credit window on the mix, and about 8% of lane time is lost waiting for the feeder while it writes another lane.
 - The netlist smoke test is not in CI, because building the netlist in Verilator takes 20 to 40 minutes. Run outside CI on the netlist of commit 05d8e68 it passes (3 passed, 0 failed). The link bench's netlist runs in CI (`make tb-gate-link`, 74 passed).
-- The specification's 2,048 training words before each LINKCTL with return-aligned are too few in practice. The board's receiver declares alignment lost after 64 training words, as the specification requires, and then takes about 2,304 words to align again, so a LINKCTL sent after 2,048 words arrives while it is still sweeping. The testbench host sends 3,072 words in the cases of run `ci_return`. The other cases that train the return link (`reset_tx`, `train_request`) still repeat LINKCTL every 512 words without training in between, as the host did before this rule.
+- The specification's 2,048 training words before each LINKCTL with return-aligned are too few in practice. The board's receiver declares alignment lost after 64 training words, as the specification requires, and then takes about 2,304 words to align again, so a LINKCTL sent after 2,048 words arrives while it is still sweeping. The testbench host sends 3,072 words in the cases of run `ci_return`. The other cases that train the return link (`reset_tx`, `train_request`) still repeat LINKCTL every 512 words without training in between, which the specification does not allow.
 - The first position of a subblock reads its template neighbours without the zeroing gate and relies on exactly one bubble after a zeroed neighbour's last position. The lane's source never inserts more there, and lane-sim agrees with the model, but no assertion checks it.
 - The lane reads the descriptor of its TU slot from the core side's flip-flops, without a synchronizer, and reads lambda and other fields several stages after the job started. This holds because a slot is written only after the core has released its result. lane-sim checks that a slot does not change while the lane holds its job, but no check covers the top-level testbench or the netlist.
 - The control unit has no testbench of its own. Its counters are checked only through the top-level testbench's register reads, and no run counts past about 2^23, so the 32-bit wrap is not simulated. A counter's upper bits are copied to the snapshot memory up to 34 ctl_clk cycles after the SNAPSHOT write, which an SPI read at the highest SCK of 10 MHz cannot overtake.
