@@ -60,7 +60,7 @@ The RTL figures come from commit 5825eaf and the run named in each row. The full
 
 ## Known issues
 
-- The full image has not routed. After the second area cut it packs into 73,350 of the 83,640 logic cells (88%), 180 of the 208 block RAMs and 60 multipliers, and places on every seed. Without a floorplan the placer makes each lane a band across the device and puts the core in a strip along the right edge. router1 then still had 98,965 to 164,669 of 325,330 arcs left after 91 to 109 minutes, and router2 did not converge (run 6). The floorplan `flow/floorplan.py` gives every unit a rectangle, shortens the placed wirelength by about a quarter and lifts the estimated lane_clk by about 24 MHz; a first version of it routed to within 30,944 of 325,245 arcs in 66 minutes, where run 6 still had 116,838 left after 108 minutes, but no run with it has finished. So there is no routed Fmax, hold figure, routed crossing delay or bitstream (`runs/full_device.md`).
+- The full image has not routed. After the second area cut it packs into 73,350 of the 83,640 logic cells (88%), 180 of the 208 block RAMs and 60 multipliers, and places on every seed. Without a floorplan the placer makes each lane a band across the device and puts the core in a strip along the right edge. router1 then still had 98,965 to 164,669 of 325,330 arcs left after 91 to 109 minutes, and router2 did not converge (run 6). The floorplan `flow/floorplan.py` gives every unit a rectangle, shortens the placed wirelength by about a quarter and lifts the estimated lane_clk by about 24 MHz; a first version of it routed to within 30,944 of 325,245 arcs in 66 minutes, where run 6 still had 116,838 left after 108 minutes, but that run was stopped unfinished. The committed version leaves the logic that synthesis merged across lanes free, and with it router1 was slower (194,463 arcs left after 39 minutes) while router2 came down to 15,460 overused wires and did not converge (run 7). So there is no routed Fmax, hold figure, routed crossing delay or bitstream (`runs/full_device.md`).
 - core_clk in the full image is estimated at 60 to 66 MHz even with the floorplan, because synthesis merges the identical table write registers and write-enable decode of the six lane units into one copy that drives all six across the device. These need one copy per lane, kept apart from synthesis.
 - The image is far above its area estimate. It packs into 73,350 of the 83,640 logic cells (88%), against an estimate of about 48,000 LUTs. A lane takes 10,596 logic cells out of context against 6,000, so six lanes take about 64,000 cells. The area work in this commit's history took the lane from 20,357 to 10,596 cells, the receiver from 4,513 to 2,677 and the core and control unit by about 1,600 LUT4s. The largest parts of a lane left are the decision loop, the two 23-step dividers by lambda in the front end (about 1,330 cells) and the rate tables in LUT RAM (128 LUT RAM cells of six logic cells each), which stage R reads without a clock.
 - The lane misses its out-of-context target of 120 MHz: 83.30 to 95.37 MHz on eight seeds, median 91.8 MHz, limited by the one-clock recurrences of the decision loop and by the placement (`runs/lane_ooc.md`, run v27). Three seeds of eight also miss the 90 MHz system clock.

@@ -26,7 +26,7 @@ No run has routed yet. After the second area cut the image packs into 88% of the
 
 Run 2 was stopped because router1 looked too slow; its log shows that it had been routing for only 183 seconds, so that decision was premature. Runs 3 and 4 used router2 with three threads per seed, which did not converge on this density: in run 3 the overused wires fell from 107,000 to 34,000 in seven iterations and then rose again to 39,000 and 45,000 by the eleventh. Seed 1 of run 4 was then placed again (the same placement and estimates as before) and routed with router1 (`make pnr SEED=1`). After 13 minutes of routing it had 209,636 of 353,469 arcs left, with the rate of progress falling from about 19,000 to 8,000 arcs a minute, and it was stopped for this record. Routing the saved placement with `--no-place` did not work: nextpnr packed the placed netlist again and moved both PLLs to the left edge, so that run was stopped.
 
-Runs 5 and 6 used router1 and were given the time that run 2 was not. In both, the arcs left fell quickly at first and then slowed to a few hundred a minute, with a growing share of arcs routed again after a rip-up. Run 6 was stopped after 91 to 109 minutes with 98,965 to 164,669 arcs left. router2 on seed 5 of run 6 went from 107,111 overused wires after its first iteration to 39,806 after the seventh and back up to 50,112 by the eleventh, the same course as in runs 3 and 4 at 97% of the cells. Cutting the image from 97% to 88% of the logic cells therefore did not make it routable, and the cause had to lie in the placement.
+Runs 5 and 6 used router1 and were given the time that run 2 was not. In both, the arcs left fell quickly at first and then slowed to a few hundred a minute, with a growing share of arcs routed again after a rip-up. Run 6 was stopped after 91 to 109 minutes with 98,965 to 164,669 arcs left. router2 on seed 5 of run 6 went from 107,111 overused wires after its first iteration to 39,806 after the seventh and back up to 50,112 by the eleventh, the same course as in runs 3 and 4 at 97% of the cells. Cutting the image from 97% to 88% of the logic cells therefore did not make it routable, so we turned to the placement.
 
 ## Run 6
 
@@ -94,11 +94,21 @@ The picture is drawn by `scripts/placement_png.py` from the placement of seed 1 
 
 ## Run 7
 
-Seeds 1 to 3 were placed with the floorplan on the netlist of run 6 and routed with router1, and seed 4 with router2 on four threads (`scripts/run_pnr.sh`, which `make device` runs per seed). They were still routing when this record was written and were stopped with it.
+Seeds 1 to 3 were placed with the floorplan on the netlist of run 6 and routed with router1, and seed 4 with router2 on four threads (`scripts/run_pnr.sh`, which `make device` runs per seed). All four placements gave the estimates of the floorplan table above for seeds 1 to 3. The runs were stopped for this record:
+
+| Seed | Router | Routing time | Left |
+|---|---|---|---|
+| 1 | router1 | 39 minutes | 194,463 of 325,140 arcs |
+| 2 | router1 | 30 minutes | 219,255 of 325,093 arcs |
+| 3 | router1 | 30 minutes | 231,047 of 325,155 arcs |
+| 4 | router2, four threads | 13 iterations | 16,373 wires overused |
+
+router2 did better with the floorplan than without it: the overused wires fell from 98,647 after the first iteration to 15,460 after the tenth, against a minimum of 39,806 in run 6, but then rose again to 16,373 by the thirteenth. router1 did worse than the first version of the floorplan. That version had 64,416 arcs left after 40 minutes of routing on seed 1, where the committed version had 194,463, and run 6 without a floorplan had about 170,000. The first version constrained the logic that synthesis merged across the lane units with the unit its name gives, and the committed version leaves those cells free for the placer (1,053 cells with the constant drivers and the small top-level blocks). The first version of the script was not kept, so this comparison rests on one seed of each.
 
 ## What follows
 
 - Keep one copy of the table write registers and enables per lane unit, so that synthesis cannot merge them into a net that crosses the device on core_clk.
+- Until then, constrain the merged logic again, as the first version of the floorplan did, and compare router1 on several seeds of both versions.
 - Route the floorplan on several seeds to the end. Each seed needs more than an hour of router1 on this machine, so the seeds must run side by side from the start of a session.
 - Then time every clock on the routed seeds, read the routed delays of the clock crossings and the hold report, and pack the bitstream.
 
