@@ -94,7 +94,7 @@ The picture is drawn by `scripts/placement_png.py` from the placement of seed 1 
 
 ## Run 7
 
-Seeds 1 to 3 were placed with the floorplan on the netlist of run 6 and routed with router1, and seed 4 with router2 on four threads (`scripts/run_pnr.sh`, which `make device` runs per seed). All four placements gave the estimates of the floorplan table above for seeds 1 to 3. The runs were stopped for this record:
+Seeds 1 to 3 were placed with the floorplan on the netlist of run 6 and routed with router1, and seed 4 with router2 on four threads (`scripts/run_pnr.sh`, which `make device` runs per seed). Seeds 1 to 3 gave the estimates of the floorplan table above, and seed 4 gave lane_clk 68.84, core_clk 66.71, rx_clk 61.14, tx_clk 105.20 and ctl_clk 128.39 MHz. The runs were stopped for this record:
 
 | Seed | Router | Routing time | Left |
 |---|---|---|---|
