@@ -5,8 +5,17 @@ set top $::env(SYNTH_TOP)
 set files $::env(SYNTH_FILES)
 
 # READ
-# The project's CCU2C model is a black box here, for the hand-built carry cells.
-yosys read_slang -v [exec yosys-config --datdir]/ecp5/cells_bb.v -v sim/ecp5/CCU2C.v {*}$files --top $top
+# The project's CCU2C model is a black box here, for the hand-built carry cells. The hierarchy is kept as
+# read, one module per instance, so that the lane units can be kept apart below.
+yosys read_slang --keep-hierarchy -v [exec yosys-config --datdir]/ecp5/cells_bb.v -v sim/ecp5/CCU2C.v {*}$files --top $top
+yosys hierarchy -top $top
+
+# LANE UNITS STAY APART
+# The six lane units receive the same table write bus. Flattened, synthesis merges their identical input
+# registers and decode into one copy that drives all six lanes across the device. Each lane unit is
+# therefore synthesized as a module of its own; everything else is flattened.
+yosys select -assert-mod-count 6 lane_unit\$*
+yosys setattr -mod -set keep_hierarchy 1 lane_unit\$*
 
 # SYNTHESIZE
 synth_ecp5 -top $top -nowidelut -abc9

@@ -74,12 +74,19 @@ module lane_unit
   // Descriptors stay in flip-flops of the core side, which the lane reads
   // directly. A slot is written only while it is free on both sides, since
   // the core frees it after the lane has posted its result, and the lane
-  // reads it only after the toggle of the job.
+  // reads it only after the toggle of the job. The descriptor is registered
+  // at the lane's edge in every clock and written to its slot in the clock
+  // after the job, together with the toggle, so that the bus from the
+  // dispatcher and the slot write enables meet no logic on the same path.
+  tu_param_t   job_q;
+  logic [8:0]  job_tag_q;
   always_ff @(posedge core_clk) begin
-    if (job_in) begin
-      job_par[wr_slot] <= {job.bank, job.log2w, job.log2h, job.log2cw, job.log2ch, job.comp != 2'd0,
-                           quant_bits(job.qp, job.log2w, job.log2h), job.qscale, job.lambda};
-      job_tag[wr_slot] <= job.slot;
+    job_q     <= {job.bank, job.log2w, job.log2h, job.log2cw, job.log2ch, job.comp != 2'd0,
+                  quant_bits(job.qp, job.log2w, job.log2h), job.qscale, job.lambda};
+    job_tag_q <= job.slot;
+    if (job_take) begin
+      job_par[wr_slot] <= job_q;
+      job_tag[wr_slot] <= job_tag_q;
     end
   end
 
@@ -109,8 +116,8 @@ module lane_unit
   // updated from flops.
   always_ff @(posedge core_clk) begin
     job_take  <= job_in;
-    take_bank <= job.bank;
   end
+  assign take_bank = job_q.bank;
   assign job_ready = !core_dead && !job_take && !coef_busy[wr_slot[0]] && !slot_busy[wr_slot];
 
   // the sequence number stays with the core
