@@ -17,6 +17,27 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json build/la
 
 `flow/lane_ooc.py` sets the two clocks with `ctx.addClock`, which nextpnr applies per clock net before packing. The target prints Fmax and utilization per seed and fails when no seed meets both clocks, which is the case.
 
+## Descriptor registered at the lane edge (run v28)
+
+At commit 30212b1 the lane unit registers the descriptor bus at its edge in every core clock and writes it into its slot one clock after `job_valid`, together with the job's toggle. The lane's own logic did not change. `make -f flow/lane.mk lane-ooc` on seeds 1 to 4:
+
+| Seed | lane_clk | core_clk |
+|---|---|---|
+| 1 | 88.98 MHz | 187.97 MHz |
+| 2 | 91.58 MHz | 190.37 MHz |
+| 3 | 92.25 MHz | 189.68 MHz |
+| 4 | 90.12 MHz | 196.23 MHz |
+
+core_clk now meets 150 MHz on every seed, and its limiting path is the block RAM read of the result record into its capture register (5.10 to 5.32 ns, no logic between). lane_clk lies within the spread of run v27, and three seeds of four meet 90 MHz. The limiting lane_clk paths are the decision loop's, as in run v27:
+
+```
+seed 1: posedge lane_clk -> posedge lane_clk: 11.24 ns, 3.07 ns logic in 34 cells, from u_lane.u_loop.d_bs_TRELLIS_FF_Q_24 to u_lane.u_loop.fw_flag_TRELLIS_FF_Q
+seed 3: posedge lane_clk -> posedge lane_clk: 10.84 ns, 1.65 ns logic in 9 cells, from u_lane.u_loop.ra_gp_m_TRELLIS_FF_Q_1 to u_lane.u_loop.d_as_TRELLIS_FF_Q_7
+seed 4: posedge core_clk -> posedge core_clk: 5.10 ns, 0.00 ns logic in 0 cells, from res_blk.0.1 to blk_r_TRELLIS_FF_Q_64
+```
+
+The unit packs into 10,655 logic cells, 7,010 flip-flops, 264 LUT RAM cells, 22 DP16KD and 10 MULT18X18D (5,127 LUT4, 1,648 CCU2C, 759 PFUMX, 99 L6MUX21 in synthesis). The new descriptor register holds 68 bits (59 descriptor bits and the 9-bit tag), and the unit has 66 flip-flops more than in run v27; the difference was not traced bit by bit.
+
 ## Second area cut (run v27)
 
 At 97% of the logic cells the full image did not route, so the lane was cut again, in two parts against fixed ports, and the core and control unit with it. Every change was kept only if `lane-sim` stayed bit-exact on all six streams with unchanged schedule lines, and `lane-plant`, `lane-cells` and `lane-lint` passed. The merged lane is commit 05d8e68. Commit 5825eaf moves the length functions into the lane package without a change of logic and adds `lane-bins`.
@@ -57,9 +78,9 @@ seed 1: posedge lane_clk -> posedge lane_clk: 12.01 ns, 1.47 ns logic in 8 cells
 seed 4: posedge core_clk -> posedge core_clk: 7.13 ns, 0.91 ns logic in 5 cells, from lane_dead_c_TRELLIS_FF_Q to job_par_TRELLIS_FF_Q_74
 ```
 
-core_clk misses 150 MHz on seed 4. The path is the write enable of the 248 descriptor flip-flops, from the lane's reset state through `job_ready`. Registering the descriptor one clock later lifted core_clk to 186 to 194 MHz in a trial, but that trial's lane_clk spread over eight seeds was 81.3 to 93.8 MHz, so it was not kept.
+core_clk misses 150 MHz on seed 4. The path is the write enable of the 248 descriptor flip-flops, from the lane's reset state through `job_ready`. Registering the descriptor one clock later lifted core_clk to 186 to 194 MHz in a trial, but that trial's lane_clk spread over eight seeds was 81.3 to 93.8 MHz, so it was not kept then. Run v28 keeps it.
 
-The descriptors cross to the lane without a synchronizer. A slot is written only after the core has released its result, when nothing of that TU is left in the lane, and the lane reads it three or more lane clocks after the job's toggle. nextpnr lists these paths between the clocks (about 8 ns) and does not time them, as before for the LUT RAM that held the descriptors. No assertion checks the rule.
+The descriptors cross to the lane without a synchronizer. A slot is written only after the core has released its result, when nothing of that TU is left in the lane, and the lane reads it three or more lane clocks after the job's toggle. nextpnr lists these paths between the clocks (about 8 ns) and does not time them, as before for the LUT RAM that held the descriptors. lane-sim fails a run in which a slot changes while the lane holds its job; no check covers the top-level testbench or the netlist.
 
 ## Area cut and timing recovery
 
