@@ -141,7 +141,7 @@ A crossing's routed delay must stay below the period of its faster clock, so tha
 Resets
 ------
 
-``reset_n`` and the PLL lock reset every domain. A soft reset from the CONTROL register resets one domain, and the receive clock supervisor holds the receive domain in reset while the host clock is missing. Each domain's reset asserts asynchronously and is released by a three-flop ``reset_sync`` on the domain's own clock. The reset net of a domain whose clock is stopped therefore rises at once, but the domain's logic resets synchronously and only takes the reset when the clock returns.
+``reset_n`` and the PLL lock reset every domain. A soft reset from the CONTROL register resets one domain, and the receive clock supervisor holds the receive domain in reset while the host clock is missing. Each domain's reset asserts asynchronously and is released by a three-flop ``reset_sync`` on the domain's own clock. The reset net of a domain whose clock is stopped therefore rises at once, but the domain's logic resets synchronously and only takes the reset when the clock returns. core_rst and lane_rst reach several thousand flip-flops across the device, so they are not taken from the synchronizer directly. Each lane unit keeps a copy of both, and the rest of the core domain takes one copy at the top level. A copy is a single flop on the domain's clock, so every flip-flop of a domain still takes and leaves reset in the same clock, one clock after the synchronizer. Table writes into a lane unit are the one exception: they are gated by the synchronizer's output, so that the unit takes them from the clock after core_rst falls; the loader cannot write in that clock, since its own copy still holds it in reset.
 
 .. list-table::
    :header-rows: 1

@@ -127,7 +127,7 @@ The wrapper holds four TUs. Job ``j`` uses slot ``j mod 4`` and coefficient half
      - lane to core
      - block RAM, written by the lane, read four levels a core clock
 
-The descriptor bus is registered at the lane unit's edge in every core clock, with the quantizer shift already worked out. In the clock after ``job_valid``, while ``job_ready`` is low, that register is written into the flip-flops of the job's slot, the slot state is updated and the job's toggle flips, so that the long route from the dispatcher ends in a register and the slot write enables come from a local flop. The lane reads the slot's fields without a synchronizer. This is safe because a slot is written only after the core has released its result, when the lane holds nothing of that TU, and the lane reads it first three lane clocks after the job's toggle. ``bank_busy`` covers a job from acceptance to the arrival of its result. The block RAM part of the head result is read every core clock and registered twice, so it is current before ``res_valid`` rises two clocks after a change of slot.
+A coefficient write is accepted while ``job_ready`` is high, registered at the lane unit's edge with the coefficient half of its clock and written into the memories one clock later, so the last write of a job lands no later than the clock in which the job's toggle flips. The descriptor bus is registered at the lane unit's edge in every core clock, with the quantizer shift already worked out. In the clock after ``job_valid``, while ``job_ready`` is low, that register is written into the flip-flops of the job's slot, the slot state is updated and the job's toggle flips, so that the long route from the dispatcher ends in a register and the slot write enables come from a local flop. The lane reads the slot's fields without a synchronizer. This is safe because a slot is written only after the core has released its result, when the lane holds nothing of that TU, and the lane reads it first three lane clocks after the job's toggle. ``bank_busy`` covers a job from acceptance to the arrival of its result. The block RAM part of the head result is read every core clock and registered twice, so it is current before ``res_valid`` rises two clocks after a change of slot.
 
 Levels above ``P`` are not cleared in the memory. The lane writes every decided level, and the read port clears on the way out the levels of subblocks with flag 0 and those after ``P`` in the subblock of ``P``. Word ``a`` holds row ``r`` of subblock ``(x, y)`` at ``a = (4y + r) Cw / 4 + x``, so the subblock index ``y Cw / 4 + x`` is ``a`` with the two row bits taken out. When a result is posted, the lane copies its 64 subblock flags into a block RAM of one bit per slot and subblock, 32 flags a lane clock, and flips the result toggle with the second half. Results are posted at least 19 lane clocks apart in the unit testbench, so the two writes never meet those of the next result. The core reads the flag of the addressed subblock in step with the level memories, one core clock after ``lout_addr``. In the same clock a register is set with the levels of the word that are kept by ``P``: all four outside the subblock of ``P``, and those at or before ``P`` in scan order inside it. A level leaves as read when both its flag and this register bit are set, and as zero otherwise. The position of ``P`` and the grid width are registered from the head slot one clock after it changes, before ``res_valid`` can rise.
 

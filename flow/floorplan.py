@@ -3,11 +3,14 @@ import re
 
 # UNITS
 # Cells are matched by hierarchical prefix. The small crossing, reset and event blocks at the top level are
-# left free so that the placer can put them between the units they join.
+# left free so that the placer can put them between the units they join. The receive reset synchronizer is
+# the exception: its loads are in the receiver and the TU store, but its asynchronous inputs come from the
+# control unit on the far side of the device, and left free it was placed there. Its last stage takes the
+# name of its output net.
 UNIT_PATTERNS = [(f"lane{index}", re.compile(rf"g_lane\[{index}\]\.")) for index in range(6)] + [
     ("core", re.compile(r"u_core\.")),
     ("store", re.compile(r"u_store\.")),
-    ("receiver", re.compile(r"u_rx(_phy)?\.")),
+    ("receiver", re.compile(r"u_rx(_phy|_rst)?\.|rx_rst_")),
     ("transmitter", re.compile(r"u_tx(_phy)?\.")),
     ("control", re.compile(r"u_ctl\.")),
 ]

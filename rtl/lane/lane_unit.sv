@@ -34,6 +34,24 @@ module lane_unit
 );
 
   // ==========================================================================
+  // RESET COPIES
+  // ==========================================================================
+  // The unit keeps its own copy of each reset, a flop on its domain's clock
+  // one clock behind the synchronizer at the top level, so that the reset
+  // nets stay inside the unit. The logic resets synchronously, so it takes a
+  // reset only on a clock edge in any case. The rest of the core domain takes a
+  // copy of the same depth at the top level. Below the ports, only the
+  // copies are used, except that table writes are taken from the clock after
+  // core_rst falls, as before the copies. The loader at the top level cannot
+  // write in the clock between, since its own copy still holds it in reset.
+  /* verilator lint_off PROCASSINIT */
+  logic core_rst_u = 1'b1, lane_rst_u = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge core_clk) core_rst_u <= core_rst;
+  always_ff @(posedge lane_clk) lane_rst_u <= lane_rst;
+
+  // ==========================================================================
   // RESET HANDSHAKE
   // ==========================================================================
   // The lane side is held in reset while the core side is, and the core side
@@ -42,18 +60,18 @@ module lane_unit
   logic lane_dead, core_dead;
   logic core_rst_l, lane_dead_c, lane_rst_c;
 
-  cdc_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_core_rst_l (.clk(lane_clk), .rst(1'b0), .d(core_rst), .q(core_rst_l));
-  assign lane_dead = lane_rst || core_rst_l;
+  cdc_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_core_rst_l (.clk(lane_clk), .rst(1'b0), .d(core_rst_u), .q(core_rst_l));
+  assign lane_dead = lane_rst_u || core_rst_l;
 
   cdc_sync #(.WIDTH(2), .RESET_VALUE(2'b11)) u_lane_rst_c (.clk(core_clk), .rst(1'b0),
-    .d({lane_dead, lane_rst}), .q({lane_dead_c, lane_rst_c}));
-  assign core_dead = core_rst || lane_dead_c;
+    .d({lane_dead, lane_rst_u}), .q({lane_dead_c, lane_rst_c}));
+  assign core_dead = core_rst_u || lane_dead_c;
 
   // one pulse per lane reset that the core side was up to see
   logic lane_rst_c_d;
   always_ff @(posedge core_clk) begin
     lane_rst_c_d <= lane_rst_c;
-    lane_lost    <= lane_rst_c && !lane_rst_c_d && !core_rst;
+    lane_lost    <= lane_rst_c && !lane_rst_c_d && !core_rst_u;
   end
 
   // ==========================================================================
@@ -198,12 +216,24 @@ module lane_unit
   logic [15:0] coef_lo [1024];
   logic [15:0] coef_hi [1024];
 
+  // A write is accepted in its own clock, with the slot half of that clock,
+  // and registered at the unit's edge before it reaches the memories, so that
+  // the bus from the feeder ends in a register. The last write of a job lands
+  // no later than the clock in which the job's toggle flips, and the lane
+  // reads the half three or more lane clocks after the toggle.
+  logic        cw_en, cw_half;
+  logic [7:0]  cw_addr;
+  logic [63:0] cw_data;
   always_ff @(posedge core_clk) begin
-    if (cin_we && job_ready) begin
-      coef_lo[{wr_slot[0], cin_addr, 1'b0}] <= cin_data[15:0];
-      coef_lo[{wr_slot[0], cin_addr, 1'b1}] <= cin_data[31:16];
-      coef_hi[{wr_slot[0], cin_addr, 1'b0}] <= cin_data[47:32];
-      coef_hi[{wr_slot[0], cin_addr, 1'b1}] <= cin_data[63:48];
+    cw_en   <= cin_we && job_ready;
+    cw_half <= wr_slot[0];
+    cw_addr <= cin_addr;
+    cw_data <= cin_data;
+    if (cw_en) begin
+      coef_lo[{cw_half, cw_addr, 1'b0}] <= cw_data[15:0];
+      coef_lo[{cw_half, cw_addr, 1'b1}] <= cw_data[31:16];
+      coef_hi[{cw_half, cw_addr, 1'b0}] <= cw_data[47:32];
+      coef_hi[{cw_half, cw_addr, 1'b1}] <= cw_data[63:48];
     end
   end
 

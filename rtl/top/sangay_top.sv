@@ -47,6 +47,7 @@ module sangay_top
   // asynchronously and releases on its own domain's clock.
   logic board_reset;
   logic ctl_rst, core_rst, lane_rst, rx_rst, tx_rst;
+  logic core_rst_sync;
   logic soft_rst_rx, soft_rst_core, soft_rst_lane, soft_rst_tx;
   logic rx_clock_present, rx_clock_hold;
 
@@ -54,10 +55,24 @@ module sangay_top
   assign gearing_reset = !reset_n;
 
   reset_sync u_ctl_rst  (.clk(ctl_clk),  .arst(board_reset),                                  .rst(ctl_rst));
-  reset_sync u_core_rst (.clk(core_clk), .arst(board_reset || soft_rst_core),                 .rst(core_rst));
+  reset_sync u_core_rst (.clk(core_clk), .arst(board_reset || soft_rst_core),                 .rst(core_rst_sync));
   reset_sync u_lane_rst (.clk(lane_clk), .arst(board_reset || soft_rst_lane),                 .rst(lane_rst));
   reset_sync u_rx_rst   (.clk(rx_clk),   .arst(board_reset || soft_rst_rx || rx_clock_hold),  .rst(rx_rst));
   reset_sync u_tx_rst   (.clk(tx_clk),   .arst(board_reset || soft_rst_tx || !tx_lock),       .rst(tx_rst));
+
+  // RESET COPIES
+  // core_rst reaches several thousand flip-flops across the device. Each lane
+  // unit keeps a copy of its own, one clock behind the synchronizer, and the
+  // rest of the domain takes the copy below, so that every flip-flop of the
+  // domain still leaves reset in the same clock. lane_rst is used only in the
+  // lane units, which copy it the same way. A copy is a flop on the domain's
+  // clock with the power-up value of the synchronizer.
+  /* verilator lint_off PROCASSINIT */
+  logic core_rst_copy = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge core_clk) core_rst_copy <= core_rst_sync;
+  assign core_rst = core_rst_copy;
 
   // RECEIVE PHY
   logic [47:0] rx_nibble;
@@ -172,7 +187,7 @@ module sangay_top
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     lane_unit u_lane (
       .core_clk    (core_clk),
-      .core_rst    (core_rst),
+      .core_rst    (core_rst_sync),
       .lane_clk    (lane_clk),
       .lane_rst    (lane_rst),
       .job_ready   (job_ready[l]),
