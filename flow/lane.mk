@@ -6,7 +6,7 @@ LANE_SRC    = rtl/lane/lane_pkg.sv rtl/lane/lane_divider.sv rtl/lane/lane_source
               rtl/lane/lane_unit.sv
 LANE_RTL    = sim/ecp5/CCU2C.v $(LANE_COMMON) $(LANE_SRC)
 
-.PHONY: lane-lint lane-sim lane-sim-long lane-plant lane-ooc lane-cells lane-bins
+.PHONY: lane-lint lane-sim lane-sim-long lane-plant lane-ooc lane-ooc-region lane-cells lane-bins
 
 # LINT
 # The shared package carries constants of other units, so its unused
@@ -74,6 +74,40 @@ lane-ooc:
 	  grep -E "TRELLIS_COMB:|TRELLIS_FF:|DP16KD:|MULT18X18D:|TRELLIS_RAMW:" $(LANE_BUILD)/ooc/pnr_$$seed.log | sed 's/^/  /'; \
 	  [ $$(grep -E "Max frequency for clock" $(LANE_BUILD)/ooc/pnr_$$seed.log | tail -2 | grep -c PASS) -eq 2 ] && met=1; \
 	done; [ $$met -eq 1 ] || { echo "no seed meets lane_clk 120 MHz and core_clk 150 MHz"; exit 1; }
+
+# THE LANE IN ITS FLOORPLAN RECTANGLE
+# The netlist of lane-ooc placed and routed inside the rectangles that the
+# full-device floorplan gives lane 0 (flow/lane_region.py), on the same
+# seeds. It reports, like lane-ooc, and fails unless a seed meets lane_clk
+# at 90 MHz and core_clk at 150 MHz, the system clocks (the constraints stay
+# at 120 and 150 MHz). The static placer does not converge here: it spreads
+# to the density of the whole device, which the region does not allow, and
+# its overlap stayed at 30% after 5,000 iterations. HeAP is used instead.
+LANE_REGION_PLACER ?= heap
+LANE_REGION_MHZ    ?= 90
+
+lane-ooc-region: $(LANE_BUILD)/ooc/lane_unit.json
+	mkdir -p $(LANE_BUILD)/region
+	pids=""; for seed in $(LANE_SEEDS); do \
+	  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json $(LANE_BUILD)/ooc/lane_unit.json \
+	    --pre-pack flow/lane_ooc.py --pre-place flow/lane_region.py --placer $(LANE_REGION_PLACER) --seed $$seed \
+	    --timing-allow-fail --report $(LANE_BUILD)/region/report_$$seed.json -l $(LANE_BUILD)/region/pnr_$$seed.log \
+	    > $(LANE_BUILD)/region/pnr_$$seed.out 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+	met=0; for seed in $(LANE_SEEDS); do \
+	  grep -q "^lane_region: " $(LANE_BUILD)/region/pnr_$$seed.out || { echo "seed $$seed: region not applied"; exit 1; }; \
+	  python3 scripts/pnr_summary.py $(LANE_BUILD)/region/report_$$seed.json > $(LANE_BUILD)/region/summary_$$seed.md; \
+	  lane=$$(python3 -c "import json; print(json.load(open('$(LANE_BUILD)/region/report_$$seed.json'))['fmax']['lane_clk']['achieved'])"); \
+	  core=$$(python3 -c "import json; print(json.load(open('$(LANE_BUILD)/region/report_$$seed.json'))['fmax']['core_clk']['achieved'])"); \
+	  echo "seed $$seed: lane_clk $$lane MHz, core_clk $$core MHz"; \
+	  python3 -c "import sys; sys.exit(0 if $$lane >= $(LANE_REGION_MHZ) and $$core >= 150 else 1)" && met=1; \
+	done; [ $$met -eq 1 ] || { echo "no seed meets lane_clk $(LANE_REGION_MHZ) MHz and core_clk 150 MHz in the region"; exit 1; }
+
+$(LANE_BUILD)/ooc/lane_unit.json: $(LANE_RTL) flow/lane_ooc.tcl
+	mkdir -p $(LANE_BUILD)/ooc
+	LANE_OOC_OUT=$(LANE_BUILD)/ooc LANE_OOC_FILES="$(LANE_RTL)" LANE_OOC_SYNTH="$(LANE_SYNTH)" \
+	  yosys -q -l $(LANE_BUILD)/ooc/synth.log -c flow/lane_ooc.tcl
 
 # CARRY CELLS
 # The front end's carry-cell datapaths are simulated through functions in

@@ -17,6 +17,31 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json build/la
 
 `flow/lane_ooc.py` sets the two clocks with `ctx.addClock`, which nextpnr applies per clock net before packing. The target prints Fmax and utilization per seed and fails when no seed meets both clocks, which is the case.
 
+## In the floorplan rectangle (run v29)
+
+The full image had not routed, and nextpnr gives its critical paths only after routing, so the lane was placed and routed alone inside the rectangles that the full-device floorplan gives lane 0 (`flow/floorplan.py`): logic in x 2 to 44, y 2 to 42, and block RAM and multipliers in x 2 to 46, y 2 to 48. Its logic fills that rectangle to 84%, as in the whole image, where the out-of-context runs above spread it over the empty device.
+
+```
+make -f flow/lane.mk lane-ooc-region LANE_SEEDS="1 2"
+```
+
+synthesizes the lane at commit 6cc71ab as `lane-ooc` does and runs nextpnr with `--pre-place flow/lane_region.py` and HeAP. The static placer did not converge with the region: its overlap stayed at 30% after 5,000 iterations, because it spreads towards the density of the whole device, and it was stopped. The target fails unless a seed meets lane_clk at 90 MHz and core_clk at 150 MHz after routing; with `LANE_REGION_MHZ=95` in place of 90 it was run once to see it fail.
+
+| Seed | lane_clk estimated after placement | lane_clk routed | core_clk estimated | core_clk routed |
+|---|---|---|---|---|
+| 1 | 75.17 MHz | 92.52 MHz | 173.88 MHz | 180.64 MHz |
+| 2 | 79.50 MHz | 93.95 MHz | 173.88 MHz | 180.05 MHz |
+
+At the density of the whole image the lane meets both system clocks after routing on both seeds, and the limiting paths are the decision loop's, as out of context:
+
+```
+seed 1: posedge lane_clk -> posedge lane_clk: 10.81 ns, 1.83 ns logic in 10 cells, from u_lane.u_loop.ra_f_TRELLIS_FF_Q_1 to u_lane.u_loop.d_as_TRELLIS_FF_Q_23
+seed 2: posedge lane_clk -> posedge lane_clk: 10.64 ns, 2.65 ns logic in 13 cells, from u_lane.u_front.r_sbx_TRELLIS_FF_Q_1 to u_lane.u_loop.c1_zsum_TRELLIS_FF_Q_6
+seed 1: posedge core_clk -> posedge core_clk: 5.54 ns, 0.00 ns logic in 0 cells, from res_blk.0.0 to blk_r_TRELLIS_FF_Q_23
+```
+
+nextpnr's estimate after placement was 14 to 17 MHz below the routed lane_clk on both seeds. The full-device runs so far report only such estimates (lane_clk 68 to 76 MHz), so they understate the lane by about as much. The rectangle holds the lane's own logic only; in the whole image the wires between the core and the other lanes also cross it, which this run does not model.
+
 ## Descriptor registered at the lane edge (run v28)
 
 At commit 30212b1 the lane unit registers the descriptor bus at its edge in every core clock and writes it into its slot one clock after `job_valid`, together with the job's toggle. The lane's own logic did not change. `make -f flow/lane.mk lane-ooc` on seeds 1 to 4:
