@@ -2,18 +2,16 @@ import collections
 import re
 
 # UNITS
-# Cells are matched by hierarchical prefix. The small crossing and event blocks at the top level are left free
-# so that the placer can put them between the units they join. The reset synchronizers are not: their loads
-# are in their units, but their asynchronous inputs come from the control unit at the right edge, and left
-# free they were all placed there, up to 118 tiles from their loads. The receive and transmit synchronizers go
-# with their units, and those of core_rst and lane_rst, whose loads are the copies in every lane unit, with
-# the core in the middle of the device. A synchronizer's last stage and the top-level copy of core_rst take
-# the names of their output nets.
+# Cells are matched by hierarchical prefix. The small crossing, reset and event blocks at the top level are
+# left free so that the placer can put them between the units they join. The receive reset synchronizer is
+# the exception: its loads are in the receiver and the TU store, but its asynchronous inputs come from the
+# control unit on the far side of the device, and left free it was placed there. Its last stage takes the
+# name of its output net.
 UNIT_PATTERNS = [(f"lane{index}", re.compile(rf"g_lane\[{index}\]\.")) for index in range(6)] + [
-    ("core", re.compile(r"u_core\.|u_(core|lane)_rst\.|(core|lane)_rst_")),
+    ("core", re.compile(r"u_core\.")),
     ("store", re.compile(r"u_store\.")),
     ("receiver", re.compile(r"u_rx(_phy|_rst)?\.|rx_rst_")),
-    ("transmitter", re.compile(r"u_tx(_phy|_rst)?\.|tx_rst_")),
+    ("transmitter", re.compile(r"u_tx(_phy)?\.")),
     ("control", re.compile(r"u_ctl\.")),
 ]
 LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
