@@ -240,7 +240,7 @@ The DP16KD test writes and reads 4,000 random words through the model in the thr
 Unmet and skipped checks
 ------------------------
 
-- ``tb-gate`` is not part of the CI run, because building the netlist of about 170,000 cells in Verilator takes 20 to 40 minutes and 7.5 GB. Run outside CI on the netlist of the RTL of commit 56f71e3, it passes its smoke case (3 passed, 0 failed).
+- ``tb-gate`` runs in CI with a limit of 30 minutes; building the netlist of about 170,000 cells in Verilator takes 13 to 21 minutes and about 7.5 GB on this machine. On the netlist of commit 6cc71ab it passes the smoke case (3 passed, 0 failed).
 - ``tb-gate-link`` runs in CI and passes all 74 checks of the link unit testbench. The check "the transmitter stays in training without return-aligned" skips the words taken while the transmit reset is asserted, because in the netlist the first word comes from the flops' power-up state.
 - The ``errors`` case of run ``ci_faults`` fails on the tag rule. The model's ``ci_errors`` stream sends tag 2 into bank 1 three times while bank 1 may still hold tag 2: the TABLE with a payload flip (seq 48), its reload (seq 51) and the TABLE cut by a receive fault (seq 615). Seqs 48 and 615 break the rule under any reading. Seq 51 follows the TABLE_FAIL of seq 48, which leaves the bank empty, but the rule counts the tag of the bank's last TABLE_OK. Every record of the case still matches the model, and the TABLEs held counter stays at 0.
 - The host checks the tag rule only on TABLEs with a good header or lost whole. A TABLE whose header is corrupted on purpose is not tracked, because its tag cannot be trusted. The other half of the rule, that a TU never names the tag of a TABLE that came back TABLE_FAIL or ABORT_LINK until it is loaded again, is not checked, because ``ci_errors`` breaks it on purpose to get ABORT_TABLE records.

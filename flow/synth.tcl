@@ -13,9 +13,12 @@ yosys hierarchy -top $top
 # LANE UNITS STAY APART
 # The six lane units receive the same table write bus. Flattened, synthesis merges their identical input
 # registers and decode into one copy that drives all six lanes across the device. Each lane unit is
-# therefore synthesized as a module of its own; everything else is flattened.
-yosys select -assert-mod-count 6 lane_unit\$*
-yosys setattr -mod -set keep_hierarchy 1 lane_unit\$*
+# therefore synthesized as a module of its own; everything else is flattened. The whole image must have
+# six; the benches that this script also synthesizes (the link bench) have none.
+if {$top eq "sangay_top"} {
+  yosys select -assert-mod-count 6 lane_unit\$*
+  yosys setattr -mod -set keep_hierarchy 1 lane_unit\$*
+}
 
 # SYNTHESIZE
 synth_ecp5 -top $top -nowidelut -abc9

@@ -26,7 +26,8 @@ CI_CHECKS = [
     ("synthesis", "synth"),
     ("pack", "pack-only", "synth"),
     ("link netlist", "tb-gate-link"),
-    ("netlist smoke test", "tb-gate", "synth", 900),
+    # The netlist build in Verilator took 13 to 21 minutes on this machine while other jobs ran.
+    ("netlist smoke test", "tb-gate", "synth", 1800),
     ("planted faults", "faults"),
 ]
 
