@@ -36,7 +36,7 @@ The plan was worked through on concrete cases before any RTL was written: rates,
      - At SB(0,1) to SB(0,0), and at every subblock boundary of 16x4 and 4x16, the next position's template reads the subblock decided in the clock before.
      - low
      - The outcome is precomputed with the others or costs a bubble, at most three per subblock.
-     - tests/model 16x4 zeroed-subblock case. Lane unit testbench (``make -f flow/lane.mk lane-sim``), stream ``shapes``, 2,000 TUs of 4x16, 16x4, 4x32, 32x4 and 64-wide sizes, bit-exact, at most three bubbles in any subblock. Timing of the loop that carries the decision: lane out-of-context run record, section "Second area cut (run v27)" (lane_clk 83.3 to 95.4 MHz on eight seeds, median 91.8 MHz, limited by the decision loop, 120 MHz missed).
+     - tests/model 16x4 zeroed-subblock case. Lane unit testbench (``make -f flow/lane.mk lane-sim``), stream ``shapes``, 2,000 TUs of 4x16, 16x4, 4x32, 32x4 and 64-wide sizes, bit-exact, at most three bubbles in any subblock. Timing of the loop that carries the decision: lane out-of-context run record, section "Second area cut (run v27)" (lane_clk 83.3 to 95.4 MHz on eight seeds, median 91.8 MHz, limited by the decision loop, 120 MHz missed), and section "In the floorplan rectangle (run v29)" (92.5 and 94.0 MHz routed at the density of the whole image); full-device run record, run 9 (79.8 to 82.9 MHz routed in the whole image, limited by paths into the decision loop, 90 MHz missed).
    * - 6
      - A 30 us clock loss swallowed a full window. The host had no credits left and sent nothing, so no gap was ever seen and the link stopped.
      - high

@@ -10,7 +10,7 @@ make synth pack-only            # what CI runs
 
 Since run 7, `scripts/run_pnr.sh` loads the floorplan `flow/floorplan.py` with `--pre-place`, so `make device` and `make pnr` place every unit in a rectangle of its own.
 
-No run has routed yet. After the second area cut the image packs into 88% of the logic cells (run 6), but without a floorplan the placer spreads every lane across the device and neither router converges. The floorplan keeps each unit in a rectangle of its own and shortens the placed wirelength by about a quarter (run 7), and the timing estimated after placement still misses every fast clock.
+The image routes. After the second area cut it packs into 89% of the logic cells; without a floorplan the placer spreads every lane across the device and neither router converges, and the floorplan keeps each unit in a rectangle of its own (run 7). With the lane units kept apart in synthesis, router1 finished seed 3 of run 8 after 146 minutes, and with the reset copies of run 9 it finished all six seeds in 64 to 114 minutes. Timing is not closed: on the six routed seeds of run 9 core_clk reaches 94.2 to 104.4 MHz and lane_clk 79.8 to 82.9 MHz against 150 and 90 MHz, tx_clk 139.1 to 151.7 MHz against 150 MHz, and rx_clk (149.6 to 170.1 MHz) and ctl_clk meet theirs on five and six seeds. core_clk is limited by the handshakes between the lanes and the core, lane_clk by the decision loop with longer routes than the lane has alone, and tx_clk by a block RAM read without its output register.
 
 ## Runs
 
@@ -23,6 +23,9 @@ No run has routed yet. After the second area cut the image packs into 88% of the
 | 5 | 56f71e3 (netlist made again at 013222f) | 81,127 (97.0%) | placed on seeds 1, 3 and 4; router1 stopped after 55 to 70 minutes of routing with 102,582 to 151,994 of 353,470 arcs left |
 | 6 | 05d8e68, second area cut of lanes, core and control unit | 73,350 (87.7%) | placed on five seeds; router1 stopped after 91 to 109 minutes with 98,965 to 164,669 of 325,330 arcs left; router2 over 40,000 overused wires after 11 iterations |
 | 7 | 05d8e68, with the floorplan | 73,350 (87.7%) | placed with the floorplan on seeds 1 to 4; routing with router1 (seeds 1 to 3) and router2 (seed 4) stopped unfinished, see run 7 |
+| 8 | 30212b1, each lane unit synthesized apart, descriptor registered | 74,240 (88.8%) | placed on eight seeds; router2 (seed 5) stopped at 11,780 overused wires and rising; router1 routed seed 3 in 146 minutes (core_clk 91.1, lane_clk 81.0, rx_clk 104.2, tx_clk 143.4 MHz) and was stopped on the others, see run 8 |
+| 9 | 6cc71ab, reset copies, coefficient writes registered, receive reset placed | 74,315 (88.9%) | routed on all six seeds with router1 in 64 to 114 minutes; core_clk 94.2 to 104.4, lane_clk 79.8 to 82.9 MHz; rx_clk met on five seeds, tx_clk on one, ctl_clk on all, see run 9 |
+| 10 | 6cc71ab, reset synchronizers constrained (floorplan fa34db4, since undone) | 74,315 (88.9%) | routed on three seeds; core_clk 94.8 to 101.6, lane_clk 80.0 to 82.3, tx_clk 117.5 to 144.2 MHz, see run 10 |
 
 Run 2 was stopped because router1 looked too slow; its log shows that it had been routing for only 183 seconds, so that decision was premature. Runs 3 and 4 used router2 with three threads per seed, which did not converge on this density: in run 3 the overused wires fell from 107,000 to 34,000 in seven iterations and then rose again to 39,000 and 45,000 by the eleventh. Seed 1 of run 4 was then placed again (the same placement and estimates as before) and routed with router1 (`make pnr SEED=1`). After 13 minutes of routing it had 209,636 of 353,469 arcs left, with the rate of progress falling from about 19,000 to 8,000 arcs a minute, and it was stopped for this record. Routing the saved placement with `--no-place` did not work: nextpnr packed the placed netlist again and moved both PLLs to the left edge, so that run was stopped.
 
@@ -84,7 +87,7 @@ Estimated after placement, static placer, the same netlist and seeds as run 6:
 
 The floorplan shortens the placed wirelength by about a quarter and lifts lane_clk by about 24 MHz on average. Every fast clock still misses its target. HeAP with the same regions stopped in its first legalization ("Unable to find legal placement"), so the static placer is kept.
 
-core_clk stays near 65 MHz because synthesis merged registers that are identical in the six lane units into one copy that drives all of them: the table write address and enables of the lanes' rate tables (`g_lane[0].u_lane.tw_addr`, `tw_we`), their write-enable decode (up to 97 loads) and part of the descriptor arithmetic. These nets span up to 198 tiles. They need one copy per lane in the RTL, kept apart from synthesis.
+core_clk stays near 65 MHz because synthesis merged registers that are identical in the six lane units into one copy that drives all of them: the table write address and enables of the lanes' rate tables (`g_lane[0].u_lane.tw_addr`, `tw_we`), their write-enable decode (up to 97 loads) and part of the descriptor arithmetic. These nets span up to 198 tiles. They need one copy per lane in the RTL, kept apart from synthesis. (Run 8 kept them apart and core_clk did not rise: the merged registers were not its limit.)
 
 A first version of the floorplan was routed with router1 on seed 1. It had 30,944 of 325,245 arcs left after 66 minutes of routing, where seed 1 of run 6 had 116,838 left after 108 minutes, and it was stopped before it finished.
 
@@ -105,13 +108,192 @@ Seeds 1 to 3 were placed with the floorplan on the netlist of run 6 and routed w
 
 router2 did better with the floorplan than without it: the overused wires fell from 98,647 after the first iteration to 15,460 after the tenth, against a minimum of 39,806 in run 6, but then rose again to 16,373 by the thirteenth. router1 did worse than the first version of the floorplan. That version had 64,416 arcs left after 40 minutes of routing on seed 1, where the committed version had 194,463, and run 6 without a floorplan had about 170,000. The first version constrained the logic that synthesis merged across the lane units with the unit its name gives, and the committed version leaves those cells free for the placer (1,053 cells with the constant drivers and the small top-level blocks). The first version of the script was not kept, so this comparison rests on one seed of each.
 
+## Run 8
+
+Runs 6 and 7 showed core_clk near 65 MHz after placement, and the cause found then was that flattened synthesis merged the six lane units' identical table write registers and decode into one copy that drove all six lanes. `flow/synth.tcl` now reads the design with its hierarchy (`read_slang --keep-hierarchy`), checks that there are six lane units and keeps each as a module of its own (`keep_hierarchy`); the rest is flattened. The descriptor is also registered at the lane unit's edge (lane out-of-context run record, run v28). Synthesis took 6 minutes 20 seconds, against 13 to 16 before, and gives 38,904 LUT4, 10,634 CCU2C, 1,589 TRELLIS_DPR16X4, 50,430 TRELLIS_FF, 180 DP16KD and 60 MULT18X18D. Packed, that is 74,240 logic cells (88.8%). The floorplan now constrains every lane cell to its lane, since nothing is shared between lanes, and its regions fill as follows:
+
+| Region | Logic fill | FF fill | DP16KD used / sites | MULT used / sites |
+|---|---|---|---|---|
+| lane 0 / 1 / 2 | 84.5% / 80.6% / 84.3% | 53.6% / 51.2% / 53.6% | 22 / 40, 42, 38 | 10 / 40, 42, 36 |
+| receiver | 64.6% | 50.7% | 0 / 13 | |
+| core | 64.0% | 43.7% | 30 / 41 | |
+| control | 46.7% | 33.0% | 3 / 9 | |
+| transmitter | 30.5% | 14.1% | 0 / 2 | |
+| lane 3 / 4 / 5 | 78.5% / 80.5% / 84.4% | 49.9% / 51.1% / 53.5% | 22 / 40, 40, 36 | 10 / 20, 21, 18 |
+| TU store | 10.6% | 11.6% | 15 / 20 | |
+
+Estimated by nextpnr after placement (static placer, MHz) and the placed wirelength:
+
+| Seed | lane_clk | core_clk | rx_clk | tx_clk | ctl_clk | Wirelength |
+|---|---|---|---|---|---|---|
+| 1 | 71.78 | 63.63 | 61.95 | 127.86 | 135.54 | 565,448 |
+| 2 | 74.57 | 68.46 | 61.95 | 102.20 | 110.41 | 567,997 |
+| 3 | 71.24 | 63.60 | 68.25 | 115.73 | 131.13 | 570,323 |
+| 4 | 67.97 | 67.06 | 62.06 | 128.65 | 138.95 | 573,925 |
+| 5 | 74.55 | 67.17 | 67.11 | 120.93 | 131.53 | 561,505 |
+| 6 | 74.53 | 62.15 | 65.07 | 114.09 | 133.71 | 565,247 |
+| 7 | 71.31 | 71.84 | 73.87 | 100.51 | 135.54 | 573,158 |
+| 8 | 70.64 | 70.09 | 75.41 | 103.51 | 131.13 | 568,414 |
+
+core_clk did not rise, so the merged registers were not what limited it. nextpnr reports critical paths only after routing, so seed 1 was placed again with `--no-route` and its placed netlist was read with `scripts/net_spans.py`, which lists nets by the tile distance from driver to farthest load. Excerpt (distances in tiles of the 127 x 96 grid):
+
+| Net | Nets | Longest | Loads | Driver | Farthest load |
+|---|---|---|---|---|---|
+| rx_rst | 1 | 118 | 12 | reset synchronizer at (117, 41) | TU store at (18, 60) |
+| lane_rst | 1 | 98 | 12 | reset synchronizer at (118, 41) | lane 3 at (33, 54) |
+| tbl_data, job, cin_data, cin_addr | 155 | 91 | 6 to 12 | core feeder and loader | lane 2 and lane 5 memories and registers |
+| res | 116 | 83 | 1 | lane 3 result register at (19, 78) | core reorder logic at (77, 53) |
+| lout_addr, lout_data | 60 | 60 | | core reorder, lane level memories | |
+| core_rst | 1 | 130 | 3,400 | reset synchronizer at (119, 41) | across the device |
+
+The reset synchronizers are small top-level blocks that the floorplan leaves free, and the placer put all of them next to the control unit at the right edge, where their asynchronous inputs come from. A synchronous reset with 3,400 loads across the device, or one that crosses it to reach 12, cannot meet 150 MHz, and 118 tiles of wire with one LUT account for about the 16 ns that rx_clk's estimate implies. The broadcast buses from the core's feeder reach the far corners of the outer lanes in one clock. Run 9 addresses the resets and the coefficient bus.
+
+router2 on seed 5 (four threads, `--router2-heatmap`) went from 98,485 overused wires after the first iteration to 11,780 after the twelfth, the lowest of any run, and then rose to 12,959 by the fifteenth, when it was stopped. `scripts/heatmap_regions.py` sums its congestion map of the twelfth iteration over the floorplan's regions:
+
+| Region | Congestion per tile |
+|---|---|
+| core | 8.17 |
+| lane 4 | 3.59 |
+| lane 1 | 2.44 |
+| lane 3 | 1.61 |
+| lanes 0, 2 and 5, receiver, TU store, control | 0.73 to 1.05 |
+| transmitter | 0.41 |
+
+Inside the core region, columns 60 to 79 carry 5,118 of its 10,833. That is where the reorder (1,873 cells in x 55 to 85) and the packer (1,584 cells) sit next to the edges of lanes 1 and 4, and where the reorder selects the 165 result bits and 64 level bits of one of six lanes: about 1,400 nets from all six lanes end there. By net, the overuse falls on the lanes' own nets (9,959 of 24,182, most in lanes 4, 1 and 3, and of those most in the post stage, which sits at the lane's edge towards the core), on the result buses (1,639), the level buses (597) and the reorder's select.
+
+router1 ran on seeds 1 to 8 (`scripts/router_progress.py` on the logs). Seeds that stalled early, at 50 to 450 seconds per 1,000 arcs with most arcs ripped up again, were stopped to free their cores for run 9. Seed 3 slowed to about 250 seconds per 1,000 arcs with some 52,000 arcs left, recovered, and finished after 146 minutes of routing, the first full-device route of this image:
+
+| Seed | Routing time | Arcs left of about 328,500 | Seconds for the last 1,000 arcs |
+|---|---|---|---|
+| 1 | 32 minutes, stopped | 317,653 | 115 |
+| 2 | 52 minutes, stopped | 108,531 | 443 |
+| 3 | 146 minutes | 0, routed | |
+| 4 | 30 minutes, stopped | 272,216 | 171 |
+| 5 | 110 minutes, stopped | 27,504 | 259 |
+| 6 | 11 minutes, stopped | 311,684 | 51 |
+| 7 | 66 minutes, stopped | 98,524 | 103 |
+| 8 | 10 minutes, stopped | 316,908 | 88 |
+
+Seed 3 routed (MHz, against 150 for core_clk, rx_clk and tx_clk, 90 for lane_clk and 50 for ctl_clk): core_clk 91.14, lane_clk 80.97, rx_clk 104.23, tx_clk 143.37, ctl_clk 136.09. Its worst rx_clk path is the one found after placement, from the receive reset synchronizer to the TU store, 9.59 ns with 0.54 ns of logic, and its worst core_clk path starts at core_rst (10.97 ns, from `core_rst_TRELLIS_FF_Q` to `u_core.u_front.feed_lost_TRELLIS_FF_Q`).
+
+## Run 9
+
+Commit 6cc71ab takes the long nets of run 8 out of the clock paths where the RTL allows it without a change of protocol:
+
+- Each lane unit keeps its own copy of core_rst and lane_rst, one clock behind the synchronizer, and the rest of the core domain takes a top-level copy of the same depth, so a domain still takes and leaves reset in one clock (clock and reset notes, Resets).
+- Coefficient writes are accepted in their own clock and written into the lane's block RAMs one clock later from registers at the lane unit's edge, as the descriptor already was.
+- The floorplan keeps the receive reset synchronizer in the receiver region.
+
+The netlist has 39,015 LUT4, 10,624 CCU2C and 50,887 flip-flops and packs into 74,315 logic cells (88.9%). `make tb-ci` (51 passed), `make tb-icarus` (3 passed), lane-sim on all six streams and the netlist smoke test (`make tb-gate`, 3 passed in 21 minutes) pass on this commit.
+
+Estimated after placement (MHz):
+
+| Seed | lane_clk | core_clk | rx_clk | tx_clk | ctl_clk |
+|---|---|---|---|---|---|
+| 1 | 76.23 | 71.81 | 116.97 | 124.67 | 129.99 |
+| 2 | 77.80 | 85.11 | 105.19 | 151.68 | 128.95 |
+| 3 | 70.59 | 64.80 | 106.64 | 112.50 | 127.93 |
+| 4 | 75.06 | 80.69 | 129.15 | 146.63 | 104.68 |
+| 5 | 76.33 | 79.54 | 115.01 | 139.84 | 130.07 |
+| 6 | 74.37 | 79.88 | 106.89 | 111.72 | 138.60 |
+
+rx_clk rose from 62 to 75 MHz to 105 to 129 MHz with the receive reset in place, and core_clk from 62 to 72 MHz to 65 to 85 MHz.
+
+`scripts/net_spans.py` on seed 1, placed again with `--no-route`, shows core_rst gone from the nets of more than 200 loads and rx_rst inside the receiver. The synchronizers of core_rst and lane_rst, however, were still placed at the right edge next to the control unit, 90 and 91 tiles from the farthest of the copies they drive, and the transmit synchronizer 92 tiles from one of its loads. Run 10 constrains them.
+
+### Routed
+
+router1 finished on all six seeds, in 64 to 114 minutes of routing. With seed 3 of run 8, these are the first routed runs of the whole image. Routed (MHz, `python3 scripts/pnr_summary.py report.json`), with nextpnr's estimate after placement in brackets:
+
+| Seed | Routing time | core_clk | lane_clk | rx_clk | tx_clk | ctl_clk |
+|---|---|---|---|---|---|---|
+| 1 | 69 minutes | 94.2 (71.8) | 79.8 (76.2) | 156.9 (117.0) | 140.6 (124.7) | 134.2 (130.0) |
+| 2 | 78 minutes | 101.9 (85.1) | 82.9 (77.8) | 152.9 (105.2) | 151.7 (151.7) | 132.9 (129.0) |
+| 3 | 80 minutes | 99.8 (64.8) | 81.0 (70.6) | 149.6 (106.6) | 142.3 (112.5) | 133.7 (127.9) |
+| 4 | 101 minutes | 104.4 (80.7) | 80.2 (75.1) | 170.1 (129.2) | 148.7 (146.6) | 127.7 (104.7) |
+| 5 | 64 minutes | 97.9 (79.5) | 80.5 (76.3) | 151.4 (115.0) | 145.0 (139.8) | 133.7 (130.1) |
+| 6 | 114 minutes | 102.3 (79.9) | 82.1 (74.4) | 154.8 (106.9) | 139.1 (111.7) | 134.1 (138.6) |
+| Target | | 150 | 90 | 150 | 150 | 50 |
+
+Seed 4 is the best by the measure of `make device` (the worst ratio of a clock to its target, core_clk at 0.70): it meets rx_clk and ctl_clk, misses core_clk by 2.91 ns, lane_clk by 1.36 ns and tx_clk by 0.06 ns. Seed 2 is the only seed that meets tx_clk, and seed 3 misses rx_clk by 0.02 ns. Routed, core_clk was 16.8 to 35.0 MHz and lane_clk 3.6 to 10.4 MHz above the estimate after placement. Seed 5 took 95 minutes from start to finish, of which 64 were routing.
+
+Utilization (seed 4): 74,315 of 83,640 TRELLIS_COMB (69,797 LUT4 among them), 50,887 TRELLIS_FF, 1,589 TRELLIS_RAMW, 180 of 208 DP16KD, 60 of 156 MULT18X18D, both EHXPLLL, 33 I/O, 25 IOLOGIC, 3 ECLKSYNCB, 2 CLKDIVF and 5 DCCA.
+
+Worst path per clock, seed 4:
+
+```
+core_clk:  9.58 ns, 2.30 ns logic, 7.28 ns routing, from g_lane[0].u_lane.lane_dead_c_TRELLIS_FF_Q to u_core.u_front.next_valid_TRELLIS_FF_Q
+lane_clk: 12.47 ns, 3.11 ns logic, 9.35 ns routing, from g_lane[5].u_lane.u_lane.u_front.r_sbx_TRELLIS_FF_Q_2 to g_lane[5].u_lane.u_lane.u_loop.c1_zsum_TRELLIS_FF_Q_5
+tx_clk:    6.72 ns, 4.64 ns logic, 2.09 ns routing, from u_core.u_txq.mem.0.1 to u_tx.tx_word_TRELLIS_FF_Q_24
+rx_clk:    5.88 ns, 1.48 ns logic, 4.40 ns routing, from u_rx.framer.word_c_TRELLIS_FF_Q_46 to u_rx.framer.head_good_TRELLIS_FF_Q
+ctl_clk:   7.83 ns, 4.98 ns logic, 2.85 ns routing, from u_ctl.snap_even.0.0 to u_ctl.u_spi.shift_out_TRELLIS_FF_Q_17
+```
+
+Excerpt of the core_clk path in the log of seed 4:
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_lane[0].u_lane.lane_dead_c_TRELLIS_FF_Q.Q
+Info:      logic  0.18  1.06 Source g_lane[0].u_lane.core_dead_LUT4_Z.F
+Info:      logic  0.18  3.27 Source g_lane[0].u_lane.job_ready_LUT4_Z.F
+Info:    routing  1.22  4.49 Net job_ready[0] (22,42) -> (43,42)
+Info:      logic  0.18  4.67 Source u_core.u_front.free_pick_LUT4_Z_2_C_LUT4_Z_D_LUT4_Z.F
+Info:      logic  0.18  7.61 Source u_core.u_front.feed_start_LUT4_Z.F
+Info:    routing  1.04  8.65 Net u_core.u_front.feed_lost_LUT4_C_D_LUT4_D_Z[1] (37,47) -> (34,39)
+Info:      setup  0.29  9.58 Source u_core.u_front.next_valid_TRELLIS_FF_Q.LSR
+Info: 2.30 ns logic, 7.28 ns routing
+```
+
+- core_clk is limited by the handshake from a lane to the core's feeder on seeds 1, 2, 4 and 5: `job_ready` is formed in the lane unit from its reset, slot and coefficient state and goes, without a register, into the feeder's choice of the next lane and from there into the feeder's state, three LUTs in the lane and six in the core, with 21 tiles between them on seed 4 and 53 on seed 2. On seed 3 the worst path is inside the TU store, from its read-side descriptor valid flag into its descriptor block RAM (10.03 ns), and on seed 6 it is the level read from lane 0's block RAM into the reorder (9.78 ns, 0.54 ns of logic). Closing 150 MHz needs `job_ready` and the other lane-to-core signals registered at both ends, with the protocol changes that the added clocks bring.
+- lane_clk is limited by paths into the decision loop on every seed, as out of context: 12.07 to 12.53 ns with 9.1 to 9.7 ns of routing, where the lane alone in the same rectangle routed its worst loop path in 10.64 and 10.81 ns (run v29). The wires between the core and the other lanes that cross the lane's rectangle lengthen its routes.
+- tx_clk is limited by the block RAM of the transmit queue, read without its output register (4.10 ns clock-to-output), into the STATUS CRC, on five seeds of six.
+
+Crossing paths between clocks (seed 4), which nextpnr reports without a requirement:
+
+| From | To | Delay | Path |
+|---|---|---|---|
+| core_clk | lane_clk | 9.37 ns | descriptor flip-flops `job_par` to the lane's context table |
+| lane_clk | core_clk | 3.90 ns | the lane source's read address register to the coefficient block RAM, whose read port is on lane_clk and write port on core_clk |
+| ctl_clk | rx_clk | 6.09 ns | soft reset timer to the receive reset synchronizer |
+| other pairs | | 0.91 to 3.92 ns | toggles, Gray-coded pointers, snapshot data and reset requests into their synchronizers and capture registers |
+
+The crossings other than the first two end in synchronizers or in snapshot registers that are read after a synchronized handshake. The descriptor path ends in a read that the lane makes three or more lane clocks after it has seen the job's toggle through its synchronizer (clock and reset notes); at 9.15 to 9.37 ns on the seeds read it is the longest crossing, against 33 ns for three lane clocks.
+
+nextpnr-ecp5 0.11.1 has no hold analysis, so hold was not checked on the routed design. The bitstream of seed 4 was packed (`ecppack --compress`, 1,871,666 bytes, about 4 seconds) and not kept.
+
+![Placement of run 9, seed 4](full_device_placement.png)
+
+The picture is drawn by `scripts/placement_png.py` from the routed netlist of seed 4 (one square per tile, coloured by the unit of the last cell found there): lanes 0 to 5 in red, green, yellow, blue, orange and purple, the core in cyan, the receiver in magenta, the control unit in grey, the transmitter in lime. The TU store shares its tiles with lane 3 and is hidden by it.
+
+Runs 8 to 10 were started seed by seed with `scripts/run_pnr.sh BUILD/pnr SYNTH_JSON constraints/sangay.lpf SEED --timing-allow-fail`, which is what `make device` runs for each seed, so that stalled seeds could be stopped one by one; the summaries, the picture and the bitstream were then made with the scripts that `make device` calls. To rebuild run 9 in one command (about 95 minutes per seed on this machine, seeds side by side; the target exits nonzero because timing is missed):
+
+```
+git checkout 6cc71ab
+make device SEEDS="1 2 3 4 5 6"
+```
+
+The RTL, the synthesis of the whole image and the floorplan are the same at commit 7eb7d25 and later, so `make device SEEDS="1 2 3 4 5 6"` there places the same netlist in the same regions.
+
+
+## Run 10
+
+The netlist of run 9 with the floorplan of commit fa34db4, which puts the synchronizers of core_rst and lane_rst in the core region, in the middle of the device, and the transmit synchronizer in the transmitter's region. Seeds 1 to 3, router1, routed (MHz, estimate after placement in brackets):
+
+| Seed | Routing time | core_clk | lane_clk | rx_clk | tx_clk | ctl_clk |
+|---|---|---|---|---|---|---|
+| 1 | 68 minutes | 100.8 (76.2) | 80.0 (76.3) | 155.2 (115.8) | 123.3 (103.5) | 132.2 (134.0) |
+| 2 | 61 minutes | 94.8 (73.4) | 80.6 (74.9) | 138.7 (92.2) | 144.2 (117.4) | 134.4 (131.0) |
+| 3 | 74 minutes | 101.6 (70.5) | 82.3 (72.5) | 151.0 (108.3) | 117.5 (101.8) | 135.8 (135.9) |
+
+core_clk and lane_clk stay inside the spread of run 9, because their worst paths are the handshakes from the lanes to the feeder (seeds 1 and 2), the TU store's descriptor read (seed 3) and the decision loop, not the resets. tx_clk fell to 123.3 and 117.5 MHz on seeds 1 and 3, on the same path from the transmit queue's block RAM into the STATUS CRC (8.11 and 8.51 ns); three seeds do not show whether the floorplan change or the placement caused that. Since the change bought nothing measurable, commit 7eb7d25 restores the floorplan of run 9, and `make device` at that commit or later places as run 9 did.
+
+
 ## What follows
 
-- Keep one copy of the table write registers and enables per lane unit, so that synthesis cannot merge them into a net that crosses the device on core_clk.
-- Until then, constrain the merged logic again, as the first version of the floorplan did, and compare router1 on several seeds of both versions.
-- Route the floorplan on several seeds to the end. Each seed needs more than an hour of router1 on this machine, so the seeds must run side by side from the start of a session.
-- Then time every clock on the routed seeds, read the routed delays of the clock crossings and the hold report, and pack the bitstream.
+- Register every signal between a lane unit and the core at both ends: `job_ready`, `bank_busy` and `lane_lost` towards the feeder and the loader, and `res_valid`, the result fields and the level data towards the reorder, with the protocol changes that the added clocks bring in the feeder, the reorder and the lane unit test. This is what limits core_clk on every routed seed.
+- Narrow the path from the lanes to the reorder, for instance by passing the 165 result bits over several clocks of the level copy. About 1,400 nets from all six lanes meet in the middle of the core region, which router2's congestion map shows as the worst place on the device and which lengthens the lanes' own routes next to it.
+- Read the transmit queue's block RAM through its output register (`REGMODE_B = "OUTREG"`, with a simulation model of that mode) before the STATUS CRC, for tx_clk.
+- Find a hold check for the routed design; nextpnr-ecp5 0.11.1 has none.
 
 ## Not run
 
-No routing finished, so there is no routed Fmax, hold figure, routed crossing delay or bitstream for any run. HeAP with the floorplan was tried once and not again with a longer legalization limit.
+Hold was not analysed on any routed seed, because nextpnr-ecp5 0.11.1 has no hold analysis and no other tool here reads the routed design. The routed crossing delays are nextpnr's reports of paths between clocks, which it does not check against any requirement. No bitstream was loaded into a device. HeAP with the floorplan and no limit on its legalization (`--placer-heap-cell-placement-timeout 0`, run 9's netlist, seed 1) printed nothing after "Running main analytical placer" for 40 minutes and was stopped. Router2 was not run on the netlists of runs 9 and 10.

@@ -40,7 +40,7 @@ seed 2: posedge lane_clk -> posedge lane_clk: 10.64 ns, 2.65 ns logic in 13 cell
 seed 1: posedge core_clk -> posedge core_clk: 5.54 ns, 0.00 ns logic in 0 cells, from res_blk.0.0 to blk_r_TRELLIS_FF_Q_23
 ```
 
-nextpnr's estimate after placement was 14 to 17 MHz below the routed lane_clk on both seeds. The full-device runs so far report only such estimates (lane_clk 68 to 76 MHz), so they understate the lane by about as much. The rectangle holds the lane's own logic only; in the whole image the wires between the core and the other lanes also cross it, which this run does not model.
+nextpnr's estimate after placement was 14 to 17 MHz below the routed lane_clk on both seeds. In the routed full image (full-device run record, run 9) routing lifted lane_clk only 3.6 to 10.4 MHz above its estimate, to 79.8 to 82.9 MHz, below what the lane reaches alone in its rectangle. The rectangle holds the lane's own logic only; in the whole image the wires between the core and the other lanes also cross it, which this run does not model.
 
 ## Descriptor registered at the lane edge (run v28)
 
