@@ -264,7 +264,7 @@ nextpnr-ecp5 0.11.1 has no hold analysis, so hold was not checked on the routed 
 
 The picture is drawn by `scripts/placement_png.py` from the routed netlist of seed 4 (one square per tile, coloured by the unit of the last cell found there): lanes 0 to 5 in red, green, yellow, blue, orange and purple, the core in cyan, the receiver in magenta, the control unit in grey, the transmitter in lime. The TU store shares its tiles with lane 3 and is hidden by it.
 
-Runs 8 to 10 were started seed by seed with `scripts/run_pnr.sh BUILD/pnr SYNTH_JSON constraints/sangay.lpf SEED --timing-allow-fail`, which is what `make device` runs for each seed, so that stalled seeds could be stopped one by one; the summaries, the picture and the bitstream were then made with the scripts that `make device` calls. To rebuild run 9 in one command (about 95 minutes per seed on this machine, seeds side by side; the target exits nonzero because timing is missed):
+Runs 8 to 10 were started seed by seed with `scripts/run_pnr.sh BUILD/pnr SYNTH_JSON constraints/sangay.lpf SEED --timing-allow-fail`, which is what `make device` runs for each seed, so that stalled seeds could be stopped one by one; the summaries, the picture and the bitstream were then made with the scripts that `make device` calls. The closing part of `scripts/run_device.sh`, run by itself on the six routed seeds, chose seed 4, drew the committed picture and packed a bitstream of the same size. To rebuild run 9 in one command (about 95 minutes per seed on this machine, seeds side by side; the target exits nonzero because timing is missed):
 
 ```
 git checkout 6cc71ab
