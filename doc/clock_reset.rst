@@ -154,7 +154,9 @@ The block RAMs have no routed path between their clocks outside the block. A TU 
 Resets
 ------
 
-``reset_n`` and the lock of PLL_CORE reset every domain. A soft reset from the CONTROL register resets one domain, and the receive clock supervisor holds the receive domain in reset while the host clock is missing. Each reset asserts asynchronously and is released by a three-flop ``reset_sync`` on its domain's clock. The reset net of a domain whose clock is stopped therefore rises at once, but the domain's logic resets synchronously and only takes the reset when the clock returns.
+``reset_n`` and the lock of PLL_CORE reset every domain. A soft reset from the CONTROL register resets one domain, and the receive clock supervisor holds the receive domain in reset while the host clock is missing. Each reset sets a three-flop ``reset_sync`` chain asynchronously, and the domain takes it from one more flop on its own clock, so a reset net rises and falls only on a clock edge. Logic that the reset does not clear may therefore use it as an input, as the receiver does when a reset cuts an open frame. The domain's logic resets synchronously, and a domain whose clock is stopped takes the reset on the first edge after the clock returns.
+
+Every asynchronous set input is driven by a flop, an input pin or a PLL lock, directly or through an OR gate, which cannot pulse while its inputs change. The soft reset requests are flops in ``ctl_top`` for this reason. ``make reset-check`` checks both rules on the whole image.
 
 .. list-table::
    :header-rows: 1
@@ -212,4 +214,4 @@ A reset on one side of a crossing cell never shows on the other side as an event
 - The toggle of ``cdc_pulse`` and the request, acknowledge and hold registers of ``cdc_snapshot`` have power-up values and no reset. A source in reset raises no pulse and takes no snapshot.
 - The destination of ``cdc_pulse`` keeps shifting the toggle in during its reset and masks the edges, so that it leaves the reset settled on the current toggle. The destination of ``cdc_snapshot`` clears its output while in reset and takes the next value after it.
 
-A toggle cleared by the source reset reads as one more pulse whenever an odd number of pulses went before, and a cleared snapshot hands a zero across. When the source clock is stopped, the false edge appears only when the clock returns, long after the destination has left any reset of its own. With a toggle that the receive reset clears, an rx_clk loss after one LINKCTL training request restarts the return-link training unasked, and a receive reset can make STATUS report a retrain count of zero until the next snapshot. Every ``cdc_pulse`` and ``cdc_snapshot`` follows these rules, since the cells themselves implement them. A pulse or a snapshot that falls inside a reset of its destination is lost, which none of their users relies on.
+Neither cell has a reset, so a source reset never shows at the destination. A pulse that arrives while its destination reset is high is lost, and a snapshot is taken again after the reset. The training request and ``return_aligned`` are therefore masked by train_rst, not tx_rst, because the transmitter takes a training request during a soft transmit reset. The other pulses are masked by a reset that also clears their user (the alignment loss by the core reset, the link fault by the receive reset).

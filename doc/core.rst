@@ -298,7 +298,7 @@ Flush and rewind
 
 The flush (the transmitter's ``txq_reset``) clears the transmit queue, the emitter and the sent ring's occupancy, and the fetch and emit pointers go back to the free pointer. The oldest record not yet sent in full is then sent again from its first word. A ``frame_sent`` during the flush is ignored, and its frame is sent again. The fetch, emit and free pointers, the sequence count, ``retired`` and the retire pointer reset on the core reset only, through the handshake in ``core_top``, so a transmit reset loses no record.
 
-``latency_worst`` is the longest time from admission to the last word of a frame leaving the emitter, in lane_clk periods and saturating at 16'hFFFF. The packer reads the lane_clk time through its 20-bit Gray code, which lags by a few tx_clk periods. A frame that is sent again after a transmit reset counts from its first admission. The time spent in the TU store before admission is not included.
+``latency_worst`` is the longest time from a frame's commit into the TU store to the last word of its RESULT frame leaving the emitter, in lane_clk periods and saturating at 16'hFFFF. The TU store stamps each descriptor with the lane_clk time at which its write pointer shows it, and admission writes that stamp into the record. The packer reads the lane_clk time through its 20-bit Gray code, which lags by a few tx_clk periods. A frame that is sent again after a transmit reset counts from its commit.
 
 Widths and rates
 ----------------
@@ -365,7 +365,7 @@ STATUS fields
    * - 29:28
      - bank 1 state
    * - 27:12
-     - ``E``
+     - ``E`` over every frame committed to the TU store, from the store's ``rd_expected``
    * - 11:0
      - zero
 

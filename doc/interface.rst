@@ -132,7 +132,7 @@ Register map
    * - 0x02
      - LINK_STATUS
      - R
-     - bit 0 receive aligned, bit 1 receive clock present, bit 2 transmit training, bits 25:16 retrain count. Bit 1 falls 1.0 to 1.1 us after the last toggle of the receive activity and rises after 10.0 to 10.1 us of toggles, counted from the first toggle or from the release of a control domain reset. The receive domain is held in reset while bit 1 is 0.
+     - bit 0 receive aligned (0 while bit 1 is 0), bit 1 receive clock present, bit 2 transmit training, bits 25:16 retrain count. Bit 1 falls 1.0 to 1.1 us after the last toggle of the receive activity and rises after 10.0 to 10.1 us of toggles, counted from the first toggle or from the release of a control domain reset. The receive domain is held in reset while bit 1 is 0.
    * - 0x03
      - IRQ_STATUS
      - R, W1C
@@ -148,7 +148,7 @@ Register map
    * - 0x06
      - WORST_LATENCY
      - R
-     - the longest time a TU spent from admission to the hand-over of its last RESULT word, in lane clocks
+     - the longest time a TU or TABLE frame spent from its commit into the TU store to the hand-over of its last RESULT word, in lane clocks
    * - 0x10 and up
      - counters
      - R
@@ -164,11 +164,11 @@ Each counter counts one per ctl clock in which its event input is high, and the 
    * - Address
      - Counter
    * - 0x10
-     - header CRC errors
+     - failed headers (a bad CRC, or a good CRC with a wrong length or a reserved type)
    * - 0x11
      - payload CRC errors
    * - 0x12
-     - alignment losses (retrains)
+     - alignment losses by the receiver's rules and link faults; a receive reset is not counted
    * - 0x13
      - TU store overflows
    * - 0x14
@@ -239,7 +239,7 @@ Where requests meet
      - STATUS always takes words 0 and 1 of each period and the RESULT continues after them.
    * - TU store
      - a receive reset during a frame
-     - The frame in progress is discarded, and committed frames are kept and read once.
+     - The frame in progress is committed as aborted, and committed frames are kept and read once.
    * - Lane
      - a lane reset during a copy of its levels
      - A TU whose last level word has not been read returns ``ABORT_LANE``. A TU whose levels were read in full completes with its result.

@@ -110,7 +110,7 @@ Loss of alignment
    * - Cause
      - Rule
    * - failed headers
-     - the fourth failed header with no good header since the last one
+     - the fourth failed header with no good TU or TABLE header since the last one. A good IDLE or LINKCTL header ends the hunt but keeps the count, because such a header can pass with a pair out of place.
    * - hunting
      - 2,048 words after a failed header, or after a stray word in IDLE, without a good header. A good header as the 2,048th word still counts. Eight training words in sequence end the hunt without a loss and return the framer to IDLE, because only an aligned receiver assembles them. The failed-header count is kept.
    * - training
@@ -134,7 +134,7 @@ Activity
 TU store
 --------
 
-The read side runs on lane_clk (90 MHz) and gives the core two data words per clock, 180 M words/s against the 142.3 M words/s of the mix. The data space is 2,048 pairs of 96 bits, in two banks of 2,048 x 48 (six DP16KD each) for the even and the odd words. The 512 descriptors of 108 bits take three DP16KD. A descriptor holds the type (2 bits), seq, H1, H2[47:16], the abort flag and the stored word count. The sync value and the length field of ``fr_h0`` are rebuilt on the read side, and IDLE descriptors read back with ``fr_h1`` and ``fr_h2`` zero.
+The read side runs on lane_clk (90 MHz) and gives the core two data words per clock, 180 M words/s against the 142.3 M words/s of the mix. The data space is 2,048 pairs of 96 bits, in two banks of 2,048 x 48 (six DP16KD each) for the even and the odd words. The 512 descriptors of 108 bits take three DP16KD, and a copy of each descriptor's type and seq (18 bits) and its commit time (20 bits) one DP16KD each. A descriptor holds the type (2 bits), seq, H1, H2[47:16], the abort flag and the stored word count. The sync value and the length field of ``fr_h0`` are rebuilt on the read side, and IDLE descriptors read back with ``fr_h1`` and ``fr_h2`` zero.
 
 Every frame's data starts at an even word, so a pair never holds words of two frames. The write side pads a frame of odd length with one word that is never written, and ``fr_nwords`` still gives the words the frame brought.
 
@@ -145,7 +145,7 @@ Write side and commit rule
 - Data words are written as they arrive and the descriptor at the close, so a frame's words always precede its descriptor.
 - The pair write pointer steps when the odd word of a pair is written, or at the close of an odd frame, whose last pair the pad word completes. The two never fall in one clock, so the pointer steps at most once per clock.
 - An IDLE frame only matters when no later header follows it. The newest IDLE waits in a register and is written when the reader has popped every descriptor. A TU or TABLE header drops it. Without this rule a host that sends IDLE frames while the core is stalled would fill the descriptors.
-- The write pointers, the descriptors and the waiting IDLE are outside the receive reset. A receive reset commits the open frame as aborted on its first clock, and nothing is written twice.
+- The write pointers, the descriptors and the waiting IDLE are outside the receive reset. A receive reset commits the open frame as aborted on its first clock, and nothing is written twice. The reset reaches the framer from a flop on rx_clk, so the commit is taken whole in one clock.
 
 The free count is kept in pairs and taken from a count of pairs begun, which steps on every even word. A pad word therefore uses room from its frame's last word on, and a frame of ``n`` words needs ``ceil(n / 2)`` free pairs. The open compares twice the free pairs with ``wr_open_words``, which is the same test without an adder. The free counts are registered and use a read pointer a few clocks old, so they never overstate the room.
 
@@ -160,6 +160,8 @@ Read side
 ~~~~~~~~~
 
 The read side is first-word-fall-through. Pairs pass the block RAM read register and one fabric register, so ``dw_data`` and ``dw_two`` come from flops and a pair can be popped on every clock. Descriptors pass one more fabric register, in which the length is rebuilt. ``dw_valid`` and ``fr_valid`` are ANDs of flops.
+
+Each descriptor that the synchronized write pointer shows is stamped with the lane_clk time ``rd_now`` and its type and seq are run through the gap rule of the specification, one descriptor per clock in commit order. ``fr_time`` gives the head frame's stamp, which the core records as its admission time, and ``rd_expected`` is ``E`` over every committed frame, which STATUS reports. ``rd_expected`` is 0 after a core reset. A descriptor reaches the head reader only after its stamp is written, which costs two lane clocks per frame of latency and no throughput.
 
 ``dw_valid`` shows only pairs of the head frame. ``dw_two`` is low only on the last pair of an odd frame, and bits 95:48 of that pair are not defined. ``fr_pop`` may come in the clock of the last ``dw_pop`` or later. If the reader pops a descriptor before reading all of its pairs, the rest are dropped one per clock, and ``fr_valid`` stays low until they are gone.
 

@@ -50,7 +50,7 @@ Common cells
 TU store (rx_clk to lane_clk)
 -----------------------------
 
-The store holds committed frames. Its write side belongs to the receiver and its read side to the core. A frame becomes visible to the core only when the receiver commits it, and the committed write pointer lives outside the receive reset, so a receive reset discards only the frame in progress.
+The store holds committed frames. Its write side belongs to the receiver and its read side to the core. A frame becomes visible to the core only when the receiver commits it, and the committed write pointer lives outside the receive reset, so a receive reset commits the frame in progress as aborted and keeps the frames before it.
 
 Each committed frame is one descriptor and its payload words. The payload words stored are those that hold data slots: ``ceil(N / 3)`` for a TU and 111 for a TABLE. IDLE frames are committed as descriptors without data so that the core can apply the gap rule. LINKCTL frames are handled in the receiver and never stored.
 

@@ -118,7 +118,7 @@ A stream is the host's side of the link in order. ``W <hex>`` is one 48-bit link
      - Receive fault. A frame whose three header words came before the event and whose payload had not ended is committed as ABORT_LINK. A frame cut inside its header is lost and the gap rule accounts for it. The receiver then waits for the next good header.
    * - ``E RETRAIN 0``
      - The host sends fill words until STATUS reports the receiver not aligned, trains until STATUS reports it aligned, and then continues.
-     - Clears the retraining that a link fault, four failed headers or 2,048 words of hunting have started.
+     - Clears the retraining that a link fault, four failed headers (with no good TU or TABLE header between them) or 2,048 words of hunting have started.
    * - ``E LANE_RESET <n>``
      - The lane domain is held in reset for ``n`` lane clocks.
      - Every TU among the last 64 frames admitted before the event that would return OK or OK_EMPTY may return ABORT_LANE instead.

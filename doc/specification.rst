@@ -143,7 +143,7 @@ TU and TABLE frames carry consecutive 16-bit sequence numbers that wrap modulo 6
 - A frame with sequence number ``S = E`` is admitted and ``E`` becomes ``S + 1``. ``E`` advances when a frame is committed to the TU store, whole or as an aborted header.
 - If the gap ``g = (S - E) mod 65536`` is 1 to 512, the board returns ``g`` records with status ``ABORT_LINK`` for ``E`` to ``S - 1``, then admits ``S``.
 - If the gap is larger, the header is taken as a link fault. The frame is dropped and the receiver retrains.
-- An IDLE frame applies the same rule with its next number, without admitting anything.
+- An IDLE frame applies the same rule with its next number, without admitting anything, unless a TU or TABLE header follows before the TU store has drained, whose own number then applies.
 
 The host never reuses a sequence number after a fault. After retraining it continues with its next unused number. The numbers that were lost return as aborted, and a TU that is sent again gets a new number. So after a fault at any point, host and board agree on ``E`` as soon as the next TU, TABLE or IDLE header arrives.
 
@@ -263,7 +263,7 @@ After the return link leaves training, its words are counted in periods of 128. 
      - retired, the newest sequence number whose RESULT frame has been sent in full (``16'hFFFF`` after a core reset)
    * - S0
      - 31:16
-     - fault point, the last sequence number admitted whole before the latest receive fault
+     - fault point, the last sequence number admitted whole before the latest receive fault (alignment or clock lost; a soft receive reset is not one)
    * - S0
      - 15:8
      - bank 0 tag
@@ -471,7 +471,7 @@ A TU or TABLE whose header passed returns exactly one record in its input positi
 
 A frame that is cut short by a receive fault after its header passed is committed to the TU store as an aborted header, so that the record keeps its place. If the header itself was not committed, the gap rule returns the record instead.
 
-The receiver declares alignment lost after four failed headers with no good header between them, after 2,048 words of hunting without a good header, or after 64 consecutive training words once a good header has arrived since the receiver reported alignment. The host goes on training for at least one STATUS period after the board aligns, which is longer than 64 words, so the last rule must not apply before the first good header. Only a receiver whose words are assembled right sees training words in sequence, so eight of them end a hunt without a loss, and a loss by the training rule keeps the input delays (Training). The control domain declares the link clock lost when the receive activity toggle has not changed for 1 us, and holds the receive domain in reset until the toggle has run for 10 us.
+The receiver declares alignment lost after four failed headers with no good TU or TABLE header between them, after 2,048 words of hunting without a good header, or after 64 consecutive training words once a good header has arrived since the receiver reported alignment. The host goes on training for at least one STATUS period after the board aligns, which is longer than 64 words, so the last rule must not apply before the first good header. IDLE and LINKCTL headers do not count as good here, because they are mostly zeros and can pass with a pair out of place while every TU header fails. Only a receiver whose words are assembled right sees training words in sequence, so eight of them end a hunt without a loss, and a loss by the training rule keeps the input delays (Training). The control domain declares the link clock lost when the receive activity toggle has not changed for 1 us, and holds the receive domain in reset until the toggle has run for 10 us.
 
 Resets
 ------
@@ -484,9 +484,9 @@ Each clock domain has its own reset, synchronized to its clock, and a soft reset
    * - Reset alone
      - Effect
    * - rx_clk
-     - Receiver, framing and the write side of the TU store restart. Frames not yet committed are discarded, and the receiver retrains. ``E``, tables and everything committed are kept.
+     - Receiver and framing restart, and the receiver retrains. A frame in progress is committed to the TU store as aborted, so a TU returns ABORT_LINK and a TABLE returns TABLE_FAIL. ``E``, tables and everything committed are kept.
    * - core (CORE soft reset, on lane_clk, with its copy on tx_clk)
-     - TU store read side, dispatcher, loader, reorder memory, every lane and the packer's pointers restart. Every admitted frame is lost and ``E`` returns to 0, both banks become empty and retired returns to ``16'hFFFF``. The host must treat this as a restart.
+     - TU store read side, dispatcher, loader, reorder memory, every lane and the packer's pointers restart. Every admitted frame is lost and ``E`` returns to 0, both banks become empty and retired returns to ``16'hFFFF``. The host must treat this as a restart: it sends only zero words from the write until STATUS shows ``E = 0`` and retired ``16'hFFFF``, then restarts at sequence number 0.
    * - lanes (LANE soft reset, on lane_clk)
      - Every lane stops. The core returns each TU that it had assigned to a lane as ``ABORT_LANE``. A TU stays assigned to its lane until its levels have been copied into the reorder memory in full. A bank write in progress leaves that bank empty and its TABLE returns TABLE_FAIL. Other bank contents are kept.
    * - tx_clk

@@ -62,7 +62,7 @@ public:
         ++i;
         continue;
       }
-      good_header(i);
+      good_header(i, hh.type == FT_TU || hh.type == FT_TABLE);
       take_events(i + 2, true);
 
       // SEQUENCE RULE
@@ -186,12 +186,16 @@ private:
     }
   }
 
-  void good_header(size_t i)
+  // An IDLE or LINKCTL header ends a hunt but leaves the failed-header count,
+  // because it is mostly zeros and can pass with a pair out of place.
+  void good_header(size_t i, bool stored)
   {
     // The receiver is retraining here, so it would not see this header. A stream must place a
     // RETRAIN event (or an RX_FAULT) before it to keep the model and the board in step.
     if (retrain_due_) note("header at word " + std::to_string(i) + " follows " + retrain_reason_ + " without a RETRAIN event");
+    unsigned failed = failed_headers_;
     clear_link_state();
+    if (!stored) failed_headers_ = failed;
   }
 
   long push_record(uint16_t seq, uint8_t status, bool table)

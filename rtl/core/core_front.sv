@@ -4,7 +4,6 @@ module core_front
 (
   input  logic             clk,
   input  logic             rst,
-  input  logic [19:0]      now,
 
   // TU store read side
   input  logic             fr_valid,
@@ -13,6 +12,7 @@ module core_front
   input  logic [31:0]      fr_h2,
   input  logic             fr_abort,
   input  logic [8:0]       fr_nwords,
+  input  logic [19:0]      fr_time,
   output logic             fr_pop,
   input  logic             dw_valid,
   input  logic [95:0]      dw_data,              // {word 2k+1, word 2k}
@@ -66,7 +66,6 @@ module core_front
 
   // status and events
   input  logic             rx_fault,
-  output logic [15:0]      expected,
   output logic [15:0]      fault_point,
   output logic             link_fault,
   output logic             ev_frame_admitted,
@@ -84,6 +83,7 @@ module core_front
   } front_state_t;
 
   front_state_t state;
+  logic [15:0]  expected;
   logic         alloc_now;
   logic [9:0]   alloc_ptr;
 
@@ -204,6 +204,7 @@ module core_front
   logic        hd_pairs_one, hd_pairs_two;
   logic        hd_zero_words;
   logic [15:0] hd_seq;
+  logic [19:0] hd_time;
   logic [3:0]  hd_sizes;
   logic        hd_load_bank;
   logic [7:0]  hd_load_tag;
@@ -243,6 +244,7 @@ module core_front
     hd_stage_words <= tu_level_words[8:1];
     hd_pairs       <= head_pairs;
     hd_pairs_one   <= (head_pairs == 9'd1);
+    hd_time        <= fr_time;
     hd_pairs_two   <= (head_pairs == 9'd2);
     hd_zero_words  <= (fr_nwords == 9'd0);
     hd_seq         <= head_seq;
@@ -493,7 +495,7 @@ module core_front
     end else begin
       info_we    <= alloc_now;
       info_waddr <= alloc_ptr[8:0];
-      info_wdata <= {now, alloc_word, alloc_levels ? hd_sizes : 4'd0};
+      info_wdata <= {hd_time, alloc_word, alloc_levels ? hd_sizes : 4'd0};
     end
   end
 

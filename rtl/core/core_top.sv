@@ -15,11 +15,14 @@ module core_top
   input  logic [31:0]              fr_h2,
   input  logic                     fr_abort,
   input  logic [8:0]               fr_nwords,
+  input  logic [19:0]              fr_time,        // time of the frame's commit
   output logic                     fr_pop,
   input  logic                     dw_valid,
   input  logic [95:0]              dw_data,
   input  logic                     dw_two,
   output logic                     dw_pop,
+  output logic [19:0]              now,            // free-running lane_clk time
+  input  logic [15:0]              store_expected, // E over every frame committed to the TU store
 
   // lanes, through the top-level pipeline stages
   output logic [LANES-1:0]         cin_we,
@@ -83,7 +86,7 @@ module core_top
 
   // FREE-RUNNING TIME
   // The packer reads the time through its Gray code.
-  logic [19:0] now, now_gray;
+  logic [19:0] now_gray;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -146,7 +149,7 @@ module core_top
   logic [10:0]      level_raddr;
   logic [127:0]     level_rdata;
 
-  logic [15:0]      expected, fault_point;
+  logic [15:0]      fault_point;
   logic             link_fault_event, admitted_event, header_invalid_event;
   logic             ran_out_event, held_event;
   logic             sent_event, aborted_event;
@@ -180,7 +183,7 @@ module core_top
   core_front u_front (
     .clk               (clk),
     .rst               (rst),
-    .now               (now),
+    .fr_time           (fr_time),
     .fr_valid          (fr_valid),
     .fr_h0             (fr_h0),
     .fr_h1             (fr_h1),
@@ -230,7 +233,6 @@ module core_top
     .free_valid        (free_valid),
     .free_words        (free_words),
     .rx_fault          (rx_fault),
-    .expected          (expected),
     .fault_point       (fault_point),
     .link_fault        (link_fault_event),
     .ev_frame_admitted (admitted_event),
@@ -383,7 +385,7 @@ module core_top
   always_ff @(posedge clk) begin
     if (rst) status_core <= {16'hFFFF, 48'd0};
     else     status_core <= {fault_point, bank_tag[0], bank_tag[1],
-                             bank_state[0], bank_state[1], expected, 12'd0};
+                             bank_state[0], bank_state[1], store_expected, 12'd0};
   end
 
   // COUNTER EVENTS

@@ -63,24 +63,24 @@ module ctl_top
   // SOFT RESETS
   // The four domains share one timer. An SPI write lasts 40 SCK periods,
   // far longer than 64 clocks, so a soft reset has always ended before the
-  // next write arrives.
+  // next write arrives. Each request drives an asynchronous set, so it comes
+  // straight from a flip-flop and cannot pulse while the timer and the
+  // domains change together.
   logic [3:0] soft_request;
-  logic [3:0] soft_domains;
   logic [6:0] soft_timer;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       soft_timer   <= '0;
-      soft_domains <= '0;
+      soft_request <= '0;
     end else if (reg_write && reg_addr == 7'h01 && reg_wdata[3:0] != '0) begin
       soft_timer   <= 7'd64;
-      soft_domains <= soft_request | reg_wdata[3:0];
+      soft_request <= soft_request | reg_wdata[3:0];
     end else if (soft_timer != '0) begin
-      soft_timer   <= soft_timer - 7'd1;
+      soft_timer <= soft_timer - 7'd1;
+      if (soft_timer == 7'd1) soft_request <= '0;
     end
   end
-
-  assign soft_request = (soft_timer != '0) ? soft_domains : 4'd0;
 
   assign soft_rst_rx   = soft_request[0];
   assign soft_rst_core = soft_request[1];
@@ -260,20 +260,24 @@ module ctl_top
   end
 
   // IRQ
+  // The receiver's aligned flag is a flop of rx_clk, which keeps its last
+  // value while that clock is stopped, so it counts only with the clock present.
   logic [2:0] irq_status;
   logic [2:0] irq_enable;
-  logic       rx_aligned_q;
+  logic       aligned, aligned_q;
+
+  assign aligned = rx_aligned && rx_clock_present;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       irq_status   <= '0;
       irq_enable   <= '0;
-      rx_aligned_q <= 1'b0;
+      aligned_q    <= 1'b0;
     end else begin
-      rx_aligned_q <= rx_aligned;
+      aligned_q    <= aligned;
       if (reg_write && reg_addr == 7'h03) irq_status <= irq_status & ~reg_wdata[2:0];
       if (reg_write && reg_addr == 7'h05) irq_enable <= reg_wdata[2:0];
-      if (rx_aligned_q && !rx_aligned) irq_status[0] <= 1'b1;
+      if (aligned_q && !aligned) irq_status[0] <= 1'b1;
       if (clock_lost_event) irq_status[1] <= 1'b1;
       if (core_events[2]) irq_status[2] <= 1'b1;
     end
@@ -286,7 +290,7 @@ module ctl_top
     reg_rdata = '0;
     case (reg_addr)
       7'h00: reg_rdata = ID_VALUE;
-      7'h02: reg_rdata = {6'd0, retrain_count, 13'd0, tx_training, rx_clock_present, rx_aligned};
+      7'h02: reg_rdata = {6'd0, retrain_count, 13'd0, tx_training, rx_clock_present, aligned};
       7'h03: reg_rdata = {29'd0, irq_status};
       7'h05: reg_rdata = {29'd0, irq_enable};
       7'h06: reg_rdata = {16'd0, worst_latency};

@@ -281,8 +281,10 @@ module rx_framer (
             state          <= HEADER;
             header_tail    <= 1'b1;
             in_service     <= 1'b1;
-            failed_headers <= '0;
             hunt_words     <= '0;
+            // An IDLE or LINKCTL header is mostly zeros and can still pass
+            // with a pair out of place, so it does not clear the count.
+            if (head_stored) failed_headers <= '0;
             frame_active   <= head_stored;
             words_left     <= word_d[24:16];
             data_left      <= head_words;

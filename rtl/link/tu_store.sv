@@ -20,12 +20,15 @@ module tu_store (
   // READ SIDE (rd_clk)
   input  logic        rd_clk,
   input  logic        rd_rst,
+  input  logic [19:0] rd_now,             // free-running rd_clk time
+  output logic [15:0] rd_expected,        // next expected sequence number over every committed frame
   output logic        fr_valid,
   output logic [47:0] fr_h0,
   output logic [47:0] fr_h1,
   output logic [31:0] fr_h2,
   output logic        fr_abort,
   output logic [8:0]  fr_nwords,
+  output logic [19:0] fr_time,            // rd_now when the frame's commit was seen
   input  logic        fr_pop,
   output logic        dw_valid,
   output logic [95:0] dw_data,            // {word 2k+1, word 2k}
@@ -34,6 +37,7 @@ module tu_store (
 );
 
   import sangay_pkg::SYNC;
+  import sangay_pkg::GAP_LIMIT;
   import link_pkg::tu_length;
   import link_pkg::TABLE_LENGTH;
 
@@ -103,6 +107,8 @@ module tu_store (
   logic [47:0]           even_mem [1 << PAIR_LOG2];
   logic [47:0]           odd_mem [1 << PAIR_LOG2];
   logic [DESC_WIDTH-1:0] desc_mem [1 << DESC_LOG2];
+  logic [17:0]           tail_mem [1 << DESC_LOG2];    // type and sequence number
+  logic [19:0]           stamp_mem [1 << DESC_LOG2];
 
   // WRITE SIDE
   logic       frame_on;                   // a frame is between open and close
@@ -228,6 +234,7 @@ module tu_store (
   always_ff @(posedge rx_clk) if (data_write && !half) even_mem[pair_waddr] <= wr_data;
   always_ff @(posedge rx_clk) if (data_write && half) odd_mem[pair_waddr] <= wr_data;
   always_ff @(posedge rx_clk) if (desc_write) desc_mem[desc_wbin[DESC_LOG2-1:0]] <= desc_wdata;
+  always_ff @(posedge rx_clk) if (desc_write) tail_mem[desc_wbin[DESC_LOG2-1:0]] <= desc_wdata[DESC_WIDTH-1 -: 18];
 
   cdc_sync #(.WIDTH(PAIR_LOG2 + 1)) data_read_sync (
     .clk (rx_clk), .rst (write_reset), .d (data_rgray), .q (data_rgray_at_w)
@@ -252,6 +259,52 @@ module tu_store (
     .clk (rd_clk), .rst (read_reset), .d (desc_wgray), .q (desc_wgray_at_r)
   );
 
+  // COMMITS
+  // Each descriptor that the write pointer shows is stamped with rd_now and
+  // its sequence number is run through the gap rule, in commit order, so the
+  // admission time and E count from the commit. The head reader sees a
+  // descriptor only once its stamp is written.
+  logic [DESC_LOG2:0] desc_wbin_at_r;
+  logic [DESC_LOG2:0] seen_bin;           // descriptors read for stamping
+  logic [DESC_LOG2:0] stamped_bin;        // descriptors through the gap rule
+  logic [DESC_LOG2:0] stamped_gray;
+  logic               seen_read, tail_valid;
+  logic [17:0]        tail_q;
+  logic [15:0]        tail_gap;
+
+  assign seen_read = seen_bin != desc_wbin_at_r;
+  assign tail_gap  = tail_q[15:0] - rd_expected;
+
+  always_ff @(posedge rd_clk) begin
+    if (seen_read) begin
+      tail_q <= tail_mem[seen_bin[DESC_LOG2-1:0]];
+      stamp_mem[seen_bin[DESC_LOG2-1:0]] <= rd_now;
+    end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (read_reset) begin
+      desc_wbin_at_r <= '0;
+      seen_bin       <= '0;
+      stamped_bin    <= '0;
+      stamped_gray   <= '0;
+      tail_valid     <= 1'b0;
+      rd_expected    <= '0;
+    end else begin
+      desc_wbin_at_r <= binary10(desc_wgray_at_r);
+      tail_valid     <= seen_read;
+      if (seen_read) seen_bin <= seen_bin + 10'd1;
+      if (tail_valid) begin
+        stamped_bin  <= stamped_bin + 10'd1;
+        stamped_gray <= gray10(stamped_bin + 10'd1);
+        if (tail_gap <= 16'(GAP_LIMIT)) begin
+          if (tail_q[17:16] != 2'b11) rd_expected <= tail_q[15:0] + 16'd1;
+          else rd_expected <= tail_q[15:0];
+        end
+      end
+    end
+  end
+
   logic               desc_waiting, data_waiting;   // entries still in the RAMs
   logic [DESC_LOG2:0] desc_rgray_step;
   logic [PAIR_LOG2:0] data_rgray_step;
@@ -259,6 +312,7 @@ module tu_store (
   // Descriptor stages
   logic                  desc_a_valid, desc_h_valid, desc_b_valid;
   logic [DESC_WIDTH-1:0] desc_a, desc_h;
+  logic [19:0]           stamp_a, stamp_h;
   logic                  desc_take, advance_b, load_b, advance_h, load_h, desc_read;
 
   logic [1:0]  h_type;
@@ -287,6 +341,7 @@ module tu_store (
   assign desc_read = desc_waiting && (!desc_a_valid || load_h);
 
   always_ff @(posedge rd_clk) if (desc_read) desc_a <= desc_mem[desc_rbin[DESC_LOG2-1:0]];
+  always_ff @(posedge rd_clk) if (desc_read) stamp_a <= stamp_mem[desc_rbin[DESC_LOG2-1:0]];
 
   always_ff @(posedge rd_clk) begin
     if (read_reset) begin
@@ -317,13 +372,17 @@ module tu_store (
   end
 
   always_ff @(posedge rd_clk) begin
-    if (load_h) desc_h <= desc_a;
+    if (load_h) begin
+      desc_h  <= desc_a;
+      stamp_h <= stamp_a;
+    end
     if (load_b) begin
       fr_h0     <= {SYNC, 2'b00, h_type, h_length, h_seq};
       fr_h1     <= h_h1;
       fr_h2     <= h_h2;
       fr_abort  <= h_abort;
       fr_nwords <= h_nwords;
+      fr_time   <= stamp_h;
     end
   end
 
@@ -409,7 +468,7 @@ module tu_store (
       desc_waiting <= 1'b0;
       data_waiting <= 1'b0;
     end else begin
-      desc_waiting <= desc_read ? desc_rgray_step != desc_wgray_at_r : desc_rgray != desc_wgray_at_r;
+      desc_waiting <= desc_read ? desc_rgray_step != stamped_gray : desc_rgray != stamped_gray;
       data_waiting <= data_read ? data_rgray_step != data_wgray_at_r : data_rgray != data_wgray_at_r;
     end
   end

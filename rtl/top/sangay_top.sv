@@ -42,10 +42,10 @@ module sangay_top
 
   // RESETS
   // The board reset and PLL lock reset every domain. Soft resets and the
-  // receive clock supervisor reset one domain each. Every reset asserts
-  // asynchronously and releases on its own domain's clock. The core reset
-  // also has a tx_clk copy for the packer's pointers, which a transmit reset
-  // leaves alone.
+  // receive clock supervisor reset one domain each. Every reset sets its
+  // synchronizer asynchronously and reaches the domain from a flop on the
+  // domain's own clock. The core reset also has a tx_clk copy for the
+  // packer's pointers, which a transmit reset leaves alone.
   logic board_reset;
   logic ctl_rst, core_rst, lane_rst, rx_rst, tx_rst, txc_rst, train_rst;
   logic core_rst_sync;
@@ -146,6 +146,8 @@ module sangay_top
   logic [95:0] dw_data;
   logic [31:0] fr_h2;
   logic [8:0]  fr_nwords;
+  logic [19:0] fr_time, core_now;
+  logic [15:0] store_expected;
   logic        store_overflow;
 
   tu_store u_store (
@@ -164,12 +166,15 @@ module sangay_top
     .wr_overflow   (store_overflow),
     .rd_clk        (lane_clk),
     .rd_rst        (core_rst),
+    .rd_now        (core_now),
+    .rd_expected   (store_expected),
     .fr_valid      (fr_valid),
     .fr_h0         (fr_h0),
     .fr_h1         (fr_h1),
     .fr_h2         (fr_h2),
     .fr_abort      (fr_abort),
     .fr_nwords     (fr_nwords),
+    .fr_time       (fr_time),
     .fr_pop        (fr_pop),
     .dw_valid      (dw_valid),
     .dw_data       (dw_data),
@@ -295,11 +300,14 @@ module sangay_top
     .fr_h2               (fr_h2),
     .fr_abort            (fr_abort),
     .fr_nwords           (fr_nwords),
+    .fr_time             (fr_time),
     .fr_pop              (fr_pop),
     .dw_valid            (dw_valid),
     .dw_data             (dw_data),
     .dw_two              (dw_two),
     .dw_pop              (dw_pop),
+    .now                 (core_now),
+    .store_expected      (store_expected),
     .cin_we              (cin_we),
     .cin_addr            (cin_addr),
     .cin_data            (cin_data),
@@ -362,10 +370,13 @@ module sangay_top
   cdc_snapshot #(.WIDTH(10)) u_retrain_tx (
     .src_clk(rx_clk), .src_rst(rx_rst), .src_data(retrain_count),
     .dst_clk(tx_clk), .dst_rst(tx_rst), .dst_data(retrain_count_tx), .dst_update(retrain_count_tx_update));
+  // The transmitter takes a training request inside a transmit reset, so
+  // only the reset that also restarts training masks the two pulses.
   cdc_pulse u_train_request (.src_clk(rx_clk), .src_rst(rx_rst), .src_pulse(train_request_rx),
-                             .dst_clk(tx_clk), .dst_rst(tx_rst), .dst_pulse(train_request_tx));
+                             .dst_clk(tx_clk), .dst_rst(train_rst), .dst_pulse(train_request_tx));
   cdc_pulse u_return_aligned (.src_clk(rx_clk), .src_rst(rx_rst), .src_pulse(return_aligned_rx),
-                              .dst_clk(tx_clk), .dst_rst(tx_rst), .dst_pulse(return_aligned_tx));
+                              .dst_clk(tx_clk), .dst_rst(train_rst), .dst_pulse(return_aligned_tx));
+  // rx_aligned keeps its last value while rx_clk is stopped
   cdc_sync #(.WIDTH(2)) u_rx_state_tx (.clk(tx_clk), .rst(tx_rst), .d({rx_aligned, rx_clock_present}),
                                         .q({rx_aligned_tx, clock_present_tx}));
 
@@ -386,7 +397,7 @@ module sangay_top
     .state0           (status_tx[31:30]),
     .state1           (status_tx[29:28]),
     .expected         (status_tx[27:12]),
-    .rx_aligned       (rx_aligned_tx),
+    .rx_aligned       (rx_aligned_tx && clock_present_tx),
     .rx_clock_present (clock_present_tx),
     .retrain_count    (retrain_count_tx),
     .tx_word          (tx_word),

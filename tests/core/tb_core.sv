@@ -26,6 +26,8 @@ module tb_core;
   logic [47:0]              fr_h0, fr_h1;
   logic [31:0]              fr_h2;
   logic [8:0]               fr_nwords;
+  logic [19:0]              fr_time, now;
+  logic [15:0]              store_expected;
   logic                     dw_valid, dw_two, dw_pop;
   logic [95:0]              dw_data;
   logic [LANES-1:0]         cin_we, job_valid;
@@ -52,6 +54,11 @@ module tb_core;
   logic [15:0]              latency_worst;
 
   core_top dut (.*);
+
+  // The TU store's own E runs ahead of admission; with the behavioural store
+  // the status field shows the admission E, which the status checks expect
+  // at rest.
+  assign store_expected = dut.u_front.expected;
 
   // core reset as the top level synchronizes it onto tx_clk
   logic [1:0] txc_sync = 2'b11;
@@ -281,6 +288,7 @@ module tb_core;
       fr_h2     <= desc_q[0].h2;
       fr_abort  <= desc_q[0].abort;
       fr_nwords <= desc_q[0].nwords;
+      fr_time   <= now;
     end
     dw_valid <= shown && shown_left > 0 && (core_rst || $urandom_range(99) >= store_stall_pct);
     dw_data  <= (pair_q.size() != 0) ? pair_q[0].data : {48'hDEAD_BEEF_0000, 48'h0BAD_0BAD_0BAD};

@@ -11,6 +11,8 @@ module tb_core_x;
   logic [47:0]              fr_h0, fr_h1;
   logic [31:0]              fr_h2;
   logic [8:0]               fr_nwords;
+  logic [19:0]              fr_time, now;
+  logic [15:0]              store_expected;
   logic                     dw_valid, dw_two, dw_pop;
   logic [95:0]              dw_data;
   logic [LANES-1:0]         cin_we, job_valid;
@@ -36,6 +38,9 @@ module tb_core_x;
   logic [15:0]              latency_worst;
 
   core_top dut (.*);
+
+  // E of the TU store, which this bench does not model, follows admission
+  assign store_expected = dut.u_front.expected;
 
   always #5.556 clk = ~clk;
   always #3.343 tx_clk = ~tx_clk;
@@ -168,6 +173,7 @@ module tb_core_x;
     fr_h1     <= h1;
     fr_h2     <= '0;
     fr_nwords <= 9'(2 * pairs - (two_last ? 0 : 1));
+    fr_time   <= now;
     fr_valid  <= 1'b1;
     for (int p = 0; p < pairs; p++) begin
       dw_valid <= 1'b1;
@@ -193,6 +199,7 @@ module tb_core_x;
     fr_h2      = '0;
     fr_abort   = 1'b0;
     fr_nwords  = '0;
+    fr_time    = '0;
     dw_valid   = 1'b0;
     dw_two     = 1'b0;
     dw_data    = '0;
