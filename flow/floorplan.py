@@ -51,12 +51,13 @@ LOGIC_REGIONS = {
 SEAM = 6
 
 # Block RAM and multipliers may sit outside the logic rectangle. The top lanes reach down to the RAM row at
-# y 46 because the row at y 22 holds only 52 block RAMs for their 66.
+# y 46 because the row at y 22 holds only 52 block RAMs for their 66. Lane 3 reaches further right, because
+# the TU store takes 17 of the 20 block RAMs below its own rectangle.
 BLOCK_MARGINS = {
     "lane0": (4, 0, 4, 8),
     "lane1": (4, 0, 4, 8),
     "lane2": (4, 0, 4, 8),
-    "lane3": (4, 0, 4, 0),
+    "lane3": (4, 0, 8, 0),
     "lane4": (4, 0, 4, 0),
     "lane5": (4, 0, 4, 0),
     "core": (10, 0, 10, 18),
