@@ -114,7 +114,8 @@ $(TB_DP16KD): $(TB_DIR)/tb_dp16kd.sv sim/ecp5/DP16KD.v
 define tb_unit
 	( $(2) > $(TB_BUILD)/$(1).log 2>&1; status=$$?; grep -E "^(PASS|FAIL) " $(TB_BUILD)/$(1).log | sed 's/^/$(1): /'; \
 	  grep -E "^[0-9]+ passed, [0-9]+ failed$$" $(TB_BUILD)/$(1).log > /dev/null || { echo "$(1): FAIL no result line"; status=1; }; \
-	  exit $$status ) > $@.tmp; status=$$?; mv $@.tmp $@; exit $$status
+	  exit $$status ) > $@.tmp; status=$$?; \
+	  if [ $$status = 0 ]; then mv $@.tmp $@; else cat $@.tmp; mv $@.tmp $@.failed; fi; exit $$status
 endef
 
 $(TB_BUILD)/cdc.result: $(TB_CDC)
@@ -133,7 +134,7 @@ tb-dp16kd: $(TB_BUILD)/dp16kd.result
 tb-smoke: $(TB_SIM) $(TB_BUILD)/smoke.host
 	@$(call tb_run,smoke,)
 
-TB_CI_RUNS := ci_main ci_faults ci_resets ci_skew ci_return
+TB_CI_RUNS := ci_main ci_faults ci_resets ci_skew ci_return ci_link_faults
 TB_CI_RESULTS := cdc dp16kd $(TB_CI_RUNS)
 
 $(TB_BUILD)/ci_skew.result: TB_ARGS := +host_skew=2500 +host_seed=11

@@ -408,6 +408,15 @@ module board_rx #(
     st_expected = s1[31:16];
     st_time = $time;
     st_count++;
+
+    if ($time >= outage_from && $time < outage_until) begin
+      outage_status++;
+      if (s1[43]) outage_aligned++;
+    end
+    if (probe_armed && probe_word_time != 0 && probe_e_time == 0 && 16'(s1[31:16] - probe_seq - 16'd1) < 16'h8000) begin
+      probe_e_time = $time;
+      probe_e_value = s1[31:16];
+    end
   endfunction
 
   // RESULT FRAMES

@@ -24,6 +24,12 @@ module host_tx (
   localparam int RESET_CORE = 1;
   localparam int RESET_LANE = 2;
   localparam int RESET_TX = 3;
+  localparam int REQUEST_IRQ_CLEAR = 4;
+  localparam int REQUEST_LATENCY = 5;
+
+  // Frame flags from the host item file
+  localparam int FRAME_LOST = 2;
+  localparam int FRAME_PROBE = 8;    // sent until the board reports the loss, skipped after it
 
   // PHY SETTINGS
   real    ui_nominal = 1666.6667;    // ps, 600 Mb/s
@@ -141,6 +147,30 @@ module host_tx (
   longint clock_stops;
   longint pair_shifts;
 
+  // FAULTS WITH TRAFFIC RUNNING
+  bit     serial;                     // one frame at a time, IDLE frames until its record is back
+  int     serial_spacing = 4;         // words from one IDLE frame to the next meanwhile
+  bit     loss_awaited;               // the traffic goes on until STATUS reports the loss
+  int     probes_sent;
+  longint results_at_fault;
+  int     delayed_pair;
+  int     delayed_bits;
+  int     outage_length;              // ps of the next clock stop when it is probed, else 0
+  bit     outage_started;             // the probed stop has begun, for tb_top
+  time    outage_start;               // last clock edge at the board's pins
+  time    outage_end;
+
+  // TRAINING REQUEST INSIDE A TRANSMIT RESET
+  int     timed_linkctl;              // ps from the write's 40th rising SCK edge to the header at the pins
+  time    spi_edge_time;              // set by tb_top
+  bit     linkctl_now;                // set by tb_top
+  bit     full_training_due;
+  time    full_training_asked;
+  int     relock_words;
+
+  // COMMIT PROBE
+  bit     probe_next;                 // the next TU is the probe
+
   // RETURN TRAINING
   int     last_ret_state = RET_SWEEP;
   int     return_words;               // training words since the last return_aligned copy
@@ -204,9 +234,17 @@ module host_tx (
     #1;
     forever begin
       if (stop_request != 0 && pending.size() == 0) begin
+        int length;
+        length = outage_length > 0 ? outage_length : stop_length;
         clock_stops++;
-        tb_note($sformatf("host clock stopped for %0d ns", stop_length / 1000));
-        #(stop_length);
+        tb_note($sformatf("host clock stopped for %0d ns", length / 1000));
+        if (outage_length > 0) begin
+          outage_start = $time + time'(base_delay) + time'(ui_nominal / 2.0);
+          outage_end = outage_start + time'(length);
+          outage_started = 1'b1;
+          outage_length = 0;
+        end
+        #(length);
         stop_request = 0;
         next_edge = $realtime;
       end
@@ -259,6 +297,15 @@ module host_tx (
     tb_note($sformatf("host pair %0d shifted by one UI", shift_pair));
   endfunction
 
+  // Delay one pair by a number of bit times and leave the others
+  function automatic void delay_pair(int i, int bits);
+    skew[i] = skew[i] + bits * int'(ui_nominal);
+    pair_shifts++;
+    delayed_pair = i;
+    delayed_bits = bits;
+    tb_note($sformatf("host pair %0d delayed by %0d bit times, traffic goes on", i, bits));
+  endfunction
+
   // FRAMES BUILT BY THE HOST
   function automatic void push_word(logic [47:0] word, longint mark = -1);
     pending.push_back(word);
@@ -307,18 +354,38 @@ module host_tx (
   // header sent was bad only zeros go out, as the stream's own hunting
   // accounting assumes.
   function automatic logic [47:0] idle_word();
-    if (!hunting && words_sent - last_keepalive >= keepalive_words) begin
+    if (!hunting && words_sent - last_keepalive >= (serial ? serial_spacing : keepalive_words)) begin
       push_idle();
       return pop_pending();
     end
     return 48'd0;
   endfunction
 
+  // Mark -2 is the header of the timed LINKCTL frame
   function automatic logic [47:0] pop_pending();
     longint mark;
     mark = pending_mark.pop_front();
     if (mark >= 0) coef_sent[mark] = $time;
+    if (probe_armed && probe_word_time == 0 && mark == ((longint'(probe_epoch) << 16) | longint'(probe_seq)))
+      probe_word_time = $time + time'(4.0 * ui_nominal) + time'(base_delay);
+    if (mark == -2) timed_header();
     return pending.pop_front();
+  endfunction
+
+  // The LINKCTL header must reach the board 0.3 to 1.24 us after the 40th
+  // rising SCK edge of the CONTROL write, inside the transmit reset
+  function automatic void timed_header();
+    time first, last;
+    if (spi_edge_time == 0) begin
+      tb_error("the timed LINKCTL went out before the CONTROL write's 40th rising SCK edge was seen");
+      return;
+    end
+    first = $time + time'(base_delay - skew_limit);
+    last = $time + time'(12.0 * ui_nominal) + time'(base_delay + skew_limit);
+    tb_note($sformatf("LINKCTL with the training request reaches the board %0d to %0d ns after the 40th rising SCK edge",
+                      (first - spi_edge_time) / 1000, (last - spi_edge_time) / 1000));
+    if (first < spi_edge_time + 300_000 || last > spi_edge_time + 1_240_000)
+      tb_error("the LINKCTL header missed the window of 0.3 to 1.24 us after the 40th rising SCK edge");
   endfunction
 
   // STATUS HANDLING
@@ -356,7 +423,12 @@ module host_tx (
       end
       return;
     end
-    if (!st_aligned && state == H_RUN) begin
+    if (!st_aligned && state == H_RUN && loss_awaited) begin
+      tb_note($sformatf("STATUS reports the receiver not aligned %0d ns after the pair delay, %0d TU headers sent into it",
+                        ($time - fault_time) / 1000, probes_sent));
+      loss_awaited = 1'b0;
+      start_training(1'b1);
+    end else if (!st_aligned && state == H_RUN) begin
       tb_error("STATUS reports the board receiver not aligned without a fault being caused");
       start_training(1'b1);
     end else if (!st_aligned && state == H_WAIT_RETRAIN) begin
@@ -526,10 +598,12 @@ module host_tx (
 
   // Start the frame in the current item, or return 0 when it must wait
   function automatic bit start_frame();
-    bit charge;
+    bit charge, skip;
     int gap;
     gap = int'(16'(item_seq - host_next));
     charge = item_cost > 0;
+    skip = (item_flags & FRAME_LOST) || ((item_flags & FRAME_PROBE) && !loss_awaited);
+    if (serial && charge && !skip && awaiting.size() > 0) return 1'b0;
     if (charge && (units_used + item_cost > CREDIT_UNITS || in_flight.size() >= CREDIT_FRAMES)) begin
       if (!stalled) begin
         stalled = 1'b1;
@@ -591,8 +665,18 @@ module host_tx (
       bank_tag[item_words[1][39]] = item_words[1][47:40];
       if (charge) tables_open.push_back('{item_seq, item_words[1][47:40], int'(item_words[1][39])});
     end
+    if (probe_next && item_type == FT_TU) begin
+      probe_next = 1'b0;
+      probe_armed = 1'b1;
+      probe_seq = item_seq;
+      probe_epoch = epoch;
+      probe_word_time = 0;
+      probe_e_time = 0;
+      probe_result_time = 0;
+    end
     frames_sent++;
-    if (item_flags & 2) return 1'b1;  // lost whole in an outage, never on the wire
+    if (skip) return 1'b1;  // lost whole in an outage, or a probe after the loss: never on the wire
+    if (item_flags & FRAME_PROBE) probes_sent++;
     hunting = !(item_flags & 1);
     foreach (item_words[w])
       push_word(item_words[w], (w == item_last_coef) ? ((longint'(epoch) << 16) | longint'(item_seq)) : -1);
@@ -676,9 +760,13 @@ module host_tx (
     end
 
     // A fault or reset is caused only with STATUS visible, one at a time
-    if ((item_event == "RX_FAULT" || item_event == "RESET" || item_event == "LANE_RESET") &&
+    if ((item_event == "RX_FAULT" || item_event == "RESET" || item_event == "LANE_RESET" || item_event == "PAIR_DELAY" ||
+         item_event == "TRAIN_IN_RESET") &&
         (ret_state != RET_DATA || ret_training_expected))
       return 1'b0;
+
+    // In serial traffic a fault waits for the last record, so that no frame is on the wire
+    if (serial && awaiting.size() > 0 && (item_event == "PAIR_DELAY" || item_event == "RX_FAULT")) return 1'b0;
 
     // Events
     have_item = 1'b0;
@@ -723,6 +811,44 @@ module host_tx (
         end
       end
       "LINKCTL_LOSS": linkctl_spoil = item_arg;
+
+      // Pair arg / 10 delayed by arg % 10 bit times with the traffic going on
+      "PAIR_DELAY": begin
+        fault_time = $time;
+        delay_pair(item_arg / 10, item_arg % 10);
+        loss_awaited = 1'b1;
+        probes_sent = 0;
+        results_at_fault = results_total;
+      end
+      "SERIAL": serial = item_arg != 0;
+      "AWAIT_LOSS": begin
+        if (loss_awaited) have_item = 1'b1;
+      end
+
+      // CONTROL = tx and a LINKCTL with the training request arg ns after the
+      // write's 40th rising SCK edge. tb_top times the frame.
+      "TRAIN_IN_RESET": begin
+        spi_request = RESET_TX;
+        spi_busy = 1'b1;
+        ask_return_training();
+        timed_linkctl = item_arg * 1000;
+        spi_edge_time = 0;
+        full_training_due = 1'b1;
+        full_training_asked = $time;
+        relock_words = 0;
+      end
+
+      // The next clock stop lasts arg ns, with IRQ_STATUS cleared before it
+      "STOP_PROBE": begin
+        outage_length = item_arg * 1000;
+        request_reset(REQUEST_IRQ_CLEAR);
+      end
+
+      // WORST_LATENCY read before the next TU, which is timed
+      "COMMIT_PROBE": begin
+        probe_next = 1'b1;
+        request_reset(REQUEST_LATENCY);
+      end
       "CORRUPT_RESULT": corrupt_key = (longint'(epoch) << 16) | longint'(item_arg);
 
       // A reset of domain arg / 10 that fires once the host is out of
@@ -850,22 +976,42 @@ module host_tx (
       linkctl_tries = 0;
     end
     if (return_long()) return_was_long = 1'b1;
+    if (full_training_due && return_long() && $time > full_training_asked) begin
+      tb_note("full training of the return link after the request inside the transmit reset");
+      full_training_due = 1'b0;
+    end
     if (ret_state == RET_DATA && last_ret_state != RET_DATA && state != H_START && state != H_LINKCTL) begin
       if (return_was_long && !intact_offered)
         tb_error("the return link left training with no intact LINKCTL return_aligned sent");
-      if (!return_was_long)
+      if (!return_was_long) begin
         tb_note($sformatf("return link back after a relock of %0d training words", ret_training_words));
+        relock_words = ret_training_words;
+      end
       if (linkctl_spoil > 0) tb_error("the return link left training before the spoiled LINKCTL copy was sent");
       if (return_fault_mode >= 0) tb_error("the return link left training before the receive fault was caused");
       linkctl_spoil = 0;
       return_fault_mode = -1;
     end
     last_ret_state = ret_state;
+    if (full_training_due && $time - full_training_asked > 30_000_000) begin
+      tb_error($sformatf("no full training of the return link within 30 us of the training request inside the transmit reset, %s",
+                         relock_words > 0 ? $sformatf("only a relock of %0d training words", relock_words) : "no relock either"));
+      full_training_due = 1'b0;
+    end
     if (ret_training_expected && training_asked != 0 && ret_state == RET_DATA && ret_trainings == trainings_at_ask &&
         $time - training_asked > 30_000_000) begin
       tb_error("the return link did not train within 30 us of the request or transmit reset");
       ret_training_expected = 1'b0;
       training_asked = 0;
+    end
+
+    // The timed LINKCTL goes out behind the frame in progress
+    if (linkctl_now) begin
+      linkctl_now = 1'b0;
+      timed_linkctl = 0;
+      train_requests++;
+      push_linkctl(1'b1, 1'b0);
+      pending_mark[pending.size() - 3] = -2;
     end
 
     // Frames already begun go out whole
@@ -992,6 +1138,14 @@ module host_tx (
     endcase
 
     // Running
+    if (loss_awaited && $time - fault_time > 100_000_000) begin
+      tb_error($sformatf("the board receiver kept its alignment for 100 us after pair %0d was delayed by %0d bit times, %0d TU headers sent into the fault and %0d records back",
+                         delayed_pair, delayed_bits, probes_sent, results_total - results_at_fault));
+      loss_awaited = 1'b0;
+      fault_time = 0;
+      start_training(1'b0);
+      return training();
+    end
     if (armed_domain >= 0 && !armed_fired && stalled && ret_state == RET_DATA && !ret_training_expected &&
         (!armed_frame || ret_frame_words >= 4)) begin
       armed_fired = 1'b1;
@@ -1010,6 +1164,9 @@ module host_tx (
       gap_left--;
       return 48'd0;
     end
+
+    // No frame may delay the timed LINKCTL
+    if (timed_linkctl > 0) return idle_word();
     if (pause_left > 0) begin
       pause_left--;
       return idle_word();

@@ -22,11 +22,13 @@ constexpr int kNeedLaneAbort = 2;
 constexpr int kMeasureRate = 4;
 constexpr int kNeedCreditStall = 8;
 constexpr int kNeedFrameCut = 32;
+constexpr int kCheckCommit = 64;
 
 // HOST FRAME FLAGS
 constexpr int kHeaderGood = 1;
 constexpr int kLost = 2;
 constexpr int kResend = 4;      // sent once the host has taken a RESULT as lost
+constexpr int kProbe = 8;       // sent until the board reports a loss of alignment, skipped after it
 
 // HOST EVENT ARGUMENTS
 constexpr int kFaultClockStop = 0;
@@ -44,6 +46,24 @@ constexpr int kResetTx = 3;
 unsigned tu_cost(const TuHeader& h)
 {
   return (1u << (h.log2cw + h.log2ch)) + 16;
+}
+
+// The three header words as the board assembles them with one pair's bits
+// arriving late. The word before the header is taken as zero on that pair.
+bool header_passes_delayed(const std::vector<Word>& words, int pair, int bits)
+{
+  Word seen[3];
+  for (int w = 0; w < 3; ++w) {
+    seen[w] = words[w] & ~(Word(0xF) << (4 * pair));
+    for (int j = 0; j < 4; ++j) {
+      int from = j - bits;
+      Word source = from >= 0 ? words[w] : (w > 0 ? words[w - 1] : 0);
+      int position = 4 * pair + (from >= 0 ? from : from + 4);
+      seen[w] |= ((source >> position) & 1) << (4 * pair + j);
+    }
+  }
+  HostHeader hh = parse_host_header(seen[0], seen[1], seen[2]);
+  return hh.sync_ok && hh.crc_ok && host_length_ok(hh);
 }
 
 // A header whose CRC fails is taken as one bit flip of a good header, so the
@@ -109,16 +129,19 @@ public:
   }
 
   // FRAMES
-  void frame(const std::vector<Word>& words, bool lost = false, bool resend = false)
+  void frame(const std::vector<Word>& words, bool lost = false, bool resend = false, bool probe = false)
   {
     HostHeader hh = parse_host_header(words[0], words.size() > 1 ? words[1] : 0, words.size() > 2 ? words[2] : 0);
     bool good = words.size() >= 3 && hh.sync_ok && hh.crc_ok && host_length_ok(hh);
     HostHeader meant = hh;
     bool known = good || (words.size() >= 3 && repair_header(words[0], words[1], words[2], meant));
-    emit_frame(words, known ? &meant : nullptr, good, words.size() == size_t(3 + meant.length), lost, resend);
-    if (!lost)
+    emit_frame(words, known ? &meant : nullptr, good, words.size() == size_t(3 + meant.length), lost, resend, probe);
+    if (!lost && !probe)
       for (Word w : words) board_word(w);
   }
+
+  // A frame that the board is expected to lose, whether the host sends it or not
+  void probe_frame(const std::vector<Word>& words) { frame(words, false, false, true); }
 
   void word(Word w)
   {
@@ -285,7 +308,7 @@ private:
   }
 
   void emit_frame(const std::vector<Word>& words, const HostHeader* meant, bool good, bool complete, bool lost,
-                  bool resend)
+                  bool resend, bool probe = false)
   {
     int type = 0, cost = 0, last_coef = -1;
     uint16_t seq = 0;
@@ -312,7 +335,8 @@ private:
     }
     ++case_frames_;
     host_ << "F " << type << ' ' << std::hex << seq << std::dec << ' ' << cost << ' ' << words.size() << ' '
-          << ((good ? kHeaderGood : 0) | (lost ? kLost : 0) | (resend ? kResend : 0)) << ' ' << last_coef << "\n";
+          << ((good ? kHeaderGood : 0) | (lost ? kLost : 0) | (resend ? kResend : 0) | (probe ? kProbe : 0)) << ' '
+          << last_coef << "\n";
     for (Word w : words) host_ << "W " << hex_word(w) << "\n";
   }
 
@@ -735,6 +759,95 @@ void case_mix_idle(Run& run, const std::string& name, const std::vector<std::str
   run.case_end();
 }
 
+// A training request that reaches the board inside a soft transmit reset,
+// the given number of ns after the CONTROL write's 40th rising SCK edge.
+// The return link must train in full, not only relock.
+void case_train_in_reset(Run& run, const std::string& name, const std::vector<std::string>& args)
+{
+  int delay = args.empty() ? 750 : std::stoi(args[0]);
+  if (delay < 300 || delay > 1240) fail(name + ": the request must reach the board 300 to 1240 ns after the write");
+  run.case_start(name, kCheckLatency, 4000);
+  run.frame(run.table(210, 1, "set_b"));
+  for (int k = 0; k < 12; ++k) run.frame(run.mix_tu(210));
+  run.host_event("DRAIN", 0);
+  run.host_event("TRAIN_IN_RESET", delay);
+  for (int k = 0; k < 20; ++k) run.frame(run.mix_tu(210));
+  run.frame(encode_idle(run.next()));
+  run.case_end();
+}
+
+// A TABLE and directly behind it one 4x4 TU naming its tag, with nothing in
+// flight. The TU waits in the TU store while the TABLE loads, and that time
+// must be in WORST_LATENCY and must not hold E back.
+void case_commit_latency(Run& run, const std::string& name, const std::vector<std::string>&)
+{
+  run.case_start(name, kCheckLatency | kCheckCommit, 3000);
+  run.host_event("COMMIT_PROBE", 0);
+  run.frame(run.table(200, 0, "set_a"));
+  run.frame(run.tu(2, 2, 0, CodedMode::Normal, 27, 600, 200));
+  run.frame(encode_idle(run.next()));
+  run.case_end();
+}
+
+// Receive clock and data stopped for the given number of ns in the middle
+// of a TU, with results in flight. LINK_STATUS, IRQ_STATUS and STATUS are
+// read during the outage.
+void case_clock_outage(Run& run, const std::string& name, const std::vector<std::string>& args)
+{
+  int length = args.empty() ? 6700 : std::stoi(args[0]);
+  if (length < 6500) fail(name + ": both SPI reads need an outage of at least 6500 ns");
+  run.case_start(name, kCheckLatency, 4000);
+  run.frame(run.table(220, 0, "set_c"));
+  run.host_event("STOP_PROBE", length);
+  for (int k = 0; k < 16; ++k) run.frame(run.mix_tu(220));
+  std::vector<Word> cut = run.tu(4, 4, 0, CodedMode::Normal, 29, 700, 220);
+  run.frame(std::vector<Word>(cut.begin(), cut.begin() + 30));
+  run.rx_fault(kFaultClockStop);
+  for (int k = 0; k < 16; ++k) run.frame(run.mix_tu(220));
+  run.frame(encode_idle(run.next()));
+  run.case_end();
+}
+
+// One 4x4 TU at a time, each followed by IDLE frames until its record is
+// back, then one pair delayed by 1 to 4 bit times with the traffic going
+// on. Only the IDLE headers survive the delay, and the receiver must still
+// lose its alignment. Every TU sent into the fault returns ABORT_LINK, and
+// the host skips the rest of the probe TUs once STATUS shows the loss.
+void case_idle_shift(Run& run, const std::string& name, const std::vector<std::string>& args)
+{
+  int pair = args.size() > 0 ? std::stoi(args[0]) : 5;
+  int bits = args.size() > 1 ? std::stoi(args[1]) : 4;
+  if (pair < 4 || pair > 11 || bits < 1 || bits > 4) fail(name + ": idle_shift needs a pair 4 to 11 and 1 to 4 bit times");
+
+  // A skipped probe is charged in full, so 300 of them (9,600 units) stay
+  // inside the credit window and the gap limit
+  constexpr int kProbes = 300;
+  run.case_start(name, kCheckLatency, 4000);
+  run.host_event("SERIAL", 1);
+  run.frame(run.table(230, 1, "set_a"));
+  for (int k = 0; k < 8; ++k) run.frame(run.tu(2, 2, k % 3, CodedMode::Normal, 22 + k, 500, 230));
+
+  // The word before a probe is zero or the H2 of an IDLE frame, and both are
+  // zero in bits 47:16
+  run.host_event("PAIR_DELAY", 10 * pair + bits);
+  run.board_event(StreamItem::RX_FAULT, 0);
+  int probes = 0, tries = 0;
+  while (probes < kProbes) {
+    if (++tries > 4 * kProbes) fail(name + ": too many TU headers survive the delay");
+    std::vector<Word> words = run.tu(2, 2, tries % 3, CodedMode::Normal, 22 + tries % 16, 500 + tries, 230);
+    if (header_passes_delayed(words, pair, bits)) continue;
+    run.probe_frame(words);
+    ++probes;
+  }
+  run.host_event("AWAIT_LOSS", 0);
+
+  for (int k = 0; k < 8; ++k) run.frame(run.tu(2, 2, k % 3, CodedMode::Normal, 30 + k, 500, 230));
+  run.host_event("SERIAL", 0);
+  for (int k = 0; k < 20; ++k) run.frame(run.mix_tu(230));
+  run.frame(encode_idle(run.next()));
+  run.case_end();
+}
+
 using Builder = void (*)(Run&, const std::string&, const std::vector<std::string>&);
 
 const std::map<std::string, Builder>& builders()
@@ -748,6 +861,8 @@ const std::map<std::string, Builder>& builders()
       {"bank_reload", case_bank_reload}, {"result_loss", case_result_loss},
       {"reset_tx_window", case_reset_tx_window}, {"lane_reset_busy", case_lane_reset_busy},
       {"finish_order", case_finish_order}, {"mix_idle", case_mix_idle},
+      {"train_in_reset", case_train_in_reset}, {"commit_latency", case_commit_latency},
+      {"clock_outage", case_clock_outage}, {"idle_shift", case_idle_shift},
   };
   return table;
 }

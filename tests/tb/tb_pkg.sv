@@ -188,6 +188,21 @@ package tb_pkg;
   time coef_sent [longint];
   int  epoch;
 
+  // STATUS during a receive clock outage
+  time outage_from;                     // STATUS received in this window must report not aligned
+  time outage_until;
+  int  outage_status;
+  int  outage_aligned;
+
+  // Commit probe: one TU whose admission time is checked
+  bit          probe_armed;
+  logic [15:0] probe_seq;
+  int          probe_epoch;
+  time         probe_word_time;         // its last word at the board's pins
+  time         probe_e_time;            // first STATUS with E past it
+  logic [15:0] probe_e_value;
+  time         probe_result_time;       // last word of its RESULT received
+
   // CASE BOOKKEEPING
   string case_name = "startup";
   int    case_errors;
@@ -411,6 +426,7 @@ package tb_pkg;
     results_total++;
     last_result_time = arrival;
     last_result_seq = seq;
+    if (probe_armed && probe_epoch == epoch && seq == probe_seq && probe_result_time == 0) probe_result_time = arrival;
     check_frame_layout(words);
     if (status == ST_OK) begin
       check_ok_result(words);

@@ -68,18 +68,36 @@ module tb_top;
   localparam logic [6:0] REG_ID = 7'h00;
   localparam logic [6:0] REG_CONTROL = 7'h01;
   localparam logic [6:0] REG_LINK_STATUS = 7'h02;
+  localparam logic [6:0] REG_IRQ_STATUS = 7'h03;
   localparam logic [6:0] REG_SNAPSHOT = 7'h04;
   localparam logic [6:0] REG_WORST_LATENCY = 7'h06;
   localparam logic [6:0] REG_COUNTERS = 7'h10;
   localparam int COUNTERS = 24;
   localparam int TABLES_HELD = 11;
   localparam int CTL_PERIOD = 20_000;  // ps
+  localparam int LANE_PERIOD = 11_111; // ps
 
   // Case flags from the host item file
   localparam int CASE_LATENCY = 1;
   localparam int CASE_LANE_ABORT = 2;
   localparam int CASE_RATE = 4;
   localparam int CASE_CREDIT_STALL = 8;
+  localparam int CASE_COMMIT = 64;
+
+  // Host requests besides the soft resets
+  localparam int REQUEST_IRQ_CLEAR = 4;
+  localparam int REQUEST_LATENCY = 5;
+
+  // COMMIT PROBE LIMITS
+  // WORST_LATENCY may fall short of the time measured at the pins by the
+  // transmit pipeline and the lag of the lane_clk time in the packer.
+  localparam time COMMIT_TIME = 300_000;        // ps, commit into the TU store
+  localparam int  LATENCY_TOLERANCE = 18;       // lane clocks, 0.2 us
+  localparam time E_LIMIT = 1_253_000;          // ps, commit, one STATUS period and 0.1 us to the host
+
+  // RECEIVE CLOCK OUTAGE
+  localparam time OUTAGE_READ = 700_000;        // ps after the last clock edge
+  localparam time OUTAGE_STATUS = 2_053_000;    // ps, 1.1 us detection, one STATUS period and 0.1 us to the host
 
   // RUN SETTINGS
   string expect_name;
@@ -169,11 +187,20 @@ module tb_top;
     else failed++;
   endfunction
 
-  // SOFT RESETS
+  // SOFT RESETS AND OTHER HOST REQUESTS
   task automatic serve_reset();
     int domain;
     time release_time, hold;
     domain = u_host.spi_request;
+    if (domain == REQUEST_IRQ_CLEAR || domain == REQUEST_LATENCY) begin
+      serve_read(domain);
+      return;
+    end
+    if (domain == 3 && u_host.timed_linkctl > 0) begin
+      fork
+        time_linkctl(u_host.timed_linkctl);
+      join_none
+    end
     hold = 64 * CTL_PERIOD + reset_margin;
     if (domain == 1) tolerate_until = 64'hFFFF_FFFF_FFFF_FFFF;
     tb_note($sformatf("soft reset of the %s domain through CONTROL",
@@ -195,6 +222,106 @@ module tb_top;
       end
     endcase
     u_host.spi_busy = 1'b0;
+  endtask
+
+  // linkctl_now is set two words early, because the host takes it up at its
+  // next word, and the pins see a word base_delay after it is chosen
+  task automatic time_linkctl(int delay);
+    wait (spi_cs_n === 1'b0);
+    repeat (40) @(posedge spi_sck);
+    u_host.spi_edge_time = $time;
+    #(delay - u_host.base_delay - 13_333);
+    u_host.linkctl_now = 1'b1;
+  endtask
+
+  task automatic serve_read(int request);
+    logic [31:0] value;
+    if (request == REQUEST_IRQ_CLEAR) begin
+      u_spi.write(REG_IRQ_STATUS, 32'h7);
+      u_spi.read(REG_IRQ_STATUS, value);
+      if (value[0] !== 1'b0) tb_error($sformatf("IRQ_STATUS reads %h after clearing, so bit 0 cannot show the outage", value));
+    end else begin
+      u_spi.read(REG_WORST_LATENCY, value);
+      if (value !== 32'd0)
+        tb_error($sformatf("WORST_LATENCY reads %0d after the core reset, so the timed TU cannot be told apart", value));
+    end
+    u_host.resume_time = $time;
+    u_host.spi_busy = 1'b0;
+  endtask
+
+  // RECEIVE CLOCK OUTAGE
+  // LINK_STATUS is read 0.7 us into the outage and IRQ_STATUS after it. Each
+  // read returns the register at its eighth rising SCK edge.
+  task automatic serve_outage();
+    logic [31:0] link_status, irq_status;
+    time start, finish, link_sampled, irq_sampled;
+    u_host.outage_started = 1'b0;
+    start = u_host.outage_start;
+    finish = u_host.outage_end;
+    outage_status = 0;
+    outage_aligned = 0;
+    outage_from = start + OUTAGE_STATUS;
+    outage_until = finish;
+    if ($time > start + OUTAGE_READ) tb_error("the LINK_STATUS read started late in the outage");
+    else #(start + OUTAGE_READ - $time);
+
+    link_sampled = $time + 16 * u_spi.half_period;
+    u_spi.read(REG_LINK_STATUS, link_status);
+    irq_sampled = $time + 16 * u_spi.half_period;
+    u_spi.read(REG_IRQ_STATUS, irq_status);
+    tb_note($sformatf("LINK_STATUS %h at %0d ns and IRQ_STATUS %h at %0d ns into the receive clock outage of %0d ns",
+                      link_status, (link_sampled - start) / 1000, irq_status, (irq_sampled - start) / 1000,
+                      (finish - start) / 1000));
+    if (irq_sampled >= finish) tb_error("the outage ended before IRQ_STATUS was read");
+    if (link_status[1] !== 1'b0) tb_error("LINK_STATUS bit 1 (clock present) still 1 during the outage, so bit 0 cannot be judged");
+    else if (link_status[0] !== 1'b0)
+      tb_error("LINK_STATUS bit 0 (aligned) reads 1 with the receive clock missing and bit 1 clear");
+    if (irq_status[0] !== 1'b1) tb_error("IRQ_STATUS bit 0 (alignment lost) not set while the receive clock is missing");
+
+    if ($time < finish) #(finish - $time);
+    if (outage_status < 3)
+      tb_error($sformatf("%0d STATUS words between %0d ns into the outage and its end, too few to judge", outage_status,
+                         OUTAGE_STATUS / 1000));
+    else if (outage_aligned > 0)
+      tb_error($sformatf("STATUS S1[43] (receive aligned) is 1 in %0d of %0d STATUS words received from %0d ns into the outage to its end",
+                         outage_aligned, outage_status, OUTAGE_STATUS / 1000));
+    else
+      tb_note($sformatf("%0d STATUS words in the outage, all not aligned", outage_status));
+    outage_from = 0;
+    outage_until = 0;
+  endtask
+
+  // COMMIT PROBE
+  // The TU's commit is taken as its last word at the pins plus COMMIT_TIME,
+  // and the hand-over as its RESULT's last word received.
+  task automatic check_commit();
+    logic [31:0] value;
+    time span;
+    longint need;
+    if (!probe_armed || probe_word_time == 0 || probe_result_time == 0) begin
+      tb_error("the timed TU or its RESULT was not seen, so WORST_LATENCY and E were not checked");
+      probe_armed = 1'b0;
+      return;
+    end
+    u_spi.read(REG_WORST_LATENCY, value);
+    span = probe_result_time - probe_word_time - COMMIT_TIME;
+    need = longint'(span / LANE_PERIOD) - LATENCY_TOLERANCE;
+    tb_note($sformatf("seq %0d: RESULT %0d ns after its last word, WORST_LATENCY %0d lane clocks (%0d ns), at least %0d needed",
+                      probe_seq, (probe_result_time - probe_word_time) / 1000, value, longint'(value) * LANE_PERIOD / 1000,
+                      need));
+    if (longint'(value) < need)
+      tb_error($sformatf("WORST_LATENCY reads %0d lane clocks, but seq %0d took %0d from its commit to its RESULT's last word (tolerance %0d)",
+                         value, probe_seq, need + LATENCY_TOLERANCE, LATENCY_TOLERANCE));
+    if (probe_e_time == 0) begin
+      tb_error($sformatf("no STATUS showed E past seq %0d", probe_seq));
+    end else begin
+      tb_note($sformatf("STATUS E %0d passed seq %0d %0d ns after its last word", probe_e_value, probe_seq,
+                        (probe_e_time - probe_word_time) / 1000));
+      if (probe_e_time - probe_word_time > E_LIMIT)
+        tb_error($sformatf("STATUS E passed seq %0d %0d ns after its last word reached the board, above %0d ns", probe_seq,
+                           (probe_e_time - probe_word_time) / 1000, E_LIMIT / 1000));
+    end
+    probe_armed = 1'b0;
   endtask
 
   // COUNTERS
@@ -238,6 +365,7 @@ module tb_top;
       tb_error("the lane reset returned no ABORT_LANE record, so it hit no TU");
     if ((u_host.case_flags & CASE_CREDIT_STALL) != 0 && u_host.credit_stalls == 0)
       tb_error("the host never ran out of credits");
+    if ((u_host.case_flags & CASE_COMMIT) != 0) check_commit();
     read_held(held_now);
     if (held_now != held_before)
       tb_error($sformatf("the TABLEs held counter went from %0d to %0d, so the loader waited", held_before, held_now));
@@ -341,6 +469,7 @@ module tb_top;
       forever begin
         #(100_000);
         if (u_host.spi_busy) serve_reset();
+        if (u_host.outage_started) serve_outage();
         if (u_host.case_started) begin
           u_host.case_started = 1'b0;
           case_start_time = $time;
@@ -388,7 +517,7 @@ module tb_top;
       read_counters();
       u_spi.read(REG_WORST_LATENCY, value);
       $display("");
-      $display("board counters: worst latency register %0d core clocks", value);
+      $display("board counters: worst latency register %0d lane clocks", value);
       for (int c = 0; c < COUNTERS; c++) $display("  %-22s %0d", names[c], counters[c]);
     end
 
