@@ -24,7 +24,7 @@ Structure
    * - ``tests/tb/tb_cases.cpp``
      - case builder, linked with the model library, that writes the host item file and the expected records of a run
    * - ``tests/tb/*.run``
-     - the case lists of the runs: smoke, the five CI runs, the stand-in fault runs and the full-length run
+     - the case lists of the runs: smoke, the six CI runs, the stand-in fault runs and the full-length run
    * - ``tests/tb/tb_loop.sv``, ``tests/tb/tb_check.sv``
      - self-tests of the link models and of the result checks
    * - ``tests/tb/tb_cdc.sv``
@@ -218,6 +218,18 @@ Cases
    * -
      - ``bank_reload``
      - 12 32x32 TUs on bank 0, then a TABLE with a new tag into bank 0, which the host holds back until they retire
+   * - ci_link_faults
+     - ``train_in_reset``
+     - a CONTROL write of 0x8 (soft transmit reset) and a LINKCTL training request whose header reaches the board 0.3 to 1.24 us after the write's 40th SCK edge, inside the reset. More than 512 training words in a row must follow, a full training and not the relock
+   * -
+     - ``commit_latency``
+     - with nothing in flight, a TABLE and one 4x4 TU right behind it. WORST_LATENCY must cover the time from the TU's commit (last word plus 0.3 us) to its RESULT's last word, within 18 lane clocks, and STATUS E must pass the TU within 1.253 us of its last word
+   * -
+     - ``clock_outage``
+     - rx_clk and the data pairs stopped for 6.7 us with traffic running. LINK_STATUS bits 1:0 must read 00 1.5 us into the outage, IRQ_STATUS bit 0 must be set before the clock returns, and every STATUS word from 2.053 us into the outage must show S1[43] = 0
+   * -
+     - ``idle_shift``
+     - one 4x4 TU at a time, each followed by IDLE frames until its RESULT is back, then pair 5 delayed by a word for the rest of the run. STATUS must report the receiver not aligned within 100 us, and traffic must resume within 100 us. Pairs 4 and 6 and delays of 1 to 3 bit times were tried by hand and behave the same
    * - full
      - ``full_mix``, ``full_4x4``, ``full_burst32``
      - full-length mix and all-4x4 streams (``TB_FULL_COUNT`` TUs, 20,000 by default) and 2,000 32x32 TUs at the full link rate, with the coefficient rate, the lane busy share from the counters and the worst latency. Only the mix has a rate target
@@ -231,12 +243,14 @@ Running
    make tb-smoke      # the smoke case alone
    make tb-cdc        # the crossing cells alone
    make tb-dp16kd     # the DP16KD model alone
-   make tb-ci         # self-tests, the two tests above and the five CI runs in parallel (TB_JOBS, 4 by default)
+   make tb-ci         # self-tests, the two tests above and the six CI runs in parallel (TB_JOBS, 4 by default)
    make tb-full       # full-length runs, outside CI
    make tb-icarus     # four-state run under Icarus
    make tb-gate       # smoke case on the netlist that synthesis writes
    make tb-gate-link  # link unit testbench on a netlist of the link bench alone
    make tb-stub       # the ci_main run against the behavioural stand-in
+   make tb-fifo       # the async_fifo cell alone
+   make reset-check   # the reset structure rules on the whole image
    make tb-coverage   # the CI runs again with line coverage of rtl/, against a 90% target
 
 Everything is written to ``build/tb``. Each run leaves ``<run>.log`` with every message, the host and return-link figures and the board's counters read at the end.
@@ -244,6 +258,16 @@ Everything is written to ``build/tb``. Each run leaves ``<run>.log`` with every 
 The self-tests run first in ``tb-ci``. The loopback test plays the host model into the board receiver model with ±300 ps and ±1.5 UI of skew and compares the words, and it must fail when two UIs of one pair are inverted on the wire. The checker test feeds the records of ``ci_smoke.expected`` to the result checks, which must accept all of them and must reject a wrong bins field, a level above the last position, a cleared flag, a distortion one bit off, a missing and a repeated record, and an ABORT_LANE where none is allowed. Three runs against the stand-in board must then fail on the check they aim at: a return link slowed to a 2,200 ps UI breaks the STATUS interval, results held 45 us break the latency bound, and a realignment delayed by 120 us breaks the resume time.
 
 The crossing cell test and the DP16KD test run beside the CI runs and add their own PASS and FAIL lines to the count. The crossing cell test drives one source on rx_clk into a destination on a drifting 150 MHz clock and one on 50 MHz, through a ``cdc_pulse`` and a ``cdc_snapshot`` each, and resets the source, the source with its clock stopped, the destination and both together. Every reset follows an odd number of pulses since the toggle last read zero, and the snapshot source holds one value throughout. Each step must deliver exactly the pulses sent and no snapshot other than the source value. Cells that reset the toggle and the handshake with their domain fail three pulse steps and one snapshot step, and the ``train_reset`` case fails on them with an unrequested return-link training at the receive reset.
+
+Reset structure check
+---------------------
+
+Two reset hazards cannot show in a zero-delay simulation, so ``make reset-check`` checks the structure of the whole image instead. Yosys reads the RTL with the ECP5 primitives as black boxes, flattens it without technology mapping and writes the netlist, and ``scripts/check_resets.py`` walks it bit by bit:
+
+- Every asynchronous set or reset input is driven by a flop, an input port or a primitive output (PLL lock), directly or through inverters and OR gates only.
+- The output of a flop with an asynchronous input drives only data inputs of flops on the same clock, with no logic between.
+
+A cell type that the script does not know in a cone or a load fails the check, as do a missing netlist and a design without asynchronous flops. ``make reset-check-cases`` runs the script on eleven small designs in ``tests/cases/resets`` with known outcomes: an AND, a timer compare and a carry chain into an asynchronous set, an asynchronous output into logic, into a reset, into another clock and to a port, an unknown black box, a netlist kept hierarchical, a design without asynchronous flops, a missing netlist, and one good design. Before the soft reset requests and the domain resets were registered, the image failed with 5 violations of the first rule and 491 of the second.
 
 Four-state run
 ~~~~~~~~~~~~~~
