@@ -161,7 +161,7 @@ Read side
 
 The read side is first-word-fall-through. Pairs pass the block RAM read register and one fabric register, so ``dw_data`` and ``dw_two`` come from flops and a pair can be popped on every clock. Descriptors pass one more fabric register, in which the length is rebuilt. ``dw_valid`` and ``fr_valid`` are ANDs of flops.
 
-Each descriptor that the synchronized write pointer shows is stamped with the lane_clk time ``rd_now`` and its type and seq are run through the gap rule of the specification, one descriptor per clock in commit order. ``fr_time`` gives the head frame's stamp, which the core records as its admission time, and ``rd_expected`` is ``E`` over every committed frame, which STATUS reports. ``rd_expected`` is 0 after a core reset. A descriptor reaches the head reader only after its stamp is written, which costs two lane clocks per frame of latency and no throughput.
+Each descriptor that the synchronized write pointer shows is stamped with the lane_clk time ``rd_now`` and its type and seq are run through the gap rule of the specification, one descriptor per clock in commit order. ``fr_time`` gives the head frame's stamp, which the core records as its admission time, and ``rd_expected`` is ``E`` over every committed frame, which STATUS reports. ``rd_expected`` is 0 after a core reset. A descriptor reaches the head reader only after its stamp is written, one lane clock later than the write pointer alone would allow.
 
 ``dw_valid`` shows only pairs of the head frame. ``dw_two`` is low only on the last pair of an odd frame, and bits 95:48 of that pair are not defined. ``fr_pop`` may come in the clock of the last ``dw_pop`` or later. If the reader pops a descriptor before reading all of its pairs, the rest are dropped one per clock, and ``fr_valid`` stays low until they are gone.
 

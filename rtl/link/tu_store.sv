@@ -264,15 +264,12 @@ module tu_store (
   // its sequence number is run through the gap rule, in commit order, so the
   // admission time and E count from the commit. The head reader sees a
   // descriptor only once its stamp is written.
-  logic [DESC_LOG2:0] desc_wbin_at_r;
-  logic [DESC_LOG2:0] seen_bin;           // descriptors read for stamping
-  logic [DESC_LOG2:0] stamped_bin;        // descriptors through the gap rule
-  logic [DESC_LOG2:0] stamped_gray;
+  logic [DESC_LOG2:0] seen_bin, seen_gray;   // descriptors stamped
   logic               seen_read, tail_valid;
   logic [17:0]        tail_q;
   logic [15:0]        tail_gap;
 
-  assign seen_read = seen_bin != desc_wbin_at_r;
+  assign seen_read = seen_gray != desc_wgray_at_r;
   assign tail_gap  = tail_q[15:0] - rd_expected;
 
   always_ff @(posedge rd_clk) begin
@@ -284,19 +281,17 @@ module tu_store (
 
   always_ff @(posedge rd_clk) begin
     if (read_reset) begin
-      desc_wbin_at_r <= '0;
-      seen_bin       <= '0;
-      stamped_bin    <= '0;
-      stamped_gray   <= '0;
-      tail_valid     <= 1'b0;
-      rd_expected    <= '0;
+      seen_bin    <= '0;
+      seen_gray   <= '0;
+      tail_valid  <= 1'b0;
+      rd_expected <= '0;
     end else begin
-      desc_wbin_at_r <= binary10(desc_wgray_at_r);
-      tail_valid     <= seen_read;
-      if (seen_read) seen_bin <= seen_bin + 10'd1;
+      tail_valid <= seen_read;
+      if (seen_read) begin
+        seen_bin  <= seen_bin + 10'd1;
+        seen_gray <= gray10(seen_bin + 10'd1);
+      end
       if (tail_valid) begin
-        stamped_bin  <= stamped_bin + 10'd1;
-        stamped_gray <= gray10(stamped_bin + 10'd1);
         if (tail_gap <= 16'(GAP_LIMIT)) begin
           if (tail_q[17:16] != 2'b11) rd_expected <= tail_q[15:0] + 16'd1;
           else rd_expected <= tail_q[15:0];
@@ -468,7 +463,7 @@ module tu_store (
       desc_waiting <= 1'b0;
       data_waiting <= 1'b0;
     end else begin
-      desc_waiting <= desc_read ? desc_rgray_step != stamped_gray : desc_rgray != stamped_gray;
+      desc_waiting <= desc_read ? desc_rgray_step != seen_gray : desc_rgray != seen_gray;
       data_waiting <= data_read ? data_rgray_step != data_wgray_at_r : data_rgray != data_wgray_at_r;
     end
   end
