@@ -213,8 +213,13 @@ public:
   uint16_t seq = 0;
 };
 
+struct Shape {
+  TuHeader header;
+  CodedMode mode;
+};
+
 // the shape of a TU in the mix, chosen by the share of coefficients of its coded region
-void mix_tu(Host& host, uint8_t tag)
+Shape mix_shape(Host& host, uint8_t tag)
 {
   static const double shares[7] = {0.30, 0.08, 0.22, 0.08, 0.16, 0.06, 0.10};
   static const int coded[7] = {10, 9, 8, 7, 6, 5, 4};    // log2 of the coded region
@@ -265,7 +270,27 @@ void mix_tu(Host& host, uint8_t tag)
     break;
   default: w = h = 2; break;
   }
-  host.tu(host.header(w, h, comp, mode, false, tag), mode);
+  return {host.header(w, h, comp, mode, false, tag), mode};
+}
+
+void mix_tu(Host& host, uint8_t tag)
+{
+  Shape shape = mix_shape(host, tag);
+  host.tu(shape.header, shape.mode);
+}
+
+// Every coefficient of the coded region is drawn up to 40 quantizer steps,
+// MTS TUs included, so that no position is left for the scan to skip.
+std::vector<int16_t> dense_coeffs(Rng& rng, const TuHeader& h)
+{
+  const int qbits = 19 + h.qp / 6 - ((h.log2w + h.log2h) >> 1);
+  const double top = 40.0 * std::ldexp(1.0, qbits) / h.qscale;
+  std::vector<int16_t> c(size_t(1) << (h.log2cw + h.log2ch));
+  for (auto& value : c) {
+    long magnitude = std::lround(std::min(top * rng.uniform(), 32767.0));
+    value = int16_t(rng.chance(0.5) ? -magnitude : magnitude);
+  }
+  return c;
 }
 
 Stream ci_smoke(uint64_t seed)
@@ -584,6 +609,9 @@ Stream mix_stream(uint64_t seed, unsigned count, const std::string& kind)
     }
     if (kind == "mix") {
       mix_tu(host, tag);
+    } else if (kind == "dense") {
+      Shape shape = mix_shape(host, tag);
+      host.tu(shape.header, dense_coeffs(host.rng, shape.header));
     } else if (kind == "all4x4") {
       host.tu(host.header(2, 2, host.component(), CodedMode::Normal, false, tag));
     } else {
@@ -604,7 +632,7 @@ Stream mix_stream(uint64_t seed, unsigned count, const std::string& kind)
 
 std::vector<std::string> stream_kinds()
 {
-  return {"ci_smoke", "ci_errors", "mix", "all4x4", "burst32"};
+  return {"ci_smoke", "ci_errors", "mix", "dense", "all4x4", "burst32"};
 }
 
 Stream generate_stream(const StreamOptions& options)
@@ -612,6 +640,7 @@ Stream generate_stream(const StreamOptions& options)
   if (options.kind == "ci_smoke") return ci_smoke(options.seed);
   if (options.kind == "ci_errors") return ci_errors(options.seed);
   if (options.kind == "mix") return mix_stream(options.seed, options.count ? options.count : 300, "mix");
+  if (options.kind == "dense") return mix_stream(options.seed, options.count ? options.count : 300, "dense");
   if (options.kind == "all4x4") return mix_stream(options.seed, options.count ? options.count : 200, "all4x4");
   if (options.kind == "burst32") return mix_stream(options.seed, options.count ? options.count : 16, "burst32");
   throw std::invalid_argument("unknown stream kind '" + options.kind + "'");

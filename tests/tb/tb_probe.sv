@@ -35,6 +35,46 @@ module tb_probe;
   longint charged_frames, charged_units, frames_held;
   logic [15:0] last_tail;              // newest seq in the host's in-flight list
 
+  // MEASUREMENT WINDOW
+  // With +rate_warmup_us and +rate_window_us the rates are taken at both
+  // ends over a fixed window after the warm-up, and the lower one is held
+  // against the case's target. The output side counts the TUs of every
+  // RESULT frame that leaves the transmitter, OK_EMPTY included.
+  int     warmup_us;
+  int     length_us;
+  bit     measure;                     // a window is set for this run
+  bit     measure_open, measure_done;
+  time    measure_start, measure_end;
+  longint in_before, words_before, stalls_before;
+  longint in_during, out_during, words_during, stalls_during;
+  longint measure_clocks, measure_held, measure_stalled, measure_frames_held;
+  longint measure_units, measure_frames, measure_tu_words;
+  longint last_tus, last_coefficients;
+
+  initial begin
+    bit has_warmup, has_length;
+    has_warmup = $value$plusargs("rate_warmup_us=%d", warmup_us);
+    has_length = $value$plusargs("rate_window_us=%d", length_us);
+    measure = has_warmup && has_length;
+    if (has_warmup != has_length || (measure && (warmup_us < 0 || length_us <= 0)))
+      $fatal(1, "rate probes: +rate_warmup_us and +rate_window_us must be given together, with a window above 0");
+  end
+
+  // FRAME STEPS
+  // Every frame of the case is stamped at each step from its charge to the
+  // STATUS that frees it. Events after the admission carry the record slot.
+  localparam int T_CHARGE = 0, T_CLOSE = 1, T_VISIBLE = 2, T_ADMIT = 3, T_LANE = 4, T_TAKEN = 5, T_START = 6,
+                 T_POST = 7, T_GRANT = 8, T_COPIED = 9, T_PACKED = 10, T_SENT = 11, T_RETIRED = 12, STEPS = 13;
+
+  time         stamp [65536][STEPS];
+  int          frame_cost [65536];
+  int          frame_size [65536];     // coded coefficients, 0 for a TABLE
+  int          slot_seq [512];
+  int          desc_seq [1024];
+  logic [9:0]  desc_seen;
+  logic [15:0] charged_seqs [$];       // charged in the case, in order
+  logic [15:0] unretired [$];          // charged and not yet freed
+
   function automatic void clear();
     core_clocks = 0;
     front_empty = 0; front_decode = 0; front_room = 0; front_stream = 0; front_stream_gap = 0; front_other = 0;
@@ -75,6 +115,20 @@ module tb_probe;
       window_end = $time;
       on = 1'b1;
       stopped = 1'b0;
+
+      foreach (slot_seq[k]) slot_seq[k] = -1;
+      foreach (desc_seq[k]) desc_seq[k] = -1;
+      desc_seen = binary10(tb_top.u_dut.u_store.desc_wgray_at_r);
+      charged_seqs.delete();
+      unretired.delete();
+      last_tus = tb_top.u_host.tus_sent;
+      last_coefficients = tb_top.u_host.coefficients_sent;
+      measure_open = 1'b0;
+      measure_done = 1'b0;
+      measure_start = $time + 64'(warmup_us) * 1_000_000;
+      measure_end = measure_start + 64'(length_us) * 1_000_000;
+      measure_clocks = 0; measure_held = 0; measure_stalled = 0; measure_frames_held = 0;
+      measure_units = 0; measure_frames = 0; measure_tu_words = 0;
     end
   end
 
@@ -101,10 +155,35 @@ module tb_probe;
 
   always @(posedge tb_top.u_host.rx_clk_p) begin
     if (on && !stopped && flight_tail() != last_tail) begin
-      int size = tb_top.u_host.in_flight.size();
+      logic [15:0] seq;
+      seq = flight_tail();
+      last_tail = seq;
+
+      // The cost field of the host's list reads as 0 through the hierarchical
+      // reference, so the cost is rebuilt from the frame's coefficient count.
+      frame_size[seq] = 0;
+      if (tb_top.u_host.tus_sent != last_tus) frame_size[seq] = int'(tb_top.u_host.coefficients_sent - last_coefficients);
+      frame_cost[seq] = frame_size[seq] > 0 ? frame_size[seq] + 16 : 348;
       charged_frames++;
-      charged_units += tb_top.u_host.in_flight[size - 1].cost;
-      last_tail = flight_tail();
+      charged_units += frame_cost[seq];
+      for (int t = 0; t < STEPS; t++) stamp[seq][t] = 0;
+      stamp[seq][T_CHARGE] = $time;
+      charged_seqs.push_back(seq);
+      unretired.push_back(seq);
+      if (measure_open) begin
+        measure_units += frame_cost[seq];
+        measure_frames++;
+        if (frame_size[seq] > 0) measure_tu_words += 3 + (frame_size[seq] + 4) / 3;
+      end
+    end
+    last_tus = tb_top.u_host.tus_sent;
+    last_coefficients = tb_top.u_host.coefficients_sent;
+
+    // freed once the host's oldest frame in flight is newer
+    while (on && unretired.size() > 0 && (tb_top.u_host.in_flight.size() == 0
+           || 16'(tb_top.u_host.in_flight[0].seq - unretired[0]) inside {[16'd1 : 16'h7FFF]})) begin
+      stamp[unretired[0]][T_RETIRED] = $time;
+      void'(unretired.pop_front());
     end
   end
 
@@ -224,6 +303,113 @@ module tb_probe;
     last_lane_edge = $time;
   end
 
+  // STEPS ON THE BOARD
+  function automatic logic [9:0] binary10(logic [9:0] gray);
+    logic [9:0] value;
+    value[9] = gray[9];
+    for (int i = 8; i >= 0; i--) value[i] = value[i + 1] ^ gray[i];
+    return value;
+  endfunction
+
+  function automatic void step(int seq, int t);
+    if (seq >= 0) stamp[seq][t] = $time;
+  endfunction
+
+  always @(posedge tb_top.u_dut.u_store.rx_clk) begin
+    if (on) begin
+      if (tb_top.u_dut.u_store.close_write) begin
+        step(int'(tb_top.u_dut.u_store.wr_h0[15:0]), T_CLOSE);
+        desc_seq[tb_top.u_dut.u_store.desc_wbin] = int'(tb_top.u_dut.u_store.wr_h0[15:0]);
+      end else if (tb_top.u_dut.u_store.idle_write) begin
+        desc_seq[tb_top.u_dut.u_store.desc_wbin] = -1;
+      end
+    end
+  end
+
+  // per lane unit: job taken, scan started, result posted, each with its record slot
+  wire [5:0]      lane_take, lane_start, lane_post;
+  wire [5:0][8:0] take_slot, start_slot, post_slot;
+
+`define PROBE_STEPS(l) \
+  assign lane_take[l]  = tb_top.u_dut.g_lane[l].u_lane.job_in; \
+  assign take_slot[l]  = tb_top.u_dut.g_lane[l].u_lane.job_q.slot; \
+  assign lane_start[l] = tb_top.u_dut.g_lane[l].u_lane.u_lane.to_start[tb_top.u_dut.g_lane[l].u_lane.u_lane.next_start] \
+                         && tb_top.u_dut.g_lane[l].u_lane.u_lane.start_ready; \
+  assign start_slot[l] = tb_top.u_dut.g_lane[l].u_lane.job_tag[tb_top.u_dut.g_lane[l].u_lane.u_lane.next_start]; \
+  assign lane_post[l]  = tb_top.u_dut.g_lane[l].u_lane.lr_post; \
+  assign post_slot[l]  = tb_top.u_dut.g_lane[l].u_lane.job_tag[tb_top.u_dut.g_lane[l].u_lane.lr_tu];
+
+  `PROBE_STEPS(0)
+  `PROBE_STEPS(1)
+  `PROBE_STEPS(2)
+  `PROBE_STEPS(3)
+  `PROBE_STEPS(4)
+  `PROBE_STEPS(5)
+`undef PROBE_STEPS
+
+  always @(posedge tb_top.u_dut.lane_clk) begin
+    if (on) begin
+      logic [9:0] visible;
+      visible = binary10(tb_top.u_dut.u_store.desc_wgray_at_r);
+      while (desc_seen != visible) begin
+        step(desc_seq[desc_seen], T_VISIBLE);
+        desc_seen++;
+      end
+      if (tb_top.u_dut.u_core.u_front.alloc_now && front_state == 3'(F_HEAD)) begin
+        slot_seq[tb_top.u_dut.u_core.u_front.alloc_ptr[8:0]] = int'(tb_top.u_dut.u_core.u_front.hd_seq);
+        step(int'(tb_top.u_dut.u_core.u_front.hd_seq), T_ADMIT);
+      end
+      if (tb_top.u_dut.u_core.u_front.assign_valid) step(slot_seq[tb_top.u_dut.u_core.u_front.assign_slot], T_LANE);
+      for (int l = 0; l < 6; l++) begin
+        if (lane_take[l]) step(slot_seq[take_slot[l]], T_TAKEN);
+        if (lane_start[l]) step(slot_seq[start_slot[l]], T_START);
+        if (lane_post[l]) step(slot_seq[post_slot[l]], T_POST);
+        if (tb_top.u_dut.u_core.u_reorder.res_grant[l])
+          step(slot_seq[tb_top.u_dut.u_core.u_reorder.head_slot[l]], T_GRANT);
+      end
+      if (tb_top.u_dut.u_core.u_reorder.copy_req) step(slot_seq[tb_top.u_dut.u_core.u_reorder.copy_slot], T_COPIED);
+    end
+  end
+
+  always @(posedge tb_top.u_dut.tx_clk) begin
+    if (on) begin
+      if (tb_top.u_dut.u_core.u_packer.take_next)
+        step(int'(tb_top.u_dut.u_core.u_packer.ready_header[0][15:0]), T_PACKED);
+      if (tb_top.u_dut.u_core.u_packer.sent_ok) begin
+        step(int'(tb_top.u_dut.u_core.u_packer.free_seq), T_SENT);
+        if (measure_open) out_during += frame_size[tb_top.u_dut.u_core.u_packer.free_seq];
+      end
+    end
+  end
+
+  // WINDOW FIGURES
+  always @(posedge tb_top.u_dut.lane_clk) begin
+    if (on && measure) begin
+      if (!measure_open && !measure_done && $time >= measure_start) begin
+        measure_open = 1'b1;
+        measure_start = $time;
+        measure_end = $time + 64'(length_us) * 1_000_000;
+        in_before = tb_top.u_host.coefficients_sent;
+        out_during = 0;
+        words_before = tb_top.u_host.words_sent;
+        stalls_before = tb_top.u_host.credit_stalls;
+      end else if (measure_open && $time >= measure_end) begin
+        measure_open = 1'b0;
+        measure_done = !stopped;
+        measure_end = $time;
+        in_during = tb_top.u_host.coefficients_sent - in_before;
+        words_during = tb_top.u_host.words_sent - words_before;
+        stalls_during = tb_top.u_host.credit_stalls - stalls_before;
+      end
+      if (measure_open) begin
+        measure_clocks++;
+        measure_held += tb_top.u_host.units_used;
+        measure_frames_held += tb_top.u_host.in_flight.size();
+        if (tb_top.u_host.stalled) measure_stalled++;
+      end
+    end
+  end
+
   // RETURN LINK
   always @(posedge tb_top.u_dut.tx_clk) begin
     if (active) begin
@@ -312,6 +498,108 @@ module tb_probe;
     $display("probe %s: reorder mean %0.0f level words, %0.1f records; host mean %0.0f credit units, credit-stalled %s",
              name, real'(used_words) / real'(core_clocks), real'(used_records) / real'(core_clocks),
              real'(host_units) / real'(core_clocks), share(host_stalled, core_clocks));
+    if (measure) report_window(name);
+    report_steps(name);
+  endfunction
+
+  function automatic void report_window(string name);
+    real seconds, rate_in, rate_out, lower, held, charged;
+    if (!measure_done) begin
+      tb_pkg::tb_error($sformatf("rate probes: the host sent its last TU before the end of the %0d us window after %0d us",
+                                 length_us, warmup_us));
+      return;
+    end
+    seconds = real'(measure_end - measure_start) * 1.0e-12;
+    rate_in = real'(in_during) / seconds * 1.0e-6;
+    rate_out = real'(out_during) / seconds * 1.0e-6;
+    lower = rate_in < rate_out ? rate_in : rate_out;
+    held = real'(measure_held) / real'(measure_clocks);
+    charged = real'(measure_units) / seconds;
+    $display("probe %s: window %0.1f to %0.1f us after the case line, %0.1f M coefficients/s in, %0.1f M/s out, lower %0.1f",
+             name, real'(measure_start - window_start) * 1.0e-6, real'(measure_end - window_start) * 1.0e-6, rate_in,
+             rate_out, lower);
+    $display("probe %s: window credit waits %0d, stalled %s, mean %0.0f units and %0.1f frames held, %0.1f M units/s charged, hold %0.2f us per unit",
+             name, stalls_during, share(measure_stalled, measure_clocks), held,
+             real'(measure_frames_held) / real'(measure_clocks), charged * 1.0e-6, held / charged * 1.0e6);
+    $display("probe %s: window input link TU frames in %s of %0d word slots", name,
+             share(measure_tu_words, words_during), words_during);
+    if (tb_top.u_host.case_rate_target > 0 && lower * 10.0 < real'(tb_top.u_host.case_rate_target))
+      tb_pkg::tb_error($sformatf("%0.1f M coefficients/s over the window, below the target of %0.1f M/s", lower,
+                                 real'(tb_top.u_host.case_rate_target) / 10.0));
+  endfunction
+
+  // STEP BREAKDOWN
+  // Means over the TUs charged in the window (the whole case without one),
+  // weighted by credit units so that the steps add up to the hold per unit,
+  // and plain means for 4x4 and coded 32x32 TUs.
+  function automatic void report_steps(string name);
+    string labels [STEPS - 1] = '{"arrival", "commit", "store wait", "lane wait", "feed", "lane queue", "scan",
+                                  "copy wait", "copy", "return wait", "transmit", "STATUS wait"};
+    real   weighted [STEPS - 1], at_4x4 [STEPS - 1], at_32x32 [STEPS - 1];
+    real   units, hold, worst, older, link;
+    time   all_copied;                 // every older TU of the window copied
+    int    tus, small_count, large_count, aborted;
+    time   from, to;
+    from = measure ? measure_start : window_start;
+    to = measure ? measure_end : window_end;
+    foreach (weighted[k]) begin
+      weighted[k] = 0.0; at_4x4[k] = 0.0; at_32x32[k] = 0.0;
+    end
+    units = 0.0; worst = 0.0; tus = 0; small_count = 0; large_count = 0; aborted = 0;
+    older = 0.0; link = 0.0; all_copied = 0;
+    foreach (charged_seqs[i]) begin
+      logic [15:0] seq;
+      bit whole;
+      seq = charged_seqs[i];
+      if (frame_size[seq] > 0 && stamp[seq][T_COPIED] > all_copied) all_copied = stamp[seq][T_COPIED];
+      if (frame_size[seq] == 0 || stamp[seq][T_CHARGE] < from || stamp[seq][T_CHARGE] > to) continue;
+      // a TU aborted at its admission never reaches a lane
+      if (stamp[seq][T_ADMIT] != 0 && stamp[seq][T_LANE] == 0 && stamp[seq][T_COPIED] == 0) begin
+        aborted++;
+        continue;
+      end
+      whole = 1'b1;
+      for (int t = 1; t < STEPS; t++) if (stamp[seq][t] == 0 || stamp[seq][t] < stamp[seq][t - 1]) whole = 1'b0;
+      if (!whole) begin
+        string line;
+        line = "";
+        for (int t = 0; t < STEPS; t++) line = {line, $sformatf(" %0d", stamp[seq][t])};
+        tb_pkg::tb_error($sformatf("rate probes: seq %0d has a missing or out-of-order step, stamps%s ps", seq, line));
+        return;
+      end
+      tus++;
+      units += real'(frame_cost[seq]);
+      hold = real'(stamp[seq][T_RETIRED] - stamp[seq][T_CHARGE]) * 1.0e-6;
+      if (hold > worst) worst = hold;
+      if (frame_size[seq] == 16) small_count++;
+      if (frame_size[seq] == 1024) large_count++;
+      for (int k = 0; k < STEPS - 1; k++) begin
+        real part;
+        part = real'(stamp[seq][k + 1] - stamp[seq][k]) * 1.0e-6;
+        weighted[k] += real'(frame_cost[seq]) * part;
+        if (frame_size[seq] == 16) at_4x4[k] += part;
+        if (frame_size[seq] == 1024) at_32x32[k] += part;
+      end
+
+      // the return wait split at the moment every older result is in the reorder memory
+      older += real'(frame_cost[seq]) * real'(all_copied - stamp[seq][T_COPIED]) * 1.0e-6;
+      link += real'(frame_cost[seq]) * real'(stamp[seq][T_PACKED] - all_copied) * 1.0e-6;
+    end
+    if (tus == 0) begin
+      tb_pkg::tb_error("rate probes: no TU was charged in the window");
+      return;
+    end
+    $display("probe %s: steps of %0d TUs (%0d aborted at admission left out), us per credit unit, per 4x4 (%0d) and per coded 32x32 (%0d)",
+             name, tus, aborted, small_count, large_count);
+    hold = 0.0;
+    for (int k = 0; k < STEPS - 1; k++) begin
+      hold += weighted[k] / units;
+      $display("probe %s: step %-12s %7.2f %7.2f %7.2f", name, labels[k], weighted[k] / units,
+               small_count == 0 ? 0.0 : at_4x4[k] / real'(small_count), large_count == 0 ? 0.0 : at_32x32[k] / real'(large_count));
+    end
+    $display("probe %s: step %-12s %7.2f, longest %0.2f us", name, "hold", hold, worst);
+    $display("probe %s: return wait %0.2f for older results and %0.2f for the packer and the return link", name,
+             older / units, link / units);
   endfunction
 
 endmodule

@@ -389,7 +389,10 @@ module tb_top;
       real seconds, busy, rate;
       seconds = real'(last_result_time - case_start_time) * 1.0e-12;
       rate = real'(u_host.coefficients_sent - coefficients_before) / seconds / 1.0e6;
-      if (u_host.case_rate_target > 0 && rate * 10.0 < real'(u_host.case_rate_target))
+      // With a rate window the probes take the rate after the warm-up and
+      // check the target there, so the whole-case figure is only reported.
+      if (u_host.case_rate_target > 0 && rate * 10.0 < real'(u_host.case_rate_target) &&
+          !$test$plusargs("rate_window_us"))
         tb_error($sformatf("%0.1f M coefficients/s sustained, below the target of %0.1f M/s", rate,
                            real'(u_host.case_rate_target) / 10.0));
       detail = {detail, $sformatf(", %0.1f M coefficients/s in (%0d over %0.1f us)", rate,

@@ -31,7 +31,7 @@ std::vector<int16_t> make_coeffs(Rng& rng, const TuHeader& h, CodedMode mode);
 
 // STREAMS
 struct StreamOptions {
-  std::string kind;                              // ci_smoke, ci_errors, mix, all4x4, burst32
+  std::string kind;                              // ci_smoke, ci_errors, mix, dense, all4x4, burst32
   unsigned count = 0;                            // TUs, 0 for the kind's default
   uint64_t seed = 1;
 };
