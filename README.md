@@ -88,6 +88,7 @@ Version 1.0 is not released, because the image of this revision has not yet been
 - No run counts a control counter across its 32-bit wrap without writing the counter through the hierarchy; counting there takes about two hours of simulation.
 - Least-load dispatch breaks ties toward the lowest lane: in 32x32 bursts lane 0 scans 94.3% of the time and lane 5 67.5%.
 - The frame limit of 512 never binds, because the smallest frame costs 32 of the 12,288 credit units.
+- Sign data hiding, the later change that the requirements name, is not built: the lanes, the model and the result format have no parity fix.
 - The review table lists one finding whose cover is not met: two-slow lanes were dropped, and the lane's routed figure in its rectangle (100.94 MHz) misses the 105 MHz that the finding asks for (`doc/design_review.rst`, row 34).
 
 Known misses in CI are listed in `tests/known_misses.txt` with their reasons, and the CI runner reports them separately from its count of failures. The list is empty at present.
