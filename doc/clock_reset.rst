@@ -215,3 +215,5 @@ A reset on one side of a crossing cell never shows on the other side as an event
 - The destination of ``cdc_pulse`` keeps shifting the toggle in during its reset and masks the edges, so that it leaves the reset settled on the current toggle. The destination of ``cdc_snapshot`` clears its output while in reset and takes the next value after it.
 
 Neither cell has a reset, so a source reset never shows at the destination. A pulse that arrives while its destination reset is high is lost, and a snapshot is taken again after the reset. The training request and ``return_aligned`` are therefore masked by train_rst, not tx_rst, because the transmitter takes a training request during a soft transmit reset. The other pulses are masked by a reset that also clears their user (the alignment loss by the core reset, the link fault by the receive reset).
+
+The dual-clock FIFO cell ``async_fifo`` sits with the crossing cells but is not used in the image (the link unit testbench uses it). While ``rempty`` is low, ``rdata`` holds the oldest word. ``wlevel`` and ``wfull`` come from the read pointer after its synchronizer, so they may still count words that the reader has taken, never fewer than the words held, and they are exact within five write clocks of the last read. A reset of either side must be high at one or more rising edges of its own clock, at any phase and of any length. Both sides then stay in reset, with ``wfull`` and ``rempty`` high, until a request and acknowledge handshake through two-flop synchronizers has finished, so both ends restart empty, and a side stays in reset while the other side's clock is stopped. The reader can still take words written before a write-side reset for up to three write clocks and three read clocks after ``wrst`` rises. ``make tb-fifo`` covers the cell.

@@ -1,4 +1,4 @@
-// Dual-clock FIFO with Gray-coded pointers and a reset that clears both sides.
+// Dual-clock FIFO with Gray-coded pointers and a reset handshake between its sides.
 module async_fifo #(
   parameter int WIDTH = 48,
   parameter int DEPTH_LOG2 = 9
@@ -7,7 +7,7 @@ module async_fifo #(
   input  logic             wrst,
   input  logic             we,
   input  logic [WIDTH-1:0] wdata,
-  output logic             wfull,
+  output logic             wfull,       // also high in reset
   output logic [DEPTH_LOG2:0] wlevel,   // words in the FIFO as seen by the writer
   output logic             wreset_out,  // write side held in reset (own or reader's)
 
@@ -15,7 +15,7 @@ module async_fifo #(
   input  logic             rrst,
   input  logic             re,
   output logic [WIDTH-1:0] rdata,       // first word, valid while !rempty
-  output logic             rempty,
+  output logic             rempty,      // also high in reset
   output logic             rreset_out
 );
 
@@ -25,20 +25,75 @@ module async_fifo #(
 
   logic [DEPTH_LOG2:0] wbin, wgray, rbin, rgray;
   logic [DEPTH_LOG2:0] wgray_at_r, rgray_at_w;
-  logic                rrst_at_w, wrst_at_r;
   logic                wreset, rreset;
+  logic                write_clear, read_clear;
 
   // RESET HANDSHAKE
-  // Each side stays in reset while the other is, so both restart empty. The
-  // reset controller holds every reset for at least four cycles of the slower
-  // clock, which lets the synchronized copies overlap.
-  cdc_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_rrst_sync (.clk(wclk), .rst(1'b0), .d(rrst), .q(rrst_at_w));
-  cdc_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_wrst_sync (.clk(rclk), .rst(1'b0), .d(wrst), .q(wrst_at_r));
+  // A reset of either side raises its request, which stays up until the
+  // other side has acknowledged it. Each side clears its pointers while it
+  // sees the other side's request or its own acknowledge, and stays in reset
+  // until both have fallen. A reset taken while the other clock is stopped
+  // therefore holds its side until that clock returns.
+  //
+  // The requesting side stops its traffic at once but keeps its pointer until
+  // the acknowledge, because a pointer cleared at once would step back across
+  // several Gray bits in front of a side that is still running.
+  //
+  // wrst and rrst can rise at any point of the clock period, so each passes
+  // two flops before it reaches the pointers, which it holds but does not clear.
+  //
+  // The handshake registers have power-up values and no reset. Both requests
+  // come up set, so the cell starts empty without a reset, and a request is
+  // raised again only once the previous acknowledge has fallen.
+  /* verilator lint_off PROCASSINIT */
+  logic write_request = 1'b1;
+  logic read_request = 1'b1;
+  (* async_reg = "true" *) logic [1:0] write_reset_shift = '1;        // wclk
+  (* async_reg = "true" *) logic [1:0] read_reset_shift = '1;         // rclk
+  (* async_reg = "true" *) logic [1:0] write_request_shift = '0;      // rclk
+  (* async_reg = "true" *) logic [1:0] write_acknowledge_shift = '0;  // wclk
+  (* async_reg = "true" *) logic [1:0] read_request_shift = '0;       // wclk
+  (* async_reg = "true" *) logic [1:0] read_acknowledge_shift = '0;   // rclk
+  /* verilator lint_on PROCASSINIT */
 
-  assign wreset = wrst | rrst_at_w;
-  assign rreset = rrst | wrst_at_r;
-  assign wreset_out = wreset;
-  assign rreset_out = rreset;
+  logic write_reset, write_acknowledge, read_request_at_write;
+  logic read_reset, read_acknowledge, write_request_at_read;
+
+  assign write_reset           = write_reset_shift[1];
+  assign read_reset            = read_reset_shift[1];
+  assign write_acknowledge     = write_acknowledge_shift[1];
+  assign read_request_at_write = read_request_shift[1];
+  assign read_acknowledge      = read_acknowledge_shift[1];
+  assign write_request_at_read = write_request_shift[1];
+
+  always_ff @(posedge wclk) begin
+    if (write_acknowledge) begin
+      if (!write_reset) write_request <= 1'b0;
+    end else if (write_reset) begin
+      write_request <= 1'b1;
+    end
+    write_reset_shift       <= {write_reset_shift[0], wrst};
+    write_acknowledge_shift <= {write_acknowledge_shift[0], write_request_at_read};
+    read_request_shift      <= {read_request_shift[0], read_request};
+  end
+
+  always_ff @(posedge rclk) begin
+    if (read_acknowledge) begin
+      if (!read_reset) read_request <= 1'b0;
+    end else if (read_reset) begin
+      read_request <= 1'b1;
+    end
+    read_reset_shift       <= {read_reset_shift[0], rrst};
+    read_acknowledge_shift <= {read_acknowledge_shift[0], read_request_at_write};
+    write_request_shift    <= {write_request_shift[0], write_request};
+  end
+
+  assign write_clear = write_acknowledge || read_request_at_write;
+  assign read_clear  = read_acknowledge || write_request_at_read;
+  assign wreset      = write_reset || write_request || write_clear;
+  assign rreset      = read_reset || read_request || read_clear;
+  assign wreset_out  = wreset;
+  assign rreset_out  = rreset;
 
   function automatic logic [DEPTH_LOG2:0] bin2gray(input logic [DEPTH_LOG2:0] b);
     return b ^ (b >> 1);
@@ -56,54 +111,65 @@ module async_fifo #(
   // registered copy of the read pointer. Both lag the reader by a clock,
   // which only ever understates the free space.
   logic [DEPTH_LOG2:0] rbin_at_w, wbin_next;
+  logic                full, write;
 
-  assign wbin_next = wbin + {{DEPTH_LOG2{1'b0}}, (we && !wfull)};
+  assign wfull     = full || wreset;
+  assign write     = we && !wfull;
+  assign wbin_next = wbin + {{DEPTH_LOG2{1'b0}}, write};
 
   always_ff @(posedge wclk) begin
-    if (wreset) begin
+    if (write_clear) begin
       wbin      <= '0;
       wgray     <= '0;
       rbin_at_w <= '0;
-      wlevel    <= '0;
-      wfull     <= 1'b1;
     end else begin
       wbin      <= wbin_next;
       wgray     <= bin2gray(wbin_next);
       rbin_at_w <= gray2bin(rgray_at_w);
-      wlevel    <= wbin_next - rbin_at_w;
-      wfull     <= (wbin_next - rbin_at_w) == DEPTH[DEPTH_LOG2:0];
+    end
+
+    if (wreset) begin
+      wlevel <= '0;
+      full   <= 1'b1;
+    end else begin
+      wlevel <= wbin_next - rbin_at_w;
+      full   <= (wbin_next - rbin_at_w) == DEPTH[DEPTH_LOG2:0];
     end
   end
 
   always_ff @(posedge wclk) begin
-    if (we && !wfull) mem[wbin[DEPTH_LOG2-1:0]] <= wdata;
+    if (write) mem[wbin[DEPTH_LOG2-1:0]] <= wdata;
   end
 
-  cdc_sync #(.WIDTH(DEPTH_LOG2 + 1)) u_rptr_sync (.clk(wclk), .rst(wreset), .d(rgray), .q(rgray_at_w));
+  cdc_sync #(.WIDTH(DEPTH_LOG2 + 1)) u_rptr_sync (.clk(wclk), .rst(write_clear), .d(rgray), .q(rgray_at_w));
 
   // READ SIDE
   // The read port is registered so that the memory maps to block RAM. Empty
   // is registered as well, so a word is read at least two read clocks after
   // its write became visible and never collides with that write.
   logic [DEPTH_LOG2:0] rbin_next;
+  logic                empty;
+
+  assign rempty    = empty || rreset;
   assign rbin_next = rbin + {{DEPTH_LOG2{1'b0}}, (re && !rempty)};
 
   always_ff @(posedge rclk) begin
-    if (rreset) begin
-      rbin   <= '0;
-      rgray  <= '0;
-      rempty <= 1'b1;
+    if (read_clear) begin
+      rbin  <= '0;
+      rgray <= '0;
     end else begin
-      rbin   <= rbin_next;
-      rgray  <= bin2gray(rbin_next);
-      rempty <= (bin2gray(rbin_next) == wgray_at_r);
+      rbin  <= rbin_next;
+      rgray <= bin2gray(rbin_next);
     end
+
+    if (rreset) empty <= 1'b1;
+    else        empty <= (bin2gray(rbin_next) == wgray_at_r);
   end
 
   always_ff @(posedge rclk) begin
     rdata <= mem[rbin_next[DEPTH_LOG2-1:0]];
   end
 
-  cdc_sync #(.WIDTH(DEPTH_LOG2 + 1)) u_wptr_sync (.clk(rclk), .rst(rreset), .d(wgray), .q(wgray_at_r));
+  cdc_sync #(.WIDTH(DEPTH_LOG2 + 1)) u_wptr_sync (.clk(rclk), .rst(read_clear), .d(wgray), .q(wgray_at_r));
 
 endmodule
