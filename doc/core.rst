@@ -169,7 +169,7 @@ A ``lane_lost`` of any lane during the write or in its last clock leaves the ban
 Records and memories
 --------------------
 
-A record is allocated for every sequence number, so the record pointer and the sequence number advance together, and the packer counts sequence numbers instead of storing them. A dispatched TU also takes ``N / 4`` level words, contiguous and circular. Every TU takes a multiple of four words, so a TU's levels fill whole pairs of the level memory. No other record takes level words. A TU costs the host ``N + 16`` credit units and takes ``N`` slots here, and records are freed once their ``frame_sent`` has come back through the retire pointer, before the host frees its credits from STATUS, so a host that keeps its window never finds the core full. A host that breaks the window stalls admission until records or words are freed.
+A record is allocated for every sequence number, so the record pointer and the sequence number advance together, and the packer counts sequence numbers instead of storing them. A dispatched TU also takes ``N / 4`` level words, contiguous and circular. Every TU takes a multiple of four words, so a TU's levels fill whole pairs of the level memory. No other record takes level words. A TU costs the host ``N + 16`` credit units and takes ``N`` slots here, and records are freed once their ``frame_sent`` has come back through the retire pointer, about ten lane clocks later. A host may free the credits on the RESULT's last word, up to about 100 ns before the record is freed here, but a frame sent on those credits needs at least 160 ns (its nine words, the link and the commit) to reach admission, so a host that keeps its window never finds the core full. A host that breaks the window stalls admission until records or words are freed.
 
 .. list-table::
    :header-rows: 1

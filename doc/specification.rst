@@ -150,7 +150,7 @@ The host never reuses a sequence number after a fault. After retraining it conti
 Credits
 ~~~~~~~
 
-The host keeps its own record of what each frame in flight costs and never has more than ``W = 12,288`` credit units or 512 frames in flight. A TU costs ``N + 16`` units and a TABLE costs 348. A frame is in flight from its first word until STATUS reports a retired sequence number at or past its own. Credits never depend on the board having seen a frame, so a frame lost on the link is freed by the aborted record that the gap rule returns for it.
+The host keeps its own record of what each frame in flight costs and never has more than ``W = 12,288`` credit units or 512 frames in flight. A TU costs ``N + 16`` units and a TABLE costs 348. A frame is in flight from its first word until an intact RESULT frame with its own or a later sequence number arrives, or STATUS reports a retired sequence number at or past its own, whichever comes first. Credits never depend on the board having seen a frame, so a frame lost on the link is freed by the aborted record that the gap rule returns for it.
 
 Because the smallest frame costs 32 units, the unit limit allows at most 384 frames, so the frame limit never binds for a host that keeps the unit limit. It bounds the reorder records and the gap rule all the same. One unit is one 16-bit slot. The fixed charge of 16 covers the three header words that the TU store keeps with each frame and the padding of its last word, so the TU store (4,096 words of 48 bits) and the reorder memory (12,288 slots) each hold the whole window. The window size is derived under Rates and latency.
 
@@ -638,9 +638,24 @@ For every TU size the lanes at the bubble limit need fewer lane clocks than the 
 Credit window
 ~~~~~~~~~~~~~
 
-A frame holds its credits from its first word until STATUS reports it retired. A 32x32 TU was first estimated to hold them for about 20 us: arrival 2.3, commit 0.3, scan 12.5, copy 1.7, transmit 2.4 and STATUS 1.0. The full-length runs of the top-level testbench measure the mean hold, from the units held and the units charged per second (Little's law): 22.9 us per unit on the mix and 28.5 us for 32x32 bursts.
+A frame holds its credits from its first word until its RESULT arrives intact or STATUS reports it retired. A 32x32 TU was first estimated to hold them for about 20 us: arrival 2.3, commit 0.3, scan 12.5, copy 1.7 and transmit 2.4. The top-level testbench measures the mean hold from the units held and the units charged per second (Little's law), over 700 us after 150 us of warm-up, and takes the rate as the lower of TUs in and records out:
 
-The mix charges 1.206 units per coefficient, so at 373.2 M/s it charges 450 M units/s and holds 450 x 22.9 us = 10,300 units on average, 84% of ``W = 12,288``. On the mix the input link is the limit, not the window: the host waited for credit 1.6% of the time and the link carried frames in 98.4% of its word slots. A 32x32 TU costs 1,040 units, so ``W`` admits 11 of them, which carry 373.2 M/s as long as the hold stays under 11 x 1,024 / 373.2 M/s = 30.2 us. At the measured 28.5 us they carry up to 395 M/s, a 6% margin. ``W`` cannot grow, because the TU store (4,096 words) and the reorder memory (12,288 levels) hold exactly one window. The limit of 512 frames is never reached: all-4x4 traffic at 263 M/s holds 69 frames.
+.. list-table::
+   :header-rows: 1
+
+   * - Content
+     - Hold per unit
+     - Rate
+   * - mix, four seeds
+     - 22.3 to 24.0 us
+     - 375.4 to 389.1 M coefficients/s
+   * - mix with every coefficient up to 40 quantizer steps (dense), eight seeds
+     - 24.4 to 24.9 us
+     - 374.8 to 381.1 M coefficients/s
+
+The worst legal content for the window is content in which every TU returns OK with its levels, because its RESULT frames fill the return link. They take 0.383 to 0.389 return words per coefficient, so the return link carries at most 147.7 / 0.389 = 380 M coefficients/s, and the target needs 98.2% of that. Results then wait for the return link and behind older results for about 11 us of the hold. Such content charges 1.214 units per coefficient, so at 373.2 M/s it holds 453 M units/s x 24.9 us = 11,280 units, 92% of ``W = 12,288``. The margin is thin: the lowest dense seed runs 0.4% above the target. With credits freed by STATUS alone the hold was 0.5 us longer and three of the eight dense seeds missed the target, and a window 1,024 units smaller cost those seeds 1 to 12 M/s.
+
+A 32x32 TU costs 1,040 units, so ``W`` admits 11 of them, which carry 373.2 M/s as long as the hold stays under 11 x 1,024 / 373.2 M/s = 30.2 us. The full-length runs measure 28.5 us for 32x32 bursts. ``W`` cannot grow. The TU store (4,096 words) and the reorder memory (12,288 levels) hold exactly one window, 195 of the 208 block RAMs are used, and each 1,024 units more would add about 2.5 us to the worst latency of 32x32 bursts. The limit of 512 frames is never reached: all-4x4 traffic at 263 M/s holds 69 frames.
 
 Latency bound
 ~~~~~~~~~~~~~

@@ -27,6 +27,7 @@ CI_CHECKS = [
     ("lane carry cells", "lane-cells"),
     ("lane length tables", "lane-bins"),
     ("top-level testbench", "tb-ci"),
+    ("dense content rate", "tb-dense"),
     ("four-state run", "tb-icarus"),
     ("synthesis", "synth"),
     ("pack", "pack-only", "synth"),

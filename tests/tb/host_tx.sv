@@ -917,6 +917,12 @@ module host_tx (
       while (awaiting.size() > 0 && awaiting[0] != key[15:0] && 16'(key[15:0] - awaiting[0]) < 16'h8000)
         result_lost(awaiting.pop_front(), "a later record arrived");
       if (awaiting.size() > 0 && awaiting[0] == key[15:0]) void'(awaiting.pop_front());
+
+      // Credits return by intact RESULT as well
+      while (in_flight.size() > 0 && 16'(key[15:0] - in_flight[0].seq) < 16'h8000) begin
+        units_used -= in_flight[0].cost;
+        void'(in_flight.pop_front());
+      end
     end
   endfunction
 
