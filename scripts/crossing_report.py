@@ -19,7 +19,16 @@ def main():
         return 1
     periods = {clock: 1000.0 / figures["constraint"] for clock, figures in report["fmax"].items()}
 
+    # Path ends are named "posedge CLOCK" or "<async>" for a port. Paths to
+    # and from ports belong to the timing budget of the external interfaces.
+    def clock_of(end):
+        for edge in ("posedge ", "negedge "):
+            if end.startswith(edge):
+                return end[len(edge):]
+        return None
+
     rows = []
+    ports = 0
     failed = False
     for path in report["critical_paths"]:
         try:
@@ -30,11 +39,17 @@ def main():
         except (KeyError, IndexError, TypeError) as error:
             print(f"error: unreadable path entry ({error!r})", file=sys.stderr)
             return 1
+        if source == "<async>" or target == "<async>":
+            ports += 1
+            continue
+        if clock_of(source) is None or clock_of(target) is None:
+            print(f"error: unreadable path end {source} or {target}", file=sys.stderr)
+            return 1
         if source == target:
             continue
-        clocks = [clock for clock in (source, target) if clock in periods]
-        if not clocks:
-            print(f"error: neither {source} nor {target} has a constraint", file=sys.stderr)
+        clocks = [clock for clock in (clock_of(source), clock_of(target)) if clock in periods]
+        if len(clocks) != 2:
+            print(f"error: {source} or {target} has no constraint", file=sys.stderr)
             return 1
         bound = min(periods[clock] for clock in clocks)
         verdict = "within" if delay < bound else "LONGER THAN"
@@ -45,6 +60,7 @@ def main():
     print("|---|---|---|---|---|---|---|")
     for source, target, delay, bound, verdict, start, end in sorted(rows):
         print(f"| {source} | {target} | {delay:.2f} | {bound:.2f} | {verdict} | `{start}` | `{end}` |")
+    print(f"\n{ports} paths to or from ports are left to the timing budget of the external interfaces.")
     if not rows:
         print("error: the report lists no path between two clocks", file=sys.stderr)
         return 1
