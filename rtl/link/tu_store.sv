@@ -234,7 +234,27 @@ module tu_store (
   always_ff @(posedge rx_clk) if (data_write && !half) even_mem[pair_waddr] <= wr_data;
   always_ff @(posedge rx_clk) if (data_write && half) odd_mem[pair_waddr] <= wr_data;
   always_ff @(posedge rx_clk) if (desc_write) desc_mem[desc_wbin[DESC_LOG2-1:0]] <= desc_wdata;
-  always_ff @(posedge rx_clk) if (desc_write) tail_mem[desc_wbin[DESC_LOG2-1:0]] <= desc_wdata[DESC_WIDTH-1 -: 18];
+  // The copy of type and seq is written a clock after the descriptor, from
+  // registers, with a pointer of its own that follows a clock behind, so the
+  // close logic does not reach this memory's far-away block RAM in one clock.
+  logic                 tail_write;
+  logic [DESC_LOG2-1:0] tail_waddr;
+  logic [17:0]          tail_wdata;
+  logic [DESC_LOG2:0]   tail_wgray;
+
+  always_ff @(posedge rx_clk) begin
+    tail_waddr <= desc_wbin[DESC_LOG2-1:0];
+    tail_wdata <= desc_wdata[DESC_WIDTH-1 -: 18];
+    if (write_reset) begin
+      tail_write <= 1'b0;
+      tail_wgray <= '0;
+    end else begin
+      tail_write <= desc_write;
+      tail_wgray <= desc_wgray;
+    end
+  end
+
+  always_ff @(posedge rx_clk) if (tail_write) tail_mem[tail_waddr] <= tail_wdata;
 
   cdc_sync #(.WIDTH(PAIR_LOG2 + 1)) data_read_sync (
     .clk (rx_clk), .rst (write_reset), .d (data_rgray), .q (data_rgray_at_w)
@@ -256,7 +276,7 @@ module tu_store (
   );
 
   cdc_sync #(.WIDTH(DESC_LOG2 + 1)) desc_write_sync (
-    .clk (rd_clk), .rst (read_reset), .d (desc_wgray), .q (desc_wgray_at_r)
+    .clk (rd_clk), .rst (read_reset), .d (tail_wgray), .q (desc_wgray_at_r)
   );
 
   // COMMITS
@@ -265,8 +285,8 @@ module tu_store (
   // admission time and E count from the commit. The head reader sees a
   // descriptor only once its stamp is written.
   logic [DESC_LOG2:0] seen_bin, seen_gray;   // descriptors stamped
-  logic               seen_read, tail_valid;
-  logic [17:0]        tail_q;
+  logic               seen_read, tail_read, tail_valid;
+  logic [17:0]        tail_a, tail_q;             // block RAM register, fabric register
   logic [15:0]        tail_gap;
 
   assign seen_read = seen_gray != desc_wgray_at_r;
@@ -274,19 +294,22 @@ module tu_store (
 
   always_ff @(posedge rd_clk) begin
     if (seen_read) begin
-      tail_q <= tail_mem[seen_bin[DESC_LOG2-1:0]];
+      tail_a <= tail_mem[seen_bin[DESC_LOG2-1:0]];
       stamp_mem[seen_bin[DESC_LOG2-1:0]] <= rd_now;
     end
+    if (tail_read) tail_q <= tail_a;
   end
 
   always_ff @(posedge rd_clk) begin
     if (read_reset) begin
       seen_bin    <= '0;
       seen_gray   <= '0;
+      tail_read   <= 1'b0;
       tail_valid  <= 1'b0;
       rd_expected <= '0;
     end else begin
-      tail_valid <= seen_read;
+      tail_read  <= seen_read;
+      tail_valid <= tail_read;
       if (seen_read) begin
         seen_bin  <= seen_bin + 10'd1;
         seen_gray <= gray10(seen_bin + 10'd1);
