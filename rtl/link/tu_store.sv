@@ -233,28 +233,29 @@ module tu_store (
 
   always_ff @(posedge rx_clk) if (data_write && !half) even_mem[pair_waddr] <= wr_data;
   always_ff @(posedge rx_clk) if (data_write && half) odd_mem[pair_waddr] <= wr_data;
-  always_ff @(posedge rx_clk) if (desc_write) desc_mem[desc_wbin[DESC_LOG2-1:0]] <= desc_wdata;
-  // The copy of type and seq is written a clock after the descriptor, from
-  // registers, with a pointer of its own that follows a clock behind, so the
-  // close logic does not reach this memory's far-away block RAM in one clock.
-  logic                 tail_write;
-  logic [DESC_LOG2-1:0] tail_waddr;
-  logic [17:0]          tail_wdata;
-  logic [DESC_LOG2:0]   tail_wgray;
+  // A descriptor and its copy of type and seq are written a clock after the
+  // close, from registers, and the read side follows a copy of the pointer
+  // that steps in that clock. The close logic then does not reach the block
+  // RAMs, which sit far from the framer, in the same clock.
+  logic                  stored_write;
+  logic [DESC_LOG2-1:0]  stored_waddr;
+  logic [DESC_WIDTH-1:0] stored_wdata;
+  logic [DESC_LOG2:0]    stored_wgray;
 
   always_ff @(posedge rx_clk) begin
-    tail_waddr <= desc_wbin[DESC_LOG2-1:0];
-    tail_wdata <= desc_wdata[DESC_WIDTH-1 -: 18];
+    stored_waddr <= desc_wbin[DESC_LOG2-1:0];
+    stored_wdata <= desc_wdata;
     if (write_reset) begin
-      tail_write <= 1'b0;
-      tail_wgray <= '0;
+      stored_write <= 1'b0;
+      stored_wgray <= '0;
     end else begin
-      tail_write <= desc_write;
-      tail_wgray <= desc_wgray;
+      stored_write <= desc_write;
+      stored_wgray <= desc_wgray;
     end
   end
 
-  always_ff @(posedge rx_clk) if (tail_write) tail_mem[tail_waddr] <= tail_wdata;
+  always_ff @(posedge rx_clk) if (stored_write) desc_mem[stored_waddr] <= stored_wdata;
+  always_ff @(posedge rx_clk) if (stored_write) tail_mem[stored_waddr] <= stored_wdata[DESC_WIDTH-1 -: 18];
 
   cdc_sync #(.WIDTH(PAIR_LOG2 + 1)) data_read_sync (
     .clk (rx_clk), .rst (write_reset), .d (data_rgray), .q (data_rgray_at_w)
@@ -276,7 +277,7 @@ module tu_store (
   );
 
   cdc_sync #(.WIDTH(DESC_LOG2 + 1)) desc_write_sync (
-    .clk (rd_clk), .rst (read_reset), .d (tail_wgray), .q (desc_wgray_at_r)
+    .clk (rd_clk), .rst (read_reset), .d (stored_wgray), .q (desc_wgray_at_r)
   );
 
   // COMMITS
