@@ -34,8 +34,8 @@ The lanes sit in two rows of three above and below a middle strip that holds the
    * - store
      - 2-21; y 62-93
      - 11.4%
-     - 15, rows at y 70 and 82
-     - Its 15 block RAMs do not fit in the receiver's part of the middle row, and the logic is small, so it shares the left edge with lane3.
+     - 17, rows at y 70 and 82
+     - Its 17 block RAMs do not fit in the receiver's part of the middle row, and the logic is small, so it shares the left edge with lane3. Lane3 reaches eight columns further right for its own block RAM, because the store takes 17 of the 20 sites below its rectangle.
    * - core
      - 30-80; y 41-53
      - 58.4%
@@ -57,7 +57,7 @@ The lanes sit in two rows of three above and below a middle strip that holds the
      - none
      - Next to the bank 2 and 3 transmit pairs.
 
-Neighbouring rectangles overlap by two tiles, to give the legaliser room at the seams. Each region's own cells may fill at most 97% of its sites; the lanes are the fullest at 82 to 89%.
+Neighbouring rectangles overlap by six tiles, to give the legaliser room at the seams. Each region's own cells may fill at most 97% of its sites; the lanes are the fullest at 82 to 89%.
 
 Free cells
 ----------

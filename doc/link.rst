@@ -142,7 +142,7 @@ Write side and commit rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - A TU or TABLE opens when its header passes. The store reserves room for its words and a descriptor then. A frame that finds too few free pairs closes aborted with no data words. A frame that finds no free descriptor is framed but not stored, and the gap rule returns it. Both pulse ``wr_overflow``.
-- Data words are written as they arrive and the descriptor at the close, so a frame's words always precede its descriptor.
+- Data words are written as they arrive and the descriptor in the clock after the close, from registers, so a frame's words always precede its descriptor. The descriptor pointer that the read side follows steps in that clock, a clock behind the write side's own pointer.
 - The pair write pointer steps when the odd word of a pair is written, or at the close of an odd frame, whose last pair the pad word completes. The two never fall in one clock, so the pointer steps at most once per clock.
 - An IDLE frame only matters when no later header follows it. The newest IDLE waits in a register and is written when the reader has popped every descriptor. A TU or TABLE header drops it. Without this rule a host that sends IDLE frames while the core is stalled would fill the descriptors.
 - The write pointers, the descriptors and the waiting IDLE are outside the receive reset. A receive reset commits the open frame as aborted on its first clock, and nothing is written twice. The reset reaches the framer from a flop on rx_clk, so the commit is taken whole in one clock.

@@ -650,10 +650,10 @@ A frame holds its credits from its first word until its RESULT arrives intact or
      - 22.3 to 24.0 us
      - 375.4 to 389.1 M coefficients/s
    * - mix with every coefficient up to 40 quantizer steps (dense), eight seeds
-     - 24.4 to 24.9 us
-     - 374.8 to 381.1 M coefficients/s
+     - 24.5 to 25.2 us
+     - 369.5 to 381.1 M coefficients/s
 
-The worst legal content for the window is content in which every TU returns OK with its levels, because its RESULT frames fill the return link. They take 0.383 to 0.389 return words per coefficient, so the return link carries at most 147.7 / 0.389 = 380 M coefficients/s, and the target needs 98.2% of that. Results then wait for the return link and behind older results for about 11 us of the hold. Such content charges 1.214 units per coefficient, so at 373.2 M/s it holds 453 M units/s x 24.9 us = 11,280 units, 92% of ``W = 12,288``. The margin is thin: the lowest dense seed runs 0.4% above the target. With credits freed by STATUS alone the hold was 0.5 us longer and three of the eight dense seeds missed the target, and a window 1,024 units smaller cost those seeds 1 to 12 M/s.
+The worst legal content for the window is content in which every TU returns OK with its levels, because its RESULT frames fill the return link. They take 0.383 to 0.389 return words per coefficient, so the return link carries at most 147.7 / 0.389 = 380 M coefficients/s, and the target needs 98.2% of that. Results then wait for the return link and behind older results for about 11 us of the hold. Such content charges 1.214 units per coefficient, so at 373.2 M/s it holds 453 M units/s x 24.9 us = 11,280 units, 92% of ``W = 12,288``. There is no margin: one dense seed of eight runs at 369.5 M/s, 1.0% below the target, and single seeds move by several M/s with changes of a clock or two in the pipeline. With credits freed by STATUS alone the hold was 0.5 us longer and three of the eight dense seeds missed the target, and a window 1,024 units smaller cost those seeds 1 to 12 M/s. The rate target is therefore met on the mix but not for every legal content.
 
 A 32x32 TU costs 1,040 units, so ``W`` admits 11 of them, which carry 373.2 M/s as long as the hold stays under 11 x 1,024 / 373.2 M/s = 30.2 us. The full-length runs measure 28.5 us for 32x32 bursts. ``W`` cannot grow. The TU store (4,096 words) and the reorder memory (12,288 levels) hold exactly one window, 195 of the 208 block RAMs are used, and each 1,024 units more would add about 2.5 us to the worst latency of 32x32 bursts. The limit of 512 frames is never reached: all-4x4 traffic at 263 M/s holds 69 frames.
 
