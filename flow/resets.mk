@@ -26,7 +26,7 @@ reset-check: $(RESETS_BUILD)/$(TOP).json
 
 # CHECKER CASES
 # Each case is a top module of its own file, built with the reset
-# synchronizer of the image. A case without a file has no netlist.
+# synchronizer of the image and one without an output register. A case without a file has no netlist.
 reset-check-cases:
 	mkdir -p $(RESETS_BUILD)/cases
 	passed=0; failed=0; \
@@ -38,7 +38,7 @@ reset-check-cases:
 	  log=$(RESETS_BUILD)/cases/$$name.log; \
 	  netlist=$(RESETS_BUILD)/cases/$$name.json; \
 	  rm -f $$netlist; \
-	  if [ -f tests/cases/resets/$$name.sv ] && ! $(call resets_netlist,$$name,rtl/ctl/reset_sync.sv tests/cases/resets/$$name.sv,$$netlist) < /dev/null \
+	  if [ -f tests/cases/resets/$$name.sv ] && ! $(call resets_netlist,$$name,rtl/ctl/reset_sync.sv tests/cases/resets/common/chain_sync.sv tests/cases/resets/$$name.sv,$$netlist) < /dev/null \
 	      > $(RESETS_BUILD)/cases/$$name.yosys.log 2>&1; then \
 	    echo "FAIL: $$name does not build, see $(RESETS_BUILD)/cases/$$name.yosys.log"; failed=$$((failed + 1)); continue; \
 	  fi; \
