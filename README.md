@@ -37,6 +37,8 @@ It installs what it needs from Debian's packages, then runs `python3 scripts/run
 | `make pnr SEED=n`, `make bitstream SEED=n` | one seed, and its bitstream |
 | `make hold PNR_DIR=DIR` | the hold check on a routed seed's SDF (`doc/hold_check.rst`) |
 | `make tb-full` | full-length rate and latency runs in Verilator, with the rate probes |
+| `make tb-dense` | the mix with every coefficient up to 40 quantizer steps on eight seeds, rate over 700 us after 150 us of warm-up at both ends, with the credit hold and its breakdown |
+| `make tb-fifo`, `make reset-check`, `make reset-check-cases` | the async FIFO cell alone; the reset structure rules on the whole image and on small designs with known outcomes |
 | `make tb-gate` | the smoke case on the synthesized netlist (13 to 21 minutes) |
 | `make -f flow/lane.mk lane-ooc`, `lane-ooc-region` | the lane alone out of context on four seeds, or inside its rectangle of the floorplan |
 | `make -f flow/core.mk core-ooc`, `make -f flow/link.mk store-ooc` | the core (lane_clk 120 MHz, tx_clk 200 MHz) and the TU store (read side 120 MHz, write side 200 MHz) out of context |
@@ -48,40 +50,43 @@ It installs what it needs from Debian's packages, then runs `python3 scripts/run
 
 ## Status
 
-Version 1.0 is not released, because the image of this revision has not yet been routed and misses its clocks after placement (see below). The figures come from the commit named in each row. The whole main path is built at full size, passes its testbenches against the model and reaches the rate target in simulation. Since the architecture's second revision there is no 150 MHz core clock: the core runs on lane_clk (90 MHz) between the TU store and the record memories, and only the logic next to each link bank runs at 150 MHz.
+Version 1.0 is not released, because the routed image misses lane_clk (see below). The figures come from the commit named in each row; the newest RTL is that of commit 998a13b. The whole main path is built at full size, passes its testbenches against the model and reaches the rate target in simulation on the mix, but not on every seed of content in which every TU returns levels. Since the architecture's second revision there is no 150 MHz core clock: the core runs on lane_clk (90 MHz) between the TU store and the record memories, and only the logic next to each link bank runs at 150 MHz.
 
 | Target | Status | Figure and run |
 |---|---|---|
-| Levels bit-identical to the model | met in simulation | lane unit test, seven streams of 21,000 TUs in all with 0 to 4 pipeline stages (`make -f flow/lane.mk lane-sim`, commit b5ac1e3); top-level testbench through the LVDS links, every RESULT compared bit for bit (`make tb-ci`, 57 passed, commit 292e342) |
+| Levels bit-identical to the model | met in simulation | lane unit test, seven streams of 21,000 TUs in all with 0 to 4 pipeline stages (`make -f flow/lane.mk lane-sim`, commit b5ac1e3); top-level testbench through the LVDS links, every RESULT compared bit for bit (`make tb-ci`, 63 passed, commit 998a13b) |
 | Bins within the standard's budget | met in simulation | independent recount in the model tests, the lane unit test and the top-level testbench on every OK result |
-| 373.2 M coefficients/s on the mix | met in simulation, 2.8% margin | 383.8 M/s on the 20,000-TU mix, limited by the input link (98.4% of its slots carry frames); 32x32 bursts 384.3 M/s; all-4x4 262.8 M/s against the 262 M/s link limit (`make tb-full`, commit b5ac1e3) |
-| 40 us from last coefficient to result | met in simulation, except while the return link retrains | worst 32.27 us on the mix and 33.66 us on 32x32 bursts (`make tb-full`); in CI worst 34.33 us, for TUs held by a soft transmit reset with the credit window full (`make tb-ci`, case `reset_tx_window`); 39.63 us in case `train_request`, where full return training holds the results, a known limit below |
-| Retrain and resume within 100 us | met in simulation | traffic resumed 15.3 to 36.7 us after a clock loss, a shifted pair and bad headers (`make tb-ci`, run `ci_faults`) |
+| 373.2 M coefficients/s on the mix | met in simulation on the mix, missed on one of eight seeds of dense content | 384.7 M/s on the 20,000-TU mix, limited by the input link; 32x32 bursts 389.3 M/s; all-4x4 262.8 M/s against the 262 M/s link limit (`make tb-full`, commit b7bf8a3). Over 700 us after 150 us of warm-up, the lower of TUs in and records out: the mix 375.4 to 389.1 M/s on four seeds (commit b7bf8a3, run by hand) and dense content, every TU OK with levels, 369.5 to 381.1 M/s on eight seeds, one below the target (`make tb-dense`, commit 998a13b) |
+| 40 us from last coefficient to result | met in simulation, except while the return link retrains | worst 31.21 us on the mix and 33.19 us on 32x32 bursts (`make tb-full`, commit b7bf8a3); in CI worst 34.34 us, for TUs held by a soft transmit reset with the credit window full (`make tb-ci`, case `reset_tx_window`, commit 998a13b); 39.63 us in case `train_request`, where full return training holds the results, a known limit below |
+| Retrain and resume within 100 us | met in simulation | traffic resumed 15.4 to 36.7 us after a clock loss, a clock outage, a shifted pair, a pair delayed between IDLE frames, bad headers and faults during return training (`make tb-ci`, runs `ci_faults`, `ci_link_faults` and `ci_return`, commit 998a13b) |
 | Lane at 90 MHz, 105 MHz alone in its rectangle | missed | 100.94 MHz best of five seeds in the rectangle (`runs/lane_ooc.md`, run v38, commit 2a86870); 91.8 and 93.4 MHz alone over the empty device with the current lane unit (`make -f flow/lane.mk lane-ooc`, commit f9a0a8a) |
 | Core at 120 MHz (lane_clk) and 200 MHz (tx_clk) out of context | lane_clk met, tx_clk missed | 129.2 and 129.3 MHz, 189.7 and 192.4 MHz (`make -f flow/core.mk core-ooc`, two seeds, commit d5b0706); the packer and its queue alone 206.0 to 213.0 MHz |
-| TU store at 120 MHz (read) and 200 MHz (write) out of context | met | 190.8 to 192.3 MHz and 225.5 to 233.8 MHz (`make -f flow/link.mk store-ooc`, three seeds) |
-| Closing timing on the real pinout | missed, not yet routed in this revision | run 13 (netlist of commit 82da59c, floorplan e8528c7): placed on three of four seeds; after placement nextpnr estimates lane_clk 73.2 to 76.1 MHz against 90, tx_clk 127.5 to 158.5 MHz against 150, rx_clk 108.3 to 122.3 MHz against 150, ctl_clk met; router1 had not finished any seed when this commit was made (`runs/full_device.md`, runs 11 to 13). The last routed image, of the first architecture, is run 9 |
-| Hold on the routed image | not signed off | the hold check (`make hold`) exits with "no sign-off", because nextpnr-ecp5's SDF gives every global clock net a delay of zero, so clock skew is unknown, and gives block RAM and I/O logic single or placeholder values (`doc/hold_check.rst`); no seed of this revision was routed, so the check has not been run on it |
-| About 48,000 LUTs | missed | 76,295 logic cells (91%) after packing at commit 20e3053 and 78,607 (94%) at 82da59c, with the lane's timing changes; a lane takes about 10,700 to 11,100 |
+| TU store at 120 MHz (read) and 200 MHz (write) out of context | met | 177.1 to 181.9 MHz and 201.6 to 235.0 MHz (`make -f flow/link.mk store-ooc`, three seeds, commit 998a13b) |
+| Closing timing on the real pinout | missed: lane_clk | run 14 (commit ba91a78), routed on seeds 4 and 2: lane_clk 82.2 and 84.0 MHz against 90, tx_clk 165.3 and 165.3, rx_clk 164.0 and 154.6 MHz against 150, ctl_clk met; runs 15 and 16 (the RTL mends before the TU store's writes were registered) also missed rx_clk. Runs 17 and 18, with those paths registered, were still routing when this commit was made. Every crossing is within the faster clock's period on every routed seed (`runs/full_device.md`, runs 14 to 18) |
+| Hold on the routed image | not signed off | the hold check (`make hold`) ran on every routed seed of runs 14 to 16 and exits with "no sign-off": it computes no violation, but nextpnr-ecp5's SDF gives every global clock net a delay of zero, so clock skew is unknown, and gives block RAM and I/O logic single or placeholder values (`doc/hold_check.rst`) |
+| About 48,000 LUTs | missed | 78,705 logic cells (94%) after packing at commit ba91a78 and 78,867 at 9084224, with the TU store's two new block RAMs (195 of 208 DP16KD); a lane takes about 10,700 to 11,100 |
 | Pinout checked against the device database | met | `make pins-check`, 13 checks including 12 bad LPFs |
 | Protocol model-checked | met | `make model`, four runs of up to 3.6 M states, among them the revised result path (2.4 M states); `make model-bad`, 15 broken variants fail (`runs/murphi.md`, commit 292e342) |
 | No unknown control output after reset | met | `make tb-icarus`, 3 passed |
 | Smoke test on the synthesized netlist | met | `make tb-gate`, 3 passed on the netlist of commit 20e3053 |
 | 90% line coverage | met | 684 of 732 RTL lines, 93.4% (`make tb-coverage`, commit 6a76a42) |
-| Unit testbenches | met | in CI at commit 292e342: core 16 passed, control unit 5,730 checks passed, link unit tests passed, planted faults 5 caught of 5; outside CI: core 16 of 16 mutants caught (`make -f flow/core.mk core-mutants`, commit 256921d) and control unit 20 of 20 planted bugs caught (`make -f flow/ctl.mk ctl-plant`) |
+| Reset structure | met | every asynchronous set driven from a flop, a pin or a PLL lock through OR gates only, and every reset synchronizer output registered before use; `make reset-check` on the whole image, 0 violations (commit 998a13b), and `make reset-check-cases`, 12 designs with known outcomes |
+| Unit testbenches | met | in CI at commit 998a13b: core 16 passed, control unit 5,730 checks passed, link unit tests 98 passed with three planted faults caught, async FIFO cell 19 passed (`make tb-fifo`), planted faults 5 caught of 5; outside CI: core 16 of 16 mutants caught (`make -f flow/core.mk core-mutants`, commit 256921d) and control unit 20 of 20 planted bugs caught (`make -f flow/ctl.mk ctl-plant`) |
 
 ## Known issues
 
-- Timing on the real pinout is not closed, and no image of this revision has been routed yet. Run 13 placed on three seeds; after placement nextpnr estimates lane_clk at 73.2 to 76.1 MHz against 90 MHz (in run 10 the first architecture's estimates of 72.5 to 76.3 MHz routed at 80.0 to 82.3 MHz), tx_clk at 127.5 to 158.5 MHz and rx_clk at 108.3 to 122.3 MHz against 150 MHz. Router1 was still routing when this commit was made, so the routed clock figures, the crossing delays and the hold check of this revision are not measured. Placement is the new obstacle: at 91 to 95% of the logic cells, strict legalisation did not finish with two-tile seams between the floorplan's regions (runs 11 and 12), and with six-tile seams the annealing refinement after it stalled on one seed of four (`runs/full_device.md`, runs 11 to 13). lane_clk is limited by the decision loop, which misses its own target alone in its rectangle.
+- Timing on the real pinout is not closed: lane_clk misses. The revision as first built (run 14, commit ba91a78) routes at lane_clk 82.2 and 84.0 MHz against 90 MHz, with tx_clk, rx_clk and ctl_clk met on both routed seeds. With the RTL mends of this change, runs 15 and 16 missed rx_clk as well (126.4 to 136.8 MHz), on paths from the receive framer into the TU store's new block RAMs, which commits 2e279ad and 998a13b register. Runs 17 and 18 carry those fixes and were still routing when this commit was made. lane_clk is limited by the decision loop: its worst paths run through the significance LUT RAM read and a carry chain with nets that cross the lane's rectangle (`runs/full_device.md`, runs 14 to 18). The annealing refinement stalls on some seeds (seed 3 of runs 16 and 17).
 - The hold check cannot sign off the image. nextpnr-ecp5 0.11.1 writes an SDF whose global clock nets have zero delay, so the skew between two flip-flops is unknown; block RAM and I/O logic have a single value or a placeholder; and distributed RAM has no read arc. The check therefore exits with "no sign-off" (exit 2) and never passes. A clock-tree skew figure from the device data sheet would be needed, and none was found in the sources available here.
 - The lane misses its timing targets: 100.94 MHz at best alone in its rectangle against 105 MHz, and 91.8 to 93.4 MHz alone over the empty device against 120 MHz. Its decision loop has four one-clock recurrences of 11 to 12 ns of logic and routing; stage R and the zeroing test limit it now (`runs/lane_ooc.md`, runs v30 to v38).
 - The core's tx_clk side misses its out-of-context target of 200 MHz (181.1 to 192.4 MHz on four seeds of two netlists), limited in turn by the packer's flush fan-out, the Gray-to-binary conversion of the synchronized time and the record memories' bank selection; a copy of the flush register for the queue-space flags did not raise it. It meets 150 MHz with 20% to spare.
-- The image is far above its area estimate: 76,295 to 78,607 logic cells against about 48,000 LUTs. The lanes are 85% of it.
-- The specification's latency budget for a soft transmit reset (33.5 us) and for bursts (29.4 us) is below what the testbench measures (34.33 and 30.29 us), so those budgets are not true bounds, although every measured case stays under 40 us.
+- The image is far above its area estimate: 78,705 to 78,867 logic cells after packing (94%) against about 48,000 LUTs (runs 14 to 16). The lanes are 85% of it.
+- The rate target is not met for every legal content. With every coefficient up to 40 quantizer steps, so that every TU returns OK with levels, one of eight seeds of `make tb-dense` reaches 369.5 M coefficients/s against 373.2 (the others 373.8 to 381.1, commit 998a13b). Such RESULT frames take 0.383 to 0.389 return words per coefficient, so the return link caps the rate at 380 to 386 M/s and must run at up to 98% of that; the results then queue for the return link and the credit window binds 3 to 5% of the time. Freeing credits on an intact RESULT shortened the hold by 0.5 us and lifted the mean by about 3 M/s; a smaller window lowers the rate, and a larger one does not fit the block RAMs (195 of 208 used) and would lengthen the latency of 32x32 bursts by about 2.5 us per 1,024 units. Single seeds move by several M/s with a clock or two of pipeline change, so the figure has no margin. The sparse mix meets the target on every seed measured (375.4 to 389.1 M/s, four seeds, commit b7bf8a3).
+- The specification's latency budget for a soft transmit reset (33.5 us) and for bursts (29.4 us) is below what the testbench measures (34.34 and 30.31 us), so those budgets are not true bounds, although every measured case stays under 40 us. The budget's claim that at most one RESULT waits ahead of a result is contradicted by the probes, which measure 1.5 to 4.9 us per unit waiting for older results.
 - While the return link itself retrains (a PLL_TX lock loss or the host's request), results cannot leave. The specification bounds that hold at 20.7 us (50.1 us on the budget's terms), so the 40 us bound does not hold across full return training.
 - The gearing start sequence of the pin and bank plan is not implemented: ECLKSYNCB STOP is tied low and `reset_n` releases the dividers and gearing cells directly, asynchronously to the edge clocks. After a PLL_TX lock loss the transmit gearing is not restarted.
 - The timing budgets of the external interfaces leave some margins open for want of data sheet figures: the receive eye's drift after training, the skew between the two transmit edge clocks, and the slow-slew output adder of SPI MISO (`doc/timing_budget.rst`).
 - irq_n is an AND-OR of flip-flops without an output register, so it could glitch when one enabled source clears as another sets. spi_miso is always driven, so the SPI bus cannot be shared.
+- The TU store's reset request falls as soon as the write side's acknowledge is seen, so a second core reset that arrives while the previous acknowledge is still high would give a one-clock request that can reset the write side again after it has resumed. Core resets come from 64-clock soft resets at least 4 us apart or from the board reset, so this is not reached in the image; the async FIFO cell now waits for the acknowledge to fall before a new request, and the TU store was not changed.
 - Memories without read-during-write bypass are covered by simulation checks in the lane unit's coefficient and level memories. The result record and last-position context memories rely on written arguments in the code, and the bubble before position 0 of a middle subblock (`reg_k0` in the decision loop) has no check.
 - Under Icarus the RTL's simulation checks print but do not stop the run.
 - The netlist smoke test runs only the smoke case of 95 TUs, because building the netlist in Verilator takes 13 to 21 minutes.
@@ -91,4 +96,4 @@ Version 1.0 is not released, because the image of this revision has not yet been
 - Sign data hiding, the later change that the requirements name, is not built: the lanes, the model and the result format have no parity fix.
 - The review table lists one finding whose cover is not met: two-slow lanes were dropped, and the lane's routed figure in its rectangle (100.94 MHz) misses the 105 MHz that the finding asks for (`doc/design_review.rst`, row 34).
 
-Known misses in CI are listed in `tests/known_misses.txt` with their reasons, and the CI runner reports them separately from its count of failures. The list is empty at present.
+Known misses in CI are listed in `tests/known_misses.txt` with their reasons, and the CI runner reports them separately from its count of failures. At commit 998a13b the list holds `tb-dense`, for the rate on dense content above.

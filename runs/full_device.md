@@ -12,7 +12,7 @@ Since run 7, `scripts/run_pnr.sh` loads the floorplan `flow/floorplan.py` with `
 
 The image routes. After the second area cut it packs into 89% of the logic cells; without a floorplan the placer spreads every lane across the device and neither router converges, and the floorplan keeps each unit in a rectangle of its own (run 7). With the lane units kept apart in synthesis, router1 finished seed 3 of run 8 after 146 minutes, and with the reset copies of run 9 it finished all six seeds in 64 to 114 minutes. Timing is not closed: on the six routed seeds of run 9 core_clk reaches 94.2 to 104.4 MHz and lane_clk 79.8 to 82.9 MHz against 150 and 90 MHz, tx_clk 139.1 to 151.7 MHz against 150 MHz, and rx_clk (149.6 to 170.1 MHz) and ctl_clk meet theirs on five and six seeds. core_clk is limited by the handshakes between the lanes and the core, lane_clk by the decision loop with longer routes than the lane has alone, and tx_clk by a block RAM read without its output register.
 
-The architecture's second revision removes core_clk (runs 11 to 13). Its image packs into 91 to 95% of the logic cells, and placement became the obstacle: strict legalisation needs six-tile seams between the floorplan's regions, and no seed of the revision had finished routing when run 13 was recorded. After placement lane_clk is estimated about 15% short of 90 MHz, as in the first architecture.
+The architecture's second revision removes core_clk (runs 11 to 18). Its image packs into 91 to 95% of the logic cells, and strict legalisation needs six-tile seams between the floorplan's regions. Router1 routes it in 75 to 131 minutes. Only lane_clk misses on the revision as it was first built (run 14): 82.2 and 84.0 MHz against 90, with tx_clk, rx_clk and ctl_clk met on both routed seeds. Runs 15 and 16 carry the RTL mends of the receiver, reset and admission defects, and missed rx_clk on new paths into the TU store, which later commits register (runs 17 and 18, still routing when this was written).
 
 ## Runs
 
@@ -31,6 +31,11 @@ The architecture's second revision removes core_clk (runs 11 to 13). Its image p
 | 11 | dbda8cc, core on lane_clk, floorplan with a packer region | 79,506 (95.1%) | placed on four seeds by the static placer; strict legalisation ran 29 minutes without finishing and was stopped, see runs 11 to 13 |
 | 12 | 20e3053, lane unit 549 cells smaller, packer take a clock ahead (floorplan cc8684b) | 76,295 (91.2%) | strict legalisation ran over an hour on four seeds and was stopped; with six-tile seams (seeds 6 and 7) it legalised in minutes, but the annealing refinement then made no progress for 30 minutes and was stopped |
 | 13 | 82da59c, with the lane's timing changes (floorplan e8528c7, six-tile seams) | 78,607 (94.0%) | placed on seeds 4, 2 and 3 (seed 1 stalled in the annealing refinement); estimates after placement lane_clk 73.2 to 76.1, tx_clk 127.5 to 158.5, rx_clk 108.3 to 122.3 MHz; router1 unfinished when recorded, see runs 11 to 13 |
+| 14 | ba91a78, the netlist of run 13's revision with the event crossings and documents after it | 78,705 (94.1%) | routed with router1 on seeds 4 and 2 in 82 and 75 minutes (seed 3 stopped); lane_clk 82.2 and 84.0 MHz, tx_clk 165.3, rx_clk 164.0 and 154.6, ctl_clk met, see runs 14 to 18 |
+| 15 | dbf3cd2, registered resets, training request in a transmit reset, receiver loss rule, admission at commit (two more DP16KD) | 78,794 (94.2%) | routed on seeds 4 and 2 in 102 and 131 minutes (seed 3 stopped); lane_clk 81.1 and 80.5, rx_clk 126.4 and 136.6 (missed), tx_clk 150.1 and 161.0 MHz |
+| 16 | 9084224, commit stamps a clock earlier | 78,867 (94.3%) | routed on seed 4 in 109 minutes (seeds 2 and 3 stopped); lane_clk 84.3, rx_clk 136.8 (missed), tx_clk 157.3 MHz |
+| 17 | 2e279ad, type and seq copy written from registers | 78,717 (94.1%) | placed on seeds 4, 2 and 5; router1 running when this record was written |
+| 18 | 998a13b, descriptors written from registers | 78,684 (94.1%) | placed on seed 4 (seed 2 stalled in the annealing refinement and was stopped); router1 running when this record was written |
 
 Run 2 was stopped because router1 looked too slow; its log shows that it had been routing for only 183 seconds, so that decision was premature. Runs 3 and 4 used router2 with three threads per seed, which did not converge on this density: in run 3 the overused wires fell from 107,000 to 34,000 in seven iterations and then rose again to 39,000 and 45,000 by the eleventh. Seed 1 of run 4 was then placed again (the same placement and estimates as before) and routed with router1 (`make pnr SEED=1`). After 13 minutes of routing it had 209,636 of 353,469 arcs left, with the rate of progress falling from about 19,000 to 8,000 arcs a minute, and it was stopped for this record. Routing the saved placement with `--no-place` did not work: nextpnr packed the placed netlist again and moved both PLLs to the left edge, so that run was stopped.
 
@@ -322,16 +327,48 @@ Estimates after placement, in MHz (nextpnr's estimate; in run 10 the first archi
 
 Router1 slowed from about 12,600 arcs a minute in its first ten minutes to about 1,300 a minute after 50 minutes on seed 4, so no seed had finished when this record was written, and the routed figures, the crossing delays and the hold check of this revision are still to come. lane_clk is about 15% short of 90 MHz in the estimates, as in the first architecture, and the lane alone in its rectangle misses its own target (100.94 MHz against 105 MHz, runs v30 to v38), so the image will not close lane_clk with this lane. tx_clk and rx_clk are estimated short of 150 MHz on most seeds; in run 10 the estimates of those two clocks rose by 20 to 50% after routing, so they are not conclusive.
 
-There is no placement picture of run 13: nextpnr writes the placed netlist only when a run ends, and the picture in this record is still that of run 9. The seeds ran side by side with other jobs on the 15-thread machine, so the times are only a guide. The netlist is that of commit 82da59c; the commits after it change the event crossings (cdc_events), simulation checks that synthesis leaves out, and documents.
+There is no placement picture of run 13: nextpnr writes the placed netlist only when a run ends. The seeds ran side by side with other jobs on the 15-thread machine, so the times are only a guide. The netlist is that of commit 82da59c; the commits after it change the event crossings (cdc_events), simulation checks that synthesis leaves out, and documents.
+
+## Runs 14 to 18: the revision routed, and the RTL mends
+
+Run 14 routes the netlist of commit ba91a78, which differs from run 13's only in the event crossings, on the committed seed 4 and seed 2; seed 3 was stopped after an hour at about 290 seconds per 1,000 arcs. Routed, in MHz, with nextpnr's estimate after placement in brackets:
+
+| Run, seed | Routing time | lane_clk | tx_clk | rx_clk | ctl_clk |
+|---|---|---|---|---|---|
+| 14, 4 | 82 minutes | 82.24 (75.01) | 165.26 (133.30) | 163.99 (116.13) | 133.64 |
+| 14, 2 | 75 minutes | 84.03 (70.03) | 165.34 (149.37) | 154.61 (109.47) | 131.56 |
+| 15, 4 | 102 minutes | 81.07 (74.37) | 150.06 (120.03) | 126.44 (93.15) | 131.89 |
+| 15, 2 | 131 minutes | 80.47 (72.29) | 160.98 (137.14) | 136.59 (105.00) | 135.56 |
+| 16, 4 | 109 minutes | 84.27 (73.29) | 157.28 (138.54) | 136.76 (113.03) | 130.31 |
+
+lane_clk is the only clock that run 14 misses. Its worst paths are the lane's decision loop, for example on seed 2 from `u_loop.ra_sig_m` through the significance LUT RAM read and the carry chain of `b_op` (11.90 ns, 2.19 ns of it logic), with 2.58 ns for one net that crosses 26 tiles of the lane's rectangle. The routed lane is 7 to 9% short of 90 MHz; alone in its rectangle it reached 100.94 MHz (runs v30 to v38), so the full device takes back about a fifth, as the first architecture did.
+
+```
+seed 2: Info: Router1 time 4491.65s
+seed 2: Warning: Max frequency for clock '$glbnet$lane_clk': 84.03 MHz (FAIL at 90.00 MHz)
+seed 2: Info: Max frequency for clock   '$glbnet$rx_clk': 154.61 MHz (PASS at 150.01 MHz)
+seed 2: Info: Max frequency for clock   '$glbnet$tx_clk': 165.34 MHz (PASS at 150.01 MHz)
+seed 2: Info: Max frequency for clock  '$glbnet$ctl_clk': 131.56 MHz (PASS at 50.00 MHz)
+```
+
+Every crossing is within the faster clock's period on the routed seeds of runs 14 and 15; the longest is 5.88 ns of 6.67 ns (ctl_clk to rx_clk on run 14, seed 2, the soft reset request into the receive synchronizer). The crossing report first stopped on run 14 with "neither <async> nor posedge $glbnet$ctl_clk has a constraint", because nextpnr names path ends by edge and clock; commit da0b02c reads that form. The hold check ran on every routed seed and exits with "no sign-off" as before: no hold violation is computed, but the SDF gives every register clock pin on the global nets zero delay, so skew is unknown (`doc/hold_check.rst`).
+
+Run 15 carries the RTL mends of the receiver loss rule, the registered resets, the training request in a transmit reset, the aligned flag and the admission time taken at the commit into the TU store. The last one adds two block RAMs to the store: a copy of each descriptor's type and seq, which the read side runs through the gap rule, and the commit stamps. The store's block RAMs no longer fitted below its rectangle ("store is 1 DP16KD short" at pre-placement), so commit dbf3cd2 lets lane 3 reach eight more columns of block RAM. rx_clk then missed on both seeds. On seed 4 the close logic reached the copy's write address, 32 tiles from the framer, in one clock (7.91 ns, 6.41 ns of it routing); on seed 2 the same kind of path reached the descriptor memory's address (7.32 ns). Commits 2e279ad and 998a13b write both memories from registers in the clock after the close, with a pointer for the read side that steps in that clock. The TU store out of context went from rd_clk 101.6 to 105.5 MHz (the gap rule straight from the block RAM output) to 177.1 to 181.9 MHz and from rx_clk 187.3 to 203.2 MHz to 201.6 to 235.0 MHz.
+
+Runs 17 (commit 2e279ad, seeds 4, 2 and 5) and 18 (commit 998a13b, seed 4) carry those fixes and were still routing when this record was written.
+
+![Placement of the best routed seed](full_device_placement.png)
+
+The picture is drawn by `scripts/placement_png.py` from the routed seed 2 of run 15: lanes 0 to 5 in red, green, yellow, blue, orange and purple, the core in cyan, the TU store in teal, the receiver in magenta, the control unit in grey, the transmitter in lime. The seeds ran side by side with other jobs on the 15-thread machine, so the times are only a guide.
 
 ## What follows
 
-The first three items of the list after run 10 are done in the revision: every lane signal is registered at both ends, the result path into the reorder is 128 bits per lane on one copy bus, and the transmit queue and the record memories are read through their output registers. A hold check on nextpnr's SDF exists (`make hold`), but it cannot sign off, because the SDF gives the global clock nets no delay. Next:
+The first three items of the list after run 10 are done in the revision: every lane signal is registered at both ends, the result path into the reorder is 128 bits per lane on one copy bus, and the transmit queue and the record memories are read through their output registers. The revision routes, and only lane_clk misses. Next:
 
-- Placement at 94% of the logic cells is the obstacle now: legalisation needs wide seams between regions, and the annealing refinement after it can stall. Cutting area in the lane (the two dividers by lambda in the front end, the rate tables in LUT RAM) would give the placer room.
-- The lane still needs about 5% more in its rectangle (100.94 MHz against 105 MHz).
+- The lane's decision loop is 7 to 9% short of 90 MHz routed and 4% short of its own 105 MHz alone in its rectangle. Closing it needs a change of the loop's structure, not placement: its recurrences are one clock long and its nets cross the lane's rectangle.
+- The annealing refinement stalls on some seeds (seed 1 of run 13, seed 3 of runs 16 and 17). Cutting area in the lane (the two dividers by lambda in the front end, the rate tables in LUT RAM) would give the placer room.
 - A clock-tree skew figure for the hold check.
 
 ## Not run
 
-No bitstream was loaded into a device. The hold check was not run on a routed seed of the revision (see run 13). Router2 was not run on the netlists of runs 9 to 13. HeAP with the floorplan (run 12's netlist, seed 5, default cell placement timeout) printed nothing after "Running main analytical placer" for 10 minutes and was stopped, as in run 9.
+No bitstream was loaded into a device. Router2 was not run on the netlists of runs 9 to 18. HeAP with the floorplan (run 12's netlist, seed 5, default cell placement timeout) printed nothing after "Running main analytical placer" for 10 minutes and was stopped, as in run 9. Seeds that stalled in the annealing refinement or routed at under 300 arcs a second for an hour were stopped to free their cores.
