@@ -50,7 +50,7 @@ It installs what it needs from Debian's packages, then runs `python3 scripts/run
 
 ## Status
 
-Version 1.0 is not released, because the routed image misses lane_clk (see below). The figures come from the commit named in each row; the newest RTL is that of commit 998a13b. The whole main path is built at full size, passes its testbenches against the model and reaches the rate target in simulation on the mix, but not on every seed of content in which every TU returns levels. Since the architecture's second revision there is no 150 MHz core clock: the core runs on lane_clk (90 MHz) between the TU store and the record memories, and only the logic next to each link bank runs at 150 MHz.
+Version 1.0 is not released, because the routed image misses lane_clk (see below). The figures come from the commit named in each row; the newest RTL is that of commit 998a13b. `bash .ci/run` on a clean clone of commit 5abac56 with an empty HOME gave 22 passed, 0 failed, with one known miss (`tb-dense`), in about 20 minutes. The whole main path is built at full size, passes its testbenches against the model and reaches the rate target in simulation on the mix, but not on every seed of content in which every TU returns levels. Since the architecture's second revision there is no 150 MHz core clock: the core runs on lane_clk (90 MHz) between the TU store and the record memories, and only the logic next to each link bank runs at 150 MHz.
 
 | Target | Status | Figure and run |
 |---|---|---|
@@ -67,15 +67,15 @@ Version 1.0 is not released, because the routed image misses lane_clk (see below
 | About 48,000 LUTs | missed | 78,705 logic cells (94%) after packing at commit ba91a78 and 78,867 at 9084224, with the TU store's two new block RAMs (195 of 208 DP16KD); a lane takes about 10,700 to 11,100 |
 | Pinout checked against the device database | met | `make pins-check`, 13 checks including 12 bad LPFs |
 | Protocol model-checked | met | `make model`, four runs of up to 3.6 M states, among them the revised result path (2.4 M states); `make model-bad`, 15 broken variants fail (`runs/murphi.md`, commit 292e342) |
-| No unknown control output after reset | met | `make tb-icarus`, 3 passed |
-| Smoke test on the synthesized netlist | met | `make tb-gate`, 3 passed on the netlist of commit 20e3053 |
+| No unknown control output after reset | met | `make tb-icarus`, 3 passed (commit 5abac56) |
+| Smoke test on the synthesized netlist | met | `make tb-gate`, 3 passed on the netlist of commit 5abac56 |
 | 90% line coverage | met | 684 of 732 RTL lines, 93.4% (`make tb-coverage`, commit 6a76a42) |
 | Reset structure | met | every asynchronous set driven from a flop, a pin or a PLL lock through OR gates only, and every reset synchronizer output registered before use; `make reset-check` on the whole image, 0 violations (commit 998a13b), and `make reset-check-cases`, 12 designs with known outcomes |
 | Unit testbenches | met | in CI at commit 998a13b: core 16 passed, control unit 5,730 checks passed, link unit tests 98 passed with three planted faults caught, async FIFO cell 19 passed (`make tb-fifo`), planted faults 5 caught of 5; outside CI: core 16 of 16 mutants caught (`make -f flow/core.mk core-mutants`, commit 256921d) and control unit 20 of 20 planted bugs caught (`make -f flow/ctl.mk ctl-plant`) |
 
 ## Known issues
 
-- Timing on the real pinout is not closed: lane_clk misses. The revision as first built (run 14, commit ba91a78) routes at lane_clk 82.2 and 84.0 MHz against 90 MHz, with tx_clk, rx_clk and ctl_clk met on both routed seeds. With the RTL mends of this change, runs 15 and 16 missed rx_clk as well (126.4 to 136.8 MHz), on paths from the receive framer into the TU store's new block RAMs, which commits 2e279ad and 998a13b register. Runs 17 and 18 carry those fixes and were still routing when this commit was made. lane_clk is limited by the decision loop: its worst paths run through the significance LUT RAM read and a carry chain with nets that cross the lane's rectangle (`runs/full_device.md`, runs 14 to 18). The annealing refinement stalls on some seeds (seed 3 of runs 16 and 17).
+- Timing on the real pinout is not closed: lane_clk misses. The revision as first built (run 14, commit ba91a78) routes at lane_clk 82.2 and 84.0 MHz against 90 MHz, with tx_clk, rx_clk and ctl_clk met on both routed seeds. With the RTL mends of commits 72cb806 to 9084224, runs 15 and 16 missed rx_clk as well (126.4 to 136.8 MHz), on paths from the receive framer into the TU store's new block RAMs, which commits 2e279ad and 998a13b register. Runs 17 and 18 carry those fixes and were still routing when this commit was made. lane_clk is limited by the decision loop: its worst paths run through the significance LUT RAM read and a carry chain with nets that cross the lane's rectangle (`runs/full_device.md`, runs 14 to 18). The annealing refinement stalls on some seeds (seed 3 of runs 16 and 17).
 - The hold check cannot sign off the image. nextpnr-ecp5 0.11.1 writes an SDF whose global clock nets have zero delay, so the skew between two flip-flops is unknown; block RAM and I/O logic have a single value or a placeholder; and distributed RAM has no read arc. The check therefore exits with "no sign-off" (exit 2) and never passes. A clock-tree skew figure from the device data sheet would be needed, and none was found in the sources available here.
 - The lane misses its timing targets: 100.94 MHz at best alone in its rectangle against 105 MHz, and 91.8 to 93.4 MHz alone over the empty device against 120 MHz. Its decision loop has four one-clock recurrences of 11 to 12 ns of logic and routing; stage R and the zeroing test limit it now (`runs/lane_ooc.md`, runs v30 to v38).
 - The core's tx_clk side misses its out-of-context target of 200 MHz (181.1 to 192.4 MHz on four seeds of two netlists), limited in turn by the packer's flush fan-out, the Gray-to-binary conversion of the synchronized time and the record memories' bank selection; a copy of the flush register for the queue-space flags did not raise it. It meets 150 MHz with 20% to spare.
