@@ -69,7 +69,7 @@ Version 1.0 is not released, because the routed image misses lane_clk (see below
 | Protocol model-checked | met | `make model`, four runs of up to 3.6 M states, among them the revised result path (2.4 M states); `make model-bad`, 15 broken variants fail (`runs/murphi.md`, commit 292e342) |
 | No unknown control output after reset | met | `make tb-icarus`, 3 passed (commit 5abac56) |
 | Smoke test on the synthesized netlist | met | `make tb-gate`, 3 passed on the netlist of commit 5abac56 |
-| 90% line coverage | met | 684 of 732 RTL lines, 93.4% (`make tb-coverage`, commit 6a76a42) |
+| 90% line coverage | met | 699 of 747 RTL lines, 93.6% (`make tb-coverage`, commit 5835a3b) |
 | Reset structure | met | every asynchronous set driven from a flop, a pin or a PLL lock through OR gates only, and every reset synchronizer output registered before use; `make reset-check` on the whole image, 0 violations (commit 998a13b), and `make reset-check-cases`, 12 designs with known outcomes |
 | Unit testbenches | met | in CI at commit 998a13b: core 16 passed, control unit 5,730 checks passed, link unit tests 98 passed with three planted faults caught, async FIFO cell 19 passed (`make tb-fifo`), planted faults 5 caught of 5; outside CI: core 16 of 16 mutants caught (`make -f flow/core.mk core-mutants`, commit 256921d) and control unit 20 of 20 planted bugs caught (`make -f flow/ctl.mk ctl-plant`) |
 
