@@ -149,7 +149,7 @@ Crossings
 
 A Gray pointer or another bus into ``cdc_sync`` must reach its first flop within one period of the faster clock of its crossing, so that a new code settles within one destination clock. A ``cdc_snapshot`` bus is held from the request to the acknowledge and has more room, but we hold it to the same limit.
 
-The block RAMs have no routed path between their clocks outside the block. A TU store pair or descriptor is written in the clock its write pointer steps, and the read side reads it at least two lane clocks later, behind the synchronizer. A record's last write (its final status code) lands at least three lane clocks before the final pointer's Gray code covers the record, and the packer addresses it only after that code has passed its own synchronizer. nextpnr reports the longest routed path of each ordered pair of clocks, and ``scripts/crossing_report.py`` lists them against the faster clock's period; ``make device`` runs it on every routed seed. On the five routed seeds of runs 14 to 16 every crossing is within the faster clock's period; the longest is 5.88 ns against 6.67 ns, from the soft reset request in ctl_clk to the receive reset synchronizer (full-device run record, runs 14 to 18). No path inside one clock is constrained as a multicycle or false path.
+The block RAMs have no routed path between their clocks outside the block. A TU store pair or descriptor is written in the clock its write pointer steps, and the read side reads it at least two lane clocks later, behind the synchronizer. A record's last write (its final status code) lands at least three lane clocks before the final pointer's Gray code covers the record, and the packer addresses it only after that code has passed its own synchronizer. nextpnr reports the longest routed path of each ordered pair of clocks, and ``scripts/crossing_report.py`` lists them against the faster clock's period; ``make device`` runs it on every routed seed. On the six routed seeds of runs 14 to 18 every crossing is within the faster clock's period; the longest is 5.88 ns against 6.67 ns, from the soft reset request in ctl_clk to the receive reset synchronizer (full-device run record, runs 14 to 18). No path inside one clock is constrained as a multicycle or false path.
 
 Resets
 ------

@@ -50,7 +50,7 @@ It installs what it needs from Debian's packages, then runs `python3 scripts/run
 
 ## Status
 
-Version 1.0 is not released, because the routed image misses lane_clk (see below). The figures come from the commit named in each row; the newest RTL is that of commit 998a13b. `bash .ci/run` on a clean clone of commit 5abac56 with an empty HOME gave 22 passed, 0 failed, with one known miss (`tb-dense`), in about 20 minutes. The whole main path is built at full size, passes its testbenches against the model and reaches the rate target in simulation on the mix, but not on every seed of content in which every TU returns levels. Since the architecture's second revision there is no 150 MHz core clock: the core runs on lane_clk (90 MHz) between the TU store and the record memories, and only the logic next to each link bank runs at 150 MHz.
+Version 1.0 is not released, because the routed image misses lane_clk, and rx_clk on the newest RTL (see below). The figures come from the commit named in each row; the newest RTL is that of commit 998a13b. `bash .ci/run` on a clean clone of commit 5abac56 with an empty HOME gave 22 passed, 0 failed, with one known miss (`tb-dense`), in about 20 minutes. The whole main path is built at full size, passes its testbenches against the model and reaches the rate target in simulation on the mix, but not on every seed of content in which every TU returns levels. Since the architecture's second revision there is no 150 MHz core clock: the core runs on lane_clk (90 MHz) between the TU store and the record memories, and only the logic next to each link bank runs at 150 MHz.
 
 | Target | Status | Figure and run |
 |---|---|---|
@@ -62,8 +62,8 @@ Version 1.0 is not released, because the routed image misses lane_clk (see below
 | Lane at 90 MHz, 105 MHz alone in its rectangle | missed | 100.94 MHz best of five seeds in the rectangle (`runs/lane_ooc.md`, run v38, commit 2a86870); 91.8 and 93.4 MHz alone over the empty device with the current lane unit (`make -f flow/lane.mk lane-ooc`, commit f9a0a8a) |
 | Core at 120 MHz (lane_clk) and 200 MHz (tx_clk) out of context | lane_clk met, tx_clk missed | 129.2 and 129.3 MHz, 189.7 and 192.4 MHz (`make -f flow/core.mk core-ooc`, two seeds, commit d5b0706); the packer and its queue alone 206.0 to 213.0 MHz |
 | TU store at 120 MHz (read) and 200 MHz (write) out of context | met | 177.1 to 181.9 MHz and 201.6 to 235.0 MHz (`make -f flow/link.mk store-ooc`, three seeds, commit 998a13b) |
-| Closing timing on the real pinout | missed: lane_clk | run 14 (commit ba91a78), routed on seeds 4 and 2: lane_clk 82.2 and 84.0 MHz against 90, tx_clk 165.3 and 165.3, rx_clk 164.0 and 154.6 MHz against 150, ctl_clk met; runs 15 and 16 (the RTL mends before the TU store's writes were registered) also missed rx_clk. Runs 17 and 18, with those paths registered, were still routing when this commit was made. Every crossing is within the faster clock's period on every routed seed (`runs/full_device.md`, runs 14 to 18) |
-| Hold on the routed image | not signed off | the hold check (`make hold`) ran on every routed seed of runs 14 to 16 and exits with "no sign-off": it computes no violation, but nextpnr-ecp5's SDF gives every global clock net a delay of zero, so clock skew is unknown, and gives block RAM and I/O logic single or placeholder values (`doc/hold_check.rst`) |
+| Closing timing on the real pinout | missed: lane_clk, and rx_clk on the newest RTL | run 14 (commit ba91a78), routed on seeds 4 and 2: lane_clk 82.2 and 84.0 MHz against 90, tx_clk 165.3 and 165.3, rx_clk 164.0 and 154.6 MHz against 150, ctl_clk met; runs 15 and 16 (the RTL mends before the TU store's writes were registered) also missed rx_clk. Run 18 (commit 998a13b, the newest RTL, seed 4): lane_clk 78.7, tx_clk 153.7, rx_clk 139.8 MHz, ctl_clk met; its rx_clk path is the store's overflow flag, reached from the receive reset flop across the receiver's seam. Every crossing is within the faster clock's period on every routed seed (`runs/full_device.md`, runs 14 to 18) |
+| Hold on the routed image | not signed off | the hold check (`make hold`) ran on every routed seed of runs 14 to 18 and exits with "no sign-off": it computes no violation, but nextpnr-ecp5's SDF gives every global clock net a delay of zero, so clock skew is unknown, and gives block RAM and I/O logic single or placeholder values (`doc/hold_check.rst`) |
 | About 48,000 LUTs | missed | 78,705 logic cells (94%) after packing at commit ba91a78 and 78,867 at 9084224, with the TU store's two new block RAMs (195 of 208 DP16KD); a lane takes about 10,700 to 11,100 |
 | Pinout checked against the device database | met | `make pins-check`, 13 checks including 12 bad LPFs |
 | Protocol model-checked | met | `make model`, four runs of up to 3.6 M states, among them the revised result path (2.4 M states); `make model-bad`, 15 broken variants fail (`runs/murphi.md`, commit 292e342) |
@@ -75,7 +75,7 @@ Version 1.0 is not released, because the routed image misses lane_clk (see below
 
 ## Known issues
 
-- Timing on the real pinout is not closed: lane_clk misses. The revision as first built (run 14, commit ba91a78) routes at lane_clk 82.2 and 84.0 MHz against 90 MHz, with tx_clk, rx_clk and ctl_clk met on both routed seeds. With the RTL mends of commits 72cb806 to 9084224, runs 15 and 16 missed rx_clk as well (126.4 to 136.8 MHz), on paths from the receive framer into the TU store's new block RAMs, which commits 2e279ad and 998a13b register. Runs 17 and 18 carry those fixes and were still routing when this commit was made. lane_clk is limited by the decision loop: its worst paths run through the significance LUT RAM read and a carry chain with nets that cross the lane's rectangle (`runs/full_device.md`, runs 14 to 18). The annealing refinement stalls on some seeds (seed 3 of runs 16 and 17).
+- Timing on the real pinout is not closed: lane_clk misses on every routed seed, and rx_clk on the newest RTL. The revision as first built (run 14, commit ba91a78) routes at lane_clk 82.2 and 84.0 MHz against 90 MHz, with tx_clk, rx_clk and ctl_clk met on both routed seeds. With the RTL mends of commits 72cb806 to 9084224, runs 15 and 16 missed rx_clk as well (126.4 to 136.8 MHz), on paths from the receive framer into the TU store's new block RAMs, which commits 2e279ad and 998a13b register. Run 18 of commit 998a13b, with those fixes, routes at lane_clk 78.7 MHz and still misses rx_clk at 139.8 MHz, on the path from the receive reset flop to the store's overflow flag that run 14 also had as its worst. lane_clk is limited by the decision loop: its worst paths run through the significance LUT RAM read and a carry chain with nets that cross the lane's rectangle (`runs/full_device.md`, runs 14 to 18). The annealing refinement stalls on some seeds (seed 3 of runs 16 and 17).
 - The hold check cannot sign off the image. nextpnr-ecp5 0.11.1 writes an SDF whose global clock nets have zero delay, so the skew between two flip-flops is unknown; block RAM and I/O logic have a single value or a placeholder; and distributed RAM has no read arc. The check therefore exits with "no sign-off" (exit 2) and never passes. A clock-tree skew figure from the device data sheet would be needed, and none was found in the sources available here.
 - The lane misses its timing targets: 100.94 MHz at best alone in its rectangle against 105 MHz, and 91.8 to 93.4 MHz alone over the empty device against 120 MHz. Its decision loop has four one-clock recurrences of 11 to 12 ns of logic and routing; stage R and the zeroing test limit it now (`runs/lane_ooc.md`, runs v30 to v38).
 - The core's tx_clk side misses its out-of-context target of 200 MHz (181.1 to 192.4 MHz on four seeds of two netlists), limited in turn by the packer's flush fan-out, the Gray-to-binary conversion of the synchronized time and the record memories' bank selection; a copy of the flush register for the queue-space flags did not raise it. It meets 150 MHz with 20% to spare.

@@ -12,7 +12,7 @@ Since run 7, `scripts/run_pnr.sh` loads the floorplan `flow/floorplan.py` with `
 
 The image routes. After the second area cut it packs into 89% of the logic cells; without a floorplan the placer spreads every lane across the device and neither router converges, and the floorplan keeps each unit in a rectangle of its own (run 7). With the lane units kept apart in synthesis, router1 finished seed 3 of run 8 after 146 minutes, and with the reset copies of run 9 it finished all six seeds in 64 to 114 minutes. Timing is not closed: on the six routed seeds of run 9 core_clk reaches 94.2 to 104.4 MHz and lane_clk 79.8 to 82.9 MHz against 150 and 90 MHz, tx_clk 139.1 to 151.7 MHz against 150 MHz, and rx_clk (149.6 to 170.1 MHz) and ctl_clk meet theirs on five and six seeds. core_clk is limited by the handshakes between the lanes and the core, lane_clk by the decision loop with longer routes than the lane has alone, and tx_clk by a block RAM read without its output register.
 
-The architecture's second revision removes core_clk (runs 11 to 18). Its image packs into 91 to 95% of the logic cells, and strict legalisation needs six-tile seams between the floorplan's regions. Router1 routes it in 75 to 131 minutes. Only lane_clk misses on the revision as it was first built (run 14): 82.2 and 84.0 MHz against 90, with tx_clk, rx_clk and ctl_clk met on both routed seeds. Runs 15 and 16 carry the RTL mends of the receiver, reset and admission defects, and missed rx_clk on new paths into the TU store, which later commits register (runs 17 and 18, still routing when this was written).
+The architecture's second revision removes core_clk (runs 11 to 18). Its image packs into 91 to 95% of the logic cells, and strict legalisation needs six-tile seams between the floorplan's regions. Router1 routes it in 75 to 131 minutes. Only lane_clk misses on the revision as it was first built (run 14): 82.2 and 84.0 MHz against 90, with tx_clk, rx_clk and ctl_clk met on both routed seeds. Runs 15 and 16 carry the RTL mends of the receiver, reset and admission defects, and missed rx_clk on new paths into the TU store. Run 18, with those paths registered, still misses rx_clk on one seed (139.8 MHz), on the store's overflow flag, and lane_clk routes at 78.7 MHz.
 
 ## Runs
 
@@ -35,7 +35,7 @@ The architecture's second revision removes core_clk (runs 11 to 18). Its image p
 | 15 | dbf3cd2, registered resets, training request in a transmit reset, receiver loss rule, admission at commit (two more DP16KD) | 78,794 (94.2%) | routed on seeds 4 and 2 in 102 and 131 minutes (seed 3 stopped); lane_clk 81.1 and 80.5, rx_clk 126.4 and 136.6 (missed), tx_clk 150.1 and 161.0 MHz |
 | 16 | 9084224, commit stamps a clock earlier | 78,867 (94.3%) | routed on seed 4 in 109 minutes (seeds 2 and 3 stopped); lane_clk 84.3, rx_clk 136.8 (missed), tx_clk 157.3 MHz |
 | 17 | 2e279ad, type and seq copy written from registers | 78,717 (94.1%) | placed on seeds 4, 2 and 5; router1 running when this record was written |
-| 18 | 998a13b, descriptors written from registers | 78,684 (94.1%) | placed on seed 4 (seed 2 stalled in the annealing refinement and was stopped); router1 running when this record was written |
+| 18 | 998a13b, descriptors written from registers | 78,684 (94.1%) | routed on seed 4 in 63 minutes (seed 2 stalled in the annealing refinement and was stopped); lane_clk 78.7, rx_clk 139.8 (missed), tx_clk 153.7 MHz |
 
 Run 2 was stopped because router1 looked too slow; its log shows that it had been routing for only 183 seconds, so that decision was premature. Runs 3 and 4 used router2 with three threads per seed, which did not converge on this density: in run 3 the overused wires fell from 107,000 to 34,000 in seven iterations and then rose again to 39,000 and 45,000 by the eleventh. Seed 1 of run 4 was then placed again (the same placement and estimates as before) and routed with router1 (`make pnr SEED=1`). After 13 minutes of routing it had 209,636 of 353,469 arcs left, with the rate of progress falling from about 19,000 to 8,000 arcs a minute, and it was stopped for this record. Routing the saved placement with `--no-place` did not work: nextpnr packed the placed netlist again and moved both PLLs to the left edge, so that run was stopped.
 
@@ -340,6 +340,7 @@ Run 14 routes the netlist of commit ba91a78, which differs from run 13's only in
 | 15, 4 | 102 minutes | 81.07 (74.37) | 150.06 (120.03) | 126.44 (93.15) | 131.89 |
 | 15, 2 | 131 minutes | 80.47 (72.29) | 160.98 (137.14) | 136.59 (105.00) | 135.56 |
 | 16, 4 | 109 minutes | 84.27 (73.29) | 157.28 (138.54) | 136.76 (113.03) | 130.31 |
+| 18, 4 | 63 minutes | 78.65 (69.74) | 153.73 (130.68) | 139.78 (111.47) | 121.82 |
 
 lane_clk is the only clock that run 14 misses. Its worst paths are the lane's decision loop, for example on seed 2 from `u_loop.ra_sig_m` through the significance LUT RAM read and the carry chain of `b_op` (11.90 ns, 2.19 ns of it logic), with 2.58 ns for one net that crosses 26 tiles of the lane's rectangle. The routed lane is 7 to 9% short of 90 MHz; alone in its rectangle it reached 100.94 MHz (runs v30 to v38), so the full device takes back about a fifth, as the first architecture did.
 
@@ -355,11 +356,21 @@ Every crossing is within the faster clock's period on the routed seeds of runs 1
 
 Run 15 carries the RTL mends of the receiver loss rule, the registered resets, the training request in a transmit reset, the aligned flag and the admission time taken at the commit into the TU store. The last one adds two block RAMs to the store: a copy of each descriptor's type and seq, which the read side runs through the gap rule, and the commit stamps. The store's block RAMs no longer fitted below its rectangle ("store is 1 DP16KD short" at pre-placement), so commit dbf3cd2 lets lane 3 reach eight more columns of block RAM. rx_clk then missed on both seeds. On seed 4 the close logic reached the copy's write address, 32 tiles from the framer, in one clock (7.91 ns, 6.41 ns of it routing); on seed 2 the same kind of path reached the descriptor memory's address (7.32 ns). Commits 2e279ad and 998a13b write both memories from registers in the clock after the close, with a pointer for the read side that steps in that clock. The TU store out of context went from rd_clk 101.6 to 105.5 MHz (the gap rule straight from the block RAM output) to 177.1 to 181.9 MHz and from rx_clk 187.3 to 203.2 MHz to 201.6 to 235.0 MHz.
 
-Runs 17 (commit 2e279ad, seeds 4, 2 and 5) and 18 (commit 998a13b, seed 4) carry those fixes and were still routing when this record was written.
+Run 18 routes the newest RTL (commit 998a13b) on seed 4; seed 2 stalled in the annealing refinement at iteration 15 for over 20 minutes and was stopped. rx_clk misses at 139.78 MHz on a path that existed before the mends (run 14's worst rx_clk path ended at the same flop): from the receive reset's output flop, placed 22 tiles from its loads at the receiver region's seam, through the aligner's loss, the store's open and descriptor room check into `wr_overflow` (7.15 ns, 5.50 ns of it routing). Register copies of rx_rst near the store, or a registered room check, are the next step. lane_clk is 78.65 MHz on the decision loop (`u_loop.sacc` of lane 2), within the spread of runs 14 to 16. Every crossing is within its bound (longest 5.51 ns); the hold check computes no violation and gives no sign-off.
+
+```
+seed 4: Info: Router1 time 3768.83s
+seed 4: Warning: Max frequency for clock '$glbnet$lane_clk': 78.65 MHz (FAIL at 90.00 MHz)
+seed 4: Warning: Max frequency for clock   '$glbnet$rx_clk': 139.78 MHz (FAIL at 150.01 MHz)
+seed 4: Info: Max frequency for clock   '$glbnet$tx_clk': 153.73 MHz (PASS at 150.01 MHz)
+seed 4: Info: Max frequency for clock  '$glbnet$ctl_clk': 121.82 MHz (PASS at 50.00 MHz)
+```
+
+Run 17 (commit 2e279ad, seeds 4, 2 and 5) was still routing when this record was written.
 
 ![Placement of the best routed seed](full_device_placement.png)
 
-The picture is drawn by `scripts/placement_png.py` from the routed seed 2 of run 15: lanes 0 to 5 in red, green, yellow, blue, orange and purple, the core in cyan, the TU store in teal, the receiver in magenta, the control unit in grey, the transmitter in lime. The seeds ran side by side with other jobs on the 15-thread machine, so the times are only a guide.
+The picture is drawn by `scripts/placement_png.py` from the routed seed 4 of run 18: lanes 0 to 5 in red, green, yellow, blue, orange and purple, the core in cyan, the TU store in teal, the receiver in magenta, the control unit in grey, the transmitter in lime. The seeds ran side by side with other jobs on the 15-thread machine, so the times are only a guide.
 
 ## What follows
 
