@@ -34,7 +34,7 @@ The architecture's second revision removes core_clk (runs 11 to 18). Its image p
 | 14 | ba91a78, the netlist of run 13's revision with the event crossings and documents after it | 78,705 (94.1%) | routed with router1 on seeds 4 and 2 in 82 and 75 minutes (seed 3 stopped); lane_clk 82.2 and 84.0 MHz, tx_clk 165.3, rx_clk 164.0 and 154.6, ctl_clk met, see runs 14 to 18 |
 | 15 | dbf3cd2, registered resets, training request in a transmit reset, receiver loss rule, admission at commit (two more DP16KD) | 78,794 (94.2%) | routed on seeds 4 and 2 in 102 and 131 minutes (seed 3 stopped); lane_clk 81.1 and 80.5, rx_clk 126.4 and 136.6 (missed), tx_clk 150.1 and 161.0 MHz |
 | 16 | 9084224, commit stamps a clock earlier | 78,867 (94.3%) | routed on seed 4 in 109 minutes (seeds 2 and 3 stopped); lane_clk 84.3, rx_clk 136.8 (missed), tx_clk 157.3 MHz |
-| 17 | 2e279ad, type and seq copy written from registers | 78,717 (94.1%) | placed on seeds 4, 2 and 5; router1 running when this record was written |
+| 17 | 2e279ad, type and seq copy written from registers | 78,717 (94.1%) | routed on seed 4 in 94 minutes (seeds 2 and 5 still routing when recorded); lane_clk 79.8, rx_clk 135.9 and tx_clk 145.1 MHz (missed) |
 | 18 | 998a13b, descriptors written from registers | 78,684 (94.1%) | routed on seed 4 in 63 minutes (seed 2 stalled in the annealing refinement and was stopped); lane_clk 78.7, rx_clk 139.8 (missed), tx_clk 153.7 MHz |
 
 Run 2 was stopped because router1 looked too slow; its log shows that it had been routing for only 183 seconds, so that decision was premature. Runs 3 and 4 used router2 with three threads per seed, which did not converge on this density: in run 3 the overused wires fell from 107,000 to 34,000 in seven iterations and then rose again to 39,000 and 45,000 by the eleventh. Seed 1 of run 4 was then placed again (the same placement and estimates as before) and routed with router1 (`make pnr SEED=1`). After 13 minutes of routing it had 209,636 of 353,469 arcs left, with the rate of progress falling from about 19,000 to 8,000 arcs a minute, and it was stopped for this record. Routing the saved placement with `--no-place` did not work: nextpnr packed the placed netlist again and moved both PLLs to the left edge, so that run was stopped.
@@ -340,6 +340,7 @@ Run 14 routes the netlist of commit ba91a78, which differs from run 13's only in
 | 15, 4 | 102 minutes | 81.07 (74.37) | 150.06 (120.03) | 126.44 (93.15) | 131.89 |
 | 15, 2 | 131 minutes | 80.47 (72.29) | 160.98 (137.14) | 136.59 (105.00) | 135.56 |
 | 16, 4 | 109 minutes | 84.27 (73.29) | 157.28 (138.54) | 136.76 (113.03) | 130.31 |
+| 17, 4 | 94 minutes | 79.79 (69.46) | 145.12 (127.49) | 135.89 (100.09) | 131.13 |
 | 18, 4 | 63 minutes | 78.65 (69.74) | 153.73 (130.68) | 139.78 (111.47) | 121.82 |
 
 lane_clk is the only clock that run 14 misses. Its worst paths are the lane's decision loop, for example on seed 2 from `u_loop.ra_sig_m` through the significance LUT RAM read and the carry chain of `b_op` (11.90 ns, 2.19 ns of it logic), with 2.58 ns for one net that crosses 26 tiles of the lane's rectangle. The routed lane is 7 to 9% short of 90 MHz; alone in its rectangle it reached 100.94 MHz (runs v30 to v38), so the full device takes back about a fifth, as the first architecture did.
@@ -366,7 +367,7 @@ seed 4: Info: Max frequency for clock   '$glbnet$tx_clk': 153.73 MHz (PASS at 15
 seed 4: Info: Max frequency for clock  '$glbnet$ctl_clk': 121.82 MHz (PASS at 50.00 MHz)
 ```
 
-Run 17 (commit 2e279ad, seeds 4, 2 and 5) was still routing when this record was written.
+Run 17 (commit 2e279ad) routed seed 4 before the descriptor memory's write was registered, and it misses rx_clk at 135.89 MHz on exactly that path (from the receive reset flop to the descriptor block RAM's address, 7.36 ns), which commit 998a13b removes; its tx_clk of 145.12 MHz is the packer's placement, as in run 15. Seeds 2 and 5 of run 17 were still routing when this record was written.
 
 ![Placement of the best routed seed](full_device_placement.png)
 
