@@ -75,7 +75,7 @@ Version 1.0 is not released, because the routed image misses lane_clk, and rx_cl
 
 ## Known issues
 
-- Timing on the real pinout is not closed: lane_clk misses on every routed seed, and rx_clk on the newest RTL. The revision as first built (run 14, commit ba91a78) routes at lane_clk 82.2 and 84.0 MHz against 90 MHz, with tx_clk, rx_clk and ctl_clk met on both routed seeds. With the RTL mends of commits 72cb806 to 9084224, runs 15 and 16 missed rx_clk as well (126.4 to 136.8 MHz), on paths from the receive framer into the TU store's new block RAMs, which commits 2e279ad and 998a13b register. Run 18 of commit 998a13b, with those fixes, routes at lane_clk 78.7 MHz and still misses rx_clk at 139.8 MHz, on the path from the receive reset flop to the store's overflow flag that run 14 also had as its worst. lane_clk is limited by the decision loop: its worst paths run through the significance LUT RAM read and a carry chain with nets that cross the lane's rectangle (`runs/full_device.md`, runs 14 to 18). The annealing refinement stalls on some seeds (seed 3 of runs 14 to 16, seed 2 of run 18).
+- Timing on the real pinout is not closed: lane_clk misses on every routed seed, and rx_clk on the newest RTL. The revision as first built (run 14, commit ba91a78) routes at lane_clk 82.2 and 84.0 MHz against 90 MHz, with tx_clk, rx_clk and ctl_clk met on both routed seeds. With the RTL mends of commits 72cb806 to 9084224, runs 15 and 16 missed rx_clk as well (126.4 to 136.8 MHz), on paths from the receive framer into the TU store's new block RAMs, which commits 2e279ad and 998a13b register. Run 18 of commit 998a13b, with those fixes, routes at lane_clk 78.7 MHz and still misses rx_clk at 139.8 MHz, on the path from the receive reset flop to the store's overflow flag that run 14 also had as its worst. lane_clk is limited by the decision loop: its worst paths run through the significance LUT RAM read and a carry chain with nets that cross the lane's rectangle (`runs/full_device.md`, runs 14 to 18). The annealing refinement stalls on some seeds (seed 3 of run 16, seed 2 of run 18).
 - The hold check cannot sign off the image. nextpnr-ecp5 0.11.1 writes an SDF whose global clock nets have zero delay, so the skew between two flip-flops is unknown; block RAM and I/O logic have a single value or a placeholder; and distributed RAM has no read arc. The check therefore exits with "no sign-off" (exit 2) and never passes. A clock-tree skew figure from the device data sheet would be needed, and none was found in the sources available here.
 - The lane misses its timing targets: 100.94 MHz at best alone in its rectangle against 105 MHz, and 91.8 to 93.4 MHz alone over the empty device against 120 MHz. Its decision loop has four one-clock recurrences of 11 to 12 ns of logic and routing; stage R and the zeroing test limit it now (`runs/lane_ooc.md`, runs v30 to v38).
 - The core's tx_clk side misses its out-of-context target of 200 MHz (181.1 to 192.4 MHz on four seeds of two netlists), limited in turn by the packer's flush fan-out, the Gray-to-binary conversion of the synchronized time and the record memories' bank selection; a copy of the flush register for the queue-space flags did not raise it. It meets 150 MHz with 20% to spare.

@@ -378,7 +378,7 @@ The picture is drawn by `scripts/placement_png.py` from the routed seed 4 of run
 The first three items of the list after run 10 are done in the revision: every lane signal is registered at both ends, the result path into the reorder is 128 bits per lane on one copy bus, and the transmit queue and the record memories are read through their output registers. The revision routes, and only lane_clk misses. Next:
 
 - The lane's decision loop is 7 to 9% short of 90 MHz routed and 4% short of its own 105 MHz alone in its rectangle. Closing it needs a change of the loop's structure, not placement: its recurrences are one clock long and its nets cross the lane's rectangle.
-- The annealing refinement stalls on some seeds (seed 1 of run 13, seed 3 of runs 14 to 16, seed 2 of run 18). Cutting area in the lane (the two dividers by lambda in the front end, the rate tables in LUT RAM) would give the placer room.
+- The annealing refinement stalls on some seeds (seed 1 of run 13, seed 3 of run 16, seed 2 of run 18). Cutting area in the lane (the two dividers by lambda in the front end, the rate tables in LUT RAM) would give the placer room.
 - A clock-tree skew figure for the hold check.
 
 ## Not run
