@@ -26,7 +26,8 @@ reset-check: $(RESETS_BUILD)/$(TOP).json
 
 # CHECKER CASES
 # Each case is a top module of its own file, built with the reset
-# synchronizer of the image and one without an output register. A case without a file has no netlist.
+# synchronizer of the image and one without an output register. A case
+# without a file has no netlist.
 reset-check-cases:
 	mkdir -p $(RESETS_BUILD)/cases
 	passed=0; failed=0; \
