@@ -41,15 +41,24 @@ module rx_link (
   logic        realign;                   // a clock after a loss or a reset, full sweep
   logic        relock;                    // a clock after a loss by the training rule
 
+  // RESET COPY
+  // The synchronizer's flop also drives the crossings towards the core and
+  // is placed between them, so the receiver takes a copy placed with it.
+  /* verilator lint_off PROCASSINIT */
+  logic rst_copy = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) rst_copy <= rst;
+
   // RESTART
   // The aligner restarts from a register because the restart reaches most
   // of its flops. Training words in sequence show that the taps are good,
   // so a loss by the training rule alone keeps them.
-  assign lose = !rst && aligned && !restart && (framer_retrain || link_fault);
+  assign lose = !rst_copy && aligned && !restart && (framer_retrain || link_fault);
 
   always_ff @(posedge clk) begin
     restart <= lose;
-    realign <= rst || (lose && (link_fault || !framer_retrain_training));
+    realign <= rst_copy || (lose && (link_fault || !framer_retrain_training));
     relock  <= lose && !link_fault && framer_retrain_training;
   end
 
@@ -69,7 +78,7 @@ module rx_link (
 
   rx_framer framer (
     .clk              (clk),
-    .rst              (rst),
+    .rst              (rst_copy),
     .enable           (aligned),
     .word             (word),
     .retrain          (framer_retrain),
@@ -101,8 +110,8 @@ module rx_link (
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
-    reset_seen <= rst;
-    if ((rst && !reset_seen) || lose) retrains <= retrains + 10'd1;
+    reset_seen <= rst_copy;
+    if ((rst_copy && !reset_seen) || lose) retrains <= retrains + 10'd1;
   end
 
   assign retrain_count = retrains;

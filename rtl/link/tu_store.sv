@@ -156,7 +156,10 @@ module tu_store (
   assign pair_begin = data_write && !half;
   assign pair_done  = (data_write && half) || (close_any && (half ^ data_write));
 
-  assign room_desc = desc_free != '0 && !(close_write && desc_free == 10'd1);
+  // A frame opens only in the clock that closes the one before it or after
+  // that, so an open frame with a descriptor is taken as closing. The room
+  // check then needs no close logic from the framer.
+  assign room_desc = desc_free != '0 && !(frame_on && frame_keep && desc_free == 10'd1);
   assign room_data = {data_free, 1'b0} >= {4'd0, wr_open_words};
 
   always_comb begin
@@ -230,6 +233,14 @@ module tu_store (
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // OPEN CHECK
+  always_ff @(posedge rx_clk) begin
+    if (!write_reset && wr_open && frame_on && !wr_close)
+      $error("tu_store: a frame opened while the one before it is still open");
+  end
+`endif
 
   always_ff @(posedge rx_clk) if (data_write && !half) even_mem[pair_waddr] <= wr_data;
   always_ff @(posedge rx_clk) if (data_write && half) odd_mem[pair_waddr] <= wr_data;
