@@ -7,7 +7,8 @@ import re
 # the exception: its loads are in the receiver and the TU store, but its asynchronous inputs come from the
 # control unit on the far side of the device, and left free it was placed there. Its last stage takes the
 # name of its output net.
-UNIT_PATTERNS = [(f"lane{index}", re.compile(rf"g_lane\[{index}\]\.u_lane\.")) for index in range(6)] + [
+UNIT_PATTERNS = [(f"loop{index}", re.compile(rf"g_lane\[{index}\]\.u_lane\.u_lane\.u_loop\.")) for index in range(6)] + [
+    (f"lane{index}", re.compile(rf"g_lane\[{index}\]\.u_lane\.")) for index in range(6)] + [
     ("packer", re.compile(r"u_core\.u_packer\.")),
     ("core", re.compile(r"u_core\.")),
     ("store", re.compile(r"u_store\.")),
@@ -20,6 +21,7 @@ BLOCK_TYPES = ("DP16KD", "MULT18X18D")
 CLUSTER_SINKS = ("DI", "FCI", "F1", "FXA", "FXB")
 VOTE_FANOUT = 32
 LANES = {f"lane{index}" for index in range(6)}
+LOOPS = {f"loop{index}": f"lane{index}" for index in range(6)}
 SHARED_LANES = 3
 
 # The packer's constant drivers feed every unit, so they join no cluster and take no region.
@@ -45,6 +47,21 @@ LOGIC_REGIONS = {
     "lane5": (85, BOTTOM_LANES[0], 124, BOTTOM_LANES[1]),
     "store": (2, 62, 21, 93),
 }
+
+# The decision loop of each lane is kept in a rectangle of its own inside the lane's, so that its one-clock
+# recurrences do not spread over the whole lane. Each holds a block RAM row for the loop's three DP16KD and is
+# sized for the loop's logic at about 75%. Lane 3's loop sits right of the TU store. The loop rectangles take
+# no seam.
+LOOP_REGIONS = {
+    "loop0": (6, 11, 37, 33),
+    "loop1": (47, 11, 78, 33),
+    "loop2": (88, 11, 119, 33),
+    "loop3": (22, 59, 50, 83),
+    "loop4": (49, 59, 80, 81),
+    "loop5": (89, 59, 120, 81),
+}
+
+REGION_NAMES = list(LOGIC_REGIONS) + list(LOOP_REGIONS)
 
 # Neighbouring logic regions overlap by this many tiles to give the legaliser some freedom at the seams. With two
 # tiles, strict legalisation of the image at 91% did not finish in an hour; with six it takes minutes.
@@ -188,14 +205,14 @@ def classify(ctx):
     # named after one lane that then drives all six. Such groups are left free.
     member_group = {member: root for root, group in groups.items() for member in group}
     for root, group in groups.items():
-        if unit[group[0]] is None or not unit[group[0]].startswith("lane"):
+        if unit[group[0]] is None or not unit[group[0]].startswith(("lane", "loop")):
             continue
         reached = set()
         for member in group:
             for net in driven[member]:
                 for other in net_cells(net):
                     if unit.get(other) is not None and member_group.get(other) != root:
-                        reached.add(unit[other])
+                        reached.add(LOOPS.get(unit[other], unit[other]))
         if len(reached & LANES) >= SHARED_LANES:
             for member in group:
                 unit[member] = None
@@ -206,11 +223,14 @@ def logic_regions():
     regions = {}
     for name, rect in LOGIC_REGIONS.items():
         regions[name] = expand(rect, (SEAM, SEAM, SEAM, SEAM))
+    regions.update(LOOP_REGIONS)
     return regions
 
 
 def block_regions():
-    return {name: expand(rect, BLOCK_MARGINS.get(name, (0, 0, 0, 0))) for name, rect in LOGIC_REGIONS.items()}
+    regions = {name: expand(rect, BLOCK_MARGINS.get(name, (0, 0, 0, 0))) for name, rect in LOGIC_REGIONS.items()}
+    regions.update(LOOP_REGIONS)
+    return regions
 
 
 def assign_sites(demand, regions, sites):
@@ -244,7 +264,7 @@ def check(demand, sites, log):
     blocks = block_regions()
     tiles = sites["TRELLIS_COMB"]
     log("region        x0  y0  x1  y1  LUT%  FF%  RAM  MULT")
-    for name in LOGIC_REGIONS:
+    for name in REGION_NAMES:
         need = demand[name]
         area = sum(1 for site in tiles if inside(logic[name], *site))
         luts = (need["TRELLIS_COMB"] + 2 * need["TRELLIS_RAMW"]) / (8.0 * area)
@@ -258,8 +278,8 @@ def check(demand, sites, log):
             failures.append(f"{name} logic fills {100 * max(luts, flops):.1f}% of its region")
 
     # Overlapping regions share their seams, so the units that touch are checked together as well.
-    for first in LOGIC_REGIONS:
-        for second in LOGIC_REGIONS:
+    for first in REGION_NAMES:
+        for second in REGION_NAMES:
             if first >= second:
                 continue
             a, b = logic[first], logic[second]
@@ -271,7 +291,7 @@ def check(demand, sites, log):
                 failures.append(f"{first} and {second} together fill {100 * luts / (8.0 * area):.1f}%")
 
     for kind in BLOCK_TYPES:
-        short = assign_sites({unit: demand[unit][kind] for unit in LOGIC_REGIONS}, blocks, sites[kind])
+        short = assign_sites({unit: demand[unit][kind] for unit in REGION_NAMES}, blocks, sites[kind])
         for unit, count in short.items():
             failures.append(f"{unit} is {count} {kind} short")
     return failures
@@ -305,7 +325,7 @@ def apply(ctx):
 
     logic = logic_regions()
     blocks = block_regions()
-    for name in LOGIC_REGIONS:
+    for name in REGION_NAMES:
         ctx.createRectangularRegion(name, *logic[name])
         ctx.createRectangularRegion(name + "_blocks", *blocks[name])
 
