@@ -22,6 +22,7 @@ CLUSTER_SINKS = ("DI", "FCI", "F1", "FXA", "FXB")
 VOTE_FANOUT = 32
 LANES = {f"lane{index}" for index in range(6)}
 LOOPS = {f"loop{index}": f"lane{index}" for index in range(6)}
+LOOP_LANES = {lane: loop for loop, lane in LOOPS.items()}
 SHARED_LANES = 3
 
 # The packer's constant drivers feed every unit, so they join no cluster and take no region.
@@ -266,7 +267,8 @@ def check(demand, sites, log):
     log("region        x0  y0  x1  y1  LUT%  FF%  RAM  MULT")
     for name in REGION_NAMES:
         need = demand[name]
-        area = sum(1 for site in tiles if inside(logic[name], *site))
+        hole = logic[LOOP_LANES[name]] if name in LOOP_LANES else None
+        area = sum(1 for site in tiles if inside(logic[name], *site) and not (hole and inside(hole, *site)))
         luts = (need["TRELLIS_COMB"] + 2 * need["TRELLIS_RAMW"]) / (8.0 * area)
         flops = need["TRELLIS_FF"] / (8.0 * area)
         rams = sum(1 for site in sites["DP16KD"] if inside(blocks[name], *site))
@@ -326,8 +328,22 @@ def apply(ctx):
     logic = logic_regions()
     blocks = block_regions()
     for name in REGION_NAMES:
-        ctx.createRectangularRegion(name, *logic[name])
+        if name not in LOOP_LANES:
+            ctx.createRectangularRegion(name, *logic[name])
         ctx.createRectangularRegion(name + "_blocks", *blocks[name])
+
+    # With the loop rectangles nested in the lanes', strict legalisation did not finish in 25 minutes, so a
+    # lane's logic region is its rectangle less its loop's, built from the corner tile bel by bel.
+    for lane, loop in LOOP_LANES.items():
+        x0, y0 = logic[lane][0], logic[lane][1]
+        ctx.createRectangularRegion(lane, x0, y0, x0, y0)
+    for bel in ctx.getBels():
+        location = ctx.getBelLocation(bel)
+        for lane, loop in LOOP_LANES.items():
+            if (location.x, location.y) == logic[lane][:2]:
+                continue
+            if inside(logic[lane], location.x, location.y) and not inside(logic[loop], location.x, location.y):
+                ctx.addBelToRegion(lane, bel)
 
     constrained = collections.Counter()
     for name, cell in ctx.cells:
