@@ -7,8 +7,7 @@ import re
 # the exception: its loads are in the receiver and the TU store, but its asynchronous inputs come from the
 # control unit on the far side of the device, and left free it was placed there. Its last stage takes the
 # name of its output net.
-UNIT_PATTERNS = [(f"loop{index}", re.compile(rf"g_lane\[{index}\]\.u_lane\.u_lane\.u_loop\.")) for index in range(6)] + [
-    (f"lane{index}", re.compile(rf"g_lane\[{index}\]\.u_lane\.")) for index in range(6)] + [
+UNIT_PATTERNS = [(f"lane{index}", re.compile(rf"g_lane\[{index}\]\.u_lane\.")) for index in range(6)] + [
     ("packer", re.compile(r"u_core\.u_packer\.")),
     ("core", re.compile(r"u_core\.")),
     ("store", re.compile(r"u_store\.")),
@@ -21,8 +20,6 @@ BLOCK_TYPES = ("DP16KD", "MULT18X18D")
 CLUSTER_SINKS = ("DI", "FCI", "F1", "FXA", "FXB")
 VOTE_FANOUT = 32
 LANES = {f"lane{index}" for index in range(6)}
-LOOPS = {f"loop{index}": f"lane{index}" for index in range(6)}
-LOOP_LANES = {lane: loop for loop, lane in LOOPS.items()}
 SHARED_LANES = 3
 
 # The packer's constant drivers feed every unit, so they join no cluster and take no region.
@@ -48,21 +45,6 @@ LOGIC_REGIONS = {
     "lane5": (85, BOTTOM_LANES[0], 124, BOTTOM_LANES[1]),
     "store": (2, 62, 21, 93),
 }
-
-# The decision loop of each lane is kept in a rectangle of its own inside the lane's, so that its one-clock
-# recurrences do not spread over the whole lane. Each holds a block RAM row for the loop's three DP16KD and is
-# sized for the loop's logic at about 75%. Lane 3's loop sits right of the TU store. The loop rectangles take
-# no seam.
-LOOP_REGIONS = {
-    "loop0": (6, 11, 37, 33),
-    "loop1": (47, 11, 78, 33),
-    "loop2": (88, 11, 119, 33),
-    "loop3": (22, 59, 50, 83),
-    "loop4": (49, 59, 80, 81),
-    "loop5": (89, 59, 120, 81),
-}
-
-REGION_NAMES = list(LOGIC_REGIONS) + list(LOOP_REGIONS)
 
 # Neighbouring logic regions overlap by this many tiles to give the legaliser some freedom at the seams. With two
 # tiles, strict legalisation of the image at 91% did not finish in an hour; with six it takes minutes.
@@ -206,14 +188,14 @@ def classify(ctx):
     # named after one lane that then drives all six. Such groups are left free.
     member_group = {member: root for root, group in groups.items() for member in group}
     for root, group in groups.items():
-        if unit[group[0]] is None or not unit[group[0]].startswith(("lane", "loop")):
+        if unit[group[0]] is None or not unit[group[0]].startswith("lane"):
             continue
         reached = set()
         for member in group:
             for net in driven[member]:
                 for other in net_cells(net):
                     if unit.get(other) is not None and member_group.get(other) != root:
-                        reached.add(LOOPS.get(unit[other], unit[other]))
+                        reached.add(unit[other])
         if len(reached & LANES) >= SHARED_LANES:
             for member in group:
                 unit[member] = None
@@ -224,14 +206,11 @@ def logic_regions():
     regions = {}
     for name, rect in LOGIC_REGIONS.items():
         regions[name] = expand(rect, (SEAM, SEAM, SEAM, SEAM))
-    regions.update(LOOP_REGIONS)
     return regions
 
 
 def block_regions():
-    regions = {name: expand(rect, BLOCK_MARGINS.get(name, (0, 0, 0, 0))) for name, rect in LOGIC_REGIONS.items()}
-    regions.update(LOOP_REGIONS)
-    return regions
+    return {name: expand(rect, BLOCK_MARGINS.get(name, (0, 0, 0, 0))) for name, rect in LOGIC_REGIONS.items()}
 
 
 def assign_sites(demand, regions, sites):
@@ -265,10 +244,9 @@ def check(demand, sites, log):
     blocks = block_regions()
     tiles = sites["TRELLIS_COMB"]
     log("region        x0  y0  x1  y1  LUT%  FF%  RAM  MULT")
-    for name in REGION_NAMES:
+    for name in LOGIC_REGIONS:
         need = demand[name]
-        hole = logic[LOOP_LANES[name]] if name in LOOP_LANES else None
-        area = sum(1 for site in tiles if inside(logic[name], *site) and not (hole and inside(hole, *site)))
+        area = sum(1 for site in tiles if inside(logic[name], *site))
         luts = (need["TRELLIS_COMB"] + 2 * need["TRELLIS_RAMW"]) / (8.0 * area)
         flops = need["TRELLIS_FF"] / (8.0 * area)
         rams = sum(1 for site in sites["DP16KD"] if inside(blocks[name], *site))
@@ -280,8 +258,8 @@ def check(demand, sites, log):
             failures.append(f"{name} logic fills {100 * max(luts, flops):.1f}% of its region")
 
     # Overlapping regions share their seams, so the units that touch are checked together as well.
-    for first in REGION_NAMES:
-        for second in REGION_NAMES:
+    for first in LOGIC_REGIONS:
+        for second in LOGIC_REGIONS:
             if first >= second:
                 continue
             a, b = logic[first], logic[second]
@@ -293,7 +271,7 @@ def check(demand, sites, log):
                 failures.append(f"{first} and {second} together fill {100 * luts / (8.0 * area):.1f}%")
 
     for kind in BLOCK_TYPES:
-        short = assign_sites({unit: demand[unit][kind] for unit in REGION_NAMES}, blocks, sites[kind])
+        short = assign_sites({unit: demand[unit][kind] for unit in LOGIC_REGIONS}, blocks, sites[kind])
         for unit, count in short.items():
             failures.append(f"{unit} is {count} {kind} short")
     return failures
@@ -327,23 +305,9 @@ def apply(ctx):
 
     logic = logic_regions()
     blocks = block_regions()
-    for name in REGION_NAMES:
-        if name not in LOOP_LANES:
-            ctx.createRectangularRegion(name, *logic[name])
+    for name in LOGIC_REGIONS:
+        ctx.createRectangularRegion(name, *logic[name])
         ctx.createRectangularRegion(name + "_blocks", *blocks[name])
-
-    # With the loop rectangles nested in the lanes', strict legalisation did not finish in 25 minutes, so a
-    # lane's logic region is its rectangle less its loop's, built from the corner tile bel by bel.
-    for lane, loop in LOOP_LANES.items():
-        x0, y0 = logic[lane][0], logic[lane][1]
-        ctx.createRectangularRegion(lane, x0, y0, x0, y0)
-    for bel in ctx.getBels():
-        location = ctx.getBelLocation(bel)
-        for lane, loop in LOOP_LANES.items():
-            if (location.x, location.y) == logic[lane][:2]:
-                continue
-            if inside(logic[lane], location.x, location.y) and not inside(logic[loop], location.x, location.y):
-                ctx.addBelToRegion(lane, bel)
 
     constrained = collections.Counter()
     for name, cell in ctx.cells:
