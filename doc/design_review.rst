@@ -85,8 +85,8 @@ The plan was worked through on concrete cases before any RTL was written: rates,
    * - 15
      - A 32x32 RESULT frame lasts 2.3 us, so STATUS could not go out every microsecond, and padding makes a 4x4 result 9 words, so all-4x4 traffic reaches about 265 M/s rather than the 290 M/s first stated.
      - low
-     - STATUS goes out in fixed slots every 0.853 us, and the expected all-4x4 figure is 262 M coefficients/s.
-     - tests/model "STATUS words and training pattern". The top-level testbench checks in every run that STATUS pairs are at most 1 us apart, and the worst interval was 853 ns in each run. Run ``full``, case ``full_4x4``, measured 263.0 M/s for 20,000 4x4 TUs, which is reported but not checked, because the case has no rate target.
+     - STATUS goes out in fixed slots, every 0.853 us as first built and every 1.707 us since row 37, and the expected all-4x4 figure is 262 M coefficients/s (264.6 since row 37).
+     - tests/model "STATUS words and training pattern". The top-level testbench checks in every run that STATUS pairs are at most 1.75 us apart (1 us before row 37), and the worst interval is one period. Run ``full``, case ``full_4x4``, measured 263.0 M/s for 20,000 4x4 TUs, which is reported but not checked, because the case has no rate target.
    * - 16
      - A zero chosen at the initial last position made the scan's bin budget differ from the one the residual coder uses.
      - high
@@ -192,3 +192,13 @@ The plan was worked through on concrete cases before any RTL was written: rates,
      - high for the rate
      - Eight coefficients a clock into a lane and eight levels a clock out, with the result fields on the level bus.
      - Top-level testbench, run ``ci_main``, case ``mix_idle``: 200 mix TUs with host pauses every ten TUs, so that the feeder idles between bursts, with the latency checked. Run ``full``, case ``full_mix``, measures 383.8 M coefficients/s against 373.2; its probes report the feeder busy 53.5% of lane clocks and the lanes idle 23.3%, of which 9.5% while the feeder writes another lane.
+   * - 37
+     - On content in which every TU returns levels, the return link ran at 97 to 98% with STATUS in 2 of every 128 words, and one of eight dense seeds reached 369.5 M coefficients/s against 373.2.
+     - high for the rate
+     - STATUS takes 2 of every 256 words and goes out every 1.707 us, which gives RESULT frames 148.8 M words/s instead of 147.7. The plan's interval of one microsecond entered its credit hold when only STATUS freed credits, and an intact RESULT now frees them too. Each budget step of one STATUS period grows by 0.85 us, and the receive fault budget becomes 50.7 us against 100 us.
+     - ``make tb-dense``: eight dense seeds at 375.3 to 383.5 M/s. The top-level testbench checks the STATUS interval in every run (1.75 us at most), and the cases ``commit_latency`` and ``clock_outage`` take their limits from one period.
+   * - 38
+     - A credit charge of ``N + 4`` units, which is what the TU store takes, lifted the dense seeds to 373.3 M/s or more but let more RESULT words wait in the return queue. Dense content with a soft transmit reset that cut a 32x32 RESULT frame reached 40.05 us against the 40 us bound (31.41 us with ``N + 16``), and a host limit of 384 frames did not bound the queue (one 4x4 to three 8x4 TUs held 5,184 RESULT words, 34.9 us).
+     - high
+     - Not adopted. The charge stays ``N + 16``, which holds at most about 4,100 RESULT words in flight, and row 37 gives the rate instead.
+     - ``make tb-dense``, case ``dense_reset``: seed 3 of the dense content with a soft transmit reset after its 3,040th frame, latency checked against 40 us.

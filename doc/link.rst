@@ -206,7 +206,7 @@ After its reset, and after every ``train_request``, the transmitter sends the tr
 
 Every start of training holds ``txq_reset`` for 8 clocks. This output must drive the read-side reset of the transmit queue, so that a frame cut by training is sent again whole from its first word by the packer.
 
-After training the words are counted in periods of 128, the first word after training being slot 0.
+After training the words are counted in periods of 256, the first word after training being slot 0.
 
 .. list-table::
    :header-rows: 1
@@ -217,12 +217,12 @@ After training the words are counted in periods of 128, the first word after tra
      - S0
    * - 1
      - S1 with its CRC-16 over S0 and S1[47:16]
-   * - 2 to 127
+   * - 2 to 255
      - the queue head if the queue is not empty, else a fill word of zeros
-   * - 126
+   * - 254
      - also takes the STATUS fields for the next period
 
-The fields are taken on one clock in slot 126, or on every clock while training, so S0 and S1 of a pair describe the same moment. ``frame_sent`` pulses in the clock whose output word is the last word of a frame. A fill word inside a frame pulses ``underrun``. The packer writes each frame into the queue on tx_clk at one word a clock, so this should not happen.
+The fields are taken on one clock in slot 254, or on every clock while training, so S0 and S1 of a pair describe the same moment. ``frame_sent`` pulses in the clock whose output word is the last word of a frame. A fill word inside a frame pulses ``underrun``. The packer writes each frame into the queue on tx_clk at one word a clock, so this should not happen.
 
 Where requests meet
 -------------------

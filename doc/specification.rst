@@ -250,7 +250,7 @@ For status OK the payload holds the ``N`` signed levels in raster order of the c
 STATUS
 ~~~~~~
 
-After the return link leaves training, its words are counted in periods of 128. Words 0 and 1 of every period are STATUS words S0 and S1, and RESULT frames and fill words use the other 126. A RESULT frame continues across the STATUS slots. At 150 M words/s a STATUS pair goes out every 0.853 us. STATUS has its own CRC, so a RESULT can never be taken for STATUS or the reverse.
+After the return link leaves training, its words are counted in periods of 256. Words 0 and 1 of every period are STATUS words S0 and S1, and RESULT frames and fill words use the other 254. A RESULT frame continues across the STATUS slots. At 150 M words/s a STATUS pair goes out every 1.707 us. The period is that long because content in which every TU returns levels needs nearly all of the return link (Credit window). STATUS has its own CRC, so a RESULT can never be taken for STATUS or the reverse.
 
 .. list-table:: STATUS words
    :header-rows: 1
@@ -512,7 +512,7 @@ The host's reaction times are assumed figures, and the host's own receiver is as
    * - Detection (four bad headers, or 1 us of missing clock)
      - 1.0 us
    * - STATUS reports not aligned (one STATUS period)
-     - 0.9 us
+     - 1.7 us
    * - Host switches to training (assumed figure)
      - 10.0 us
    * - Clock stable wait after a clock loss
@@ -520,11 +520,11 @@ The host's reaction times are assumed figures, and the host's own receiver is as
    * - Full alignment, 2,446 words
      - 16.3 us
    * - STATUS reports aligned
-     - 0.9 us
+     - 1.7 us
    * - Host resumes frames (assumed figure)
      - 10.0 us
    * - Total
-     - 49.1 us
+     - 50.7 us
 
 .. list-table:: Full training of the return link, board receiver aligned
    :header-rows: 1
@@ -624,9 +624,9 @@ Luma and chroma are in 2:1 proportion and QPs span 22 to 37. The average TU has 
 Link rates
 ~~~~~~~~~~
 
-Each link carries 150 M words/s. A TU takes ``3 + ceil((N + 2) / 3)`` words to the board, so the mix needs 0.381 words per coefficient, or 142.3 M words/s (94.8%). A RESULT takes ``3 + ceil((N + F + 2) / 3)`` words back, where ``F`` is the number of flag slots, so the mix needs 0.385 words per coefficient, or 143.7 M words/s. STATUS takes 2 of every 128 words, which leaves 147.7 M words/s, so the return link runs at 97.3%. Tables add 112 words per slice and are negligible.
+Each link carries 150 M words/s. A TU takes ``3 + ceil((N + 2) / 3)`` words to the board, so the mix needs 0.381 words per coefficient, or 142.3 M words/s (94.8%). A RESULT takes ``3 + ceil((N + F + 2) / 3)`` words back, where ``F`` is the number of flag slots, so the mix needs 0.385 words per coefficient, or 143.7 M words/s. STATUS takes 2 of every 256 words, which leaves 148.8 M words/s, so the return link runs at 96.6%. Tables add 112 words per slice and are negligible.
 
-With only 4x4 TUs, a TU takes 9 words in and 9 words back, so either link limits the rate to 150 x 126/128 / 9 x 16 = 262 M coefficients/s.
+With only 4x4 TUs, a TU takes 9 words in and 9 words back, so the return link limits the rate to 150 x 254/256 / 9 x 16 = 264.6 M coefficients/s, just under the input link's 266.7.
 
 Lane rate
 ~~~~~~~~~
@@ -650,10 +650,10 @@ A frame holds its credits from its first word until its RESULT arrives intact or
      - 22.3 to 24.0 us
      - 375.4 to 389.1 M coefficients/s
    * - mix with every coefficient up to 40 quantizer steps (dense), eight seeds
-     - 24.5 to 25.2 us
-     - 369.5 to 381.1 M coefficients/s
+     - 24.1 to 24.8 us
+     - 375.3 to 383.5 M coefficients/s
 
-The worst legal content for the window is content in which every TU returns OK with its levels, because its RESULT frames fill the return link. They take 0.383 to 0.389 return words per coefficient, so the return link carries at most 147.7 / 0.389 = 380 M coefficients/s, and the target needs 98.2% of that. Results then wait for the return link and behind older results for about 11 us of the hold. Such content charges 1.214 units per coefficient, so at 373.2 M/s it holds 453 M units/s x 24.9 us = 11,280 units, 92% of ``W = 12,288``. There is no margin: one dense seed of eight runs at 369.5 M/s, 1.0% below the target, and single seeds move by several M/s with changes of a clock or two in the pipeline. With credits freed by STATUS alone the hold was 0.5 us longer and three of the eight dense seeds missed the target, and a window 1,024 units smaller cost those seeds 1 to 12 M/s. The rate target is therefore met on the mix but not for every legal content.
+The worst legal content for the window is content in which every TU returns OK with its levels, because its RESULT frames fill the return link. They take 0.383 to 0.389 return words per coefficient, so the return link carries at most 148.8 / 0.389 = 382 M coefficients/s, and the target needs 97.6% of that. Results then wait for the return link and behind older results for about 11 us of the hold. Such content charges 1.214 units per coefficient, so at 373.2 M/s it holds 453 M units/s x 24.8 us = 11,230 units, 91% of ``W = 12,288``. The margin is small: the slowest dense seed of eight runs at 375.3 M/s, 0.6% above the target, and single seeds move by several M/s with changes of a clock or two in the pipeline. With STATUS in 2 of every 128 words one dense seed of eight ran at 369.5 M/s. A charge of ``N + 4`` units, which is what the TU store takes, also lifted the dense seeds above the target, but it lets more RESULT words wait in the return queue, and dense content with a soft transmit reset then reached 40.05 us of latency, so the charge stays ``N + 16``. The 16 units above ``N`` also bound the RESULT words in flight: a RESULT frame takes 3 + ``ceil((N + F + 2) / 3)`` words, which is at most a third of the charge for every TU size but the 32x32 (347 words against 1,040 units), so the window never holds more than about 4,100 RESULT words, 27.6 us of the return link.
 
 A 32x32 TU costs 1,040 units, so ``W`` admits 11 of them, which carry 373.2 M/s as long as the hold stays under 11 x 1,024 / 373.2 M/s = 30.2 us. The full-length runs measure 28.5 us for 32x32 bursts. ``W`` cannot grow. The TU store (4,096 words) and the reorder memory (12,288 levels) hold exactly one window, 195 of the 208 block RAMs are used, and each 1,024 units more would add about 2.5 us to the worst latency of 32x32 bursts. The limit of 512 frames is never reached: all-4x4 traffic at 263 M/s holds 69 frames.
 
@@ -664,7 +664,7 @@ Each result must leave within 40 us of its TU's last coefficient.
 
 - For every TU size the lanes at the bubble limit need less time than the link takes to deliver the TU (Lane rate above). Dispatch is in order, to the free lane with the least queued work, so the work ahead of a TU never exceeds what the six lanes finish in one longest scan, and a TU waits for a lane at most 12.5 us.
 - Commit into the TU store takes 0.3 us, the scan 12.5 us and the copy into the reorder memory 1.7 us.
-- The packer sends in input order. Every older result was admitted earlier and, by the argument above, finished its scan no later than this one can start. The return link moves at least 147.7 M words/s against at most 146 M words/s of results over any window of the credit size, so the queue ahead of a result is at most one longest RESULT, 2.4 us.
+- The packer sends in input order. Every older result was admitted earlier and, by the argument above, finished its scan no later than this one can start. The return link moves at least 148.8 M words/s against at most 146 M words/s of results over any window of the credit size, so the queue ahead of a result is at most one longest RESULT, 2.4 us.
 - No admitted TU waits for a table, because the host loads only a bank that no TU in flight names.
 
 The sum is 0.3 + 12.5 + 12.5 + 1.7 + 2.4 = 29.4 us, under the 40 us bound. A receive retrain holds no result, and a soft transmit reset adds at most 1.73 + 2.4 us, 33.5 us in all (Results held by the return link). A full training of the return link holds results for longer, which is a known limit of the bound. The testbench measures the worst case on adversarial sequences and the run records report it.

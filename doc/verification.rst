@@ -53,7 +53,7 @@ The host follows the specification's link rules:
 
 - After its own start it trains for at least 2,048 words and 45 us after the board's reset release, and until its own receiver has aligned on the return training. It then sends LINKCTL with return-aligned and 64 zero words, and another block of 2,048 training words before each further copy, until STATUS appears.
 - It trains whenever STATUS reports the board receiver not aligned, for at least 2,048 words and until STATUS reports it aligned again with evidence of a new alignment (a not-aligned STATUS or a changed retrain count since training began).
-- It keeps the credit window exactly: a TU costs ``N + 16``, a TABLE 348, at most 12,288 units and 512 frames, freed when STATUS retired reaches the frame. A frame waits whole until it fits.
+- It keeps the credit window exactly: a TU costs ``N + 16``, a TABLE 348, at most 12,288 units and 512 frames, freed when an intact RESULT frame or STATUS retired reaches the frame. A frame waits whole until it fits.
 - It reloads a bank only once the last TU naming the bank's old tag has retired.
 - It keeps the tag rule. A bank may still hold the tag of its last TABLE_OK and the tag of every later TABLE into it whose record has not come back. A TABLE whose tag is in that set waits while a TABLE record still to come can take it out (for at most 20 us), and one sent with the tag still in the set is reported as an error.
 - Between frames it sends zeros, and an IDLE frame with its next sequence number after every 256 idle words. No IDLE goes out while the last header sent was bad, during a stream's GAP, or while a core reset is pending.
@@ -97,7 +97,7 @@ Board receiver
 
 The receiver model logs every edge of each return pair and samples the 16 points of each UI after every edge of the forwarded clock. A sample within UI/8 of a data edge counts as failing, which gives the simulated eye a width. During the sweep each pair and setting tracks whether the last 32 words match the training pattern at some rotation. Each pair is then set to the middle of its widest passing window, its rotation gives the nibble boundary and word index, and the pairs are lined up on the word index behind the latest pair. Sixteen training words must then follow in order.
 
-After training the words are counted in periods of 128. Words 0 and 1 must be a STATUS pair with a good CRC. Any other word is fill (zero) or the R0 of a RESULT frame, whose length follows from its status and coded size. A frame whose CRC-32 or padding fails is reported, unless it was spoiled on purpose, and decoding resumes from the word after its R0. Eight training words in order mean that the words are still assembled right: the model follows the training without a sweep and counts its words, so that the host can tell a relock from a full training. Two bad STATUS pairs send the model back to the sweep. Training is expected after a tx reset or a training request and is an error otherwise.
+After training the words are counted in periods of 256. Words 0 and 1 must be a STATUS pair with a good CRC. Any other word is fill (zero) or the R0 of a RESULT frame, whose length follows from its status and coded size. A frame whose CRC-32 or padding fails is reported, unless it was spoiled on purpose, and decoding resumes from the word after its R0. Eight training words in order mean that the words are still assembled right: the model follows the training without a sweep and counts its words, so that the host can tell a relock from a full training. Two bad STATUS pairs send the model back to the sweep. Training is expected after a tx reset or a training request and is an error otherwise.
 
 Checks
 ------
@@ -138,7 +138,7 @@ Checks
    * - Rate
      - the full-length mix must sustain 373.2 M coefficients/s, counted as the coefficients of the TUs sent over the time from the case start to its last RESULT
 
-Latency is not checked where results are held on purpose by a full return training (the two training request cases and the ``errors`` stream, which requests training) or cut by the core reset, and it is reported there. It is checked across the soft transmit resets of ``reset_tx`` and ``reset_tx_window``, where the specification bounds the hold. The figures are measured in the testbench with the host reacting to STATUS at once, so a resume time is shorter than the budgets of 49.1, 30.7 and 64.3 us, which assume 10 us for each host reaction.
+Latency is not checked where results are held on purpose by a full return training (the two training request cases and the ``errors`` stream, which requests training) or cut by the core reset, and it is reported there. It is checked across the soft transmit resets of ``reset_tx`` and ``reset_tx_window``, where the specification bounds the hold. The figures are measured in the testbench with the host reacting to STATUS at once, so a resume time is shorter than the budgets of 50.7, 30.7 and 64.3 us, which assume 10 us for each host reaction.
 
 Cases
 -----
@@ -223,16 +223,19 @@ Cases
      - a CONTROL write of 0x8 (soft transmit reset) and a LINKCTL training request whose header reaches the board 0.3 to 1.24 us after the write's 40th SCK edge, inside the reset. More than 512 training words in a row must follow, a full training and not the relock
    * -
      - ``commit_latency``
-     - with nothing in flight, a TABLE and one 4x4 TU right behind it. WORST_LATENCY must cover the time from the TU's commit (last word plus 0.3 us) to its RESULT's last word, within 18 lane clocks, and STATUS E must pass the TU within 1.253 us of its last word
+     - with nothing in flight, a TABLE and one 4x4 TU right behind it. WORST_LATENCY must cover the time from the TU's commit (last word plus 0.3 us) to its RESULT's last word, within 18 lane clocks, and STATUS E must pass the TU within 2.107 us of its last word
    * -
      - ``clock_outage``
-     - rx_clk and the data pairs stopped for 6.7 us with traffic running. LINK_STATUS bits 1:0 must read 00 1.5 us into the outage, IRQ_STATUS bit 0 must be set before the clock returns, and every STATUS word from 2.053 us into the outage must show S1[43] = 0
+     - rx_clk and the data pairs stopped for 6.7 us with traffic running. LINK_STATUS bits 1:0 must read 00 1.5 us into the outage, IRQ_STATUS bit 0 must be set before the clock returns, and every STATUS word from 2.907 us into the outage must show S1[43] = 0
    * -
      - ``idle_shift``
      - one 4x4 TU at a time, each followed by IDLE frames until its RESULT is back, then pair 5 delayed by a word for the rest of the run. STATUS must report the receiver not aligned within 100 us, and traffic must resume within 100 us. Pairs 4 and 6 and delays of 1 to 3 bit times were tried by hand and behave the same
    * - full
      - ``full_mix``, ``full_4x4``, ``full_burst32``
      - full-length mix and all-4x4 streams (``TB_FULL_COUNT`` TUs, 20,000 by default) and 2,000 32x32 TUs at the full link rate, with the coefficient rate, the lane busy share from the counters and the worst latency. Only the mix has a rate target
+   * - dense
+     - ``dense_1`` to ``dense_8``
+     - the mix with every coefficient up to 40 quantizer steps, so that every TU returns levels, 5,500 TUs on each of eight seeds in simulators of their own (``make tb-dense``). The rate is taken over 700 us after 150 us of warm-up as the lower of TUs in and records out, and must reach 373.2 M coefficients/s
 
 Running
 -------

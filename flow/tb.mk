@@ -85,7 +85,7 @@ tb-selftest: $(TB_LOOP) $(TB_CHECK) $(TB_STUB) $(TB_BUILD)/stub_faults.host
 	$(TB_CHECK) +expect_file=tests/cases/streams/ci_smoke.expected > $(TB_BUILD)/check.log 2>&1 || (tail -30 $(TB_BUILD)/check.log; false)
 	! $(TB_STUB) +host_file=$(TB_BUILD)/stub_faults.host +expect_file=$(TB_BUILD)/stub_faults.expect +stub_ui=2200 \
 	  > $(TB_BUILD)/stub_period.log 2>&1
-	grep -q "ERROR .*STATUS interval .* above 1 us" $(TB_BUILD)/stub_period.log
+	grep -q "ERROR .*STATUS interval .* above 1.75 us" $(TB_BUILD)/stub_period.log
 	! $(TB_STUB) +host_file=$(TB_BUILD)/stub_faults.host +expect_file=$(TB_BUILD)/stub_faults.expect \
 	  +stub_align_delay=120000000 > $(TB_BUILD)/stub_align.log 2>&1
 	grep -q "ERROR bad_headers: traffic resumed .* above 100 us" $(TB_BUILD)/stub_align.log

@@ -6,7 +6,7 @@ package sangay_pkg;
   localparam logic [3:0]  FT_TU = 4'd1, FT_TABLE = 4'd2, FT_IDLE = 4'd3, FT_LINKCTL = 4'd4;
   localparam int          MAX_LENGTH = 344;
   localparam int          GAP_LIMIT = 512;
-  localparam int          STATUS_PERIOD = 128;
+  localparam int          STATUS_PERIOD = 256;
   localparam logic [31:0] TRAIN_NIBBLES = 32'h74D6_4A95;   // word k of the period in bits 4k+3:4k
 
   // RESULT STATUS

@@ -79,9 +79,13 @@ module tx_link (
   end
 
   // STATUS WORDS
-  // The fields are taken once per period, in slot 126 or while training,
-  // so S0 and S1 always describe the same moment.
-  logic [6:0]  slot;                      // slot of the word loaded at this clock
+  // The fields are taken once per period, in the next to last slot or while
+  // training, so S0 and S1 always describe the same moment.
+  localparam int SLOT_BITS = $clog2(sangay_pkg::STATUS_PERIOD);
+  localparam logic [SLOT_BITS-1:0] LAST_SLOT = SLOT_BITS'(sangay_pkg::STATUS_PERIOD - 1);
+  localparam logic [SLOT_BITS-1:0] CAPTURE_SLOT = SLOT_BITS'(sangay_pkg::STATUS_PERIOD - 3);
+
+  logic [SLOT_BITS-1:0] slot;             // slot of the word loaded at this clock
   logic        slot_s0, slot_s1, slot_capture;
   logic [47:0] status_s0;
   logic [31:0] status_s1;
@@ -107,17 +111,17 @@ module tx_link (
     underrun   <= 1'b0;
 
     if (rst || training) begin
-      slot         <= 7'd0;
+      slot         <= '0;
       slot_s0      <= 1'b1;
       slot_s1      <= 1'b0;
       slot_capture <= 1'b0;
       in_frame     <= 1'b0;
       tx_word      <= {12{training_nibble(train_index)}};
     end else begin
-      slot         <= slot + 7'd1;
-      slot_s0      <= slot == 7'd127;
-      slot_s1      <= slot == 7'd0;
-      slot_capture <= slot == 7'd125;
+      slot         <= slot + 1'b1;
+      slot_s0      <= slot == LAST_SLOT;
+      slot_s1      <= slot == '0;
+      slot_capture <= slot == CAPTURE_SLOT;
       if (slot_s0) begin
         tx_word <= status_s0;
       end else if (slot_s1) begin

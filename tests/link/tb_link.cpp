@@ -38,6 +38,7 @@ static std::string plant;
 // CRC AND FRAMES
 static const uint64_t kMask48 = (uint64_t(1) << 48) - 1;
 static const uint64_t kSync = 0x5A3C;
+static const int kStatusPeriod = 256;                   // words, STATUS pair in slots 0 and 1
 
 static uint16_t crc16_bits(uint16_t crc, uint64_t value, int nbits) {
   for (int i = nbits - 1; i >= 0; --i) {
@@ -378,8 +379,8 @@ struct Monitor {
           expect_pulse = true;
         }
       }
-      if (slot == 126) capture = before;
-      slot = (slot + 1) & 127;
+      if (slot == kStatusPeriod - 2) capture = before;
+      slot = (slot + 1) % kStatusPeriod;
     }
     if (sent_pulse != expect_pulse) ++sent_bad;
     if (sent_pulse) ++packer.sent;
@@ -1316,7 +1317,7 @@ static void test_transmitter(uint64_t seed) {
     b.fields.expected = uint16_t(b.rng());
     b.fields.state0 = uint8_t(b.rng() & 3);
     b.apply_fields();
-    b.run(300);
+    b.run(600);
   }
   check("STATUS S0 and S1 in slots 0 and 1 with good CRC (" + std::to_string(b.monitor.status_pairs) + " pairs)",
         b.monitor.status_pairs >= 20 && b.monitor.status_bad == 0);

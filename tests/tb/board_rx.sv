@@ -387,7 +387,7 @@ module board_rx #(
       time interval;
       interval = $time - last_status_time;
       if (interval > worst_status_interval) worst_status_interval = interval;
-      if (interval > 1_000_000) tb_error($sformatf("STATUS interval %0d ns above 1 us", interval / 1000));
+      if (interval > 1_750_000) tb_error($sformatf("STATUS interval %0d ns above 1.75 us", interval / 1000));
     end
     last_status_time = $time;
     status_timed = 1'b1;

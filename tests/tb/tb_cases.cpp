@@ -424,6 +424,37 @@ void case_generated(Run& run, const std::string& name, const std::vector<std::st
   run.case_end();
 }
 
+// A dense stream with a soft transmit reset after frame `after`, so that the
+// relock cuts a RESULT frame while the window is full of results with levels
+void case_dense_reset(Run& run, const std::string& name, const std::vector<std::string>& args)
+{
+  if (args.size() < 3) fail(name + ": dense_reset needs a TU count, a seed and a frame number");
+  StreamOptions options;
+  options.kind = "dense";
+  options.count = unsigned(std::stoul(args[0]));
+  options.seed = std::stoull(args[1]);
+  const unsigned after = unsigned(std::stoul(args[2]));
+
+  Stream head, tail;
+  unsigned frames = 0, left = 0;
+  for (const StreamItem& item : generate_stream(options)) {
+    if (item.kind == StreamItem::WORD && left == 0) {
+      ++frames;
+      left = 3 + unsigned((item.word >> 16) & 0xFFF);
+    }
+    bool early = frames < after || (frames == after && left > 0);
+    if (item.kind == StreamItem::WORD) --left;
+    (early ? head : tail).push_back(item);
+  }
+  if (frames <= after) fail(name + ": the stream has only " + std::to_string(frames) + " frames");
+
+  run.case_start(name, kCheckLatency, 100000);
+  run.add_stream(head);
+  run.host_event("RESET", kResetTx);
+  run.add_stream(tail);
+  run.case_end();
+}
+
 // Back-to-back 32x32 TUs, so the host runs out of credits, with host pauses
 void case_burst(Run& run, const std::string& name, const std::vector<std::string>& args)
 {
@@ -862,7 +893,7 @@ const std::map<std::string, Builder>& builders()
       {"reset_tx_window", case_reset_tx_window}, {"lane_reset_busy", case_lane_reset_busy},
       {"finish_order", case_finish_order}, {"mix_idle", case_mix_idle},
       {"train_in_reset", case_train_in_reset}, {"commit_latency", case_commit_latency},
-      {"clock_outage", case_clock_outage}, {"idle_shift", case_idle_shift},
+      {"clock_outage", case_clock_outage}, {"idle_shift", case_idle_shift}, {"dense_reset", case_dense_reset},
   };
   return table;
 }

@@ -10,7 +10,7 @@ package tb_pkg;
   localparam int TRAINING_MIN = 2048;
   localparam int RETURN_LONG = 512;        // return training longer than a transmit relock
   localparam int LINKCTL_SETTLE = 64;      // zero words after each return_aligned copy
-  localparam int PERIOD_WORDS = 128;
+  localparam int PERIOD_WORDS = 256;
   localparam logic [31:0] TRAINING_NIBBLES = 32'h7_4_D_6_4_A_9_5;  // T[0] in bits 3:0
 
   localparam int FT_TU = 1;

@@ -73,6 +73,7 @@ module tb_probe;
   int          desc_seq [1024];
   logic [9:0]  desc_seen;
   logic [15:0] charged_seqs [$];       // charged in the case, in order
+  int          charge_index [65536];   // position of the newest charge of a number in charged_seqs
   logic [15:0] unretired [$];          // charged and not yet freed
 
   function automatic void clear();
@@ -168,6 +169,7 @@ module tb_probe;
       charged_units += frame_cost[seq];
       for (int t = 0; t < STEPS; t++) stamp[seq][t] = 0;
       stamp[seq][T_CHARGE] = $time;
+      charge_index[seq] = charged_seqs.size();
       charged_seqs.push_back(seq);
       unretired.push_back(seq);
       if (measure_open) begin
@@ -491,8 +493,9 @@ module tb_probe;
     window_us = real'(window_end - window_start) * 1.0e-6;
     $display("probe %s: window %0.1f us from the case line to the last frame, %0.1f M coefficients/s sent in it", name,
              window_us, window_us == 0.0 ? 0.0 : real'(host_coefficients) / window_us);
-    $display("probe %s: host credit  mean %0.0f of 12288 units and %0.1f of 512 frames held, hold %0.2f us per unit, %0.2f us per frame",
-             name, real'(host_units) / real'(core_clocks), real'(frames_held) / real'(core_clocks),
+    $display("probe %s: host credit  mean %0.0f of %0d units and %0.1f of %0d frames held, hold %0.2f us per unit, %0.2f us per frame",
+             name, real'(host_units) / real'(core_clocks), tb_pkg::CREDIT_UNITS, real'(frames_held) / real'(core_clocks),
+             tb_pkg::CREDIT_FRAMES,
              charged_units == 0 ? 0.0 : real'(host_units) / real'(core_clocks) * window_us / real'(charged_units),
              charged_frames == 0 ? 0.0 : real'(frames_held) / real'(core_clocks) * window_us / real'(charged_frames));
     $display("probe %s: reorder mean %0.0f level words, %0.1f records; host mean %0.0f credit units, credit-stalled %s",
@@ -551,6 +554,9 @@ module tb_probe;
       logic [15:0] seq;
       bit whole;
       seq = charged_seqs[i];
+      // After 65,536 frames a number is charged again and its stamps are the
+      // newer frame's, so the older frame is left out.
+      if (charge_index[seq] != i) continue;
       if (frame_size[seq] > 0 && stamp[seq][T_COPIED] > all_copied) all_copied = stamp[seq][T_COPIED];
       if (frame_size[seq] == 0 || stamp[seq][T_CHARGE] < from || stamp[seq][T_CHARGE] > to) continue;
       // a TU aborted at its admission never reaches a lane

@@ -93,11 +93,11 @@ module tb_top;
   // transmit pipeline and the lag of the lane_clk time in the packer.
   localparam time COMMIT_TIME = 300_000;        // ps, commit into the TU store
   localparam int  LATENCY_TOLERANCE = 18;       // lane clocks, 0.2 us
-  localparam time E_LIMIT = 1_253_000;          // ps, commit, one STATUS period and 0.1 us to the host
+  localparam time E_LIMIT = 2_107_000;          // ps, commit, one STATUS period and 0.1 us to the host
 
   // RECEIVE CLOCK OUTAGE
   localparam time OUTAGE_READ = 700_000;        // ps after the last clock edge
-  localparam time OUTAGE_STATUS = 2_053_000;    // ps, 1.1 us detection, one STATUS period and 0.1 us to the host
+  localparam time OUTAGE_STATUS = 2_907_000;    // ps, 1.1 us detection, one STATUS period and 0.1 us to the host
 
   // RUN SETTINGS
   string expect_name;
