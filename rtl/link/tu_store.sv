@@ -110,6 +110,40 @@ module tu_store (
   logic [17:0]           tail_mem [1 << DESC_LOG2];    // type and sequence number
   logic [19:0]           stamp_mem [1 << DESC_LOG2];
 
+  // INPUT REGISTERS
+  // The framer sits in the receiver region, so its outputs are registered
+  // here before any store logic uses them. Every input is delayed by the
+  // same clock, and inputs taken during the write-side reset are dropped as
+  // before.
+  logic        in_open, in_we, in_close, in_abort, in_idle;
+  logic [8:0]  in_open_words;
+  logic [47:0] in_data;
+  logic [17:0] in_h0;                     // H0[29:28] and seq
+  logic [47:0] in_h1;
+  logic [31:0] in_h2;
+  logic [15:0] in_idle_seq;
+
+  always_ff @(posedge rx_clk) begin
+    in_open_words <= wr_open_words;
+    in_data       <= wr_data;
+    in_abort      <= wr_abort;
+    in_h0         <= {wr_h0[29:28], wr_h0[15:0]};
+    in_h1         <= wr_h1;
+    in_h2         <= wr_h2;
+    in_idle_seq   <= wr_idle_seq;
+    if (write_reset) begin
+      in_open  <= 1'b0;
+      in_we    <= 1'b0;
+      in_close <= 1'b0;
+      in_idle  <= 1'b0;
+    end else begin
+      in_open  <= wr_open;
+      in_we    <= wr_we;
+      in_close <= wr_close;
+      in_idle  <= wr_idle;
+    end
+  end
+
   // WRITE SIDE
   logic       frame_on;                   // a frame is between open and close
   logic       frame_keep;                 // it gets a descriptor
@@ -145,10 +179,10 @@ module tu_store (
   // waits here and is written once the store has drained. A TU or TABLE
   // header drops it. This keeps a stream of IDLE frames from filling the
   // descriptors while the reader is stalled.
-  assign data_write  = !write_reset && wr_we && frame_on && frame_store;
-  assign close_any   = !write_reset && wr_close && frame_on;
+  assign data_write  = !write_reset && in_we && frame_on && frame_store;
+  assign close_any   = !write_reset && in_close && frame_on;
   assign close_write = close_any && frame_keep;
-  assign idle_write  = !write_reset && idle_waiting && !frame_on && !wr_open &&
+  assign idle_write  = !write_reset && idle_waiting && !frame_on && !in_open &&
                        desc_free == 10'(1 << DESC_LOG2);
   assign desc_write  = close_write || idle_write;
 
@@ -160,12 +194,12 @@ module tu_store (
   // that, so an open frame with a descriptor is taken as closing. The room
   // check then needs no close logic from the framer.
   assign room_desc = desc_free != '0 && !(frame_on && frame_keep && desc_free == 10'd1);
-  assign room_data = {data_free, 1'b0} >= {4'd0, wr_open_words};
+  assign room_data = {data_free, 1'b0} >= {4'd0, in_open_words};
 
   always_comb begin
     if (close_write)
-      desc_wdata = {wr_h0[29:28], wr_h0[15:0], wr_h1, wr_h2,
-                    wr_abort || !frame_store, data_write ? frame_count_step : frame_count};
+      desc_wdata = {in_h0, in_h1, in_h2,
+                    in_abort || !frame_store, data_write ? frame_count_step : frame_count};
     else
       desc_wdata = {2'b11, idle_seq, 48'd0, 32'd0, 1'b0, 9'd0};
   end
@@ -211,18 +245,18 @@ module tu_store (
         desc_wgray     <= gray10(desc_wbin_step);
       end
 
-      if (wr_close) frame_on <= 1'b0;
+      if (in_close) frame_on <= 1'b0;
 
-      if (wr_idle) begin
+      if (in_idle) begin
         idle_waiting <= 1'b1;
-        idle_seq     <= wr_idle_seq;
+        idle_seq     <= in_idle_seq;
       end else if (idle_write) begin
         idle_waiting <= 1'b0;
       end
 
       // A frame that finds no room is still framed, and closes as aborted
       // without data, or without a descriptor when those are all taken.
-      if (wr_open) begin
+      if (in_open) begin
         frame_on         <= 1'b1;
         frame_keep       <= room_desc;
         frame_store      <= room_desc && room_data;
@@ -237,13 +271,13 @@ module tu_store (
 `ifndef SYNTHESIS
   // OPEN CHECK
   always_ff @(posedge rx_clk) begin
-    if (!write_reset && wr_open && frame_on && !wr_close)
+    if (!write_reset && in_open && frame_on && !in_close)
       $error("tu_store: a frame opened while the one before it is still open");
   end
 `endif
 
-  always_ff @(posedge rx_clk) if (data_write && !half) even_mem[pair_waddr] <= wr_data;
-  always_ff @(posedge rx_clk) if (data_write && half) odd_mem[pair_waddr] <= wr_data;
+  always_ff @(posedge rx_clk) if (data_write && !half) even_mem[pair_waddr] <= in_data;
+  always_ff @(posedge rx_clk) if (data_write && half) odd_mem[pair_waddr] <= in_data;
   // A descriptor and its copy of type and seq are written a clock after the
   // close, from registers, and the read side follows a copy of the pointer
   // that steps in that clock. The close logic then does not reach the block
