@@ -303,7 +303,7 @@ The flush (the transmitter's ``txq_reset``) clears the transmit queue, the emitt
 Widths and rates
 ----------------
 
-The mix of the specification brings 373.2 M coefficients/s in 4.69 M TUs/s, and all-4x4 traffic is limited by the links to 262 M coefficients/s (16.4 M TUs/s). At lane_clk 90 MHz and tx_clk 150 MHz the core's paths carry:
+The mix of the specification brings 373.2 M coefficients/s in 4.69 M TUs/s, and all-4x4 traffic is limited by the return link to 264.6 M coefficients/s (16.5 M TUs/s). At lane_clk 90 MHz and tx_clk 150 MHz the core's paths carry:
 
 .. list-table::
    :header-rows: 1
@@ -332,12 +332,12 @@ The mix of the specification brings 373.2 M coefficients/s in 4.69 M TUs/s, and 
      - one record per lane clock
      - 90 M records/s
      - 4.69 M/s (5%)
-     - 16.4 M/s (18%)
+     - 16.5 M/s (18%)
    * - packer
      - one 48-bit word per tx clock
-     - 150 M words/s, 147.7 M words/s on the return link
-     - 143.7 M words/s (97.3% of the link)
-     - 147.4 M words/s (99.8% of the link)
+     - 150 M words/s, 148.8 M words/s on the return link
+     - 143.7 M words/s (96.6% of the link)
+     - 148.8 M words/s (100% of the link)
    * - level reads
      - eight levels per tx clock, at most three used per word
      - 1,200 M levels/s

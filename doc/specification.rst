@@ -471,7 +471,7 @@ A TU or TABLE whose header passed returns exactly one record in its input positi
 
 A frame that is cut short by a receive fault after its header passed is committed to the TU store as an aborted header, so that the record keeps its place. If the header itself was not committed, the gap rule returns the record instead.
 
-The receiver declares alignment lost after four failed headers with no good TU or TABLE header between them, after 2,048 words of hunting without a good header, or after 64 consecutive training words once a good header has arrived since the receiver reported alignment. The host goes on training for at least one STATUS period after the board aligns, which is longer than 64 words, so the last rule must not apply before the first good header. IDLE and LINKCTL headers do not count as good here, because they are mostly zeros and can pass with a pair out of place while every TU header fails. Only a receiver whose words are assembled right sees training words in sequence, so eight of them end a hunt without a loss, and a loss by the training rule keeps the input delays (Training). The control domain declares the link clock lost when the receive activity toggle has not changed for 1 us, and holds the receive domain in reset until the toggle has run for 10 us.
+The receiver declares alignment lost after four failed headers with no good TU or TABLE header between them, after 2,048 words of hunting without a good header, or after 64 consecutive training words once a good header has arrived since the receiver reported alignment. The host goes on training until a STATUS pair reports the board aligned, which can take a STATUS period and the host's reaction, far longer than 64 words, so the last rule must not apply before the first good header. IDLE and LINKCTL headers do not count as good here, because they are mostly zeros and can pass with a pair out of place while every TU header fails. Only a receiver whose words are assembled right sees training words in sequence, so eight of them end a hunt without a loss, and a loss by the training rule keeps the input delays (Training). The control domain declares the link clock lost when the receive activity toggle has not changed for 1 us, and holds the receive domain in reset until the toggle has run for 10 us.
 
 Resets
 ------
@@ -511,8 +511,8 @@ The host's reaction times are assumed figures, and the host's own receiver is as
      - Time
    * - Detection (four bad headers, or 1 us of missing clock)
      - 1.0 us
-   * - STATUS reports not aligned (one STATUS period)
-     - 1.7 us
+   * - STATUS reports not aligned (one STATUS period and its capture)
+     - 1.8 us
    * - Host switches to training (assumed figure)
      - 10.0 us
    * - Clock stable wait after a clock loss
@@ -520,11 +520,11 @@ The host's reaction times are assumed figures, and the host's own receiver is as
    * - Full alignment, 2,446 words
      - 16.3 us
    * - STATUS reports aligned
-     - 1.7 us
+     - 1.8 us
    * - Host resumes frames (assumed figure)
      - 10.0 us
    * - Total
-     - 50.7 us
+     - 50.9 us
 
 .. list-table:: Full training of the return link, board receiver aligned
    :header-rows: 1
@@ -664,7 +664,7 @@ Each result must leave within 40 us of its TU's last coefficient.
 
 - For every TU size the lanes at the bubble limit need less time than the link takes to deliver the TU (Lane rate above). Dispatch is in order, to the free lane with the least queued work, so the work ahead of a TU never exceeds what the six lanes finish in one longest scan, and a TU waits for a lane at most 12.5 us.
 - Commit into the TU store takes 0.3 us, the scan 12.5 us and the copy into the reorder memory 1.7 us.
-- The packer sends in input order. Every older result was admitted earlier and, by the argument above, finished its scan no later than this one can start. The return link moves at least 148.8 M words/s against at most 146 M words/s of results over any window of the credit size, so the queue ahead of a result is at most one longest RESULT, 2.4 us.
+- The packer sends in input order. Every older result was admitted earlier and, by the argument above, finished its scan no later than this one can start. On the mix the return link moves 148.8 M words/s against 143.7 M words/s of results, so the queue ahead of a result is short and is taken here as one longest RESULT, 2.4 us. Content whose RESULT frames are as long as its TU frames or longer (4x4 and 32x32 TUs with levels) can fill the return queue up to the window, which holds at most about 4,100 RESULT words (Credit window), 27.6 us of the return link.
 - No admitted TU waits for a table, because the host loads only a bank that no TU in flight names.
 
-The sum is 0.3 + 12.5 + 12.5 + 1.7 + 2.4 = 29.4 us, under the 40 us bound. A receive retrain holds no result, and a soft transmit reset adds at most 1.73 + 2.4 us, 33.5 us in all (Results held by the return link). A full training of the return link holds results for longer, which is a known limit of the bound. The testbench measures the worst case on adversarial sequences and the run records report it.
+The sum is 0.3 + 12.5 + 12.5 + 1.7 + 2.4 = 29.4 us, under the 40 us bound. A receive retrain holds no result, and a soft transmit reset adds at most 1.73 + 2.4 us, 33.5 us in all (Results held by the return link). A full training of the return link holds results for longer, which is a known limit of the bound. The sum takes the short return queue of the mix. Where the return queue fills the window, a result waits up to 27.6 us there, while the results ahead of it are already out of their lanes, so the sum is an estimate and not a bound. The testbench measures the worst case on adversarial sequences (among them dense content with a soft transmit reset) and the run records report it.

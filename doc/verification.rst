@@ -120,7 +120,7 @@ Checks
    * - Latency
      - from the moment the word with a TU's last coefficient is handed to the serializer to the moment the model holds the last word of its RESULT. The worst case in a case marked for latency must not exceed 40 us
    * - STATUS
-     - CRC, at most 1 us between pairs outside training, retired never ahead of the last RESULT received
+     - CRC, at most 1.75 us between pairs outside training, retired never ahead of the last RESULT received
    * - Resume
      - from a caused fault to the host sending frames again, at most 100 us
    * - Return training
@@ -138,7 +138,7 @@ Checks
    * - Rate
      - the full-length mix must sustain 373.2 M coefficients/s, counted as the coefficients of the TUs sent over the time from the case start to its last RESULT
 
-Latency is not checked where results are held on purpose by a full return training (the two training request cases and the ``errors`` stream, which requests training) or cut by the core reset, and it is reported there. It is checked across the soft transmit resets of ``reset_tx`` and ``reset_tx_window``, where the specification bounds the hold. The figures are measured in the testbench with the host reacting to STATUS at once, so a resume time is shorter than the budgets of 50.7, 30.7 and 64.3 us, which assume 10 us for each host reaction.
+Latency is not checked where results are held on purpose by a full return training (the two training request cases and the ``errors`` stream, which requests training) or cut by the core reset, and it is reported there. It is checked across the soft transmit resets of ``reset_tx`` and ``reset_tx_window``, where the specification bounds the hold. The figures are measured in the testbench with the host reacting to STATUS at once, so a resume time is shorter than the budgets of 50.9, 30.7 and 64.3 us, which assume 10 us for each host reaction.
 
 Cases
 -----
@@ -226,7 +226,7 @@ Cases
      - with nothing in flight, a TABLE and one 4x4 TU right behind it. WORST_LATENCY must cover the time from the TU's commit (last word plus 0.3 us) to its RESULT's last word, within 18 lane clocks, and STATUS E must pass the TU within 2.107 us of its last word
    * -
      - ``clock_outage``
-     - rx_clk and the data pairs stopped for 6.7 us with traffic running. LINK_STATUS bits 1:0 must read 00 1.5 us into the outage, IRQ_STATUS bit 0 must be set before the clock returns, and every STATUS word from 2.907 us into the outage must show S1[43] = 0
+     - rx_clk and the data pairs stopped for 8.5 us with traffic running (long enough for three STATUS pairs after the limit). LINK_STATUS bits 1:0 must read 00 1.5 us into the outage, IRQ_STATUS bit 0 must be set before the clock returns, and every STATUS word from 2.907 us into the outage must show S1[43] = 0
    * -
      - ``idle_shift``
      - one 4x4 TU at a time, each followed by IDLE frames until its RESULT is back, then pair 5 delayed by a word for the rest of the run. STATUS must report the receiver not aligned within 100 us, and traffic must resume within 100 us. Pairs 4 and 6 and delays of 1 to 3 bit times were tried by hand and behave the same

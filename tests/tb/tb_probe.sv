@@ -320,8 +320,8 @@ module tb_probe;
   always @(posedge tb_top.u_dut.u_store.rx_clk) begin
     if (on) begin
       if (tb_top.u_dut.u_store.close_write) begin
-        step(int'(tb_top.u_dut.u_store.wr_h0[15:0]), T_CLOSE);
-        desc_seq[tb_top.u_dut.u_store.desc_wbin] = int'(tb_top.u_dut.u_store.wr_h0[15:0]);
+        step(int'(tb_top.u_dut.u_store.in_h0[15:0]), T_CLOSE);
+        desc_seq[tb_top.u_dut.u_store.desc_wbin] = int'(tb_top.u_dut.u_store.in_h0[15:0]);
       end else if (tb_top.u_dut.u_store.idle_write) begin
         desc_seq[tb_top.u_dut.u_store.desc_wbin] = -1;
       end
