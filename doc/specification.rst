@@ -626,7 +626,7 @@ Link rates
 
 Each link carries 150 M words/s. A TU takes ``3 + ceil((N + 2) / 3)`` words to the board, so the mix needs 0.381 words per coefficient, or 142.3 M words/s (94.8%). A RESULT takes ``3 + ceil((N + F + 2) / 3)`` words back, where ``F`` is the number of flag slots, so the mix needs 0.385 words per coefficient, or 143.7 M words/s. STATUS takes 2 of every 256 words, which leaves 148.8 M words/s, so the return link runs at 96.6%. Tables add 112 words per slice and are negligible.
 
-With only 4x4 TUs, a TU takes 9 words in and 9 words back, so the return link limits the rate to 150 x 254/256 / 9 x 16 = 264.6 M coefficients/s, just under the input link's 266.7.
+With only 4x4 TUs, a TU takes 9 words in and 9 words back, so the return link limits the rate to 150 x 254/256 / 9 x 16 = 264.6 M coefficients/s, just under the input link's 266.7. The full-length run measures 262.9 M/s.
 
 Lane rate
 ~~~~~~~~~
@@ -647,15 +647,15 @@ A frame holds its credits from its first word until its RESULT arrives intact or
      - Hold per unit
      - Rate
    * - mix, four seeds
-     - 22.3 to 24.0 us
-     - 375.4 to 389.1 M coefficients/s
+     - 22.6 to 23.1 us
+     - 375.6 to 389.6 M coefficients/s
    * - mix with every coefficient up to 40 quantizer steps (dense), eight seeds
-     - 24.1 to 24.8 us
-     - 375.3 to 383.5 M coefficients/s
+     - 24.3 to 25.0 us
+     - 369.1 to 380.7 M coefficients/s
 
-The worst legal content for the window is content in which every TU returns OK with its levels, because its RESULT frames fill the return link. They take 0.383 to 0.389 return words per coefficient, so the return link carries at most 148.8 / 0.389 = 382 M coefficients/s, and the target needs 97.6% of that. Results then wait for the return link and behind older results for about 11 us of the hold. Such content charges 1.214 units per coefficient, so at 373.2 M/s it holds 453 M units/s x 24.8 us = 11,230 units, 91% of ``W = 12,288``. The margin is small: the slowest dense seed of eight runs at 375.3 M/s, 0.6% above the target, and single seeds move by several M/s with changes of a clock or two in the pipeline. With STATUS in 2 of every 128 words one dense seed of eight ran at 369.5 M/s. A charge of ``N + 4`` units, which is what the TU store takes, also lifted the dense seeds above the target, but it lets more RESULT words wait in the return queue, and dense content with a soft transmit reset then reached 40.05 us of latency, so the charge stays ``N + 16``. The 16 units above ``N`` also bound the RESULT words in flight: a RESULT frame takes 3 + ``ceil((N + F + 2) / 3)`` words, which is at most a third of the charge for every TU size but the 32x32 (347 words against 1,040 units), so the window never holds more than about 4,100 RESULT words, 27.6 us of the return link.
+The worst legal content for the window is content in which every TU returns OK with its levels, because its RESULT frames fill the return link. They take 0.383 to 0.389 return words per coefficient, so the return link carries at most 148.8 / 0.389 = 382 M coefficients/s, and the target needs 97.6% of that. Results then wait for the return link and behind older results for about 11 us of the hold. Such content charges 1.214 units per coefficient, so at 373.2 M/s it holds 453 M units/s x 24.7 us = 11,190 units, 91% of ``W = 12,288``. There is no margin. Two dense seeds of eight run at 369.1 and 372.8 M/s, below the target, and single seeds move by several M/s with a clock of pipeline change: registering the TU store's inputs, one rx_clk later at the commit, moved the slowest seed from 375.3 to 369.1 M/s. With STATUS in 2 of every 128 words the slowest seed ran at 369.5 M/s. The rate target is therefore met on the mix but not for every legal content. A charge of ``N + 4`` units, which is what the TU store takes, also lifted the dense seeds above the target, but it lets more RESULT words wait in the return queue, and dense content with a soft transmit reset then reached 40.05 us of latency, so the charge stays ``N + 16``. The 16 units above ``N`` also bound the RESULT words in flight: a RESULT frame takes 3 + ``ceil((N + F + 2) / 3)`` words, which is at most a third of the charge for every TU size but the 32x32 (347 words against 1,040 units), so the window never holds more than about 4,100 RESULT words, 27.6 us of the return link.
 
-A 32x32 TU costs 1,040 units, so ``W`` admits 11 of them, which carry 373.2 M/s as long as the hold stays under 11 x 1,024 / 373.2 M/s = 30.2 us. The full-length runs measure 28.5 us for 32x32 bursts. ``W`` cannot grow. The TU store (4,096 words) and the reorder memory (12,288 levels) hold exactly one window, 195 of the 208 block RAMs are used, and each 1,024 units more would add about 2.5 us to the worst latency of 32x32 bursts. The limit of 512 frames is never reached: all-4x4 traffic at 263 M/s holds 69 frames.
+A 32x32 TU costs 1,040 units, so ``W`` admits 11 of them, which carry 373.2 M/s as long as the hold stays under 11 x 1,024 / 373.2 M/s = 30.2 us. The full-length runs measure 28.3 us for 32x32 bursts. ``W`` cannot grow. The TU store (4,096 words) and the reorder memory (12,288 levels) hold exactly one window, 195 of the 208 block RAMs are used, and each 1,024 units more would add about 2.5 us to the worst latency of 32x32 bursts. The limit of 512 frames is never reached: all-4x4 traffic at 263 M/s holds 58 frames.
 
 Latency bound
 ~~~~~~~~~~~~~

@@ -17,6 +17,19 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json build/la
 
 `flow/lane_ooc.py` sets the two clocks with `ctx.addClock`, which nextpnr applies per clock net before packing. The target prints Fmax and utilization per seed and fails when no seed meets both clocks, which is the case.
 
+## Decision loop in a rectangle of its own (static placer)
+
+The full image is placed with the static placer, and there lane_clk routes at 78 to 84 MHz. Its worst path in run 18 of the full-device record ran from `u_loop.sacc` in lane 2 at tile (121,2) through the level choice at (118,27) to `z_clear` at (95,16), so the loop's cells were spread over about 30 x 25 tiles of the lane's 41 x 39 rectangle. We placed the lane alone in lane 0's rectangle with the static placer (`make -f flow/lane.mk lane-ooc-region LANE_REGION_PLACER=static`, RTL of commit 344e842), once as it is and once with the cells of `u_loop` in a rectangle of their own, (6, 11) to (37, 33), 704 tiles at 74% of their LUT sites, which holds the loop's three DP16KD on the block RAM row at y 22. The rest of the lane kept the lane's rectangle. The second variant used a copy of the pre-place script, which is not in the repository; the rectangle is now in `flow/floorplan.py`.
+
+| Seed | lane_clk as placed | Loop in its rectangle |
+|---|---|---|
+| 1 | 96.46 (`d_bc` to `z_clear`) | 90.40 (`ra_gp_m` to `d_bc`, through the table address `gp_raddr` outside the loop's rectangle) |
+| 2 | 91.53 (`d_bs` to `ra_f`) | 94.62 (`d_bs` to `ra_f`) |
+| 3 | 94.22 (`ra_gp_m` to `d_as`) | 98.68 (`d_bc` to `ra_f`) |
+| 4 | 85.66 (`d_bc` to `ra_f`) | 98.22 (`ra_gp_z` to `d_cc`) |
+
+The rectangle raised the worst of the four seeds from 85.7 to 90.4 MHz and the mean from 92.0 to 95.5 MHz, and the loop's cells spread over about 27 x 20 tiles instead of 35 x 30. Two of the four seeds were then limited by the read of the rate tables, whose address multiplexers are in `lane_unit` outside the loop's rectangle. Taking the tables into the rectangle as well moved them off the worst path on the two seeds that finished (91.5 and 101.7 MHz), but the static placer stalled on a third seed at 30% LUT overlap, so that variant was not taken. No seed reached 105 MHz. The lane fills about 73% of its rectangle here against about 91% in the full image.
+
 ## Decision loop restructured for the rectangle (runs v30 to v38)
 
 The lane must reach 105 MHz alone in its rectangle to keep a margin over the 90 MHz lane clock in the whole image, where it lost about 12% in run 9 of the full-device record. Run v29 gave 92.52 and 93.95 MHz, and seed 3 of the same netlist gives 94.28 MHz. nextpnr names only the worst path per clock, so every run below was placed and routed with the nextpnr command of `lane-ooc-region` (HeAP, the rectangle of lane 0, constraints of 120 and 150 MHz) with a post-route script added that writes the routed delay of every net. We listed the endpoints over 9.52 ns from these delays, with the cell delays of the critical-path reports (0.18 ns per LUT, 0.19 to 0.31 ns per wide multiplexer, 0.36 ns into a carry chain). The listing gave nextpnr's worst path within 0.07 ns on every run. The post-route script does not change the placement or the routing (the v29 netlist gave the same three figures with and without it), and it is not in the repository.
