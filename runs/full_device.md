@@ -36,6 +36,10 @@ The architecture's second revision removes core_clk (runs 11 to 18). Its image p
 | 16 | 9084224, commit stamps a clock earlier | 78,867 (94.3%) | routed on seed 4 in 109 minutes (seeds 2 and 3 stopped); lane_clk 84.3, rx_clk 136.8 (missed), tx_clk 157.3 MHz |
 | 17 | 2e279ad, type and seq copy written from registers | 78,717 (94.1%) | routed on seed 4 in 94 minutes (seeds 2 and 5 still routing when recorded); lane_clk 79.8, rx_clk 135.9 and tx_clk 145.1 MHz (missed) |
 | 18 | 998a13b, descriptors written from registers | 78,684 (94.1%) | routed on seed 4 in 63 minutes (seed 2 stalled in the annealing refinement and was stopped); lane_clk 78.7, rx_clk 139.8 (missed), tx_clk 153.7 MHz |
+| 19 | 344e842, receive reset copy and a room check without the close | 78,701 (94.1%) | routed on seeds 2 and 6 in 108 and 109 minutes (seeds 4 and 5 stopped after two hours of routing with about 30,000 arcs left); lane_clk 83.4 and 80.6, rx_clk 149.9 and 137.6 (missed), tx_clk 147.0 (missed) and 157.4 MHz |
+| 20 | 7baf34c and d56ae30, a rectangle for each lane's decision loop | 78,701 (94.1%) | strict legalisation did not finish on four seeds in 25 minutes (loop rectangles nested in the lanes') and 23 minutes (lane regions less the loop rectangles); stopped, and the floorplan returned to the lane rectangles (a9f5e9f) |
+| 21 | 6b8e429, STATUS period of 256 words, TU store inputs registered | 78,832 (94.3%) | routed on seeds 2 and 6 in 78 and 80 minutes (seed 4 stalled in the annealing refinement, seed 5 stopped with 28,000 arcs left after 80 minutes); lane_clk 84.3 and 84.4, rx_clk 173.5 and 178.8, tx_clk 151.7 and 153.4 MHz, ctl_clk met |
+| 22 | f36e32d, the packer's empty flag registered | 78,929 (94.4%) | seeds 2 and 5 stalled in the annealing refinement and were stopped; seeds 4 and 6 still routing when this record was written |
 
 Run 2 was stopped because router1 looked too slow; its log shows that it had been routing for only 183 seconds, so that decision was premature. Runs 3 and 4 used router2 with three threads per seed, which did not converge on this density: in run 3 the overused wires fell from 107,000 to 34,000 in seven iterations and then rose again to 39,000 and 45,000 by the eleventh. Seed 1 of run 4 was then placed again (the same placement and estimates as before) and routed with router1 (`make pnr SEED=1`). After 13 minutes of routing it had 209,636 of 353,469 arcs left, with the rate of progress falling from about 19,000 to 8,000 arcs a minute, and it was stopped for this record. Routing the saved placement with `--no-place` did not work: nextpnr packed the placed netlist again and moved both PLLs to the left edge, so that run was stopped.
 
@@ -342,6 +346,10 @@ Run 14 routes the netlist of commit ba91a78, which differs from run 13's only in
 | 16, 4 | 109 minutes | 84.27 (73.29) | 157.28 (138.54) | 136.76 (113.03) | 130.31 |
 | 17, 4 | 94 minutes | 79.79 (69.46) | 145.12 (127.49) | 135.89 (100.09) | 131.13 |
 | 18, 4 | 63 minutes | 78.65 (69.74) | 153.73 (130.68) | 139.78 (111.47) | 121.82 |
+| 19, 2 | 108 minutes | 83.44 (72.82) | 146.99 (133.42) | 149.90 (118.78) | 131.65 |
+| 19, 6 | 109 minutes | 80.64 (67.12) | 157.38 (139.18) | 137.59 (126.31) | 119.69 |
+| 21, 2 | 78 minutes | 84.26 (72.52) | 151.68 (126.49) | 173.52 (146.26) | 131.15 |
+| 21, 6 | 80 minutes | 84.42 (72.52) | 153.40 (123.72) | 178.76 (162.47) | 132.89 |
 
 lane_clk is the only clock that run 14 misses. Its worst paths are the lane's decision loop, for example on seed 2 from `u_loop.ra_sig_m` through the significance LUT RAM read and the carry chain of `b_op` (11.90 ns, 2.19 ns of it logic), with 2.58 ns for one net that crosses 26 tiles of the lane's rectangle. The routed lane is 7 to 9% short of 90 MHz; alone in its rectangle it reached 100.94 MHz (runs v30 to v38), so the full device takes back about a fifth, as the first architecture did.
 
@@ -369,18 +377,42 @@ seed 4: Info: Max frequency for clock  '$glbnet$ctl_clk': 121.82 MHz (PASS at 50
 
 Run 17 (commit 2e279ad) routed seed 4 before the descriptor memory's write was registered, and it misses rx_clk at 135.89 MHz on exactly that path (from the receive reset flop to the descriptor block RAM's address, 7.36 ns), which commit 998a13b removes; its tx_clk of 145.12 MHz is the packer's placement, as in run 15. Seeds 2 and 5 of run 17 were still routing when this record was written.
 
+Run 19 (commit 344e842) gives the receiver a copy of its reset and takes the store's descriptor room check off the framer's close. The old worst path is gone, but rx_clk still misses on both routed seeds, now on the path from the framer's header check through `store_open` into the store's IDLE write, `desc_write` and the descriptor free count (seed 2 6.67 ns, seed 6 7.27 ns, 5.0 to 5.4 ns of it routing between the receiver and the store regions). Commit 6b8e429 takes every write-side input of the store into a register in the store. Seed 2 also misses tx_clk at 146.99 MHz, on the packer's `sent_ok` (a 10-bit pointer compare) and a 1.54 ns net to `sent_below` 16 tiles away; seed 6 meets tx_clk. lane_clk is 83.44 and 80.64 MHz, on the decision loops of lanes 4 and 0. Every crossing is within its bound on both seeds (longest 5.00 ns); the hold check computes no violation and gives no sign-off.
+
+```
+seed 2: Info: Router1 time 6497.93s
+seed 2: Warning: Max frequency for clock '$glbnet$lane_clk': 83.44 MHz (FAIL at 90.00 MHz)
+seed 2: Warning: Max frequency for clock   '$glbnet$rx_clk': 149.90 MHz (FAIL at 150.01 MHz)
+seed 2: Warning: Max frequency for clock   '$glbnet$tx_clk': 146.99 MHz (FAIL at 150.01 MHz)
+seed 2: Info: Max frequency for clock  '$glbnet$ctl_clk': 131.65 MHz (PASS at 50.00 MHz)
+```
+
+Run 20 tried a rectangle for each lane's decision loop, because the routed loop paths of run 18 crossed about 30 x 25 tiles of the lane's rectangle and the loop alone in lane 0's rectangle had gained 5 MHz on the worst of four seeds with one (`runs/lane_ooc.md`). With the loop rectangles inside the lanes' rectangles, strict legalisation ran 25 minutes on four seeds without finishing; with each lane's region made its rectangle less the loop's, it ran 23 minutes on four seeds without finishing. Both were stopped, as strict legalisation without seams was in runs 11 and 12, and the floorplan returned to the lane rectangles.
+
+Run 21 (commit 6b8e429) carries the registered TU store inputs and the STATUS period of 256 words. rx_clk now meets with 16 to 19% to spare (173.52 and 178.76 MHz, the worst path a store pointer synchronizer into the write side's free count), tx_clk meets on both routed seeds, and only lane_clk misses, at 84.26 and 84.42 MHz, on the decision loops of lanes 5 and 4 (`ra_sig_z` to `d_bs`, 11.87 ns, 9.49 ns of it routing). Every crossing is within its bound (longest 5.47 ns); the hold check computes no violation and gives no sign-off.
+
+```
+seed 6: Info: Router1 time 4810.47s
+seed 6: Info: Max frequency for clock   '$glbnet$rx_clk': 178.76 MHz (PASS at 150.01 MHz)
+seed 6: Info: Max frequency for clock  '$glbnet$ctl_clk': 132.89 MHz (PASS at 50.00 MHz)
+seed 6: Info: Max frequency for clock   '$glbnet$tx_clk': 153.40 MHz (PASS at 150.01 MHz)
+seed 6: Warning: Max frequency for clock '$glbnet$lane_clk': 84.42 MHz (FAIL at 90.00 MHz)
+```
+
+Run 22 (commit f36e32d) adds the packer's registered empty flag, for the tx_clk path that run 19 missed on seed 2. Seeds 2 and 5 stalled in the annealing refinement and were stopped; seeds 4 and 6 were still routing when this record was written.
+
 ![Placement of the best routed seed](full_device_placement.png)
 
-The picture is drawn by `scripts/placement_png.py` from the routed seed 4 of run 18: lanes 0 to 5 in red, green, yellow, blue, orange and purple, the core in cyan, the TU store in teal, the receiver in magenta, the control unit in grey, the transmitter in lime. The seeds ran side by side with other jobs on the 15-thread machine, so the times are only a guide.
+The picture is drawn by `scripts/placement_png.py` from the routed seed 6 of run 21: lanes 0 to 5 in red, green, yellow, blue, orange and purple, the core in cyan, the TU store in teal, the receiver in magenta, the control unit in grey, the transmitter in lime. The seeds ran side by side with other jobs on the 15-thread machine, so the times are only a guide.
 
 ## What follows
 
 The first three items of the list after run 10 are done in the revision: every lane signal is registered at both ends, the result path into the reorder is 128 bits per lane on one copy bus, and the transmit queue and the record memories are read through their output registers. The revision routes, and only lane_clk misses. Next:
 
-- The lane's decision loop is 7 to 9% short of 90 MHz routed and 4% short of its own 105 MHz alone in its rectangle. Closing it needs a change of the loop's structure, not placement: its recurrences are one clock long and its nets cross the lane's rectangle.
-- The annealing refinement stalls on some seeds (seed 1 of run 13, seed 3 of run 16, seed 2 of run 18). Cutting area in the lane (the two dividers by lambda in the front end, the rate tables in LUT RAM) would give the placer room.
+- The lane's decision loop is 6 to 9% short of 90 MHz routed (84.3 and 84.4 MHz in run 21) and 4% short of its own 105 MHz alone in its rectangle. A rectangle of its own for the loop helped alone in lane 0's rectangle but did not legalise in the full image (run 20). Closing it needs a change of the loop's structure: its recurrences are one clock long and its nets cross much of the lane's rectangle.
+- The annealing refinement stalls on some seeds (seed 1 of run 13, seed 3 of run 16, seed 2 of run 18, seed 4 of run 21, seeds 2 and 5 of run 22). Cutting area in the lane (the two dividers by lambda in the front end, the rate tables in LUT RAM) would give the placer room.
 - A clock-tree skew figure for the hold check.
 
 ## Not run
 
-No bitstream was loaded into a device. Router2 was not run on the netlists of runs 9 to 18. HeAP with the floorplan (run 12's netlist, seed 5, default cell placement timeout) printed nothing after "Running main analytical placer" for 10 minutes and was stopped, as in run 9. Seeds that stalled in the annealing refinement or routed at under 300 arcs a second for an hour were stopped to free their cores.
+No bitstream was loaded into a device. Router2 was not run on the netlists of runs 9 to 22. HeAP with the floorplan (run 12's netlist, seed 5, default cell placement timeout) printed nothing after "Running main analytical placer" for 10 minutes and was stopped, as in run 9. Seeds that stalled in the annealing refinement or routed at under 300 arcs a second for an hour were stopped to free their cores.
