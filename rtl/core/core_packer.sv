@@ -177,27 +177,7 @@ module core_packer
   logic [2:0] sent_bank_sel;
   logic       sent_head_q;
 
-  // The empty flag is registered from the pointers' next values, so that
-  // sent_ok is one gate from registers and not a pointer compare.
-  logic [9:0] emit_next, free_next;
-
-  assign emit_next = flush ? free_ptr : emit_ptr + 10'(sent_push);
-  assign free_next = free_ptr + 10'(sent_ok);
-
-  always_ff @(posedge clk) sent_empty <= txc_rst || emit_next == free_next;
-
-`ifndef SYNTHESIS
-  // EMPTY FLAG CHECK
-  /* verilator lint_off PROCASSINIT */
-  logic empty_checked = 1'b0;
-  /* verilator lint_on PROCASSINIT */
-
-  always_ff @(posedge clk) begin
-    if (txc_rst) empty_checked <= 1'b1;
-    if (empty_checked && !txc_rst && sent_empty != (emit_ptr == free_ptr))
-      $error("core_packer: registered empty flag differs from the pointers");
-  end
-`endif
+  assign sent_empty = emit_ptr == free_ptr;
 
   for (genvar b = 0; b < 8; b++) begin : g_sent_bank
     (* ram_style = "distributed" *) logic aborted [WINDOW_FRAMES / 8];
