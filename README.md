@@ -50,37 +50,37 @@ It installs what it needs from Debian's packages, then runs `python3 scripts/run
 
 ## Status
 
-Version 1.0 is not released, because the routed image misses lane_clk on every seed and the rate on dense content misses on two of eight seeds (see below). The figures come from the commit named in each row; the newest RTL is that of commit f36e32d. `bash .ci/run` on a clean clone of commit f36e32d with an empty HOME gave 22 passed, 0 failed, with one known miss (`tb-dense`), in 16 minutes. The whole main path is built at full size, passes its testbenches against the model and reaches the rate target in simulation on the mix, but not on every seed of content in which every TU returns levels. Since the architecture's second revision there is no 150 MHz core clock: the core runs on lane_clk (90 MHz) between the TU store and the record memories, and only the logic next to each link bank runs at 150 MHz.
+Version 1.0 is not released, because the routed image misses lane_clk on every seed and the rate on dense content misses on two of eight seeds (see below). The figures come from the commit named in each row; the newest RTL is that of commit 6b8e429 (commit ae5193e reverts the only RTL change after it, which made tx_clk worse in run 22). `bash .ci/run` on a clean clone of commit ae5193e with an empty HOME gave 22 passed, 0 failed, with one known miss (`tb-dense`), in 20 minutes; the commits after it change records and documents only. The whole main path is built at full size, passes its testbenches against the model and reaches the rate target in simulation on the mix, but not on every seed of content in which every TU returns levels. Since the architecture's second revision there is no 150 MHz core clock: the core runs on lane_clk (90 MHz) between the TU store and the record memories, and only the logic next to each link bank runs at 150 MHz.
 
 | Target | Status | Figure and run |
 |---|---|---|
-| Levels bit-identical to the model | met in simulation | lane unit test, seven streams of 21,000 TUs in all with 0 to 4 pipeline stages (`make -f flow/lane.mk lane-sim`, commit b5ac1e3); top-level testbench through the LVDS links, every RESULT compared bit for bit (`make tb-ci`, 63 passed, commit f36e32d) |
+| Levels bit-identical to the model | met in simulation | lane unit test, seven streams of 21,000 TUs in all with 0 to 4 pipeline stages (`make -f flow/lane.mk lane-sim`, commit b5ac1e3); top-level testbench through the LVDS links, every RESULT compared bit for bit (`make tb-ci`, 63 passed, commit 6542bd1) |
 | Bins within the standard's budget | met in simulation | independent recount in the model tests, the lane unit test and the top-level testbench on every OK result |
-| 373.2 M coefficients/s on the mix | met in simulation on the mix, missed on two of eight seeds of dense content | 384.6 M/s on the 20,000-TU mix, limited by the input link; 32x32 bursts 388.8 M/s; all-4x4 262.9 M/s against the return link's 264.6 M/s (`make tb-full`, commit f36e32d). Over 700 us after 150 us of warm-up, the lower of TUs in and records out: the mix 375.6 to 389.6 M/s on four seeds (`make tb-dense TB_DENSE_RUN=tests/tb/mix_window.run`, commit 6542bd1) and dense content, every TU OK with levels, 369.1 to 380.7 M/s on eight seeds, two below the target (`make tb-dense`, commit f36e32d; 375.3 to 383.5 M/s at commit a6cacaa, before the TU store's inputs were registered) |
-| 40 us from last coefficient to result | met in simulation, except while the return link retrains | worst 31.15 us on the mix and 32.61 us on 32x32 bursts (`make tb-full`, commit f36e32d); 33.03 us on dense content and 32.45 us on dense content with a soft transmit reset that cuts a 32x32 RESULT frame (`make tb-dense`, case `dense_reset`, commit f36e32d); in CI worst 34.15 us, for TUs held by a soft transmit reset with the credit window full (`make tb-ci`, case `reset_tx_window`, commit f36e32d); 39.43 us in case `train_request`, where full return training holds the results, a known limit below |
-| Retrain and resume within 100 us | met in simulation | traffic resumed 16.4 to 36.7 us after a clock loss, a clock outage, a shifted pair, a pair delayed between IDLE frames, bad headers and faults during return training (`make tb-ci`, runs `ci_faults`, `ci_link_faults` and `ci_return`, commit f36e32d); the specification's budgets, with assumed host reaction times, are 50.9, 30.7 and 64.3 us |
+| 373.2 M coefficients/s on the mix | met in simulation on the mix, missed on two of eight seeds of dense content | 384.6 M/s on the 20,000-TU mix, limited by the input link; 32x32 bursts 388.8 M/s; all-4x4 262.9 M/s against the return link's 264.6 M/s (`make tb-full`, commit 6542bd1). Over 700 us after 150 us of warm-up, the lower of TUs in and records out: the mix 375.6 to 389.6 M/s on four seeds (`make tb-dense TB_DENSE_RUN=tests/tb/mix_window.run`, commit 6542bd1) and dense content, every TU OK with levels, 369.1 to 380.7 M/s on eight seeds, two below the target (`make tb-dense`, commit 6542bd1; 375.3 to 383.5 M/s at commit a6cacaa, before the TU store's inputs were registered) |
+| 40 us from last coefficient to result | met in simulation, except while the return link retrains | worst 31.15 us on the mix and 32.61 us on 32x32 bursts (`make tb-full`, commit 6542bd1); 33.03 us on dense content and 32.45 us on dense content with a soft transmit reset that cuts a 32x32 RESULT frame (`make tb-dense`, case `dense_reset`, commit 6542bd1); in CI worst 34.15 us, for TUs held by a soft transmit reset with the credit window full (`make tb-ci`, case `reset_tx_window`, commit 6542bd1); 39.43 us in case `train_request`, where full return training holds the results, a known limit below |
+| Retrain and resume within 100 us | met in simulation | traffic resumed 16.4 to 36.7 us after a clock loss, a clock outage, a shifted pair, a pair delayed between IDLE frames, bad headers and faults during return training (`make tb-ci`, runs `ci_faults`, `ci_link_faults` and `ci_return`, commit 6542bd1); the specification's budgets, with assumed host reaction times, are 50.9, 30.7 and 64.3 us |
 | Lane at 90 MHz, 105 MHz alone in its rectangle | missed | 100.94 MHz best of five seeds in the rectangle (`runs/lane_ooc.md`, run v38, commit 2a86870); 91.8 and 93.4 MHz alone over the empty device with the current lane unit (`make -f flow/lane.mk lane-ooc`, commit f9a0a8a) |
 | Core at 120 MHz (lane_clk) and 200 MHz (tx_clk) out of context | lane_clk met, tx_clk missed | 129.2 and 129.3 MHz, 189.7 and 192.4 MHz (`make -f flow/core.mk core-ooc`, two seeds, commit d5b0706); the packer and its queue alone 206.0 to 213.0 MHz |
 | TU store at 120 MHz (read) and 200 MHz (write) out of context | met | 168.1 to 174.6 MHz and 228.4 to 246.1 MHz (`make -f flow/link.mk store-ooc`, three seeds, commit 6b8e429) |
-| Closing timing on the real pinout | missed: lane_clk on every seed; every other clock met on the newest routed RTL | Run 21 (commit 6b8e429, seeds 2 and 6): lane_clk 84.3 and 84.4 MHz against 90, rx_clk 173.5 and 178.8, tx_clk 151.7 and 153.4 MHz against 150, ctl_clk met. Run 19 (commit 344e842, seeds 2 and 6): lane_clk 83.4 and 80.6 MHz against 90, rx_clk 149.9 and 137.6 MHz against 150 on the framer's paths into the TU store, which commit 6b8e429 registers, tx_clk 147.0 (missed) and 157.4 MHz. Run 14 (commit ba91a78, seeds 4 and 2): lane_clk 82.2 and 84.0 MHz with every other clock met. Every crossing is within the faster clock's period on every routed seed (`runs/full_device.md`, runs 14 to 21) |
-| Hold on the routed image | not signed off | the hold check (`make hold`) ran on every routed seed of runs 14 to 21 and exits with "no sign-off": it computes no violation, but nextpnr-ecp5's SDF gives every global clock net a delay of zero, so clock skew is unknown, and gives block RAM and I/O logic single or placeholder values (`doc/hold_check.rst`) |
-| About 48,000 LUTs | missed | 78,929 logic cells (94%) after packing at commit f36e32d (195 of 208 DP16KD); a lane takes about 10,700 to 11,100 |
+| Closing timing on the real pinout | missed: lane_clk on every seed; every other clock met on the newest routed RTL | Run 21 (commit 6b8e429, seeds 2 and 6): lane_clk 84.3 and 84.4 MHz against 90, rx_clk 173.5 and 178.8, tx_clk 151.7 and 153.4 MHz against 150, ctl_clk met. Run 19 (commit 344e842, seeds 2 and 6): lane_clk 83.4 and 80.6 MHz against 90, rx_clk 149.9 and 137.6 MHz against 150 on the framer's paths into the TU store, which commit 6b8e429 registers, tx_clk 147.0 (missed) and 157.4 MHz. Run 14 (commit ba91a78, seeds 4 and 2): lane_clk 82.2 and 84.0 MHz with every other clock met. Run 22 (commit f36e32d, reverted): tx_clk 144.0 and 139.1 MHz on a registered empty flag in the packer. Every crossing is within the faster clock's period on every routed seed (`runs/full_device.md`, runs 14 to 22) |
+| Hold on the routed image | not signed off | the hold check (`make hold`) ran on every routed seed of runs 14 to 22 and exits with "no sign-off": it computes no violation, but nextpnr-ecp5's SDF gives every global clock net a delay of zero, so clock skew is unknown, and gives block RAM and I/O logic single or placeholder values (`doc/hold_check.rst`) |
+| About 48,000 LUTs | missed | 78,832 logic cells (94%) after packing at commit 6b8e429 (195 of 208 DP16KD); a lane takes about 10,700 to 11,100 |
 | Pinout checked against the device database | met | `make pins-check`, 13 checks including 12 bad LPFs |
 | Protocol model-checked | met | `make model`, four runs of up to 3.6 M states, among them the revised result path (2.4 M states); `make model-bad`, 15 broken variants fail (`runs/murphi.md`, commit 292e342) |
 | No unknown control output after reset | met | `make tb-icarus`, 3 passed (commit 5abac56) |
 | Smoke test on the synthesized netlist | met | `make tb-gate`, 3 passed on the netlist of commit 5abac56 |
 | 90% line coverage | met | 699 of 747 RTL lines, 93.6% (`make tb-coverage`, commit 5835a3b) |
-| Reset structure | met | every asynchronous set driven from a flop, a pin or a PLL lock through OR gates only, and every reset synchronizer output registered before use; `make reset-check` on the whole image, 0 violations (commit f36e32d, in the clean-clone CI run), and `make reset-check-cases`, 12 designs with known outcomes |
-| Unit testbenches | met | at commit f36e32d (clean-clone CI run): core 16 passed, control unit 5,730 checks passed, link unit tests 98 passed with three planted faults caught, async FIFO cell 19 passed (`make tb-fifo`), planted faults 5 caught of 5; outside CI: core 16 of 16 mutants caught (`make -f flow/core.mk core-mutants`, commit 256921d) and control unit 20 of 20 planted bugs caught (`make -f flow/ctl.mk ctl-plant`) |
+| Reset structure | met | every asynchronous set driven from a flop, a pin or a PLL lock through OR gates only, and every reset synchronizer output registered before use; `make reset-check` on the whole image, 0 violations (commit ae5193e, in the clean-clone CI run), and `make reset-check-cases`, 12 designs with known outcomes |
+| Unit testbenches | met | at commit ae5193e (clean-clone CI run): core 16 passed, control unit 5,730 checks passed, link unit tests 98 passed with three planted faults caught, async FIFO cell 19 passed (`make tb-fifo`), planted faults 5 caught of 5; outside CI: core 16 of 16 mutants caught (`make -f flow/core.mk core-mutants`, commit 256921d) and control unit 20 of 20 planted bugs caught (`make -f flow/ctl.mk ctl-plant`) |
 
 ## Known issues
 
-- Timing on the real pinout is not closed: lane_clk misses on every routed seed, at 84.3 and 84.4 MHz on the two routed seeds of run 21 (commit 6b8e429), where every other clock is met. lane_clk is limited by the decision loop: its worst paths run from loop registers through carry chains and the level choice, with nets that cross much of the lane's rectangle. A rectangle of its own for each lane's loop raised the lane's worst seed alone in its rectangle from 85.7 to 90.4 MHz, but in the full image strict legalisation did not finish with it (run 20). The annealing refinement stalls on some seeds (seed 3 of run 16, seed 2 of run 18), and some seeds route slowly (seeds 4 and 5 of run 19 had about 30,000 arcs left after two hours) (`runs/full_device.md`, runs 14 to 21).
+- Timing on the real pinout is not closed: lane_clk misses on every routed seed, at 84.3 and 84.4 MHz on the two routed seeds of run 21 (commit 6b8e429), where every other clock is met. Run 22 registered the packer's empty flag and missed tx_clk on both seeds, so that change is reverted. lane_clk is limited by the decision loop: its worst paths run from loop registers through carry chains and the level choice, with nets that cross much of the lane's rectangle. A rectangle of its own for each lane's loop raised the lane's worst seed alone in its rectangle from 85.7 to 90.4 MHz, but in the full image strict legalisation did not finish with it (run 20). The annealing refinement stalls on some seeds (seed 3 of run 16, seed 2 of run 18), and some seeds route slowly (seeds 4 and 5 of run 19 had about 30,000 arcs left after two hours) (`runs/full_device.md`, runs 14 to 22).
 - The hold check cannot sign off the image. nextpnr-ecp5 0.11.1 writes an SDF whose global clock nets have zero delay, so the skew between two flip-flops is unknown; block RAM and I/O logic have a single value or a placeholder; and distributed RAM has no read arc. The check therefore exits with "no sign-off" (exit 2) and never passes. A clock-tree skew figure from the device data sheet would be needed, and none was found in the sources available here.
 - The lane misses its timing targets: 100.94 MHz at best alone in its rectangle against 105 MHz, and 91.8 to 93.4 MHz alone over the empty device against 120 MHz. Its decision loop has four one-clock recurrences of 11 to 12 ns of logic and routing; stage R and the zeroing test limit it now (`runs/lane_ooc.md`, runs v30 to v38).
 - The core's tx_clk side misses its out-of-context target of 200 MHz (181.1 to 192.4 MHz on four seeds of two netlists), limited in turn by the packer's flush fan-out, the Gray-to-binary conversion of the synchronized time and the record memories' bank selection; a copy of the flush register for the queue-space flags did not raise it. It meets 150 MHz with 20% to spare.
 - The image is far above its area estimate: 78,684 to 78,929 logic cells after packing (94%) against about 48,000 LUTs (runs 14 to 22). The lanes are 85% of it.
-- The rate target is not met for every legal content. With every coefficient up to 40 quantizer steps, so that every TU returns OK with levels, two of eight seeds of `make tb-dense` reach 369.1 and 372.8 M coefficients/s against 373.2 (the others 373.6 to 380.7, commit f36e32d). Such RESULT frames take 0.383 to 0.389 return words per coefficient, so even with STATUS in 2 of every 256 words the return link caps the rate at 382 to 388 M/s, and the target needs up to 97.6% of it; results then wait behind older results still in their lanes, and the credit window binds 3 to 5% of the time. Attempts: a window sweep (a smaller one lowers the rate, a larger one does not fit the block RAMs); credits freed on an intact RESULT (adopted); a charge of `N + 4` units (all eight seeds at 373.3 M/s or more, but 40.05 us of latency with a soft transmit reset, so not adopted); STATUS every 256 words instead of 128 (adopted: all eight seeds at 375.3 to 383.5 M/s at commit a6cacaa). The next RTL change, registering the TU store's inputs for rx_clk, moved the slowest seed from 375.3 to 369.1 M/s, so single seeds move by several M/s with a clock of pipeline change and the figure has no margin. The mix meets the target on every seed measured (375.6 to 389.6 M/s, four seeds).
+- The rate target is not met for every legal content. With every coefficient up to 40 quantizer steps, so that every TU returns OK with levels, two of eight seeds of `make tb-dense` reach 369.1 and 372.8 M coefficients/s against 373.2 (the others 373.6 to 380.7, commit 6542bd1). Such RESULT frames take 0.383 to 0.389 return words per coefficient, so even with STATUS in 2 of every 256 words the return link caps the rate at 382 to 388 M/s, and the target needs up to 97.6% of it; results then wait behind older results still in their lanes, and the credit window binds 3 to 5% of the time. Attempts: a window sweep (a smaller one lowers the rate, a larger one does not fit the block RAMs); credits freed on an intact RESULT (adopted); a charge of `N + 4` units (all eight seeds at 373.3 M/s or more, but 40.05 us of latency with a soft transmit reset, so not adopted); STATUS every 256 words instead of 128 (adopted: all eight seeds at 375.3 to 383.5 M/s at commit a6cacaa). The next RTL change, registering the TU store's inputs for rx_clk, moved the slowest seed from 375.3 to 369.1 M/s, so single seeds move by several M/s with a clock of pipeline change and the figure has no margin. The mix meets the target on every seed measured (375.6 to 389.6 M/s, four seeds).
 - The specification's latency sum (29.4 us, and 33.5 us across a soft transmit reset) is an estimate and not a bound. The return queue can hold up to about 4,100 RESULT words (27.6 us) where the sum allows one RESULT, the probes measure 1.5 to 5.0 us per unit of waiting for older results, and the testbench measures up to 33.03 us on dense content and 34.15 us across a soft transmit reset. Every measured case stays under 40 us, but no proof covers every content.
 - While the return link itself retrains (a PLL_TX lock loss or the host's request), results cannot leave. The specification bounds that hold at 20.7 us (50.1 us on the budget's terms), so the 40 us bound does not hold across full return training.
 - The gearing start sequence of the pin and bank plan is not implemented: ECLKSYNCB STOP is tied low and `reset_n` releases the dividers and gearing cells directly, asynchronously to the edge clocks. After a PLL_TX lock loss the transmit gearing is not restarted.
@@ -95,4 +95,4 @@ Version 1.0 is not released, because the routed image misses lane_clk on every s
 - Sign data hiding, the later change that the requirements name, is not built: the lanes, the model and the result format have no parity fix.
 - The review table lists two findings whose cover is not met: two-slow lanes were dropped, and the lane's routed figure in its rectangle (100.94 MHz) misses the 105 MHz that the finding asks for (row 34); and STATUS every 256 words did not keep the dense rate above the target once the TU store's inputs were registered (row 37) (`doc/design_review.rst`).
 
-Known misses in CI are listed in `tests/known_misses.txt` with their reasons, and the CI runner reports them separately from its count of failures. At commit f36e32d the list holds `tb-dense`, for the rate on dense content above.
+Known misses in CI are listed in `tests/known_misses.txt` with their reasons, and the CI runner reports them separately from its count of failures. At commit ae5193e the list holds `tb-dense`, for the rate on dense content above.

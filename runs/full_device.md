@@ -39,7 +39,7 @@ The architecture's second revision removes core_clk (runs 11 to 18). Its image p
 | 19 | 344e842, receive reset copy and a room check without the close | 78,701 (94.1%) | routed on seeds 2 and 6 in 108 and 109 minutes (seeds 4 and 5 stopped after two hours of routing with about 30,000 arcs left); lane_clk 83.4 and 80.6, rx_clk 149.9 and 137.6 (missed), tx_clk 147.0 (missed) and 157.4 MHz |
 | 20 | 7baf34c and d56ae30, a rectangle for each lane's decision loop | 78,701 (94.1%) | strict legalisation did not finish on four seeds in 25 minutes (loop rectangles nested in the lanes') and 23 minutes (lane regions less the loop rectangles); stopped, and the floorplan returned to the lane rectangles (a9f5e9f) |
 | 21 | 6b8e429, STATUS period of 256 words, TU store inputs registered | 78,832 (94.3%) | routed on seeds 2 and 6 in 78 and 80 minutes (seed 4 stalled in the annealing refinement, seed 5 stopped with 28,000 arcs left after 80 minutes); lane_clk 84.3 and 84.4, rx_clk 173.5 and 178.8, tx_clk 151.7 and 153.4 MHz, ctl_clk met |
-| 22 | f36e32d, the packer's empty flag registered | 78,929 (94.4%) | seeds 2 and 5 stalled in the annealing refinement and were stopped; seeds 4 and 6 still routing when this record was written |
+| 22 | f36e32d, the packer's empty flag registered | 78,929 (94.4%) | routed on seeds 4 and 6 in 89 and 93 minutes (seeds 2 and 5 stalled in the annealing refinement and were stopped); lane_clk 80.1 and 80.6, rx_clk 172.3 and 188.9, tx_clk 144.0 and 139.1 MHz (missed); the change is reverted (ae5193e) |
 
 Run 2 was stopped because router1 looked too slow; its log shows that it had been routing for only 183 seconds, so that decision was premature. Runs 3 and 4 used router2 with three threads per seed, which did not converge on this density: in run 3 the overused wires fell from 107,000 to 34,000 in seven iterations and then rose again to 39,000 and 45,000 by the eleventh. Seed 1 of run 4 was then placed again (the same placement and estimates as before) and routed with router1 (`make pnr SEED=1`). After 13 minutes of routing it had 209,636 of 353,469 arcs left, with the rate of progress falling from about 19,000 to 8,000 arcs a minute, and it was stopped for this record. Routing the saved placement with `--no-place` did not work: nextpnr packed the placed netlist again and moved both PLLs to the left edge, so that run was stopped.
 
@@ -350,6 +350,8 @@ Run 14 routes the netlist of commit ba91a78, which differs from run 13's only in
 | 19, 6 | 109 minutes | 80.64 (67.12) | 157.38 (139.18) | 137.59 (126.31) | 119.69 |
 | 21, 2 | 78 minutes | 84.26 (72.52) | 151.68 (126.49) | 173.52 (146.26) | 131.15 |
 | 21, 6 | 80 minutes | 84.42 (72.52) | 153.40 (123.72) | 178.76 (162.47) | 132.89 |
+| 22, 4 | 89 minutes | 80.06 (65.27) | 143.97 (117.73) | 172.29 (154.68) | 122.61 |
+| 22, 6 | 93 minutes | 80.57 (70.03) | 139.06 (123.58) | 188.86 (165.81) | 127.76 |
 
 lane_clk is the only clock that run 14 misses. Its worst paths are the lane's decision loop, for example on seed 2 from `u_loop.ra_sig_m` through the significance LUT RAM read and the carry chain of `b_op` (11.90 ns, 2.19 ns of it logic), with 2.58 ns for one net that crosses 26 tiles of the lane's rectangle. The routed lane is 7 to 9% short of 90 MHz; alone in its rectangle it reached 100.94 MHz (runs v30 to v38), so the full device takes back about a fifth, as the first architecture did.
 
@@ -399,7 +401,7 @@ seed 6: Info: Max frequency for clock   '$glbnet$tx_clk': 153.40 MHz (PASS at 15
 seed 6: Warning: Max frequency for clock '$glbnet$lane_clk': 84.42 MHz (FAIL at 90.00 MHz)
 ```
 
-Run 22 (commit f36e32d) adds the packer's registered empty flag, for the tx_clk path that run 19 missed on seed 2. Seeds 2 and 5 stalled in the annealing refinement and were stopped; seeds 4 and 6 were still routing when this record was written.
+Run 22 (commit f36e32d) registers the packer's empty flag, for the tx_clk path that run 19 missed on seed 2. It made tx_clk worse: the flag's register now takes `frame_sent`, which comes from the transmitter 1.5 to 1.7 ns away, through the free pointer's adder and a 10-bit compare (6.95 and 7.19 ns), and tx_clk misses on both routed seeds at 143.97 and 139.06 MHz, where run 21 met it on both. Commit ae5193e reverts the change, so the newest RTL is again that of run 21. A fix that keeps `frame_sent` off the compare, for example a registered copy of `frame_sent` with the pop taken a clock later, was not tried. Seeds 2 and 5 stalled in the annealing refinement and were stopped.
 
 ![Placement of the best routed seed](full_device_placement.png)
 
