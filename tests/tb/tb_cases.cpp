@@ -440,7 +440,7 @@ void case_dense_reset(Run& run, const std::string& name, const std::vector<std::
   for (const StreamItem& item : generate_stream(options)) {
     if (item.kind == StreamItem::WORD && left == 0) {
       ++frames;
-      left = 3 + unsigned((item.word >> 16) & 0xFFF);
+      left = 3 + unsigned(parse_host_header(item.word, 0, 0).length);
     }
     bool early = frames < after || (frames == after && left > 0);
     if (item.kind == StreamItem::WORD) --left;
