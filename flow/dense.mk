@@ -27,7 +27,7 @@ $(DENSE_DIR)/dense_%.host: $(DENSE_DIR)/dense_%.run $(DENSE_CASES_TOOL)
 # A case with a rate target (a decimal last argument) must print its window figures.
 $(DENSE_DIR)/dense_%.result: $(DENSE_SIM) $(DENSE_DIR)/dense_%.host
 	@( $(call tb_run,dense_$*,$(TB_DENSE_ARGS),$(DENSE_SIM)) ) > $@.tmp; status=$$?; \
-	  grep -E "^probe .*: (window [0-9.]+ to|window credit|window input|step hold)" $(DENSE_DIR)/dense_$*.log | sed 's/^probe //' >> $@.tmp; \
+	  grep -E "^probe .*: (window [0-9.]+ to|window credit|window input|window return|step hold)" $(DENSE_DIR)/dense_$*.log | sed 's/^probe //' >> $@.tmp; \
 	  if grep -qE "^dense_$* +generated .* [0-9]+\.[0-9]+$$" $(DENSE_DIR)/dense_$*.run; then \
 	    grep -q ": window .* lower " $@.tmp || { echo "dense_$*: FAIL no window figures" >> $@.tmp; status=1; }; fi; \
 	  mv $@.tmp $@; exit $$status

@@ -426,6 +426,35 @@ module tb_probe;
     end
   end
 
+  // RETURN LINK IDLE
+  // Over the window, a data slot that finds the transmit queue empty is
+  // charged to the packer while it holds a frame, and otherwise to the first
+  // step that the next frame in order has not reached.
+  localparam int I_BEFORE = 0, I_SCAN = 1, I_GRANT = 2, I_COPY = 3, I_PACKER = 4, I_OTHER = 5, IDLE_KINDS = 6;
+  longint idle_slots [IDLE_KINDS];
+  longint window_slots;
+  int     next_take = -1;              // seq of the next frame the packer takes
+
+  always @(posedge tb_top.u_dut.tx_clk) begin
+    if (tb_top.u_dut.u_core.u_packer.take_next)
+      next_take = int'(16'(tb_top.u_dut.u_core.u_packer.ready_header[0][15:0] + 16'd1));
+    if (measure_open && tb_top.u_dut.u_tx.data_slot) begin
+      window_slots++;
+      if (!tb_top.u_dut.u_tx.txq_re) begin
+        int kind;
+        if (tb_top.u_dut.u_core.u_packer.ready_valid || tb_top.u_dut.u_core.u_packer.em_valid || next_take < 0)
+          kind = I_PACKER;
+        else if (frame_size[next_take] == 0 || stamp[next_take][T_START] == 0) kind = I_BEFORE;
+        else if (stamp[next_take][T_POST] == 0) kind = I_SCAN;
+        else if (stamp[next_take][T_GRANT] == 0) kind = I_GRANT;
+        else if (stamp[next_take][T_COPIED] == 0) kind = I_COPY;
+        else if (stamp[next_take][T_PACKED] == 0) kind = I_PACKER;
+        else kind = I_OTHER;
+        idle_slots[kind]++;
+      end
+    end
+  end
+
   function automatic string share(longint part, longint whole);
     return $sformatf("%5.1f%%", whole == 0 ? 0.0 : 100.0 * real'(part) / real'(whole));
   endfunction
@@ -526,6 +555,13 @@ module tb_probe;
              real'(measure_frames_held) / real'(measure_clocks), charged * 1.0e-6, held / charged * 1.0e6);
     $display("probe %s: window input link TU frames in %s of %0d word slots", name,
              share(measure_tu_words, words_during), words_during);
+    $display("probe %s: window return idle %s of %0d data slots, next frame before its scan or a TABLE %s, scanning %s, waiting for a grant %s, being copied %s, in the packer %s, other %s",
+             name,
+             share(idle_slots[I_BEFORE] + idle_slots[I_SCAN] + idle_slots[I_GRANT] + idle_slots[I_COPY]
+                   + idle_slots[I_PACKER] + idle_slots[I_OTHER], window_slots), window_slots,
+             share(idle_slots[I_BEFORE], window_slots), share(idle_slots[I_SCAN], window_slots),
+             share(idle_slots[I_GRANT], window_slots), share(idle_slots[I_COPY], window_slots),
+             share(idle_slots[I_PACKER], window_slots), share(idle_slots[I_OTHER], window_slots));
     if (tb_top.u_host.case_rate_target > 0 && lower * 10.0 < real'(tb_top.u_host.case_rate_target))
       tb_pkg::tb_error($sformatf("%0.1f M coefficients/s over the window, below the target of %0.1f M/s", lower,
                                  real'(tb_top.u_host.case_rate_target) / 10.0));
