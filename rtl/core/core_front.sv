@@ -291,6 +291,7 @@ module core_front
   logic [LANES-1:0]      lane_dead;
   logic [LANES-1:0]      lane_feeding;
   logic [LANES-1:0]      lane_ready;
+  logic [LANES-1:0]      lane_open;            // up, not lost and not being fed
   logic [LANES-1:0]      lane_bad;             // the lane is lost or down in this clock
   logic [LANES-1:0]      lane_free;
   logic [LANES-1:0]      lane_used;            // chosen in this clock
@@ -305,6 +306,7 @@ module core_front
       lane_dead    <= '0;
       lane_feeding <= '0;
       lane_ready   <= '0;
+      lane_open    <= '0;
     end else begin
       for (int l = 0; l < LANES; l++) begin
         logic [1:0] credit_next;
@@ -316,30 +318,45 @@ module core_front
         lane_feeding[l] <= feeding_next;
         lane_dead[l]    <= dead_next;
         lane_ready[l]   <= credit_next != 2'd0 && !feeding_next && !dead_next && !lane_block[l];
+        lane_open[l]    <= lane_up_q[l] && !feeding_next && !dead_next;
       end
     end
   end
 
   // LANE CHOICE
-  // The free lane with the least queued work takes the next TU, so that a TU
-  // never waits behind a long scan while another lane idles. The choice is
-  // two clocks old, so it stands only if its lane is still free, and the
-  // lowest free lane is taken otherwise.
+  // The free lane with the least queued work takes the next TU. The TU waits
+  // while that lane holds more than half a 32x32 above an open lane that is
+  // not free, because the only free lane is often one that has just started
+  // a 32x32 while the others finish their small TUs within a microsecond.
+  // The choice is two clocks old, so a TU is fed only while its lane is
+  // still free.
+  localparam int    SPREAD = 32;                      // queued work, units of 16 coefficients
+
   logic [9:0]       pair_key [3];
   logic [2:0]       pair_lane [3];
+  logic [9:0]       pair_reach [3];                   // least open load of the pair plus SPREAD
+  logic             spread_ok;
   logic [LANES-1:0] least_hot;
-  logic [LANES-1:0] lowest_hot, pick_hot;
+  logic [LANES-1:0] pick_hot;
   logic [2:0]       pick_lane;
   logic             least_free;
 
   always_ff @(posedge clk) begin
     logic [9:0] key [LANES];
+    logic [9:0] open_key [LANES];
+    logic [9:0] open_pair;
     logic       one_below_zero, two_below_zero, two_below_one;
+    logic       reach_one_zero, reach_two_zero, reach_two_one;
     logic [2:0] best_lane;
+    logic [8:0] best_load;
+    logic [9:0] reach;
     for (int i = 0; i < LANES; i++) key[i] = {!lane_ready[i], lane_load[i]};
+    for (int i = 0; i < LANES; i++) open_key[i] = {!lane_open[i], lane_load[i]};
     for (int p = 0; p < 3; p++) begin
       pair_key[p]  <= (key[2 * p + 1] < key[2 * p]) ? key[2 * p + 1] : key[2 * p];
       pair_lane[p] <= (key[2 * p + 1] < key[2 * p]) ? 3'(2 * p + 1) : 3'(2 * p);
+      open_pair     = (open_key[2 * p + 1] < open_key[2 * p]) ? open_key[2 * p + 1] : open_key[2 * p];
+      pair_reach[p] <= open_pair[9] ? 10'h3FF : 10'(open_pair[8:0]) + 10'(SPREAD);
     end
 
     // three compares side by side, ties to the lower pair
@@ -348,12 +365,20 @@ module core_front
     two_below_one  = pair_key[2] < pair_key[1];
     if (one_below_zero) best_lane = two_below_one ? pair_lane[2] : pair_lane[1];
     else                best_lane = two_below_zero ? pair_lane[2] : pair_lane[0];
+    if (one_below_zero) best_load = two_below_one ? pair_key[2][8:0] : pair_key[1][8:0];
+    else                best_load = two_below_zero ? pair_key[2][8:0] : pair_key[0][8:0];
     least_hot <= LANES'(1) << best_lane;
+
+    reach_one_zero = pair_reach[1] < pair_reach[0];
+    reach_two_zero = pair_reach[2] < pair_reach[0];
+    reach_two_one  = pair_reach[2] < pair_reach[1];
+    if (reach_one_zero) reach = reach_two_one ? pair_reach[2] : pair_reach[1];
+    else                reach = reach_two_zero ? pair_reach[2] : pair_reach[0];
+    spread_ok <= 10'(best_load) <= reach;
   end
 
-  assign lowest_hot = lane_free & (~lane_free + LANES'(1));
   assign least_free = (least_hot & lane_free) != '0;
-  assign pick_hot   = least_free ? least_hot : lowest_hot;
+  assign pick_hot   = least_hot;
 
   always_comb begin
     pick_lane = '0;
@@ -574,7 +599,7 @@ module core_front
   // below is loaded from feed_job in that same clock, before feed_job
   // changes.
   assign queue_pop  = !queue_empty && !next_valid;
-  assign feed_start = next_valid && !feed_active && lane_free != '0;
+  assign feed_start = next_valid && !feed_active && least_free && spread_ok;
   assign feed_read  = feed_active && stage_wr != stage_rd;
   assign lane_used  = feed_start ? pick_hot : '0;
 

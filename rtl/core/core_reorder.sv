@@ -381,6 +381,16 @@ module core_reorder
   assign slot_match   = bus_data[45:37] == head_slot[t2_lane];
   assign beat_good    = beat_granted && beat_intact && (beat_index != 8'd1 || slot_match);
 
+`ifndef SYNTHESIS
+  // FIRST BEAT CHECK
+  // The enables of rx_end and rx_low take new_stream for beat 0, which holds
+  // while no open stream's index wraps to 0. Simulation stops on one that does.
+  always_ff @(posedge clk) begin
+    if (!rst && t2_beat && !new_stream && rx_index == 8'd0)
+      $error("core_reorder: beat index 0 in an open stream of lane %0d", t2_lane);
+  end
+`endif
+
   logic [7:0] granted_end [LANES];
 
   always_ff @(posedge clk) begin
@@ -411,7 +421,7 @@ module core_reorder
         rx_open  <= !t2_last && !t2_lost[t2_lane];
         rx_lane  <= t2_lane;
         rx_index <= beat_index + 8'd1;
-        if (beat_index == 8'd0) rx_end <= granted_end[t2_lane];
+        if (new_stream) rx_end <= granted_end[t2_lane];
 
         case (beat_index)
           8'd0: begin
@@ -442,7 +452,7 @@ module core_reorder
 
   // fields and codes held from beats 0 and 1
   always_ff @(posedge clk) begin
-    if (t2_beat && beat_index == 8'd0) rx_low <= bus_data;
+    if (t2_beat && new_stream) rx_low <= bus_data;
     if (t2_beat && beat_index == 8'd1) begin
       copy_ran_out <= bus_data[36];
       copy_slot    <= head_slot[t2_lane];
