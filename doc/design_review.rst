@@ -196,9 +196,14 @@ The plan was worked through on concrete cases before any RTL was written: rates,
      - On content in which every TU returns levels, the return link ran at 97 to 98% with STATUS in 2 of every 128 words, and one of eight dense seeds reached 369.5 M coefficients/s against 373.2.
      - high for the rate
      - STATUS takes 2 of every 256 words and goes out every 1.707 us, which gives RESULT frames 148.8 M words/s instead of 147.7. The plan's interval of one microsecond entered its credit hold when only STATUS freed credits, and an intact RESULT now frees them too. Each budget step of one STATUS period grows by 0.85 us, and the receive fault budget becomes 50.9 us against 100 us.
-     - ``make tb-dense``: eight dense seeds at 375.3 to 383.5 M/s at commit a6cacaa, but 369.1 to 380.7 M/s, two below the target, once the TU store's inputs were registered (commit 6b8e429), so the finding's cover is not met. The top-level testbench checks the STATUS interval in every run (1.75 us at most), and the cases ``commit_latency`` and ``clock_outage`` take their limits from one period.
+     - ``make tb-dense``: eight dense seeds at 375.3 to 383.5 M/s at commit a6cacaa, but 369.1 to 380.7 M/s, two below the target, once the TU store's inputs were registered (commit 6b8e429), so the cover was met only with the lane choice of row 39: eight seeds at 376.0 to 385.4 M/s at commit 6bae73d. The top-level testbench checks the STATUS interval in every run (1.75 us at most), and the cases ``commit_latency`` and ``clock_outage`` take their limits from one period.
    * - 38
      - A credit charge of ``N + 4`` units, which is what the TU store takes, lifted the dense seeds to 373.3 M/s or more but let more RESULT words wait in the return queue. Dense content with a soft transmit reset that cut a 32x32 RESULT frame reached 40.05 us against the 40 us bound (31.41 us with ``N + 16``), and a host limit of 384 frames did not bound the queue (one 4x4 to three 8x4 TUs held 5,184 RESULT words, 34.9 us).
      - high
-     - Not adopted. The charge stays ``N + 16``, which holds at most about 4,100 RESULT words in flight, and row 37 gives the rate instead.
+     - Not adopted. The charge stays ``N + 16``, which holds at most about 4,100 RESULT words in flight, and rows 37 and 39 give the rate instead.
      - ``make tb-dense``, case ``dense_reset``: seed 3 of the dense content with a soft transmit reset after its 3,040th frame, latency checked against 40 us.
+   * - 39
+     - With the credit window full, the only free lane was often one that had just started a 32x32, and the feeder gave it the next TU while the other lanes held small TUs that ended within 1.5 us. On dense seed 24, three 32x32 TUs waited 4.1 to 10.9 us in their lanes, the return link idled behind them in 2.6% of its data slots, and 7 of 24 dense seeds ran at 370.7 to 372.8 M coefficients/s against 373.2.
+     - high for the rate
+     - The feeder waits while its choice holds more than 32 units (half a 32x32) above the least queued work of a lane that is up and not being fed, and it feeds only while the chosen lane is still free.
+     - ``make tb-dense``: eight dense seeds at 376.0 to 385.4 M/s, ``dense_reset`` at 25.61 us; with ``TB_DENSE_RUN=tests/tb/dense_seeds.run`` seeds 9 to 24 at 374.7 to 382.5 M/s (commit 6bae73d). The probe line ``window return idle`` gives the return link's idle data slots by cause.

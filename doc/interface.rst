@@ -148,7 +148,7 @@ Register map
    * - 0x06
      - WORST_LATENCY
      - R
-     - the longest time a TU or TABLE frame spent from its commit into the TU store to the hand-over of its last RESULT word, in lane clocks
+     - the longest time a TU or TABLE frame spent from its commit into the TU store to the hand-over of its last RESULT word to the transmit queue, which holds up to 512 words ahead of the link, in lane clocks
    * - 0x10 and up
      - counters
      - R

@@ -143,7 +143,7 @@ TU and TABLE frames carry consecutive 16-bit sequence numbers that wrap modulo 6
 - A frame with sequence number ``S = E`` is admitted and ``E`` becomes ``S + 1``. ``E`` advances when a frame is committed to the TU store, whole or as an aborted header.
 - If the gap ``g = (S - E) mod 65536`` is 1 to 512, the board returns ``g`` records with status ``ABORT_LINK`` for ``E`` to ``S - 1``, then admits ``S``.
 - If the gap is larger, the header is taken as a link fault. The frame is dropped and the receiver retrains.
-- An IDLE frame applies the same rule with its next number, without admitting anything, unless a TU or TABLE header follows before the TU store has drained, whose own number then applies.
+- An IDLE frame applies the same rule with its next number, without admitting anything, unless a later IDLE, TU or TABLE header arrives before the TU store has drained, whose own number then applies.
 
 The host never reuses a sequence number after a fault. After retraining it continues with its next unused number. The numbers that were lost return as aborted, and a TU that is sent again gets a new number. So after a fault at any point, host and board agree on ``E`` as soon as the next TU, TABLE or IDLE header arrives.
 
@@ -638,7 +638,7 @@ For every TU size the lanes at the bubble limit need fewer lane clocks than the 
 Credit window
 ~~~~~~~~~~~~~
 
-A frame holds its credits from its first word until its RESULT arrives intact or STATUS reports it retired. A 32x32 TU was first estimated to hold them for about 20 us: arrival 2.3, commit 0.3, scan 12.5, copy 1.7 and transmit 2.4. The top-level testbench measures the mean hold from the units held and the units charged per second (Little's law), over 700 us after 150 us of warm-up, and takes the rate as the lower of TUs in and records out:
+A frame holds its credits from its first word until its RESULT arrives intact or STATUS reports it retired, so ``W`` must cover the rate times the mean hold. The top-level testbench measures the mean hold from the units held and the units charged per second (Little's law), over 700 us after 150 us of warm-up, and takes the rate as the lower of TUs in and records out (Rate runs):
 
 .. list-table::
    :header-rows: 1
@@ -648,21 +648,23 @@ A frame holds its credits from its first word until its RESULT arrives intact or
      - Rate
    * - mix, four seeds
      - 22.6 to 23.1 us
-     - 375.6 to 389.6 M coefficients/s
-   * - mix with every coefficient up to 40 quantizer steps (dense), eight seeds
-     - 24.3 to 25.0 us
-     - 369.1 to 380.7 M coefficients/s
+     - 383.3 to 390.8 M coefficients/s
+   * - mix with every coefficient up to 40 quantizer steps (dense), 24 seeds
+     - 23.9 to 25.1 us
+     - 374.7 to 385.4 M coefficients/s
 
-The worst legal content for the window is content in which every TU returns OK with its levels, because its RESULT frames fill the return link. They take 0.383 to 0.389 return words per coefficient, so the return link carries at most 148.8 / 0.389 = 382 M coefficients/s, and the target needs 97.6% of that. Results then wait for the return link and behind older results for about 11 us of the hold. Such content charges 1.214 units per coefficient, so at 373.2 M/s it holds 453 M units/s x 24.7 us = 11,190 units, 91% of ``W = 12,288``. There is no margin. Two dense seeds of eight run at 369.1 and 372.8 M/s, below the target, and single seeds move by several M/s with a clock of pipeline change: registering the TU store's inputs, one rx_clk later at the commit, moved the slowest seed from 375.3 to 369.1 M/s. With STATUS in 2 of every 128 words the slowest seed ran at 369.5 M/s. The rate target is therefore met on the mix but not for every legal content. A charge of ``N + 4`` units, which is what the TU store takes, also lifted the dense seeds above the target, but it lets more RESULT words wait in the return queue, and dense content with a soft transmit reset then reached 40.05 us of latency, so the charge stays ``N + 16``. The 16 units above ``N`` also bound the RESULT words in flight: a RESULT frame takes 3 + ``ceil((N + F + 2) / 3)`` words, which is at most a third of the charge for every TU size but the 32x32 (347 words against 1,040 units), so the window never holds more than about 4,100 RESULT words, 27.6 us of the return link.
+A 32x32 TU costs 1,040 units, so ``W`` admits 11 of them, which carry 373.2 M/s as long as the hold stays under 11 x 1,024 / 373.2 M/s = 30.2 us. The full-length run measures 28.3 us for 32x32 bursts. The limit of 512 frames is never reached, and all-4x4 traffic at 263 M/s holds 58 frames.
 
-A 32x32 TU costs 1,040 units, so ``W`` admits 11 of them, which carry 373.2 M/s as long as the hold stays under 11 x 1,024 / 373.2 M/s = 30.2 us. The full-length runs measure 28.3 us for 32x32 bursts. ``W`` cannot grow. The TU store (4,096 words) and the reorder memory (12,288 levels) hold exactly one window, 195 of the 208 block RAMs are used, and each 1,024 units more would add about 2.5 us to the worst latency of 32x32 bursts. The limit of 512 frames is never reached: all-4x4 traffic at 263 M/s holds 58 frames.
+The worst legal content for the window is content in which every TU returns OK with its levels, because its RESULT frames fill the return link. They take 0.381 to 0.390 return words per coefficient, so the return link carries at most 148.8 / 0.390 = 382 M coefficients/s, and the target needs up to 98% of its data slots. Such content charges 1.214 units per coefficient, so at 373.2 M/s and the longest hold it holds 453 M units/s x 25.1 us = 11,370 units, 93% of ``W``. The return link still idles in 0.7 to 3.3% of its data slots, mostly while the next result in input order is being copied into the reorder memory, and the dense seeds run 0.4 to 3.3% above the target. That is the window's margin on this content.
+
+``W`` stays at 12,288 units. The TU store (4,096 words) and the reorder memory (12,288 levels) each hold exactly one window, and 195 of the 208 block RAMs are used. A larger window would also let more RESULT words wait for the return link on dense content, which costs latency (Latency bound). The 16 units above ``N`` bound the RESULT words in flight. A RESULT frame takes 3 + ``ceil((N + F + 2) / 3)`` words, which is at most a third of the charge for every TU size but the 32x32 (347 words against 1,040 units), so the window never holds more than about 4,100 RESULT words, 27.6 us of the return link. A smaller fixed charge would let small TUs, whose RESULT frames take nearly half of ``N + 4``, hold more.
 
 Latency bound
 ~~~~~~~~~~~~~
 
 Each result must leave within 40 us of its TU's last coefficient.
 
-- For every TU size the lanes at the bubble limit need less time than the link takes to deliver the TU (Lane rate above). Dispatch is in order, to the free lane with the least queued work, so the work ahead of a TU never exceeds what the six lanes finish in one longest scan, and a TU waits for a lane at most 12.5 us.
+- For every TU size the lanes at the bubble limit need less time than the link takes to deliver the TU (Lane rate above). Dispatch is in order, to the free lane with the least queued work, and the feeder waits rather than give a TU to a lane that holds more than half a 32x32 above another lane (Core, Staging ring and feeder). The sum takes the wait for a lane as one longest scan, 12.5 us.
 - Commit into the TU store takes 0.3 us, the scan 12.5 us and the copy into the reorder memory 1.7 us.
 - The packer sends in input order. Every older result was admitted earlier and, by the argument above, finished its scan no later than this one can start. On the mix the return link moves 148.8 M words/s against 143.7 M words/s of results, so the queue ahead of a result is short and is taken here as one longest RESULT, 2.4 us. Content whose RESULT frames are as long as its TU frames or longer (4x4 and 32x32 TUs with levels) can fill the return queue up to the window, which holds at most about 4,100 RESULT words (Credit window), 27.6 us of the return link.
 - No admitted TU waits for a table, because the host loads only a bank that no TU in flight names.

@@ -234,8 +234,8 @@ Cases
      - ``full_mix``, ``full_4x4``, ``full_burst32``
      - full-length mix and all-4x4 streams (``TB_FULL_COUNT`` TUs, 20,000 by default) and 2,000 32x32 TUs at the full link rate, with the coefficient rate, the lane busy share from the counters and the worst latency. Only the mix has a rate target
    * - dense
-     - ``dense_1`` to ``dense_8``
-     - the mix with every coefficient up to 40 quantizer steps, so that every TU returns levels, 5,500 TUs on each of eight seeds in simulators of their own (``make tb-dense``). The rate is taken over 700 us after 150 us of warm-up as the lower of TUs in and records out, and must reach 373.2 M coefficients/s
+     - ``dense_1`` to ``dense_8``, ``dense_reset``
+     - the mix with every coefficient up to 40 quantizer steps, so that every TU returns levels, 5,500 TUs on each of eight seeds in simulators of their own (``make tb-dense``). The rate is taken over 700 us after 150 us of warm-up as the lower of TUs in and records out, and must reach 373.2 M coefficients/s. The probes add the credit hold by step and the return link's idle data slots by the step that the next frame in order has not reached. ``dense_reset`` is seed 3 with a soft transmit reset that cuts a 32x32 RESULT frame while the window is full, with the latency checked against 40 us. ``TB_DENSE_RUN=tests/tb/dense_seeds.run`` runs seeds 9 to 24 with the same target, and ``TB_DENSE_RUN=tests/tb/mix_window.run`` the mix on four seeds
 
 Running
 -------

@@ -37,7 +37,7 @@ It installs what it needs from Debian's packages, then runs `python3 scripts/run
 | `make pnr SEED=n`, `make bitstream SEED=n` | one seed, and its bitstream |
 | `make hold PNR_DIR=DIR` | the hold check on a routed seed's SDF (`doc/hold_check.rst`) |
 | `make tb-full` | full-length rate and latency runs in Verilator, with the rate probes |
-| `make tb-dense` | the mix with every coefficient up to 40 quantizer steps on eight seeds, rate over 700 us after 150 us of warm-up at both ends, with the credit hold and its breakdown; with `TB_DENSE_RUN=tests/tb/mix_window.run` the same for the mix on four seeds |
+| `make tb-dense` | the mix with every coefficient up to 40 quantizer steps on eight seeds, rate over 700 us after 150 us of warm-up at both ends, with the credit hold and its breakdown and the return link's idle slots by cause; with `TB_DENSE_RUN=tests/tb/dense_seeds.run` seeds 9 to 24, with `TB_DENSE_RUN=tests/tb/mix_window.run` the mix on four seeds |
 | `make tb-fifo`, `make reset-check`, `make reset-check-cases` | the async FIFO cell alone; the reset structure rules on the whole image and on small designs with known outcomes |
 | `make tb-gate` | the smoke case on the synthesized netlist (13 to 21 minutes) |
 | `make -f flow/lane.mk lane-ooc`, `lane-ooc-region` | the lane alone out of context on four seeds, or inside its rectangle of the floorplan |
@@ -50,17 +50,17 @@ It installs what it needs from Debian's packages, then runs `python3 scripts/run
 
 ## Status
 
-Version 1.0 is not released, because the routed image misses lane_clk on every seed and the rate on dense content misses on two of eight seeds (see below). The figures come from the commit named in each row; the newest RTL is that of commit 6b8e429 (commit ae5193e reverts the only RTL change after it, which made tx_clk worse in run 22). `bash .ci/run` on a clean clone of commit ae5193e with an empty HOME gave 22 passed, 0 failed, with one known miss (`tb-dense`), in 20 minutes; the commits after it change records and documents only. The whole main path is built at full size, passes its testbenches against the model and reaches the rate target in simulation on the mix, but not on every seed of content in which every TU returns levels. Since the architecture's second revision there is no 150 MHz core clock: the core runs on lane_clk (90 MHz) between the TU store and the record memories, and only the logic next to each link bank runs at 150 MHz.
+Version 1.0 is not released, because the routed image misses lane_clk on every seed (see below). The figures come from the commit named in each row; the newest RTL is that of commit 6bae73d, whose feeder waits for a lane with less queued work rather than queue a TU behind a long scan. Run 21 routed the RTL of commit 6b8e429, and run 23, on commit 6bae73d, was placing when these figures were written. `bash .ci/run` on a clean clone of commit ae5193e with an empty HOME gave 22 passed, 0 failed, with one known miss (`tb-dense`), in 20 minutes. The whole main path is built at full size, passes its testbenches against the model and reaches the rate target in simulation on the mix and on content in which every TU returns levels. Since the architecture's second revision there is no 150 MHz core clock: the core runs on lane_clk (90 MHz) between the TU store and the record memories, and only the logic next to each link bank runs at 150 MHz.
 
 | Target | Status | Figure and run |
 |---|---|---|
 | Levels bit-identical to the model | met in simulation | lane unit test, seven streams of 21,000 TUs in all with 0 to 4 pipeline stages (`make -f flow/lane.mk lane-sim`, commit b5ac1e3); top-level testbench through the LVDS links, every RESULT compared bit for bit (`make tb-ci`, 63 passed, commit 6542bd1) |
 | Bins within the standard's budget | met in simulation | independent recount in the model tests, the lane unit test and the top-level testbench on every OK result |
-| 373.2 M coefficients/s on the mix | met in simulation on the mix, missed on two of eight seeds of dense content | 384.6 M/s on the 20,000-TU mix, limited by the input link; 32x32 bursts 388.8 M/s; all-4x4 262.9 M/s against the return link's 264.6 M/s (`make tb-full`, commit 6542bd1). Over 700 us after 150 us of warm-up, the lower of TUs in and records out: the mix 375.6 to 389.6 M/s on four seeds (`make tb-dense TB_DENSE_RUN=tests/tb/mix_window.run`, commit 6542bd1) and dense content, every TU OK with levels, 369.1 to 380.7 M/s on eight seeds, two below the target (`make tb-dense`, commit 6542bd1; 375.3 to 383.5 M/s at commit a6cacaa, before the TU store's inputs were registered) |
-| 40 us from last coefficient to result | met in simulation, except while the return link retrains | worst 31.15 us on the mix and 32.61 us on 32x32 bursts (`make tb-full`, commit 6542bd1); 33.03 us on dense content and 32.45 us on dense content with a soft transmit reset that cuts a 32x32 RESULT frame (`make tb-dense`, case `dense_reset`, commit 6542bd1); in CI worst 34.15 us, for TUs held by a soft transmit reset with the credit window full (`make tb-ci`, case `reset_tx_window`, commit 6542bd1); 39.43 us in case `train_request`, where full return training holds the results, a known limit below |
+| 373.2 M coefficients/s on the mix | met in simulation, on the mix and on 24 seeds of dense content | 384.6 M/s on the 20,000-TU mix, limited by the input link; 32x32 bursts 390.0 M/s; all-4x4 262.9 M/s against the return link's 264.6 M/s (`make tb-full`, commit 6bae73d). Over 700 us after 150 us of warm-up, the lower of TUs in and records out: the mix 383.3 to 390.8 M/s on four seeds (`make tb-dense TB_DENSE_RUN=tests/tb/mix_window.run`) and dense content, every TU OK with levels, 376.0 to 385.4 M/s on eight seeds (`make tb-dense`) and 374.7 to 382.5 M/s on seeds 9 to 24 (`TB_DENSE_RUN=tests/tb/dense_seeds.run`), all at commit 6bae73d (`runs/rate.md`) |
+| 40 us from last coefficient to result | met in simulation, except while the return link retrains | worst 28.77 us on the mix and 31.85 us on 32x32 bursts (`make tb-full`, commit 6bae73d); 32.71 us on 24 seeds of dense content and 25.61 us on dense content with a soft transmit reset that cuts a 32x32 RESULT frame (`make tb-dense`, case `dense_reset`, commit 6bae73d); in CI worst 34.15 us, for TUs held by a soft transmit reset with the credit window full (`make tb-ci`, case `reset_tx_window`, commit 6bae73d); 39.43 us in case `train_request`, where full return training holds the results, a known limit below |
 | Retrain and resume within 100 us | met in simulation | traffic resumed 16.4 to 36.7 us after a clock loss, a clock outage, a shifted pair, a pair delayed between IDLE frames, bad headers and faults during return training (`make tb-ci`, runs `ci_faults`, `ci_link_faults` and `ci_return`, commit 6542bd1); the specification's budgets, with assumed host reaction times, are 50.9, 30.7 and 64.3 us |
 | Lane at 90 MHz, 105 MHz alone in its rectangle | missed | 100.94 MHz best of five seeds in the rectangle (`runs/lane_ooc.md`, run v38, commit 2a86870); 91.8 and 93.4 MHz alone over the empty device with the current lane unit (`make -f flow/lane.mk lane-ooc`, commit f9a0a8a) |
-| Core at 120 MHz (lane_clk) and 200 MHz (tx_clk) out of context | lane_clk met, tx_clk missed | 129.2 and 129.3 MHz, 189.7 and 192.4 MHz (`make -f flow/core.mk core-ooc`, two seeds, commit d5b0706); the packer and its queue alone 206.0 to 213.0 MHz |
+| Core at 120 MHz (lane_clk) and 200 MHz (tx_clk) out of context | lane_clk met, tx_clk missed | lane_clk 133.8 to 147.1 MHz, tx_clk 178.5 to 197.6 MHz (`make -f flow/core.mk core-ooc`, seeds 1 to 4, commit 6bae73d, `runs/core_ooc.md`); the packer and its queue alone 206.0 to 213.0 MHz |
 | TU store at 120 MHz (read) and 200 MHz (write) out of context | met | 168.1 to 174.6 MHz and 228.4 to 246.1 MHz (`make -f flow/link.mk store-ooc`, three seeds, commit 6b8e429) |
 | Closing timing on the real pinout | missed: lane_clk on every seed; every other clock met on the newest routed RTL | Run 21 (commit 6b8e429, seeds 2 and 6): lane_clk 84.3 and 84.4 MHz against 90, rx_clk 173.5 and 178.8, tx_clk 151.7 and 153.4 MHz against 150, ctl_clk met. Run 19 (commit 344e842, seeds 2 and 6): lane_clk 83.4 and 80.6 MHz against 90, rx_clk 149.9 and 137.6 MHz against 150 on the framer's paths into the TU store, which commit 6b8e429 registers, tx_clk 147.0 (missed) and 157.4 MHz. Run 14 (commit ba91a78, seeds 4 and 2): lane_clk 82.2 and 84.0 MHz with every other clock met. Run 22 (commit f36e32d, reverted): tx_clk 144.0 and 139.1 MHz on a registered empty flag in the packer. Every crossing is within the faster clock's period on every routed seed (`runs/full_device.md`, runs 14 to 22) |
 | Hold on the routed image | not signed off | the hold check (`make hold`) ran on every routed seed of runs 14 to 22 and exits with "no sign-off": it computes no violation, but nextpnr-ecp5's SDF gives every global clock net a delay of zero, so clock skew is unknown, and gives block RAM and I/O logic single or placeholder values (`doc/hold_check.rst`) |
@@ -80,8 +80,8 @@ Version 1.0 is not released, because the routed image misses lane_clk on every s
 - The lane misses its timing targets: 100.94 MHz at best alone in its rectangle against 105 MHz, and 91.8 to 93.4 MHz alone over the empty device against 120 MHz. Its decision loop has four one-clock recurrences of 11 to 12 ns of logic and routing; stage R and the zeroing test limit it now (`runs/lane_ooc.md`, runs v30 to v38).
 - The core's tx_clk side misses its out-of-context target of 200 MHz (181.1 to 192.4 MHz on four seeds of two netlists), limited in turn by the packer's flush fan-out, the Gray-to-binary conversion of the synchronized time and the record memories' bank selection; a copy of the flush register for the queue-space flags did not raise it. It meets 150 MHz with 20% to spare.
 - The image is far above its area estimate: 78,684 to 78,929 logic cells after packing (94%) against about 48,000 LUTs (runs 14 to 22). The lanes are 85% of it.
-- The rate target is not met for every legal content. With every coefficient up to 40 quantizer steps, so that every TU returns OK with levels, two of eight seeds of `make tb-dense` reach 369.1 and 372.8 M coefficients/s against 373.2 (the others 373.6 to 380.7, commit 6542bd1). Such RESULT frames take 0.383 to 0.389 return words per coefficient, so even with STATUS in 2 of every 256 words the return link caps the rate at 382 to 388 M/s, and the target needs up to 97.6% of it; results then wait behind older results still in their lanes, and the credit window binds 3 to 5% of the time. Attempts: a window sweep (a smaller one lowers the rate, a larger one does not fit the block RAMs); credits freed on an intact RESULT (adopted); a charge of `N + 4` units (all eight seeds at 373.3 M/s or more, but 40.05 us of latency with a soft transmit reset, so not adopted); STATUS every 256 words instead of 128 (adopted: all eight seeds at 375.3 to 383.5 M/s at commit a6cacaa). The next RTL change, registering the TU store's inputs for rx_clk, moved the slowest seed from 375.3 to 369.1 M/s, so single seeds move by several M/s with a clock of pipeline change and the figure has no margin. The mix meets the target on every seed measured (375.6 to 389.6 M/s, four seeds).
-- The specification's latency sum (29.4 us, and 33.5 us across a soft transmit reset) is an estimate and not a bound. The return queue can hold up to about 4,100 RESULT words (27.6 us) where the sum allows one RESULT, the probes measure 1.5 to 5.0 us per unit of waiting for older results, and the testbench measures up to 33.03 us on dense content and 34.15 us across a soft transmit reset. Every measured case stays under 40 us, but no proof covers every content.
+- The rate on dense content has little margin. With every coefficient up to 40 quantizer steps, so that every TU returns OK with levels, the 24 seeds of `make tb-dense` and `tests/tb/dense_seeds.run` run at 374.7 to 385.4 M coefficients/s, 0.4% above the target at the slowest (commit 6bae73d). Such RESULT frames take up to 0.390 return words per coefficient, so the return link caps the rate at about 382 M/s, and it still idles in 0.7 to 3.3% of its data slots, mostly while the packer waits for the copy of the next result into the reorder memory. Before the feeder's wait for a less loaded lane, 7 of the 24 seeds ran below the target. A larger host window (13,312 and 14,336 units) raised the rate but added 4.7 and 7.4 us of latency in case `dense_reset`, and it was not adopted (`runs/rate.md`). The rates assume lanes at 90 MHz, which the routed image does not reach (above).
+- The specification's latency sum (29.4 us, and 33.5 us across a soft transmit reset) is an estimate and not a bound. The return queue can hold up to about 4,100 RESULT words (27.6 us) where the sum allows one RESULT, the probes measure 1.6 to 4.9 us per unit of waiting for older results, and the testbench measures up to 32.71 us on dense content and 34.15 us across a soft transmit reset (commit 6bae73d). Every measured case stays under 40 us, but no proof covers every content.
 - While the return link itself retrains (a PLL_TX lock loss or the host's request), results cannot leave. The specification bounds that hold at 20.7 us (50.1 us on the budget's terms), so the 40 us bound does not hold across full return training.
 - The gearing start sequence of the pin and bank plan is not implemented: ECLKSYNCB STOP is tied low and `reset_n` releases the dividers and gearing cells directly, asynchronously to the edge clocks. After a PLL_TX lock loss the transmit gearing is not restarted.
 - The timing budgets of the external interfaces leave some margins open for want of data sheet figures: the receive eye's drift after training, the skew between the two transmit edge clocks, and the slow-slew output adder of SPI MISO (`doc/timing_budget.rst`).
@@ -91,8 +91,8 @@ Version 1.0 is not released, because the routed image misses lane_clk on every s
 - Under Icarus the RTL's simulation checks print but do not stop the run.
 - The netlist smoke test runs only the smoke case of 95 TUs, because building the netlist in Verilator takes 13 to 21 minutes.
 - No run counts a control counter across its 32-bit wrap without writing the counter through the hierarchy; counting there takes about two hours of simulation.
-- Least-load dispatch breaks ties toward the lowest lane: in 32x32 bursts lane 0 scans 94.3% of the time and lane 5 67.5%.
+- Least-load dispatch breaks ties toward the lowest lane: in 32x32 bursts lane 0 scans 96.0% of the time and lane 5 70.2% (`make tb-full`, commit 6bae73d).
 - Sign data hiding, the later change that the requirements name, is not built: the lanes, the model and the result format have no parity fix.
-- The review table lists two findings whose cover is not met: two-slow lanes were dropped, and the lane's routed figure in its rectangle (100.94 MHz) misses the 105 MHz that the finding asks for (row 34); and STATUS every 256 words did not keep the dense rate above the target once the TU store's inputs were registered (row 37) (`doc/design_review.rst`).
+- The review table lists one finding whose cover is not met: two-slow lanes were dropped, and the lane's routed figure in its rectangle (100.94 MHz) misses the 105 MHz that the finding asks for (row 34) (`doc/design_review.rst`).
 
-Known misses in CI are listed in `tests/known_misses.txt` with their reasons, and the CI runner reports them separately from its count of failures. At commit ae5193e the list holds `tb-dense`, for the rate on dense content above.
+Known misses in CI are listed in `tests/known_misses.txt` with their reasons, and the CI runner reports them separately from its count of failures. Since commit 6bae73d the list is empty.

@@ -7,7 +7,28 @@ make -f flow/core.mk core-ooc                                        # --freq 20
 make -f flow/core.mk core-ooc CORE_FREQ=150 CORE_BUILD=build/core/f150
 ```
 
-## Current figures
+## Lane choice wait (commit 6bae73d)
+
+Since the architecture's second revision the core runs on lane_clk, and `make -f flow/core.mk core-ooc` times it at 120 MHz on lane_clk and 200 MHz on tx_clk. The sections after this one describe the earlier core on a 150 MHz core_clk.
+
+The feeder's wait for a lane with less queued work (Rate runs) adds a second least-load tree over the open lanes. Its first form compared the choice's load with the least open load plus 32 in one stage, behind the three-way minimum, and was the worst path. Each pair's least open load plus 32 then moved into the first stage. That left the reorder's copy-bus receiver as the worst path, from `rx_lane` or `t2_lane` through the beat-0 test into the enables of `rx_end` and `rx_low`, and those enables now take `new_stream` directly:
+
+| Seed | 5eeaf27, lane_clk | first form | pair stage | 6bae73d, lane_clk | 5eeaf27, tx_clk | 6bae73d, tx_clk |
+|---|---|---|---|---|---|---|
+| 1 | 147.99 MHz | 103.39 MHz | 110.83 MHz | 133.83 MHz | 182.68 MHz | 186.15 MHz |
+| 2 | 135.12 MHz | 110.45 MHz | 115.59 MHz | 140.19 MHz | 188.79 MHz | 182.08 MHz |
+| 3 | 124.01 MHz | not run | 129.79 MHz | 137.48 MHz | 176.58 MHz | 197.55 MHz |
+| 4 | 129.33 MHz | not run | 116.17 MHz | 147.12 MHz | 185.12 MHz | 178.48 MHz |
+
+```
+seed 1: posedge clk -> posedge clk, from u_front.pair_open[0] to u_front.spread_ok, 9.67 ns (first form)
+seed 1: from u_reorder.t2_lane to u_reorder.rx_end CE, 9.02 ns, 6.93 ns routing (pair stage)
+seed 4: from u_front.pair_reach[0] to u_front.spread_ok (6bae73d, 147.12 MHz)
+```
+
+lane_clk meets 120 MHz on every seed at 6bae73d, and tx_clk misses 200 MHz on every seed in both versions. The core takes 5,959 LUT4, 527 CCU2C and 5,818 flip-flops at 6bae73d (5,994, 486 and 5,781 before). The first form and the pair stage were not committed.
+
+## Core on core_clk (commit c7e44ba)
 
 The core at commit c7e44ba, after the dispatch rework (least-loaded lane, staging ring and feeder) and the area cut of the core and control unit, was run with `make core-ooc` (200 MHz target) on seeds 1 to 4, once on the RTL before the area cut and once after it:
 
