@@ -153,7 +153,7 @@ The head of the TU store therefore never waits for a lane. We measured the mix w
 
 A lane takes a TU when it is free, that is when it is up, holds a half credit, is not blocked by its job list and has no feed between its choice and its ``job_valid``. ``half_free``, ``lane_up`` and ``lane_lost`` are registered at the core's edge, and everything else is folded into a per-lane readiness register a clock ahead, so no lane input reaches the decision without a register. The credits follow the lane unit's protocol. A lane has two while ``lane_up`` is low, loses one in the clock it is chosen and gains one with each ``half_free``. A lane is blocked while its list holds four jobs or doomed jobs. After a ``lane_lost`` the lane stays out until the core has seen ``lane_up`` low, so no TU is assigned to it after the reorder side has aborted its list.
 
-The head of the job queue is moved into a register first, so the lane choice never drives the queue's read address. Of the free lanes the feeder takes the one with the least queued work, counted as the coded coefficients of the jobs in its list whose scan has not finished, in units of 16, and the lowest-numbered on a tie. A lane with a free coefficient half can still be scanning a 32x32, and it is often the only free lane, while the others hold a scan and a queued job of small TUs that end within a microsecond. The feeder therefore waits while its choice holds more than 32 units (half a 32x32) above the least queued work of any lane that is up and not being fed. The choice and the wait are decided over two clocks from counts that are themselves two clocks old, and a TU is fed only while the chosen lane is still free.
+The head of the job queue is moved into a register first, so the lane choice never drives the queue's read address. Of the free lanes the feeder takes the one with the least queued work, counted as the coded coefficients of the jobs in its list whose scan has not finished, in units of 16, and the lowest-numbered on a tie. A lane with a free coefficient half can still be scanning a 32x32, and it is often the only free lane, while the others hold a scan and a queued job of small TUs that end within a microsecond. The feeder therefore waits while its choice holds more than 32 units (half a 32x32) above the least queued work of any lane that is up, not lost and not being fed. The choice and the wait are decided over two clocks from counts that are themselves two clocks old, and a TU is fed only while the chosen lane is still free.
 
 The feeder then reads one staging word per clock, as soon as it has been written, and sends it as a ``cin`` write of eight coefficients two clocks later, so a TU whose stream has not ended is fed behind its own stream. ``job_valid`` follows one clock after the last ``cin`` write. The next job can take a lane in the clock after the last read of the previous one, which leaves one free clock on ``cin`` between jobs.
 
@@ -415,7 +415,7 @@ Where requests meet
      - Round robin from the lane after the last one granted. Output order is fixed by the records.
    * - lane choice
      - several free lanes for one TU
-     - The lane with the least queued work, then the lowest-numbered. No TU is fed while a lane that is up and not being fed holds more than 32 units less.
+     - The lane with the least queued work, then the lowest-numbered. No TU is fed while a lane that is up, not lost and not being fed holds more than 32 units less.
    * - table bank
      - a TABLE and TUs that name its bank
      - Dispatch is in input order. TUs ahead of the TABLE use the old table, TUs behind it the new one, and the load waits until the old TUs have finished their scans.

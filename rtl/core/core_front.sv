@@ -317,7 +317,7 @@ module core_front
         credit[l]       <= credit_next;
         lane_feeding[l] <= feeding_next;
         lane_dead[l]    <= dead_next;
-        lane_ready[l]   <= credit_next != 2'd0 && !feeding_next && !dead_next && !lane_block[l];
+        lane_ready[l]   <= lane_up_q[l] && credit_next != 2'd0 && !feeding_next && !dead_next && !lane_block[l];
         lane_open[l]    <= lane_up_q[l] && !feeding_next && !dead_next;
       end
     end

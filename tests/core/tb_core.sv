@@ -1429,6 +1429,28 @@ module tb_core;
     end_test();
   endtask
 
+  // One lane held in reset while the other five stay up. The TUs sent
+  // meanwhile must complete on the other lanes.
+  task automatic test_lane_held();
+    int seq, held, start, tus, largest;
+    start_test("lane_held");
+    seq = 0;
+    if (!$value$plusargs("held=%d", held)) held = 0;
+    if (!$value$plusargs("held_tus=%d", tus)) tus = 60;
+    if (!$value$plusargs("held_log2=%d", largest)) largest = 4;
+    send_table(seq++, 1, 0);
+    wait_results(100000);
+    reset_req[held] = 60000;
+    lane_cycles(200);
+    start = int'(cycle);
+    for (int i = 0; i < tus; i++) send_tu(seq++, random_hdr(1, largest));
+    wait_results(20000);
+    $display("  lane %0d held: outstanding %0d after %0d clocks", held, exp_q.size(), int'(cycle) - start);
+    wait_results(200000);
+    $display("  all results %0d clocks after the first TU", int'(cycle) - start);
+    end_test();
+  endtask
+
   // Transmit resets with many final records waiting: between frames and
   // with a frame read in part. The cut frame comes again whole and first.
   task automatic test_tx_reset();
@@ -1735,6 +1757,7 @@ module tb_core;
     if (only == "all" || only == "stray")           test_stray();
     if (only == "all" || only == "random")          test_random(frames);
     if (only == "all" || only == "seq_wrap")        test_wrap();
+    if (only == "all" || only == "lane_held")       test_lane_held();
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0 || passed == 0) $fatal(1, "core testbench failed");

@@ -576,6 +576,8 @@ module tb_probe;
                                   "copy wait", "copy", "return wait", "transmit", "STATUS wait"};
     real   weighted [STEPS - 1], at_4x4 [STEPS - 1], at_32x32 [STEPS - 1];
     real   units, hold, worst, older, link;
+    real   start_worst;
+    logic [15:0] start_worst_seq;
     time   all_copied;                 // every older TU of the window copied
     int    tus, small_count, large_count, aborted;
     time   from, to;
@@ -584,6 +586,7 @@ module tb_probe;
     foreach (weighted[k]) begin
       weighted[k] = 0.0; at_4x4[k] = 0.0; at_32x32[k] = 0.0;
     end
+    start_worst = 0.0; start_worst_seq = 0;
     units = 0.0; worst = 0.0; tus = 0; small_count = 0; large_count = 0; aborted = 0;
     older = 0.0; link = 0.0; all_copied = 0;
     foreach (charged_seqs[i]) begin
@@ -613,6 +616,10 @@ module tb_probe;
       units += real'(frame_cost[seq]);
       hold = real'(stamp[seq][T_RETIRED] - stamp[seq][T_CHARGE]) * 1.0e-6;
       if (hold > worst) worst = hold;
+      if (real'(stamp[seq][T_START] - stamp[seq][T_ADMIT]) * 1.0e-6 > start_worst) begin
+        start_worst = real'(stamp[seq][T_START] - stamp[seq][T_ADMIT]) * 1.0e-6;
+        start_worst_seq = seq;
+      end
       if (frame_size[seq] == 16) small_count++;
       if (frame_size[seq] == 1024) large_count++;
       for (int k = 0; k < STEPS - 1; k++) begin
@@ -640,6 +647,11 @@ module tb_probe;
                small_count == 0 ? 0.0 : at_4x4[k] / real'(small_count), large_count == 0 ? 0.0 : at_32x32[k] / real'(large_count));
     end
     $display("probe %s: step %-12s %7.2f, longest %0.2f us", name, "hold", hold, worst);
+    $display("probe %s: admission to scan start longest %0.2f us (seq %0d, %0d coefficients, lane wait %0.2f, feed %0.2f, lane queue %0.2f)",
+             name, start_worst, start_worst_seq, frame_size[start_worst_seq],
+             real'(stamp[start_worst_seq][T_LANE] - stamp[start_worst_seq][T_ADMIT]) * 1.0e-6,
+             real'(stamp[start_worst_seq][T_TAKEN] - stamp[start_worst_seq][T_LANE]) * 1.0e-6,
+             real'(stamp[start_worst_seq][T_START] - stamp[start_worst_seq][T_TAKEN]) * 1.0e-6);
     $display("probe %s: return wait %0.2f for older results and %0.2f for the packer and the return link", name,
              older / units, link / units);
   endfunction
