@@ -29,6 +29,7 @@ $(LINK_BUILD)/waivers.vlt:
 	printf 'lint_off -rule UNUSEDPARAM -file "*/common/sangay_pkg.sv"\n' >> $@
 	printf 'lint_off -rule UNUSEDPARAM -file "*/common/crc_pkg.sv"\n' >> $@
 	printf 'lint_off -rule UNUSEDPARAM -file "*/link/link_pkg.sv"\n' >> $@
+	printf 'lint_off -rule PINCONNECTEMPTY -file "*/tests/link/link_bench.sv"\n' >> $@
 
 link-lint: $(LINK_BUILD)/waivers.vlt
 	for top in $(LINK_TOPS); do \
