@@ -151,6 +151,7 @@ def run(args):
             moved = min(places, key=lambda n: abs(n - number))
             print(f"MOVED  row {row['id']}: {row['file']}:{number} is now line {moved}")
             number = moved
+        original = "\n".join(lines)
         lines[number - 1] = row["faulty"]
         open(target, "w").write("\n".join(lines))
         log = os.path.join(work, "check.log")
@@ -160,6 +161,15 @@ def run(args):
                 built = subprocess.run(["make", "--no-print-directory", build_target, "BUILD=build"], cwd=work,
                                        stdout=f, stderr=subprocess.STDOUT, timeout=args.timeout)
             if built.returncode != 0:
+                # The build must pass without the fault, or the row would leave
+                # the table for a reason outside it.
+                open(target, "w").write(original)
+                with open(os.path.join(work, "clean.log"), "w") as f:
+                    clean = subprocess.run(["make", "--no-print-directory", build_target, "BUILD=build"], cwd=work,
+                                           stdout=f, stderr=subprocess.STDOUT, timeout=args.timeout)
+                if clean.returncode != 0:
+                    print(f"FAIL   row {row['id']}: {build_target} fails without the fault as well")
+                    return 1
                 print(f"NOBUILD row {row['id']}: {row['file']}:{number} does not build, so it leaves the table")
                 stale += 1
                 continue
