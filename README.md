@@ -67,11 +67,11 @@ Version 1.0 is not released, because the routed image misses lane_clk on every s
 | About 48,000 LUTs | missed | 78,832 logic cells (94%) after packing at commit 6b8e429 (195 of 208 DP16KD); a lane takes about 10,700 to 11,100 |
 | Pinout checked against the device database | met | `make pins-check`, 13 checks including 12 bad LPFs |
 | Protocol model-checked | met | `make model`, four runs of up to 3.6 M states, among them the revised result path (2.4 M states); `make model-bad`, 15 broken variants fail (`runs/murphi.md`, commit 292e342) |
-| No unknown control output after reset | met | `make tb-icarus`, 3 passed (commit 5abac56) |
-| Smoke test on the synthesized netlist | met | `make tb-gate`, 3 passed on the netlist of commit 5abac56 |
-| 90% line coverage | met | 699 of 747 RTL lines, 93.6% (`make tb-coverage`, commit 5835a3b) |
-| Reset structure | met | every asynchronous set driven from a flop, a pin or a PLL lock through OR gates only, and every reset synchronizer output registered before use; `make reset-check` on the whole image, 0 violations (commit ae5193e, in the clean-clone CI run), and `make reset-check-cases`, 12 designs with known outcomes |
-| Unit testbenches | met | at commit ae5193e (clean-clone CI run): core 16 passed, control unit 5,730 checks passed, link unit tests 98 passed with three planted faults caught, async FIFO cell 19 passed (`make tb-fifo`), planted faults 5 caught of 5; outside CI: core 16 of 16 mutants caught (`make -f flow/core.mk core-mutants`, commit 256921d) and control unit 20 of 20 planted bugs caught (`make -f flow/ctl.mk ctl-plant`) |
+| No unknown control output after reset | met | `make tb-icarus`, 3 passed (commit d055b94, clean-clone CI run) |
+| Smoke test on the synthesized netlist | met | `make tb-gate`, 3 passed on the netlist of commit d055b94 (clean-clone CI run) |
+| 90% line coverage | met | 707 of 755 RTL lines, 93.6% (`make tb-coverage`, commit d055b94) |
+| Reset structure | met | every asynchronous set driven from a flop, a pin or a PLL lock through OR gates only, and every reset synchronizer output registered before use; `make reset-check` on the whole image, 0 violations (commit d055b94, in the clean-clone CI run), and `make reset-check-cases`, 12 designs with known outcomes |
+| Unit testbenches | met | at commit d055b94 (clean-clone CI run): core 17 passed, control unit 5,730 checks passed, link unit tests 98 passed with three planted faults caught, async FIFO cell 19 passed (`make tb-fifo`); planted faults 4 caught, with row 2 dropped as not building because of a lint warning in the link bench, which commit aac977e waives (rows 1 to 3 alone then: all caught), and commit d8ee351 makes such a drop fail the check; outside CI: core 16 of 16 mutants caught (`make -f flow/core.mk core-mutants`, commit 256921d) and control unit 20 of 20 planted bugs caught (`make -f flow/ctl.mk ctl-plant`) |
 
 ## Known issues
 
@@ -81,7 +81,7 @@ Version 1.0 is not released, because the routed image misses lane_clk on every s
 - The core's tx_clk side misses its out-of-context target of 200 MHz (181.1 to 192.4 MHz on four seeds of two netlists), limited in turn by the packer's flush fan-out, the Gray-to-binary conversion of the synchronized time and the record memories' bank selection; a copy of the flush register for the queue-space flags did not raise it. It meets 150 MHz with 20% to spare.
 - The image is far above its area estimate: 78,684 to 78,929 logic cells after packing (94%) against about 48,000 LUTs (runs 14 to 22). The lanes are 85% of it.
 - The rate on dense content has little margin. With every coefficient up to 40 quantizer steps, so that every TU returns OK with levels, the 24 seeds of `make tb-dense` and `tests/tb/dense_seeds.run` run at 374.7 to 385.4 M coefficients/s, 0.4% above the target at the slowest (commit 6bae73d). Such RESULT frames take up to 0.390 return words per coefficient, so the return link caps the rate at about 382 M/s, and it still idles in 0.7 to 3.3% of its data slots, mostly while the packer waits for the copy of the next result into the reorder memory. Before the feeder's wait for a less loaded lane, 7 of the 24 seeds ran below the target. A larger host window (13,312 and 14,336 units) raised the rate but added 4.7 and 7.4 us of latency in case `dense_reset`, and it was not adopted (`runs/rate.md`). The rates assume lanes at 90 MHz, which the routed image does not reach (above).
-- The specification's latency sum (29.4 us, and 33.5 us across a soft transmit reset) is an estimate and not a bound. The return queue can hold up to about 4,100 RESULT words (27.6 us) where the sum allows one RESULT, the probes measure 1.6 to 4.9 us per unit of waiting for older results, and the testbench measures up to 32.71 us on dense content and 34.15 us across a soft transmit reset (commit 6bae73d). Every measured case stays under 40 us, but no proof covers every content.
+- The specification's latency sum (29.4 us, and 33.5 us across a soft transmit reset) is an estimate and not a bound. The return queue can hold up to about 4,100 RESULT words (27.6 us) where the sum allows one RESULT, the probes measure 1.6 to 4.9 us per unit of waiting for older results, and the testbench measures up to 32.71 us on dense content and 34.15 us across a soft transmit reset (commit 6bae73d). The sum also takes the wait from admission to the start of the scan as one longest scan, 12.5 us, but on the eight dense seeds it reaches 13.4 to 16.3 us (commit d055b94), because a small TU still joins a lane that has just started a 32x32 when every other lane holds 32 units or more. Every measured case stays under 40 us, but no proof covers every content.
 - While the return link itself retrains (a PLL_TX lock loss or the host's request), results cannot leave. The specification bounds that hold at 20.7 us (50.1 us on the budget's terms), so the 40 us bound does not hold across full return training.
 - The gearing start sequence of the pin and bank plan is not implemented: ECLKSYNCB STOP is tied low and `reset_n` releases the dividers and gearing cells directly, asynchronously to the edge clocks. After a PLL_TX lock loss the transmit gearing is not restarted.
 - The timing budgets of the external interfaces leave some margins open for want of data sheet figures: the receive eye's drift after training, the skew between the two transmit edge clocks, and the slow-slew output adder of SPI MISO (`doc/timing_budget.rst`).
