@@ -50,7 +50,7 @@ It installs what it needs from Debian's packages, then runs `python3 scripts/run
 
 ## Status
 
-Version 1.0 is not released, because the routed image misses lane_clk on every seed (see below). The figures come from the commit named in each row; the newest RTL is that of commit 6bae73d, whose feeder waits for a lane with less queued work rather than queue a TU behind a long scan. Run 21 routed the RTL of commit 6b8e429, and run 23, on commit 6bae73d, was placing when these figures were written. `bash .ci/run` on a clean clone of commit ae5193e with an empty HOME gave 22 passed, 0 failed, with one known miss (`tb-dense`), in 20 minutes. The whole main path is built at full size, passes its testbenches against the model and reaches the rate target in simulation on the mix and on content in which every TU returns levels. Since the architecture's second revision there is no 150 MHz core clock: the core runs on lane_clk (90 MHz) between the TU store and the record memories, and only the logic next to each link bank runs at 150 MHz.
+Version 1.0 is not released, because the routed image misses lane_clk on every seed (see below). The figures come from the commit named in each row; the newest RTL is that of commit 6bae73d, whose feeder waits for a lane with less queued work rather than queue a TU behind a long scan. Run 24 routed that RTL (commit d055b94) on three seeds. `bash .ci/run` on a clean clone of commit d055b94 with an empty HOME gave 23 passed, 0 failed, with no known miss, in 18 minutes; the commits after it change the link lint waivers, the planted-fault script, records and documents. The whole main path is built at full size, passes its testbenches against the model and reaches the rate target in simulation on the mix and on content in which every TU returns levels. Since the architecture's second revision there is no 150 MHz core clock: the core runs on lane_clk (90 MHz) between the TU store and the record memories, and only the logic next to each link bank runs at 150 MHz.
 
 | Target | Status | Figure and run |
 |---|---|---|
@@ -62,9 +62,9 @@ Version 1.0 is not released, because the routed image misses lane_clk on every s
 | Lane at 90 MHz, 105 MHz alone in its rectangle | missed | 100.94 MHz best of five seeds in the rectangle (`runs/lane_ooc.md`, run v38, commit 2a86870); 91.8 and 93.4 MHz alone over the empty device with the current lane unit (`make -f flow/lane.mk lane-ooc`, commit f9a0a8a) |
 | Core at 120 MHz (lane_clk) and 200 MHz (tx_clk) out of context | lane_clk met, tx_clk missed | lane_clk 133.8 to 147.1 MHz, tx_clk 178.5 to 197.6 MHz (`make -f flow/core.mk core-ooc`, seeds 1 to 4, commit 6bae73d, `runs/core_ooc.md`); the packer and its queue alone 206.0 to 213.0 MHz |
 | TU store at 120 MHz (read) and 200 MHz (write) out of context | met | 168.1 to 174.6 MHz and 228.4 to 246.1 MHz (`make -f flow/link.mk store-ooc`, three seeds, commit 6b8e429) |
-| Closing timing on the real pinout | missed: lane_clk on every seed; every other clock met on the newest routed RTL | Run 21 (commit 6b8e429, seeds 2 and 6): lane_clk 84.3 and 84.4 MHz against 90, rx_clk 173.5 and 178.8, tx_clk 151.7 and 153.4 MHz against 150, ctl_clk met. Run 19 (commit 344e842, seeds 2 and 6): lane_clk 83.4 and 80.6 MHz against 90, rx_clk 149.9 and 137.6 MHz against 150 on the framer's paths into the TU store, which commit 6b8e429 registers, tx_clk 147.0 (missed) and 157.4 MHz. Run 14 (commit ba91a78, seeds 4 and 2): lane_clk 82.2 and 84.0 MHz with every other clock met. Run 22 (commit f36e32d, reverted): tx_clk 144.0 and 139.1 MHz on a registered empty flag in the packer. Every crossing is within the faster clock's period on every routed seed (`runs/full_device.md`, runs 14 to 22) |
-| Hold on the routed image | not signed off | the hold check (`make hold`) ran on every routed seed of runs 14 to 22 and exits with "no sign-off": it computes no violation, but nextpnr-ecp5's SDF gives every global clock net a delay of zero, so clock skew is unknown, and gives block RAM and I/O logic single or placeholder values (`doc/hold_check.rst`) |
-| About 48,000 LUTs | missed | 78,832 logic cells (94%) after packing at commit 6b8e429 (195 of 208 DP16KD); a lane takes about 10,700 to 11,100 |
+| Closing timing on the real pinout | missed: lane_clk on every seed, and tx_clk by 0.05 ns on one seed of run 24 | Run 24 (commit d055b94, seeds 4, 5 and 2): lane_clk 82.1, 82.0 and 78.7 MHz against 90, rx_clk 175.0, 156.6 and 183.9, tx_clk 148.9 (missed), 159.0 and 169.4 MHz against 150, ctl_clk met. Run 23 (commit 6bae73d, seeds 1, 3, 5 and 6): lane_clk 80.1 to 82.3 MHz, every other clock met. Run 21 (commit 6b8e429, seeds 2 and 6): lane_clk 84.3 and 84.4 MHz, every other clock met. Every crossing is within the faster clock's period on every routed seed (`runs/full_device.md`, runs 14 to 24) |
+| Hold on the routed image | not signed off | the hold check (`make hold`) ran on every routed seed of runs 14 to 22 and on seeds 4 and 5 of run 24, and exits with "no sign-off": it computes no violation, but nextpnr-ecp5's SDF gives every global clock net a delay of zero, so clock skew is unknown, and gives block RAM and I/O logic single or placeholder values (`doc/hold_check.rst`) |
+| About 48,000 LUTs | missed | 79,091 logic cells (94.6%) after packing at commit d055b94 (195 of 208 DP16KD); a lane takes about 10,700 to 11,100 |
 | Pinout checked against the device database | met | `make pins-check`, 13 checks including 12 bad LPFs |
 | Protocol model-checked | met | `make model`, four runs of up to 3.6 M states, among them the revised result path (2.4 M states); `make model-bad`, 15 broken variants fail (`runs/murphi.md`, commit 292e342) |
 | No unknown control output after reset | met | `make tb-icarus`, 3 passed (commit d055b94, clean-clone CI run) |
@@ -75,11 +75,11 @@ Version 1.0 is not released, because the routed image misses lane_clk on every s
 
 ## Known issues
 
-- Timing on the real pinout is not closed: lane_clk misses on every routed seed, at 84.3 and 84.4 MHz on the two routed seeds of run 21 (commit 6b8e429), where every other clock is met. Run 22 registered the packer's empty flag and missed tx_clk on both seeds, so that change is reverted. lane_clk is limited by the decision loop: its worst paths run from loop registers through carry chains and the level choice, with nets that cross much of the lane's rectangle. A rectangle of its own for each lane's loop raised the lane's worst seed alone in its rectangle from 85.7 to 90.4 MHz, but in the full image strict legalisation did not finish with it (run 20). The annealing refinement stalls on some seeds (seed 3 of run 16, seed 2 of run 18), and some seeds route slowly (seeds 4 and 5 of run 19 had about 30,000 arcs left after two hours) (`runs/full_device.md`, runs 14 to 22).
+- Timing on the real pinout is not closed: lane_clk misses on every routed seed, at 78.7 to 82.1 MHz on the three routed seeds of run 24 (commit d055b94) and 84.3 and 84.4 MHz in run 21 (commit 6b8e429). On seed 4 of run 24 tx_clk also misses by 0.05 ns (148.85 MHz) on the record memory's output into the packer, a path that the changes since run 21 did not touch; seeds 5 and 2 meet it. Run 22 registered the packer's empty flag and missed tx_clk on both seeds, so that change is reverted. lane_clk is limited by the decision loop: its worst paths run from loop registers through carry chains and the level choice, with nets that cross much of the lane's rectangle. A rectangle of its own for each lane's loop raised the lane's worst seed alone in its rectangle from 85.7 to 90.4 MHz, but in the full image strict legalisation did not finish with it (run 20). The annealing refinement stalls on some seeds (seed 3 of run 16, seed 2 of run 18), and some seeds route slowly (seeds 4 and 5 of run 19 had about 30,000 arcs left after two hours) (`runs/full_device.md`, runs 14 to 24).
 - The hold check cannot sign off the image. nextpnr-ecp5 0.11.1 writes an SDF whose global clock nets have zero delay, so the skew between two flip-flops is unknown; block RAM and I/O logic have a single value or a placeholder; and distributed RAM has no read arc. The check therefore exits with "no sign-off" (exit 2) and never passes. A clock-tree skew figure from the device data sheet would be needed, and none was found in the sources available here.
 - The lane misses its timing targets: 100.94 MHz at best alone in its rectangle against 105 MHz, and 91.8 to 93.4 MHz alone over the empty device against 120 MHz. Its decision loop has four one-clock recurrences of 11 to 12 ns of logic and routing; stage R and the zeroing test limit it now (`runs/lane_ooc.md`, runs v30 to v38).
 - The core's tx_clk side misses its out-of-context target of 200 MHz (181.1 to 192.4 MHz on four seeds of two netlists), limited in turn by the packer's flush fan-out, the Gray-to-binary conversion of the synchronized time and the record memories' bank selection; a copy of the flush register for the queue-space flags did not raise it. It meets 150 MHz with 20% to spare.
-- The image is far above its area estimate: 78,684 to 78,929 logic cells after packing (94%) against about 48,000 LUTs (runs 14 to 22). The lanes are 85% of it.
+- The image is far above its area estimate: 78,684 to 79,091 logic cells after packing (94%) against about 48,000 LUTs (runs 14 to 24). The lanes are 85% of it.
 - The rate on dense content has little margin. With every coefficient up to 40 quantizer steps, so that every TU returns OK with levels, the 24 seeds of `make tb-dense` and `tests/tb/dense_seeds.run` run at 374.7 to 385.4 M coefficients/s, 0.4% above the target at the slowest (commit 6bae73d). Such RESULT frames take up to 0.390 return words per coefficient, so the return link caps the rate at about 382 M/s, and it still idles in 0.7 to 3.3% of its data slots, mostly while the packer waits for the copy of the next result into the reorder memory. Before the feeder's wait for a less loaded lane, 7 of the 24 seeds ran below the target. A larger host window (13,312 and 14,336 units) raised the rate but added 4.7 and 7.4 us of latency in case `dense_reset`, and it was not adopted (`runs/rate.md`). The rates assume lanes at 90 MHz, which the routed image does not reach (above).
 - The specification's latency sum (29.4 us, and 33.5 us across a soft transmit reset) is an estimate and not a bound. The return queue can hold up to about 4,100 RESULT words (27.6 us) where the sum allows one RESULT, the probes measure 1.6 to 4.9 us per unit of waiting for older results, and the testbench measures up to 32.71 us on dense content and 34.15 us across a soft transmit reset (commit 6bae73d). The sum also takes the wait from admission to the start of the scan as one longest scan, 12.5 us, but on the eight dense seeds it reaches 13.4 to 16.3 us (commit d055b94), because a small TU still joins a lane that has just started a 32x32 when every other lane holds 32 units or more. Every measured case stays under 40 us, but no proof covers every content.
 - While the return link itself retrains (a PLL_TX lock loss or the host's request), results cannot leave. The specification bounds that hold at 20.7 us (50.1 us on the budget's terms), so the 40 us bound does not hold across full return training.

@@ -40,6 +40,8 @@ The architecture's second revision removes core_clk (runs 11 to 18). Its image p
 | 20 | 7baf34c and d56ae30, a rectangle for each lane's decision loop | 78,701 (94.1%) | strict legalisation did not finish on four seeds in 25 minutes (loop rectangles nested in the lanes') and 23 minutes (lane regions less the loop rectangles); stopped, and the floorplan returned to the lane rectangles (a9f5e9f) |
 | 21 | 6b8e429, STATUS period of 256 words, TU store inputs registered | 78,832 (94.3%) | routed on seeds 2 and 6 in 78 and 80 minutes (seed 4 stalled in the annealing refinement, seed 5 stopped with 28,000 arcs left after 80 minutes); lane_clk 84.3 and 84.4, rx_clk 173.5 and 178.8, tx_clk 151.7 and 153.4 MHz, ctl_clk met |
 | 22 | f36e32d, the packer's empty flag registered | 78,929 (94.4%) | routed on seeds 4 and 6 in 89 and 93 minutes (seeds 2 and 5 stalled in the annealing refinement and were stopped); lane_clk 80.1 and 80.6, rx_clk 172.3 and 188.9, tx_clk 144.0 and 139.1 MHz (missed); the change is reverted (ae5193e) |
+| 23 | 6bae73d, the feeder waits for a lane with less queued work | 79,049 (94.5%) | routed on seeds 1, 3, 5 and 6 in 101 to 134 minutes (seeds 2 and 4 still routing when recorded); lane_clk 80.1 to 82.3, rx_clk 160.3 to 188.5, tx_clk 155.0 to 163.5 MHz, ctl_clk met |
+| 24 | d055b94, a lane held in reset no longer wins the lane choice | 79,091 (94.6%) | routed on seeds 4, 5 and 2 in 64, 78 and 88 minutes (seed 6 still routing when recorded); lane_clk 82.1, 82.0 and 78.7, rx_clk 175.0, 156.6 and 183.9, tx_clk 148.9 (missed by 0.05 ns), 159.0 and 169.4 MHz, ctl_clk met |
 
 Run 2 was stopped because router1 looked too slow; its log shows that it had been routing for only 183 seconds, so that decision was premature. Runs 3 and 4 used router2 with three threads per seed, which did not converge on this density: in run 3 the overused wires fell from 107,000 to 34,000 in seven iterations and then rose again to 39,000 and 45,000 by the eleventh. Seed 1 of run 4 was then placed again (the same placement and estimates as before) and routed with router1 (`make pnr SEED=1`). After 13 minutes of routing it had 209,636 of 353,469 arcs left, with the rate of progress falling from about 19,000 to 8,000 arcs a minute, and it was stopped for this record. Routing the saved placement with `--no-place` did not work: nextpnr packed the placed netlist again and moved both PLLs to the left edge, so that run was stopped.
 
@@ -352,6 +354,13 @@ Run 14 routes the netlist of commit ba91a78, which differs from run 13's only in
 | 21, 6 | 80 minutes | 84.42 (72.52) | 153.40 (123.72) | 178.76 (162.47) | 132.89 |
 | 22, 4 | 89 minutes | 80.06 (65.27) | 143.97 (117.73) | 172.29 (154.68) | 122.61 |
 | 22, 6 | 93 minutes | 80.57 (70.03) | 139.06 (123.58) | 188.86 (165.81) | 127.76 |
+| 23, 1 | 115 minutes | 81.53 (68.52) | 154.99 (127.21) | 169.32 (139.06) | 125.14 |
+| 23, 3 | 126 minutes | 82.29 (70.15) | 157.48 (123.58) | 188.01 (171.09) | 122.22 |
+| 23, 5 | 101 minutes | 82.05 (69.13) | 163.45 (137.42) | 188.50 (160.85) | 124.86 |
+| 23, 6 | 134 minutes | 80.06 (68.23) | 159.87 (145.20) | 160.33 (165.81) | 129.07 |
+| 24, 4 | 64 minutes | 82.13 (67.65) | 148.85 (129.63) | 174.95 (169.29) | 134.03 |
+| 24, 5 | 78 minutes | 81.97 (68.81) | 158.96 (123.58) | 156.62 (147.60) | 132.12 |
+| 24, 2 | 88 minutes | 78.70 (67.65) | 169.38 (142.76) | 183.86 (162.47) | 133.51 |
 
 lane_clk is the only clock that run 14 misses. Its worst paths are the lane's decision loop, for example on seed 2 from `u_loop.ra_sig_m` through the significance LUT RAM read and the carry chain of `b_op` (11.90 ns, 2.19 ns of it logic), with 2.58 ns for one net that crosses 26 tiles of the lane's rectangle. The routed lane is 7 to 9% short of 90 MHz; alone in its rectangle it reached 100.94 MHz (runs v30 to v38), so the full device takes back about a fifth, as the first architecture did.
 
@@ -403,18 +412,29 @@ seed 6: Warning: Max frequency for clock '$glbnet$lane_clk': 84.42 MHz (FAIL at 
 
 Run 22 (commit f36e32d) registers the packer's empty flag, for the tx_clk path that run 19 missed on seed 2. It made tx_clk worse: the flag's register now takes `frame_sent`, which comes from the transmitter 1.5 to 1.7 ns away, through the free pointer's adder and a 10-bit compare (6.95 and 7.19 ns), and tx_clk misses on both routed seeds at 143.97 and 139.06 MHz, where run 21 met it on both. Commit ae5193e reverts the change, so the newest RTL is again that of run 21. A fix that keeps `frame_sent` off the compare, for example a registered copy of `frame_sent` with the pop taken a clock later, was not tried. Seeds 2 and 5 stalled in the annealing refinement and were stopped.
 
+Runs 23 and 24 carry the feeder's wait for a lane with less queued work (commit 6bae73d), which the dense-content rate needed (Rate runs), and its mend for a lane held in reset (commit d055b94, one more term in each lane's `lane_ready`). The netlist grew by 129 LUT4 and 45 CCU2C over run 21. Both runs placed every seed without a stall in the annealing refinement. The lane choice and the reorder's receiver are on no worst path. lane_clk misses on every routed seed, again on the lanes' decision loops, and every other clock is met but tx_clk on seed 4 of run 24, which misses by 0.05 ns on the record memory's output into the packer's `ready_final` register, a path that no change of these runs touched and that run 23 met on four seeds:
+
+```
+run 24, seed 4: posedge lane_clk: 12.18 ns, 1.80 ns logic in 10 cells, from g_lane[4].u_lane.u_lane.u_loop.ra_z to g_lane[4].u_lane.u_lane.u_loop.d_cc
+run 24, seed 4: posedge tx_clk: 6.72 ns, 0.90 ns logic in 5 cells, from u_core.u_records.g_column[0].u_ram to u_core.u_packer.ready_final
+run 24, seed 5: posedge lane_clk: 12.20 ns, 1.98 ns logic in 11 cells, from g_lane[4].u_lane.u_lane.u_loop.ra_gp_m to g_lane[4].u_lane.u_lane.u_loop.d_bs
+run 24, seed 5: Info: Router1 time 4664.59s
+```
+
+Every crossing is within the faster clock's period on the routed seeds of run 24 (longest 5.32, 5.17 and 5.26 ns on seeds 4, 5 and 2). The hold check on seeds 4 and 5 computed no violation and ended with "no sign-off", as before (8,895 and 8,906 paths rest on single-valued delays). The placement picture is seed 5 of run 24, the best routed seed that meets every clock but lane_clk.
+
 ![Placement of the best routed seed](full_device_placement.png)
 
-The picture is drawn by `scripts/placement_png.py` from the routed seed 6 of run 21: lanes 0 to 5 in red, green, yellow, blue, orange and purple, the core in cyan, the TU store in teal, the receiver in magenta, the control unit in grey, the transmitter in lime. The seeds ran side by side with other jobs on the 15-thread machine, so the times are only a guide.
+The picture is drawn by `scripts/placement_png.py` from the routed seed 5 of run 24: lanes 0 to 5 in red, green, yellow, blue, orange and purple, the core in cyan, the TU store in teal, the receiver in magenta, the control unit in grey, the transmitter in lime. The seeds ran side by side with other jobs on the 15-thread machine, so the times are only a guide.
 
 ## What follows
 
 The first three items of the list after run 10 are done in the revision: every lane signal is registered at both ends, the result path into the reorder is 128 bits per lane on one copy bus, and the transmit queue and the record memories are read through their output registers. The revision routes, and only lane_clk misses. Next:
 
-- The lane's decision loop is 6 to 9% short of 90 MHz routed (84.3 and 84.4 MHz in run 21) and 4% short of its own 105 MHz alone in its rectangle. A rectangle of its own for the loop helped alone in lane 0's rectangle but did not legalise in the full image (run 20). Closing it needs a change of the loop's structure: its recurrences are one clock long and its nets cross much of the lane's rectangle.
+- The lane's decision loop is 7 to 13% short of 90 MHz routed (78.7 to 82.1 MHz in run 24, 84.3 and 84.4 MHz in run 21) and 4% short of its own 105 MHz alone in its rectangle. A rectangle of its own for the loop helped alone in lane 0's rectangle but did not legalise in the full image (run 20). Closing it needs a change of the loop's structure: its recurrences are one clock long and its nets cross much of the lane's rectangle.
 - The annealing refinement stalls on some seeds (seed 1 of run 13, seed 3 of run 16, seed 2 of run 18, seed 4 of run 21, seeds 2 and 5 of run 22). Cutting area in the lane (the two dividers by lambda in the front end, the rate tables in LUT RAM) would give the placer room.
 - A clock-tree skew figure for the hold check.
 
 ## Not run
 
-No bitstream was loaded into a device. Router2 was not run on the netlists of runs 9 to 22. HeAP with the floorplan (run 12's netlist, seed 5, default cell placement timeout) printed nothing after "Running main analytical placer" for 10 minutes and was stopped, as in run 9. Seeds that stalled in the annealing refinement or routed at under 300 arcs a second for an hour were stopped to free their cores.
+No bitstream was loaded into a device. Router2 was not run on the netlists of runs 9 to 24. Seeds 2 and 4 of run 23 and seed 6 of run 24 were still routing when this record was written. HeAP with the floorplan (run 12's netlist, seed 5, default cell placement timeout) printed nothing after "Running main analytical placer" for 10 minutes and was stopped, as in run 9. Seeds that stalled in the annealing refinement or routed at under 300 arcs a second for an hour were stopped to free their cores.

@@ -43,6 +43,8 @@ Three forms of the fix were run on the 24 dense seeds. The first two were not co
 
 Waiting for the least-loaded lane alone stalled the in-order feeder too often, because a lane's count stays high until its scan ends. With a margin of 32 units (half a 32x32) the feeder waits only where a TU would otherwise join a long scan. The first version of that rule still lost seed 23. Its choice is two clocks old, and when the chosen lane had just been taken, the fallback gave the TU to the lowest free lane, which was the one with the 32x32. Without the fallback the feeder waits two clocks for a fresh choice.
 
+A review of commit 6bae73d found that a lane held in reset won the choice: `lane_ready` did not include `lane_up`, so the lane kept its credits and showed no queued work, and without the fallback the feeder fed no lane until it came back. The lanes of the image share one reset, so the board could not reach this, but the core unit testbench could. With lane 0 held for 60,000 clocks, 60 TUs were still outstanding after 20,000 clocks, where the parent commit took 3,081. Commit d055b94 makes `lane_ready` require `lane_up` and adds the test `lane_held` to the core unit testbench. The eight dense seeds gave the same figures at d055b94 as at 6bae73d (in the clean-clone CI run of d055b94).
+
 After the change the return link idles in 0.7 to 3.3% of its data slots on the dense seeds, the scanning share is 1.2% at most, and the host waits for credit in 2.2 to 4.7% of the window. What remains is mostly the copy of the next result into the reorder memory (0.6 to 1.8%), which the packer must wait for, because it reads a record only once its copy is complete.
 
 | Run | Before (6b8e429) | After (6bae73d) |
