@@ -206,4 +206,4 @@ The plan was worked through on concrete cases before any RTL was written: rates,
      - With the credit window full, the only free lane was often one that had just started a 32x32, and the feeder gave it the next TU while the other lanes held small TUs that ended within 1.5 us. On dense seed 24, three 32x32 TUs waited 4.1 to 10.9 us in their lanes, the return link idled behind them in 2.6% of its data slots, and 7 of 24 dense seeds ran at 370.7 to 372.8 M coefficients/s against 373.2.
      - high for the rate
      - The feeder waits while its choice holds more than 32 units (half a 32x32) above the least queued work of a lane that is up, not lost and not being fed, and it feeds only while the chosen lane is still free.
-     - ``make tb-dense``: eight dense seeds at 376.0 to 385.4 M/s, ``dense_reset`` at 25.61 us; with ``TB_DENSE_RUN=tests/tb/dense_seeds.run`` seeds 9 to 24 at 374.7 to 382.5 M/s (commit 6bae73d). The probe line ``window return idle`` gives the return link's idle data slots by cause.
+     - ``make tb-dense``: eight dense seeds at 376.0 to 385.4 M/s, ``dense_reset`` at 25.61 us; with ``TB_DENSE_RUN=tests/tb/dense_seeds.run`` seeds 9 to 24 at 374.7 to 382.5 M/s (commit 6bae73d). The probe line ``window return idle`` gives the return link's idle data slots by cause. Core unit test ``lane_held``: one lane held in reset while TUs are sent, which stalled the feeder at commit 6bae73d and passes since commit d055b94.

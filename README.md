@@ -50,7 +50,7 @@ It installs what it needs from Debian's packages, then runs `python3 scripts/run
 
 ## Status
 
-Version 1.0 is not released, because the routed image misses lane_clk on every seed (see below). The figures come from the commit named in each row; the newest RTL is that of commit 6bae73d, whose feeder waits for a lane with less queued work rather than queue a TU behind a long scan. Run 24 routed that RTL (commit d055b94) on three seeds. `bash .ci/run` on a clean clone of commit d055b94 with an empty HOME gave 23 passed, 0 failed, with no known miss, in 18 minutes; the commits after it change the link lint waivers, the planted-fault script, records and documents. The whole main path is built at full size, passes its testbenches against the model and reaches the rate target in simulation on the mix and on content in which every TU returns levels. Since the architecture's second revision there is no 150 MHz core clock: the core runs on lane_clk (90 MHz) between the TU store and the record memories, and only the logic next to each link bank runs at 150 MHz.
+Version 1.0 is not released, because the routed image misses lane_clk on every seed (see below). The figures come from the commit named in each row; the newest RTL is that of commit d055b94, whose feeder waits for a lane with less queued work rather than queue a TU behind a long scan. Run 24 routed that RTL on three seeds. `bash .ci/run` on a clean clone of commit d055b94 with an empty HOME gave 23 passed, 0 failed, with no known miss, in 18 minutes; the commits after it change the link lint waivers, the planted-fault script, records and documents. The whole main path is built at full size, passes its testbenches against the model and reaches the rate target in simulation on the mix and on content in which every TU returns levels. Since the architecture's second revision there is no 150 MHz core clock: the core runs on lane_clk (90 MHz) between the TU store and the record memories, and only the logic next to each link bank runs at 150 MHz.
 
 | Target | Status | Figure and run |
 |---|---|---|
