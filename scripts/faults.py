@@ -120,6 +120,13 @@ def draw(args):
     save(rows)
 
 
+def make(work, target, log, mode, timeout):
+    """Run one make target in a row's copy of the tree and return its exit code."""
+    with open(log, mode) as f:
+        return subprocess.run(["make", "--no-print-directory", target, "BUILD=build"], cwd=work,
+                              stdout=f, stderr=subprocess.STDOUT, timeout=timeout).returncode
+
+
 def run(args):
     rows = load()
     if len(rows) < 3:
@@ -156,27 +163,18 @@ def run(args):
         open(target, "w").write("\n".join(lines))
         log = os.path.join(work, "check.log")
         if row["file"].startswith("rtl/"):
-            with open(log, "w") as f:
-                build_target = next(t for p, t in UNIT_BUILD.items() if row["file"].startswith(p))
-                built = subprocess.run(["make", "--no-print-directory", build_target, "BUILD=build"], cwd=work,
-                                       stdout=f, stderr=subprocess.STDOUT, timeout=args.timeout)
-            if built.returncode != 0:
+            build_target = next(t for p, t in UNIT_BUILD.items() if row["file"].startswith(p))
+            if make(work, build_target, log, "w", args.timeout) != 0:
                 # The build must pass without the fault, or the row would leave
                 # the table for a reason outside it.
                 open(target, "w").write(original)
-                with open(os.path.join(work, "clean.log"), "w") as f:
-                    clean = subprocess.run(["make", "--no-print-directory", build_target, "BUILD=build"], cwd=work,
-                                           stdout=f, stderr=subprocess.STDOUT, timeout=args.timeout)
-                if clean.returncode != 0:
+                if make(work, build_target, os.path.join(work, "clean.log"), "w", args.timeout) != 0:
                     print(f"FAIL   row {row['id']}: {build_target} fails without the fault as well")
                     return 1
                 print(f"NOBUILD row {row['id']}: {row['file']}:{number} does not build, so it leaves the table")
                 stale += 1
                 continue
-        with open(log, "a") as f:
-            result = subprocess.run(["make", "--no-print-directory", row["check"], "BUILD=build"], cwd=work,
-                                    stdout=f, stderr=subprocess.STDOUT, timeout=args.timeout)
-        if result.returncode != 0:
+        if make(work, row["check"], log, "a", args.timeout) != 0:
             print(f"CAUGHT row {row['id']}: {row['file']}:{number} {row['operator']} by {row['check']}")
             caught += 1
         else:

@@ -71,7 +71,7 @@ Version 1.0 is not released, because the routed image misses lane_clk on every s
 | Smoke test on the synthesized netlist | met | `make tb-gate`, 3 passed on the netlist of commit d055b94 (clean-clone CI run) |
 | 90% line coverage | met | 707 of 755 RTL lines, 93.6% (`make tb-coverage`, commit d055b94) |
 | Reset structure | met | every asynchronous set driven from a flop, a pin or a PLL lock through OR gates only, and every reset synchronizer output registered before use; `make reset-check` on the whole image, 0 violations (commit d055b94, in the clean-clone CI run), and `make reset-check-cases`, 12 designs with known outcomes |
-| Unit testbenches | met | at commit d055b94 (clean-clone CI run): core 17 passed, control unit 5,730 checks passed, link unit tests 98 passed with three planted faults caught, async FIFO cell 19 passed (`make tb-fifo`); planted faults 4 caught, with row 2 dropped as not building because of a lint warning in the link bench, which commit aac977e waives (rows 1 to 3 alone then: all caught), and commit d8ee351 makes such a drop fail the check; outside CI: core 16 of 16 mutants caught (`make -f flow/core.mk core-mutants`, commit 256921d) and control unit 20 of 20 planted bugs caught (`make -f flow/ctl.mk ctl-plant`) |
+| Unit testbenches | met | at commit d055b94 (clean-clone CI run): core 17 passed, control unit 5,730 checks passed, link unit tests 98 passed with three planted faults caught, async FIFO cell 19 passed (`make tb-fifo`); planted faults 4 caught, with row 2 dropped as not building because of a lint warning in the link bench, which commit aac977e waives, and commit d8ee351 makes such a drop fail the check; at commit a029280 (clean-clone CI run) planted faults 5 caught of 5; outside CI: core 16 of 16 mutants caught (`make -f flow/core.mk core-mutants`, commit 256921d) and control unit 20 of 20 planted bugs caught (`make -f flow/ctl.mk ctl-plant`) |
 
 ## Known issues
 
